@@ -1,0 +1,69 @@
+# ============================================================================
+# Makefile : Toucan-FCT build, test, flow and sign-off targets
+# ============================================================================
+
+SHELL    := /bin/bash
+PYTHON   ?= python3
+BUILD    := build
+SIGNOFF  := signoff
+
+export TMPDIR := /tmp
+
+.PHONY: all model-test cases unit-test function early-fct_port early-fct_top ci signoff clean
+
+all: ci
+
+# ============================================================================
+# Model and test cases
+# ============================================================================
+
+model-test:
+	cd model && $(PYTHON) -m unittest discover -s tests -t . -q
+
+cases:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) tests/unit/rs/gen_vectors.py
+
+unit-test:
+	$(MAKE) -C tests/unit/rs
+	$(MAKE) -C tests/unit/front
+	$(MAKE) -C tests/unit/back
+	$(MAKE) -C tests/unit/top
+
+# ============================================================================
+# Sign-off groups without layout
+# ============================================================================
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+function: function-fct_port function-fct_top
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function/$*
+
+# ============================================================================
+# Constraints and taps before routing
+# ============================================================================
+
+early-fct_port:
+	$(SIGNOFF) run signoff/fct_port.toml --early $(BUILD)/fct_port/results/3_place.odb --out $(BUILD)/signoff-early/fct_port
+
+early-fct_top: fct_top_synth
+	$(SIGNOFF) run signoff/fct_top.toml --early $(BUILD)/fct_top/results/1_synth.v --out $(BUILD)/signoff-early/fct_top
+
+# ============================================================================
+# Flow of each level
+# ============================================================================
+
+-include flow/fct_port/fct_port.mk
+-include flow/fct_top/fct_top.mk
+
+# ============================================================================
+# Continuous integration and full sign-off
+# ============================================================================
+
+ci:
+	bash .ci/checks.sh
+
+clean:
+	rm -rf $(BUILD)/*

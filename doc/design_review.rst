@@ -1,0 +1,218 @@
+==========================
+Toucan-FCT Design Review
+==========================
+
+1. Scope
+========
+
+The plan of Toucan-FCT, which is the Toucan-FCT Specification with its
+floorplan and clocking, was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. Each fault
+below was shown with a concrete failing case. The plan was then corrected,
+and the fixes are part of the specification and the interface specification.
+
+A fault is rated high when it corrupts or loses traffic or makes sign-off
+impossible, and medium when it fails a target or a corner case. The last
+column names the testbench run, unit test, sign-off check or project script
+that covers the case. This document records no results, which are kept with
+the run records.
+
+2. First review
+===============
+
+The faults of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Lane lock removed the alignment markers. The 1,285-bit marker group
+       opens the message of each marker codeword and is covered by its
+       parity, so removing ten words per lane frames every later codeword 128
+       symbols late, or loses 15 blocks per marker period.
+     - high
+     - Lane lock only locks and marks the marker start, with a match that
+       tolerates bit errors. The whole codeword is decoded and the marker
+       group is dropped after correction, leaving 15 data blocks.
+     - ``+test=errors`` at short marker spacing, with errors in marker
+       symbols and every block checked against the reference model,
+       and ``tests/unit/front`` and ``tests/unit/back``
+   * - DR-2
+     - Fill was deleted without a condition. The elastic store (8,192 bits,
+       6.7% of a frame) overflows about 80 cycles after an idle client starts
+       sending and underflows as fast when it stops, and a per-frame count
+       cannot follow.
+     - high
+     - Fill between frames is deleted only above the store's high mark and
+       inserted only below its low mark. Lock loss, a deskew fault or an
+       underflow sends the replacement signal and latches an event.
+     - ``+test=load_step``, ``+test=lock_loss``, assertions on the store
+       pointers, and ``tests/unit/back``
+   * - DR-3
+     - A calendar that gives one port two quarters of one framer word, as a
+       run of 21 consecutive slots does, needs two words per cycle from a
+       port that delivers one.
+     - high
+     - No port may own two slots of one group of four. The slot order is
+       specified, and the register file refuses and flags a calendar that
+       breaks the rule.
+     - ``+test=calendar`` with a legal and a refused calendar and a
+       scoreboard on every quarter, and ``tests/unit/top``
+   * - DR-4
+     - Splitting 257b blocks into 64-bit words and storing 128 bits per entry
+       lost the block header and control mask, so frame delimiters and
+       ordered sets could not be told from data downstream.
+     - high
+     - After fill deletion the words are re-encoded as 257b blocks, packed
+       into the store and counted in the data count.
+     - ``+test=workload`` scoreboard, which demaps the framer output and
+       compares control word positions and types with the reference model,
+       and ``tests/unit/back``
+   * - DR-5
+     - Under a 40 um bump pitch the 28 x 22 um PLL has at most one site above
+       it, so its second rail would have to cross the core mesh. At 6 mW, 2%
+       allows only 1.6 ohm from pad to pin.
+     - high
+     - The PLL is centred between a neighbouring VDD and VSS site, which carry
+       the PLL rails. The core mesh hole covers the PLL, its halo and both
+       pads, and each PLL rail has at least three parallel M9 straps.
+     - Sign-off grid, ir and lvs on the top with sources at the PLL pads, and the
+       floorplan check (both pads inside the hole, no core strap in it)
+   * - DR-6
+     - At 1.7 to 2.7 W/mm2 and a 40 um alternating bump array the top's drop
+       is about 1.8 to 2.9% against a planned 2%, while a partition's own drop
+       is near 0.2% against a planned 1%.
+     - high
+     - Each rail's bumps lie on a 40 um lattice, the two lattices offset by
+       half a pitch. The split is 0.5% in the partition and 2.5% at the top,
+       and the PLL rails' 2% is checked by the project's own script.
+     - Sign-off ir on both levels with sources at the pads, also early on the
+       floorplan, and the PLL rail drop script, which must be seen to fail once
+       on a bad input
+   * - DR-7
+     - The reinterleaved stream gives 128 bits per cycle and codewords start
+       at 32-bit offsets, while the arrays take 10N bits. At N = 13 three
+       codewords in four share a word with the next.
+     - medium
+     - A gearbox aligned to each codeword start feeds N symbols per cycle.
+       Above N = 12 the arrays wait for the stream. The accepted range of N
+       is unchanged.
+     - ``tests/unit/rs`` with back-to-back codewords at all four start
+       offsets, and the throughput figure of ``+test=workload`` at the built N
+   * - DR-8
+     - At 290 ns of skew, with the lagging lane idle right after its marker,
+       the leading lane holds about 265 words, more than the 256 and four
+       staging words planned. A test marker spacing under 13 codewords can
+       also pair the wrong markers without a fault.
+     - medium
+     - Staging adds at least 12 words and the fault is raised at the true
+       capacity. Markers pair only when their apparent skew is under half the
+       spacing, and test spacings are at least 13 codewords.
+     - ``+test=skew_290`` (must align), ``+test=skew_295`` (must fault)
+       and ``tests/unit/front``
+   * - DR-9
+     - An APB reset alone cleared the register file while the core ran, and
+       the next apply of one port's change pushed reset values to every
+       port. A core reset alone left readback showing a calendar that no
+       longer ran.
+     - medium
+     - Configuration is applied one register group at a time, and the
+       running values have separate read addresses. After a core reset the
+       core reloads every group before it accepts lane data and answers core
+       register accesses with an error until then.
+     - ``+test=apb_reset`` with a one-port write and apply in the first cycle
+       after, ``+test=core_reset`` with a read and a traffic check in the
+       first cycle after
+   * - DR-10
+     - At 25,000 cells of 0.15 um2 the planned partition was already at 48.5%
+       before the 8 to 24% growth from scan to routing and the SRAMs' hold
+       buffers.
+     - medium
+     - The partition is sized for its routed area, about 1.2 times the
+       synthesized area, at about 112 x 116 um, and the die follows. Utilization
+       is measured on the routed database.
+     - The utilization script in CI on the placed partition and in the full
+       run on the routed one
+   * - DR-11
+     - A forwarded clock named ``frm_clk`` fell under the framer port budget,
+       and because it leaves the root ahead of the register tree it failed
+       output hold by the insertion delay.
+     - medium
+     - The clock leaves as ``core_clk_out``, outside the framer budget, and no
+       data is timed against it.
+     - Sign-off timing on the top, port budgets and output hold on the framer
+       bus
+   * - DR-12
+     - The cell-count limit is twice each level's estimate, so a design far
+       beyond its estimate still passes the size check.
+     - medium
+     - Not adopted. The limit is twice the estimate on purpose, because
+       synthesis settings alone move the count by half. The design is held
+       near its estimate by the sizing parameter and the utilization target.
+     - Cell counts recorded at each synthesis and the utilization script
+   * - DR-13
+     - The PLL divider followed the APB registers bit by bit into the
+       reference domain. An APB reset alone retuned the PLL, which dropped
+       lock and reset the core. A core reset that waits for lock could relock
+       twice or loop, and bits retimed apart can show a ratio never written
+       (34 to 33 through 32 or 35).
+     - medium
+     - The divider is loaded into a reference-domain register, all bits at
+       once, on a synchronized apply. It resets to 34/5 on ``core_rst_n``
+       only and is touched neither by ``presetn`` nor by the core's wait for
+       lock. The specification states what each reset does to the PLL.
+     - ``+test=pll`` with a non-default divider, then an APB reset alone and
+       a core reset alone in mid-traffic, and the divider as a qualified entry of
+       sign-off crossings
+
+3. Second review
+================
+
+A second review of the corrected plan held the three faults of the
+following table. Their fixes are built into the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - After a core reset the core reloaded from the register file, which can
+       hold values never applied. A calendar that was refused would then run
+       and give a port two quarters of one framer word.
+     - high
+     - Each group has a committed copy in the ``pclk`` domain, updated only
+       by an accepted apply and reset by ``presetn``. The core reloads from
+       the committed copies.
+     - ``+test=core_reset`` with a refused calendar and unapplied port writes
+       left in the register file before the reset, and ``+test=calendar``
+   * - DR-15
+     - A reset asserted asynchronously reaches registers with a synchronous
+       reset at any point in the cycle. An apply loading a group in that
+       cycle can leave part of the group loaded and part reset.
+     - medium
+     - Each reset synchronizer is followed by two plain flip-flops on the
+       same clock, so assertion is synchronous as well and is timed.
+     - Sign-off crossings and timing on the reset paths, ``+test=apb_reset``
+       and ``+test=core_reset`` with an apply in flight at assertion, and
+       ``tests/unit/top``
+   * - DR-16
+     - Reads of a configuration address returned the core's applied copy. A
+       read-modify-write after an unapplied write then wrote back the running
+       value and lost the setting.
+     - medium
+     - Reads of a configuration address return the register file, and the
+       applied copy has separate read-only addresses.
+     - ``tests/unit/top`` with a read-modify-write of two fields before an
+       apply, and ``+test=apb_reset`` comparing register file and applied-copy
+       reads after the reset

@@ -1,0 +1,763 @@
+==========================
+Toucan-FCT Specification
+==========================
+
+1. Design
+=========
+
+Toucan-FCT recovers four 128GFC clients from their RS(528,514) FEC lanes and
+maps each of them into an ODUflex carried in 5G tributary slots of an ODUC5
+framer. It sits in a storage-over-OTN muxponder between the PMA gearboxes of
+the client side and the line framer, and the chip carries two of these
+subsystems for eight client ports.
+
+Each client is handled by one hardened partition, ``fct_port``, which is
+instantiated four times (``u_port0`` to ``u_port3``) around the top-level
+spine, ``fct_top``. A partition locks the four FEC lanes of its client,
+removes their skew, decodes each codeword, deletes or inserts fill between
+frames, and maps the 257b block stream into an elastic store read by the
+spine. The spine holds the PLL, the clock and reset generation, the APB
+register file, and the tributary slot mapper that fills the 512-bit framer
+word. The design is built in ASAP7 at 1.0625 GHz.
+
+The ports, formats and registers are specified in the Toucan-FCT Interface
+Specification. This document gives the structure, the sizes and margins with
+their derivation, the clocking, the floorplan and the power plan.
+
+1.1 Targets
+-----------
+
+The design is held to the targets in the following table.
+
+===================================  =========================================
+Target                               Value
+===================================  =========================================
+Core clock                           1.0625 GHz (941 ps)
+Setup corner                         SS, 0.63 V, 100 C, 5% OCV
+Hold corner                          FF, 0.77 V, 0 C, 5% OCV
+Clock uncertainty                    30 ps setup, 8 ps hold
+Throughput                           112.2 Gb/s line rate on each port
+Partition utilization                48%
+SLVT share of cells                  at most 32% at each level
+Static IR drop, VDD and VSS          3% (0.5% partition, 2.5% top)
+Static IR drop, VDD_PLL and VSS_PLL  2%
+Reference clock transition at PLL    25 ps
+Partition output to framer pin       4 cycles at most (3 built)
+Client lane input delay              470 ps
+Framer bus input and output delay    380 ps
+APB input and output delay           5.0 ns
+===================================  =========================================
+
+2. Data path
+============
+
+A partition handles one client in the pipeline order of the following table.
+Each unit is one module and is built at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``fct_lane_lock`` (x4)
+     - Finds the bit alignment of a lane, locks on its alignment marker with a
+       match that tolerates bit errors, and marks the word that holds the
+       marker start. The marker stays in the stream.
+     - none
+   * - ``fct_deskew``
+     - Writes each lane into its own buffer and reads all lanes in lockstep
+       from their paired markers.
+     - four 128x64 two-port
+   * - ``fct_reinterleave``
+     - Restores codeword symbol order from the four lanes and forms beats of
+       12 symbols, 44 per codeword.
+     - none
+   * - ``fct_symbol_gearbox``
+     - Regroups the beats into N symbols per cycle, aligned to each codeword
+       start.
+     - none
+   * - ``fct_rs_syndrome``
+     - Computes the 14 syndromes at N symbols per cycle.
+     - none
+   * - ``fct_rs_keyeq``
+     - Inversionless Berlekamp-Massey for the error locator and evaluator.
+     - none
+   * - ``fct_rs_chien``
+     - Chien search at N positions per cycle and Forney magnitudes, giving a
+       list of at most seven errors.
+     - none
+   * - ``fct_rs_correct``
+     - Holds codewords in flight, applies the error list on read and flags
+       uncorrectable codewords.
+     - two 128x64 two-port, side by side
+   * - ``fct_block_decode``
+     - Drops parity and the marker group, splits blocks into 64-bit words,
+       deletes or inserts fill between frames and re-encodes 257b blocks.
+     - none
+   * - ``fct_gmp_mapper``
+     - Packs blocks into the elastic store, computes the per-frame data
+       count, and answers requests from the spine.
+     - two 64x64 two-port, side by side
+   * - ``fct_port_regs``
+     - Registers configuration in and status out.
+     - none
+
+The alignment marker group fills the first 1,285 message bits of each marker
+codeword and is covered by its parity. The markers therefore stay in the
+stream through deskew and decoding, and the group is dropped only after
+correction. A marker codeword carries 15 data blocks and every other codeword
+carries 20.
+
+The spine contains one pipeline stage per port (``fct_stream_pipe``), the
+tributary slot mapper (``fct_ts_mapper``), the APB register file
+(``fct_apb_regs``), the core-domain configuration copies (``fct_core_config``),
+the PLL control (``fct_pll_ctrl``), the clock and reset generation
+(``fct_clock_reset``) and the PLL itself (``fct_pll``, instance ``u_pll``).
+
+3. Rates and sizes
+==================
+
+3.1 Line and payload rates
+--------------------------
+
+The rates of the following table follow from the line format. A lane word is
+32 bits, and at line rate a lane is valid in 33 of every 40 cycles.
+
+===============================  ==================  ==================================
+Quantity                         Value               Basis
+===============================  ==================  ==================================
+Lane rate                        28.05 Gb/s          32 b x 1.0625 GHz x 33/40
+Line rate                        112.2 Gb/s          4 lanes
+Codeword period                  47.06 ns            5,280 b / 112.2 Gb/s
+Codeword period in cycles        50                  5,280 b / (128 b x 33/40)
+Beats per cycle                  0.88                44 beats per 50 cycles
+Blocks per codeword              20                  514 x 10 b / 257 b
+257b payload rate                109.2 Gb/s          112.2 x 5,140 / 5,280
+Payload rate at K = 4096         109.2 Gb/s          less 5 of every 20K blocks
+Payload rate at K = 13           107.1 Gb/s          shortest test spacing
+Store write rate                 0.803 words/cycle   109.2 Gb/s / 128 b / 1.0625 GHz
+===============================  ==================  ==================================
+
+3.2 Codeword timing and symbols per cycle
+-----------------------------------------
+
+The syndrome and Chien arrays take N symbols per cycle, where N is the
+package constant ``SYMBOLS_PER_CYCLE``. A codeword then takes ceil(528/N)
+cycles in each array. The line delivers one codeword every 50 cycles, which
+is 10.56 symbols per cycle, so N must be at least 11. The reinterleaved stream
+delivers at most one 12-symbol beat per cycle, so above N = 12 the arrays
+finish a codeword before the stream has filled it and wait for it.
+
+The following table gives the timing for the accepted values of N.
+
+====  ===========  ==========  ===============  ===========  ==================
+N     Array width  Cycles per  Symbols in the   Margin to    Cycles per codeword
+      (bits)       codeword    last beat        50 cycles    fed back to back
+====  ===========  ==========  ===============  ===========  ==================
+11    110          48          11               2            48
+12    120          44          12               6            44
+13    130          41          8                9            44
+14    140          38          10               12           44
+15    150          36          3                14           44
+16    160          33          16               17           44
+====  ===========  ==========  ===============  ===========  ==================
+
+The design is built with N = 13. The final value is set after the first
+synthesis, from the area and timing of the arrays, and any value in the table
+meets the line rate.
+
+The syndrome accumulator is a one-cycle loop, a constant multiply by
+alpha^(iN) and an XOR for each syndrome S_i. The weighted sum of the N new
+symbols is formed in pipeline stages ahead of the loop.
+
+3.3 Deskew buffer
+-----------------
+
+Each lane has one 128x64 two-port SRAM with two lane words per entry, which
+holds 256 words or 292 ns at 28.05 Gb/s. The requirement is 290 ns of skew.
+The leading lane must also hold the words that arrive while the read start
+waits on the lagging lane. The terms of the worst phase are given in the
+following table. The last three terms are estimates for the logic as planned.
+
+====================================================  ==========
+Term                                                  Lane words
+====================================================  ==========
+Skew of 290 ns at 28.05 Gb/s                          254.2
+Idle cycles of the lagging lane after its marker      7
+Read start latency (estimate)                         2
+Guard between read and write address (estimate)       2
+Total in the worst phase                              265.2
+Capacity, 256 SRAM words and 12 staging words         268
+Margin                                                2.8 (3.2 ns)
+====================================================  ==========
+
+The staging registers on both sides of each SRAM therefore provide at least
+12 words. The deskew fault is raised when a write would overwrite a word not
+yet read, which is the true capacity, and never by corrupting data. At 295 ns
+in the same phase the total is 258.6 + 11 = 269.6 words, beyond the capacity,
+so the fault must be raised. The capacity must not exceed 269 words, or the
+295 ns case would pass unnoticed.
+
+Markers are paired across lanes only when their apparent skew is less than
+half the marker spacing, K x 660 bits. A spacing of K codewords keeps any
+skew that the buffer can hold below that bound when K x 660 > 268 x 32 =
+8,576 bits, which is K >= 13. Shorter spacings can pair the wrong markers
+without any fault, so test spacings are at least 13 codewords.
+
+3.4 Codeword buffer
+-------------------
+
+The codeword buffer is two 128x64 two-port SRAMs side by side, 128 entries of
+128 bits. Each entry holds one beat of 12 symbols and its flags, so a codeword
+takes 44 entries and the buffer holds 2.9 codewords. A beat is written on
+arrival and read when the error list of its codeword is ready. The entries in
+use peak just before the first beat of a codeword is read, at the latency L
+from that write to its read times 0.88 beats per cycle.
+
+L is one codeword of arrival (50 cycles), the syndrome pipeline, the key
+equation, the Chien search (ceil(528/N) cycles) and the read of the first
+entry. The following table is an estimate from that sum, taking 4 cycles for
+the syndrome pipeline, 30 for the key equation and 4 for the read. These
+figures are estimates and are replaced by the decoder's latencies once
+its RTL exists.
+
+====  ==========  ================  ====================  ===============
+N     Chien       L (cycles,        Peak entries in use   Spare entries
+      (cycles)    estimate)         (estimate)            (estimate)
+====  ==========  ================  ====================  ===============
+11    48          136               119.7                 8.3
+12    44          132               116.2                 11.8
+13    41          129               113.5                 14.5
+14    38          126               110.9                 17.1
+15    36          124               109.1                 18.9
+16    33          121               106.5                 21.5
+====  ==========  ================  ====================  ===============
+
+The buffer holds at most 128 / 0.88 = 145 cycles of arrival. The syndrome
+pipeline, the key equation and the read together must therefore take at most
+145 - 50 - ceil(528/N) cycles, which is 54 cycles at N = 13 and 47 at N = 11.
+The key equation must also accept a new syndrome set every 44 cycles. An
+overflow of this buffer is reported as an event and must never occur at line
+rate.
+
+3.5 Elastic store and data count
+--------------------------------
+
+The elastic store is two 64x64 two-port SRAMs side by side, 64 entries of 128
+bits (8,192 bits). It is written with the 257b block stream at 0.803 words per
+cycle and read by the spine's requests. An ODUflex frame is 4 x 3,824 bytes
+(122,368 bits), so the store holds 6.7% of a frame, and an empty store
+receives 64 entries in about 80 cycles. It cannot absorb a frame of
+difference between writes and reads.
+
+The per-frame data count is therefore computed from the words written in the
+previous frame, and fill is deleted or inserted only to steer the store. The
+marks are 16 entries (low) and 48 entries (high), leaving 16 entries of
+headroom on each side, about eight blocks. Fill is deleted or inserted in
+groups of four 64-bit words, which is one 257b block or about two entries, so
+that every other word keeps its position within its block. The data count
+adds one word when the fill is above the mid point of the marks (32 entries)
+and removes one below it. At an ODUC5 frame of 1.163 us the port writes about
+992 words per frame, so one word per frame steers about 1,000 ppm, well
+beyond the usual client tolerance of 100 ppm.
+
+The count follows the writes with a lag of two frames, so the store settles
+within about three frames after the client comes up. In those frames the
+store can overflow unless the client sends enough fill, and each overflow
+drops a whole block. This follows from the rules of the
+Toucan-FCT Interface Specification, section 6, and has not been simulated.
+
+3.6 Tributary slots
+-------------------
+
+The framer word is 512 bits at 1.0625 GHz and is divided into four 128-bit
+quarters, each carrying one of 100 tributary slots in turn. A slot therefore
+carries 512 b x 1.0625 GHz x f / 100 = 5.44 f Gb/s, where f is the share of
+framer words that carry payload. For an ODUC5, f is the OPUC5 payload rate,
+5 x 104.82 Gb/s, over the 544 Gb/s of the interface, which is 0.963. A slot
+then carries 5.24 Gb/s and a port needs 109.2 / 5.24 = 20.8, that is 21
+slots. The 21 slots carry 110.1 Gb/s, a margin of 0.8%, and suffice while
+f >= 0.956. Four ports take 84 of the 100 slots.
+
+The same holds per frame. An ODUC5 frame has 1,190 payload words, so the slots
+of groups 0 to 14 occur 48 times and those of groups 15 to 24 occur 47 times.
+The calendar gives a port at most one slot per group, so 21 slots include at
+least 11 of groups 0 to 14 and give at least 11 x 48 + 10 x 47 = 998
+opportunities per frame, against about 992 words written.
+
+3.7 Spine latency
+-----------------
+
+The framer's justification control needs at most four cycles from a
+partition's output register to the framer pin. The spine uses three register
+stages for each port (pipeline, slot mux, output register), one cycle inside
+the limit. The upper pair, which lies farther from the notch, uses the same
+three stages, so the framer sees one fixed latency.
+
+The interface fixes the latency from a sampled frame start to the framer
+word at 10 cycles (``FRAMER_LATENCY``) and from a sampled request to the
+partition's data at 4 cycles (``ODU_LATENCY``). A split that meets both is
+given in the following table, counted in rising edges of ``core_clk`` after
+the edge e that samples ``frm_fs`` and ``frm_pld``. Only the totals are fixed
+by the interface.
+
+=======  =========================================================
+Edge     Register loaded
+=======  =========================================================
+e        framer timing input registers
+e + 1    slot and data count decision
+e + 2    request register, driving ``odu_req``
+e + 3    partition samples ``odu_req``
+e + 7    partition output register (``odu_data``)
+e + 8    spine pipeline register
+e + 9    slot mux register
+e + 10   output register, driving ``frm_data`` and ``frm_dv``
+=======  =========================================================
+
+4. Configuration and status
+===========================
+
+The APB register file is in the ``pclk`` domain and holds what software
+writes. Each register group (one per port, the slot calendar, and the PLL
+divider) also has a committed copy in the ``pclk`` domain. A committed copy is
+updated only by an accepted apply and is reset only by ``presetn``. The core
+keeps an applied copy of the port and calendar groups, and the reference
+domain keeps the divider register. They load only from committed copies.
+
+An apply moves its groups across the clock boundary as a qualified crossing.
+The committed copy is written in the cycle the apply is accepted and stays
+unchanged until the apply completes. The request is a toggle, synchronized
+into the destination domain, where the named groups are loaded in one cycle
+and the toggle is returned as the acknowledgement. One crossing serves the
+port and calendar groups in the core and another the PLL group in the
+reference domain. The sending side of each crossing is reset by
+``core_rst_n`` together with its receiving side, and never by ``presetn``,
+because a toggle cleared by an APB reset alone would look like a new apply
+to the core. An APB reset clears the committed copies only while their
+crossing is idle, so that a group being loaded never changes under it.
+
+After a core reset the ``pclk`` side requests a reload of every port and
+calendar group through the same crossing, so the reload is a qualified
+crossing as well. The core reports ready when that load is done, and the
+partitions and the mapper stay in reset until then.
+
+Status is read the same way through a third crossing. A snapshot request
+makes the core copy the status of all ports into snapshot registers in one
+cycle, and those registers are read from the ``pclk`` domain only while no
+snapshot is in flight. Reads of a configuration address return the register
+file, and the applied copies have separate read-only addresses.
+
+5. Clocks and modes
+===================
+
+The clocks are listed in the following table.
+
+================  ========================  ========  ================================
+Clock             Source                    Period    Registers clocked
+================  ========================  ========  ================================
+``core_clk``      ``u_pll/clk_out`` (top),  941 ps    data path, mapper, core copies
+                  port ``core_clk``
+                  (partition)
+``ref_clk``       top-edge pin, 156.25 MHz  6.4 ns    PLL divider register
+``pclk``          top-edge pin              10 ns     register file, committed copies
+``test_clk``      top-edge pin              10 ns     every domain in ``shift``
+================  ========================  ========  ================================
+
+The PLL multiplies ``ref_clk`` by 34/5 to 1062.5 MHz, and ``core_clk`` is
+constrained at 941 ps. ``pclk`` and ``ref_clk`` are asynchronous to
+``core_clk`` and to each other. Signals cross between them only through the
+``fct_sync`` and ``fct_reset_sync`` wrappers and through qualified crossings
+whose data are held stable while their synchronized qualifier is in flight.
+
+Two modes are constrained. In ``func`` the scan controls are held at 0. In
+``shift`` the spine's clock muxes (``fct_clock_mux``) select ``test_clk`` for
+all domains on ``scan_mode``, and ``scan_en`` is 1. Setup uncertainty is 30
+ps, which includes the PLL's jitter, and hold uncertainty is 8 ps. Setup is
+checked at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5% OCV
+derates and a further 10% on the SRAM views, which exist only for the
+typical corner.
+
+The core clock root is the mux at the centre of the spine. ``core_clk_out``
+takes the clock from the root to the notch edge, and the chip distributes it
+to the framer and the gearboxes with their trees balanced to this subsystem's
+mean register arrival. The port budgets are counted from that arrival, and
+no data is timed against ``core_clk_out``.
+
+Clock gates are instantiated through ``fct_clock_gate`` on ICG cells with
+the test enable on ``scan_en``.
+
+6. Resets
+=========
+
+There are two reset pins, ``core_rst_n`` and ``presetn``, and three domains.
+Each domain has one ``fct_reset_sync`` in the spine. It asserts
+asynchronously into two flip-flops with an asynchronous clear and is followed
+by two plain flip-flops on the same clock, so the domain sees both assertion
+and release on a clock edge. Assertion reaches the domain within four edges
+and release within five. The synchronizers are the only flip-flops with an
+asynchronous reset and are kept off the scan chains, and all other registers
+use a synchronous active-low reset so that each can be an ASAP7 scan flop,
+which has no reset pin.
+
+The following table gives what each reset does when it is asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Domain
+     - Reset by
+     - Effect
+   * - core
+     - ``core_rst_n`` or loss of PLL lock
+     - Data path, mapper, applied copies, counters and events return to reset
+       values. Lane inputs are ignored and the framer outputs are idle. After
+       release and lock the core reloads from the committed copies and then
+       reports ready. The APB side is untouched, and a loss of lock also
+       leaves the divider register as it is.
+   * - reference
+     - ``core_rst_n`` only
+     - The divider register returns to 34/5. A non-default divider is lost,
+       so the PLL may relock and hold the core in reset meanwhile. Lock loss
+       and ``presetn`` do not reset it, so an APB reset cannot retune the PLL
+       and a core reset cannot loop on lock.
+   * - APB
+     - ``presetn`` only
+     - Register file, committed copies and events return to reset values,
+       the committed copies once their crossing is idle. The core keeps running on its applied copy, and a later apply
+       changes only the group applied.
+
+The exact behaviour at the ports during and after each reset is given in the
+Toucan-FCT Interface Specification, section 8.
+
+7. Scan
+=======
+
+Scan is full, with eight chains. Chain k enters at ``scan_in[k]`` on the top
+edge, passes through chain k of ``u_port0``, ``u_port1``, ``u_port2`` and
+``u_port3`` in turn, then through a segment of the top, and leaves at
+``scan_out[k]``. A lockup latch is placed at each partition boundary on the
+chain, because the partitions and the spine have separate clock trees. The
+flow's scan insertion does not work on ASAP7, so flip-flops are swapped to
+scan flops and stitched by the project's own odb script after placement. The
+chain lengths are balanced within each level once the first synthesis gives
+the register count.
+
+Clock gates, SRAMs and synchronizers are instantiated through wrappers
+(``fct_clock_gate``, ``fct_sram_tp_128x64``, ``fct_sram_tp_64x64``,
+``fct_sync``, ``fct_reset_sync``, ``fct_clock_mux``). The synchronizers stay
+off the chains. The SRAMs are not scanned, but the registers at their pins
+are.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The die is a rectangle about 1.4 times as wide as it is tall, with a notch at
+the bottom centre 0.3 W wide and 0.25 H high for the line framer. The spine is
+exactly as wide as the notch. Each partition column is 0.35 W less a 5 um
+strip along the die edge for the lane input buffers. A partition is (H - c)/2 high, where the channel c between stacked
+partitions is at most 12 um and is planned at 6 um.
+
+The partition is sized for its routed cell area, which is about 1.2 times the
+synthesized area once scan, the clock tree, repair and the SRAMs' hold
+buffers are in. The following table gives the sizes. They are first
+estimates from the estimated count of 25,000 cells and are redone from the
+first synthesis.
+
+==============================================  ======================================
+Quantity                                        Estimate
+==============================================  ======================================
+Standard cells per partition, routed            25,000 at 0.19 um2, 4,700 um2
+Free area at 48% utilization                    9,800 um2
+Macros with 1 um halos                          2,840 um2 (six 8.36 x 33.6 um,
+                                                two 8.36 x 28.0 um)
+Core area needed                                12,640 um2
+Partition                                       112 x 116.5 um (13,050 um2)
+Die, W x H                                      334 x 239 um
+Notch                                           100 x 60 um
+Spine, outside the notch                        17,900 um2
+==============================================  ======================================
+
+The die follows from the partition as W = 2 x (112 + 5) + 100 = 334 um and
+H = 2 x 116.5 + 6 = 239 um. The partition's core is its outline less a 1.08
+um margin (four rows) on each side. Snapped up to the 0.54 um outline grid,
+the smallest outline whose core holds the 12,640 um2 is 112.32 x 117.18 um,
+in a die of 335 x 239.3 um, at 47.8% utilization. The floorplan script
+derives these sizes again from each synthesis.
+
+Utilization is the standard-cell area of the routed database, fill and decap
+excluded, over the core area less the macros and their halos. It is measured
+by the project's own script, which also reports it after placement. If a tool
+cannot read a notched outline, the die stays a rectangle with placement and
+routing blockages on all layers over the notch, and the limitation is
+recorded with the run.
+
+8.2 Partitions
+--------------
+
+The partitions are placed as in the following table. The upper pair is
+mirrored about the channel, so the inner-edge pins of each partition lie near
+the die's mid-height and its clock pin near the centre.
+
+===========  ===========  =============  ========================
+Instance     Position     Orientation    Client pins
+===========  ===========  =============  ========================
+``u_port0``  lower left   R0             ``client0_*``, left edge
+``u_port1``  upper left   MX             ``client1_*``, left edge
+``u_port2``  lower right  MY             ``client2_*``, right edge
+``u_port3``  upper right  R180           ``client3_*``, right edge
+===========  ===========  =============  ========================
+
+In partition coordinates the lanes enter on the west (outer) edge. The
+stream, request, configuration, status, scan, clock and reset pins are on the
+east edge, in a window from 6 um above the notch's height up to the north
+edge, which faces the channel. The lane pins on the west edge start 2 um
+above the western deskew stack. The clock pin is at the north end
+of the window.
+
+The 6 um channel is a plain routing channel. The 5 um edge strips hold one
+input buffer per lane bit. Their rows are only 5 um long beside a partition,
+so the top's tap cell step must be checked to give each of them a tap.
+
+Inside a partition the SRAMs stand in stacks of two on the south core edge in
+data-flow order. The two deskew stacks face each other across the lane lock
+and deskew logic, the codeword stack faces the syndrome region, and the
+elastic store stack faces the block decoder. A channel between facing pin
+edges is at least 14 um wide and holds their drivers and capture registers,
+or is narrower and holds no cells. The XOR arrays of the syndrome, key
+equation and Chien units lie above the stacks, with the codeword stack
+between the syndrome and correction logic. The read data and address of
+each SRAM are registered next to its pins.
+
+8.3 Spine
+---------
+
+The PLL is placed at the top centre with its pins on its south edge, an 8 um
+halo free of cells and M1 to M7 blocked over the macro. Its exact position is
+set by the bump lattice (section 9). The APB register file and the PLL
+control sit beside the PLL. The clock mux and root are at the centre, between
+the four partition clock pins, which lie about 50 um away on either side. The
+mapper and the framer output registers, 581 flip-flops, are placed just above
+the notch's top edge beside the lower pair's outputs, and the upper pair's
+streams come down through their pipeline stage.
+
+8.4 Pins and layers
+-------------------
+
+The pin counts of each edge are given in the following table against its
+length and routing layers.
+
+==========================  ======  ==========  ===========  ==============================
+Edge                        Pins    Length      Pitch        Layers (track pitch)
+==========================  ======  ==========  ===========  ==============================
+Partition east window       318     51 um       160 nm       M4 (48 nm)
+Partition west window       132     47 um       356 nm       M4 (48 nm)
+Notch top (framer)          584     100 um      171 nm       M5 (48 nm), M7 (64 nm)
+Top edge, within the spine  104     56 um       540 nm       M5, M7 (beside the PLL)
+Left or right die edge      264     239 um      905 nm       M4, M6
+==========================  ======  ==========  ===========  ==============================
+
+The partition's east window needs a pin about every three and a half M4
+tracks, and the notch edge one about every three and a half M5 tracks, so the
+notch pins are spread over M5 and M7. The top-edge pins are APB, ``ref_clk``, ``pclk``, ``presetn``,
+``test_clk``, ``core_rst_n`` and scan, on both sides of the PLL's keep-out.
+``core_clk_out`` is on the notch's top edge. Partitions route on M1 to M6 and
+the top on M1 to M7. M8 and M9 carry power only.
+
+9. Power grid and IR drop
+=========================
+
+Each partition has M1 and M2 rails, M5 straps that also reach the SRAMs' M4
+pins, and M6 straps that are its supply pins. The top adds rails in the spine,
+M7 straps that join the partitions' M6 pins, and an M8 and M9 mesh fed from
+the chip's bumps.
+
+The bump map is an assumption that chip integration must confirm. The pads are
+16 um, each rail's sites lie on a 40 um square lattice, and the VDD and VSS
+lattices are offset by half a pitch in both directions, so neighbouring VDD
+and VSS sites are 28.3 um apart. Sign-off feeds each rail at its pads, on the
+M9 straps under them, and not over all top straps.
+
+The static drop is divided between the levels as in the following table,
+because the two levels' drops add along the path from bump to cell.
+
+=======================  ==========  ==========  ====================================
+Rail                     Partition   Top         Checked by
+=======================  ==========  ==========  ====================================
+VDD, VSS                 0.5%        2.5%        sign-off ir at each level
+VDD_PLL, VSS_PLL         none        2%          project's PLL rail script
+=======================  ==========  ==========  ====================================
+
+The top's sign-off limit is 2.5% for all nets, so the 2% on the PLL rails
+is checked by the project's own script from sign-off's voltage map. For IR
+the macro power is taken as 2.5 mW for each 128x64, 1.5 mW for each 64x64
+and 6 mW for the PLL, all estimates.
+
+10. PLL
+=======
+
+The PLL (cell ``fct_pll``, instance ``u_pll``) is a black box of 28 x 22 um
+with all pins on its south edge. The project writes its LEF, Liberty and
+Verilog stub. It samples its divider configuration on the reference clock,
+with 150 ps setup and 40 ps hold, and its lock output is asynchronous.
+
+Its keep-out is an 8 um halo free of cells, 44 x 38 um in all, with M1 to M7
+blocked over the macro. It has its own ``VDD_PLL`` and ``VSS_PLL`` pins on
+M8, at core voltage, drawing 6 mW, not strapped to the core grid. At 0.7 V
+the PLL draws 8.6 mA, so 2% (14 mV) allows 1.6 ohm from pad to pin on each
+rail.
+
+A 28 x 22 um macro under a 40 um lattice can have at most one site of a rail
+above it. The PLL is therefore centred between one VDD site and a
+neighbouring VSS site, and those two sites carry ``VDD_PLL`` and
+``VSS_PLL``. Each pad centre then lies 10 um from the PLL's centre in x and
+in y, and each pad reaches at most 18 um from it, inside the keep-out's half
+sizes of 22 and 19 um. The core mesh has a hole over the PLL, its halo and
+both pads, which no core strap enters, and each PLL rail reaches its pins on
+at least three parallel M9 straps.
+
+The reference clock must reach the PLL with a transition of at most 25 ps.
+Its route from the top-edge pin passes around the blocked macro to the south
+edge and is rebuffered next to the PLL's pin. The Liberty view holds the same
+limit.
+
+11. Port budgets
+================
+
+11.1 Top level
+--------------
+
+The top's port budgets are given in the following table. All budgets are
+counted from the mean clock arrival at the registers, and the minimum delays
+are 0 ps. Each port is driven by a BUFx2 and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Mode
+   * - ``client<p>_data``, ``client<p>_valid``
+     - core
+     - 470 ps
+     - none
+     - func
+   * - ``frm_fs``, ``frm_pld``
+     - core
+     - 380 ps
+     - none
+     - func
+   * - ``frm_data``, ``frm_dv``, ``frm_count``, ``frm_count_valid``
+     - core
+     - none
+     - 380 ps
+     - func
+   * - APB (``paddr`` to ``pslverr``)
+     - pclk
+     - 5.0 ns
+     - 5.0 ns
+     - func
+
+11.2 Partition (estimates)
+--------------------------
+
+The partition's budgets are derived from the spine's wire delays, are the
+same for all four instances and are handed off with the views. They are
+closed flat with extracted parasitics of both levels. The figures below are
+estimates at SS with the 5% late derate, from the flow's wire estimate, and
+are derived again from the first placement.
+
+A spine register is taken as up to 250 um from the partition pin it drives or
+captures. Its clock to output into the first wire segment is about 109 ps,
+and the repeated wire about 152 ps, which is 274 ps with the derate. On the
+output side the same wire, 23 ps of setup and about 50 ps that the wire load
+adds to the partition's launching register give 236 ps. The lanes take the
+top's 470 ps and one buffer in the edge strip (about 31 ps). The budgets in
+the following table round these up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Partition ports
+     - Input
+     - Output
+     - Mode
+     - Basis
+   * - ``lane_data``, ``lane_valid``
+     - 500 ps
+     - none
+     - func
+     - 470 + 31 ps
+   * - ``odu_fs``, ``odu_req``, ``cfg_*``, ``core_rst_n``, ``scan_in``
+     - 300 ps
+     - none
+     - func
+     - 274 ps
+   * - ``odu_data``, ``odu_valid``, ``odu_count``, ``sts_*``, ``scan_out``
+     - none
+     - 300 ps
+     - func
+     - 236 ps
+   * - ``scan_en``
+     - 2.0 ns
+     - none
+     - shift
+     - 20% of 10 ns
+   * - ``scan_in``
+     - 6.0 ns
+     - none
+     - shift
+     - 60% of 10 ns
+   * - ``scan_out``
+     - none
+     - 4.0 ns
+     - shift
+     - 40% of 10 ns
+
+The spine budgets leave 611 ps (65% of the period) inside the partition, and
+the lane budget leaves 411 ps, so the lane registers sit at the pins. The
+minimum delays are 0 ps, which gives no credit for the spine's wire, so the
+partition meets hold at its own boundary. The configuration inputs change
+only on an apply but are timed as single-cycle paths, and ``core_rst_n`` is
+spread through a buffer tree within the partition's share.
+
+12. Verification and sign-off
+=============================
+
+The specification and a Python reference model come before the RTL. The
+self-checking testbench drives the top, is written from this specification
+and the interface specification, and tests each partition where it stands.
+Its runs are selected by plusargs, as in the following table.
+
+=========================  ===========================================================
+Run                        Content
+=========================  ===========================================================
+``+test=workload``         all four clients at line rate, every block checked,
+                           prints ``FIGURE client_gbps``
+``+test=errors``           seven and eight symbol errors, marker codewords included
+``+test=skew_290``         290 ns of skew in the worst phase, must align
+``+test=skew_295``         295 ns in the same phase, must raise the deskew fault
+``+test=load_step``        clients stepped between idle and back-to-back frames
+``+test=lock_loss``        lane lock lost for one marker period
+``+test=calendar``         legal and refused slot calendars
+``+test=apb_reset``        APB reset alone in mid-traffic, access right after
+``+test=core_reset``       core reset alone in mid-traffic, access right after
+``+test=pll``              non-default divider, then each reset alone
+=========================  ===========================================================
+
+Unit tests are kept under ``tests/unit/rs``, ``tests/unit/front``,
+``tests/unit/back`` and ``tests/unit/top``. Each level runs ``signoff`` in
+both modes. The project's own scripts cover partition utilization, the SLVT
+share, the PLL rails' drop, the reference clock transition at the PLL, the
+four-cycle latency, flat timing across both levels, the scan shift
+simulation through each chain, the four-state reset simulation and the
+floorplan check.
