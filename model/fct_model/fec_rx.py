@@ -1,0 +1,321 @@
+# ============================================================================
+# fec_rx.py : lane lock, deskew, reinterleave and RS decode
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+from . import bits, rs, words
+from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, DESKEW_CAPACITY, LANES, LANE_CODEWORD_BITS,
+                        LANE_MARKER, LANE_WORD_BITS, MARKER_BITS, MARKER_BLOCKS, MARKER_MATCH_ERRORS,
+                        HUNT_BITS, SYMBOL_BITS, BEAT_SYMBOLS, RESET_LOCK_BAD, RESET_LOCK_GOOD)
+from .fec_tx import message_blocks
+
+ERROR_BLOCK = words.encode_block([words.ERROR] * 4)
+BEAT_BITS = BEAT_SYMBOLS * SYMBOL_BITS
+
+
+# ============================================================================
+# Lane lock
+# ============================================================================
+
+@dataclass
+class Marker:
+    bit: int
+    errors: int
+    good: bool
+    locked: bool
+    hunt: bool = False
+    lost: bool = False
+    rotation: int = 0
+
+    @property
+    def rotated_word(self):
+        return (self.bit - self.rotation) // LANE_WORD_BITS
+
+    @property
+    def offset(self):
+        return (self.bit - self.rotation) % LANE_WORD_BITS
+
+
+def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_LOCK_BAD):
+    """Every marker position that lane lock examines, in order.
+
+    Hunting looks for an exact match of the marker's first 32 bits at any bit
+    position. Each later marker, spacing x 1320 bits on, is matched over all
+    64 bits with at most three bits wrong. After a failed confirmation, or
+    after lock_bad bad markers in a row while locked, hunting resumes after
+    the bits just examined.
+    """
+    marker_bits = bits.from_int(LANE_MARKER[lane], MARKER_BITS)
+    hunt_bits = marker_bits[:HUNT_BITS]
+    period = spacing * LANE_CODEWORD_BITS
+    markers = []
+    start = 0
+    while True:
+        position = stream.find(hunt_bits, start)
+        if position < 0 or position + MARKER_BITS > len(stream):
+            return markers
+        rotation = position % LANE_WORD_BITS
+        errors = bits.distance(stream[position:position + MARKER_BITS], marker_bits)
+        good = 1
+        bad = 0
+        locked = good >= lock_good
+        markers.append(Marker(position, errors, True, locked, hunt=True, rotation=rotation))
+        while True:
+            position += period
+            if position + MARKER_BITS > len(stream):
+                return markers
+            errors = bits.distance(stream[position:position + MARKER_BITS], marker_bits)
+            if errors <= MARKER_MATCH_ERRORS:
+                good += 1
+                bad = 0
+                locked = locked or good >= lock_good
+                markers.append(Marker(position, errors, True, locked, rotation=rotation))
+                continue
+            if locked:
+                bad += 1
+                if bad < lock_bad:
+                    markers.append(Marker(position, errors, False, True, rotation=rotation))
+                    continue
+                markers.append(Marker(position, errors, False, False, lost=True, rotation=rotation))
+            else:
+                markers.append(Marker(position, errors, False, False, rotation=rotation))
+            start = position + MARKER_BITS
+            break
+
+
+# ============================================================================
+# Deskew
+# ============================================================================
+
+@dataclass
+class Segment:
+    start_cycle: int
+    marker_bits: list
+    offsets: list
+    read_cycles: list = field(default_factory=list)
+    end_cycle: int = -1
+    end_reason: str = "end"
+
+    def codewords_read(self):
+        reads = len(self.read_cycles)
+        return min((reads * LANE_WORD_BITS - offset) // LANE_CODEWORD_BITS for offset in self.offsets)
+
+    def codeword_done_cycle(self, n):
+        """Cycle of the lockstep read that completes codeword n on every lane."""
+        last = max((offset + LANE_CODEWORD_BITS * (n + 1) - 1) // LANE_WORD_BITS for offset in self.offsets)
+        return self.read_cycles[last]
+
+
+@dataclass
+class DeskewResult:
+    segments: list
+    faults: list
+    max_occupancy: int
+
+
+def _written_counts(arrivals, cycles):
+    """Received words on a lane by the end of each cycle."""
+    counts = [0] * cycles
+    total = 0
+    index = 0
+    for cycle in range(cycles):
+        while index < len(arrivals) and arrivals[index][0] == cycle:
+            total += 1
+            index += 1
+        counts[cycle] = total
+    return counts
+
+
+def deskew(lane_markers, lane_arrivals, spacing, capacity=DESKEW_CAPACITY, read_latency=3):
+    """Cycle model of marker pairing, lockstep reads and the capacity fault.
+
+    The first marker of a locked lane opens a group and every other lane
+    joins it with its next marker; a lane already in the group ignores its
+    later markers. The group completes when all four lanes have joined within
+    half the marker spacing, counted on the opening lane, and expires
+    otherwise. A lane holds every word from its marker word on until it is
+    read. A fault is raised when a write would make a lane hold more than
+    capacity words, while reading or in a group that then completes; the
+    lanes then pair again on later markers.
+    """
+    cycles = max(arrival[-1][0] for arrival in lane_arrivals if arrival) + 1
+    written = [_written_counts(arrival, cycles) for arrival in lane_arrivals]
+    half_spacing = spacing * LANE_CODEWORD_BITS // 2
+
+    def first_word(marker):
+        # a rotated word is complete one received word later when rotation is nonzero
+        return marker.rotated_word + (1 if marker.rotation else 0)
+
+    def held(lane, marker, cycle):
+        return max(0, written[lane][cycle] - first_word(marker))
+
+    arriving = {}
+    lost_at = {}
+    for lane in range(LANES):
+        for marker in lane_markers[lane]:
+            if marker.locked and first_word(marker) < len(lane_arrivals[lane]):
+                cycle = lane_arrivals[lane][first_word(marker)][0]
+                arriving.setdefault(cycle, []).append((lane, marker))
+            if marker.lost:
+                last_word = (marker.bit + MARKER_BITS - 1) // LANE_WORD_BITS
+                lost_at.setdefault(lane_arrivals[lane][last_word][0], []).append(lane)
+
+    segments = []
+    faults = []
+    max_occupancy = 0
+    segment = None
+    marks = [None] * LANES
+    opener = None
+    overflow = False
+    reads = 0
+    read_start = 0
+
+    for cycle in range(cycles):
+        lost = lost_at.get(cycle, [])
+        if segment is not None:
+            if lost:
+                segment.end_cycle = cycle
+                segment.end_reason = "lock_lost"
+                segment = None
+                marks = [None] * LANES
+                opener = None
+                continue
+            occupancy = [held(lane, marks[lane], cycle) - reads for lane in range(LANES)]
+            max_occupancy = max(max_occupancy, max(occupancy))
+            if max(occupancy) > capacity:
+                faults.append(cycle)
+                segment.end_cycle = cycle
+                segment.end_reason = "fault"
+                segment = None
+                marks = [None] * LANES
+                opener = None
+                overflow = False
+            elif cycle >= read_start and min(occupancy) >= 1:
+                reads += 1
+                segment.read_cycles.append(cycle)
+            continue
+
+        if any(marks[lane] is not None for lane in lost):
+            marks = [None] * LANES
+            opener = None
+            overflow = False
+        for lane, marker in sorted(arriving.get(cycle, []), key=lambda item: item[0]):
+            if marks[lane] is None:
+                marks[lane] = marker
+                if opener is None:
+                    opener = lane
+        if opener is None:
+            continue
+
+        counts = [held(lane, marks[lane], cycle) for lane in range(LANES) if marks[lane] is not None]
+        max_occupancy = max(max_occupancy, max(counts))
+        overflow = overflow or max(counts) > capacity
+        complete = all(mark is not None for mark in marks)
+        expired = held(opener, marks[opener], cycle) * LANE_WORD_BITS >= half_spacing
+        if expired or (complete and overflow):
+            if complete and not expired:
+                faults.append(cycle)
+            marks = [None] * LANES
+            opener = None
+            overflow = False
+        elif complete:
+            segment = Segment(cycle, [m.bit for m in marks], [m.offset for m in marks])
+            segments.append(segment)
+            reads = 0
+            read_start = cycle + read_latency
+
+    if segment is not None:
+        segment.end_cycle = cycles
+    return DeskewResult(segments, faults, max_occupancy)
+
+
+# ============================================================================
+# Reinterleave and decode
+# ============================================================================
+
+@dataclass
+class RxCodeword:
+    segment: int
+    number: int
+    marker: bool
+    lane_bits: list
+    received: list
+    corrected: list
+    errors: list
+    uncorrectable: bool
+    done_cycle: int
+
+
+@dataclass
+class RxBlock:
+    cycle: int
+    bits: str
+    codeword: int
+    error: bool
+
+
+def reinterleave(streams, lane_starts):
+    """528 symbols of the codeword whose lane segments start at lane_starts."""
+    symbols = [0] * (LANES * LANE_CODEWORD_BITS // SYMBOL_BITS)
+    for lane in range(LANES):
+        lane_bits = streams[lane][lane_starts[lane]:lane_starts[lane] + LANE_CODEWORD_BITS]
+        symbols[lane::LANES] = bits.to_symbols(lane_bits)
+    return symbols
+
+
+def codeword_blocks(codeword):
+    """Data blocks a decoded codeword delivers."""
+    if codeword.uncorrectable:
+        count = BLOCKS_PER_CODEWORD - (MARKER_BLOCKS if codeword.marker else 0)
+        return [ERROR_BLOCK] * count
+    return message_blocks(codeword.corrected, codeword.marker)
+
+
+def block_delay(index, marker):
+    """Beats from a codeword's first corrected beat to the beat ending a block."""
+    first = MARKER_BLOCKS if marker else 0
+    return ((first + index + 1) * BLOCK_BITS - 1) // BEAT_BITS
+
+
+@dataclass
+class RxResult:
+    streams: list
+    lane_markers: list
+    deskew: DeskewResult
+    codewords: list
+    blocks: list
+
+    def counters(self):
+        corrected = sum(1 for c in self.codewords if c.errors and not c.uncorrectable)
+        return {
+            "cw_corrected":      corrected,
+            "cw_uncorrectable":  sum(1 for c in self.codewords if c.uncorrectable),
+            "symbols_corrected": sum(len(c.errors) for c in self.codewords if not c.uncorrectable),
+            "lock_lost":         sum(1 for markers in self.lane_markers for m in markers if m.lost),
+            "deskew_faults":     len(self.deskew.faults),
+        }
+
+
+def receive(stimulus, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_LOCK_BAD,
+            capacity=DESKEW_CAPACITY, read_latency=3, decode_latency=115):
+    """Recover codewords and 257b blocks from a port's lane words."""
+    streams = [bits.from_words([word for _, word in arrivals], LANE_WORD_BITS)
+               for arrivals in stimulus.lane_words]
+    lane_markers = [lane_lock(lane, streams[lane], spacing, lock_good, lock_bad) for lane in range(LANES)]
+    aligned = deskew(lane_markers, stimulus.lane_words, spacing, capacity, read_latency)
+
+    codewords = []
+    blocks = []
+    for segment_index, segment in enumerate(aligned.segments):
+        for n in range(segment.codewords_read()):
+            starts = [start + LANE_CODEWORD_BITS * n for start in segment.marker_bits]
+            received = reinterleave(streams, starts)
+            corrected, errors, uncorrectable = rs.decode(received)
+            codeword = RxCodeword(segment_index, n, n % spacing == 0, starts, received, list(corrected),
+                                  list(errors), bool(uncorrectable), segment.codeword_done_cycle(n))
+            codewords.append(codeword)
+            for i, block in enumerate(codeword_blocks(codeword)):
+                cycle = codeword.done_cycle + decode_latency + block_delay(i, codeword.marker)
+                blocks.append(RxBlock(cycle, block, len(codewords) - 1, codeword.uncorrectable))
+    return RxResult(streams, lane_markers, aligned, codewords, blocks)

@@ -1,0 +1,210 @@
+# ============================================================================
+# framer.py : tributary slot calendar, GMP and framer words
+# ============================================================================
+
+from dataclasses import dataclass
+
+from .constants import QUARTERS, SLOTS
+
+PORTS = 4
+
+
+# ============================================================================
+# Calendar
+# ============================================================================
+
+# A calendar is a list of 100 entries, each a port number or None (disabled).
+
+def calendar_faults(calendar):
+    """Groups of slots 4g..4g+3 in which one port owns two enabled slots."""
+    if len(calendar) != SLOTS:
+        raise ValueError("a calendar has %d slots" % SLOTS)
+    faults = []
+    for group in range(SLOTS // QUARTERS):
+        owners = [port for port in calendar[QUARTERS * group:QUARTERS * (group + 1)] if port is not None]
+        if len(owners) != len(set(owners)):
+            faults.append(group)
+    return faults
+
+
+def calendar_legal(calendar):
+    return not calendar_faults(calendar)
+
+
+def interleaved_calendar(slots_per_port, ports=range(PORTS)):
+    """Slot 4g+q to port q for the first slots_per_port groups: always legal."""
+    calendar = [None] * SLOTS
+    for group in range(slots_per_port):
+        for port in ports:
+            calendar[QUARTERS * group + port] = port
+    return calendar
+
+
+def contiguous_calendar(slots_per_port, ports=range(PORTS)):
+    """Each port a run of consecutive slots: breaks the rule."""
+    calendar = [None] * SLOTS
+    slot = 0
+    for port in ports:
+        for _ in range(slots_per_port):
+            calendar[slot] = port
+            slot += 1
+    return calendar
+
+
+def slot_of(payload_word, quarter):
+    return (QUARTERS * payload_word + quarter) % SLOTS
+
+
+def calendar_from_registers(values):
+    """Calendar from the 13 CAL_r register values."""
+    calendar = []
+    for slot in range(SLOTS):
+        nibble = (values[slot // 8] >> (4 * (slot % 8))) & 0xF
+        calendar.append(nibble & 0x3 if nibble & 0x8 else None)
+    return calendar
+
+
+def calendar_to_registers(calendar):
+    values = [0] * 13
+    for slot, port in enumerate(calendar):
+        if port is not None:
+            values[slot // 8] |= (0x8 | port) << (4 * (slot % 8))
+    return values
+
+
+# ============================================================================
+# Tributary slot mapper
+# ============================================================================
+
+@dataclass
+class FramerWord:
+    fs: bool
+    pld: bool
+    quarters: list
+    dv: int
+    count_valid: bool
+    counts: list
+
+    @property
+    def data(self):
+        return sum(q << (128 * i) for i, q in enumerate(self.quarters))
+
+    @property
+    def count_bus(self):
+        return sum((c & 0x3FFF) << (16 * p) for p, c in enumerate(self.counts))
+
+
+class TsMapper:
+    """Fills the four quarters of each payload word from the owning ports.
+
+    For each port, P is the number of opportunities it had in the previous
+    frame and C the count it reported at the previous frame start, clipped to
+    P. Opportunity i of a frame (i < P) carries data when the accumulator,
+    cleared at frame start, reaches P after adding C. The first frame, and
+    the first frame that starts after a calendar change, is all stuff.
+    """
+
+    def __init__(self, calendar):
+        self.calendar = list(calendar)
+        self.frame_calendar = None
+        self.previous_calendar = None
+        self.previous_opportunities = None
+        self.latched_counts = [0] * PORTS
+        self.period = [None] * PORTS
+        self.count = [0] * PORTS
+        self.accumulator = [0] * PORTS
+        self.opportunity = [0] * PORTS
+        self.payload_word = 0
+        self.in_frame = False
+        self.changed = False
+        self.owned = [0] * PORTS
+
+    def set_calendar(self, calendar, immediate=False):
+        """A new calendar from the next frame start, or from the next word
+        when immediate (the rest of this frame then uses it with this frame's
+        P and C)."""
+        if list(calendar) == self.calendar:
+            return
+        self.calendar = list(calendar)
+        self.changed = True
+        if immediate and self.in_frame:
+            self.frame_calendar = list(calendar)
+
+    def frame_start(self, reported_counts):
+        if self.in_frame and not self.changed:
+            self.previous_opportunities = list(self.opportunity)
+        else:
+            self.previous_opportunities = None
+        self.changed = False
+        self.frame_calendar = list(self.calendar)
+        for port in range(PORTS):
+            if self.previous_opportunities is None:
+                self.period[port] = None
+                self.count[port] = 0
+            else:
+                self.period[port] = self.previous_opportunities[port]
+                self.count[port] = min(self.latched_counts[port], self.period[port])
+        self.latched_counts = list(reported_counts or [0] * PORTS)
+        self.accumulator = [0] * PORTS
+        self.opportunity = [0] * PORTS
+        self.payload_word = 0
+        self.in_frame = True
+
+    def word(self, fs, pld, ports, reported_counts=None):
+        """One framer word. ports[p].request() supplies port p's data."""
+        if fs:
+            self.frame_start(reported_counts)
+        quarters = [0] * QUARTERS
+        dv = 0
+        if pld and self.in_frame:
+            for quarter in range(QUARTERS):
+                port = self.frame_calendar[slot_of(self.payload_word, quarter)]
+                if port is None:
+                    continue
+                self.owned[port] += 1
+                index = self.opportunity[port]
+                self.opportunity[port] += 1
+                period = self.period[port]
+                if period is None or index >= period:
+                    continue
+                self.accumulator[port] += self.count[port]
+                if self.accumulator[port] < period:
+                    continue
+                self.accumulator[port] -= period
+                data, valid = ports[port].request()
+                quarters[quarter] = data
+                dv |= int(valid) << quarter
+            self.payload_word += 1
+        return FramerWord(fs, pld, quarters, dv, fs, list(self.count))
+
+
+# ============================================================================
+# Demapper
+# ============================================================================
+
+def demap(framer_words, calendar, changes=()):
+    """Each port's quarters as (data, dv) in order, from a framer word list.
+
+    changes holds (word index, calendar) pairs: the calendar in force from
+    that framer word on.
+    """
+    switch = dict(changes)
+    active = calendar
+    streams = [[] for _ in range(PORTS)]
+    started = False
+    payload_word = 0
+    for index, word in enumerate(framer_words):
+        active = switch.get(index, active)
+        if word.fs:
+            started = True
+            payload_word = 0
+        if not started or not word.pld:
+            continue
+        for quarter in range(QUARTERS):
+            port = active[slot_of(payload_word, quarter)]
+            if port is not None:
+                streams[port].append((word.quarters[quarter], bool((word.dv >> quarter) & 1)))
+            elif word.quarters[quarter] or (word.dv >> quarter) & 1:
+                raise ValueError("unowned quarter carries data in framer word %d" % index)
+        payload_word += 1
+    return streams

@@ -1,0 +1,162 @@
+# ============================================================================
+# test_framer.py : slot calendar, slot order and GMP
+# ============================================================================
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from fct_model import framer                               # noqa: E402
+from fct_model.system import framer_timing                 # noqa: E402
+
+
+class TaggedPort:
+
+    def __init__(self, port):
+        self.port = port
+        self.sent = 0
+
+    def request(self):
+        self.sent += 1
+        return (self.port << 32) | self.sent, True
+
+
+def run(calendar, counts, frames, frame_length=27, overhead=2, changes=(), immediate=False):
+    ports = [TaggedPort(p) for p in range(4)]
+    mapper = framer.TsMapper(calendar)
+    changes = dict(changes)
+    out = []
+    for cycle, (fs, pld) in enumerate(framer_timing(frames * frame_length, frame_length, overhead)):
+        if cycle in changes:
+            mapper.set_calendar(changes[cycle], immediate)
+        out.append(mapper.word(fs, pld, ports, counts if fs else None))
+    return out, ports
+
+
+def frames_of(out):
+    frames = []
+    for word in out:
+        if word.fs:
+            frames.append([])
+        frames[-1].append(word)
+    return frames
+
+
+class Calendar(unittest.TestCase):
+
+    def test_rule(self):
+        self.assertTrue(framer.calendar_legal(framer.interleaved_calendar(25)))
+        self.assertEqual(framer.calendar_faults(framer.contiguous_calendar(21))[:3], [0, 1, 2])
+        calendar = [None] * 100
+        calendar[3] = 2
+        calendar[4] = 2
+        self.assertTrue(framer.calendar_legal(calendar))
+        calendar[7] = 2
+        self.assertEqual(framer.calendar_faults(calendar), [1])
+        calendar[7] = None
+        calendar[99] = 1
+        calendar[96] = 1
+        self.assertEqual(framer.calendar_faults(calendar), [24])
+
+    def test_register_layout(self):
+        calendar = framer.interleaved_calendar(21)
+        values = framer.calendar_to_registers(calendar)
+        self.assertEqual(values[0], 0xBA98BA98)
+        self.assertEqual(values[12], 0)
+        self.assertEqual(framer.calendar_from_registers(values), calendar)
+
+
+class SlotOrder(unittest.TestCase):
+
+    def test_quarters_follow_slot_order(self):
+        # a legal calendar that is not the plain interleave
+        calendar = [None] * 100
+        for group in range(25):
+            for quarter in range(4):
+                calendar[4 * group + quarter] = (quarter + group) % 4 if group % 5 else None
+        counts = [100] * 4
+        out, _ = run(calendar, counts, 4, frame_length=60, overhead=3)
+        frames = frames_of(out)
+        for frame in frames[2:]:
+            payload = [w for w in frame if w.pld]
+            self.assertTrue(all(w.quarters == [0] * 4 and w.dv == 0 for w in frame if not w.pld))
+            for k, word in enumerate(payload):
+                for quarter in range(4):
+                    owner = calendar[(4 * k + quarter) % 100]
+                    if owner is None:
+                        self.assertEqual((word.quarters[quarter], word.dv >> quarter & 1), (0, 0))
+                    else:
+                        self.assertEqual(word.quarters[quarter] >> 32, owner)
+                        self.assertEqual(word.dv >> quarter & 1, 1)
+
+    def test_demap_recovers_port_order(self):
+        calendar = framer.interleaved_calendar(24)
+        out, ports = run(calendar, [20, 24, 0, 7], 6)
+        streams = framer.demap(out, calendar)
+        for port in range(4):
+            data = [value & 0xFFFFFFFF for value, valid in streams[port] if valid]
+            self.assertEqual(data, list(range(1, ports[port].sent + 1)))
+
+
+class Gmp(unittest.TestCase):
+
+    def test_sigma_delta_spreads_count(self):
+        calendar = framer.interleaved_calendar(24)
+        out, _ = run(calendar, [17, 24, 0, 30], 5)
+        frames = frames_of(out)
+        self.assertEqual(frames[0][0].counts, [0, 0, 0, 0])
+        self.assertTrue(all(w.dv == 0 for w in frames[0]))
+        for frame in frames[1:]:
+            self.assertEqual(frame[0].counts, [17, 24, 0, 24])
+            self.assertTrue(frame[0].count_valid)
+            self.assertFalse(any(w.count_valid for w in frame[1:]))
+            pattern = [w.dv & 1 for w in frame if w.pld][:24]
+            expected = [int((i + 1) * 17 // 24 > i * 17 // 24) for i in range(24)]
+            self.assertEqual(pattern, expected)
+            self.assertEqual(sum(bin(w.dv & 2).count("1") for w in frame), 24)
+            self.assertEqual(sum(w.dv >> 2 & 1 for w in frame), 0)
+        self.assertEqual(frames[1][0].count_bus, (24 << 48) | (24 << 16) | 17)
+
+    def test_period_from_previous_frame(self):
+        calendar = framer.interleaved_calendar(24)
+        out, _ = run(calendar, [30] * 4, 3, frame_length=20, overhead=2)
+        frames = frames_of(out)
+        # 18 payload words reach slot 71: 18 opportunities per port per frame
+        self.assertEqual(frames[1][0].counts, [18] * 4)
+
+    def test_calendar_change_gives_stuff_frame(self):
+        first = framer.interleaved_calendar(24)
+        second = framer.interleaved_calendar(20)
+        out, _ = run(first, [10] * 4, 5, changes=[(60, second)])
+        frames = frames_of(out)
+        self.assertEqual(frames[2][0].counts, [10] * 4)
+        self.assertEqual(frames[3][0].counts, [0] * 4)
+        self.assertTrue(all(w.dv == 0 for w in frames[3]))
+        self.assertEqual(frames[4][0].counts, [10] * 4)
+        self.assertEqual(sum(bin(w.dv).count("1") for w in frames[4]), 40)
+
+    def test_immediate_calendar_change(self):
+        first = framer.interleaved_calendar(24)
+        second = [None] * 100
+        for group in range(25):
+            second[4 * group + 3 - group % 4] = 0
+        out, ports = run(first, [24] * 4, 5, changes=[(60, second)], immediate=True)
+        frames = frames_of(out)
+        self.assertEqual([w.quarters[0] >> 32 for w in out[56:60] if w.dv & 1], [0] * 4)
+        self.assertTrue(all(q >> 32 == 0 for w in out[60:81] for q in w.quarters))
+        self.assertTrue(any(w.dv for w in out[60:81]))
+        self.assertTrue(all(w.dv == 0 for w in frames[3]))
+        self.assertEqual(frames[4][0].counts, [24, 0, 0, 0])
+
+        streams = framer.demap(out, first, changes=[(60, second)])
+        data = [value & 0xFFFFFFFF for value, valid in streams[0] if valid]
+        self.assertEqual(data, list(range(1, ports[0].sent + 1)))
+        self.assertEqual([len(s) for s in streams[1:]], [48 + 4] * 3)
+        with self.assertRaises(ValueError):
+            framer.demap(out, first)
+
+
+if __name__ == "__main__":
+    unittest.main()

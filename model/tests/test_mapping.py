@@ -1,0 +1,197 @@
+# ============================================================================
+# test_mapping.py : fill editing, elastic store and data count
+# ============================================================================
+
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from fct_model import mapping, words                          # noqa: E402
+from fct_model.constants import REPLACEMENT_WORD, TYPE_EOF, TYPE_OS, TYPE_SOF   # noqa: E402
+
+F = words.FILL
+
+
+def sof(n=0):
+    return words.control(TYPE_SOF, n)
+
+
+def eof(n=0):
+    return words.control(TYPE_EOF, n)
+
+
+def d(n):
+    return words.data(n)
+
+
+def run_decoder(stream, fill, low=16, high=48):
+    decoder = mapping.BlockDecoder(low, high)
+    out = []
+    for i in range(0, len(stream), 4):
+        for block in decoder.push(words.encode_block(stream[i:i + 4]), fill):
+            out.extend(words.decode_block(block))
+    return decoder, out
+
+
+def non_fill_positions(stream):
+    return [(i % 4, w) for i, w in enumerate(stream) if not words.is_fill(w)]
+
+
+class FillEditing(unittest.TestCase):
+
+    stream = ([F, F, F, sof(1), d(1), d(2), d(3), eof(1)] + [F] * 10 +
+              [words.control(TYPE_OS, 9), F, F, F, F, F, sof(2), d(4), F, F, F, F, F, eof(2)] +
+              [F] * 12)
+
+    def test_no_edit_between_marks(self):
+        decoder, out = run_decoder(self.stream, 32)
+        # the decoder holds up to three words to find groups of four
+        self.assertEqual(out, self.stream[:len(out)])
+        self.assertEqual(len(self.stream) - len(out), 4)
+        self.assertEqual((decoder.deleted, decoder.inserted), (0, 0))
+
+    def test_delete_above_high_mark(self):
+        decoder, out = run_decoder(self.stream, 49)
+        self.assertGreater(decoder.deleted, 0)
+        self.assertEqual(decoder.inserted, 0)
+        self.assertEqual(non_fill_positions(out), non_fill_positions(self.stream)[:len(non_fill_positions(out))])
+        self.assertEqual(len(non_fill_positions(out)), len(non_fill_positions(self.stream)))
+
+        # the five FILL words inside the second frame survive
+        inside = out[out.index(sof(2)):out.index(eof(2)) + 1]
+        self.assertEqual(inside, [sof(2), d(4)] + [F] * 5 + [eof(2)])
+
+    def test_at_most_one_group_per_block(self):
+        stream = [eof()] + [F] * 31
+        decoder, out = run_decoder(stream, 60)
+        self.assertEqual(decoder.deleted, 7)
+        self.assertEqual(out + decoder.edited + decoder.pending, [eof()] + [F] * 3)
+
+    def test_insert_below_low_mark(self):
+        decoder, out = run_decoder(self.stream, 10)
+        self.assertGreater(decoder.inserted, 0)
+        self.assertEqual(decoder.deleted, 0)
+        self.assertEqual(len(out) % 4, 0)
+        self.assertEqual(non_fill_positions(out), non_fill_positions(self.stream))
+        inside = out[out.index(sof(2)):out.index(eof(2)) + 1]
+        self.assertEqual(inside, [sof(2), d(4)] + [F] * 5 + [eof(2)])
+
+    def test_insertion_follows_a_fill_word(self):
+        stream = [sof(), d(1), d(2), eof(), d(3), words.control(TYPE_OS, 1), F, d(5)] + [d(6)] * 8
+        decoder, out = run_decoder(stream, 0)
+        self.assertEqual(decoder.inserted, 1)
+        self.assertEqual(out, stream[:7] + [F] * 4 + stream[7:12])
+
+
+    def test_one_insertion_per_codeword(self):
+        stream = [eof()] + [F] * 79
+        decoder = mapping.BlockDecoder()
+        out = []
+        for i in range(0, 80, 4):
+            block = words.encode_block(stream[i:i + 4])
+            for edited in decoder.push(block, 0, codeword_start=(i % 40 == 0)):
+                out.extend(words.decode_block(edited))
+        self.assertEqual(decoder.inserted, 2)
+        self.assertEqual(len(out) + len(decoder.pending) + len(decoder.edited), 88)
+
+    def test_insertion_after_last_fill_of_block(self):
+        stream = [F, F, sof(), d(1)] + [d(2)] * 8
+        decoder, out = run_decoder(stream, 0)
+        self.assertEqual(out[:8], [F, F, F, F, F, F, sof(), d(1)])
+
+
+class Store(unittest.TestCase):
+
+    def blocks(self, count, seed=1):
+        rng = random.Random(seed)
+        return [format(rng.getrandbits(257), "0257b") for _ in range(count)]
+
+    def test_packing_lsb_first(self):
+        store = mapping.GmpMapper()
+        store.set_client_ok(True)
+        blocks = self.blocks(10)
+        for block in blocks:
+            self.assertTrue(store.write_block(block))
+        self.assertEqual(store.fill, 10 * 257 // 128)
+        out = []
+        while store.fill:
+            value, valid = store.request()
+            self.assertTrue(valid)
+            out.append(value)
+        self.assertEqual(out[0] & 1, int(blocks[0][0]))
+        self.assertEqual((out[0] >> 127) & 1, int(blocks[0][127]))
+        self.assertEqual(mapping.stream_words(out), blocks[:len(mapping.stream_words(out))])
+        self.assertEqual(len(mapping.stream_words(out)), 9)
+
+    def test_count_rule(self):
+        store = mapping.GmpMapper(low=16, high=48)
+        store.set_client_ok(True)
+        for block in self.blocks(14):
+            store.write_block(block)
+        self.assertEqual(store.fill, 28)
+        self.assertEqual(store.frame_start(), 28 - 1)
+        for block in self.blocks(3):
+            store.write_block(block)
+        self.assertEqual(store.fill, 34)
+        self.assertEqual(store.frame_start(), 6 + 1)
+
+        store = mapping.GmpMapper(low=16, high=48)
+        store.set_client_ok(True)
+        for block in self.blocks(12):
+            store.write_block(block)
+        store.request()
+        self.assertEqual(store.fill, 23)
+        store = mapping.GmpMapper(low=17, high=48)
+        self.assertEqual(store.frame_start(), 0)
+
+    def test_adjustment_at_half_marks(self):
+        store = mapping.GmpMapper(low=16, high=48)
+        store.store.extend([0] * 32)
+        self.assertEqual(store.adjustment(), 0)
+
+        # the middle is rounded down: (17 + 48) / 2 = 32
+        store = mapping.GmpMapper(low=17, high=48)
+        store.store.extend([0] * 31)
+        self.assertEqual(store.adjustment(), -1)
+        store.store.append(0)
+        self.assertEqual(store.adjustment(), 0)
+        store.store.append(0)
+        self.assertEqual(store.adjustment(), 1)
+
+    def test_overflow_drops_whole_block(self):
+        store = mapping.GmpMapper()
+        store.set_client_ok(True)
+        blocks = self.blocks(40)
+        accepted = [block for block in blocks if store.write_block(block)]
+        self.assertTrue(store.events >> mapping.EVENT_OVERFLOW & 1)
+        self.assertLessEqual(store.fill, 64)
+        self.assertEqual(store.dropped_blocks, 40 - len(accepted))
+        out = [store.request()[0] for _ in range(store.fill)]
+        self.assertEqual(mapping.stream_words(out), accepted[:len(mapping.stream_words(out))])
+
+    def test_underflow_and_client_loss(self):
+        store = mapping.GmpMapper()
+        self.assertEqual(store.request(), (REPLACEMENT_WORD, False))
+        self.assertEqual(store.events, 0)
+        self.assertFalse(store.write_block(self.blocks(1)[0]))
+
+        store.set_client_ok(True)
+        self.assertEqual(store.request(), (REPLACEMENT_WORD, False))
+        self.assertEqual(store.events, 1 << mapping.EVENT_UNDERFLOW)
+
+        for block in self.blocks(3):
+            store.write_block(block)
+        self.assertEqual(store.fill, 6)
+        store.set_client_ok(False)
+        self.assertEqual((store.fill, store.partial), (0, ""))
+        store.set_client_ok(True)
+        block = self.blocks(1, seed=5)[0]
+        store.write_block(block)
+        self.assertEqual(store.request()[0], int(block[:128][::-1], 2))
+
+
+if __name__ == "__main__":
+    unittest.main()
