@@ -32,12 +32,13 @@ package fct_pkg;
   // GF(2^10), x^10 + x^3 + 1
   localparam logic [10:0] GF_POLY  = 11'h409;
 
-  // Alignment marker of each FEC lane, bit 0 first on the line
-  localparam logic [63:0] LANE_MARKER [LANES] = '{
-    64'h00DE973E_002168C1,
-    64'h00718E62_008E719D,
+  // Alignment marker of each FEC lane, bit 0 first on the line; lane k is
+  // LANE_MARKERS[64k +: 64], a flat vector because Icarus rejects array constants
+  localparam logic [255:0] LANE_MARKERS = {
+    64'h00846AB2_007B954D,
     64'h0017B4A6_00E84B59,
-    64'h00846AB2_007B954D
+    64'h00718E62_008E719D,
+    64'h00DE973E_002168C1
   };
 
   localparam int MARKER_MATCH_ERRORS = 3;
