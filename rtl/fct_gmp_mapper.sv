@@ -1,0 +1,423 @@
+// ============================================================================
+// fct_gmp_mapper.sv : elastic store, data count and ODUflex word requests
+// ============================================================================
+
+module fct_gmp_mapper
+  import fct_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic [BLOCK_BITS-1:0]  blk_data,
+  input  logic                   blk_valid,
+  input  logic                   client_ok,
+  input  logic [5:0]             cfg_store_low,
+  input  logic [5:0]             cfg_store_high,
+
+  input  logic                   odu_fs,
+  input  logic                   odu_req,
+  output logic [127:0]           odu_data,
+  output logic                   odu_valid,
+  output logic [COUNT_WIDTH-1:0] odu_count,
+
+  output logic [6:0]             store_fill,
+  output logic                   underflow,
+  output logic                   overflow
+);
+
+  localparam int WORD_BITS  = 128;
+  localparam int CHUNK_BITS = BLOCK_BITS - WORD_BITS;
+  localparam int LAST_SHIFT = WORD_BITS - 1;
+
+  localparam logic [COUNT_WIDTH-1:0] COUNT_MAX = '1;
+
+  // ==========================================================================
+  // Block queue
+  // ==========================================================================
+
+  logic [1:0][BLOCK_BITS-1:0] queue_data;
+  logic [1:0]                 queue_valid;
+  logic                       queue_write;
+  logic                       queue_read;
+  logic [1:0]                 queue_load;
+  logic [1:0]                 queue_gated_clk;
+  logic                       queue_full;
+  logic                       queue_drop;
+  logic                       queue_write_slot;
+  logic                       queue_read_slot;
+
+  logic [BLOCK_BITS-1:0]      current;
+  logic                       current_valid;
+  logic [1:0]                 current_step;
+  logic                       current_done;
+  logic                       current_gated_clk;
+
+  // Two queued blocks and the one being packed cover an insertion's extra
+  // block arriving between two regular blocks (three blocks in three cycles)
+  assign queue_read  = queue_valid[queue_read_slot] & (!current_valid | current_done);
+  assign queue_full  = queue_valid[queue_write_slot]
+                     & !(queue_read & (queue_read_slot == queue_write_slot));
+  assign queue_write = blk_valid & client_ok & !queue_full;
+  assign queue_drop  = blk_valid & client_ok & queue_full;
+
+  for (genvar k = 0; k < 2; k++) begin : g_queue
+    assign queue_load[k] = queue_write & (queue_write_slot == 1'(k));
+
+    fct_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_gated_clk[k])
+    );
+
+    logic [BLOCK_BITS-1:0] entry;
+
+    always_ff @(posedge queue_gated_clk[k]) begin
+      entry <= blk_data;
+    end
+
+    assign queue_data[k] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | !client_ok) begin
+      queue_valid      <= 2'b00;
+      queue_write_slot <= 1'b0;
+      queue_read_slot  <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (queue_load[k]) begin
+          queue_valid[k] <= 1'b1;
+        end else if (queue_read & (queue_read_slot == 1'(k))) begin
+          queue_valid[k] <= 1'b0;
+        end
+      end
+      if (queue_write) begin
+        queue_write_slot <= !queue_write_slot;
+      end
+      if (queue_read) begin
+        queue_read_slot <= !queue_read_slot;
+      end
+    end
+  end
+
+  fct_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (queue_read),
+    .test_enable (scan_en),
+    .gated_clk   (current_gated_clk)
+  );
+
+  always_ff @(posedge current_gated_clk) begin
+    current <= queue_data[queue_read_slot];
+  end
+
+  // ==========================================================================
+  // Packing into store words
+  // ==========================================================================
+
+  logic [6:0]              bit_offset;
+  logic                    last_offset;
+  logic [WORD_BITS-1:0]    pending;
+  logic [CHUNK_BITS-1:0]   chunk;
+  logic [2*WORD_BITS-1:0]  chunk_placed;
+  logic                    room;
+  logic                    block_drop;
+  logic                    pack_write;
+  logic [WORD_BITS-1:0]    pack_word;
+  logic                    pending_gated_clk;
+
+  logic [6:0]              fill;
+  logic                    stored_any;
+  logic                    write_enable;
+  logic                    read_enable;
+  logic [5:0]              write_pointer;
+  logic [5:0]              read_pointer;
+
+  // The fill counts entries at the store pins. The decisions add the write
+  // and the read already registered at the pins, which keeps the count off
+  // their paths. With a read registered the fill is at least one.
+  assign stored_any = write_enable | (read_enable ? (|fill[6:1]) : (|fill));
+
+  // Block n after a restart starts at bit n mod 128 of a word, so it
+  // completes two words, or three when it starts at bit 127. It is taken
+  // when the fill, plus the write and less the read at the pins, leaves
+  // room for all of them.
+  always_comb begin
+    case ({last_offset, write_enable, read_enable})
+      3'b001:  room = fill <= 7'(STORE_ENTRIES - 1);
+      3'b000,
+      3'b011,
+      3'b101:  room = fill <= 7'(STORE_ENTRIES - 2);
+      3'b110:  room = fill <= 7'(STORE_ENTRIES - 4);
+      default: room = fill <= 7'(STORE_ENTRIES - 3);
+    endcase
+  end
+
+  assign chunk        = (current_step == 2'd0) ? {1'b0, current[WORD_BITS-1:0]}
+                                               : current[BLOCK_BITS-1:WORD_BITS];
+  assign chunk_placed = {{(2*WORD_BITS-CHUNK_BITS){1'b0}}, chunk} << bit_offset;
+
+  assign block_drop   = current_valid & (current_step == 2'd0) & !room;
+  assign pack_write   = current_valid & !block_drop;
+  assign pack_word    = (current_step == 2'd2) ? pending
+                                               : chunk_placed[WORD_BITS-1:0] | pending;
+  // A refused block still takes its cycle, which keeps the store decisions
+  // off the queue path
+  assign current_done = (current_valid & (current_step == 2'd1) & !last_offset)
+                      | (current_valid & (current_step == 2'd2));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | !client_ok) begin
+      current_valid <= 1'b0;
+      current_step  <= 2'd0;
+      bit_offset    <= 7'd0;
+      last_offset   <= 1'b0;
+    end else begin
+      if (queue_read) begin
+        current_valid <= 1'b1;
+        current_step  <= 2'd0;
+      end else if (current_done | block_drop) begin
+        current_valid <= 1'b0;
+      end else if (current_valid) begin
+        current_step <= current_step + 2'd1;
+      end
+      if (current_valid & (current_step == 2'd1) & !last_offset) begin
+        bit_offset  <= bit_offset + 7'd1;
+        last_offset <= bit_offset == 7'(LAST_SHIFT - 1);
+      end else if (current_valid & (current_step == 2'd2)) begin
+        bit_offset  <= 7'd0;
+        last_offset <= 1'b0;
+      end
+    end
+  end
+
+  fct_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pack_write | !rst_n | !client_ok),
+    .test_enable (scan_en),
+    .gated_clk   (pending_gated_clk)
+  );
+
+  always_ff @(posedge pending_gated_clk) begin
+    if (!rst_n | !client_ok | (current_step == 2'd2)) begin
+      pending <= '0;
+    end else begin
+      pending <= chunk_placed[2*WORD_BITS-1:WORD_BITS];
+    end
+  end
+
+  // ==========================================================================
+  // Elastic store
+  // ==========================================================================
+
+  logic [5:0]           write_address;
+  logic [WORD_BITS-1:0] write_data;
+  logic                 write_gated_clk;
+
+  logic                 request;
+  logic                 frame_start;
+  logic                 read;
+  logic [5:0]           read_address;
+  logic [WORD_BITS-1:0] read_data;
+  logic [WORD_BITS-1:0] store_data;
+  logic                 read_gated_clk;
+  logic [2:0]           answer;
+
+  // Pin registers of the store
+  fct_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (pack_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_gated_clk)
+  );
+
+  always_ff @(posedge write_gated_clk) begin
+    write_data    <= pack_word;
+    write_address <= write_pointer;
+  end
+
+  // Both store halves take the same addresses, so one word is one entry
+  fct_sram_tp_64x64 u_store_low (
+    .clk     (clk),
+    .wr_en   (write_enable),
+    .wr_addr (write_address),
+    .wr_data (write_data[63:0]),
+    .rd_en   (read_enable),
+    .rd_addr (read_address),
+    .rd_data (store_data[63:0])
+  );
+
+  fct_sram_tp_64x64 u_store_high (
+    .clk     (clk),
+    .wr_en   (write_enable),
+    .wr_addr (write_address),
+    .wr_data (write_data[127:64]),
+    .rd_en   (read_enable),
+    .rd_addr (read_address),
+    .rd_data (store_data[127:64])
+  );
+
+  // Requests are taken one cycle after the port samples them. A read and a
+  // write in the same cycle never meet on one entry, because the store is
+  // then neither empty nor full.
+  assign read = request & client_ok & stored_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request     <= 1'b0;
+      frame_start <= 1'b0;
+    end else begin
+      request     <= odu_req;
+      frame_start <= odu_fs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | !client_ok) begin
+      write_enable  <= 1'b0;
+      write_pointer <= 6'd0;
+      read_pointer  <= 6'd0;
+      fill          <= 7'd0;
+    end else begin
+      write_enable  <= pack_write;
+      write_pointer <= write_pointer + {5'd0, pack_write};
+      read_pointer  <= read_pointer + {5'd0, read};
+      fill          <= fill + {6'd0, write_enable} - {6'd0, read_enable};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable  <= 1'b0;
+      read_address <= 6'd0;
+      answer       <= 3'd0;
+      underflow    <= 1'b0;
+      overflow     <= 1'b0;
+    end else begin
+      read_enable  <= read;
+      read_address <= read_pointer;
+      answer       <= {answer[1:0], read};
+      underflow    <= request & client_ok & !stored_any;
+      overflow     <= block_drop | queue_drop;
+    end
+  end
+
+  fct_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (answer[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
+    read_data <= store_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odu_data  <= REPLACEMENT_WORD;
+      odu_valid <= 1'b0;
+    end else begin
+      odu_data  <= answer[2] ? read_data : REPLACEMENT_WORD;
+      odu_valid <= answer[2];
+    end
+  end
+
+  assign store_fill = fill;
+
+  // ==========================================================================
+  // Data count
+  // ==========================================================================
+
+  logic [5:0]             fill_middle;
+  logic [7:0]             words_low;
+  logic                   words_low_full;
+  logic [COUNT_WIDTH-9:0] words_high;
+  logic                   words_over;
+  logic [COUNT_WIDTH:0]   frame_total;
+  logic                   fill_high;
+  logic                   fill_low;
+  logic                   count_sum;
+  logic                   count_select;
+  logic [COUNT_WIDTH-1:0] total_up;
+  logic [COUNT_WIDTH-1:0] total_down;
+  logic [COUNT_WIDTH-1:0] total_same;
+  logic                   total_top;
+  logic                   total_zero;
+
+  // The word count of a frame is split into a low byte and a high part that
+  // takes its carry from a registered all-ones flag. Its top bit is sticky,
+  // so that the clamp to the largest data count stays exact for long
+  // frames. The data count is ready three cycles after the frame start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_middle  <= 6'd0;
+      words_low      <= 8'd0;
+      words_low_full <= 1'b0;
+      words_high     <= '0;
+      words_over     <= 1'b0;
+      frame_total  <= '0;
+      fill_high    <= 1'b0;
+      fill_low     <= 1'b0;
+      count_sum    <= 1'b0;
+      count_select <= 1'b0;
+      total_up     <= '0;
+      total_down   <= '0;
+      total_same   <= '0;
+      total_top    <= 1'b0;
+      total_zero   <= 1'b0;
+      odu_count    <= '0;
+    end else begin
+      fill_middle  <= 6'(({1'b0, cfg_store_low} + {1'b0, cfg_store_high}) >> 1);
+      count_sum    <= frame_start;
+      count_select <= count_sum;
+
+      if (frame_start) begin
+        frame_total    <= {words_over, words_high, words_low};
+        words_low      <= {7'd0, write_enable};
+        words_low_full <= 1'b0;
+        words_high     <= '0;
+        words_over     <= 1'b0;
+        fill_high      <= fill > {1'b0, fill_middle};
+        fill_low       <= fill < {1'b0, fill_middle};
+      end else if (write_enable) begin
+        words_low      <= words_low + 8'd1;
+        words_low_full <= words_low == 8'hFE;
+        if (words_low_full) begin
+          words_high <= words_high + 1'b1;
+          words_over <= words_over | (&words_high);
+        end
+      end
+
+      if (count_sum) begin
+        total_up   <= frame_total[COUNT_WIDTH-1:0] + COUNT_WIDTH'(1);
+        total_down <= frame_total[COUNT_WIDTH-1:0] - COUNT_WIDTH'(1);
+        total_same <= frame_total[COUNT_WIDTH-1:0];
+        total_top  <= frame_total[COUNT_WIDTH] | (frame_total[COUNT_WIDTH-1:0] == COUNT_MAX);
+        total_zero <= frame_total == '0;
+      end
+
+      if (count_select) begin
+        if (frame_total[COUNT_WIDTH]) begin
+          odu_count <= COUNT_MAX;
+        end else if (fill_high & !total_top) begin
+          odu_count <= total_up;
+        end else if (fill_low & !total_zero) begin
+          odu_count <= total_down;
+        end else begin
+          odu_count <= total_same;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(write_enable && read_enable && (write_address == read_address)));
+
+endmodule
