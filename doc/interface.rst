@@ -388,10 +388,13 @@ For example, port p owning slot 4g + p for g = 0 to 20, with slots 84 to 99
 disabled, is legal and gives each port 21 slots. Port 0 owning slots 0 to 20
 is refused.
 
-A calendar applied while frames run is loaded into the core and used by the
-mapper at once. P is then not known, so every port carries stuff from that
-word to the end of the frame and through the whole next frame (section
-5.4).
+A calendar applied while frames run is loaded into the core at once and
+shown in CAL_r_APPLIED, but the mapper uses it only from the next ``frm_fs``
+word, that word included. The core loads it at an edge between the end of the
+APPLY access and the clearing of STATUS.apply_busy, so a ``frm_fs`` that falls
+in that interval can start the frame with either calendar. A port that owns
+the same slots in both calendars carries data without a gap. A port whose
+owned slots changed carries stuff for one frame (section 5.4).
 
 5.4 Data count and mapping
 --------------------------
@@ -413,12 +416,15 @@ opportunity, an unowned slot and a disabled slot carry 0 with ``frm_dv[q]``
 = 0. The quarters of a port with ``frm_dv[q]`` = 1, taken in order, carry
 its store stream (section 6.4).
 
-P is known only for a frame that follows a whole frame under the same
-calendar. Every opportunity of every port carries stuff, and C is taken as 0,
-before the first ``frm_fs`` after the core becomes ready, in the first frame
-after it, from a calendar change to the end of its frame, and in the frame
-after the change. Note that a port with traffic receives no requests
-during that frame, so its store can overflow.
+P of a port is known only for a frame that follows a whole frame in which
+the port owned the same slots. Every opportunity of every port carries stuff,
+and C is taken as 0, before the first ``frm_fs`` after the core becomes ready
+and in the first frame after it. At a later ``frm_fs``, a port whose owned
+slots in the calendar applied at that word differ from those of the frame
+that ends carries stuff at every opportunity of the new frame, and its C is
+taken as 0. The opportunities of that frame are its P for the next frame,
+from which it follows its data count again. Note that a port with traffic
+receives no requests during such a frame, so its store can overflow.
 
 5.5 Frame count
 ---------------
@@ -1032,10 +1038,15 @@ address or resource, or states that their order is free.
      - Clears the bits written as 1. EVENTS bits are set only by APPLY
        writes, so a set and a clear never meet.
    * - Calendar change while a frame runs
-     - Loaded and used at once, and shown in CAL_r_APPLIED. All ports carry
-       stuff to the end of that frame and through the next (section 5.4).
-   * - Second calendar change before data resume
-     - Each change starts the rule of section 5.4 again from its own word.
+     - Loaded at once and shown in CAL_r_APPLIED. The mapper uses it from the
+       next ``frm_fs`` word. Only the ports whose owned slots changed carry
+       stuff, for that one frame (section 5.4).
+   * - Two calendar changes between frame starts
+     - Only the calendar applied at the ``frm_fs`` word is used. A change that
+       is undone before that word has no effect.
+   * - Calendar change during the all-stuff frame of a port
+     - When the port's owned slots change again, it carries stuff in the next
+       frame as well. Otherwise it follows its data count from the next frame.
    * - Port group change while traffic runs
      - Takes effect in the cycle it is loaded (section 6.1).
    * - ``odu_req`` while the store is empty

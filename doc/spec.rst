@@ -287,6 +287,15 @@ The calendar gives a port at most one slot per group, so 21 slots include at
 least 11 of groups 0 to 14 and give at least 11 x 48 + 10 x 47 = 998
 opportunities per frame, against about 992 words written.
 
+The mapper takes a new calendar only at a frame start, so the opportunities
+counted in one frame always come from one calendar and give a valid P for
+the next frame. A port whose owned slots are unchanged keeps its P and is not
+interrupted. A port whose slots changed has no valid P and carries only stuff
+for one frame while its new P is counted. Its 64-entry store holds far less
+than the 992 words written in a frame, so a client that is sending frames at
+that time loses data once. The comparison of old and new slots is registered
+at the frame start word, ahead of the data count loop.
+
 3.7 Spine latency
 -----------------
 

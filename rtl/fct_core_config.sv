@@ -22,7 +22,6 @@ module fct_core_config
 
   output logic [3:0][36:0]       applied_port,
   output logic [3*SLOTS-1:0]     applied_calendar,
-  output logic                   calendar_change,
   output logic [3:0]             event_clear,
   output logic                   core_ready,
 
@@ -64,13 +63,11 @@ module fct_core_config
     if (!rst_n) begin
       apply_acknowledge  <= 1'b0;
       status_acknowledge <= 1'b0;
-      calendar_change    <= 1'b0;
       event_clear        <= '0;
       core_ready         <= 1'b0;
     end else begin
       apply_acknowledge  <= apply_seen;
       status_acknowledge <= status_seen;
-      calendar_change    <= apply_event & apply_groups[4];
       event_clear        <= status_event ? status_clear : 4'b0000;
       if (apply_event && (&apply_groups)) begin
         core_ready <= 1'b1;

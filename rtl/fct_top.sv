@@ -112,7 +112,6 @@ module fct_top
   logic [3*SLOTS-1:0]    committed_calendar;
   logic [3:0][36:0]      applied_port;
   logic [3*SLOTS-1:0]    applied_calendar;
-  logic                  calendar_change;
   logic                  status_request;
   logic                  status_snapshot;
   logic [3:0]            status_clear;
@@ -169,7 +168,6 @@ module fct_top
     .status_acknowledge (status_acknowledge),
     .applied_port       (applied_port),
     .applied_calendar   (applied_calendar),
-    .calendar_change    (calendar_change),
     .event_clear        (event_clear),
     .core_ready         (core_ready),
     .port_status        (port_status),
@@ -372,7 +370,6 @@ module fct_top
     .frm_fs          (frm_fs),
     .frm_pld         (frm_pld),
     .calendar        (applied_calendar),
-    .calendar_change (calendar_change),
     .odu_fs          (odu_fs),
     .odu_req         (odu_req),
     .odu_count       (odu_count),

@@ -13,7 +13,6 @@ module fct_ts_mapper
   input  logic                        frm_pld,
 
   input  logic [3*SLOTS-1:0]          calendar,
-  input  logic                        calendar_change,
 
   output logic                        odu_fs,
   output logic [3:0]                  odu_req,
@@ -52,13 +51,54 @@ module fct_ts_mapper
   end
 
   // ==========================================================================
+  // Frame calendar
+  // ==========================================================================
+
+  // The applied calendar is taken only at the frame start word, so that the
+  // opportunities counted in a frame all come from one calendar
+  logic               frame_calendar_clk;
+  logic [3*SLOTS-1:0] frame_calendar;
+
+  fct_clock_gate u_frame_calendar_gate (
+    .clk         (clk),
+    .enable      (in_fs | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_calendar_clk)
+  );
+
+  always_ff @(posedge frame_calendar_clk) begin
+    if (!rst_n) begin
+      frame_calendar <= '0;
+    end else begin
+      frame_calendar <= calendar;
+    end
+  end
+
+  // Ports whose owned slots differ between the two calendars
+  logic [3:0] slots_differ;
+
+  always_comb begin
+    slots_differ = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        if ((frame_calendar[3*s+2] && (frame_calendar[3*s +: 2] == 2'(p)))
+            != (calendar[3*s+2] && (calendar[3*s +: 2] == 2'(p)))) begin
+          slots_differ[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Calendar walk
   // ==========================================================================
 
   // Payload word k carries slots 4k..4k+3 mod 100, which is always one group
-  // of four, so the walk is a one-hot group pointer
+  // of four, so the walk is a one-hot group pointer. The frame start word is
+  // group 0 of the calendar being loaded.
   logic [GROUPS-1:0] group_pointer;
   logic [GROUPS-1:0] word_group;
+  logic [11:0]       walk_entries;
   logic [11:0]       group_entries;
 
   assign word_group = in_fs ? GROUPS'(1) : group_pointer;
@@ -74,18 +114,20 @@ module fct_ts_mapper
   end
 
   always_comb begin
-    group_entries = '0;
+    walk_entries = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_entries = group_entries | (calendar[12*g +: 12] & {12{word_group[g]}});
+      walk_entries = walk_entries | (frame_calendar[12*g +: 12] & {12{group_pointer[g]}});
     end
   end
+
+  assign group_entries = in_fs ? calendar[11:0] : walk_entries;
 
   // ==========================================================================
   // Stage A: slot owners and opportunities
   // ==========================================================================
 
   logic       a_fs;
-  logic       a_calendar_change;
+  logic [3:0] a_slots_changed;
   logic [3:0] a_owned;
   logic [1:0] a_owner [4];
   logic [3:0] a_opportunity;
@@ -121,18 +163,18 @@ module fct_ts_mapper
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_fs              <= 1'b0;
-      a_calendar_change <= 1'b0;
-      a_owned           <= '0;
-      a_opportunity     <= '0;
+      a_fs            <= 1'b0;
+      a_slots_changed <= '0;
+      a_owned         <= '0;
+      a_opportunity   <= '0;
       for (int q = 0; q < 4; q++) begin
         a_owner[q] <= '0;
       end
     end else begin
-      a_fs              <= in_fs;
-      a_calendar_change <= calendar_change;
-      a_owned           <= owned;
-      a_opportunity     <= opportunity;
+      a_fs            <= in_fs;
+      a_slots_changed <= slots_differ;
+      a_owned         <= owned;
+      a_opportunity   <= opportunity;
       for (int q = 0; q < 4; q++) begin
         a_owner[q] <= group_entries[3*q +: 2];
       end
@@ -142,20 +184,6 @@ module fct_ts_mapper
   // ==========================================================================
   // Stage B: GMP decisions and requests
   // ==========================================================================
-
-  // frame_seen: the current frame began at a frame start under this calendar,
-  // so its opportunity count is the P of the next frame
-  logic frame_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_seen <= 1'b0;
-    end else if (a_fs) begin
-      frame_seen <= 1'b1;
-    end else if (a_calendar_change) begin
-      frame_seen <= 1'b0;
-    end
-  end
 
   // Frame parameters load once per frame
   logic parameter_clk;
@@ -239,9 +267,11 @@ module fct_ts_mapper
       second_sum[p]      = fast_add({1'b0, count_sample[p], 1'b0}, ~{2'b00, ahead_count[p]},
                                     1'b1);
 
-      // Frame start; an inactive frame carries no data and reports C = 0
+      // Frame start; an inactive frame carries no data and reports C = 0. A
+      // port whose slots changed has no valid P. The frame calendar resets
+      // empty, so every port with slots is inactive in the first frame.
       new_full[p]        = !margin_ahead[p][COUNT_WIDTH];
-      new_active[p]      = frame_seen & !a_calendar_change & (opportunity_count[p] != '0);
+      new_active[p]      = !a_slots_changed[p] & (opportunity_count[p] != '0);
       new_count[p]       = !new_active[p] ? '0
                          : new_full[p]    ? opportunity_count[p]
                          :                  count_sample[p];
@@ -279,7 +309,7 @@ module fct_ts_mapper
       if (a_fs) begin
         request[p] = a_opportunity[p] & new_active[p] & new_full[p];
       end else begin
-        request[p] = a_opportunity[p] & frame_active[p] & !a_calendar_change & take_data[p];
+        request[p] = a_opportunity[p] & frame_active[p] & take_data[p];
       end
     end
   end
@@ -311,8 +341,6 @@ module fct_ts_mapper
 
         if (a_fs) begin
           frame_active[p] <= new_active[p];
-        end else if (a_calendar_change) begin
-          frame_active[p] <= 1'b0;
         end
 
         opportunity_count[p] <= ahead_count[p];

@@ -55,6 +55,10 @@ def slot_of(payload_word, quarter):
     return (QUARTERS * payload_word + quarter) % SLOTS
 
 
+def owned_slots(calendar, port):
+    return {slot for slot, owner in enumerate(calendar) if owner == port}
+
+
 def calendar_from_registers(values):
     """Calendar from the 13 CAL_r register values."""
     calendar = []
@@ -100,15 +104,15 @@ class TsMapper:
     For each port, P is the number of opportunities it had in the previous
     frame and C the count it reported at the previous frame start, clipped to
     P. Opportunity i of a frame (i < P) carries data when the accumulator,
-    cleared at frame start, reaches P after adding C. The first frame, and
-    the first frame that starts after a calendar change, is all stuff.
+    cleared at frame start, reaches P after adding C. A calendar set during a
+    frame is used from the next frame start. The first frame is all stuff for
+    every port, and so is the frame of a port whose owned slots differ from
+    those of the frame before.
     """
 
     def __init__(self, calendar):
         self.calendar = list(calendar)
         self.frame_calendar = None
-        self.previous_calendar = None
-        self.previous_opportunities = None
         self.latched_counts = [0] * PORTS
         self.period = [None] * PORTS
         self.count = [0] * PORTS
@@ -116,34 +120,26 @@ class TsMapper:
         self.opportunity = [0] * PORTS
         self.payload_word = 0
         self.in_frame = False
-        self.changed = False
         self.owned = [0] * PORTS
 
-    def set_calendar(self, calendar, immediate=False):
-        """A new calendar from the next frame start, or from the next word
-        when immediate (the rest of this frame then uses it with this frame's
-        P and C)."""
-        if list(calendar) == self.calendar:
-            return
+    def set_calendar(self, calendar):
+        """A new calendar, used from the next frame start."""
         self.calendar = list(calendar)
-        self.changed = True
-        if immediate and self.in_frame:
-            self.frame_calendar = list(calendar)
+
+    def period_known(self, port):
+        if not self.in_frame:
+            return False
+        return owned_slots(self.frame_calendar, port) == owned_slots(self.calendar, port)
 
     def frame_start(self, reported_counts):
-        if self.in_frame and not self.changed:
-            self.previous_opportunities = list(self.opportunity)
-        else:
-            self.previous_opportunities = None
-        self.changed = False
-        self.frame_calendar = list(self.calendar)
         for port in range(PORTS):
-            if self.previous_opportunities is None:
+            if self.period_known(port):
+                self.period[port] = self.opportunity[port]
+                self.count[port] = min(self.latched_counts[port], self.period[port])
+            else:
                 self.period[port] = None
                 self.count[port] = 0
-            else:
-                self.period[port] = self.previous_opportunities[port]
-                self.count[port] = min(self.latched_counts[port], self.period[port])
+        self.frame_calendar = list(self.calendar)
         self.latched_counts = list(reported_counts or [0] * PORTS)
         self.accumulator = [0] * PORTS
         self.opportunity = [0] * PORTS

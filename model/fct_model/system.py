@@ -101,13 +101,13 @@ class TopResult:
         return min(cycles) if cycles else None
 
 
-def run_top(ports, calendar, timing, calendar_changes=(), immediate=False):
+def run_top(ports, calendar, timing, calendar_changes=()):
     """Run the ports and the slot mapper over the framer timing.
 
     ports holds a PortModel or None per port. calendar_changes holds
-    (cycle, calendar) pairs, each taking effect at the next frame start, or
-    at once when immediate. The result's calendar_log gives the framer word
-    from which each calendar was in force, for the demapper.
+    (cycle, calendar) pairs, each taking effect at the next frame start. The
+    result's calendar_log gives the framer word from which each calendar was
+    in force, for the demapper.
     """
     ports = [port if port is not None else PortModel(enable=False) for port in ports]
     mapper = TsMapper(calendar)
@@ -120,7 +120,7 @@ def run_top(ports, calendar, timing, calendar_changes=(), immediate=False):
     events = [0] * PORTS
     for cycle, (fs, pld) in enumerate(timing):
         if cycle in changes:
-            mapper.set_calendar(changes[cycle], immediate)
+            mapper.set_calendar(changes[cycle])
         in_force = mapper.frame_calendar
         if fs or in_force is None:
             in_force = mapper.calendar

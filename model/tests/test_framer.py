@@ -23,16 +23,31 @@ class TaggedPort:
         return (self.port << 32) | self.sent, True
 
 
-def run(calendar, counts, frames, frame_length=27, overhead=2, changes=(), immediate=False):
+def run(calendar, counts, frames, frame_length=27, overhead=2, changes=()):
     ports = [TaggedPort(p) for p in range(4)]
     mapper = framer.TsMapper(calendar)
     changes = dict(changes)
     out = []
     for cycle, (fs, pld) in enumerate(framer_timing(frames * frame_length, frame_length, overhead)):
         if cycle in changes:
-            mapper.set_calendar(changes[cycle], immediate)
+            mapper.set_calendar(changes[cycle])
         out.append(mapper.word(fs, pld, ports, counts if fs else None))
     return out, ports
+
+
+def without_groups(calendar, port, groups):
+    """The calendar with the port's slots in the given groups disabled."""
+    changed = list(calendar)
+    for group in groups:
+        for slot in range(4 * group, 4 * group + 4):
+            if changed[slot] == port:
+                changed[slot] = None
+    return changed
+
+
+def data_words(frame, port):
+    return sum(1 for word in frame for quarter in range(4)
+               if word.dv >> quarter & 1 and word.quarters[quarter] >> 32 == port)
 
 
 def frames_of(out):
@@ -137,25 +152,48 @@ class Gmp(unittest.TestCase):
         self.assertEqual(frames[4][0].counts, [10] * 4)
         self.assertEqual(sum(bin(w.dv).count("1") for w in frames[4]), 40)
 
-    def test_immediate_calendar_change(self):
+    def test_one_port_change(self):
         first = framer.interleaved_calendar(24)
-        second = [None] * 100
-        for group in range(25):
-            second[4 * group + 3 - group % 4] = 0
-        out, ports = run(first, [24] * 4, 5, changes=[(60, second)], immediate=True)
+        second = without_groups(first, 1, range(20, 24))
+        out, ports = run(first, [10, 30, 10, 10], 6, changes=[(60, second)])
         frames = frames_of(out)
-        self.assertEqual([w.quarters[0] >> 32 for w in out[56:60] if w.dv & 1], [0] * 4)
-        self.assertTrue(all(q >> 32 == 0 for w in out[60:81] for q in w.quarters))
-        self.assertTrue(any(w.dv for w in out[60:81]))
-        self.assertTrue(all(w.dv == 0 for w in frames[3]))
-        self.assertEqual(frames[4][0].counts, [24, 0, 0, 0])
 
-        streams = framer.demap(out, first, changes=[(60, second)])
-        data = [value & 0xFFFFFFFF for value, valid in streams[0] if valid]
-        self.assertEqual(data, list(range(1, ports[0].sent + 1)))
-        self.assertEqual([len(s) for s in streams[1:]], [48 + 4] * 3)
-        with self.assertRaises(ValueError):
-            framer.demap(out, first)
+        # frame 2 keeps the first calendar to its end, port 1 full
+        self.assertEqual([w.dv >> 1 & 1 for w in out[76:80]], [1] * 4)
+        self.assertEqual(frames[2][0].counts, [10, 24, 10, 10])
+
+        # only port 1 stops, for one frame, and resumes with its new P
+        self.assertEqual(frames[3][0].counts, [10, 0, 10, 10])
+        self.assertEqual(frames[4][0].counts, [10, 20, 10, 10])
+        for index in range(1, 6):
+            self.assertEqual([data_words(frames[index], p) for p in (0, 2, 3)], [10] * 3)
+        self.assertEqual([data_words(frames[index], 1) for index in range(2, 6)], [24, 0, 20, 20])
+
+        streams = framer.demap(out, first, changes=[(81, second)])
+        for port in range(4):
+            data = [value & 0xFFFFFFFF for value, valid in streams[port] if valid]
+            self.assertEqual(data, list(range(1, ports[port].sent + 1)))
+
+    def test_change_undone_before_frame_start(self):
+        first = framer.interleaved_calendar(24)
+        second = without_groups(first, 1, range(20, 24))
+        out, _ = run(first, [10] * 4, 5, changes=[(60, second), (70, first)])
+        frames = frames_of(out)
+        for frame in frames[2:]:
+            self.assertEqual(frame[0].counts, [10] * 4)
+            self.assertEqual([data_words(frame, p) for p in range(4)], [10] * 4)
+
+    def test_change_during_stuff_frame(self):
+        first = framer.interleaved_calendar(24)
+        second = without_groups(first, 1, range(20, 24))
+        third = without_groups(second, 1, range(16, 20))
+        fourth = without_groups(third, 2, range(0, 4))
+        out, _ = run(first, [10] * 4, 7, changes=[(60, second), (90, third), (120, fourth)])
+        frames = frames_of(out)
+        # port 1 changes again in its stuff frame, then port 2 alone
+        self.assertEqual([frames[index][0].counts for index in range(2, 7)],
+                         [[10] * 4, [10, 0, 10, 10], [10, 0, 10, 10], [10, 10, 0, 10], [10] * 4])
+        self.assertEqual([data_words(frames[5], p) for p in range(4)], [10, 10, 0, 10])
 
 
 if __name__ == "__main__":

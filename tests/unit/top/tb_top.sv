@@ -357,12 +357,20 @@ module tb_top;
   bit          history_fs    [HISTORY];
   bit          history_pld   [HISTORY];
   int          history_count [4][HISTORY];
+  logic [3*SLOTS-1:0] history_calendar [HISTORY];
   bit          vary_counts;
 
   bit          model_on;
+  bit          model_on_ready;
+  bit          model_from_reset;
   int          model_start;
   int          model_frames;
   bit          model_checked;
+  logic [3*SLOTS-1:0] model_calendar;
+  bit          model_known         [4];
+  int          model_carried       [4];
+  int          stuff_frames        [4];
+  int          zero_count_frames   [4];
   int          model_payload;
   int          model_opportunities [4];
   int          model_p             [4];
@@ -379,19 +387,39 @@ module tb_top;
   logic [127:0] last_odu [4];
   int          stage_checks;
 
-  task automatic model_restart();
-    model_on     = 1'b0;
-    @(negedge core_clk_out);
-    model_start   = edge_count + 1;
-    model_frames  = 0;
-    model_checked = 1'b0;
+  // from_reset: the first frame start follows a reset, so that frame is known
+  // to be all stuff and is checked as well
+  function automatic void model_init(input bit from_reset);
+    model_start      = edge_count + 1;
+    model_frames     = 0;
+    model_checked    = 1'b0;
+    model_from_reset = from_reset;
     for (int p = 0; p < 4; p++) begin
-      model_next_seq[p]  = -1;
-      model_enable[p]    = port_applied[p][0];
+      model_next_seq[p]      = -1;
+      model_enable[p]        = port_applied[p][0];
       model_opportunities[p] = 0;
+      model_known[p]         = 1'b0;
+      model_carried[p]       = 0;
     end
     model_on = 1'b1;
+  endfunction
+
+  task automatic model_restart();
+    model_on = 1'b0;
+    @(negedge core_clk_out);
+    model_init(1'b0);
   endtask
+
+  function automatic bit slots_differ(input logic [3*SLOTS-1:0] old_calendar,
+                                      input logic [3*SLOTS-1:0] new_calendar, input int p);
+    for (int s = 0; s < SLOTS; s++) begin
+      if ((old_calendar[3*s+2] && old_calendar[3*s +: 2] == 2'(p))
+          != (new_calendar[3*s+2] && new_calendar[3*s +: 2] == 2'(p))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge core_clk_out) begin
     edge_count <= edge_count + 1;
@@ -432,6 +460,14 @@ module tb_top;
     history_pld[next_edge % HISTORY] = frm_pld;
     for (int p = 0; p < 4; p++) begin
       history_count[p][next_edge % HISTORY] = int'(client_count[p]);
+    end
+
+    // Applied calendar seen by the word sampled at the last edge
+    history_calendar[edge_count % HISTORY] = u_top.applied_calendar;
+
+    if (model_on_ready && u_top.core_ready === 1'b1) begin
+      model_on_ready = 1'b0;
+      model_init(1'b1);
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -490,8 +526,9 @@ module tb_top;
       fail($sformatf("frm_count_valid %b for a word with frm_fs %b", frm_count_valid, fs));
     end
 
-    // Frame start: close the last frame, take P and C for the new one. C is
-    // what the partition showed after the last frame start
+    // Frame start: close the last frame, take the calendar, P and C for the
+    // new one. C is what the partition showed after the last frame start. P
+    // is known only to a port that owned the same slots in the last frame.
     if (fs) begin
       if (model_checked) begin
         for (int p = 0; p < 4; p++) begin
@@ -499,29 +536,41 @@ module tb_top;
             fail($sformatf("port %0d carried %0d words in a frame, C = %0d, P = %0d",
                            p, model_data[p], model_c[p], model_p[p]));
           end
-          if (model_opportunities[p] != model_p[p]) begin
+          if (model_known[p] && model_opportunities[p] != model_p[p]) begin
             fail($sformatf("port %0d had %0d opportunities, P = %0d", p,
                            model_opportunities[p], model_p[p]));
+          end
+          if (model_opportunities[p] > 0 && model_carried[p] == 0) begin
+            stuff_frames[p] = stuff_frames[p] + 1;
           end
         end
         checked_frames = checked_frames + 1;
       end
-      model_checked = (model_frames >= 1);
+      model_checked = (model_frames >= 1) || model_from_reset;
       for (int p = 0; p < 4; p++) begin
+        model_known[p]         = (model_frames >= 1)
+                               && !slots_differ(model_calendar, history_calendar[word % HISTORY], p);
         model_p[p]             = model_opportunities[p];
-        model_c[p]             = (model_c_next[p] < model_p[p]) ? model_c_next[p] : model_p[p];
+        model_c[p]             = !model_known[p]               ? 0
+                               : (model_c_next[p] < model_p[p]) ? model_c_next[p]
+                               :                                  model_p[p];
         model_c_next[p]        = history_count[p][word % HISTORY];
         model_accumulator[p]   = 0;
         model_data[p]          = 0;
+        model_carried[p]       = 0;
         model_opportunities[p] = 0;
       end
-      model_frames  = model_frames + 1;
-      model_payload = 0;
+      model_calendar = history_calendar[word % HISTORY];
+      model_frames   = model_frames + 1;
+      model_payload  = 0;
       if (model_checked) begin
         for (int p = 0; p < 4; p++) begin
           if (frm_count[16*p +: 16] !== 16'(model_c[p])) begin
             fail($sformatf("frm_count port %0d = %0d, expected %0d", p, frm_count[16*p +: 16],
                            model_c[p]));
+          end
+          if (frm_count[16*p +: 16] === 16'd0) begin
+            zero_count_frames[p] = zero_count_frames[p] + 1;
           end
         end
       end
@@ -538,12 +587,12 @@ module tb_top;
       if (pld) begin
         int slot;
         slot = (4 * model_payload + q) % SLOTS;
-        if (calendar_applied[3*slot+2]) begin
+        if (model_calendar[3*slot+2]) begin
           int p;
-          p = int'(calendar_applied[3*slot +: 2]);
+          p = int'(model_calendar[3*slot +: 2]);
           expected_port[q] = p;
           model_opportunities[p] = model_opportunities[p] + 1;
-          if (model_checked && model_p[p] > 0) begin
+          if (model_checked && model_known[p] && model_p[p] > 0) begin
             model_accumulator[p] = model_accumulator[p] + model_c[p];
             if (model_accumulator[p] >= model_p[p]) begin
               model_accumulator[p] = model_accumulator[p] - model_p[p];
@@ -565,6 +614,9 @@ module tb_top;
     for (int q = 0; q < 4; q++) begin
       logic [127:0] quarter;
       quarter = frm_data[128*q +: 128];
+      if (expected_port[q] >= 0 && quarter[127:96] === client_tag[expected_port[q]]) begin
+        model_carried[expected_port[q]] = model_carried[expected_port[q]] + 1;
+      end
       if (!expected_data[q]) begin
         if (quarter !== '0 || frm_dv[q] !== 1'b0) begin
           fail($sformatf("word %0d quarter %0d: expected stuff or overhead, got dv %b data %h",
@@ -606,7 +658,26 @@ module tb_top;
   logic [3*SLOTS-1:0] legal_calendar;
   logic [3*SLOTS-1:0] illegal_calendar;
   logic [3*SLOTS-1:0] second_calendar;
+  logic [3*SLOTS-1:0] third_calendar;
   logic [36:0] port_setting     [4];
+
+  task automatic clear_frame_counters();
+    for (int p = 0; p < 4; p++) begin
+      stuff_frames[p]      = 0;
+      zero_count_frames[p] = 0;
+    end
+  endtask
+
+  // All-stuff frames and frames with frm_count = 0, expected per port with
+  // port 3 in the top byte
+  task automatic expect_frame_counters(input logic [3:0][7:0] stuff, input string what);
+    for (int p = 0; p < 4; p++) begin
+      if (stuff_frames[p] != int'(stuff[p]) || zero_count_frames[p] != int'(stuff[p])) begin
+        fail($sformatf("%s: port %0d had %0d all-stuff frames and %0d with frm_count 0, expected %0d",
+                       what, p, stuff_frames[p], zero_count_frames[p], stuff[p]));
+      end
+    end
+  endtask
 
   task automatic run_frames(input int frames);
     repeat (frames * frame_length) begin
@@ -639,6 +710,9 @@ module tb_top;
     framer_on      = 1'b0;
     vary_counts    = 1'b0;
     model_on       = 1'b0;
+    model_on_ready = 1'b0;
+    model_from_reset = 1'b0;
+    model_calendar = '0;
     zero_watch     = 0;
     checked_frames = 0;
     checked_data   = 0;
@@ -672,6 +746,8 @@ module tb_top;
       port_written[p] = PORT_RESET;
       port_applied[p] = PORT_RESET;
       last_odu[p]     = '0;
+      stuff_frames[p]      = 0;
+      zero_count_frames[p] = 0;
       for (int s = 0; s < 1024; s++) begin
         seen_edge[p][s] = 0;
       end
@@ -681,6 +757,32 @@ module tb_top;
       legal_calendar[3*s +: 3]  = {((s * 7) % 10) < 8, 2'((s % 4 + s / 4) % 4)};
       second_calendar[3*s +: 3] = {((s * 3) % 10) < 9, 2'((3 * (s % 4) + s / 4) % 4)};
     end
+    // Port 1 loses its slot in every third group and moves to a free slot in
+    // the next group; a free slot of the group after that gets another port
+    // field and stays disabled. No other port's slots change.
+    third_calendar = second_calendar;
+    for (int g = 0; g < SLOTS / 4; g++) begin
+      int own;
+      int free;
+      own  = -1;
+      free = -1;
+      for (int i = 4 * g; i < 4 * g + 4; i++) begin
+        if (second_calendar[3*i+2] && second_calendar[3*i +: 2] == 2'd1) begin
+          own = i;
+        end else if (!second_calendar[3*i+2] && free < 0) begin
+          free = i;
+        end
+      end
+      if (g % 3 == 0 && own >= 0) begin
+        third_calendar[3*own+2] = 1'b0;
+      end else if (g % 3 == 1 && own >= 0 && free >= 0) begin
+        third_calendar[3*own+2]    = 1'b0;
+        third_calendar[3*free +: 3] = 3'b101;
+      end else if (g % 3 == 2 && free >= 0) begin
+        third_calendar[3*free +: 2] = ~second_calendar[3*free +: 2];
+      end
+    end
+
     // Port of slot 13 given slot 12 as well: two slots of group 3
     illegal_calendar        = legal_calendar;
     illegal_calendar[36 +: 3] = {1'b1, legal_calendar[39 +: 2]};
@@ -847,6 +949,36 @@ module tb_top;
     phase_end();
 
     // ------------------------------------------------------------------------
+    phase_begin("calendar change of one port");
+    // Port 1 full, so frm_count shows its new P once data resumes
+    client_count[0] = 14'd12;
+    client_count[1] = 14'd16383;
+    client_count[2] = 14'd25;
+    client_count[3] = 14'd30;
+    drive_clients();
+    run_frames(2);
+    clear_frame_counters();
+    checked_before = checked_frames;
+
+    // Change port 1, then change it back
+    for (int change = 1; change <= 2; change++) begin
+      write_calendar(change == 1 ? third_calendar : second_calendar);
+      apply(6'b010000);
+      wait_idle("one-port calendar");
+      calendar_applied = (change == 1) ? third_calendar : second_calendar;
+      check_calendar_applied(calendar_applied, "one-port calendar applied");
+      run_frames(3 + change);
+      $display("  change %0d: all-stuff frames %0d %0d %0d %0d, port 1 count %0d", change,
+               stuff_frames[0], stuff_frames[1], stuff_frames[2], stuff_frames[3],
+               frm_count[29:16]);
+      expect_frame_counters({8'd0, 8'd0, 8'(change), 8'd0}, $sformatf("after change %0d", change));
+    end
+    if (checked_frames - checked_before < 8) begin
+      fail("too few frames checked across the one-port changes");
+    end
+    phase_end();
+
+    // ------------------------------------------------------------------------
     phase_begin("snapshot and event clear");
     for (int p = 0; p < 4; p++) begin
       client_event[p] = 6'(1 << p) | 6'b100000;
@@ -887,7 +1019,8 @@ module tb_top;
     expect_write(12'h00C, 32'h1, 1'b0, "EVENTS clear");
     expect_read(12'h00C, 32'h0, 1'b0, "EVENTS cleared");
 
-    // Core reset alone in mid-traffic, read in the first cycle after it ends
+    // Core reset alone in mid-traffic, read in the first cycle after it ends.
+    // The model starts with core_ready, so the first frame is checked as well.
     model_on   = 1'b0;
     core_rst_n = 1'b0;
     repeat (8) @(posedge core_clk_out);
@@ -899,6 +1032,9 @@ module tb_top;
     apply(6'b000001);
     expect_read(12'h00C, 32'h2, 1'b0, "EVENTS apply dropped");
     expect_write(12'h00C, 32'h2, 1'b0, "EVENTS clear");
+    clear_frame_counters();
+    checked_before = checked_frames;
+    model_on_ready = 1'b1;
     core_rst_n = 1'b1;
     zero_watch = 0;
     apb_read(12'h204, data, error);
@@ -911,9 +1047,11 @@ module tb_top;
     end
     wait_ready("after core reset");
     check_all_applied("reload after core reset");
-    run_frames(2);
-    model_restart();
     run_frames(4);
+    expect_frame_counters({8'd1, 8'd1, 8'd1, 8'd1}, "after core reset");
+    if (checked_frames - checked_before < 5) begin
+      fail("too few frames checked after core reset");
+    end
     phase_end();
 
     // ------------------------------------------------------------------------
