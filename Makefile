@@ -18,7 +18,7 @@ all: ci
 # ============================================================================
 
 model-test:
-	cd model && $(PYTHON) -m unittest discover -s tests -t . -q
+	$(PYTHON) -m unittest discover -s model/tests
 
 cases:
 	$(PYTHON) model/gen_cases.py
