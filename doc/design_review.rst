@@ -216,3 +216,67 @@ following table. Their fixes are built into the design.
      - ``tests/unit/top`` with a read-modify-write of two fields before an
        apply, and ``+test=apb_reset`` comparing register file and applied-copy
        reads after the reset
+
+4. Findings during design
+=========================
+
+The faults of the following table were found while the RTL was built. Two
+are closed, and two remain open and are listed among the known limitations of
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-17
+     - A calendar applied while frames ran reached the slot mapper at once.
+       Every port then carried stuff for the rest of that frame and the
+       whole next one, so a change of one port's slots lost data on every
+       live client.
+     - high
+     - The mapper takes the applied calendar only at a frame start word and
+       compares each port's owned slots with those of the frame that ends.
+       Only a port whose slots changed carries stuff, for one frame.
+     - ``tests/unit/top/run_tests.sh``, spine unit test case "calendar
+       change of one port", which changes the slots of port 1 and back and
+       counts the all-stuff frames of each port
+   * - DR-18
+     - At 295 ns of skew the deskew fault that the plan requires is raised
+       only in the worst gap phases of the bursty pattern. In the other
+       phases the lanes hold fewer words and the port aligns, so a 295 ns
+       test at an arbitrary phase need not see the fault.
+     - medium
+     - No design change. The 295 ns requirement and its test condition are
+       stated for the worst gap phase of the bursty pattern, while 290 ns
+       must still align in every phase with 270 words per lane.
+     - ``tests/unit/front/run.sh``, 295 ns on lanes 1 to 3 in all 40 gap
+       phases with the fault required in the worst ones, and
+       ``+test=skew_295``
+   * - DR-19
+     - With frames of real length the elastic store overflows when a client
+       starts. The frame in which the client becomes ok and the next carry
+       none of its data, because the count used in a frame is computed at
+       the start of the frame before, while the store fills in about 80
+       cycles.
+     - medium
+     - Open, listed among the limitations. Blocks are dropped whole, so the
+       stream stays block aligned and settles once the data count follows.
+       The overflow event is expected at start-up, and software clears it
+       afterwards.
+     - ``tests/unit/back/run_tests.sh``, mapper cases that refuse blocks
+       whole at a full store with one event each, and the top testbench,
+       which clears the start-up events before it checks
+   * - DR-20
+     - A lane whose words stop arriving altogether never loses lock, because
+       lane lock judges markers only at positions counted in received words
+       and has no timeout. The port keeps reporting the lane as locked.
+     - medium
+     - Open, listed among the limitations. Software detects the case from
+       the port's events and restarts the port by disabling and enabling
+       it.
+     - Not covered. No test stops a lane.

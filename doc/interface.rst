@@ -108,8 +108,12 @@ ERROR  0x55  0x5   error word, written for uncorrectable codewords
 The code of a first control word stands for the type byte in the same row,
 and a word's value always holds the type byte. An unknown code or type byte
 is decoded as ERROR with its content kept. A block with h = 0 and m = 0 is
-decoded as four ERROR words with content 0. A word is between frames when it
-follows an EOF, or the start of the stream, and precedes the next SOF.
+decoded as four ERROR words with content 0.
+
+The frame state is set by SOF and cleared by EOF. OS, ERROR, FILL and data
+words leave it as it is, and it is clear at the start of the stream and after
+each restart (section 4.5). A word is between frames when the frame state
+before it is clear.
 
 3. Ports of fct_top
 ===================
@@ -224,7 +228,8 @@ clock on which each is timed and the die edge that holds it.
      - out
      - 1
      - pclk
-     - always 1, no wait states
+     - 1 in the access phase, 0 while the APB domain is in reset (section
+       7.3)
    * - ``pslverr``
      - out
      - 1
@@ -270,22 +275,67 @@ of 0 or 1 locks on the hunt hit itself. A locked lane loses lock after
 ``lock_bad`` bad markers in a row (0 is taken as 1), sets event [0] and hunts
 again. ``sts_lane_lock[k]`` shows the lock of lane k.
 
+Marker positions are counted in received words, so a marker is judged only
+when the words that hold it arrive. A lane whose words stop arriving
+altogether keeps its lock, because no timeout is applied.
+
 4.2 Deskew
 ----------
 
-Each valid word of a locked lane is written into that lane's buffer. The
-skew of two lanes is the difference between the arrival times of their
-markers' first bits. Markers are paired across lanes only when their apparent
-skew is less than half the marker spacing (K x 660 bits). When all lanes have
-a paired marker the four lanes are read in lockstep from their marker words,
-and ``sts_aligned`` is set.
+Each valid word of a locked lane is written into that lane's buffer from the
+word that holds its pairing marker on. A marker is used for pairing only when
+its lane was already locked as it arrived, so neither the marker found by the
+hunt nor the marker that completes the lock is used, and the first marker
+paired is the one after lock. The skew of two lanes is the difference between
+the arrival times of their markers' first bits. Markers are paired across
+lanes only when their apparent skew, counted on the lane whose marker came
+first, is less than half the marker spacing (K x 660 bits). When all four
+lanes have a paired marker they are read in lockstep from their marker words,
+and ``sts_aligned`` is set. Alignment therefore takes about ``lock_good`` + 1
+marker periods after the lanes start, plus the skew.
 
-The worst phase is the one in which the lagging lane's 7 idle cycles of its
-40-cycle pattern follow its marker word at once. A port must align and carry
-traffic without a fault at 290 ns of skew in that phase. At 295 ns in the
-same phase it must raise the deskew fault. A fault sets event [1], clears
-``sts_aligned`` and starts a new alignment, and no corrupted word is
-let through.
+A lane buffer holds 270 unread words. A word that arrives while its lane
+holds 270 unread words is refused and raises the deskew fault, which sets
+event [1]. A read in the same cycle makes no room for it. A lane that fills
+up while markers are being paired raises the fault only if the group of
+markers then completes. A group that reaches half the marker spacing first
+is dropped without an event, and pairing starts again on later markers.
+
+The deskew must give the outcomes of the following table. The bursty valid
+pattern is 33 valid cycles followed by 7 idle cycles, and its worst gap phase
+is the one in which the lagging lane's 7 idle cycles follow its marker word
+at once. No corrupted word is delivered in any case.
+
+======  =====================  ===================  ==========================
+Skew    Valid pattern          Gap phase            Outcome
+======  =====================  ===================  ==========================
+290 ns  bursty or spread       every phase          aligns, no event
+295 ns  bursty                 worst phase          deskew fault, event [1]
+295 ns  bursty                 other phases         aligns or deskew fault
+======  =====================  ===================  ==========================
+
+The stream leaves the deskew in whole codewords and always stops at a
+codeword boundary, where ``sts_aligned`` falls. The deskew holds each lane's
+marker word until lane lock has judged that marker, so a marker codeword is
+never read ahead of the judgement. The last codeword delivered depends on the
+cause of the stop, as given in the following table. The lanes are then paired
+again on later markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cause
+     - Last codeword delivered
+   * - Lane lock lost (event [0])
+     - The one before the marker codeword whose marker made the lane lose
+       lock
+   * - Deskew fault while reading (event [1])
+     - The one in progress when the fault is raised
+   * - Marker missing where the lockstep read expects a marker codeword
+     - The one before that marker codeword, and no event is set
+   * - ``cfg_enable`` or the port reset going low
+     - The stream is cut at once, inside a codeword
 
 4.3 Decoding
 ------------
@@ -300,13 +350,16 @@ rarely a miscorrection, and the reference model decodes the same way.
 Each data block of an uncorrectable codeword is delivered as four ERROR
 control words with content 0, so the block count of the stream is kept. Its
 marker group is dropped as for any marker codeword. The counters change as in
-the following table, and each wraps at 2^32.
+the following table, each in one step two cycles after the decoder completes
+the codeword, and each wraps at 2^32.
 
 ============================  ==============================================
 Counter                       Change per codeword
 ============================  ==============================================
-``sts_cw_corrected``          +1 when one or more symbols were corrected
-``sts_symbols_corrected``     + the number of symbols corrected
+``sts_cw_corrected``          +1 when the codeword is correctable and one or
+                              more symbols were corrected
+``sts_symbols_corrected``     +n for n symbols corrected, +0 for an
+                              uncorrectable codeword
 ``sts_cw_uncorrectable``      +1 when uncorrectable, which also sets event [4]
 ============================  ==============================================
 
@@ -316,14 +369,22 @@ Counter                       Change per codeword
 After decoding, the parity and the marker group are dropped and each block is
 split into its four words. Fill is then deleted or inserted against the
 elastic store's fill, in entries, and the marks ``store_low`` and
-``store_high``.
+``store_high``. Each block is decided when the next block arrives, with the
+fill registered at that time, so a block is held until the next one comes.
 
-* A group of four consecutive FILL words, all between frames, is deleted only
-  while the fill is above ``store_high``.
-* A group of four FILL words with content 0 is inserted right after a FILL
-  word between frames only while the fill is below ``store_low``.
-* When both would apply (``store_low`` above ``store_high``), only deletion is
-  done.
+* Deletion, when the fill is above ``store_high``. The blocks are scanned in
+  order, and in each block the first group of four consecutive FILL words
+  between frames that starts in the block is deleted. The group may end in
+  the next block. At most one group starts in a block, and a word already
+  deleted cannot start a group.
+* Insertion, when the fill is below ``store_low``. Four FILL words with
+  content 0 are inserted right after the last FILL word between frames of the
+  block, only when no word of the block is deleted, and at most once per
+  codeword. The allowance is renewed by the first block that each codeword
+  delivers (block 5 of a marker codeword), and an unused allowance is not
+  added to the next.
+* When a block qualifies for both (``store_low`` above ``store_high``), only
+  the deletion is made.
 
 All other words are delivered in order and keep their position modulo 4, so an
 ordered set keeps its place within its block. FILL words that are kept keep
@@ -333,10 +394,13 @@ section 2.4.
 4.5 Client state and events
 ---------------------------
 
-``sts_client_ok`` is 1 when the port is enabled, all four lanes are locked
-and the deskew is aligned. While it is 0 the elastic store is held empty and
-requests are answered with the replacement signal. When it rises, the store
-restarts at a block boundary.
+``sts_client_ok`` is the AND of the port's enable, all four lane locks, the
+deskew's aligned state and the absence of a deskew fault, registered together
+with ``sts_lane_lock`` and ``sts_aligned``. While it is 0 the block decoder is
+held in reset, the elastic store is held empty and requests are answered with
+the replacement signal. When it rises, the store restarts at a block boundary
+with the frame state clear. A deskew fault therefore clears
+``sts_client_ok`` for at least one cycle and restarts the store.
 
 The sticky events of ``sts_events`` are given in the following table. An
 event stays set until ``cfg_event_clear`` or a core reset. When an event is
@@ -366,7 +430,8 @@ position appears on ``frm_data`` and ``frm_dv`` at edge e +
 ``FRAMER_LATENCY`` (10). A word with ``frm_pld`` low gives ``frm_data`` = 0
 and ``frm_dv`` = 0. ``frm_fs`` is a one-cycle pulse on the first word of each
 frame, and a frame lasts until the next pulse. Frames must be at least 64
-cycles long.
+cycles long, which the partitions' data count timing needs, and all frames
+are assumed to have the same length.
 
 5.2 Slot order
 --------------
@@ -408,7 +473,8 @@ accumulator, set to 0 at the start of the frame. At the i-th opportunity
 and the opportunity carries data. Otherwise it carries stuff. The rule goes
 on past the P-th opportunity when a frame is longer than the one before it.
 While frames keep their length, a frame thus has exactly C data
-opportunities of the port.
+opportunities of the port. P is counted in 14 bits, so a port may have at
+most 16,383 opportunities in a frame.
 
 For a data opportunity the mapper requests one word from the port, places
 ``odu_data`` in the quarter and sets ``frm_dv[q]`` to ``odu_valid``. A stuff
@@ -458,7 +524,8 @@ on ``core_clk`` except the clock itself, and the scan ports in shift mode.
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous active-low reset, already synchronized in the spine
+     - synchronous active-low reset, already synchronized in the spine and
+       registered once at the partition boundary
    * - ``lane_data``
      - in
      - 128
@@ -564,9 +631,18 @@ The ``cfg_*`` inputs other than ``cfg_event_clear`` change only when the
 spine loads an apply, and each change takes effect in the cycle it arrives.
 While ``cfg_enable`` is 0 the lanes are ignored and the data path is held in
 its reset state, so the store is empty and requests are answered with the
-replacement signal. The counters and events keep their values, and clearing
+replacement signal. Clearing ``cfg_enable`` cuts the stream at once, inside a
+codeword. The counters and events keep their values, and clearing
 ``cfg_enable`` sets no event. A change of marker spacing or lock counts while
-lanes are locked can make them lose lock.
+lanes are locked can make them lose lock, or leave a marker missing where the
+lockstep read expects one (section 4.2).
+
+The partition registers ``core_rst_n`` once, so its logic enters and leaves
+reset one edge after ``core_rst_n`` is sampled. While it is in reset,
+``odu_data`` is ``REPLACEMENT_WORD`` and ``odu_valid`` and ``odu_count`` are
+0. When ``core_rst_n`` is first sampled high at edge x, requests are taken
+from edge x + 1, and lane words of an enabled port from edge x + 3, because
+the enable is registered as well.
 
 6.2 Requests
 ------------
@@ -584,7 +660,9 @@ client ok, store empty            ``REPLACEMENT_WORD``   0            [2]
 client not ok or port disabled    ``REPLACEMENT_WORD``   0            none
 ================================  =====================  ===========  ===========
 
-``REPLACEMENT_WORD`` is 0x5555...5555 (128 bits).
+``REPLACEMENT_WORD`` is 0x5555...5555 (128 bits). The store is empty for a
+request when no entry is stored, a word being written at the store's pins
+counting as stored and a read already issued counting as taken.
 
 6.3 Data count
 --------------
@@ -593,10 +671,11 @@ When ``odu_fs`` is sampled at edge e, the port computes Cn = W + adj, clamped
 to 0 to 16383. W is the number of words written into the store at the edges
 after the one that sampled the previous ``odu_fs``, up to and including edge
 e. With the mid point taken as (``store_low`` + ``store_high``) div 2, adj is
-+1 when ``sts_store_fill`` at edge e is above it, -1 when below and 0 when
-equal. ``odu_count`` shows Cn from edge e + 8 at the latest and holds it until
-8 edges after the next ``odu_fs``. The spine samples it 16 edges after
-``odu_fs``.
++1 when the store fill after edge e (``sts_store_fill`` in the cycle that
+follows edge e) is above it, -1 when below and 0 when equal. That fill
+includes the same writes as W. ``odu_count`` takes Cn at edge e + 3 and holds
+it until edge e' + 3 of the next ``odu_fs``, sampled at edge e'. The spine
+samples it 16 edges after ``odu_fs``.
 
 6.4 Store stream
 ----------------
@@ -607,10 +686,21 @@ block boundary whenever ``sts_client_ok`` rises, so the first word written
 after the rise begins with bit 0 of a block.
 
 A block completes two store words, or three when it starts at the last bit
-of a word. When the store has fewer free entries than that, judged on the fill
-before any read in the same cycle, the block is dropped whole and event [3]
-is set. The stream then lacks that block but still holds whole blocks, and
-the next block is packed where the dropped one would have started.
+of a word, which is one block in 128 after each restart. A block is taken
+only when the fill, plus a write and less a read already registered at the
+store's pins, leaves room for every word it completes. Otherwise it is
+dropped whole and event [3] is set. The mapper queues two blocks besides the
+one it is packing, and a block that arrives with the queue full is dropped
+whole in the same way. The stream then lacks that block but still holds whole
+blocks, and the next block is packed where the dropped one would have
+started.
+
+The count used in a frame is the one computed at the start of the frame
+before (section 5.4), so the frame in which ``sts_client_ok`` rises and the
+next frame carry none of the port's data. The store fills in about 80
+cycles, so with frames of real length it overflows during this client
+start-up unless the client sends enough fill. Blocks are then dropped whole,
+the stream stays block aligned, and event [3] is expected.
 
 7. Registers
 ============
@@ -783,7 +873,8 @@ EVENTS     1      apply_dropped       an APPLY was written while an apply was in
 =========  =====  ==================  ==================================================
 
 A crossing is busy while a request on it is in flight and while
-``core_rst_n`` holds its sending side in reset. The core crossing carries
+``core_rst_n``, synchronized into the ``pclk`` domain, holds its sending side
+in reset. ``presetn`` does not reset the crossings. The core crossing carries
 applies of groups 0 to 4 and the reload after a core reset, the reference
 crossing carries applies of group 5, and the status crossing carries
 snapshots and event clears.
@@ -795,8 +886,11 @@ In CAL_r, slot 8r + i uses bits [4i+3:4i], with [4i+3] the enable and
 7.3 Error responses
 -------------------
 
-``pready`` is 1 in each access phase. ``pslverr`` is 1, with ``prdata`` = 0
-and no effect, for the following accesses and for no other.
+``pready`` is 1 in the access phase of every transfer while the APB domain
+is out of reset. While the domain is in reset ``pready`` is 0, so a transfer
+started then waits in its access phase and is decided in the first ``pclk``
+cycle after the domain leaves reset (section 8.4). ``pslverr`` is 1, with
+``prdata`` = 0 and no effect, for the following accesses and for no other.
 
 * An access to an unmapped address.
 * A write to an RO address.
@@ -804,12 +898,12 @@ and no effect, for the following accesses and for no other.
 * A read of an applied copy of the core (0x200 to 0x2FC, 0x500 to 0x530)
   while the core crossing is busy, or of PLL_DIV_APPLIED while the reference
   crossing is busy.
-* An access to a snapshot address (0x300 to 0x3FC) while STATUS.snapshot_busy
+* A read of a snapshot address (0x300 to 0x3FC) while STATUS.snapshot_busy
   is 1.
-* A write to SNAPSHOT while STATUS.snapshot_busy is 1 or STATUS.core_ready
-  is 0.
+* A write to SNAPSHOT or to PORT_EVENTS while STATUS.snapshot_busy is 1 or
+  STATUS.core_ready is 0.
 
-The last three rules hold off a read while its value can change in another
+The last three rules hold off an access while its value can change in another
 clock domain. Reads of APPLY and SNAPSHOT return 0 without an error. A
 dropped or refused APPLY gives no error and sets an event instead.
 
@@ -881,6 +975,8 @@ After power-up the registers are set as follows.
 3. Write the port and calendar registers.
 4. Write APPLY with 0x1F, so that all groups go in one apply.
 5. Wait until STATUS.apply_busy reads 0, and check that EVENTS reads 0.
+6. Once a client has been ok for three frames, write PORT_EVENTS of its
+   port with 0x3F, because its start-up can set event [3] (section 6.4).
 
 8. Resets
 =========
@@ -891,9 +987,11 @@ After power-up the registers are set as follows.
 Each domain enters reset within four edges of its own clock after its reset
 is asserted and leaves it within five edges after the reset is released.
 Any pulse holds the domain in reset for at least two cycles. The core domain
-also waits for PLL lock. The reference domain has no separate reset and is
-reset only by ``core_rst_n``, together with the core, so that neither
-``presetn`` nor a loss of lock can retune the PLL.
+is reset by ``core_rst_n`` AND (PLL lock OR ``scan_mode``), so it also waits
+for PLL lock, except in scan mode, where lock is ignored. The reference
+domain has no separate reset and is reset only by ``core_rst_n``, together
+with the core, so that neither ``presetn`` nor a loss of lock can retune the
+PLL.
 
 8.2 Core and reference (core_rst_n)
 -----------------------------------
@@ -905,16 +1003,20 @@ While ``core_rst_n`` is asserted alone, the following holds.
 * Lane words and framer timing are ignored.
 * The applied copies, snapshot registers, counters and events return to
   their reset values. The divider register returns to 34/5 (0x522).
-* The sending side of every crossing is held in reset, so STATUS.apply_busy
-  and STATUS.snapshot_busy read 1. A request in flight is cancelled.
+* The sending side of every crossing is held in reset by ``core_rst_n``
+  synchronized into the ``pclk`` domain, so STATUS.apply_busy and
+  STATUS.snapshot_busy read 1. A request in flight is cancelled.
 * Accesses to C addresses answer with ``pslverr``. The register file,
   committed copies and EVENTS keep their values and can be written.
 
 After release and PLL lock, the ``pclk`` side requests the reload of every
-port and calendar group from its committed copy, and core_ready rises when
-the core has loaded them. An apply that was cancelled had already updated
-its committed copy, so the reload brings its values into the core. From the
-cycle core_ready rises, lane words are used and ``frm_fs`` is followed. Each
+port and calendar group from its committed copy. core_ready rises in the core
+at the edge at which the reload is loaded. An apply that was cancelled had
+already updated its committed copy, so the reload brings its values into the
+core. The partitions, their stream pipelines and the slot mapper are held in
+reset until core_ready rises, so they start with the reloaded configuration.
+From the cycle core_ready rises ``frm_fs`` is followed, and lane words are
+used from the fourth edge after the one at which it rises (section 6.1). Each
 lane locks again, and the mapper carries stuff in the first frame and
 follows the data counts from the second (section 5.4).
 
@@ -936,13 +1038,14 @@ When lock returns, the core reloads and becomes ready as in section 8.2.
 8.4 APB alone (presetn)
 -----------------------
 
-While the APB domain is in reset, transfers are ignored (``pready`` = 1,
-``pslverr`` = 0, ``prdata`` = 0). The register file and EVENTS return to
-their reset values, and each committed copy does so once its crossing is
-idle. The crossings themselves are not reset, so a request in flight
-completes and no request is made up. The core keeps its applied copy, the
-traffic at the framer is not disturbed, and the divider register and the PLL
-lock are not touched.
+While the APB domain is in reset, ``pready`` is 0 and no transfer completes.
+A transfer started then waits in its access phase and is decided, with its
+normal outcome, in the first ``pclk`` cycle after the domain leaves reset.
+The register file and EVENTS return to their reset values, and each
+committed copy does so once its crossing is idle. The crossings themselves
+are not reset, so a request in flight completes and no request is made up.
+The core keeps its applied copy, the traffic at the framer is not disturbed,
+and the divider register and the PLL lock are not touched.
 
 After release the register file shows reset values while the core still runs
 its applied copy, which is read at the applied-copy addresses. A later apply
@@ -962,19 +1065,20 @@ table.
    * - Port
      - First transfer served
    * - APB
-     - A transfer whose setup phase ends at the sixth rising edge of
-       ``pclk`` after ``presetn`` rises, or later. An earlier one completes
-       with ``pready`` = 1 and ``pslverr`` = 0 and reads 0, and its write
-       takes effect only if its access phase ends after the domain has left
-       reset.
+     - Every transfer. One that is started while the domain is still in
+       reset, which lasts up to five ``pclk`` edges after ``presetn``
+       rises, gets wait states (``pready`` = 0) and is decided in the first
+       cycle after the domain leaves reset.
    * - APB, C addresses
      - The first access after STATUS.core_ready reads 1.
-   * - Lanes and framer timing
+   * - Framer timing
      - The cycle in which core_ready rises in the core.
+   * - Lanes
+     - The fourth edge after the edge at which core_ready rises, for an
+       enabled port (section 6.1).
    * - ``fct_port`` requests
-     - A request sampled at an edge at which ``core_rst_n`` is sampled high.
-       While it is low, requests are ignored and ``odu_data``, ``odu_valid``
-       and ``odu_count`` are 0.
+     - A request sampled at edge e when ``core_rst_n`` was sampled high at
+       edge e - 1 (section 6.1).
 
 STATUS.core_ready falls two to three ``pclk`` cycles after the core enters
 reset. An access to a C address in that window can complete without
@@ -1055,14 +1159,20 @@ address or resource, or states that their order is free.
    * - ``odu_req`` and ``odu_fs`` in one cycle
      - Order is free. Cn counts writes only (section 6.3).
    * - Store write and read in one cycle
-     - Both are done. A request that finds the store empty is answered with
-       the replacement signal even if a word is written in the same cycle,
-       and room for a block is judged before the same cycle's read (section
-       6.4).
-   * - Block arriving without room in the store
+     - Both are done. A word being written at the store's pins counts as
+       stored for a request, and room for a block is judged on the fill with
+       the write and the read already at the pins (sections 6.2 and 6.4).
+   * - Block arriving without room in the store, or with the mapper's
+       block queue full
      - Dropped whole, event [3] (section 6.4).
    * - Fill deletion and insertion both due
      - Deletion only (section 4.4).
+   * - Lane word arriving at a full lane buffer and a read of that lane in
+       the same cycle
+     - The word is refused and the deskew fault is raised (section 4.2).
+   * - Transfer while the APB domain is in reset
+     - Waits with ``pready`` = 0 and is decided in the first cycle after the
+       domain leaves reset (section 8.4).
 
 10. Constants
 =============

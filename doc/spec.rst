@@ -176,35 +176,61 @@ symbols is formed in pipeline stages ahead of the loop.
 -----------------
 
 Each lane has one 128x64 two-port SRAM with two lane words per entry, which
-holds 256 words or 292 ns at 28.05 Gb/s. The requirement is 290 ns of skew.
-The leading lane must also hold the words that arrive while the read start
-waits on the lagging lane. The terms of the worst phase are given in the
-following table. The last three terms are estimates for the logic as planned.
+holds 256 words or 292 ns at 28.05 Gb/s. The requirement is 290 ns of skew,
+which is 254.2 lane words. The leading lane must also hold the words that
+arrive while the read start waits on the lagging lane, whose marker word is
+held until lane lock has judged the marker, and in the worst gap phase the
+lagging lane's 7 idle cycles fall into that wait. The registers on both sides
+of the SRAM are therefore counted in the capacity, as in the following table.
 
-====================================================  ==========
-Term                                                  Lane words
-====================================================  ==========
-Skew of 290 ns at 28.05 Gb/s                          254.2
-Idle cycles of the lagging lane after its marker      7
-Read start latency (estimate)                         2
-Guard between read and write address (estimate)       2
-Total in the worst phase                              265.2
-Capacity, 256 SRAM words and 12 staging words         268
-Margin                                                2.8 (3.2 ns)
-====================================================  ==========
+==================================================  ==========
+Storage                                             Lane words
+==================================================  ==========
+SRAM, 128 entries of two words                      256
+Read queue, six entries of two words                12
+SRAM output, one entry of two words                 2
+Write register                                      1
+Kept for a read issued in the cycle of a write      -1
+Capacity, unread words                              270
+==================================================  ==========
 
-The staging registers on both sides of each SRAM therefore provide at least
-12 words. The deskew fault is raised when a write would overwrite a word not
-yet read, which is the true capacity, and never by corrupting data. At 295 ns
-in the same phase the total is 258.6 + 11 = 269.6 words, beyond the capacity,
-so the fault must be raised. The capacity must not exceed 269 words, or the
-295 ns case would pass unnoticed.
+A word that arrives while its lane holds 270 unread words is refused and
+raises the deskew fault, so the fault is raised at the true capacity and
+never by corrupting data. A read in the same cycle makes no room for it.
+
+The front-end unit test (``tests/unit/front/run.sh``) applies the skew to
+each of lanes 1 to 3 in all 40 gap phases of the bursty pattern (33 valid
+cycles, then 7 idle), with the results of the following table.
+
+=======  ===========  ======  ==============================================
+Skew     Skew (bits)  Runs    Result
+=======  ===========  ======  ==============================================
+290 ns   8,135        120     aligned in every run, at most 269 of the 270
+                              words held
+295 ns   8,275        120     deskew fault in 57 runs, all in the worst gap
+                              phases
+=======  ===========  ======  ==============================================
+
+The further 5 ns add 4.4 words, which take the worst phases past the
+capacity but not the others. The fault at 295 ns is therefore required in
+the worst gap phase of the bursty pattern only, which is the test condition
+of that case. With the evenly spread pattern the lanes
+hold fewer words, and no fault is expected below about 300 ns.
 
 Markers are paired across lanes only when their apparent skew is less than
-half the marker spacing, K x 660 bits. A spacing of K codewords keeps any
-skew that the buffer can hold below that bound when K x 660 > 268 x 32 =
-8,576 bits, which is K >= 13. Shorter spacings can pair the wrong markers
-without any fault, so test spacings are at least 13 codewords.
+half the marker spacing, K x 660 bits. A larger skew would pair a marker with
+the previous or next marker of another lane. At K = 13 the bound is 8,580
+bits (306 ns), above every skew that the tests apply, so test spacings are at
+least 13 codewords.
+
+Lane lock does not tag the marker found by its hunt, and the deskew pairs only
+markers of a lane that was locked before they arrived. The first marker paired
+is thus the one after lock, and alignment takes about ``lock_good`` + 1
+marker periods plus the skew. The front-end unit test measures 10 cycles
+from the last lane word that a reinterleaved beat needs to the beat when the
+lanes arrive aligned, and 16 to 20 cycles with the bursty pattern. The first
+beat of a marker codeword leaves one cycle later, because its marker check is
+registered.
 
 3.4 Codeword buffer
 -------------------
@@ -257,17 +283,29 @@ previous frame, and fill is deleted or inserted only to steer the store. The
 marks are 16 entries (low) and 48 entries (high), leaving 16 entries of
 headroom on each side, about eight blocks. Fill is deleted or inserted in
 groups of four 64-bit words, which is one 257b block or about two entries, so
-that every other word keeps its position within its block. The data count
+that every other word keeps its position within its block. Each block is
+decided when the next one arrives, with the fill registered then. At most one
+group starting in each block is deleted, and at most one group is inserted
+per codeword, so insertion adds at most one block in 20. The data count
 adds one word when the fill is above the mid point of the marks (32 entries)
 and removes one below it. At an ODUC5 frame of 1.163 us the port writes about
 992 words per frame, so one word per frame steers about 1,000 ppm, well
 beyond the usual client tolerance of 100 ppm.
 
-The count follows the writes with a lag of two frames, so the store settles
-within about three frames after the client comes up. In those frames the
-store can overflow unless the client sends enough fill, and each overflow
-drops a whole block. This follows from the rules of the
-Toucan-FCT Interface Specification, section 6, and has not been simulated.
+A block completes two store words, or three for one block in 128, and is
+taken only when the fill, with the write and the read already registered at
+the store's pins, leaves room for all of them. The mapper queues two blocks
+besides the one it packs, which covers the extra block of an insertion
+arriving between two regular blocks.
+
+The count used in a frame is computed at the start of the frame before, from
+the words written in the frame before that. The frame in which the client
+becomes ok and the next one therefore carry none of its data, while the
+store fills in about 80 cycles. With frames of real length the store
+overflows during client start-up unless the client sends enough fill for
+deletion to keep up. Each overflow drops a whole block, so the stream stays
+block aligned, and the overflow event is set. This is a start-up transient,
+and the store settles within about three frames (section 13).
 
 3.6 Tributary slots
 -------------------
@@ -342,15 +380,18 @@ into the destination domain, where the named groups are loaded in one cycle
 and the toggle is returned as the acknowledgement. One crossing serves the
 port and calendar groups in the core and another the PLL group in the
 reference domain. The sending side of each crossing is reset by
-``core_rst_n`` together with its receiving side, and never by ``presetn``,
-because a toggle cleared by an APB reset alone would look like a new apply
-to the core. An APB reset clears the committed copies only while their
-crossing is idle, so that a group being loaded never changes under it.
+``core_rst_n``, synchronized into the ``pclk`` domain by its own reset
+synchronizer, and never by ``presetn``, because a toggle cleared by an APB
+reset alone would look like a new apply to the core. A crossing counts as
+busy while its sending side is in reset. An APB reset clears the committed
+copies only while their crossing is idle, so that a group being loaded never
+changes under it and an apply in flight still lands.
 
 After a core reset the ``pclk`` side requests a reload of every port and
 calendar group through the same crossing, so the reload is a qualified
-crossing as well. The core reports ready when that load is done, and the
-partitions and the mapper stay in reset until then.
+crossing as well. core_ready rises at the edge at which the reload is
+loaded, and it is the reset of the partitions, their stream pipelines and
+the slot mapper, which therefore start on the reloaded configuration.
 
 Status is read the same way through a third crossing. A snapshot request
 makes the core copy the status of all ports into snapshot registers in one
@@ -420,7 +461,7 @@ The following table gives what each reset does when it is asserted alone.
      - Reset by
      - Effect
    * - core
-     - ``core_rst_n`` or loss of PLL lock
+     - ``core_rst_n`` or loss of PLL lock, lock being ignored in scan mode
      - Data path, mapper, applied copies, counters and events return to reset
        values. Lane inputs are ignored and the framer outputs are idle. After
        release and lock the core reloads from the committed copies and then
@@ -635,6 +676,12 @@ Its route from the top-edge pin passes around the blocked macro to the south
 edge and is rebuffered next to the PLL's pin. The Liberty view holds the same
 limit.
 
+The Liberty views give the whole draw as leakage, 5.4 mW at SS, 6.0 mW at TT
+and 6.6 mW at FF, so that it reaches static IR analysis. The simulation model
+keeps its output edges on the ideal time grid, so its mean period at 34/5 is
+941.18 ps. The PLL model check of ``tests/unit/top/run_tests.sh`` requires it
+to lie between 940 and 943 ps.
+
 11. Port budgets
 ================
 
@@ -753,8 +800,10 @@ Run                        Content
 ``+test=workload``         all four clients at line rate, every block checked,
                            prints ``FIGURE client_gbps``
 ``+test=errors``           seven and eight symbol errors, marker codewords included
-``+test=skew_290``         290 ns of skew in the worst phase, must align
-``+test=skew_295``         295 ns in the same phase, must raise the deskew fault
+``+test=skew_290``         290 ns of skew in the worst gap phase of the bursty
+                           pattern, must align
+``+test=skew_295``         295 ns in the worst gap phase of the bursty pattern,
+                           must raise the deskew fault
 ``+test=load_step``        clients stepped between idle and back-to-back frames
 ``+test=lock_loss``        lane lock lost for one marker period
 ``+test=calendar``         legal and refused slot calendars
@@ -770,3 +819,29 @@ share, the PLL rails' drop, the reference clock transition at the PLL, the
 four-cycle latency, flat timing across both levels, the scan shift
 simulation through each chain, the four-state reset simulation and the
 floorplan check.
+
+13. Known limitations
+=====================
+
+The design has the open limitations of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Limitation
+     - Effect
+     - Handling
+   * - Lane without words
+     - Lane lock judges markers only at positions counted in received words
+       and applies no timeout. A lane whose words stop arriving altogether
+       never loses lock, so ``sts_lane_lock`` stays 1 while the lockstep
+       read waits for the lane.
+     - Software watches the store underflow and deskew fault events, and
+       disables and enables the port to restart it.
+   * - Store overflow at client start-up
+     - With frames of real length the elastic store overflows in the two
+       frames that carry no data after the client becomes ok (section 3.5).
+       Blocks are dropped whole and the stream stays block aligned.
+     - The overflow event is expected then. Software clears the port's events
+       once the client has been ok for three frames.

@@ -5,13 +5,16 @@
 from dataclasses import dataclass, field
 
 from . import bits, rs, words
-from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, DESKEW_CAPACITY, LANES, LANE_CODEWORD_BITS,
-                        LANE_MARKER, LANE_WORD_BITS, MARKER_BITS, MARKER_BLOCKS, MARKER_MATCH_ERRORS,
-                        HUNT_BITS, SYMBOL_BITS, BEAT_SYMBOLS, RESET_LOCK_BAD, RESET_LOCK_GOOD)
+from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, LANES, LANE_CODEWORD_BITS, LANE_MARKER,
+                        LANE_WORD_BITS, MARKER_BITS, MARKER_BLOCKS, MARKER_MATCH_ERRORS, HUNT_BITS,
+                        SYMBOL_BITS, BEAT_SYMBOLS, RESET_LOCK_BAD, RESET_LOCK_GOOD)
 from .fec_tx import message_blocks
 
 ERROR_BLOCK = words.encode_block([words.ERROR] * 4)
 BEAT_BITS = BEAT_SYMBOLS * SYMBOL_BITS
+
+# Unread words a lane buffer holds: SRAM, read queue and pin registers
+LANE_BUFFER_WORDS = 270
 
 
 # ============================================================================
@@ -27,6 +30,7 @@ class Marker:
     hunt: bool = False
     lost: bool = False
     rotation: int = 0
+    tagged: bool = False
 
     @property
     def rotated_word(self):
@@ -44,7 +48,9 @@ def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_L
     position. Each later marker, spacing x 1320 bits on, is matched over all
     64 bits with at most three bits wrong. After a failed confirmation, or
     after lock_bad bad markers in a row while locked, hunting resumes after
-    the bits just examined.
+    the bits just examined. A marker is tagged for the deskew when the lane
+    was already locked as it arrived, so the hunt hit and the marker that
+    completes the lock are never tagged.
     """
     marker_bits = bits.from_int(LANE_MARKER[lane], MARKER_BITS)
     hunt_bits = marker_bits[:HUNT_BITS]
@@ -65,19 +71,21 @@ def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_L
             position += period
             if position + MARKER_BITS > len(stream):
                 return markers
+            tagged = locked
             errors = bits.distance(stream[position:position + MARKER_BITS], marker_bits)
             if errors <= MARKER_MATCH_ERRORS:
                 good += 1
                 bad = 0
                 locked = locked or good >= lock_good
-                markers.append(Marker(position, errors, True, locked, rotation=rotation))
+                markers.append(Marker(position, errors, True, locked, rotation=rotation, tagged=tagged))
                 continue
             if locked:
                 bad += 1
                 if bad < lock_bad:
-                    markers.append(Marker(position, errors, False, True, rotation=rotation))
+                    markers.append(Marker(position, errors, False, True, rotation=rotation, tagged=tagged))
                     continue
-                markers.append(Marker(position, errors, False, False, lost=True, rotation=rotation))
+                markers.append(Marker(position, errors, False, False, lost=True, rotation=rotation,
+                                      tagged=tagged))
             else:
                 markers.append(Marker(position, errors, False, False, rotation=rotation))
             start = position + MARKER_BITS
@@ -90,16 +98,33 @@ def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_L
 
 @dataclass
 class Segment:
+    """One alignment. end_cycle is the cycle in which the client stops being
+    ok (lock lost, deskew fault, or the end of the stimulus) and aligned_end
+    the cycle in which the lockstep read stops at a codeword boundary. limit
+    caps the codewords delivered once the stream has been told to stop."""
     start_cycle: int
     marker_bits: list
     offsets: list
     read_cycles: list = field(default_factory=list)
     end_cycle: int = -1
     end_reason: str = "end"
+    limit: int = None
+    aligned_end: int = -1
 
-    def codewords_read(self):
+    def words_read_codewords(self):
         reads = len(self.read_cycles)
         return min((reads * LANE_WORD_BITS - offset) // LANE_CODEWORD_BITS for offset in self.offsets)
+
+    def codewords_read(self):
+        complete = self.words_read_codewords()
+        return complete if self.limit is None else min(complete, self.limit)
+
+    def codeword_in_progress(self):
+        """Codewords the stream finishes when told to stop now."""
+        complete = self.words_read_codewords()
+        bits_read = len(self.read_cycles) * LANE_WORD_BITS
+        started = any(bits_read > offset + complete * LANE_CODEWORD_BITS for offset in self.offsets)
+        return complete + (1 if started else 0)
 
     def codeword_done_cycle(self, n):
         """Cycle of the lockstep read that completes codeword n on every lane."""
@@ -127,20 +152,29 @@ def _written_counts(arrivals, cycles):
     return counts
 
 
-def deskew(lane_markers, lane_arrivals, spacing, capacity=DESKEW_CAPACITY, read_latency=3):
+def deskew(lane_markers, lane_arrivals, spacing, capacity=LANE_BUFFER_WORDS, read_latency=3, word_latency=4,
+           judge_latency=4):
     """Cycle model of marker pairing, lockstep reads and the capacity fault.
 
-    The first marker of a locked lane opens a group and every other lane
-    joins it with its next marker; a lane already in the group ignores its
-    later markers. The group completes when all four lanes have joined within
-    half the marker spacing, counted on the opening lane, and expires
+    The first tagged marker of a lane opens a group and every other lane
+    joins it with its next tagged marker; a lane already in the group ignores
+    its later markers. The group completes when all four lanes have joined
+    within half the marker spacing, counted on the opening lane, and expires
     otherwise. A lane holds every word from its marker word on until it is
-    read. A fault is raised when a write would make a lane hold more than
-    capacity words, while reading or in a group that then completes; the
-    lanes then pair again on later markers.
+    read. The read starts read_latency cycles after the group completes,
+    and not before lane lock has judged every paired marker, judge_latency
+    cycles after the marker's last word. Words enter the buffer in pairs
+    and can be read word_latency cycles after the second word of their pair
+    has arrived. A fault is raised when a word arrives while a lane holds
+    capacity words (a read in the same cycle makes no room), while reading
+    or in a group that then completes. The stream always stops at a
+    codeword boundary: on a fault the codeword in progress is finished, on
+    lock loss every codeword before the failing marker codeword is
+    delivered. The lanes then pair again on later markers.
     """
-    cycles = max(arrival[-1][0] for arrival in lane_arrivals if arrival) + 1
-    written = [_written_counts(arrival, cycles) for arrival in lane_arrivals]
+    arrived = max(arrival[-1][0] for arrival in lane_arrivals if arrival) + 1
+    cycles = arrived + word_latency + 1
+    written = [_written_counts(arrival, arrived) for arrival in lane_arrivals]
     half_spacing = spacing * LANE_CODEWORD_BITS // 2
 
     def first_word(marker):
@@ -148,18 +182,25 @@ def deskew(lane_markers, lane_arrivals, spacing, capacity=DESKEW_CAPACITY, read_
         return marker.rotated_word + (1 if marker.rotation else 0)
 
     def held(lane, marker, cycle):
-        return max(0, written[lane][cycle] - first_word(marker))
+        return max(0, written[lane][min(cycle, arrived - 1)] - first_word(marker))
+
+    def judged(lane, marker):
+        last = (marker.bit + MARKER_BITS - 1 - marker.rotation) // LANE_WORD_BITS + (1 if marker.rotation else 0)
+        return lane_arrivals[lane][min(last, len(lane_arrivals[lane]) - 1)][0] + judge_latency
+
+    def readable(lane, marker, cycle):
+        return 2 * (held(lane, marker, max(cycle - word_latency, 0)) // 2)
 
     arriving = {}
     lost_at = {}
     for lane in range(LANES):
         for marker in lane_markers[lane]:
-            if marker.locked and first_word(marker) < len(lane_arrivals[lane]):
+            if marker.tagged and first_word(marker) < len(lane_arrivals[lane]):
                 cycle = lane_arrivals[lane][first_word(marker)][0]
                 arriving.setdefault(cycle, []).append((lane, marker))
             if marker.lost:
                 last_word = (marker.bit + MARKER_BITS - 1) // LANE_WORD_BITS
-                lost_at.setdefault(lane_arrivals[lane][last_word][0], []).append(lane)
+                lost_at.setdefault(lane_arrivals[lane][last_word][0], []).append((lane, marker))
 
     segments = []
     faults = []
@@ -174,29 +215,35 @@ def deskew(lane_markers, lane_arrivals, spacing, capacity=DESKEW_CAPACITY, read_
     for cycle in range(cycles):
         lost = lost_at.get(cycle, [])
         if segment is not None:
-            if lost:
+            stopping = segment.limit is not None
+            if lost and not stopping:
                 segment.end_cycle = cycle
                 segment.end_reason = "lock_lost"
-                segment = None
-                marks = [None] * LANES
-                opener = None
-                continue
+                segment.limit = min((marker.bit - segment.marker_bits[lane]) // LANE_CODEWORD_BITS
+                                    for lane, marker in lost)
+                stopping = True
             occupancy = [held(lane, marks[lane], cycle) - reads for lane in range(LANES)]
-            max_occupancy = max(max_occupancy, max(occupancy))
-            if max(occupancy) > capacity:
-                faults.append(cycle)
-                segment.end_cycle = cycle
-                segment.end_reason = "fault"
+            if not stopping:
+                max_occupancy = max(max_occupancy, max(occupancy))
+                if max(occupancy) > capacity:
+                    faults.append(cycle)
+                    segment.end_cycle = cycle
+                    segment.end_reason = "fault"
+                    segment.limit = segment.codeword_in_progress()
+                    stopping = True
+            if stopping and segment.words_read_codewords() >= segment.limit:
+                segment.aligned_end = cycle
                 segment = None
                 marks = [None] * LANES
                 opener = None
                 overflow = False
-            elif cycle >= read_start and min(occupancy) >= 1:
+                continue
+            if cycle >= read_start and min(readable(lane, marks[lane], cycle) for lane in range(LANES)) > reads:
                 reads += 1
                 segment.read_cycles.append(cycle)
             continue
 
-        if any(marks[lane] is not None for lane in lost):
+        if any(marks[lane] is not None for lane, _ in lost):
             marks = [None] * LANES
             opener = None
             overflow = False
@@ -223,10 +270,12 @@ def deskew(lane_markers, lane_arrivals, spacing, capacity=DESKEW_CAPACITY, read_
             segment = Segment(cycle, [m.bit for m in marks], [m.offset for m in marks])
             segments.append(segment)
             reads = 0
-            read_start = cycle + read_latency
+            read_start = max([cycle + read_latency] + [judged(lane, marks[lane]) for lane in range(LANES)])
 
     if segment is not None:
-        segment.end_cycle = cycles
+        if segment.end_cycle < 0:
+            segment.end_cycle = cycles
+        segment.aligned_end = cycles
     return DeskewResult(segments, faults, max_occupancy)
 
 
@@ -298,7 +347,7 @@ class RxResult:
 
 
 def receive(stimulus, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_LOCK_BAD,
-            capacity=DESKEW_CAPACITY, read_latency=3, decode_latency=115):
+            capacity=LANE_BUFFER_WORDS, read_latency=3, decode_latency=115):
     """Recover codewords and 257b blocks from a port's lane words."""
     streams = [bits.from_words([word for _, word in arrivals], LANE_WORD_BITS)
                for arrivals in stimulus.lane_words]

@@ -24,11 +24,15 @@ class BlockDecoder:
     """Splits blocks into words, deletes or inserts groups of four FILL words
     between frames against the store marks, and re-encodes the result.
 
-    A group is deleted when the store fill is above the high mark and four
-    FILL words between frames follow each other, at most one group per input
-    block. Below the low mark four FILL words are inserted after the last
-    FILL word between frames of a block, at most once per codeword: the
-    allowance is renewed by the first block each codeword delivers.
+    Each block is decided when the next one arrives, with the store fill
+    registered at that time. Above the high mark the first group of four
+    FILL words between frames that starts in the block, and may run into the
+    next one, is deleted, so at most one group starts in a block. Below the
+    low mark, when no word of the block is deleted, four FILL words are
+    inserted after the block's last FILL word between frames, at most once
+    per codeword: the allowance is renewed by the first block each codeword
+    delivers. When both are due, only the deletion is made. SOF sets the
+    frame state and EOF clears it.
     """
 
     def __init__(self, low=RESET_STORE_LOW, high=RESET_STORE_HIGH):
@@ -39,52 +43,69 @@ class BlockDecoder:
         self.restart()
 
     def restart(self):
-        self.pending = []
-        self.edited = []
+        self.held = None
+        self.held_between = []
+        self.held_start = False
+        self.carried = 0
+        self.token = False
         self.in_frame = False
-        self.arrival_in_frame = False
-        self.allowance = False
+        self.edited = []
+
+    def _between(self, block_words):
+        """FILL words between frames, and the frame state after the block."""
+        between = []
+        in_frame = self.in_frame
+        for word in block_words:
+            between.append(words.is_fill(word) and not in_frame)
+            if words.is_sof(word):
+                in_frame = True
+            elif words.is_eof(word):
+                in_frame = False
+        return between, in_frame
 
     def push(self, block, fill, codeword_start=True):
-        """One block in; the re-encoded blocks that are complete come out."""
+        """One block in; the re-encoded blocks that are complete come out.
+
+        fill is the store fill registered when this block arrives, which
+        decides the block held before it.
+        """
         incoming = words.decode_block(block)
-        if codeword_start:
-            self.allowance = True
+        between, self.in_frame = self._between(incoming)
 
-        last_between = None
-        for i, word in enumerate(incoming):
-            if words.is_fill(word) and not self.arrival_in_frame:
-                last_between = i
-            if words.is_sof(word):
-                self.arrival_in_frame = True
-            elif words.is_eof(word):
-                self.arrival_in_frame = False
-        if self.allowance and fill < self.low and last_between is not None:
-            incoming[last_between + 1:last_between + 1] = [words.FILL] * 4
-            self.inserted += 1
-            self.allowance = False
-        self.pending.extend(incoming)
-
-        deleted = False
-        while len(self.pending) >= 4:
-            head = self.pending[:4]
-            if not deleted and not self.in_frame and fill > self.high and all(map(words.is_fill, head)):
-                del self.pending[:4]
-                self.deleted += 1
-                deleted = True
-                continue
-            word = self.pending.pop(0)
-            self.edited.append(word)
-            if words.is_sof(word):
-                self.in_frame = True
-            elif words.is_eof(word):
-                self.in_frame = False
+        if self.held is not None:
+            self._decide(between, fill)
+        self.held = incoming
+        self.held_between = between
+        self.held_start = codeword_start
 
         blocks = []
         while len(self.edited) >= 4:
             blocks.append(words.encode_block(self.edited[:4]))
             del self.edited[:4]
         return blocks
+
+    def _decide(self, next_between, fill):
+        start = None
+        if fill > self.high:
+            for lane in range(self.carried, 4):
+                if all(self.held_between[lane:]) and all(next_between[:lane]):
+                    start = lane
+                    break
+
+        token = self.token or self.held_start
+        insert = (fill < self.low and token and self.carried == 0 and start is None
+                  and any(self.held_between))
+        self.token = token and not insert
+
+        kept = range(self.carried, 4 if start is None else start)
+        self.carried = start or 0
+        if start is not None:
+            self.deleted += 1
+        for lane in kept:
+            self.edited.append(self.held[lane])
+            if insert and lane == max(i for i in range(4) if self.held_between[i]):
+                self.edited.extend([words.FILL] * 4)
+                self.inserted += 1
 
 
 # ============================================================================

@@ -91,6 +91,7 @@ class PortStatus:
 class Access:
     data: int = 0
     error: bool = False
+    ready: bool = True
 
 
 class RegisterFile:
@@ -101,8 +102,9 @@ class RegisterFile:
     crossing (the divider group) and the status crossing (snapshot and event
     clear). Handshakes are not timed: a request stays in flight, and its
     crossing busy, until settle() is called with the receiving domain out of
-    reset. Every crossing is busy while core_rst_n is asserted, and the core
-    crossing also until the core has reloaded after a reset.
+    reset. The sending side of every crossing is reset by core_rst_n, never
+    by presetn, so every crossing is busy while core_rst_n is asserted, and
+    the core crossing also until the core has reloaded after a reset.
     """
 
     def __init__(self):
@@ -245,9 +247,9 @@ class RegisterFile:
     # ------------------------------------------------------------------
 
     def _decode(self, addr):
-        """(kind, group, index) of an address, or None when unmapped."""
-        if addr & 3:
-            return None
+        """(kind, group, index) of an address, or None when unmapped.
+        paddr[1:0] is ignored."""
+        addr &= 0xFFC
         fixed = {ADDR_ID: ("id", 0, 0), ADDR_APPLY: ("apply", 0, 0), ADDR_STATUS: ("status", 0, 0),
                  ADDR_EVENTS: ("events", 0, 0), ADDR_SNAPSHOT: ("snapshot", 0, 0),
                  ADDR_PLL_DIV: ("pll", GROUP_PLL, 0), ADDR_PLL_APPLY: ("pll_applied", GROUP_PLL, 0)}
@@ -264,9 +266,11 @@ class RegisterFile:
         return None
 
     def read(self, addr):
-        """Accesses while presetn is asserted have no effect and read 0."""
+        """While presetn is asserted pready is low, so a transfer cannot
+        complete: it is returned with ready False and no effect, and the
+        caller issues it again once the domain is out of reset."""
         if not self.presetn:
-            return Access()
+            return Access(ready=False)
         decoded = self._decode(addr)
         if decoded is None:
             return Access(0, True)
@@ -302,7 +306,7 @@ class RegisterFile:
 
     def write(self, addr, data):
         if not self.presetn:
-            return Access()
+            return Access(ready=False)
         decoded = self._decode(addr)
         if decoded is None:
             return Access(0, True)
@@ -334,15 +338,19 @@ class RegisterFile:
         return Access()
 
     def _apply(self, groups):
-        """The whole write is refused or dropped, or every group in it applied."""
+        """The whole write is refused or dropped, or every group in it
+        applied. A write that is both refused and dropped sets both events."""
         if not groups:
             return
         core_groups = groups & ((1 << GROUP_PLL) - 1)
-        if (core_groups and self.core_busy) or (groups >> GROUP_PLL & 1 and self.pll_busy):
+        dropped = (core_groups and self.core_busy) or (groups >> GROUP_PLL & 1 and self.pll_busy)
+        calendar = calendar_from_registers(self.file[GROUP_CALENDAR])
+        refused = groups >> GROUP_CALENDAR & 1 and calendar_faults(calendar)
+        if dropped:
             self.events |= 1 << EVENT_APPLY_DROPPED
-            return
-        if groups >> GROUP_CALENDAR & 1 and calendar_faults(calendar_from_registers(self.file[GROUP_CALENDAR])):
+        if refused:
             self.events |= 1 << EVENT_CALENDAR_REFUSED
+        if dropped or refused:
             return
         for group in range(GROUPS):
             if groups >> group & 1:

@@ -14,7 +14,7 @@ from fct_model.constants import LANE_CODEWORD_BITS                              
 from fct_model.fec_tx import MARKER_GROUP_SYMBOLS, MARKER_PATTERN_SYMBOLS           # noqa: E402
 
 SPACING      = 13
-CODEWORDS    = 46
+CODEWORDS    = 60
 FRAME_LENGTH = 27
 OVERHEAD     = 2
 SLOTS        = 24
@@ -32,8 +32,9 @@ def error_plan(rng, codewords):
     """Symbol errors per codeword, marker codewords included.
 
     The first two marker codewords are needed for lock, so only the padding
-    symbols of their marker group get errors. Later marker codewords also get
-    errors inside the 64-bit markers, never two periods in a row.
+    symbols of their marker group get errors. Later marker codewords, the
+    one the lanes pair on included, also get errors inside the 64-bit
+    markers, never two periods in a row.
     """
     markers_seen = 0
     for codeword in codewords:
@@ -90,12 +91,13 @@ class EndToEnd(unittest.TestCase):
         for port, (stream, blocks, codewords, stimulus, result) in enumerate(self.ports):
             self.assertEqual(len(result.deskew.segments), 1, port)
             self.assertEqual(result.deskew.faults, [])
+            # hunt on the first marker, lock on the second, pair on the third
             markers = [c.index for c in codewords if c.marker]
-            self.assertEqual(self.first_codeword(port), markers[1])
+            self.assertEqual(self.first_codeword(port), markers[2])
             segment = result.deskew.segments[0]
             for lane in range(4):
                 self.assertEqual(segment.marker_bits[lane] - stimulus.delay_bits[lane],
-                                 markers[1] * LANE_CODEWORD_BITS)
+                                 markers[2] * LANE_CODEWORD_BITS)
 
     def test_every_codeword_decoded(self):
         for port, (stream, blocks, codewords, stimulus, result) in enumerate(self.ports):
@@ -163,19 +165,28 @@ class LockLossRestart(unittest.TestCase):
 
     def test_restart_after_lock_loss(self):
         rng = random.Random(7)
-        stream, blocks = traffic.client_blocks(rng, fec_tx.blocks_for_codewords(84, SPACING, 0))
+        stream, blocks = traffic.client_blocks(rng, fec_tx.blocks_for_codewords(110, SPACING, 0))
         codewords = fec_tx.build_codewords(blocks, SPACING, 0)
-        # markers 2 and 3 of lane 2 miss by four bits, one symbol each
-        for index in (26, 39):
+        # markers 3 and 4 of lane 2 miss by four bits, one symbol each
+        for index in (39, 52):
             codewords[index].add_lane_bit_errors(2, [0, 1, 2, 3])
         stimulus = fec_tx.serialize(fec_tx.lane_streams(codewords), rng, delay_bits=(40, 900, 13, 333))
         result = fec_rx.receive(stimulus, SPACING, lock_bad=2)
 
+        # paired on marker 2, lock lost at marker 4, hunt on 5, lock on 6, paired on 7
         segments = result.deskew.segments
         self.assertEqual([s.end_reason for s in segments], ["lock_lost", "end"])
         starts = [(s.marker_bits[0] - 40) // LANE_CODEWORD_BITS for s in segments]
-        self.assertEqual(starts, [13, 65])
+        self.assertEqual(starts, [26, 91])
         self.assertEqual(result.counters()["lock_lost"], 1)
+
+        # the stream stops at the boundary before the failing marker codeword
+        first = [c.number for c in result.codewords if c.segment == 0]
+        self.assertEqual(first, list(range(52 - 26)))
+        self.assertEqual(segments[0].limit, 52 - 26)
+        self.assertGreater(segments[0].aligned_end, segments[0].end_cycle)
+        self.assertLess(segments[0].aligned_end, segments[1].start_cycle)
+        self.assertEqual(len([c for c in result.codewords if c.segment == 1]), 110 - 91)
 
         calendar = framer.interleaved_calendar(SLOTS)
         port = system.port_from_receiver(result)

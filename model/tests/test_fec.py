@@ -120,15 +120,25 @@ class LaneLock(unittest.TestCase):
         markers = fec_rx.lane_lock(0, stream, SPACING, lock_good=2, lock_bad=3)
         self.assertFalse(any(m.lost for m in markers))
 
+    def test_markers_tagged_only_after_lock(self):
+        _, _, _, codewords = make_codewords(2, 60, 4)
+        stream = fec_tx.lane_streams(codewords)[0]
+        for lock_good, first_tagged in ((0, 1), (1, 1), (2, 2), (3, 3)):
+            markers = fec_rx.lane_lock(0, stream, SPACING, lock_good=lock_good)
+            tagged = [m.tagged for m in markers]
+            self.assertEqual(tagged.index(True), first_tagged, lock_good)
+            self.assertTrue(all(tagged[first_tagged:]))
+
 
 class Deskew(unittest.TestCase):
 
+    # markers at codewords 1, 14, 27 and 40: hunt on 1, lock on 14, pair on 27
     @classmethod
     def setUpClass(cls):
-        cls.rng, _, _, cls.codewords = make_codewords(4, 30, 12)
+        cls.rng, _, _, cls.codewords = make_codewords(4, 50, 12)
         cls.streams = fec_tx.lane_streams(cls.codewords)
 
-    def run_skew(self, delays, capacity=268, lagging=("burst", 25), pattern="line"):
+    def run_skew(self, delays, capacity=fec_rx.LANE_BUFFER_WORDS, lagging=("burst", 25), pattern="line"):
         stimulus = fec_tx.serialize(self.streams, random.Random(5), delay_bits=delays,
                                     patterns=(pattern,) * 3 + (lagging[0],), phases=(0, 0, 0, lagging[1]))
         markers = [fec_rx.lane_lock(lane, lane_bits(stimulus, lane), SPACING) for lane in range(4)]
@@ -140,9 +150,26 @@ class Deskew(unittest.TestCase):
         self.assertEqual(result.faults, [])
         self.assertEqual(len(result.segments), 1)
         self.assertGreaterEqual(result.max_occupancy, skew // 32)
-        self.assertLessEqual(result.max_occupancy, 268)
+        self.assertLessEqual(result.max_occupancy, 270)
         segment = result.segments[0]
         self.assertEqual(segment.marker_bits[3] - segment.marker_bits[0], skew)
+        self.assertEqual(segment.marker_bits[0] - 24, 27 * LANE_CODEWORD_BITS)
+
+    def test_gap_phase_sweep(self):
+        # every lane bursty, the lagging lane in each gap phase
+        def run(nanoseconds, phase):
+            stimulus = fec_tx.serialize(self.streams, random.Random(5),
+                                        delay_bits=(24, 24, 24, 24 + fec_tx.skew_bits(nanoseconds)),
+                                        patterns=("burst",) * 4, phases=(0, 0, 0, phase))
+            markers = [fec_rx.lane_lock(lane, lane_bits(stimulus, lane), SPACING) for lane in range(4)]
+            return fec_rx.deskew(markers, stimulus.lane_words, SPACING)
+
+        aligned = [run(290, phase) for phase in range(40)]
+        self.assertTrue(all(not r.faults and len(r.segments) == 1 for r in aligned))
+        self.assertEqual(max(r.max_occupancy for r in aligned), 269)
+        for phase in (16, 20, 24):
+            self.assertTrue(run(295, phase).faults, phase)
+        self.assertFalse(run(295, 0).faults)
 
     def test_fault_at_true_capacity(self):
         delays = (24, 24, 24, 24 + fec_tx.skew_bits(290))
@@ -150,9 +177,24 @@ class Deskew(unittest.TestCase):
         self.assertEqual(self.run_skew(delays, capacity=peak).faults, [])
         self.assertNotEqual(self.run_skew(delays, capacity=peak - 1).faults, [])
 
+    def test_fault_while_reading_finishes_the_codeword(self):
+        # lane 3 starts late but is always valid, so it gains 7 words in 40
+        # cycles on the others once the lanes read in lockstep
+        result = self.run_skew((0, 0, 0, 7550), capacity=100, lagging=("full", 0))
+        self.assertEqual(len(result.faults), 1)
+        segment = result.segments[0]
+        self.assertEqual(segment.end_reason, "fault")
+        self.assertEqual(segment.end_cycle, result.faults[0])
+        self.assertGreater(segment.aligned_end, segment.end_cycle)
+        self.assertEqual(segment.codewords_read(), segment.limit)
+        self.assertEqual(segment.words_read_codewords(), segment.limit)
+        reads_at_fault = sum(1 for cycle in segment.read_cycles if cycle < segment.end_cycle)
+        self.assertGreater(reads_at_fault * 32, segment.offsets[0] + (segment.limit - 1) * LANE_CODEWORD_BITS)
+
     def test_skew_beyond_capacity_faults(self):
         # a spacing of 20 keeps 320 ns under half the spacing, so no false pairing
-        _, _, _, codewords = make_codewords(8, 50, 5, spacing=20)
+        # markers at codewords 15, 35 and 55, paired on 55
+        _, _, _, codewords = make_codewords(8, 72, 5, spacing=20)
         stimulus = fec_tx.serialize(fec_tx.lane_streams(codewords), random.Random(9),
                                     delay_bits=(0, 0, 0, fec_tx.skew_bits(320)))
         markers = [fec_rx.lane_lock(lane, lane_bits(stimulus, lane), 20) for lane in range(4)]
@@ -170,7 +212,7 @@ class Deskew(unittest.TestCase):
         result = fec_rx.deskew(markers, stimulus.lane_words, SPACING)
         self.assertEqual(result.faults, [])
         self.assertEqual(len(result.segments), 1)
-        self.assertEqual(result.segments[0].marker_bits[2], 300 + 27 * LANE_CODEWORD_BITS)
+        self.assertEqual(result.segments[0].marker_bits[2], 300 + 40 * LANE_CODEWORD_BITS)
 
     def test_pairing_under_half_spacing(self):
         half = SPACING * LANE_CODEWORD_BITS // 2
@@ -186,22 +228,22 @@ class Deskew(unittest.TestCase):
 class Decode(unittest.TestCase):
 
     def test_marker_codewords_with_errors(self):
-        rng, _, blocks, codewords = make_codewords(6, 42, 10)
-        # markers at codewords 3, 16, 29: lock on 3 and 16, read from 16
-        codewords[16].add_symbol_errors([40, 77, 101, 127, 128, 300, 527], rng)
-        codewords[29].add_lane_bit_errors(1, [3])
-        codewords[29].add_symbol_errors([0, 9, 50, 120, 200, 400], rng)
-        codewords[20].add_symbol_errors(rng.sample(range(528), 8), rng)
-        codewords[30].add_symbol_errors(rng.sample(range(528), 7), rng)
+        rng, _, blocks, codewords = make_codewords(6, 55, 10)
+        # markers at codewords 3, 16, 29 and 42: hunt on 3, lock on 16, read from 29
+        codewords[29].add_symbol_errors([40, 77, 101, 127, 128, 300, 527], rng)
+        codewords[42].add_lane_bit_errors(1, [3])
+        codewords[42].add_symbol_errors([0, 9, 50, 120, 200, 400], rng)
+        codewords[33].add_symbol_errors(rng.sample(range(528), 8), rng)
+        codewords[43].add_symbol_errors(rng.sample(range(528), 7), rng)
         stimulus = fec_tx.serialize(fec_tx.lane_streams(codewords), rng, delay_bits=(3, 900, 40, 2000))
         result = fec_rx.receive(stimulus, SPACING)
 
         self.assertEqual(len(result.deskew.segments), 1)
         received = result.codewords
-        self.assertEqual(len(received), 42 - 16)
-        self.assertEqual(codewords[29].error_count(), 7)
+        self.assertEqual(len(received), 55 - 29)
+        self.assertEqual(codewords[42].error_count(), 7)
         for codeword in received:
-            sent = codewords[16 + codeword.number]
+            sent = codewords[29 + codeword.number]
             self.assertEqual(codeword.marker, sent.marker)
             if sent.error_count() > 7:
                 self.assertTrue(codeword.uncorrectable)
@@ -212,7 +254,7 @@ class Decode(unittest.TestCase):
 
         delivered = [block.bits for block in result.blocks]
         expected = []
-        for sent in codewords[16:]:
+        for sent in codewords[29:]:
             if sent.error_count() > 7:
                 expected.extend([fec_rx.ERROR_BLOCK] * sent.block_count)
             else:

@@ -36,6 +36,15 @@ def run_decoder(stream, fill, low=16, high=48):
     return decoder, out
 
 
+def push_blocks(decoder, blocks, fills, starts=None):
+    out = []
+    for n, (block, fill) in enumerate(zip(blocks, fills)):
+        start = True if starts is None else starts[n]
+        for edited in decoder.push(words.encode_block(block), fill, start):
+            out.extend(words.decode_block(edited))
+    return out
+
+
 def non_fill_positions(stream):
     return [(i % 4, w) for i, w in enumerate(stream) if not words.is_fill(w)]
 
@@ -48,9 +57,9 @@ class FillEditing(unittest.TestCase):
 
     def test_no_edit_between_marks(self):
         decoder, out = run_decoder(self.stream, 32)
-        # the decoder holds up to three words to find groups of four
-        self.assertEqual(out, self.stream[:len(out)])
-        self.assertEqual(len(self.stream) - len(out), 4)
+        # the last block waits for the next one, which decides it
+        self.assertEqual(out, self.stream[:-4])
+        self.assertEqual(decoder.held, self.stream[-4:])
         self.assertEqual((decoder.deleted, decoder.inserted), (0, 0))
 
     def test_delete_above_high_mark(self):
@@ -64,18 +73,40 @@ class FillEditing(unittest.TestCase):
         inside = out[out.index(sof(2)):out.index(eof(2)) + 1]
         self.assertEqual(inside, [sof(2), d(4)] + [F] * 5 + [eof(2)])
 
-    def test_at_most_one_group_per_block(self):
+    def test_at_most_one_group_starts_in_a_block(self):
         stream = [eof()] + [F] * 31
         decoder, out = run_decoder(stream, 60)
+        # each group starts at lane 1 and takes lane 0 of the next block
         self.assertEqual(decoder.deleted, 7)
-        self.assertEqual(out + decoder.edited + decoder.pending, [eof()] + [F] * 3)
+        self.assertEqual(out, [])
+        self.assertEqual(decoder.edited + decoder.held[decoder.carried:], [eof()] + [F] * 3)
+
+    def test_fill_of_the_next_arrival_decides(self):
+        blocks = [[eof(), F, F, F], [F] * 4, [d(1)] * 4]
+        decoder = mapping.BlockDecoder()
+        out = push_blocks(decoder, blocks, (60, 32, 32))
+        self.assertEqual(decoder.deleted, 0)
+        self.assertEqual(out, blocks[0] + blocks[1])
+        decoder = mapping.BlockDecoder()
+        out = push_blocks(decoder, blocks, (32, 60, 32))
+        self.assertEqual(decoder.deleted, 1)
+        self.assertEqual(out, [eof(), F, F, F])
+
+    def test_frame_state(self):
+        # OS and ERROR leave the frame state as it is
+        stream = ([sof(), d(1), words.control(TYPE_OS, 2), words.ERROR] + [F] * 8 +
+                  [eof(), F, F, F] + [F] * 4 + [d(2)] * 4 + [d(3)] * 4)
+        decoder, out = run_decoder(stream, 60)
+        # the three FILL words left after the group cannot form another
+        self.assertEqual(decoder.deleted, 1)
+        self.assertEqual(out, stream[:13] + [F] * 3 + [d(2)] * 4)
 
     def test_insert_below_low_mark(self):
         decoder, out = run_decoder(self.stream, 10)
         self.assertGreater(decoder.inserted, 0)
         self.assertEqual(decoder.deleted, 0)
         self.assertEqual(len(out) % 4, 0)
-        self.assertEqual(non_fill_positions(out), non_fill_positions(self.stream))
+        self.assertEqual(non_fill_positions(out), non_fill_positions(self.stream)[:len(non_fill_positions(out))])
         inside = out[out.index(sof(2)):out.index(eof(2)) + 1]
         self.assertEqual(inside, [sof(2), d(4)] + [F] * 5 + [eof(2)])
 
@@ -85,22 +116,42 @@ class FillEditing(unittest.TestCase):
         self.assertEqual(decoder.inserted, 1)
         self.assertEqual(out, stream[:7] + [F] * 4 + stream[7:12])
 
-
     def test_one_insertion_per_codeword(self):
         stream = [eof()] + [F] * 79
         decoder = mapping.BlockDecoder()
-        out = []
-        for i in range(0, 80, 4):
-            block = words.encode_block(stream[i:i + 4])
-            for edited in decoder.push(block, 0, codeword_start=(i % 40 == 0)):
-                out.extend(words.decode_block(edited))
+        blocks = [stream[i:i + 4] for i in range(0, 80, 4)]
+        out = push_blocks(decoder, blocks, [0] * 20, [n % 10 == 0 for n in range(20)])
         self.assertEqual(decoder.inserted, 2)
-        self.assertEqual(len(out) + len(decoder.pending) + len(decoder.edited), 88)
+        self.assertEqual(len(out) + len(decoder.edited) + len(decoder.held), 88)
 
     def test_insertion_after_last_fill_of_block(self):
         stream = [F, F, sof(), d(1)] + [d(2)] * 8
         decoder, out = run_decoder(stream, 0)
         self.assertEqual(out[:8], [F, F, F, F, F, F, sof(), d(1)])
+
+    def test_deletion_wins_when_both_are_due(self):
+        # low above high: a block with a group loses it and gets nothing
+        decoder, out = run_decoder([eof(), F, F, F] + [F] * 4 + [d(1)] * 4, 30, low=50, high=10)
+        self.assertEqual((decoder.deleted, decoder.inserted), (1, 0))
+        # a block without a group still gets its insertion
+        decoder, out = run_decoder([eof(), F, F, words.control(TYPE_OS, 3)] + [d(1)] * 8, 30, low=50, high=10)
+        self.assertEqual((decoder.deleted, decoder.inserted), (0, 1))
+        self.assertEqual(out[:8], [eof(), F, F, F, F, F, F, words.control(TYPE_OS, 3)])
+
+    def test_no_insertion_where_a_word_is_deleted(self):
+        blocks = [[eof(), F, F, F], [F, words.control(TYPE_OS, 1), F, F], [sof()] + [d(1)] * 3, [d(2)] * 4]
+        decoder = mapping.BlockDecoder()
+        out = push_blocks(decoder, blocks, (32, 60, 0, 0))
+        self.assertEqual((decoder.deleted, decoder.inserted), (1, 0))
+        self.assertEqual(out, [eof(), words.control(TYPE_OS, 1), F, F, sof()] + [d(1)] * 3)
+
+    def test_restart_clears_the_frame_state(self):
+        decoder = mapping.BlockDecoder()
+        push_blocks(decoder, [[sof()] + [d(1)] * 3], (60,))
+        decoder.restart()
+        out = push_blocks(decoder, [[F] * 4, [F] * 4, [d(1)] * 4], (60, 60, 60))
+        self.assertEqual(decoder.deleted, 2)
+        self.assertEqual(out, [])
 
 
 class Store(unittest.TestCase):

@@ -62,11 +62,19 @@ class Map(unittest.TestCase):
         r = self.regs
         for addr in (0x000, STATUS, applied(0, 0), applied(3, 12), status(2, 0), 0x500, 0x604):
             self.assertTrue(r.write(addr, 1).error, hex(addr))
-        for addr in (0x014, port(0, 0x10), applied(0, 0x10), status(0, 0x18), 0x434, 0x534, 0x608, 0x101, 0xFFC):
+        for addr in (0x014, port(0, 0x10), applied(0, 0x10), status(0, 0x18), 0x434, 0x534, 0x608, 0xFFC):
             self.assertTrue(r.read(addr).error, hex(addr))
             self.assertTrue(r.write(addr, 1).error, hex(addr))
         self.assertEqual(r.read(APPLY), registers.Access(0, False))
         self.assertEqual(r.read(SNAPSHOT), registers.Access(0, False))
+
+    def test_low_address_bits_ignored(self):
+        r = self.regs
+        self.assertFalse(r.write(port(2, 4) + 3, 77).error)
+        self.assertEqual(r.read(port(2, 4)).data, 77)
+        self.assertEqual(r.read(port(2, 4) + 1).data, 77)
+        self.assertEqual(r.read(0x002).data, 0x46435401)
+        self.assertTrue(r.write(0x003, 1).error)
 
 
 class Apply(unittest.TestCase):
@@ -116,6 +124,18 @@ class Apply(unittest.TestCase):
         self.assertEqual(r.read(applied(0, 4)).data, 100)
         self.assertEqual(r.read(STATUS).data, 0x3)
 
+    def test_refused_and_dropped_together(self):
+        r = self.regs
+        write_calendar(r, framer.contiguous_calendar(21))
+        r.write(port(0, 0), 1)
+        r.write(APPLY, 1)
+        r.write(APPLY, 1 << 4)
+        self.assertEqual(r.read(EVENTS).data, 3)
+        r.settle()
+        self.assertEqual(r.read(applied(0, 0)).data, 1)
+        self.assertEqual(r.applied_calendar(), framer.calendar_from_registers([0] * 13))
+        self.assertEqual(r.committed[4], [0] * 13)
+
     def test_calendar_refused(self):
         r = self.regs
         write_calendar(r, framer.interleaved_calendar(21))
@@ -148,9 +168,10 @@ class Resets(unittest.TestCase):
     def test_apb_reset_alone(self):
         r = self.regs
         r.set_presetn(False)
-        self.assertEqual(r.write(port(0, 0), 1), registers.Access(0, False))
-        self.assertEqual(r.read(0x000), registers.Access(0, False))
+        self.assertEqual(r.write(port(0, 0), 1), registers.Access(0, False, False))
+        self.assertEqual(r.read(0x000), registers.Access(0, False, False))
         r.set_presetn(True)
+        self.assertEqual(r.read(port(0, 0)).data, 0)
 
         self.assertEqual(r.read(port(2, 4)).data, 4096)
         self.assertEqual(r.read(0x400).data, 0)
@@ -222,6 +243,21 @@ class Resets(unittest.TestCase):
         self.assertEqual(r.committed[3][1], 4096)
         self.assertEqual(r.committed[2][1], 4096)
         self.assertEqual(r.read(applied(2, 4)).data, 40)
+
+    def test_apb_reset_during_core_reset(self):
+        # the crossings reset with the core, so the committed copies clear
+        # only once the core is out of reset and the reload loads reset values
+        r = self.regs
+        r.set_core_rst_n(False)
+        self.assertEqual(r.read(STATUS).data & 0xC, 0xC)
+        r.set_presetn(False)
+        r.set_presetn(True)
+        self.assertEqual(r.committed[2][1], 40)
+        r.set_core_rst_n(True)
+        r.settle()
+        self.assertEqual(r.committed[2][1], 4096)
+        self.assertEqual(r.read(applied(2, 4)).data, 4096)
+        self.assertEqual(r.applied_calendar(), framer.calendar_from_registers([0] * 13))
 
     def test_lock_loss_keeps_divider(self):
         r = self.regs
