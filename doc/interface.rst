@@ -668,13 +668,16 @@ counting as stored and a read already issued counting as taken.
 --------------
 
 When ``odu_fs`` is sampled at edge e, the port computes Cn = W + adj, clamped
-to 0 to 16383. W is the number of words written into the store at the edges
+to 0 to 16383. W is the number of words offered to the store at the edges
 after the one that sampled the previous ``odu_fs``, up to and including edge
-e. With the mid point taken as (``store_low`` + ``store_high``) div 2, adj is
-+1 when the store fill after edge e (``sts_store_fill`` in the cycle that
-follows edge e) is above it, -1 when below and 0 when equal. That fill
-includes the same writes as W. ``odu_count`` takes Cn at edge e + 3 and holds
-it until edge e' + 3 of the next ``odu_fs``, sampled at edge e'. The spine
+e: each word written counts one, and each block refused for want of room
+counts two, so that W follows the client's rate while the store is full. A W
+of 16384 or more gives Cn = 16383. With the mid point taken as
+(``store_low`` + ``store_high``) div 2, adj is a quarter of the distance of
+the store fill after edge e (``sts_store_fill`` in the cycle that follows
+edge e) from the mid point, rounded down, so it lies between -8 and +8. That
+fill includes the same writes as W. ``odu_count`` takes Cn at edge e + 3 and
+holds it until edge e' + 3 of the next ``odu_fs``, sampled at edge e'. The spine
 samples it 16 edges after ``odu_fs``.
 
 6.4 Store stream

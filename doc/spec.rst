@@ -278,8 +278,11 @@ cycle and read by the spine's requests. An ODUflex frame is 4 x 3,824 bytes
 receives 64 entries in about 80 cycles. It cannot absorb a frame of
 difference between writes and reads.
 
-The per-frame data count is therefore computed from the words written in the
-previous frame, and fill is deleted or inserted only to steer the store. The
+The per-frame data count is therefore computed from the words offered to the
+store in the previous frame, and fill is deleted or inserted only to steer
+the store. A refused block counts as offered, so that the count follows the
+client while the store is full; a count of stored words alone would follow
+its own output there and climb by one word a frame. The
 marks are 16 entries (low) and 48 entries (high), leaving 16 entries of
 headroom on each side, about eight blocks. Fill is deleted or inserted in
 groups of four 64-bit words, which is one 257b block or about two entries, so
@@ -287,10 +290,13 @@ that every other word keeps its position within its block. Each block is
 decided when the next one arrives, with the fill registered then. At most one
 group starting in each block is deleted, and at most one group is inserted
 per codeword, so insertion adds at most one block in 20. The data count
-adds one word when the fill is above the mid point of the marks (32 entries)
-and removes one below it. At an ODUC5 frame of 1.163 us the port writes about
-992 words per frame, so one word per frame steers about 1,000 ppm, well
-beyond the usual client tolerance of 100 ppm.
+adds a quarter of the fill's distance from the mid point of the marks (32
+entries), rounded down, so from -8 to +8 words. Because the count used in a
+frame was computed one frame earlier, the store level follows
+L(f+1) = L(f) - (L(f-1) - 32)/4, whose roots (magnitude 0.5) settle a full
+store within about five frames. At an ODUC5 frame of 1.163 us the port writes
+about 992 words per frame, so one word per frame already steers about
+1,000 ppm, well beyond the usual client tolerance of 100 ppm.
 
 A block completes two store words, or three for one block in 128, and is
 taken only when the fill, with the write and the read already registered at
@@ -299,13 +305,13 @@ besides the one it packs, which covers the extra block of an insertion
 arriving between two regular blocks.
 
 The count used in a frame is computed at the start of the frame before, from
-the words written in the frame before that. The frame in which the client
+the words offered in the frame before that. The frame in which the client
 becomes ok and the next one therefore carry none of its data, while the
 store fills in about 80 cycles. With frames of real length the store
 overflows during client start-up unless the client sends enough fill for
 deletion to keep up. Each overflow drops a whole block, so the stream stays
 block aligned, and the overflow event is set. This is a start-up transient,
-and the store settles within about three frames (section 13).
+and the store settles within about five frames (section 13).
 
 3.6 Tributary slots
 -------------------

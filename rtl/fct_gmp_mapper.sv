@@ -331,43 +331,34 @@ module fct_gmp_mapper
   // Data count
   // ==========================================================================
 
-  logic [5:0]             fill_middle;
-  logic [7:0]             words_low;
-  logic                   words_low_full;
-  logic [COUNT_WIDTH-9:0] words_high;
-  logic                   words_over;
-  logic [COUNT_WIDTH:0]   frame_total;
-  logic                   fill_high;
-  logic                   fill_low;
-  logic                   count_sum;
-  logic                   count_select;
-  logic [COUNT_WIDTH-1:0] total_up;
-  logic [COUNT_WIDTH-1:0] total_down;
-  logic [COUNT_WIDTH-1:0] total_same;
-  logic                   total_top;
-  logic                   total_zero;
+  logic [5:0]              fill_middle;
+  logic [1:0]              offered;
+  logic [COUNT_WIDTH:0]    frame_words;
+  logic [COUNT_WIDTH:0]    frame_total;
+  logic signed [7:0]       fill_error;
+  logic signed [COUNT_WIDTH+1:0] adjusted;
+  logic                    count_sum;
+  logic                    count_select;
 
-  // The word count of a frame is split into a low byte and a high part that
-  // takes its carry from a registered all-ones flag. Its top bit is sticky,
-  // so that the clamp to the largest data count stays exact for long
-  // frames. The data count is ready three cycles after the frame start.
+  // Words offered to the store: the one written at the pins plus two for a
+  // block refused this cycle. Counting refused blocks keeps the data count on
+  // the client's rate while the store is full; counting only stored words
+  // made it follow its own output and ramp by one word a frame.
+  assign offered = {block_drop, write_enable};
+
+  // The count saturates at its top bit, which the clamp reads. The fill
+  // correction is a quarter of the distance from the middle mark, so the
+  // store settles in a few frames despite the data count's one-frame lead.
+  // The data count is ready three cycles after the frame start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_middle  <= 6'd0;
-      words_low      <= 8'd0;
-      words_low_full <= 1'b0;
-      words_high     <= '0;
-      words_over     <= 1'b0;
+      frame_words  <= '0;
       frame_total  <= '0;
-      fill_high    <= 1'b0;
-      fill_low     <= 1'b0;
+      fill_error   <= '0;
+      adjusted     <= '0;
       count_sum    <= 1'b0;
       count_select <= 1'b0;
-      total_up     <= '0;
-      total_down   <= '0;
-      total_same   <= '0;
-      total_top    <= 1'b0;
-      total_zero   <= 1'b0;
       odu_count    <= '0;
     end else begin
       fill_middle  <= 6'(({1'b0, cfg_store_low} + {1'b0, cfg_store_high}) >> 1);
@@ -375,39 +366,26 @@ module fct_gmp_mapper
       count_select <= count_sum;
 
       if (frame_start) begin
-        frame_total    <= {words_over, words_high, words_low};
-        words_low      <= {7'd0, write_enable};
-        words_low_full <= 1'b0;
-        words_high     <= '0;
-        words_over     <= 1'b0;
-        fill_high      <= fill > {1'b0, fill_middle};
-        fill_low       <= fill < {1'b0, fill_middle};
-      end else if (write_enable) begin
-        words_low      <= words_low + 8'd1;
-        words_low_full <= words_low == 8'hFE;
-        if (words_low_full) begin
-          words_high <= words_high + 1'b1;
-          words_over <= words_over | (&words_high);
-        end
+        frame_total <= frame_words;
+        frame_words <= (COUNT_WIDTH+1)'(offered);
+        fill_error  <= $signed({1'b0, fill}) - $signed({2'b00, fill_middle});
+      end else if (!frame_words[COUNT_WIDTH]) begin
+        frame_words <= frame_words + (COUNT_WIDTH+1)'(offered);
       end
 
       if (count_sum) begin
-        total_up   <= frame_total[COUNT_WIDTH-1:0] + COUNT_WIDTH'(1);
-        total_down <= frame_total[COUNT_WIDTH-1:0] - COUNT_WIDTH'(1);
-        total_same <= frame_total[COUNT_WIDTH-1:0];
-        total_top  <= frame_total[COUNT_WIDTH] | (frame_total[COUNT_WIDTH-1:0] == COUNT_MAX);
-        total_zero <= frame_total == '0;
+        adjusted <= $signed({1'b0, frame_total}) + (COUNT_WIDTH+2)'(fill_error >>> 2);
       end
 
       if (count_select) begin
         if (frame_total[COUNT_WIDTH]) begin
           odu_count <= COUNT_MAX;
-        end else if (fill_high & !total_top) begin
-          odu_count <= total_up;
-        end else if (fill_low & !total_zero) begin
-          odu_count <= total_down;
+        end else if (adjusted < 0) begin
+          odu_count <= '0;
+        end else if (adjusted > $signed((COUNT_WIDTH+2)'(COUNT_MAX))) begin
+          odu_count <= COUNT_MAX;
         end else begin
-          odu_count <= total_same;
+          odu_count <= adjusted[COUNT_WIDTH-1:0];
         end
       end
     end

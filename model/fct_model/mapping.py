@@ -151,6 +151,7 @@ class GmpMapper:
         if self.fill + completed > self.capacity:
             self.events |= 1 << EVENT_OVERFLOW
             self.dropped_blocks += 1
+            self.written += 2
             return False
         self.partial += block
         while len(self.partial) >= STORE_WORD_BITS:
@@ -161,16 +162,21 @@ class GmpMapper:
         return True
 
     def adjustment(self):
+        """A quarter of the fill's distance from the middle mark, rounded down."""
         middle = (self.low + self.high) // 2
-        if self.fill > middle:
-            return 1
-        if self.fill < middle:
-            return -1
-        return 0
+        return (self.fill - middle) >> 2
 
     def frame_start(self):
-        """Cn for the next frame, from the words written since the last call."""
-        self.count = min(max(self.written + self.adjustment(), 0), COUNT_MAX)
+        """Cn for the next frame, from the words offered since the last call.
+
+        Offered words are those written plus two for each refused block, so
+        that the count follows the client while the store is full. A count
+        past the largest data count gives the largest.
+        """
+        if self.written > COUNT_MAX:
+            self.count = COUNT_MAX
+        else:
+            self.count = min(max(self.written + self.adjustment(), 0), COUNT_MAX)
         self.written = 0
         return self.count
 

@@ -187,7 +187,11 @@ class Store(unittest.TestCase):
         for block in self.blocks(3):
             store.write_block(block)
         self.assertEqual(store.fill, 34)
-        self.assertEqual(store.frame_start(), 6 + 1)
+        self.assertEqual(store.frame_start(), 6 + 0)
+        for block in self.blocks(10):
+            store.write_block(block)
+        self.assertEqual(store.fill, 54)
+        self.assertEqual(store.frame_start(), 20 + 5)
 
         store = mapping.GmpMapper(low=16, high=48)
         store.set_client_ok(True)
@@ -203,14 +207,27 @@ class Store(unittest.TestCase):
         store.store.extend([0] * 32)
         self.assertEqual(store.adjustment(), 0)
 
-        # the middle is rounded down: (17 + 48) / 2 = 32
+        # the middle is rounded down: (17 + 48) / 2 = 32, and a quarter of
+        # the distance is rounded down too
         store = mapping.GmpMapper(low=17, high=48)
         store.store.extend([0] * 31)
         self.assertEqual(store.adjustment(), -1)
         store.store.append(0)
         self.assertEqual(store.adjustment(), 0)
+        store.store.extend([0] * 3)
+        self.assertEqual(store.adjustment(), 0)
         store.store.append(0)
         self.assertEqual(store.adjustment(), 1)
+
+    def test_refused_blocks_count(self):
+        store = mapping.GmpMapper(low=16, high=48)
+        store.set_client_ok(True)
+        for block in self.blocks(40):
+            store.write_block(block)
+        self.assertEqual(store.fill, 64)
+        self.assertEqual(store.dropped_blocks, 8)
+        # 64 words stored and two for each refused block, plus (64 - 32) / 4
+        self.assertEqual(store.frame_start(), 64 + 2 * 8 + 8)
 
     def test_overflow_drops_whole_block(self):
         store = mapping.GmpMapper()

@@ -205,13 +205,11 @@ module tb_gmp_mapper;
     int     fill;
     int     adjust;
     repeat (SETTLE) idle();
-    words          = total_written - written_at_frame;
-    written_at_frame = total_written;
-    fill           = model_words.size() - words_read;
-    if (fill > MIDDLE) adjust = 1;
-    else if (fill < MIDDLE) adjust = -1;
-    else adjust = 0;
-    adjust_seen[adjust + 1]++;
+    words            = total_written + 2 * overflows_seen - written_at_frame;
+    written_at_frame = total_written + 2 * overflows_seen;
+    fill             = model_words.size() - words_read;
+    adjust           = (fill - MIDDLE) >>> 2;
+    adjust_seen[(adjust > 0) - (adjust < 0) + 1]++;
     odu_fs = 1'b1;
     issue(1'b0, 1'b0);
     @(negedge clk);
@@ -494,7 +492,7 @@ module tb_gmp_mapper;
     frame_start();
 
     repeat (SETTLE) idle();
-    $display("answers %0d, edges checked %0d, frames counted %0d, clamps %0d/%0d, adjust -1/0/+1 %0d/%0d/%0d",
+    $display("answers %0d, edges checked %0d, frames counted %0d, clamps %0d/%0d, adjust below/at/above zero %0d/%0d/%0d",
              answers, edges_checked, count_checked, clamp_low_seen, clamp_high_seen,
              adjust_seen[0], adjust_seen[1], adjust_seen[2]);
     $display("underflow events %0d, overflow events %0d", underflows_seen, overflows_seen);
