@@ -9,7 +9,7 @@ package fct_pkg;
   // ==========================================================================
 
   // RS symbols per cycle in the syndrome and Chien arrays, legal 11 to 16
-  localparam int SYMBOLS_PER_CYCLE = 13;
+  localparam int SYMBOLS_PER_CYCLE = 12;
 
   // ==========================================================================
   // Line format
