@@ -1,0 +1,59 @@
+# ==============================================================================
+# fct_port.mk : fct_port partition from synthesis to placement
+# ==============================================================================
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common/orfs.mk)
+
+PORT_WORK      = $(FLOW_ROOT)/build/fct_port
+PORT_RESULTS   = $(PORT_WORK)/results
+PORT_REPORTS   = $(PORT_WORK)/reports
+PORT_FLOW      = $(call orfs_make,fct_port)
+PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
+PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
+
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_check fct_port_clean
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# Cell counts per unit and the outline come with the netlist
+fct_port_synth:
+	$(PORT_FLOW) synth $(PORT_WORK)/floorplan/floorplan.tcl
+	cat $(PORT_REPORTS)/cells.txt $(PORT_REPORTS)/floorplan.txt
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+fct_port_floorplan: fct_port_synth
+	$(PORT_FLOW) floorplan
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=2_checks_func \
+	  CHECK_ODB=2_floorplan.odb CHECK_SDC=$(PORT_SDC_FUNC)
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+fct_port_place: fct_port_floorplan
+	$(PORT_FLOW) place
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_func \
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(PORT_SDC_FUNC)
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_shift \
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(PORT_SDC_SHIFT) CHECK_LAYOUT=0
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=3_utilization \
+	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=3_layout \
+	  LAYOUT_ODB=3_place.odb LAYOUT_IMAGE=$(PORT_WORK)/fct_port_place.png LAYOUT_WIDTH=480 QT_QPA_PLATFORM=offscreen
+
+# ==============================================================================
+# Floorplan and scan targets
+# ==============================================================================
+
+fct_port_check:
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=3_check_floorplan \
+	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb CHECK_FLOORPLAN=$(PORT_WORK)/floorplan/floorplan.json
+
+fct_port_clean:
+	rm -rf $(PORT_WORK)/results $(PORT_WORK)/logs $(PORT_WORK)/reports $(PORT_WORK)/objects $(PORT_WORK)/floorplan
