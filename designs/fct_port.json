@@ -23,9 +23,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fct_tb",
     "files": [
@@ -40,19 +48,49 @@
       "rtl/fct_stream_pipe.sv",
       "rtl/fct_ts_mapper.sv",
       "rtl/fct_top.sv",
+      "tb/fct_tb_if.sv",
+      "tb/fct_tb_pkg.sv",
       "tb/fct_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=skew_290",
+      "+test=skew_295",
+      "+test=load_step",
+      "+test=lock_loss",
+      "+test=calendar",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=pll",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fct_model/__init__.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fct_port/config.mk", "sdc": ["constraints/fct_port.func.sdc"]},
-  "goal": {"figure": "bench_client_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fct_port/config.mk",
+    "sdc": [
+      "constraints/fct_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_client_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

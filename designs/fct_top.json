@@ -65,6 +65,8 @@
   "bench": {
     "top": "fct_tb",
     "files": [
+      "tb/fct_tb_if.sv",
+      "tb/fct_tb_pkg.sv",
       "tb/fct_tb.sv"
     ],
     "inc": [],
@@ -73,7 +75,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=skew_290",
+      "+test=skew_295",
+      "+test=load_step",
+      "+test=lock_loss",
+      "+test=calendar",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=pll",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,7 +34,7 @@ module fct_apb_regs
 
   output logic                   status_request,
   output logic                   status_snapshot,
-  output logic [3:0]             status_clear,
+  output logic [23:0]            status_clear,
   input  logic                   status_acknowledge,
 
   input  logic [3:0][36:0]       applied_port,
@@ -379,7 +379,7 @@ module fct_apb_regs
     end else if (snapshot_write || clear_write) begin
       status_request  <= !status_request;
       status_snapshot <= snapshot_write;
-      status_clear    <= clear_write ? (4'b0001 << port_index) : 4'b0000;
+      status_clear    <= clear_write ? (24'(pwdata[5:0]) << (6 * port_index)) : 24'd0;
     end
   end
 

@@ -21,7 +21,9 @@ module fct_block_decode
   input  logic [5:0]            cfg_store_high,
 
   output logic [BLOCK_BITS-1:0] blk_data,
-  output logic                  blk_valid
+  output logic                  blk_valid,
+  output logic                  fill_deleted,
+  output logic                  fill_inserted
 );
 
   localparam int BEAT_BITS    = BEAT_SYMBOLS * SYMBOL_WIDTH;
@@ -435,6 +437,18 @@ module fct_block_decode
     lane_deleted     <= hold_carried | (group_found ? group_upper : 4'd0);
     lane_insert      <= insert_found;
     lane_insert_lane <= insert_lane;
+  end
+
+  // Each group is four words, two store words, which the data count adds
+  // back so that it follows the client and not its own steering
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_deleted  <= 1'b0;
+      fill_inserted <= 1'b0;
+    end else begin
+      fill_deleted  <= decide & group_found;
+      fill_inserted <= decide & insert_found;
+    end
   end
 
   always_ff @(posedge clk) begin

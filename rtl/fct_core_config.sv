@@ -17,12 +17,12 @@ module fct_core_config
 
   input  logic                   status_request,
   input  logic                   status_snapshot,
-  input  logic [3:0]             status_clear,
+  input  logic [23:0]            status_clear,
   output logic                   status_acknowledge,
 
   output logic [3:0][36:0]       applied_port,
   output logic [3*SLOTS-1:0]     applied_calendar,
-  output logic [3:0]             event_clear,
+  output logic [23:0]            event_clear,
   output logic                   core_ready,
 
   input  logic [3:0][128:0]      port_status,
@@ -68,7 +68,7 @@ module fct_core_config
     end else begin
       apply_acknowledge  <= apply_seen;
       status_acknowledge <= status_seen;
-      event_clear        <= status_event ? status_clear : 4'b0000;
+      event_clear        <= status_event ? status_clear : 24'd0;
       if (apply_event && (&apply_groups)) begin
         core_ready <= 1'b1;
       end

@@ -11,6 +11,8 @@ module fct_gmp_mapper
 
   input  logic [BLOCK_BITS-1:0]  blk_data,
   input  logic                   blk_valid,
+  input  logic                   fill_deleted,
+  input  logic                   fill_inserted,
   input  logic                   client_ok,
   input  logic [5:0]             cfg_store_low,
   input  logic [5:0]             cfg_store_high,
@@ -332,57 +334,71 @@ module fct_gmp_mapper
   // ==========================================================================
 
   logic [5:0]              fill_middle;
-  logic [1:0]              offered;
+  logic [2:0]              offered;
   logic [COUNT_WIDTH:0]    frame_words;
+  logic [COUNT_WIDTH:0]    frame_inserted;
   logic [COUNT_WIDTH:0]    frame_total;
+  logic [COUNT_WIDTH:0]    inserted_total;
   logic signed [7:0]       fill_error;
-  logic signed [COUNT_WIDTH+1:0] adjusted;
+  logic signed [COUNT_WIDTH+2:0] adjusted;
   logic                    count_sum;
   logic                    count_select;
 
-  // Words offered to the store: the one written at the pins plus two for a
-  // block refused this cycle. Counting refused blocks keeps the data count on
-  // the client's rate while the store is full; counting only stored words
-  // made it follow its own output and ramp by one word a frame.
-  assign offered = {block_drop, write_enable};
+  // Words the client offered: the one written at the pins, two for a block
+  // refused this cycle and two for a fill group deleted ahead of the store;
+  // inserted groups are taken off at the frame start. The count then follows
+  // the client's rate. Counting stored words alone made it follow its own
+  // output while the store was full, and counting them after deletion held
+  // the store at the high mark, where one codeword burst overflows it.
+  assign offered = {1'b0, block_drop, write_enable} + {1'b0, fill_deleted, 1'b0};
 
-  // The count saturates at its top bit, which the clamp reads. The fill
+  // The counts saturate at their top bit, which the clamp reads. The fill
   // correction is a quarter of the distance from the middle mark, so the
   // store settles in a few frames despite the data count's one-frame lead.
   // The data count is ready three cycles after the frame start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_middle  <= 6'd0;
-      frame_words  <= '0;
-      frame_total  <= '0;
-      fill_error   <= '0;
-      adjusted     <= '0;
-      count_sum    <= 1'b0;
-      count_select <= 1'b0;
-      odu_count    <= '0;
+      fill_middle    <= 6'd0;
+      frame_words    <= '0;
+      frame_inserted <= '0;
+      frame_total    <= '0;
+      inserted_total <= '0;
+      fill_error     <= '0;
+      adjusted       <= '0;
+      count_sum      <= 1'b0;
+      count_select   <= 1'b0;
+      odu_count      <= '0;
     end else begin
       fill_middle  <= 6'(({1'b0, cfg_store_low} + {1'b0, cfg_store_high}) >> 1);
       count_sum    <= frame_start;
       count_select <= count_sum;
 
       if (frame_start) begin
-        frame_total <= frame_words;
-        frame_words <= (COUNT_WIDTH+1)'(offered);
-        fill_error  <= $signed({1'b0, fill}) - $signed({2'b00, fill_middle});
-      end else if (!frame_words[COUNT_WIDTH]) begin
-        frame_words <= frame_words + (COUNT_WIDTH+1)'(offered);
+        frame_total    <= frame_words;
+        inserted_total <= frame_inserted;
+        frame_words    <= (COUNT_WIDTH+1)'(offered);
+        frame_inserted <= {(COUNT_WIDTH-1)'(0), fill_inserted, 1'b0};
+        fill_error     <= $signed({1'b0, fill}) - $signed({2'b00, fill_middle});
+      end else begin
+        if (!frame_words[COUNT_WIDTH]) begin
+          frame_words <= frame_words + (COUNT_WIDTH+1)'(offered);
+        end
+        if (!frame_inserted[COUNT_WIDTH] && fill_inserted) begin
+          frame_inserted <= frame_inserted + (COUNT_WIDTH+1)'(2);
+        end
       end
 
       if (count_sum) begin
-        adjusted <= $signed({1'b0, frame_total}) + (COUNT_WIDTH+2)'(fill_error >>> 2);
+        adjusted <= $signed({2'b00, frame_total}) - $signed({2'b00, inserted_total})
+                  + (COUNT_WIDTH+3)'(fill_error >>> 2);
       end
 
       if (count_select) begin
-        if (frame_total[COUNT_WIDTH]) begin
+        if (frame_total[COUNT_WIDTH] && !inserted_total[COUNT_WIDTH]) begin
           odu_count <= COUNT_MAX;
         end else if (adjusted < 0) begin
           odu_count <= '0;
-        end else if (adjusted > $signed((COUNT_WIDTH+2)'(COUNT_MAX))) begin
+        end else if (adjusted > $signed((COUNT_WIDTH+3)'(COUNT_MAX))) begin
           odu_count <= COUNT_MAX;
         end else begin
           odu_count <= adjusted[COUNT_WIDTH-1:0];

@@ -20,7 +20,7 @@ module fct_port
   input  logic [3:0]             cfg_lock_bad,
   input  logic [5:0]             cfg_store_low,
   input  logic [5:0]             cfg_store_high,
-  input  logic                   cfg_event_clear,
+  input  logic [5:0]             cfg_event_clear,
   output logic [3:0]             sts_lane_lock,
   output logic                   sts_aligned,
   output logic                   sts_client_ok,
@@ -46,6 +46,7 @@ module fct_port
   // ==========================================================================
 
   logic rst_n;
+  logic fec_rst_n;
   logic decode_rst_n;
   logic enable;
   logic client_ok;
@@ -54,9 +55,11 @@ module fct_port
   // restarts whenever the client is lost, so that no block from before the
   // loss follows the restart of the store. Lane words are captured by the
   // first register of each lane lock, the requests by the mapper and the
-  // configuration by the port registers.
+  // configuration by the port registers. Disabling the port cuts the lane
+  // stream inside a codeword, so the RS decoder restarts with it.
   always_ff @(posedge core_clk) begin
     rst_n        <= core_rst_n;
+    fec_rst_n    <= rst_n & enable;
     decode_rst_n <= rst_n & client_ok;
   end
 
@@ -168,7 +171,7 @@ module fct_port
 
   fct_rs_decoder u_decoder (
     .clk                  (core_clk),
-    .rst_n                (rst_n),
+    .rst_n                (fec_rst_n),
     .scan_en              (scan_en),
     .in_data              (cw_data),
     .in_valid             (cw_valid),
@@ -194,6 +197,8 @@ module fct_port
 
   logic [BLOCK_BITS-1:0] blk_data;
   logic                  blk_valid;
+  logic                  fill_deleted;
+  logic                  fill_inserted;
 
   fct_block_decode u_block_decode (
     .clk              (core_clk),
@@ -209,7 +214,9 @@ module fct_port
     .cfg_store_low    (store_low),
     .cfg_store_high   (store_high),
     .blk_data         (blk_data),
-    .blk_valid        (blk_valid)
+    .blk_valid        (blk_valid),
+    .fill_deleted     (fill_deleted),
+    .fill_inserted    (fill_inserted)
   );
 
   fct_gmp_mapper u_mapper (
@@ -218,6 +225,8 @@ module fct_port
     .scan_en        (scan_en),
     .blk_data       (blk_data),
     .blk_valid      (blk_valid),
+    .fill_deleted   (fill_deleted),
+    .fill_inserted  (fill_inserted),
     .client_ok      (client_ok),
     .cfg_store_low  (store_low),
     .cfg_store_high (store_high),

@@ -14,7 +14,7 @@ module fct_port_regs
   input  logic [3:0]  cfg_lock_bad,
   input  logic [5:0]  cfg_store_low,
   input  logic [5:0]  cfg_store_high,
-  input  logic        cfg_event_clear,
+  input  logic [5:0]  cfg_event_clear,
 
   output logic        enable,
   output logic [15:0] marker_spacing,
@@ -50,7 +50,7 @@ module fct_port_regs
   // Configuration inputs
   // ==========================================================================
 
-  logic event_clear;
+  logic [5:0] event_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +60,7 @@ module fct_port_regs
       lock_bad       <= RESET_LOCK_BAD;
       store_low      <= RESET_STORE_LOW;
       store_high     <= RESET_STORE_HIGH;
-      event_clear    <= 1'b0;
+      event_clear    <= '0;
     end else begin
       enable         <= cfg_enable;
       marker_spacing <= cfg_marker_spacing;
@@ -167,7 +167,7 @@ module fct_port_regs
     if (!rst_n) begin
       sts_events <= 6'd0;
     end else begin
-      sts_events <= (event_clear ? 6'd0 : sts_events)
+      sts_events <= (sts_events & ~event_clear)
                   | {buffer_overflow,
                      done & done_uncorrectable,
                      store_overflow,

@@ -114,9 +114,9 @@ module fct_top
   logic [3*SLOTS-1:0]    applied_calendar;
   logic                  status_request;
   logic                  status_snapshot;
-  logic [3:0]            status_clear;
+  logic [23:0]           status_clear;
   logic                  status_acknowledge;
-  logic [3:0]            event_clear;
+  logic [23:0]           event_clear;
   logic [3:0][128:0]     port_status;
   logic [3:0][128:0]     snapshot;
 
@@ -221,7 +221,7 @@ module fct_top
     .cfg_lock_bad          (applied_port[0][24:21]),
     .cfg_store_low         (applied_port[0][30:25]),
     .cfg_store_high        (applied_port[0][36:31]),
-    .cfg_event_clear       (event_clear[0]),
+    .cfg_event_clear       (event_clear[5:0]),
     .sts_lane_lock         (sts_lane_lock[0]),
     .sts_aligned           (sts_aligned[0]),
     .sts_client_ok         (sts_client_ok[0]),
@@ -252,7 +252,7 @@ module fct_top
     .cfg_lock_bad          (applied_port[1][24:21]),
     .cfg_store_low         (applied_port[1][30:25]),
     .cfg_store_high        (applied_port[1][36:31]),
-    .cfg_event_clear       (event_clear[1]),
+    .cfg_event_clear       (event_clear[11:6]),
     .sts_lane_lock         (sts_lane_lock[1]),
     .sts_aligned           (sts_aligned[1]),
     .sts_client_ok         (sts_client_ok[1]),
@@ -283,7 +283,7 @@ module fct_top
     .cfg_lock_bad          (applied_port[2][24:21]),
     .cfg_store_low         (applied_port[2][30:25]),
     .cfg_store_high        (applied_port[2][36:31]),
-    .cfg_event_clear       (event_clear[2]),
+    .cfg_event_clear       (event_clear[17:12]),
     .sts_lane_lock         (sts_lane_lock[2]),
     .sts_aligned           (sts_aligned[2]),
     .sts_client_ok         (sts_client_ok[2]),
@@ -314,7 +314,7 @@ module fct_top
     .cfg_lock_bad          (applied_port[3][24:21]),
     .cfg_store_low         (applied_port[3][30:25]),
     .cfg_store_high        (applied_port[3][36:31]),
-    .cfg_event_clear       (event_clear[3]),
+    .cfg_event_clear       (event_clear[23:18]),
     .sts_lane_lock         (sts_lane_lock[3]),
     .sts_aligned           (sts_aligned[3]),
     .sts_client_ok         (sts_client_ok[3]),

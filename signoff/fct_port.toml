@@ -23,6 +23,42 @@ name = "shift"
 sdc  = ["constraints/fct_port.shift.sdc"]
 
 # ============================================================================
+# Port budgets of the partition, derived from the top's in the specification
+# ============================================================================
+
+[[timing.port]]                 # client lanes through the top's edge strip
+name     = ["lane_data", "lane_valid"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]                 # scan shift on the test clock
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]                 # from spine registers
+name     = ["odu_fs", "odu_req", "cfg_*", "core_rst_n", "scan_en", "scan_mode", "scan_in"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]                 # to spine registers
+name      = ["odu_data", "odu_valid", "odu_count", "sts_*", "scan_out"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ============================================================================
 # Macros
 # ============================================================================
 

@@ -27,6 +27,8 @@ module tb_gmp_mapper;
   logic [COUNT_WIDTH-1:0] odu_count;
   logic [6:0]             store_fill;
   logic                   underflow;
+  logic                   fill_deleted  = 1'b0;
+  logic                   fill_inserted = 1'b0;
   logic                   overflow;
 
   always #5 clk = !clk;
@@ -37,6 +39,8 @@ module tb_gmp_mapper;
     .scan_en        (1'b0),
     .blk_data       (blk_data),
     .blk_valid      (blk_valid),
+    .fill_deleted   (fill_deleted),
+    .fill_inserted  (fill_inserted),
     .client_ok      (client_ok),
     .cfg_store_low  (6'(LOW)),
     .cfg_store_high (6'(HIGH)),
@@ -179,6 +183,10 @@ module tb_gmp_mapper;
   // Data count checks
   // ==========================================================================
 
+  // Fill groups that the block decoder reports, two store words each
+  longint groups_deleted  = 0;
+  longint groups_inserted = 0;
+
   longint written_at_frame = 0;
   int     count_expected = -1;
   int     count_checked = 0;
@@ -205,8 +213,9 @@ module tb_gmp_mapper;
     int     fill;
     int     adjust;
     repeat (SETTLE) idle();
-    words            = total_written + 2 * overflows_seen - written_at_frame;
-    written_at_frame = total_written + 2 * overflows_seen;
+    words            = total_written + 2 * (overflows_seen + groups_deleted - groups_inserted)
+                     - written_at_frame;
+    written_at_frame = total_written + 2 * (overflows_seen + groups_deleted - groups_inserted);
     fill             = model_words.size() - words_read;
     adjust           = (fill - MIDDLE) >>> 2;
     adjust_seen[(adjust > 0) - (adjust < 0) + 1]++;
@@ -243,6 +252,10 @@ module tb_gmp_mapper;
   // fill deletion would; overflow has its own test
   task automatic step(bit block, bit want_request);
     bit ready;
+    fill_deleted  = client_ok && ($urandom_range(29) == 0);
+    fill_inserted = client_ok && ($urandom_range(29) == 0);
+    groups_deleted  += fill_deleted;
+    groups_inserted += fill_inserted;
     blk_valid = block && (model_words.size() - words_read + 3 <= STORE_ENTRIES - 4);
     if (blk_valid) begin
       blk_data = random_block();
@@ -251,7 +264,9 @@ module tb_gmp_mapper;
     ready = (words_read < model_words.size()) && (cycle - word_ready[words_read] >= SETTLE);
     issue(want_request && ready, 1'b1);
     @(negedge clk);
-    blk_valid = 1'b0;
+    blk_valid     = 1'b0;
+    fill_deleted  = 1'b0;
+    fill_inserted = 1'b0;
   endtask
 
   // Blocks as the block decoder sends them at its fastest: codewords of 44
@@ -483,7 +498,7 @@ module tb_gmp_mapper;
       errors++;
     end
     restart_model();
-    written_at_frame = total_written;
+    written_at_frame = total_written + 2 * (overflows_seen + groups_deleted - groups_inserted);
     client_ok = 1'b1;
     repeat (SETTLE) idle();
     frame_start(0);

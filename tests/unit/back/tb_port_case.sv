@@ -25,7 +25,7 @@ module tb_port_case;
   logic [3:0]             cfg_lock_bad = 4'd4;
   logic [5:0]             cfg_store_low = 6'd0;
   logic [5:0]             cfg_store_high = 6'd63;
-  logic                   cfg_event_clear = 1'b0;
+  logic [5:0]             cfg_event_clear = '0;
   logic [3:0]             sts_lane_lock;
   logic                   sts_aligned;
   logic                   sts_client_ok;

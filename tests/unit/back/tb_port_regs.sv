@@ -14,7 +14,7 @@ module tb_port_regs;
   logic [3:0]  cfg_lock_bad = 4'd0;
   logic [5:0]  cfg_store_low = 6'd0;
   logic [5:0]  cfg_store_high = 6'd0;
-  logic        cfg_event_clear = 1'b0;
+  logic [5:0]  cfg_event_clear = '0;
   logic [3:0]  lane_locked = 4'd0;
   logic        aligned = 1'b0;
   logic        deskew_fault = 1'b0;
@@ -104,9 +104,9 @@ module tb_port_regs;
 
     // Sticky events: set by a pulse, cleared one cycle after the clear
     // input, and kept when an event meets the clear
-    cfg_event_clear = 1'b1;
+    cfg_event_clear = '1;
     @(negedge clk);
-    cfg_event_clear = 1'b0;
+    cfg_event_clear = '0;
     @(negedge clk);
     expect_equal("events after clear", sts_events, 0);
     for (int k = 0; k < 6; k++) begin
@@ -123,19 +123,35 @@ module tb_port_regs;
       {buffer_overflow, store_overflow, store_underflow, deskew_fault, lock_lost, cw_done} = '0;
       repeat (3) @(negedge clk);
       expect_equal("event bit", sts_events, 6'(1) << k);
-      cfg_event_clear = 1'b1;
+      cfg_event_clear = '1;
       @(negedge clk);
-      cfg_event_clear = 1'b0;
+      cfg_event_clear = '0;
       lock_lost = (k == 5);
       @(negedge clk);
       lock_lost = 1'b0;
       @(negedge clk);
       expect_equal("event kept through clear", sts_events, (k == 5) ? 6'd1 : 6'd0);
-      cfg_event_clear = 1'b1;
+      cfg_event_clear = '1;
       @(negedge clk);
-      cfg_event_clear = 1'b0;
+      cfg_event_clear = '0;
       repeat (2) @(negedge clk);
     end
+    // Clear of one event leaves the others set
+    lock_lost      = 1'b1;
+    store_overflow = 1'b1;
+    @(negedge clk);
+    {lock_lost, store_overflow} = '0;
+    repeat (3) @(negedge clk);
+    expect_equal("two events", sts_events, 6'b001001);
+    cfg_event_clear = 6'b000001;
+    @(negedge clk);
+    cfg_event_clear = '0;
+    repeat (2) @(negedge clk);
+    expect_equal("one event cleared", sts_events, 6'b001000);
+    cfg_event_clear = '1;
+    @(negedge clk);
+    cfg_event_clear = '0;
+    repeat (2) @(negedge clk);
     uncorrectable = 1;
 
     // Counters, with enough codewords to carry into the top byte of the

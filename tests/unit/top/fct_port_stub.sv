@@ -20,7 +20,7 @@ module fct_port
   input  logic [3:0]             cfg_lock_bad,
   input  logic [5:0]             cfg_store_low,
   input  logic [5:0]             cfg_store_high,
-  input  logic                   cfg_event_clear,
+  input  logic [5:0]             cfg_event_clear,
   output logic [3:0]             sts_lane_lock,
   output logic                   sts_aligned,
   output logic                   sts_client_ok,
@@ -82,8 +82,8 @@ module fct_port
       sts_cw_corrected <= '0;
     end else begin
       sts_cw_corrected <= sts_cw_corrected + 32'd1;
-      if (cfg_event_clear) begin
-        sts_events <= '0;
+      if (cfg_event_clear != '0) begin
+        sts_events <= sts_events & ~cfg_event_clear;
       end else if (lane_valid[1]) begin
         sts_events <= sts_events | lane_data[69:64];
       end

@@ -999,12 +999,12 @@ module tb_top;
     end
     drive_clients();
     repeat (10) @(posedge core_clk_out);
-    expect_write(12'h344, 32'h1, 1'b0, "PORT_EVENTS clear port 1");
+    expect_write(12'h344, 32'h2, 1'b0, "PORT_EVENTS clear port 1, bit 1 only");
     wait_idle("event clear");
     expect_write(12'h010, 32'h1, 1'b0, "SNAPSHOT");
     wait_idle("snapshot");
     expect_read(12'h304, 32'h21, 1'b0, "port 0 events kept");
-    expect_read(12'h344, 32'h0, 1'b0, "port 1 events cleared");
+    expect_read(12'h344, 32'h20, 1'b0, "port 1 bit 1 cleared, bit 5 kept");
     expect_read(12'h384, 32'h24, 1'b0, "port 2 events kept");
     phase_end();
 

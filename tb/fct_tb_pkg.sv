@@ -1,0 +1,2516 @@
+// ============================================================================
+// fct_tb_pkg.sv : bench classes for traffic, checks and runs
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package fct_tb_pkg;
+
+  // ==========================================================================
+  // Line format
+  // ==========================================================================
+
+  localparam int CODEWORD_SYMBOLS = 528;
+  localparam int MESSAGE_SYMBOLS  = 514;
+  localparam int PARITY_SYMBOLS   = 14;
+  localparam int CORRECTABLE      = 7;
+  localparam int LANE_BITS        = 1320;
+  localparam int MESSAGE_BITS     = 5140;
+  localparam int BLOCK_BITS       = 257;
+
+  localparam logic [63:0] LANE_MARKER [4] = '{
+    64'h00DE973E_002168C1,
+    64'h00718E62_008E719D,
+    64'h0017B4A6_00E84B59,
+    64'h00846AB2_007B954D
+  };
+
+  // ==========================================================================
+  // Control words
+  // ==========================================================================
+
+  localparam logic [7:0] TYPE_FILL  = 8'h1E;
+  localparam logic [7:0] TYPE_SOF   = 8'h78;
+  localparam logic [7:0] TYPE_EOF   = 8'h87;
+  localparam logic [7:0] TYPE_OS    = 8'h4B;
+  localparam logic [7:0] TYPE_ERROR = 8'h55;
+
+  localparam logic [127:0] REPLACEMENT = {16{8'h55}};
+
+  typedef struct packed {
+    logic        control;
+    logic [63:0] value;
+  } word_t;
+
+  localparam word_t FILL_WORD  = '{control: 1'b1, value: {56'h0, TYPE_FILL}};
+  localparam word_t ERROR_WORD = '{control: 1'b1, value: {56'h0, TYPE_ERROR}};
+
+  typedef word_t [3:0] block_words_t;
+
+  function automatic logic [3:0] type_code(logic [7:0] type_byte);
+    case (type_byte)
+      TYPE_FILL  : return 4'h1;
+      TYPE_SOF   : return 4'h2;
+      TYPE_EOF   : return 4'h3;
+      TYPE_OS    : return 4'h4;
+      TYPE_ERROR : return 4'h5;
+      default    : return 4'h0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] code_type(logic [3:0] code);
+    case (code)
+      4'h1    : return TYPE_FILL;
+      4'h2    : return TYPE_SOF;
+      4'h3    : return TYPE_EOF;
+      4'h4    : return TYPE_OS;
+      4'h5    : return TYPE_ERROR;
+      default : return 8'h00;
+    endcase
+  endfunction
+
+  function automatic bit is_fill(word_t word);
+    return word.control && word.value[7:0] == TYPE_FILL;
+  endfunction
+
+  function automatic bit is_error(word_t word);
+    return word.control && word.value[7:0] == TYPE_ERROR;
+  endfunction
+
+  // ==========================================================================
+  // 257b block code
+  // ==========================================================================
+
+  function automatic logic [256:0] block_encode(block_words_t words);
+    logic [256:0] block;
+    int           position;
+    bit           first;
+
+    block = '0;
+    if (!words[0].control && !words[1].control && !words[2].control && !words[3].control) begin
+      block[0] = 1'b1;
+      for (int i = 0; i < 4; i++)
+        block[1 + 64 * i +: 64] = words[i].value;
+      return block;
+    end
+
+    for (int i = 0; i < 4; i++)
+      block[1 + i] = words[i].control;
+    position = 5;
+    first    = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (!words[i].control) begin
+        block[position +: 64] = words[i].value;
+        position += 64;
+      end else if (first) begin
+        block[position +: 4]     = type_code(words[i].value[7:0]);
+        block[position + 4 +: 56] = words[i].value[63:8];
+        position += 60;
+        first = 1'b0;
+      end else begin
+        block[position +: 64] = words[i].value;
+        position += 64;
+      end
+    end
+    return block;
+  endfunction
+
+  // Returns 0 for a block that no encoder produces (empty mask, unknown code)
+  function automatic bit block_decode(logic [256:0] block, output block_words_t words);
+    int position;
+    bit first;
+
+    words = '0;
+    if (block[0]) begin
+      for (int i = 0; i < 4; i++)
+        words[i] = '{control: 1'b0, value: block[1 + 64 * i +: 64]};
+      return 1'b1;
+    end
+
+    if (block[4:1] == 4'h0)
+      return 1'b0;
+    position = 5;
+    first    = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (!block[1 + i]) begin
+        words[i] = '{control: 1'b0, value: block[position +: 64]};
+        position += 64;
+      end else if (first) begin
+        if (code_type(block[position +: 4]) == 8'h00)
+          return 1'b0;
+        words[i] = '{control: 1'b1, value: {block[position + 4 +: 56], code_type(block[position +: 4])}};
+        position += 60;
+        first = 1'b0;
+      end else begin
+        words[i] = '{control: 1'b1, value: block[position +: 64]};
+        position += 64;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  localparam int ERROR_LIMIT = 25;
+
+  class report;
+
+    static int     errors = 0;
+    static longint cycle  = 0;
+    static string  figure = "";
+
+    // A run stopped early still reports its figure, as nothing carried
+    static function void fail(string message);
+      errors++;
+      if (errors <= ERROR_LIMIT)
+        $display("ERROR %.1f ns cycle %0d: %s", $realtime, cycle, message);
+      if (errors == ERROR_LIMIT) begin
+        if (figure != "")
+          $display("FIGURE %s 0.00", figure);
+        $display("BENCH FAIL %0d errors (run stopped)", errors);
+        $finish;
+      end
+    endfunction
+
+    static function void note(string message);
+      $display("NOTE  %.1f ns: %s", $realtime, message);
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // RS(528,514) over GF(2^10), x^10 + x^3 + 1
+  // ==========================================================================
+
+  typedef logic [9:0] codeword_t [CODEWORD_SYMBOLS];
+
+  class rs_code;
+
+    logic [9:0] exp_table [0:2047];
+    int         log_table [0:1023];
+    logic [9:0] generator [0:14];
+
+    function new();
+      logic [10:0] element;
+      logic [9:0]  product [0:14];
+
+      element = 11'd1;
+      for (int i = 0; i < 1023; i++) begin
+        exp_table[i]            = element[9:0];
+        exp_table[i + 1023]     = element[9:0];
+        log_table[element[9:0]] = i;
+        element = element << 1;
+        if (element[10])
+          element ^= 11'h409;
+      end
+      exp_table[2046] = exp_table[0];
+      exp_table[2047] = exp_table[1];
+      log_table[0]    = 0;
+
+      // g(x) = (x + a^0)(x + a^1)...(x + a^13), coefficient i of x^i
+      for (int i = 0; i <= 14; i++)
+        generator[i] = (i == 0) ? 10'd1 : 10'd0;
+      for (int root = 0; root < PARITY_SYMBOLS; root++) begin
+        for (int i = 0; i <= 14; i++) begin
+          product[i] = multiply(generator[i], alpha(root));
+          if (i > 0)
+            product[i] ^= generator[i - 1];
+        end
+        for (int i = 0; i <= 14; i++)
+          generator[i] = product[i];
+      end
+    endfunction
+
+    function logic [9:0] multiply(logic [9:0] a, logic [9:0] b);
+      if (a == 0 || b == 0)
+        return 10'd0;
+      return exp_table[log_table[a] + log_table[b]];
+    endfunction
+
+    function logic [9:0] divide(logic [9:0] a, logic [9:0] b);
+      if (a == 0)
+        return 10'd0;
+      return exp_table[log_table[a] + 1023 - log_table[b]];
+    endfunction
+
+    function logic [9:0] alpha(int power);
+      int reduced;
+      reduced = power % 1023;
+      if (reduced < 0)
+        reduced += 1023;
+      return exp_table[reduced];
+    endfunction
+
+    // Symbol j is the coefficient of x^(527-j); parity follows the message
+    function void encode(ref codeword_t symbols);
+      logic [9:0] remainder [PARITY_SYMBOLS];
+      logic [9:0] feedback;
+
+      for (int i = 0; i < PARITY_SYMBOLS; i++)
+        remainder[i] = '0;
+      for (int j = 0; j < MESSAGE_SYMBOLS; j++) begin
+        feedback = symbols[j] ^ remainder[PARITY_SYMBOLS - 1];
+        for (int i = PARITY_SYMBOLS - 1; i > 0; i--)
+          remainder[i] = remainder[i - 1] ^ multiply(feedback, generator[i]);
+        remainder[0] = multiply(feedback, generator[0]);
+      end
+      for (int t = 0; t < PARITY_SYMBOLS; t++)
+        symbols[MESSAGE_SYMBOLS + t] = remainder[PARITY_SYMBOLS - 1 - t];
+    endfunction
+
+    function bit syndromes(const ref codeword_t symbols, output logic [9:0] syndrome [PARITY_SYMBOLS]);
+      bit nonzero;
+
+      nonzero = 1'b0;
+      for (int i = 0; i < PARITY_SYMBOLS; i++) begin
+        syndrome[i] = '0;
+        for (int j = 0; j < CODEWORD_SYMBOLS; j++)
+          syndrome[i] = multiply(syndrome[i], alpha(i)) ^ symbols[j];
+        if (syndrome[i] != 0)
+          nonzero = 1'b1;
+      end
+      return nonzero;
+    endfunction
+
+    // Bounded-distance decode: corrects in place, returns the error count or -1
+    function int decode(ref codeword_t symbols);
+      logic [9:0] syndrome  [PARITY_SYMBOLS];
+      logic [9:0] locator   [PARITY_SYMBOLS + 1];
+      logic [9:0] previous  [PARITY_SYMBOLS + 1];
+      logic [9:0] saved     [PARITY_SYMBOLS + 1];
+      logic [9:0] evaluator [PARITY_SYMBOLS];
+      logic [9:0] discrepancy;
+      logic [9:0] last_discrepancy;
+      logic [9:0] value;
+      logic [9:0] derivative;
+      logic [9:0] inverse;
+      int         degree;
+      int         shift;
+      int         top;
+      int         roots;
+      int         positions  [CORRECTABLE];
+      logic [9:0] magnitudes [CORRECTABLE];
+
+      if (!syndromes(symbols, syndrome))
+        return 0;
+
+      // Berlekamp-Massey
+      for (int i = 0; i <= PARITY_SYMBOLS; i++) begin
+        locator[i]  = (i == 0) ? 10'd1 : 10'd0;
+        previous[i] = (i == 0) ? 10'd1 : 10'd0;
+      end
+      degree           = 0;
+      shift            = 1;
+      last_discrepancy = 10'd1;
+      for (int n = 0; n < PARITY_SYMBOLS; n++) begin
+        discrepancy = syndrome[n];
+        for (int i = 1; i <= degree; i++)
+          discrepancy ^= multiply(locator[i], syndrome[n - i]);
+        if (discrepancy == 0) begin
+          shift++;
+        end else begin
+          for (int i = 0; i <= PARITY_SYMBOLS; i++)
+            saved[i] = locator[i];
+          for (int i = shift; i <= PARITY_SYMBOLS; i++)
+            locator[i] ^= multiply(divide(discrepancy, last_discrepancy), previous[i - shift]);
+          if (2 * degree <= n) begin
+            degree = n + 1 - degree;
+            for (int i = 0; i <= PARITY_SYMBOLS; i++)
+              previous[i] = saved[i];
+            last_discrepancy = discrepancy;
+            shift = 1;
+          end else begin
+            shift++;
+          end
+        end
+      end
+
+      top = 0;
+      for (int i = 0; i <= PARITY_SYMBOLS; i++)
+        if (locator[i] != 0)
+          top = i;
+      if (degree > CORRECTABLE || top != degree)
+        return -1;
+
+      // Chien search over the 528 transmitted positions
+      roots = 0;
+      for (int j = 0; j < CODEWORD_SYMBOLS; j++) begin
+        inverse = alpha(-(CODEWORD_SYMBOLS - 1 - j));
+        value   = '0;
+        for (int i = degree; i >= 0; i--)
+          value = multiply(value, inverse) ^ locator[i];
+        if (value == 0) begin
+          if (roots < CORRECTABLE)
+            positions[roots] = j;
+          roots++;
+        end
+      end
+      if (roots != degree)
+        return -1;
+
+      // Forney with first root a^0: Y = X omega(1/X) / lambda'(1/X)
+      for (int k = 0; k < PARITY_SYMBOLS; k++) begin
+        evaluator[k] = '0;
+        for (int i = 0; i <= k; i++)
+          evaluator[k] ^= multiply(syndrome[k - i], locator[i]);
+      end
+      for (int r = 0; r < roots; r++) begin
+        inverse = alpha(-(CODEWORD_SYMBOLS - 1 - positions[r]));
+        value   = '0;
+        for (int k = PARITY_SYMBOLS - 1; k >= 0; k--)
+          value = multiply(value, inverse) ^ evaluator[k];
+        derivative = '0;
+        for (int i = degree; i >= 1; i--)
+          if (i % 2 == 1)
+            derivative ^= multiply(locator[i], alpha(-(CODEWORD_SYMBOLS - 1 - positions[r]) * (i - 1)));
+        if (derivative == 0)
+          return -1;
+        magnitudes[r] = multiply(alpha(CODEWORD_SYMBOLS - 1 - positions[r]), divide(value, derivative));
+      end
+      for (int r = 0; r < roots; r++)
+        symbols[positions[r]] ^= magnitudes[r];
+      return roots;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Client port: traffic generator, lanes and received stream
+  // ==========================================================================
+
+  localparam int MAXIMUM_DATA = 267;
+
+  localparam int MODE_RANDOM  = 0;
+  localparam int MODE_IDLE    = 1;
+  localparam int MODE_MAXIMUM = 2;
+
+  localparam int KIND_MARKER        = 1;
+  localparam int KIND_UNCORRECTABLE = 2;
+
+  typedef struct {
+    word_t  word;
+    int     position;
+    int     codeword;
+    longint cycle;
+  } sent_t;
+
+  class client_port;
+
+    int           index;
+    rs_code       code;
+
+    // Traffic
+    int           marker_spacing         = 13;
+    int           traffic_mode           = MODE_RANDOM;
+    int           maximum_gap            = 8;
+    bit           in_frame               = 1'b0;
+    int           gap_left               = 20;
+    int           body_left              = 0;
+    int           tag_count              = 0;
+    int           codeword_count         = 0;
+    longint       cycle                  = 0;
+    sent_t        sent [$];
+    int           sent_lookup [longint unsigned];
+    byte          codeword_kind [$];
+
+    // Lanes
+    logic [31:0]  lane_fifo [4][$];
+    logic [63:0]  lane_pending      [4];
+    int           lane_pending_bits [4];
+    int           lane_phase        [4];
+    bit           lane_burst        [4];
+    int           lane_prepend      [4];
+    longint       lane_words        [4];
+
+    // Symbol errors and signal loss
+    codeword_t    case_marker [$];
+    codeword_t    case_normal [$];
+    bit           error_injection        = 1'b0;
+    int           injected_corrected     = 0;
+    int           injected_symbols       = 0;
+    int           injected_uncorrectable = 0;
+    int           injected_seven         = 0;
+    int           injected_marker        = 0;
+    int           garble_lane            = 0;
+    int           garble_first           = 0;
+    int           garble_count           = 0;
+
+    // Received stream
+    bit           strict                 = 1'b0;
+    bit           loss_ok                = 1'b1;
+    bit           measuring              = 1'b0;
+    bit           restart_pending        = 1'b1;
+    logic [511:0] receive_bits           = '0;
+    int           receive_count          = 0;
+    int           last_match             = -1;
+    int           matched                = 0;
+    int           matched_since_restart  = 0;
+    int           lost_words             = 0;
+    int           lost_after_steady      = 0;
+    int           error_blocks           = 0;
+    int           error_blocks_pending   = 0;
+    longint       blocks_checked         = 0;
+    int           restarts               = 0;
+    int           replacement_seen       = 0;
+
+    function new(int index, rs_code code);
+      this.index = index;
+      this.code  = code;
+      for (int k = 0; k < 4; k++) begin
+        lane_pending[k]      = '0;
+        lane_pending_bits[k] = 0;
+        lane_phase[k]        = $urandom_range(39);
+        lane_burst[k]        = 1'b0;
+        lane_prepend[k]      = $urandom_range(31) + 32 * $urandom_range(40);
+        lane_words[k]        = 0;
+      end
+    endfunction
+
+    function void fail(string message);
+      report::fail($sformatf("port %0d: %s", index, message));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Client words and blocks
+    // ------------------------------------------------------------------------
+
+    function word_t data_word();
+      return '{control: 1'b0, value: {$urandom, $urandom}};
+    endfunction
+
+    function word_t control_word(logic [7:0] type_byte);
+      tag_count++;
+      return '{control: 1'b1, value: {8'(index), 24'(tag_count), 24'($urandom), type_byte}};
+    endfunction
+
+    function word_t next_word();
+      if (in_frame) begin
+        if (body_left > 0) begin
+          body_left--;
+          return data_word();
+        end
+        in_frame = 1'b0;
+        if (traffic_mode == MODE_MAXIMUM)
+          gap_left = maximum_gap;
+        else
+          gap_left = $urandom_range(40, 6);
+        return control_word(TYPE_EOF);
+      end
+
+      if (traffic_mode == MODE_IDLE || gap_left > 0) begin
+        if (gap_left > 0)
+          gap_left--;
+        if (traffic_mode == MODE_RANDOM && $urandom_range(30) == 0)
+          return control_word(TYPE_OS);
+        return FILL_WORD;
+      end
+
+      in_frame = 1'b1;
+      if (traffic_mode == MODE_MAXIMUM)
+        body_left = MAXIMUM_DATA;
+      else if ($urandom_range(3) == 0)
+        body_left = $urandom_range(MAXIMUM_DATA, 200);
+      else
+        body_left = $urandom_range(60, 1);
+      return control_word(TYPE_SOF);
+    endfunction
+
+    // The lookup keeps a value's first sending; a repeat is found by search
+    function void record_words(block_words_t words, int codeword);
+      for (int i = 0; i < 4; i++) begin
+        if (is_fill(words[i]))
+          continue;
+        if (!sent_lookup.exists(words[i].value))
+          sent_lookup[words[i].value] = sent.size();
+        sent.push_back('{word: words[i], position: i, codeword: codeword, cycle: cycle});
+      end
+    endfunction
+
+    function logic [256:0] next_block(int codeword);
+      block_words_t words;
+
+      for (int i = 0; i < 4; i++)
+        words[i] = next_word();
+      record_words(words, codeword);
+      return block_encode(words);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    function void lane_push(int lane, logic [31:0] bits, int count);
+      logic [63:0] chunk;
+
+      chunk = {32'h0, bits};
+      if (count < 32)
+        chunk = chunk & ((64'd1 << count) - 64'd1);
+      lane_pending[lane] |= chunk << lane_pending_bits[lane];
+      lane_pending_bits[lane] += count;
+      if (lane_pending_bits[lane] >= 32) begin
+        lane_fifo[lane].push_back(lane_pending[lane][31:0]);
+        lane_pending[lane] = lane_pending[lane] >> 32;
+        lane_pending_bits[lane] -= 32;
+      end
+    endfunction
+
+    function void lane_append(int lane, logic [LANE_BITS-1:0] bits);
+      logic [LANE_BITS+31:0] padded;
+
+      padded = {32'h0, bits};
+      for (int b = 0; b < LANE_BITS; b += 32)
+        lane_push(lane, padded[b +: 32], (LANE_BITS - b) < 32 ? LANE_BITS - b : 32);
+    endfunction
+
+    // Bit offset and skew: random bits ahead of the first codeword
+    function void start_lanes();
+      for (int k = 0; k < 4; k++)
+        for (int b = 0; b < lane_prepend[k]; b += 32)
+          lane_push(k, $urandom, (lane_prepend[k] - b) < 32 ? lane_prepend[k] - b : 32);
+    endfunction
+
+    function bit lane_valid_at(int lane, longint at_cycle);
+      int position;
+
+      position = int'((at_cycle + lane_phase[lane]) % 40);
+      if (lane_burst[lane])
+        return position < 33;
+      return ((position * 7) % 40) >= 7;
+    endfunction
+
+    function void drive(longint at_cycle, output logic [127:0] data, output logic [3:0] valid);
+      cycle = at_cycle;
+      for (int k = 0; k < 4; k++) begin
+        if (lane_valid_at(k, at_cycle)) begin
+          while (lane_fifo[k].size() == 0)
+            make_codeword();
+          data[32 * k +: 32] = lane_fifo[k].pop_front();
+          valid[k] = 1'b1;
+          lane_words[k]++;
+        end else begin
+          data[32 * k +: 32] = $urandom;
+          valid[k] = 1'b0;
+        end
+      end
+    endfunction
+
+    function longint valid_words();
+      longint total;
+
+      total = 0;
+      for (int k = 0; k < 4; k++)
+        total += lane_words[k];
+      return total;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Codewords and symbol errors
+    // ------------------------------------------------------------------------
+
+    function bit listed(int value, int list [$]);
+      foreach (list[i])
+        if (list[i] == value)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Up to seven correctable or eight detectable symbol errors. In a marker
+    // codeword the first error is a single bit inside a lane marker and two
+    // more fall in the marker padding; the other errors avoid the marker bits
+    // so that the lane lock's three-bit match tolerance is never exceeded.
+    function bit inject_errors(bit marker, ref codeword_t symbols);
+      codeword_t  received;
+      int         count;
+      int         positions  [$];
+      logic [9:0] magnitudes [$];
+      int         position;
+      int         result;
+
+      case ($urandom_range(9))
+        0, 1    : count = 0;
+        2, 3    : count = $urandom_range(6, 1);
+        4, 5, 6 : count = CORRECTABLE;
+        default : count = CORRECTABLE + 1;
+      endcase
+      if (count == 0)
+        return 1'b0;
+
+      forever begin
+        positions.delete();
+        magnitudes.delete();
+        for (int e = 0; e < count; e++) begin
+          do begin
+            if (marker && e == 0)
+              position = 4 * $urandom_range(5) + $urandom_range(3);
+            else if (marker && e < 3)
+              position = 4 * $urandom_range(31, 7) + $urandom_range(3);
+            else if (marker)
+              position = $urandom_range(CODEWORD_SYMBOLS - 1, 28);
+            else
+              position = $urandom_range(CODEWORD_SYMBOLS - 1);
+          end while (listed(position, positions));
+          positions.push_back(position);
+          if (marker && e == 0)
+            magnitudes.push_back(10'(1 << $urandom_range(9)));
+          else
+            magnitudes.push_back(10'($urandom_range(1023, 1)));
+        end
+        received = symbols;
+        for (int e = 0; e < count; e++)
+          received[positions[e]] ^= magnitudes[e];
+        result = code.decode(received);
+        if (count <= CORRECTABLE) begin
+          if (result != count || received != symbols)
+            fail("bench decoder did not correct an injected pattern");
+          break;
+        end
+        // Redraw the rare eight-error pattern within seven of another codeword
+        if (result < 0)
+          break;
+      end
+
+      for (int e = 0; e < count; e++)
+        symbols[positions[e]] ^= magnitudes[e];
+      if (marker)
+        injected_marker++;
+      if (count > CORRECTABLE) begin
+        injected_uncorrectable++;
+        return 1'b1;
+      end
+      injected_corrected++;
+      injected_symbols += count;
+      if (count == CORRECTABLE)
+        injected_seven++;
+      return 1'b0;
+    endfunction
+
+    // A received codeword from the case file replaces the generated one; its
+    // words, as the decoder must deliver them, go to the scoreboard
+    function bit take_case(bit marker, ref codeword_t symbols);
+      codeword_t               corrected;
+      logic [MESSAGE_BITS-1:0] message;
+      block_words_t            words;
+      int                      result;
+
+      symbols   = marker ? case_marker.pop_front() : case_normal.pop_front();
+      corrected = symbols;
+      result    = code.decode(corrected);
+      if (marker && result != 0)
+        injected_marker++;
+      if (result < 0) begin
+        injected_uncorrectable++;
+        return 1'b1;
+      end
+      if (result > 0) begin
+        injected_corrected++;
+        injected_symbols += result;
+        if (result == CORRECTABLE)
+          injected_seven++;
+      end
+      for (int j = 0; j < MESSAGE_SYMBOLS; j++)
+        message[10 * j +: 10] = corrected[j];
+      for (int b = (marker ? 5 : 0); b < 20; b++) begin
+        if (!block_decode(message[BLOCK_BITS * b +: BLOCK_BITS], words))
+          fail($sformatf("case codeword %0d holds an invalid block", codeword_count));
+        record_words(words, codeword_count);
+      end
+      return 1'b0;
+    endfunction
+
+    function void make_codeword();
+      logic [MESSAGE_BITS-1:0] message;
+      logic [319:0]            marker_bits;
+      logic [LANE_BITS-1:0]    lane_bits;
+      codeword_t               symbols;
+      logic [9:0]              syndrome [PARITY_SYMBOLS];
+      bit                      marker;
+      bit                      uncorrectable;
+      byte                     kind;
+
+      marker = (codeword_count % marker_spacing) == 0;
+      if (marker ? case_marker.size() > 0 : case_normal.size() > 0) begin
+        uncorrectable = take_case(marker, symbols);
+      end else begin
+        // Lane k's share of the marker group: its marker, then zeros
+        message = '0;
+        if (marker) begin
+          for (int k = 0; k < 4; k++) begin
+            marker_bits = {256'h0, LANE_MARKER[k]};
+            for (int i = 0; i < 32; i++)
+              message[10 * (4 * i + k) +: 10] = marker_bits[10 * i +: 10];
+          end
+        end
+        for (int b = (marker ? 5 : 0); b < 20; b++)
+          message[BLOCK_BITS * b +: BLOCK_BITS] = next_block(codeword_count);
+
+        for (int j = 0; j < MESSAGE_SYMBOLS; j++)
+          symbols[j] = message[10 * j +: 10];
+        code.encode(symbols);
+        if (codeword_count < 2 && code.syndromes(symbols, syndrome))
+          fail("bench encoder gave a nonzero syndrome");
+        uncorrectable = error_injection ? inject_errors(marker, symbols) : 1'b0;
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < LANE_BITS / 10; i++)
+          lane_bits[10 * i +: 10] = symbols[4 * i + k];
+        if (garble_count > 0 && garble_lane == k &&
+            codeword_count >= garble_first && codeword_count < garble_first + garble_count) begin
+          for (int i = 0; i < LANE_BITS / 10; i++)
+            lane_bits[10 * i +: 10] = 10'($urandom);
+          uncorrectable = 1'b1;
+        end
+        lane_append(k, lane_bits);
+      end
+
+      kind = 8'(marker ? KIND_MARKER : 0);
+      if (uncorrectable)
+        kind |= 8'(KIND_UNCORRECTABLE);
+      codeword_kind.push_back(kind);
+      codeword_count++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Received stream
+    // ------------------------------------------------------------------------
+
+    function int uncorrectable_blocks(int first, int last);
+      int total;
+
+      total = 0;
+      for (int c = first; c <= last && c < codeword_kind.size(); c++)
+        if (codeword_kind[c] & KIND_UNCORRECTABLE)
+          total += (codeword_kind[c] & KIND_MARKER) ? 15 : 20;
+      return total;
+    endfunction
+
+    function void match_word(word_t word, int position);
+      int expected;
+      int found;
+      int first_codeword;
+
+      if (!sent_lookup.exists(word.value) || sent[sent_lookup[word.value]].word != word) begin
+        fail($sformatf("received %s word %016h was never sent", word.control ? "control" : "data", word.value));
+        return;
+      end
+
+      found    = sent_lookup[word.value];
+      expected = last_match + 1;
+      if (found < expected) begin
+        for (int e = expected; e < sent.size() && e < expected + 4096; e++)
+          if (sent[e].word == word) begin
+            found = e;
+            break;
+          end
+      end
+      if (found < expected) begin
+        fail($sformatf("word %0d received again or out of order, %0d expected", found, expected));
+        return;
+      end
+
+      if (found > expected && last_match >= 0) begin
+        for (int e = expected; e < found; e++) begin
+          if (codeword_kind[sent[e].codeword] & KIND_UNCORRECTABLE)
+            continue;
+          lost_words++;
+          if (measuring)
+            lost_after_steady++;
+          if (!loss_ok) begin
+            fail($sformatf("%0d words lost before word %0d, the first sent at cycle %0d in codeword %0d",
+                           found - e, found, sent[e].cycle, sent[e].codeword));
+            break;
+          end
+        end
+      end
+
+      if (sent[found].position != position)
+        fail($sformatf("word %0d arrives at position %0d of its block, sent at %0d", found, position, sent[found].position));
+      if (codeword_kind[sent[found].codeword] & KIND_UNCORRECTABLE)
+        fail($sformatf("word %0d of uncorrectable codeword %0d delivered as data", found, sent[found].codeword));
+
+      if (error_blocks_pending > 0 && last_match >= 0 && !loss_ok) begin
+        first_codeword = sent[last_match].codeword;
+        if (error_blocks_pending > uncorrectable_blocks(first_codeword, sent[found].codeword))
+          fail($sformatf("%0d ERROR blocks between codewords %0d and %0d, more than their uncorrectable codewords hold",
+                         error_blocks_pending, first_codeword, sent[found].codeword));
+      end
+      error_blocks_pending = 0;
+
+      last_match = found;
+      matched++;
+      matched_since_restart++;
+    endfunction
+
+    function void receive_block(logic [256:0] block);
+      block_words_t words;
+      int           errors;
+
+      if (!block_decode(block, words)) begin
+        fail($sformatf("received block is not a valid 257b block: %065h", block));
+        return;
+      end
+      blocks_checked++;
+
+      errors = 0;
+      for (int i = 0; i < 4; i++)
+        if (is_error(words[i]))
+          errors++;
+      if (errors == 4) begin
+        error_blocks++;
+        error_blocks_pending++;
+        return;
+      end
+      if (errors != 0)
+        fail("ERROR words do not fill their block");
+
+      for (int i = 0; i < 4; i++)
+        if (!is_fill(words[i]) && !is_error(words[i]))
+          match_word(words[i], i);
+    endfunction
+
+    // A restart begins at a block boundary, LSB first in each 128-bit word
+    function void receive_word(logic [127:0] quarter);
+      if (restart_pending) begin
+        restart_pending       = 1'b0;
+        receive_bits          = '0;
+        receive_count         = 0;
+        error_blocks_pending  = 0;
+        matched_since_restart = 0;
+        restarts++;
+      end
+
+      receive_bits  |= {384'h0, quarter} << receive_count;
+      receive_count += 128;
+      while (receive_count >= BLOCK_BITS) begin
+        receive_block(receive_bits[BLOCK_BITS-1:0]);
+        receive_bits  = receive_bits >> BLOCK_BITS;
+        receive_count -= BLOCK_BITS;
+      end
+    endfunction
+
+    // The stream restarts at a block boundary with the next data quarter
+    function void expect_restart();
+      restart_pending       = 1'b1;
+      matched_since_restart = 0;
+    endfunction
+
+    function void set_steady();
+      strict  = 1'b1;
+      loss_ok = 1'b0;
+    endfunction
+
+    function void set_disturbed();
+      strict  = 1'b0;
+      loss_ok = 1'b1;
+    endfunction
+
+    // Words sent before the limit must have been received
+    function void check_tail(longint limit);
+      int last;
+
+      last = sent.size() - 1;
+      while (last > 0 && sent[last].cycle > limit)
+        last--;
+      if (last_match < last)
+        fail($sformatf("words up to %0d were sent before cycle %0d, received only up to %0d", last, limit, last_match));
+    endfunction
+
+    function void summary();
+      $display("port %0d: codewords %0d, blocks checked %0d, words matched %0d, lost %0d, ERROR blocks %0d, restarts %0d, replacement quarters %0d",
+               index, codeword_count, blocks_checked, matched, lost_words, error_blocks, restarts, replacement_seen);
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Register map and bench constants
+  // ==========================================================================
+
+  localparam int  PORTS            = 4;
+  localparam int  SLOTS            = 100;
+  localparam int  FRAMER_DELAY     = 11;
+  localparam int  HISTORY          = 256;
+  localparam real LINE_BITS_PER_NS = 28.05;
+  localparam real CORE_GHZ         = 1.0625;
+
+  localparam logic [11:0] REG_APPLY       = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_SNAPSHOT    = 12'h010;
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_EVENTS      = 12'h00C;
+  localparam logic [11:0] REG_PLL_DIV     = 12'h600;
+  localparam logic [11:0] REG_PLL_APPLIED = 12'h604;
+
+  localparam logic [31:0] ID_VALUE        = 32'h46435401;
+  localparam logic [31:0] PLL_NOMINAL     = 32'h0000_0522;
+  localparam logic [31:0] PLL_SLOW        = 32'h0000_0520;
+
+  localparam int GROUP_CALENDAR = 4;
+  localparam int GROUP_PLL      = 5;
+
+  localparam int CTRL   = 'h0;
+  localparam int MARKER = 'h4;
+  localparam int LOCK   = 'h8;
+  localparam int STORE  = 'hC;
+
+  localparam int STATE         = 'h00;
+  localparam int EVENTS        = 'h04;
+  localparam int CORRECTED     = 'h08;
+  localparam int UNCORRECTABLE = 'h0C;
+  localparam int SYMBOLS       = 'h10;
+  localparam int COUNT         = 'h14;
+
+  localparam logic [11:0] UNMAPPED [10] = '{12'h014, 12'h0FC, 12'h110, 12'h150, 12'h210,
+                                            12'h318, 12'h434, 12'h534, 12'h608, 12'hFFC};
+
+  function automatic logic [11:0] port_reg(int port, int offset);
+    return 12'(12'h100 + 12'h40 * port + offset);
+  endfunction
+
+  function automatic logic [11:0] applied_reg(int port, int offset);
+    return 12'(12'h200 + 12'h40 * port + offset);
+  endfunction
+
+  function automatic logic [11:0] status_reg(int port, int offset);
+    return 12'(12'h300 + 12'h40 * port + offset);
+  endfunction
+
+  function automatic logic [11:0] calendar_reg(int row);
+    return 12'(12'h400 + 4 * row);
+  endfunction
+
+  function automatic logic [11:0] calendar_applied_reg(int row);
+    return 12'(12'h500 + 4 * row);
+  endfunction
+
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  class apb_master;
+
+    virtual fct_tb_if bus;
+    real                  period;
+
+    function new(virtual fct_tb_if bus, real period);
+      this.bus    = bus;
+      this.period = period;
+    endfunction
+
+    // Samples the completer just before the rising edge that ends the access;
+    // an immediate transfer starts on the current falling edge
+    task transfer(bit write, logic [11:0] address, logic [31:0] write_data,
+                  output logic [31:0] read_data, output bit error, input bit immediate = 1'b0);
+      if (!immediate)
+        @(negedge bus.pclk);
+      bus.psel    = 1'b1;
+      bus.penable = 1'b0;
+      bus.pwrite  = write;
+      bus.paddr   = address;
+      bus.pwdata  = write_data;
+      -> bus.drive;
+      @(negedge bus.pclk);
+      bus.penable = 1'b1;
+      -> bus.drive;
+      #(period * 0.4);
+      while (bus.pready !== 1'b1) begin
+        @(negedge bus.pclk);
+        #(period * 0.4);
+      end
+      read_data = bus.prdata;
+      error     = bus.pslverr;
+      @(posedge bus.pclk);
+      #0.1;
+      bus.psel    = 1'b0;
+      bus.penable = 1'b0;
+      -> bus.drive;
+    endtask
+
+    // Access while the completer is in reset: no wait for pready
+    task ignored_write(logic [11:0] address, logic [31:0] value);
+      @(negedge bus.pclk);
+      bus.psel    = 1'b1;
+      bus.penable = 1'b0;
+      bus.pwrite  = 1'b1;
+      bus.paddr   = address;
+      bus.pwdata  = value;
+      -> bus.drive;
+      @(negedge bus.pclk);
+      bus.penable = 1'b1;
+      -> bus.drive;
+      @(negedge bus.pclk);
+      bus.psel    = 1'b0;
+      bus.penable = 1'b0;
+      -> bus.drive;
+    endtask
+
+    task write(logic [11:0] address, logic [31:0] value, input bit immediate = 1'b0);
+      logic [31:0] read_data;
+      bit          error;
+
+      transfer(1'b1, address, value, read_data, error, immediate);
+      if (error)
+        report::fail($sformatf("APB write %03h = %08h answered pslverr", address, value));
+    endtask
+
+    task read(logic [11:0] address, output logic [31:0] value);
+      bit error;
+
+      transfer(1'b0, address, '0, value, error);
+      if (error)
+        report::fail($sformatf("APB read %03h answered pslverr", address));
+    endtask
+
+    task check(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] value;
+
+      read(address, value);
+      if (value !== expected)
+        report::fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    task write_refused(logic [11:0] address, logic [31:0] value);
+      logic [31:0] read_data;
+      bit          error;
+
+      transfer(1'b1, address, value, read_data, error);
+      if (!error)
+        report::fail($sformatf("APB write %03h did not answer pslverr", address));
+    endtask
+
+    task read_refused(logic [11:0] address);
+      logic [31:0] value;
+      bit          error;
+
+      transfer(1'b0, address, '0, value, error);
+      if (!error)
+        report::fail($sformatf("APB read %03h did not answer pslverr", address));
+      if (value !== '0)
+        report::fail($sformatf("APB read %03h with pslverr returned %08h", address, value));
+    endtask
+
+    task wait_status(int bit_index, bit level, real timeout_ns, string what);
+      logic [31:0] value;
+      realtime     start;
+
+      start = $realtime;
+      forever begin
+        read(REG_STATUS, value);
+        if (value[bit_index] == level)
+          return;
+        if ($realtime - start > timeout_ns) begin
+          report::fail($sformatf("timeout waiting for %s", what));
+          return;
+        end
+      end
+    endtask
+
+    task apply(int group);
+      write(REG_APPLY, 32'(1) << group);
+      wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+    endtask
+
+    task snapshot();
+      write(REG_SNAPSHOT, 32'h1);
+      wait_status(3, 1'b0, 2000.0, "snapshot_busy to clear");
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Bench: configuration, framer timing, output scoreboard and runs
+  // ==========================================================================
+
+  class bench;
+
+    virtual fct_tb_if vif;
+    real              ref_period;
+    real              pclk_period;
+
+    function new(virtual fct_tb_if vif, real ref_period, real pclk_period);
+      this.vif         = vif;
+      this.ref_period  = ref_period;
+      this.pclk_period = pclk_period;
+      apb = new(vif, pclk_period);
+    endfunction
+
+    // ========================================================================
+    // Bench objects and run state
+    // ========================================================================
+
+    rs_code     code;
+    client_port ports [PORTS];
+    apb_master  apb;
+
+    longint core_cycle  = 0;
+    bit     traffic_on  = 1'b0;
+    bit     core_down   = 1'b0;
+    bit     core_active = 1'b0;
+    int     gmp_skip    = 0;
+
+    function void fail(string message);
+      report::fail(message);
+    endfunction
+
+    // ========================================================================
+    // Configuration that the bench expects in the core
+    // ========================================================================
+
+    int          marker_spacing [PORTS];
+    logic [7:0]  lock_setting   [PORTS];
+    logic [13:0] store_setting  [PORTS];
+    bit          port_enabled   [PORTS];
+    logic [2:0]  calendar_now   [SLOTS];
+    logic [2:0]  calendar_next  [SLOTS];
+    bit          calendar_transition = 1'b0;
+    int          opportunities  [PORTS];
+
+    int          frame_length = 600;
+    bit          frame_overhead [];
+    int          payload_words;
+
+    function int slot_owner(int slot);
+      if (calendar_now[slot][2])
+        return int'(calendar_now[slot][1:0]);
+      if (calendar_transition && calendar_next[slot][2])
+        return int'(calendar_next[slot][1:0]);
+      return -1;
+    endfunction
+
+    function void count_opportunities();
+      for (int p = 0; p < PORTS; p++)
+        opportunities[p] = 0;
+      for (int k = 0; k < payload_words; k++)
+        for (int q = 0; q < 4; q++)
+          if (calendar_now[(4 * k + q) % SLOTS][2])
+            opportunities[calendar_now[(4 * k + q) % SLOTS][1:0]]++;
+    endfunction
+
+    // Legal calendar: every group of four slots holds a permutation of the
+    // ports, then slots are disabled until each port has its share
+    function void make_calendar(int share [PORTS], output logic [2:0] calendar [SLOTS]);
+      int order [4];
+      int owned [$];
+      int pick;
+      int swap;
+
+      for (int g = 0; g < SLOTS / 4; g++) begin
+        for (int i = 0; i < 4; i++)
+          order[i] = i;
+        for (int i = 3; i > 0; i--) begin
+          pick        = $urandom_range(i);
+          swap        = order[i];
+          order[i]    = order[pick];
+          order[pick] = swap;
+        end
+        for (int i = 0; i < 4; i++)
+          calendar[4 * g + i] = {1'b1, 2'(order[i])};
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        owned.delete();
+        for (int s = 0; s < SLOTS; s++)
+          if (calendar[s][1:0] == 2'(p))
+            owned.push_back(s);
+        owned.shuffle();
+        for (int i = 0; i < 25 - share[p]; i++)
+          calendar[owned[i]][2] = 1'b0;
+      end
+    endfunction
+
+    function bit calendar_legal(logic [2:0] calendar [SLOTS]);
+      for (int g = 0; g < SLOTS / 4; g++)
+        for (int i = 0; i < 4; i++)
+          for (int j = i + 1; j < 4; j++)
+            if (calendar[4 * g + i][2] && calendar[4 * g + j][2] &&
+                calendar[4 * g + i][1:0] == calendar[4 * g + j][1:0])
+              return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Four overhead words per frame; the frame start word may carry payload
+    function void set_frame(int length, bit fs_payload);
+      frame_length = length;
+      frame_overhead = new[length];
+      foreach (frame_overhead[i])
+        frame_overhead[i] = 1'b0;
+      frame_overhead[0]              = !fs_payload;
+      frame_overhead[length / 4]     = 1'b1;
+      frame_overhead[length / 4 + 1] = 1'b1;
+      frame_overhead[length / 2]     = 1'b1;
+      frame_overhead[3 * length / 4] = 1'b1;
+      payload_words = 0;
+      foreach (frame_overhead[i])
+        if (!frame_overhead[i])
+          payload_words++;
+    endfunction
+
+    // ========================================================================
+    // Framer timing generator
+    // ========================================================================
+
+    int frame_position = 0;
+    int payload_count  = 0;
+    int frames_started = 0;
+    bit history_fs      [HISTORY];
+    bit history_payload [HISTORY];
+    int history_word    [HISTORY];
+
+    function void drive_framer();
+      int slot;
+
+      slot    = int'(core_cycle % HISTORY);
+      vif.frm_fs  = (frame_position == 0);
+      vif.frm_pld = !frame_overhead[frame_position];
+      if (vif.frm_fs) begin
+        payload_count = 0;
+        frames_started++;
+      end
+      history_fs[slot]      = vif.frm_fs;
+      history_payload[slot] = vif.frm_pld;
+      history_word[slot]    = payload_count;
+      if (vif.frm_pld)
+        payload_count++;
+      frame_position = (frame_position + 1) % frame_length;
+    endfunction
+
+    // ========================================================================
+    // Framer output scoreboard
+    // ========================================================================
+
+    bit frame_open  = 1'b0;
+    bit frame_check = 1'b0;
+    int frame_count_value [PORTS];
+    int frame_accumulator [PORTS];
+    int frame_seen        [PORTS];
+    int frame_data        [PORTS];
+    bit frame_strict      [PORTS];
+    int frames_checked = 0;
+
+    function void close_frame();
+      if (frame_open && frame_check) begin
+        frames_checked++;
+        for (int p = 0; p < PORTS; p++) begin
+          if (frame_seen[p] != opportunities[p])
+            fail($sformatf("port %0d: %0d opportunities in a frame, the calendar gives %0d", p, frame_seen[p], opportunities[p]));
+          if (frame_data[p] > frame_count_value[p])
+            fail($sformatf("port %0d: %0d data quarters in a frame with C = %0d", p, frame_data[p], frame_count_value[p]));
+          if (frame_strict[p] && frame_data[p] != frame_count_value[p])
+            fail($sformatf("port %0d: %0d data quarters in a frame, frm_count announced %0d", p, frame_data[p], frame_count_value[p]));
+        end
+      end
+      frame_open = 1'b0;
+    endfunction
+
+    function void open_frame();
+      frame_open  = 1'b1;
+      frame_check = core_active && vif.frm_count_valid && !calendar_transition && gmp_skip == 0;
+      if (gmp_skip > 0 && core_active)
+        gmp_skip--;
+      for (int p = 0; p < PORTS; p++) begin
+        frame_count_value[p] = int'(vif.frm_count[16 * p +: 14]);
+        frame_accumulator[p] = 0;
+        frame_seen[p]        = 0;
+        frame_data[p]        = 0;
+        frame_strict[p]      = ports[p].strict && frame_check;
+        if (vif.frm_count_valid && vif.frm_count[16 * p + 14 +: 2] != 2'b00)
+          fail($sformatf("frm_count bits %0d and %0d not zero", 16 * p + 15, 16 * p + 14));
+        if (frame_check && frame_count_value[p] > opportunities[p])
+          fail($sformatf("port %0d: C = %0d above its %0d opportunities", p, frame_count_value[p], opportunities[p]));
+      end
+    endfunction
+
+    // Output seen at this falling edge belongs to the inputs driven eleven
+    // falling edges before (sampled one edge later, plus ten cycles)
+    function void score_output();
+      int           slot;
+      int           owner;
+      int           word_number;
+      bit           data_slot;
+      logic [127:0] quarter;
+      int           owners_in_word [PORTS];
+
+      if (core_cycle < HISTORY)
+        return;
+      slot = int'((core_cycle - FRAMER_DELAY) % HISTORY);
+
+      if (core_down) begin
+        if (vif.frm_data != '0 || vif.frm_dv != '0 || vif.frm_count_valid)
+          fail("framer outputs not idle during core reset");
+        frame_open = 1'b0;
+        return;
+      end
+
+      if (vif.frm_count_valid && !history_fs[slot])
+        fail("frm_count_valid without frm_fs ten cycles before");
+      if (history_fs[slot]) begin
+        close_frame();
+        if (core_active && !vif.frm_count_valid)
+          fail("no frm_count_valid with the frame start word");
+        open_frame();
+      end
+
+      if (!history_payload[slot]) begin
+        if (vif.frm_data != '0 || vif.frm_dv != '0)
+          fail("non-payload word carries data");
+        return;
+      end
+
+      for (int p = 0; p < PORTS; p++)
+        owners_in_word[p] = 0;
+      word_number = history_word[slot];
+      for (int q = 0; q < 4; q++) begin
+        quarter = vif.frm_data[128 * q +: 128];
+        owner   = slot_owner((4 * word_number + q) % SLOTS);
+        if (owner < 0) begin
+          if (vif.frm_dv[q])
+            fail($sformatf("frm_dv[%0d] set on unowned slot %0d", q, (4 * word_number + q) % SLOTS));
+          continue;
+        end
+        owners_in_word[owner]++;
+        if (owners_in_word[owner] > 1)
+          fail($sformatf("port %0d owns two quarters of one framer word", owner));
+
+        // GMP: i-th opportunity is data when the accumulator reaches P
+        if (frame_open) begin
+          frame_seen[owner]++;
+          frame_accumulator[owner] += frame_count_value[owner];
+          data_slot = frame_accumulator[owner] >= opportunities[owner];
+          if (data_slot)
+            frame_accumulator[owner] -= opportunities[owner];
+          if (frame_check) begin
+            if (!data_slot && (vif.frm_dv[q] || quarter != '0))
+              fail($sformatf("port %0d: quarter %0d of payload word %0d should be stuff", owner, q, word_number));
+            if (data_slot && !vif.frm_dv[q] && quarter != REPLACEMENT)
+              fail($sformatf("port %0d: data opportunity in payload word %0d carries neither data nor replacement", owner, word_number));
+          end
+        end
+
+        if (vif.frm_dv[q]) begin
+          frame_data[owner]++;
+          if (!port_enabled[owner])
+            fail($sformatf("port %0d: data while disabled", owner));
+          ports[owner].receive_word(quarter);
+        end else if (quarter == REPLACEMENT) begin
+          ports[owner].replacement_seen++;
+          ports[owner].restart_pending = 1'b1;
+          if (ports[owner].strict)
+            fail($sformatf("port %0d: replacement signal in steady state", owner));
+        end else if (quarter != '0) begin
+          fail($sformatf("port %0d: quarter without frm_dv is neither stuff nor replacement", owner));
+        end
+      end
+    endfunction
+
+    // ========================================================================
+    // Core clock process
+    // ========================================================================
+
+    realtime last_core_edge = 0;
+    realtime core_period    = 0;
+
+    // Inputs change on the falling edge, half a cycle from the design's edge
+    task clock_process();
+      logic [127:0] data;
+      logic [3:0]   valid;
+
+      forever begin
+        @(negedge vif.core_clk_out);
+        if (last_core_edge > 0)
+          core_period = $realtime - last_core_edge;
+        last_core_edge = $realtime;
+        if (traffic_on) begin
+          report::cycle = core_cycle;
+          score_output();
+          drive_framer();
+          ports[0].drive(core_cycle, data, valid);
+          vif.client0_data  = data;
+          vif.client0_valid = valid;
+          ports[1].drive(core_cycle, data, valid);
+          vif.client1_data  = data;
+          vif.client1_valid = valid;
+          ports[2].drive(core_cycle, data, valid);
+          vif.client2_data  = data;
+          vif.client2_valid = valid;
+          ports[3].drive(core_cycle, data, valid);
+          vif.client3_data  = data;
+          vif.client3_valid = valid;
+          -> vif.drive;
+          core_cycle++;
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Configuration tasks
+    // ========================================================================
+
+    function logic [31:0] calendar_row(logic [2:0] calendar [SLOTS], int row);
+      logic [31:0] value;
+
+      value = '0;
+      for (int i = 0; i < 8; i++)
+        if (8 * row + i < SLOTS)
+          value[4 * i +: 4] = {calendar[8 * row + i][2], 1'b0, calendar[8 * row + i][1:0]};
+      return value;
+    endfunction
+
+    task write_calendar(logic [2:0] calendar [SLOTS]);
+      for (int r = 0; r < 13; r++)
+        apb.write(calendar_reg(r), calendar_row(calendar, r));
+    endtask
+
+    task check_calendar(logic [2:0] calendar [SLOTS], bit applied, string what);
+      for (int r = 0; r < 13; r++)
+        apb.check(applied ? calendar_applied_reg(r) : calendar_reg(r), calendar_row(calendar, r), what);
+    endtask
+
+    task write_port(int port);
+      apb.write(port_reg(port, MARKER), 32'(marker_spacing[port]));
+      apb.write(port_reg(port, LOCK), 32'(lock_setting[port]));
+      apb.write(port_reg(port, STORE), 32'(store_setting[port]));
+      apb.write(port_reg(port, CTRL), 32'(port_enabled[port]));
+    endtask
+
+    task check_port_applied(int port, string what);
+      apb.check(applied_reg(port, CTRL), 32'(port_enabled[port]), what);
+      apb.check(applied_reg(port, MARKER), 32'(marker_spacing[port]), what);
+      apb.check(applied_reg(port, LOCK), 32'(lock_setting[port]), what);
+      apb.check(applied_reg(port, STORE), 32'(store_setting[port]), what);
+    endtask
+
+    // Every port group and the calendar in one apply
+    task configure();
+      for (int p = 0; p < PORTS; p++)
+        write_port(p);
+      write_calendar(calendar_now);
+      apb.write(REG_APPLY, 32'h1F);
+      apb.wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+    endtask
+
+    task check_events(int port, logic [5:0] expected, logic [5:0] mask, string what);
+      logic [31:0] value;
+
+      apb.read(status_reg(port, EVENTS), value);
+      if ((value[5:0] & mask) !== (expected & mask))
+        fail($sformatf("%s: port %0d events %06b, expected %06b under mask %06b", what, port, value[5:0], expected, mask));
+    endtask
+
+    // Each clear crosses to the core like a snapshot, one at a time
+    task clear_events(int mask, logic [5:0] events = 6'h3F);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p]) begin
+          apb.write(status_reg(p, EVENTS), 32'(events));
+          apb.wait_status(3, 1'b0, 2000.0, "event clear to finish");
+        end
+    endtask
+
+    task check_running(int mask, string what);
+      logic [31:0] value;
+
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        if (!mask[p])
+          continue;
+        apb.read(status_reg(p, STATE), value);
+        if (value[5:0] !== 6'h3F)
+          fail($sformatf("%s: port %0d state %08h, expected lanes locked, aligned and client ok", what, p, value));
+      end
+    endtask
+
+    // ========================================================================
+    // Run control
+    // ========================================================================
+
+    task wait_cycles(int cycles);
+      longint target;
+
+      target = core_cycle + cycles;
+      while (core_cycle < target)
+        #50;
+    endtask
+
+    task wait_frames(int frames);
+      int target;
+
+      target = frames_started + frames;
+      while (frames_started < target)
+        #50;
+    endtask
+
+    // Every listed port delivers the given number of words after its last restart
+    task wait_traffic(int mask, int words, int timeout_cycles, string what);
+      longint limit;
+      bit     done;
+
+      limit = core_cycle + timeout_cycles;
+      forever begin
+        done = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (mask[p] && ports[p].matched_since_restart < words)
+            done = 1'b0;
+        if (done)
+          return;
+        if (core_cycle > limit) begin
+          for (int p = 0; p < PORTS; p++)
+            if (mask[p] && ports[p].matched_since_restart < words)
+              fail($sformatf("%s: port %0d delivered %0d words in time, %0d needed", what, p, ports[p].matched_since_restart, words));
+          return;
+        end
+        #100;
+      end
+    endtask
+
+    // After a client start the store must pass two frames in a row without
+    // overflow or underflow within eight frames; checks are strict from then on
+    task wait_settled(int mask, string what);
+      logic [31:0] value;
+      int          unsettled;
+      int          last_bad;
+      int          clean;
+
+      wait_traffic(mask, 300, 12000, what);
+      unsettled = mask;
+      last_bad  = 0;
+      clean     = 0;
+      for (int attempt = 0; attempt < 8 && clean < 2; attempt++) begin
+        clear_events(unsettled, 6'h0C);
+        wait_frames(1);
+        apb.snapshot();
+        unsettled = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!mask[p])
+            continue;
+          apb.read(status_reg(p, EVENTS), value);
+          if (value[3:2] != 2'b00)
+            unsettled = unsettled | (1 << p);
+        end
+        if (unsettled != 0)
+          last_bad = unsettled;
+        clean = (unsettled == 0) ? clean + 1 : 0;
+      end
+      if (clean < 2)
+        fail($sformatf("%s: no two frames in a row without store overflow or underflow within eight frames (ports %04b in the last such frame)",
+                       what, last_bad));
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          ports[p].set_steady();
+    endtask
+
+    task set_disturbed(int mask);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p]) begin
+          ports[p].set_disturbed();
+          frame_strict[p] = 1'b0;
+        end
+    endtask
+
+    task restart_all();
+      for (int p = 0; p < PORTS; p++)
+        ports[p].expect_restart();
+    endtask
+
+    // The frame that a reset or a calendar change cuts is left unchecked
+    function void stop_gmp_check();
+      core_active = 1'b0;
+      frame_check = 1'b0;
+    endfunction
+
+    task core_reset_assert();
+      @(negedge vif.ref_clk);
+      stop_gmp_check();
+      vif.core_rst_n  = 1'b0;
+      -> vif.drive;
+      #15;
+      core_down = 1'b1;
+      restart_all();
+    endtask
+
+    task core_reset_release();
+      #(10 * ref_period);
+      @(negedge vif.ref_clk);
+      core_down  = 1'b0;
+      vif.core_rst_n = 1'b1;
+      -> vif.drive;
+    endtask
+
+    task core_ready_then_active();
+      apb.wait_status(1, 1'b1, 5000.0, "core_ready");
+      core_active = 1'b1;
+      gmp_skip    = 2;
+    endtask
+
+    task check_tail(int mask);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          ports[p].check_tail(core_cycle - 3 * frame_length - 1500);
+    endtask
+
+    function void summary();
+      for (int p = 0; p < PORTS; p++)
+        ports[p].summary();
+      $display("frames checked %0d, core cycles %0d", frames_checked, core_cycle);
+    endfunction
+
+    task finish_run();
+      summary();
+      if (report::errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", report::errors);
+      $finish;
+    endtask
+
+    // ========================================================================
+    // Set-up shared by every run
+    // ========================================================================
+
+    task default_setup();
+      int share [PORTS];
+
+      code = new();
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p] = new(p, code);
+        marker_spacing[p] = 13;
+        lock_setting[p]   = 8'h41;
+        store_setting[p]  = 14'h3010;
+        port_enabled[p]   = 1'b1;
+        share[p]          = 22;
+      end
+      make_calendar(share, calendar_now);
+      calendar_next = calendar_now;
+      set_frame(320 + 4 * $urandom_range(20), $urandom_range(1) == 1);
+    endtask
+
+    task start_traffic();
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].marker_spacing = marker_spacing[p];
+        ports[p].start_lanes();
+      end
+      count_opportunities();
+      if (!calendar_legal(calendar_now))
+        fail("bench calendar is not legal");
+      traffic_on = 1'b1;
+    endtask
+
+    task power_up();
+      vif.core_rst_n = 1'b0;
+      -> vif.drive;
+      vif.presetn    = 1'b0;
+      -> vif.drive;
+      #200;
+      @(negedge vif.ref_clk);
+      vif.core_rst_n = 1'b1;
+      -> vif.drive;
+      @(negedge vif.pclk);
+      vif.presetn = 1'b1;
+      -> vif.drive;
+      apb.wait_status(0, 1'b1, 5000.0, "PLL lock");
+      apb.wait_status(1, 1'b1, 5000.0, "core_ready");
+      apb.check(REG_ID, ID_VALUE, "ID");
+    endtask
+
+    // Every port in the mask carries traffic in steady state
+    task bring_up(int mask, int clear_mask);
+      power_up();
+      configure();
+      core_active = 1'b1;
+      gmp_skip    = 2;
+      wait_settled(mask, "start-up");
+      apb.snapshot();
+      clear_events(clear_mask);
+      report::note($sformatf("steady at cycle %0d", core_cycle));
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    task run_workload();
+      int     share [PORTS];
+      real    rate;
+      real    lowest;
+      longint start_cycle;
+      longint end_cycle;
+      longint start_words [PORTS];
+      longint end_words [PORTS];
+
+      report::figure = "client_gbps";
+      default_setup();
+      marker_spacing[1] = 16;
+      marker_spacing[3] = 16;
+      share = '{22, 21, 22, 21};
+      make_calendar(share, calendar_now);
+      calendar_next = calendar_now;
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+
+      start_cycle = core_cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        start_words[p] = ports[p].valid_words();
+        ports[p].measuring = 1'b1;
+      end
+      wait_frames(8);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h3F, "workload");
+      check_running(4'hF, "workload");
+      check_tail(4'hF);
+
+      // 4 lanes x 32 bits x valid fraction x 1.0625 GHz, as applied, over
+      // whole periods of the lanes' 40-cycle valid pattern
+      while ((core_cycle - start_cycle) % 40 != 0)
+        @(vif.drive);
+      for (int p = 0; p < PORTS; p++)
+        end_words[p] = ports[p].valid_words();
+      end_cycle = core_cycle;
+      lowest = 1.0e9;
+      for (int p = 0; p < PORTS; p++) begin
+        rate = real'(end_words[p] - start_words[p]) * 32.0 * CORE_GHZ / real'(end_cycle - start_cycle);
+        if (ports[p].lost_after_steady != 0 || ports[p].error_blocks != 0)
+          rate = 0.0;
+        $display("port %0d line rate %.2f Gb/s, %0d words lost", p, rate, ports[p].lost_after_steady);
+        if (rate < lowest)
+          lowest = rate;
+      end
+      if (report::errors != 0)
+        lowest = 0.0;
+      $display("FIGURE client_gbps %.2f", lowest);
+    endtask
+
+    // ========================================================================
+    // Decoder cases from the reference model
+    // ========================================================================
+
+    localparam string CASE_FILE = "tests/cases/rs_marker_errors.hex";
+
+    function void split(string line, ref string tokens [$]);
+      int start;
+
+      tokens.delete();
+      start = 0;
+      for (int i = 0; i <= line.len(); i++) begin
+        if (i == line.len() || line.getc(i) == " " || line.getc(i) == "\n" || line.getc(i) == "\r") begin
+          if (i > start)
+            tokens.push_back(line.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // Each case is decoded here first and must give the file's result; the
+    // received codewords then go to the ports, marker ones at marker positions
+    function int load_cases();
+      int          file;
+      string       line;
+      string       tokens [$];
+      codeword_t   cases [$];
+      codeword_t   received;
+      codeword_t   corrected;
+      bit          expected_section;
+      int          rank;
+      int          markers;
+      int          normals;
+      int          result;
+      int          errors;
+      bit          marker;
+      logic [319:0] marker_bits;
+
+      file = $fopen(CASE_FILE, "r");
+      if (file == 0) begin
+        report::note($sformatf("%s not found, generated codewords only", CASE_FILE));
+        return 0;
+      end
+      expected_section = 1'b0;
+      rank    = 0;
+      markers = 0;
+      normals = 0;
+      while ($fgets(line, file) > 0) begin
+        if (line.len() >= 11 && line.substr(0, 10) == "// expected") begin
+          expected_section = 1'b1;
+          continue;
+        end
+        if (line.len() < 2 || line.substr(0, 1) == "//")
+          continue;
+        split(line, tokens);
+        if (!expected_section) begin
+          if (tokens.size() != CODEWORD_SYMBOLS) begin
+            fail($sformatf("%s: codeword line with %0d symbols", CASE_FILE, tokens.size()));
+            continue;
+          end
+          foreach (tokens[j])
+            received[j] = 10'(tokens[j].atohex());
+          cases.push_back(received);
+          continue;
+        end
+
+        // index marker uncorrectable errors sent m0 m1 m2 m3 {position magnitude}
+        if (tokens.size() < 9 || rank >= cases.size() || tokens[0].atoi() != rank) begin
+          fail($sformatf("%s: expected line %0d unreadable", CASE_FILE, rank));
+          break;
+        end
+        marker    = tokens[1].atoi() == 1;
+        errors    = tokens[3].atoi();
+        corrected = cases[rank];
+        result    = code.decode(corrected);
+        if (tokens[2].atoi() == 1) begin
+          if (result >= 0)
+            fail($sformatf("%s case %0d: bench decoder corrects %0d symbols, file says uncorrectable", CASE_FILE, rank, result));
+        end else if (result != errors || tokens.size() != 9 + 2 * errors) begin
+          fail($sformatf("%s case %0d: bench decoder corrects %0d symbols, file says %0d", CASE_FILE, rank, result, errors));
+        end else begin
+          for (int e = 0; e < errors; e++)
+            if ((cases[rank][tokens[9 + 2 * e].atoi()] ^ corrected[tokens[9 + 2 * e].atoi()]) != 10'(tokens[10 + 2 * e].atohex()))
+              fail($sformatf("%s case %0d: correction at symbol %s differs", CASE_FILE, rank, tokens[9 + 2 * e]));
+          if (marker)
+            for (int l = 0; l < 4; l++) begin
+              marker_bits = {256'h0, LANE_MARKER[l]};
+              for (int i = 0; i < 32; i++)
+                if (corrected[4 * i + l] != marker_bits[10 * i +: 10])
+                  fail($sformatf("%s case %0d: marker group differs at symbol %0d", CASE_FILE, rank, 4 * i + l));
+            end
+        end
+
+        if (marker) begin
+          ports[markers % PORTS].case_marker.push_back(cases[rank]);
+          markers++;
+        end else begin
+          ports[normals % PORTS].case_normal.push_back(cases[rank]);
+          normals++;
+        end
+        rank++;
+      end
+      $fclose(file);
+      if (rank != cases.size())
+        fail($sformatf("%s: %0d codewords, %0d expected lines", CASE_FILE, cases.size(), rank));
+      report::note($sformatf("%s: %0d marker and %0d other codewords checked and queued", CASE_FILE, markers, normals));
+      return rank;
+    endfunction
+
+    function bit cases_pending();
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].case_marker.size() > 0 || ports[p].case_normal.size() > 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task run_errors();
+      logic [31:0] corrected_before     [PORTS];
+      logic [31:0] uncorrectable_before [PORTS];
+      logic [31:0] symbols_before       [PORTS];
+      logic [31:0] value;
+
+      default_setup();
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+      for (int p = 0; p < PORTS; p++) begin
+        apb.read(status_reg(p, CORRECTED), corrected_before[p]);
+        apb.read(status_reg(p, UNCORRECTABLE), uncorrectable_before[p]);
+        apb.read(status_reg(p, SYMBOLS), symbols_before[p]);
+      end
+
+      // Only the blocks of uncorrectable codewords may go missing
+      void'(load_cases());
+      for (int p = 0; p < PORTS; p++)
+        ports[p].error_injection = 1'b1;
+      wait_cycles(1300);
+      while (cases_pending())
+        wait_cycles(100);
+      for (int p = 0; p < PORTS; p++)
+        ports[p].error_injection = 1'b0;
+      wait_cycles(800);
+
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        $display("port %0d injected: %0d corrected codewords (%0d with seven errors, %0d marker codewords), %0d symbols, %0d uncorrectable",
+                 p, ports[p].injected_corrected, ports[p].injected_seven, ports[p].injected_marker,
+                 ports[p].injected_symbols, ports[p].injected_uncorrectable);
+        apb.read(status_reg(p, CORRECTED), value);
+        if (value - corrected_before[p] != 32'(ports[p].injected_corrected))
+          fail($sformatf("port %0d: corrected codeword count rose by %0d, %0d injected", p, value - corrected_before[p], ports[p].injected_corrected));
+        apb.read(status_reg(p, UNCORRECTABLE), value);
+        if (value - uncorrectable_before[p] != 32'(ports[p].injected_uncorrectable))
+          fail($sformatf("port %0d: uncorrectable count rose by %0d, %0d injected", p, value - uncorrectable_before[p], ports[p].injected_uncorrectable));
+        apb.read(status_reg(p, SYMBOLS), value);
+        if (value - symbols_before[p] != 32'(ports[p].injected_symbols))
+          fail($sformatf("port %0d: corrected symbol count rose by %0d, %0d injected", p, value - symbols_before[p], ports[p].injected_symbols));
+        check_events(p, ports[p].injected_uncorrectable > 0 ? 6'h10 : 6'h00, 6'h3F, "errors");
+        if (ports[p].injected_seven == 0 || ports[p].injected_uncorrectable == 0 || ports[p].injected_marker == 0)
+          fail($sformatf("port %0d: too few seven-error, eight-error or marker codewords drawn", p));
+      end
+      check_running(4'hF, "errors");
+      check_tail(4'hF);
+    endtask
+
+    // One lane of port 2 lags; its marker word is the last before its seven
+    // idle cycles while the other lanes stay valid through that gap
+    task run_skew(real skew_ns, bit must_lock);
+      int skew_bits;
+      int base;
+      int lag_phase;
+      int target;
+      int count;
+      int cycle;
+
+      default_setup();
+      marker_spacing[2] = 16;
+      skew_bits = must_lock ? int'($ceil(skew_ns * LINE_BITS_PER_NS)) : int'($floor(skew_ns * LINE_BITS_PER_NS));
+      base = 31;
+      for (int k = 0; k < 4; k++) begin
+        ports[2].lane_burst[k] = 1'b1;
+        if (k != 1) begin
+          ports[2].lane_prepend[k] = $urandom_range(31);
+          if (ports[2].lane_prepend[k] < base)
+            base = ports[2].lane_prepend[k];
+        end
+      end
+      ports[2].lane_prepend[1] = base + skew_bits;
+
+      target    = ports[2].lane_prepend[1] / 32;
+      lag_phase = 0;
+      for (int phase = 0; phase < 40; phase++) begin
+        count = 0;
+        cycle = 0;
+        while (!((cycle + phase) % 40 < 33 && count == target)) begin
+          if ((cycle + phase) % 40 < 33)
+            count++;
+          cycle++;
+        end
+        if ((cycle + phase) % 40 == 32)
+          lag_phase = phase;
+      end
+      for (int k = 0; k < 4; k++)
+        ports[2].lane_phase[k] = (k == 1) ? lag_phase : (lag_phase + 20) % 40;
+      report::note($sformatf("port 2 lane 1 lags by %0d bits (%.1f ns), valid phase %0d", skew_bits, skew_bits / LINE_BITS_PER_NS, lag_phase));
+      start_traffic();
+
+      if (must_lock) begin
+        bring_up(4'hF, 4'hB);
+        wait_frames(5);
+        apb.snapshot();
+        check_events(2, 6'h00, 6'h03, "skew 290 ns");
+        for (int p = 0; p < PORTS; p++)
+          if (p != 2)
+            check_events(p, 6'h00, 6'h3F, "skew 290 ns");
+        check_running(4'hF, "skew 290 ns");
+        check_tail(4'hF);
+      end else begin
+        bring_up(4'hB, 4'hB);
+        wait_frames(5);
+        apb.snapshot();
+        check_events(2, 6'h02, 6'h02, "skew 295 ns");
+        for (int p = 0; p < PORTS; p++)
+          if (p != 2)
+            check_events(p, 6'h00, 6'h3F, "skew 295 ns");
+        check_running(4'hB, "skew 295 ns");
+        check_tail(4'hB);
+        if (ports[2].matched != 0)
+          fail($sformatf("port 2 delivered %0d words beyond the deskew capacity", ports[2].matched));
+      end
+    endtask
+
+    // Port 3 has fewer slots than its busy rate needs, so fill is deleted there
+    task run_load_step();
+      int share [PORTS];
+
+      default_setup();
+      share = '{25, 25, 25, 19};
+      make_calendar(share, calendar_now);
+      calendar_next = calendar_now;
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].traffic_mode = MODE_MAXIMUM;
+        ports[p].maximum_gap  = (p == 3) ? 28 : 8;
+      end
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+
+      for (int step = 0; step < 4; step++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          ports[p].traffic_mode = (step % 2 == 0) ? MODE_IDLE : MODE_MAXIMUM;
+          wait_cycles(frame_length / 3 + $urandom_range(50));
+        end
+        wait_cycles(1500);
+      end
+      wait_cycles(1000);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h3F, "load step");
+      check_running(4'hF, "load step");
+      check_tail(4'hF);
+    endtask
+
+    task run_lock_loss();
+      int replacement_before;
+      int restarts_before;
+
+      default_setup();
+      lock_setting[1] = 8'h12;
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+
+      replacement_before = ports[1].replacement_seen;
+      restarts_before    = ports[1].restarts;
+      set_disturbed(4'h2);
+      ports[1].garble_lane  = 2;
+      ports[1].garble_first = ((ports[1].codeword_count + 2) / marker_spacing[1] + 1) * marker_spacing[1];
+      ports[1].garble_count = marker_spacing[1];
+      report::note($sformatf("port 1 lane 2 loses its signal for codewords %0d to %0d",
+                             ports[1].garble_first, ports[1].garble_first + ports[1].garble_count - 1));
+      while (ports[1].codeword_count < ports[1].garble_first + ports[1].garble_count)
+        #100;
+      wait_cycles(2000);
+
+      // The event is latched; a clear of other events leaves it, its own clears it
+      apb.snapshot();
+      check_events(1, 6'h01, 6'h01, "lock loss latched");
+      clear_events(4'h2, 6'h0C);
+      apb.snapshot();
+      check_events(1, 6'h01, 6'h01, "lock loss kept after a clear of the store events");
+      clear_events(4'h2, 6'h01);
+      apb.snapshot();
+      check_events(1, 6'h00, 6'h01, "lock loss cleared by its own bit");
+      wait_settled(4'h2, "lock loss recovery");
+
+      apb.snapshot();
+      check_events(1, 6'h00, 6'h23, "after lock loss recovery");
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1)
+          check_events(p, 6'h00, 6'h3F, "lock loss, other ports");
+      if (ports[1].replacement_seen == replacement_before)
+        fail("port 1: no replacement signal after lock loss");
+      if (ports[1].restarts == restarts_before)
+        fail("port 1: stream did not restart after lock loss");
+      check_running(4'hF, "lock loss");
+      check_tail(4'hF);
+    endtask
+
+    // The second calendar differs from the first only where one of them
+    // leaves a slot unused, so every quarter has one owner during the change
+    task run_calendar();
+      logic [2:0] first_calendar   [SLOTS];
+      logic [2:0] second_calendar  [SLOTS];
+      logic [2:0] refused_calendar [SLOTS];
+      int         share [PORTS];
+      int         changed;
+      int         group;
+      bit         free [4];
+
+      default_setup();
+      share = '{21, 22, 20, 22};
+      make_calendar(share, first_calendar);
+      second_calendar = first_calendar;
+      changed = 0;
+      for (int g = 0; g < SLOTS / 4; g++) begin
+        for (int p = 0; p < PORTS; p++)
+          free[p] = 1'b1;
+        for (int i = 0; i < 4; i++)
+          if (first_calendar[4 * g + i][2])
+            free[first_calendar[4 * g + i][1:0]] = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+          if (!first_calendar[4 * g + i][2]) begin
+            for (int p = 3; p >= 0; p--)
+              if (free[p]) begin
+                second_calendar[4 * g + i] = {1'b1, 2'(p)};
+                free[p] = 1'b0;
+                changed++;
+                break;
+              end
+          end else if (g % 3 == 1 && i == 0) begin
+            second_calendar[4 * g + i][2] = 1'b0;
+            changed++;
+          end
+        end
+      end
+      report::note($sformatf("second calendar changes %0d slots", changed));
+      calendar_now  = first_calendar;
+      calendar_next = first_calendar;
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+
+      // Legal change
+      write_calendar(second_calendar);
+      check_calendar(second_calendar, 1'b0, "calendar register file");
+      check_calendar(first_calendar, 1'b1, "applied calendar before the change");
+      set_disturbed(4'hF);
+      calendar_next = second_calendar;
+      calendar_transition = 1'b1;
+      frame_check = 1'b0;
+      apb.apply(GROUP_CALENDAR);
+      apb.check(REG_EVENTS, 32'h0, "legal calendar accepted");
+      check_calendar(second_calendar, 1'b1, "applied calendar after the change");
+      wait_frames(3);
+      calendar_now = second_calendar;
+      calendar_transition = 1'b0;
+      count_opportunities();
+      for (int p = 0; p < PORTS; p++)
+        ports[p].matched_since_restart = 0;
+      wait_settled(4'hF, "after the calendar change");
+
+      // Refused change: the owner of slot 4g+1 also takes slot 4g
+      refused_calendar = second_calendar;
+      group = 9;
+      refused_calendar[4 * group]     = {1'b1, second_calendar[4 * group + 1][1:0]};
+      refused_calendar[4 * group + 1] = {1'b1, second_calendar[4 * group + 1][1:0]};
+      if (calendar_legal(refused_calendar))
+        fail("bench: the refused calendar is legal");
+      apb.write(calendar_reg(group / 2), calendar_row(refused_calendar, group / 2));
+      apb.write(REG_APPLY, 32'(1) << GROUP_CALENDAR);
+      apb.wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+      apb.check(REG_EVENTS, 32'h1, "refused calendar flagged");
+      apb.check(calendar_reg(group / 2), calendar_row(refused_calendar, group / 2), "refused calendar stays in the register file");
+      check_calendar(second_calendar, 1'b1, "applied calendar after the refused change");
+      apb.write(REG_EVENTS, 32'h1);
+      apb.check(REG_EVENTS, 32'h0, "calendar refused event cleared");
+      wait_frames(2);
+
+      // Core reset: the last accepted calendar comes back
+      set_disturbed(4'hF);
+      core_reset_assert();
+      apb.read_refused(calendar_applied_reg(0));
+      core_reset_release();
+      core_ready_then_active();
+      check_calendar(second_calendar, 1'b1, "applied calendar after core reset");
+      wait_traffic(4'hF, 300, 12000, "after core reset");
+      check_running(4'hF, "calendar");
+    endtask
+
+    task run_apb_reset();
+      logic [31:0] value;
+
+      default_setup();
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+
+      // APB reset alone, with a write during it that must have no effect
+      @(negedge vif.pclk);
+      vif.presetn = 1'b0;
+      -> vif.drive;
+      repeat (4) @(negedge vif.pclk);
+      apb.ignored_write(port_reg(3, MARKER), 32'h0000_1234);
+      repeat (10) @(negedge vif.pclk);
+
+      // Write in the first cycle after vif.presetn rises, then apply one port
+      @(negedge vif.pclk);
+      vif.presetn = 1'b1;
+      -> vif.drive;
+      lock_setting[1] = 8'h63;
+      apb.write(port_reg(1, LOCK), 32'(lock_setting[1]), 1'b1);
+      apb.check(port_reg(1, LOCK), 32'(lock_setting[1]), "write in the first cycle after APB reset");
+      apb.write(port_reg(1, CTRL), 32'h1);
+      apb.write(port_reg(1, MARKER), 32'(marker_spacing[1]));
+      apb.apply(1);
+      check_port_applied(1, "port 1 applied after APB reset");
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1)
+          check_port_applied(p, "other ports keep their applied copy");
+      check_calendar(calendar_now, 1'b1, "calendar keeps its applied copy");
+
+      // Register file back at its reset values
+      apb.check(port_reg(0, CTRL), 32'h0, "PORT_CTRL after APB reset");
+      apb.check(port_reg(3, MARKER), 32'd4096, "PORT_MARKER after APB reset");
+      apb.check(port_reg(2, LOCK), 32'h42, "PORT_LOCK after APB reset");
+      apb.check(calendar_reg(0), 32'h0, "CAL_0 after APB reset");
+      apb.check(REG_PLL_DIV, PLL_NOMINAL, "PLL_DIV after APB reset");
+
+      // Read-modify-write of two fields of one register before the apply
+      apb.read(port_reg(2, STORE), value);
+      value[5:0] = 6'd12;
+      apb.write(port_reg(2, STORE), value);
+      apb.read(port_reg(2, STORE), value);
+      value[13:8] = 6'd52;
+      apb.write(port_reg(2, STORE), value);
+      apb.check(port_reg(2, STORE), 32'h0000_340C, "PORT_STORE after two read-modify-writes");
+      apb.read(port_reg(2, LOCK), value);
+      value[3:0] = 4'd3;
+      apb.write(port_reg(2, LOCK), value);
+      apb.read(port_reg(2, LOCK), value);
+      value[7:4] = 4'd5;
+      apb.write(port_reg(2, LOCK), value);
+      apb.check(port_reg(2, LOCK), 32'h0000_0053, "PORT_LOCK after two read-modify-writes");
+      apb.check(applied_reg(2, STORE), 32'(store_setting[2]), "applied PORT_STORE before its apply");
+      apb.write(port_reg(2, CTRL), 32'h1);
+      apb.write(port_reg(2, MARKER), 32'(marker_spacing[2]));
+      store_setting[2] = 14'h340C;
+      lock_setting[2]  = 8'h53;
+      apb.apply(2);
+      check_port_applied(2, "port 2 after read-modify-write");
+
+      wait_frames(4);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h3F, "APB reset");
+      check_running(4'hF, "APB reset");
+      check_tail(4'hF);
+    endtask
+
+    task run_core_reset();
+      logic [31:0] value;
+      bit          error;
+
+      default_setup();
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+
+      set_disturbed(4'hF);
+      core_reset_assert();
+      apb.check(REG_ID, ID_VALUE, "ID during core reset");
+      apb.read(REG_STATUS, value);
+      if (value[1])
+        fail("core_ready set during core reset");
+      apb.read_refused(applied_reg(0, MARKER));
+      apb.read_refused(status_reg(1, STATE));
+      apb.write_refused(status_reg(1, EVENTS), 32'h3F);
+      core_reset_release();
+
+      // The access right after the read that shows core_ready
+      forever begin
+        apb.transfer(1'b0, REG_STATUS, '0, value, error);
+        if (error)
+          fail("STATUS answered pslverr");
+        if (value[1])
+          break;
+      end
+      apb.check(applied_reg(0, MARKER), 32'(marker_spacing[0]), "first read after core_ready");
+      core_active = 1'b1;
+      gmp_skip    = 2;
+      for (int p = 0; p < PORTS; p++)
+        check_port_applied(p, "configuration reloaded after core reset");
+      check_calendar(calendar_now, 1'b1, "calendar reloaded after core reset");
+
+      wait_settled(4'hF, "after core reset");
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h03, "core reset");
+      clear_events(4'hF);
+      wait_frames(2);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h3F, "core reset");
+      check_running(4'hF, "core reset");
+      check_tail(4'hF);
+    endtask
+
+    task check_lock_cycle(string what);
+      logic [31:0] value;
+      bit          dropped;
+      realtime     start;
+
+      dropped = 1'b0;
+      start   = $realtime;
+      forever begin
+        apb.read(REG_STATUS, value);
+        if (!value[0])
+          dropped = 1'b1;
+        if (dropped && value[0])
+          return;
+        if ($realtime - start > 3000.0) begin
+          fail($sformatf("%s: PLL lock did not drop and return (dropped %0d)", what, dropped));
+          return;
+        end
+      end
+    endtask
+
+    task check_core_period(real expected_ns, string what);
+      repeat (4) @(negedge vif.core_clk_out);
+      if (core_period < expected_ns * 0.99 || core_period > expected_ns * 1.01)
+        fail($sformatf("%s: core clock period %.4f ns, expected %.4f ns", what, core_period, expected_ns));
+    endtask
+
+    task run_pll();
+      logic [31:0] value;
+
+      default_setup();
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+      check_core_period(ref_period * 5.0 / 34.0, "nominal");
+
+      // New divider: lock drops and returns, the core restarts at 1 ns
+      apb.write(REG_PLL_DIV, PLL_SLOW);
+      apb.check(REG_PLL_DIV, PLL_SLOW, "PLL_DIV register file");
+      apb.check(REG_PLL_APPLIED, PLL_NOMINAL, "PLL divider before its apply");
+      set_disturbed(4'hF);
+      stop_gmp_check();
+      apb.write(REG_APPLY, 32'(1) << GROUP_PLL);
+      check_lock_cycle("divider apply");
+      restart_all();
+      apb.wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+      apb.check(REG_PLL_APPLIED, PLL_SLOW, "PLL divider after its apply");
+      core_ready_then_active();
+      check_core_period(ref_period * 5.0 / 32.0, "divider 32/5");
+      wait_frames(3);
+
+      // APB reset alone: divider and lock untouched. A lock drop would reset
+      // the core and stop the frame start pulses that are checked here.
+      @(negedge vif.pclk);
+      vif.presetn = 1'b0;
+      -> vif.drive;
+      repeat (15) @(negedge vif.pclk);
+      vif.presetn = 1'b1;
+      -> vif.drive;
+      apb.check(REG_PLL_APPLIED, PLL_SLOW, "PLL divider after APB reset");
+      apb.check(REG_PLL_DIV, PLL_NOMINAL, "PLL_DIV register file after APB reset");
+      apb.read(REG_STATUS, value);
+      if (value[1:0] != 2'b11)
+        fail($sformatf("STATUS %08h after APB reset, expected lock and core_ready", value));
+      check_core_period(ref_period * 5.0 / 32.0, "after APB reset");
+      wait_frames(2);
+
+      // Commit the configuration again, then core reset alone: divider back to 34/5
+      set_disturbed(4'hF);
+      configure();
+      core_reset_assert();
+      core_reset_release();
+      check_lock_cycle("core reset");
+      apb.check(REG_PLL_APPLIED, PLL_NOMINAL, "PLL divider after core reset");
+      core_ready_then_active();
+      check_core_period(ref_period * 5.0 / 34.0, "after core reset");
+      wait_settled(4'hF, "after core reset at the nominal period");
+      wait_frames(1);
+      check_running(4'hF, "pll");
+      check_tail(4'hF);
+    endtask
+
+    task run_registers();
+      logic [31:0] value;
+
+      default_setup();
+      port_enabled[3] = 1'b0;
+      start_traffic();
+      power_up();
+
+      // Reset values of the register file and of the applied copies
+      apb.check(REG_APPLY, 32'h0, "APPLY reads zero");
+      apb.check(REG_EVENTS, 32'h0, "EVENTS at reset");
+      apb.check(REG_PLL_DIV, PLL_NOMINAL, "PLL_DIV at reset");
+      apb.check(REG_PLL_APPLIED, PLL_NOMINAL, "PLL_DIV_APPLIED at reset");
+      for (int p = 0; p < PORTS; p++) begin
+        apb.check(port_reg(p, CTRL), 32'h0, "PORT_CTRL at reset");
+        apb.check(port_reg(p, MARKER), 32'd4096, "PORT_MARKER at reset");
+        apb.check(port_reg(p, LOCK), 32'h42, "PORT_LOCK at reset");
+        apb.check(port_reg(p, STORE), 32'h3010, "PORT_STORE at reset");
+        apb.check(applied_reg(p, CTRL), 32'h0, "PORT_CTRL_APPLIED at reset");
+        apb.check(applied_reg(p, MARKER), 32'd4096, "PORT_MARKER_APPLIED at reset");
+        apb.check(applied_reg(p, LOCK), 32'h42, "PORT_LOCK_APPLIED at reset");
+        apb.check(applied_reg(p, STORE), 32'h3010, "PORT_STORE_APPLIED at reset");
+      end
+      for (int r = 0; r < 13; r++) begin
+        apb.check(calendar_reg(r), 32'h0, "CAL at reset");
+        apb.check(calendar_applied_reg(r), 32'h0, "CAL_APPLIED at reset");
+      end
+
+      // Field widths
+      apb.write(port_reg(0, CTRL), 32'hFFFF_FFFF);
+      apb.check(port_reg(0, CTRL), 32'h0000_0001, "PORT_CTRL width");
+      apb.write(port_reg(1, MARKER), 32'hFFFF_FFFF);
+      apb.check(port_reg(1, MARKER), 32'h0000_FFFF, "PORT_MARKER width");
+      apb.write(port_reg(2, LOCK), 32'hFFFF_FFFF);
+      apb.check(port_reg(2, LOCK), 32'h0000_00FF, "PORT_LOCK width");
+      apb.write(port_reg(3, STORE), 32'hFFFF_FFFF);
+      apb.check(port_reg(3, STORE), 32'h0000_3F3F, "PORT_STORE width");
+      apb.write(calendar_reg(3), 32'hFFFF_FFFF);
+      apb.check(calendar_reg(3), 32'hBBBB_BBBB, "CAL width");
+      apb.write(calendar_reg(12), 32'hFFFF_FFFF);
+      apb.check(calendar_reg(12), 32'h0000_BBBB, "CAL_12 width");
+      apb.write(REG_PLL_DIV, 32'hFFFF_FFFF);
+      apb.check(REG_PLL_DIV, 32'h0000_0FFF, "PLL_DIV width");
+      apb.write(REG_PLL_DIV, PLL_NOMINAL);
+
+      // Read-only and unmapped addresses
+      apb.write_refused(REG_ID, 32'h0);
+      apb.write_refused(REG_STATUS, 32'h0);
+      apb.write_refused(applied_reg(0, MARKER), 32'h0);
+      apb.write_refused(status_reg(1, STATE), 32'h0);
+      apb.write_refused(status_reg(2, CORRECTED), 32'h0);
+      apb.write_refused(calendar_applied_reg(5), 32'h0);
+      apb.write_refused(REG_PLL_APPLIED, 32'h0);
+      foreach (UNMAPPED[i]) begin
+        apb.read_refused(UNMAPPED[i]);
+        apb.write_refused(UNMAPPED[i], 32'hFFFF_FFFF);
+      end
+      apb.check(REG_ID, ID_VALUE, "ID after refused writes");
+
+      // An apply while another is in flight is dropped
+      configure();
+      apb.write(REG_APPLY, 32'h1);
+      apb.write(REG_APPLY, 32'h2);
+      apb.wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+      apb.check(REG_EVENTS, 32'h2, "apply dropped while busy");
+      apb.write(REG_EVENTS, 32'h2);
+      apb.check(REG_EVENTS, 32'h0, "apply dropped event cleared");
+
+      // Three ports run, then the fourth is enabled
+      core_active = 1'b1;
+      gmp_skip    = 2;
+      wait_settled(4'h7, "three ports");
+      apb.snapshot();
+      apb.read(status_reg(3, STATE), value);
+      if (value[5] || value[14:8] != 0)
+        fail($sformatf("disabled port 3 state %08h", value));
+      port_enabled[3] = 1'b1;
+      apb.write(port_reg(3, CTRL), 32'h1);
+      apb.apply(3);
+      wait_settled(4'h8, "port 3 enabled");
+
+      // Port 1 disabled in mid-traffic, then enabled again
+      set_disturbed(4'h2);
+      apb.write(port_reg(1, CTRL), 32'h0);
+      apb.apply(1);
+      port_enabled[1] = 1'b0;
+      wait_frames(2);
+      apb.snapshot();
+      apb.read(status_reg(1, STATE), value);
+      if (value[5])
+        fail("port 1 client ok while disabled");
+      port_enabled[1] = 1'b1;
+      ports[1].expect_restart();
+      apb.write(port_reg(1, CTRL), 32'h1);
+      apb.apply(1);
+      wait_settled(4'h2, "port 1 enabled again");
+      wait_frames(1);
+
+      apb.snapshot();
+      apb.read(status_reg(0, COUNT), value);
+      if (value[13:0] == 0 || value[31:14] != 0)
+        fail($sformatf("PORT_COUNT of port 0 reads %08h", value));
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1)
+          check_events(p, 6'h00, 6'h3F, "registers");
+      clear_events(4'h2);
+      apb.snapshot();
+      check_events(1, 6'h00, 6'h3F, "events cleared");
+      check_running(4'hF, "registers");
+      check_tail(4'hF);
+    endtask
+
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    task run(string test_name);
+      fork
+        clock_process();
+      join_none
+      $display("run %s", test_name);
+      case (test_name)
+        "workload"   : run_workload();
+        "errors"     : run_errors();
+        "skew_290"   : run_skew(290.0, 1'b1);
+        "skew_295"   : run_skew(295.0, 1'b0);
+        "load_step"  : run_load_step();
+        "lock_loss"  : run_lock_loss();
+        "calendar"   : run_calendar();
+        "apb_reset"  : run_apb_reset();
+        "core_reset" : run_core_reset();
+        "pll"        : run_pll();
+        "registers"  : run_registers();
+        default      : fail($sformatf("unknown run %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
