@@ -403,8 +403,8 @@ with the frame state clear. A deskew fault therefore clears
 ``sts_client_ok`` for at least one cycle and restarts the store.
 
 The sticky events of ``sts_events`` are given in the following table. An
-event stays set until ``cfg_event_clear`` or a core reset. When an event is
-set in the cycle in which the clear arrives, it stays set.
+event stays set until its bit of ``cfg_event_clear`` or a core reset. When an
+event is set in the cycle in which its clear arrives, it stays set.
 
 =====  ==========================  ================================================
 Bit    Event                       Set when
@@ -580,8 +580,8 @@ on ``core_clk`` except the clock itself, and the scan ports in shift mode.
      - elastic store high mark in entries (reset 48)
    * - ``cfg_event_clear``
      - in
-     - 1
-     - one-cycle pulse that clears all bits of ``sts_events``
+     - 6
+     - one-cycle pulse per bit that clears those bits of ``sts_events``
    * - ``sts_lane_lock``
      - out
      - 4
@@ -801,8 +801,8 @@ unmapped.
      - PORT_EVENTS
      - RO/W1C, C
      - 0x00000000
-     - snapshot of ``sts_events`` in [5:0], and a write with any of [5:0]
-       set clears all of the port's events
+     - snapshot of ``sts_events`` in [5:0]; writing 1 to a bit clears that
+       event in the core
    * - 0x308 + 0x40p
      - PORT_CW_CORRECTED
      - RO, C
@@ -960,10 +960,9 @@ sets STATUS.snapshot_busy. The core then copies the status of all ports
 snapshot_busy clears when the handshake has returned, within 16 ``pclk``
 cycles. The snapshot registers keep their values until the next snapshot.
 
-A write to PORT_EVENTS with any of bits [5:0] set sends one clear pulse to
-that port, which clears all six of its events, and sets
-STATUS.snapshot_busy until the clear has been carried out. The partition has
-a single clear input, so the events cannot be cleared one at a time. The
+A write to PORT_EVENTS with any of bits [5:0] set sends those bits to that
+port as one clear pulse, which clears exactly the events written as 1, and
+sets STATUS.snapshot_busy until the clear has been carried out. The
 snapshot is not changed by the clear, and a snapshot taken after the clear
 shows its effect.
 

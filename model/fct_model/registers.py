@@ -116,6 +116,7 @@ class RegisterFile:
         self.core_flight = {}
         self.pll_flight = None
         self.status_flight = None
+        self.clear_mask = 0
         self.clear_core_copies = False
         self.clear_pll_copy = False
         self._reset_apb()
@@ -222,7 +223,7 @@ class RegisterFile:
             if self.status_flight == "snapshot":
                 self.snapshot = [status.words() for status in self.port_status]
             else:
-                self.port_status[self.status_flight].events = 0
+                self.port_status[self.status_flight].events &= ~self.clear_mask
                 self.event_clears.append(self.status_flight)
             self.status_flight = None
         self._clear_idle_copies()
@@ -330,9 +331,10 @@ class RegisterFile:
             if data & 1:
                 self.status_flight = "snapshot"
         elif kind == "port_status":
-            # the core has one clear input per port, so any of the six bits clears all
+            # write one to clear, bit by bit
             if data & 0x3F:
                 self.status_flight = group
+                self.clear_mask = data & 0x3F
         elif kind == "apply":
             self._apply(data & ((1 << GROUPS) - 1))
         return Access()

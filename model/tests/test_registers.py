@@ -291,7 +291,8 @@ class Snapshot(unittest.TestCase):
         self.assertEqual(r.read(status(3, 4)).data, 0x14)
         r.write(SNAPSHOT, 1)
         r.settle()
-        self.assertEqual(r.read(status(3, 4)).data, 0)
+        # write one to clear: bit 4 cleared, bit 2 kept
+        self.assertEqual(r.read(status(3, 4)).data, 0x04)
 
 
 if __name__ == "__main__":
