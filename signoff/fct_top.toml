@@ -23,6 +23,47 @@ name = "shift"
 sdc  = ["constraints/fct_top.shift.sdc"]
 
 # ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+[[timing.port]]                 # scan ports held in functional mode
+name      = ["scan_en", "scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]                 # shift at 10 ns on the test clock
+name      = ["scan_en", "scan_in"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]                 # functional budgets kept while shifting
+name      = ["client*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["frm_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ============================================================================
 # Macros
 # ============================================================================
 

@@ -1,0 +1,148 @@
+# ==============================================================================
+# fct_top.func.sdc : fct_top spine, functional mode
+# ==============================================================================
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+# The PLL output is the core clock's source; the PLL model has no arc from
+# ref_clk to clk_out, so the clock starts at the macro pin
+create_clock -name core_clk -period  941 [get_pins u_pll/clk_out]
+
+create_clock -name ref_clk  -period 6400  [get_ports ref_clk]
+create_clock -name pclk     -period 10000 [get_ports pclk]
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+
+# Forwarded to the framer and the gearboxes; no data is timed against it
+create_generated_clock -name core_clk_out -divide_by 1 -master_clock core_clk \
+  -source [get_pins u_clock_reset/u_core_mux/u_mux/Y] [get_ports core_clk_out]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# ==============================================================================
+# Derates
+# ==============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+
+# Functional operation: the clock muxes select the PLL, reference and APB clocks
+set_case_analysis 0 [get_ports scan_mode]
+
+# The test clock's side of each clock mux is cut as well: OpenSTA's clock
+# checks count every clock behind a mux at each register, whatever the case
+# analysis
+set clock_muxes [get_cells {u_clock_reset/u_core_mux/u_mux u_clock_reset/u_ref_mux/u_mux u_clock_reset/u_apb_mux/u_mux}]
+set_disable_timing -from B1 -to Y $clock_muxes
+
+# Functional operation: scan enable low, so clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# ==============================================================================
+# Drivers, loads and limits
+# ==============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_max_transition 150 [current_design]
+set_max_fanout     32  [current_design]
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+# The APB domain is asynchronous to the core and reference domains. Each
+# crossing is a toggle request through a two-flop synchronizer with its data
+# held until the acknowledgement returns, so the data only needs to settle
+# within one period of the receiving clock, and hold is not checked across it.
+
+# APB to core: settles within one core period
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+# APB to core: no hold check across the crossing
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+
+# Core to APB: settles within one APB period
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+# Core to APB: no hold check across the crossing
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+
+# APB to reference: settles within one reference period
+set_max_delay 6400 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks ref_clk]
+# APB to reference: no hold check across the crossing
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks ref_clk]
+
+# Reference to APB: settles within one APB period
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks pclk]
+# Reference to APB: no hold check across the crossing
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks pclk]
+
+# PLL lock is asynchronous: it is synchronized in the APB domain and released
+# into the core domain through the core reset synchronizer.
+
+# PLL lock: settles within one core period
+set_max_delay 941 -ignore_clock_latency -from [get_pins u_pll/lock]
+# PLL lock: no hold check, being asynchronous
+set_false_path -hold -from [get_pins u_pll/lock]
+
+# ==============================================================================
+# Port budgets
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside  [at_mean_arrival pclk]
+
+# Resets assert asynchronously and are released by the spine's reset
+# synchronizers
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside  0 [get_ports presetn]
+# Reset pins: a bound that keeps their wires short
+set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+# Reset pins: no hold check, being asynchronous
+set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
+# Client lanes
+set lanes [get_ports {client*_data[*] client*_valid[*]}]
+set_input_delay {*}$core_outside -max 470 $lanes
+set_input_delay {*}$core_outside -min   0 $lanes
+
+# Framer bus and frame timing
+set framer_inputs [get_ports {frm_fs frm_pld}]
+set_input_delay {*}$core_outside -max 380 $framer_inputs
+set_input_delay {*}$core_outside -min   0 $framer_inputs
+
+set framer_outputs [get_ports {frm_data[*] frm_dv[*] frm_count[*] frm_count_valid}]
+set_output_delay {*}$core_outside -max 380 $framer_outputs
+set_output_delay {*}$core_outside -min   0 $framer_outputs
+
+# Scan chains, which enter the first partition and leave from the spine
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 300 $scan_inputs
+set_input_delay {*}$core_outside -min   0 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 300 $scan_outputs
+set_output_delay {*}$core_outside -min   0 $scan_outputs
+
+# The forwarded clock: OpenSTA counts an output without a delay as
+# unconstrained, but as a clock source the port starts no data path, so this
+# sets no budget on it
+set_output_delay {*}$core_outside 0 [get_ports core_clk_out]
+
+# APB
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min    0 $apb_inputs
+
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min    0 $apb_outputs

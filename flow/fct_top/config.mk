@@ -1,0 +1,85 @@
+# ==============================================================================
+# config.mk : ORFS design settings of the fct_top spine
+# ==============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+include $(PROJECT_ROOT)/flow/common/settings.mk
+
+export DESIGN_NAME     = fct_top
+export DESIGN_NICKNAME = fct_top
+
+# ==============================================================================
+# Sources
+# ==============================================================================
+
+TOP_PACKAGES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv))
+TOP_UNITS    = $(filter-out $(TOP_PACKAGES), $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES = $(TOP_PACKAGES) $(TOP_UNITS)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/fct_top.func.sdc
+
+# The partitions are hardened: only their ports are read here
+export SYNTH_BLACKBOXES = fct_port
+
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# ==============================================================================
+# Hardened partition and PLL
+# ==============================================================================
+
+# Partition views are written from its placed database into build/fct_top/partition
+PARTITION_DIR = $(WORK_HOME)/partition
+PLL_VIEWS     = $(PROJECT_ROOT)/views/pll
+
+export ADDITIONAL_LEFS += $(PLL_VIEWS)/fct_pll.lef $(PARTITION_DIR)/fct_port.lef
+
+# Synthesis reads the partition's register files by their Liberty alone, as
+# its RTL is parsed for the ports. The partition's own views join the corners
+# only, so that new views do not start synthesis again.
+export ADDITIONAL_LIBS = $(PLL_VIEWS)/fct_pll_ss.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLL_VIEWS)/fct_pll_ss.lib $(PARTITION_DIR)/fct_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLL_VIEWS)/fct_pll_ff.lib $(PARTITION_DIR)/fct_port_fast.lib
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Notched outline, partitions, PLL, bump sites and pin windows from floorplan.py
+export TOP_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
+-include $(WORK_HOME)/floorplan/outline.mk
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(TOP_FLOORPLAN_TCL)
+
+# Macros and pins are placed in the floorplan step, which also skips the
+# flow's own pin placer
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/footprint.tcl
+export TAPCELL_TCL   = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL       = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL  = $(TOP_FLOW_DIR)/pll_pins.tcl
+export FLOW_ROOT_DIR = $(PROJECT_ROOT)
+
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY = 0.55
+
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/connect_supplies.tcl
+
+# ==============================================================================
+# Final report
+# ==============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

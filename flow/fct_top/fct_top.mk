@@ -1,0 +1,108 @@
+# ==============================================================================
+# fct_top.mk : fct_top spine from synthesis to placement
+# ==============================================================================
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common/orfs.mk)
+
+TOP_WORK      = $(FLOW_ROOT)/build/fct_top
+TOP_RESULTS   = $(TOP_WORK)/results
+TOP_REPORTS   = $(TOP_WORK)/reports
+TOP_PARTITION = $(TOP_WORK)/partition
+TOP_FLOW      = $(call orfs_make,fct_top)
+TOP_MACROS    = fct_port fct_pll
+TOP_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_top.func.sdc
+TOP_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_top.shift.sdc
+TOP_SCRIPTS   = $(FLOW_ROOT)/flow/fct_top
+
+PARTITION_ODB = $(FLOW_ROOT)/build/fct_port/results/3_place.odb
+
+# Standard-cell areas for the cell count; the corner does not change them
+TOP_CELL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
+
+.PHONY: fct_top_synth fct_top_partition fct_top_outline fct_top_floorplan fct_top_place fct_top_check \
+        fct_top_clean
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# Yosys alone: the partition is a black box by its ports, so synthesis needs
+# none of its views
+fct_top_synth:
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
+	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	mkdir -p $(TOP_REPORTS)
+	python3 $(FLOW_ROOT)/scripts/cell_count.py $(TOP_RESULTS)/1_2_yosys.v --top fct_top \
+	  --liberty $(TOP_CELL_LIBERTY) --macro $(TOP_MACROS) \
+	  --json $(TOP_REPORTS)/cells.json > $(TOP_REPORTS)/cells.txt
+	cat $(TOP_REPORTS)/cells.txt
+
+# ==============================================================================
+# Partition views
+# ==============================================================================
+
+# The partition is placed by its own flow, which may be running at the same
+# time in the same folder, so it is never started from here
+$(PARTITION_ODB):
+	@echo "fct_top: $@ is missing; place the partition first (make fct_port_place)" >&2
+	@exit 1
+
+# One session per corner, since a session with several corners gives every
+# view the slow clock-to-output
+$(TOP_PARTITION)/fct_port_%.lib: $(PARTITION_ODB) $(TOP_SCRIPTS)/partition_views.tcl \
+                                 $(FLOW_ROOT)/constraints/fct_port.func.sdc
+	mkdir -p $(TOP_PARTITION)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/partition_views.tcl RUN_LOG_NAME_STEM=partition_$* \
+	  VIEW_CORNER=$* VIEW_ODB=$(PARTITION_ODB) VIEW_DIR=$(TOP_PARTITION) \
+	  VIEW_SDC=$(FLOW_ROOT)/constraints/fct_port.func.sdc
+
+$(TOP_PARTITION)/fct_port.lef: $(TOP_PARTITION)/fct_port_slow.lib
+
+fct_top_partition: $(TOP_PARTITION)/fct_port.lef $(TOP_PARTITION)/fct_port_fast.lib \
+                   $(TOP_PARTITION)/fct_port_typical.lib
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+fct_top_outline: fct_top_synth fct_top_partition
+	mkdir -p $(TOP_REPORTS)
+	python3 $(TOP_SCRIPTS)/floorplan.py \
+	  --settings $(TOP_SCRIPTS)/floorplan.toml \
+	  --partition-lef $(TOP_PARTITION)/fct_port.lef \
+	  --pll-lef $(FLOW_ROOT)/views/pll/fct_pll.lef \
+	  --out $(TOP_WORK)/floorplan > $(TOP_REPORTS)/floorplan.txt
+	cat $(TOP_REPORTS)/floorplan.txt
+	$(TOP_FLOW) floorplan
+
+fct_top_floorplan: fct_top_outline
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=2_checks_func \
+	  CHECK_ODB=2_floorplan.odb CHECK_SDC=$(TOP_SDC_FUNC)
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# The constraint, macro and supply checks come last, so that a failing check
+# still leaves the placed database, its timing and its picture
+fct_top_place: fct_top_outline
+	$(TOP_FLOW) place
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=3_place_image \
+	  IMAGE_STAGE=3_place IMAGE_FILE=$(TOP_WORK)/fct_top_place.png
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_func \
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(TOP_SDC_FUNC)
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_shift \
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(TOP_SDC_SHIFT)
+
+# ==============================================================================
+# Floorplan targets
+# ==============================================================================
+
+fct_top_check:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_top_floorplan.py RUN_LOG_NAME_STEM=3_check_top_floorplan \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN=$(TOP_WORK)/floorplan/floorplan.json
+
+fct_top_clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \
+	  $(TOP_WORK)/floorplan $(TOP_WORK)/partition
