@@ -220,9 +220,9 @@ following table. Their fixes are built into the design.
 4. Findings during design
 =========================
 
-The faults of the following table were found while the RTL was built. Two
-are closed, and two remain open and are listed among the known limitations of
-the specification.
+The faults of the following table were found while the RTL was built and
+first run in the top-level testbench. Five are closed, and two remain open
+and are listed among the known limitations of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,9 @@ the specification.
        stated for the worst gap phase of the bursty pattern, while 290 ns
        must still align in every phase with 270 words per lane.
      - ``tests/unit/front/run.sh``, 295 ns on lanes 1 to 3 in all 40 gap
-       phases with the fault required in the worst ones, and
-       ``+test=skew_295``
+       phases with the fault required in the worst ones. ``+test=skew_295``
+       applies a phase in which the port aligns and stays listed as a miss
+       in the testbench's pending list
    * - DR-19
      - With frames of real length the elastic store overflows when a client
        starts. The frame in which the client becomes ok and the next carry
@@ -280,3 +281,36 @@ the specification.
        the port's events and restarts the port by disabling and enabling
        it.
      - Not covered. No test stops a lane.
+   * - DR-21
+     - The data count counted the words stored in the elastic store. With the
+       store full it followed its own output and climbed one word a frame,
+       and once fill deletion ran it followed the client less the deleted
+       fill, which held the store at the high mark. One codeword burst of 40
+       words then overflowed it in steady state, and single blocks were lost
+       on ports that were never disturbed.
+     - high
+     - The count takes the words offered by the client: words written, two
+       for each refused block and two for each deleted fill group, less two
+       for each inserted group. The fill correction is a quarter of the
+       distance from the middle mark. The store then settles between 28 and
+       48 entries.
+     - ``+test=workload`` and every other run of the top-level testbench,
+       which fail on a lost block, and ``tests/unit/back/run_tests.sh``, whose
+       mapper cases check the count rule with refused blocks and fill groups
+   * - DR-22
+     - Disabling a port cuts the lane stream inside a codeword, while the RS
+       decoder kept its partial codeword. When the port was enabled again
+       the decoder was out of frame with the stream.
+     - medium
+     - The decoder restarts with the port enable.
+     - ``+test=registers``, which disables and enables a port in traffic and
+       trips the decoder's framing assertion without the fix
+   * - DR-23
+     - A write to PORT_EVENTS cleared all six events of the port, because the
+       partition had one clear input. Clearing the store events after
+       start-up also cleared a lane lock loss that software had not read.
+     - medium
+     - PORT_EVENTS is write-one-to-clear per bit, with a six-bit clear into
+       each partition.
+     - ``+test=lock_loss``, which clears the store events and expects the
+       lock loss to stay, and the spine and port register unit tests

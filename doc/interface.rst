@@ -670,8 +670,10 @@ counting as stored and a read already issued counting as taken.
 When ``odu_fs`` is sampled at edge e, the port computes Cn = W + adj, clamped
 to 0 to 16383. W is the number of words offered to the store at the edges
 after the one that sampled the previous ``odu_fs``, up to and including edge
-e: each word written counts one, and each block refused for want of room
-counts two, so that W follows the client's rate while the store is full. A W
+e: each word written counts one, each block refused for want of room counts
+two and each fill group deleted by the block decoder counts two, and two are
+taken off for each fill group inserted, so that W follows the client's rate
+and not the store's steering. A W
 of 16384 or more gives Cn = 16383. With the mid point taken as
 (``store_low`` + ``store_high``) div 2, adj is a quarter of the distance of
 the store fill after edge e (``sts_store_fill`` in the cycle that follows

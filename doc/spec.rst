@@ -278,11 +278,13 @@ cycle and read by the spine's requests. An ODUflex frame is 4 x 3,824 bytes
 receives 64 entries in about 80 cycles. It cannot absorb a frame of
 difference between writes and reads.
 
-The per-frame data count is therefore computed from the words offered to the
-store in the previous frame, and fill is deleted or inserted only to steer
-the store. A refused block counts as offered, so that the count follows the
-client while the store is full; a count of stored words alone would follow
-its own output there and climb by one word a frame. The
+The per-frame data count is therefore computed from the words that the
+client offered in the previous frame, and fill is deleted or inserted only to
+steer the store. A refused block counts as offered, and so does each deleted
+fill group (two words), while each inserted group is taken off. The count then
+follows the client's rate. A count of stored words alone follows its own
+output while the store is full, and a count taken after deletion holds the
+store at the high mark, where one codeword burst of 40 words overflows it. The
 marks are 16 entries (low) and 48 entries (high), leaving 16 entries of
 headroom on each side, about eight blocks. Fill is deleted or inserted in
 groups of four 64-bit words, which is one 257b block or about two entries, so
