@@ -161,6 +161,11 @@ class GmpMapper:
         self.max_fill = max(self.max_fill, self.fill)
         return True
 
+    def count_fill_groups(self, deleted, inserted):
+        """Fill groups edited ahead of the store, two words each, so that the
+        data count follows the client and not the store's steering."""
+        self.written += 2 * (deleted - inserted)
+
     def adjustment(self):
         """A quarter of the fill's distance from the middle mark, rounded down."""
         middle = (self.low + self.high) // 2

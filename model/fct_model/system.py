@@ -59,8 +59,11 @@ class PortModel:
             _, block, codeword_start = self.blocks[self.next_block]
             self.next_block += 1
             if ok:
+                deleted, inserted = self.decoder.deleted, self.decoder.inserted
                 for edited in self.decoder.push(block, self.mapper.fill, codeword_start):
                     self.mapper.write_block(edited)
+                self.mapper.count_fill_groups(self.decoder.deleted - deleted,
+                                              self.decoder.inserted - inserted)
         return ok and bool(self.rises) and self.rises[-1] == cycle
 
 
