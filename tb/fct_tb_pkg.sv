@@ -1944,8 +1944,8 @@ package fct_tb_pkg;
       check_tail(4'hF);
     endtask
 
-    // One lane of port 2 lags; its marker word is the last before its seven
-    // idle cycles while the other lanes stay valid through that gap
+    // One lane of port 2 lags, in the worst gap phase, while the other lanes
+    // run 20 cycles apart from it
     task run_skew(real skew_ns, bit must_lock);
       int skew_bits;
       int base;
@@ -1981,6 +1981,13 @@ package fct_tb_pkg;
         if ((cycle + phase) % 40 == 32)
           lag_phase = phase;
       end
+      // The worst gap phase is 25 cycles on from the one that ends the
+      // lagging lane's burst with its marker word. Runs at 295 ns with lag
+      // shifts of 0, 5, 10 and 20 to 35 cycles and other-lane offsets of 0
+      // to 30 raised the deskew fault only for shifts of 20 to 30, and the
+      // first choice, a shift of 0, aligned; 290 ns aligned at every shift
+      // tried from 20 to 35.
+      lag_phase = (lag_phase + 25) % 40;
       for (int k = 0; k < 4; k++)
         ports[2].lane_phase[k] = (k == 1) ? lag_phase : (lag_phase + 20) % 40;
       report::note($sformatf("port 2 lane 1 lags by %0d bits (%.1f ns), valid phase %0d", skew_bits, skew_bits / LINE_BITS_PER_NS, lag_phase));
