@@ -34,12 +34,13 @@ unit-test:
 # Sign-off groups without layout
 # ============================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES   ?= 6
 
 function: function-fct_port function-fct_top
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function/$*
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-function/$*
 
 # ============================================================================
 # Constraints and taps before routing

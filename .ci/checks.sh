@@ -11,8 +11,8 @@ mkdir -p "$LOGS"
 export TMPDIR=/tmp
 
 # Sign-off groups that need no layout
-FUNCTION_CHECKS_PORT=lock,design,bench
-FUNCTION_CHECKS_TOP=lock,design,bench
+FUNCTION_CHECKS_PORT=lock,design,bench,mutants
+FUNCTION_CHECKS_TOP=lock,design,bench,mutants
 
 declare -A STATUS
 ORDER=()
@@ -32,6 +32,19 @@ run() {
   tail -n 5 "$LOGS/$name.log" | sed 's/^/    /'
 }
 
+# collect NAME: the result of a check that ran in the background
+collect() {
+  local name=$1
+  ORDER+=("$name")
+  if [ "$(cat "$LOGS/$name.rc" 2>/dev/null)" = 0 ]; then
+    STATUS[$name]=pass
+  else
+    STATUS[$name]=fail
+  fi
+  echo "${STATUS[$name]} $name"
+  tail -n 5 "$LOGS/$name.log" | sed 's/^/    /'
+}
+
 # ============================================================================
 # Placement of the main partition, in the background
 # ============================================================================
@@ -45,8 +58,15 @@ PLACE_PID=$!
 # ============================================================================
 
 run model-test          make --no-print-directory model-test
-run function-fct_port   make --no-print-directory function-fct_port FUNCTION_CHECKS=$FUNCTION_CHECKS_PORT
-run function-fct_top    make --no-print-directory function-fct_top  FUNCTION_CHECKS=$FUNCTION_CHECKS_TOP
+
+# Both levels' function checks side by side; each builds the whole bench
+( make --no-print-directory function-fct_port FUNCTION_CHECKS=$FUNCTION_CHECKS_PORT SIGNOFF_CORES=3 \
+    > "$LOGS/function-fct_port.log" 2>&1
+  echo $? > "$LOGS/function-fct_port.rc" ) &
+PORT_FUNCTION_PID=$!
+run function-fct_top    make --no-print-directory function-fct_top  FUNCTION_CHECKS=$FUNCTION_CHECKS_TOP SIGNOFF_CORES=3
+wait $PORT_FUNCTION_PID
+collect function-fct_port
 run early-fct_top       make --no-print-directory early-fct_top
 
 # ============================================================================
@@ -54,14 +74,7 @@ run early-fct_top       make --no-print-directory early-fct_top
 # ============================================================================
 
 wait $PLACE_PID
-ORDER+=(fct_port_place)
-if [ "$(cat "$LOGS/fct_port_place.rc")" = 0 ]; then
-  STATUS[fct_port_place]=pass
-else
-  STATUS[fct_port_place]=fail
-fi
-echo "${STATUS[fct_port_place]} fct_port_place"
-tail -n 5 "$LOGS/fct_port_place.log" | sed 's/^/    /'
+collect fct_port_place
 
 run early-fct_port      make --no-print-directory early-fct_port
 run check-floorplan     make --no-print-directory fct_port_check

@@ -102,6 +102,36 @@ scheme = "synchroniser"
 from   = ["u_pll/lock"]
 reason = "PLL lock is asynchronous; it gates the core reset and is read in the APB domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.core_request", "u_apb_regs.pll_request", "u_apb_regs.status_request"]
+reason = "apply and status request toggles from the APB domain into the core and reference domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_config.apply_acknowledge", "u_core_config.status_acknowledge", "u_core_config.core_ready", "u_pll_ctrl.apply_acknowledge"]
+reason = "acknowledge toggles and core ready back into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.committed_port", "u_apb_regs.committed_calendar", "u_apb_regs.core_groups"]
+reason = "committed copies and the group mask, held from the request toggle until its acknowledgement, loaded by the core on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.committed_divider"]
+reason = "divider held from the request toggle until its acknowledgement, loaded by the reference domain on the synchronized toggle, every bit at once"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.status_snapshot", "u_apb_regs.status_clear"]
+reason = "snapshot command and per-bit event clear, held with the status request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_config.snapshot", "u_core_config.applied_port", "u_core_config.applied_calendar", "u_pll_ctrl.fb_div", "u_pll_ctrl.ref_div"]
+reason = "snapshot and applied copies read by the APB domain only after the acknowledgement, while they are held"
+
 # ============================================================================
 # Scan
 # ============================================================================

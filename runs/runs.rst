@@ -1,0 +1,108 @@
+========
+Run table
+========
+
+Each row is one run that decided something, in the order they were made. WNS
+and TNS are setup at SS with 5% OCV and 30 ps uncertainty, hold is at FF;
+placed figures use ideal clocks and are estimates. Overflow and DRC need
+global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 10 8 14 9 7 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis, N = 13
+     - fct_port
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,459 cells
+   * - port placement, N = 13
+     - fct_port
+     - placement
+     - +218.8
+     - 0
+     - -20.4
+     - n/a
+     - n/a
+     - 8,185 cells
+   * - port placement, N = 12
+     - fct_port
+     - placement
+     - +229.8
+     - 0
+     - -19.6
+     - n/a
+     - n/a
+     - 7,591 cells
+   * - top placement, N = 13 partition
+     - fct_top
+     - placement
+     - +171.3
+     - 0
+     - +11.3
+     - n/a
+     - n/a
+     - 3,155 cells
+   * - top placement, N = 12 partition
+     - fct_top
+     - placement
+     - +199.8
+     - 0
+     - +15.3
+     - n/a
+     - n/a
+     - 3,181 cells
+   * - first bench on the RTL
+     - fct_top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 of 11 runs pass
+   * - bench after the store fix
+     - fct_top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 11 pass
+   * - bench, worst skew phase
+     - fct_top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 pass
+   * - first mutants
+     - fct_top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 all, 9 of 20 control
+
+Area is the synthesized standard-cell area. The records are
+``port-sizing.rst`` (both partition placements and the choice of N),
+``store-steering.rst`` (the first bench runs), ``skew-phase.rst`` (the skew
+runs) and ``top-placement.rst``.
