@@ -164,8 +164,11 @@ N     Array width  Cycles per  Symbols in the   Margin to    Cycles per codeword
 16    160          33          16               17           44
 ====  ===========  ==========  ===============  ===========  ==================
 
-The design is built with N = 13. The final value is set after the first
-synthesis, from the area and timing of the arrays, and any value in the table
+The design is built with N = 12. The first synthesis at the planned N = 13
+gave about twice the partition's cell estimate, and N = 12 is the accepted
+value that comes nearest it: a codeword is then exactly 44 beats of 12
+symbols, the gearbox ahead of the arrays is a register pass-through, and the
+decoder alone drops from about 21,600 to 17,600 cells. Any value in the table
 meets the line rate.
 
 The syndrome accumulator is a one-cycle loop, a constant multiply by
@@ -239,34 +242,32 @@ The codeword buffer is two 128x64 two-port SRAMs side by side, 128 entries of
 128 bits. Each entry holds one beat of 12 symbols and its flags, so a codeword
 takes 44 entries and the buffer holds 2.9 codewords. A beat is written on
 arrival and read when the error list of its codeword is ready. The entries in
-use peak just before the first beat of a codeword is read, at the latency L
-from that write to its read times 0.88 beats per cycle.
+use peak just before the first beat of a codeword is read.
 
-L is one codeword of arrival (50 cycles), the syndrome pipeline, the key
-equation, the Chien search (ceil(528/N) cycles) and the read of the first
-entry. The following table is an estimate from that sum, taking 4 cycles for
-the syndrome pipeline, 30 for the key equation and 4 for the read. These
-figures are estimates and are replaced by the decoder's latencies once
-its RTL exists.
+The decoder as built reads a codeword a fixed 76 cycles after its last beat
+is accepted (84 at N = 11), and the read of the next codeword cannot start
+sooner. The entries in use are therefore at most the 44 of the codeword being
+read plus those written during its 76 cycles, so at most 120 (121 at N = 11)
+whatever the gaps in the input. The RS unit tests (``tests/unit/rs``) measured
+the following peaks.
 
-====  ==========  ================  ====================  ===============
-N     Chien       L (cycles,        Peak entries in use   Spare entries
-      (cycles)    estimate)         (estimate)            (estimate)
-====  ==========  ================  ====================  ===============
-11    48          136               119.7                 8.3
-12    44          132               116.2                 11.8
-13    41          129               113.5                 14.5
-14    38          126               110.9                 17.1
-15    36          124               109.1                 18.9
-16    33          121               106.5                 21.5
-====  ==========  ================  ====================  ===============
+=========================================  ===================
+Input pattern                              Peak entries in use
+=========================================  ===================
+back to back, a beat every cycle           120 (121 at N = 11)
+line rate, 35 of 40 cycles                 113 (115 at N = 11)
+random bursts                              116 to 121
+=========================================  ===================
 
-The buffer holds at most 128 / 0.88 = 145 cycles of arrival. The syndrome
-pipeline, the key equation and the read together must therefore take at most
-145 - 50 - ceil(528/N) cycles, which is 54 cycles at N = 13 and 47 at N = 11.
-The key equation must also accept a new syndrome set every 44 cycles. An
-overflow of this buffer is reported as an event and must never occur at line
-rate.
+The key equation takes two cycles an iteration and is busy 35 cycles per
+codeword, so it accepts a new syndrome set within the 44 cycles of a
+codeword at N >= 12. A codeword's error magnitudes may still be arriving when
+its read starts, and each lands before its own beat is read (the smallest
+margin in the unit tests was 4 cycles, checked by assertions).
+
+The 8 entries left at the worst peak are the buffer's margin. An overflow
+holds the input off and is reported as an event; it never occurred in any
+unit test and must never occur at line rate.
 
 3.5 Elastic store and data count
 --------------------------------
