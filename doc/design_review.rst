@@ -194,8 +194,10 @@ following table. Their fixes are built into the design.
      - Each group has a committed copy in the ``pclk`` domain, updated only
        by an accepted apply and reset by ``presetn``. The core reloads from
        the committed copies.
-     - ``+test=core_reset`` with a refused calendar and unapplied port writes
-       left in the register file before the reset, and ``+test=calendar``
+     - ``+test=calendar``, which applies a refused calendar, leaves it in the
+       register file and resets the core, then requires the last accepted
+       calendar, and the spine unit test case "calendar refusal, then core
+       reset"
    * - DR-15
      - A reset asserted asynchronously reaches registers with a synchronous
        reset at any point in the cycle. An apply loading a group in that
@@ -203,9 +205,12 @@ following table. Their fixes are built into the design.
      - medium
      - Each reset synchronizer is followed by two plain flip-flops on the
        same clock, so assertion is synchronous as well and is timed.
-     - Sign-off crossings and timing on the reset paths, ``+test=apb_reset``
-       and ``+test=core_reset`` with an apply in flight at assertion, and
-       ``tests/unit/top``
+     - Static timing: each domain's reset now leaves a plain flip-flop, so its
+       assertion is an ordinary timed path, and sign-off's early
+       ``constrained`` check passes on both levels. Sign-off's crossings check
+       holds the raw resets to the synchronizer chains once the layout exists.
+       No simulation shows this case, because in RTL simulation every bit
+       clears on the same edge.
    * - DR-16
      - Reads of a configuration address returned the core's applied copy. A
        read-modify-write after an unapplied write then wrote back the running
