@@ -26,9 +26,9 @@ cases:
 
 unit-test:
 	$(MAKE) -C tests/unit/rs
-	$(MAKE) -C tests/unit/front
-	$(MAKE) -C tests/unit/back
-	$(MAKE) -C tests/unit/top
+	bash tests/unit/front/run.sh
+	bash tests/unit/back/run_tests.sh
+	bash tests/unit/top/run_tests.sh all
 
 # ============================================================================
 # Sign-off groups without layout
