@@ -92,6 +92,15 @@ global and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - 11 of 11 pass
+   * - clock tree trial
+     - fct_port
+     - clock tree
+     - +0.26
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 11,048 with tree
    * - first mutants
      - fct_top
      - RTL simulation
@@ -105,4 +114,4 @@ global and detailed routing, which no run has reached yet.
 Area is the synthesized standard-cell area. The records are
 ``port-sizing.rst`` (both partition placements and the choice of N),
 ``store-steering.rst`` (the first bench runs), ``skew-phase.rst`` (the skew
-runs) and ``top-placement.rst``.
+runs), ``top-placement.rst`` and ``trial-clock-tree.rst``.
