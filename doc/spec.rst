@@ -549,6 +549,26 @@ the smallest outline whose core holds the 12,640 um2 is 112.32 x 117.18 um,
 in a die of 335 x 239.3 um, at 47.8% utilization. The floorplan script
 derives these sizes again from each synthesis.
 
+The first synthesis at N = 12 gave 54,155 cells and 7,591 um2 for the
+partition, about twice the estimate, so the sizes built are those of the
+following table. They come from the same rules with the synthesized area.
+
+==============================================  ======================================
+Quantity                                        Built (from synthesis at N = 12)
+==============================================  ======================================
+Synthesized standard-cell area                  7,591 um2
+Routed estimate (1.2 x)                         9,109 um2
+Partition                                       151.74 x 156.60 um
+Die, W x H                                      450.576 x 321.840 um
+Notch                                           135.216 x 80.460 um
+Channel between stacked partitions              6.456 um
+Lane strip                                      5.940 um
+==============================================  ======================================
+
+The partition's placed utilization is 39.8%, which the 1.2 growth estimate
+takes to 47.8% at routing. The routed figure is measured once the partition
+is routed.
+
 Utilization is the standard-cell area of the routed database, fill and decap
 excluded, over the core area less the macros and their halos. It is measured
 by the project's own script, which also reports it after placement. If a tool
