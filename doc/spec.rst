@@ -558,15 +558,15 @@ Quantity                                        Built (from synthesis at N = 12)
 ==============================================  ======================================
 Synthesized standard-cell area                  7,591 um2
 Routed estimate (1.2 x)                         9,109 um2
-Partition                                       151.74 x 156.60 um
-Die, W x H                                      450.576 x 321.840 um
-Notch                                           135.216 x 80.460 um
-Channel between stacked partitions              6.456 um
-Lane strip                                      5.940 um
+Partition                                       146.34 x 151.74 um
+Die, W x H                                      436.968 x 312.120 um
+Notch                                           131.112 x 78.030 um
+Channel between stacked partitions              6.432 um
+Lane strip                                      6.588 um
 ==============================================  ======================================
 
-The partition's placed utilization is 39.8%, which the 1.2 growth estimate
-takes to 47.8% at routing. The routed figure is measured once the partition
+The floorplan script sized the partition for 48.0% at routing. Its placed
+utilization is 39.8%, which the 1.2 growth estimate takes to 47.8%. The routed figure is measured once the partition
 is routed.
 
 Utilization is the standard-cell area of the routed database, fill and decap

@@ -47,6 +47,6 @@ reports::
 
 The partition is still about twice the estimate. The locked size bar allows
 75,000 cells, so the count is within it, but the outline grows with it: the
-floorplan script sizes the partition at 151.7 x 156.6 um for 48% at routing,
-against the plan's first estimate of 112 x 116 um, and the die becomes
-450.6 x 321.8 um. No cell was removed to reach a size.
+floorplan script sizes the partition at 146.3 x 151.7 um for 48% at routing
+(151.7 x 156.6 um at N = 13), against the plan's first estimate of
+112 x 116 um, and the die becomes 437.0 x 312.1 um. No cell was removed to reach a size.

@@ -13,11 +13,12 @@ The following table gives the outline that follows from the partition.
 =====================  =======================================
 Item                   Figure (um)
 =====================  =======================================
-die                    450.576 x 321.840 (1.400 : 1)
-notch                  x 157.680 to 292.896, 80.460 high
-partition              151.74 x 156.60, channel 6.456
-PLL                    (211.296, 290.520) to (239.296, 312.520)
-PLL pads               VDD_PLL (215.296, 311.520), VSS_PLL (235.296, 291.520)
+die                    436.968 x 312.120 (1.400 : 1)
+notch                  x 152.928 to 284.040, 78.030 high
+partition              146.340 x 151.740, channel 6.432
+lane strip             6.588
+PLL                    (204.480, 280.800) to (232.480, 302.800)
+PLL pads               VDD_PLL (208.480, 301.800), VSS_PLL (228.480, 281.800)
 =====================  =======================================
 
 Lines from the last run's reports, on the partition of N = 12::
