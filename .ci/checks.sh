@@ -79,6 +79,10 @@ collect fct_port_place
 run early-fct_port      make --no-print-directory early-fct_port
 run check-floorplan     make --no-print-directory fct_port_check
 
+# The top's floorplan on views of the placed partition, and its targets
+run fct_top_floorplan   make --no-print-directory fct_top_floorplan
+run check-top-floorplan make --no-print-directory fct_top_check_floorplan
+
 # ============================================================================
 # Summary
 # ============================================================================

@@ -20,7 +20,7 @@ PARTITION_ODB = $(FLOW_ROOT)/build/fct_port/results/3_place.odb
 TOP_CELL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
 
 .PHONY: fct_top_synth fct_top_partition fct_top_outline fct_top_floorplan fct_top_place fct_top_check \
-        fct_top_clean
+        fct_top_check_floorplan fct_top_clean
 
 # ==============================================================================
 # Synthesis
@@ -102,6 +102,12 @@ fct_top_place: fct_top_outline
 fct_top_check:
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_top_floorplan.py RUN_LOG_NAME_STEM=3_check_top_floorplan \
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN=$(TOP_WORK)/floorplan/floorplan.json
+
+# The same targets on the floorplan alone, which CI builds from the placed
+# partition without placing the top
+fct_top_check_floorplan:
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_top_floorplan.py RUN_LOG_NAME_STEM=2_check_top_floorplan \
+	  CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb CHECK_FLOORPLAN=$(TOP_WORK)/floorplan/floorplan.json
 
 fct_top_clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \

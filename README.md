@@ -48,7 +48,7 @@ run under `unittest`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off lock, design and bench on both levels, the partition flow through placement, sign-off early runs on both levels and the floorplan checks |
+| `make ci` | the test command: model tests, sign-off lock, design, bench and mutants on both levels, the partition flow through placement, the top's floorplan, sign-off early runs on both levels and the floorplan checks of both levels |
 | `make model-test` | reference model self-tests |
 | `make unit-test` | unit tests of the RS decoder, front end, back end and spine |
 | `make fct_port_place`, `make fct_top_place` | a level's flow through placement in `build/LEVEL` |
