@@ -29,9 +29,11 @@ module fct_tb;
     return 6.4;
   endfunction
 
+  // The reference can be held high, as in shift mode without it
   initial begin
-    bus.ref_clk = 1'b0;
-    forever #(reference_period() / 2.0) bus.ref_clk = ~bus.ref_clk;
+    bus.ref_clk  = 1'b0;
+    bus.ref_hold = 1'b0;
+    forever #(reference_period() / 2.0) bus.ref_clk = bus.ref_hold ? 1'b1 : ~bus.ref_clk;
   end
 
   // APB clock starts off a reference edge on purpose
@@ -42,11 +44,16 @@ module fct_tb;
   end
 
   logic test_clk = 1'b0;
+  logic scan_mode;
 
   initial begin
     #1.7;
     forever #5.0 test_clk = ~test_clk;
   end
+
+  // In shift mode the test clock is the APB clock, so the APB master keeps
+  // its timing while every domain runs on test_clk
+  wire test_clk_pin = scan_mode ? bus.pclk : test_clk;
 
   // ==========================================================================
   // Design
@@ -74,6 +81,8 @@ module fct_tb;
   logic [31:0]  pwdata        = '0;
   logic [7:0]   scan_out;
 
+  initial scan_mode = 1'b0;
+
   always @(bus.drive) begin
     core_rst_n    = bus.core_rst_n;
     presetn       = bus.presetn;
@@ -92,13 +101,14 @@ module fct_tb;
     penable       = bus.penable;
     pwrite        = bus.pwrite;
     pwdata        = bus.pwdata;
+    scan_mode     = bus.scan_mode;
   end
 
   fct_top dut (
     .ref_clk         (bus.ref_clk),
     .pclk            (bus.pclk),
     .presetn         (presetn),
-    .test_clk        (test_clk),
+    .test_clk        (test_clk_pin),
     .core_rst_n      (core_rst_n),
     .client0_data    (client0_data),
     .client0_valid   (client0_valid),
@@ -124,7 +134,7 @@ module fct_tb;
     .pready          (bus.pready),
     .pslverr         (bus.pslverr),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
   );
@@ -143,6 +153,7 @@ module fct_tb;
     bus.penable       = 1'b0;
     bus.pwrite        = 1'b0;
     bus.pwdata        = '0;
+    bus.scan_mode     = 1'b0;
     bus.client0_data  = '0;
     bus.client1_data  = '0;
     bus.client2_data  = '0;

@@ -41,6 +41,10 @@ interface fct_tb_if;
   logic         pready;
   logic         pslverr;
 
+  // Shift mode
+  logic         scan_mode;
+  logic         ref_hold;
+
   // Fired after every change of the design's inputs
   event         drive;
 

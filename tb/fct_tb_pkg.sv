@@ -436,6 +436,11 @@ package fct_tb_pkg;
     int           garble_lane            = 0;
     int           garble_first           = 0;
     int           garble_count           = 0;
+    int           stall_lane             = 0;
+    longint       stall_first            = -1;
+    longint       stall_end              = -1;
+    int           marker_garble [$];
+    logic [3:0]   marker_garble_lanes [$];
 
     // Received stream
     bit           strict                 = 1'b0;
@@ -574,6 +579,8 @@ package fct_tb_pkg;
     function bit lane_valid_at(int lane, longint at_cycle);
       int position;
 
+      if (lane == stall_lane && at_cycle >= stall_first && at_cycle < stall_end)
+        return 1'b0;
       position = int'((at_cycle + lane_phase[lane]) % 40);
       if (lane_burst[lane])
         return position < 33;
@@ -719,6 +726,14 @@ package fct_tb_pkg;
       return 1'b0;
     endfunction
 
+    // Listed markers are replaced by random bits on the listed lanes
+    function bit garbled_marker(int marker, int lane);
+      foreach (marker_garble[i])
+        if (marker_garble[i] == marker && marker_garble_lanes[i][lane])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void make_codeword();
       logic [MESSAGE_BITS-1:0] message;
       logic [319:0]            marker_bits;
@@ -758,6 +773,11 @@ package fct_tb_pkg;
           lane_bits[10 * i +: 10] = symbols[4 * i + k];
         if (garble_count > 0 && garble_lane == k &&
             codeword_count >= garble_first && codeword_count < garble_first + garble_count) begin
+          for (int i = 0; i < LANE_BITS / 10; i++)
+            lane_bits[10 * i +: 10] = 10'($urandom);
+          uncorrectable = 1'b1;
+        end
+        if (marker && garbled_marker(codeword_count / marker_spacing, k)) begin
           for (int i = 0; i < LANE_BITS / 10; i++)
             lane_bits[10 * i +: 10] = 10'($urandom);
           uncorrectable = 1'b1;
@@ -1909,6 +1929,9 @@ package fct_tb_pkg;
         apb.read(status_reg(p, CORRECTED), corrected_before[p]);
         apb.read(status_reg(p, UNCORRECTABLE), uncorrectable_before[p]);
         apb.read(status_reg(p, SYMBOLS), symbols_before[p]);
+        if (corrected_before[p] != 0 || uncorrectable_before[p] != 0 || symbols_before[p] != 0)
+          fail($sformatf("port %0d: counters %0d, %0d and %0d before any error was sent", p,
+                         corrected_before[p], uncorrectable_before[p], symbols_before[p]));
       end
 
       // Only the blocks of uncorrectable codewords may go missing
@@ -1916,7 +1939,7 @@ package fct_tb_pkg;
       for (int p = 0; p < PORTS; p++)
         ports[p].error_injection = 1'b1;
       wait_cycles(1300);
-      while (cases_pending())
+      while (cases_pending() || fewest_uncorrectable() < 17)
         wait_cycles(100);
       for (int p = 0; p < PORTS; p++)
         ports[p].error_injection = 1'b0;
@@ -1942,7 +1965,34 @@ package fct_tb_pkg;
       end
       check_running(4'hF, "errors");
       check_tail(4'hF);
+
+      // Core reset returns counters, events and client state to zero
+      set_disturbed(4'hF);
+      core_reset_assert();
+      core_reset_release();
+      core_ready_then_active();
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        apb.check(status_reg(p, CORRECTED), 32'h0, "corrected codewords after core reset");
+        apb.check(status_reg(p, UNCORRECTABLE), 32'h0, "uncorrectable codewords after core reset");
+        apb.check(status_reg(p, SYMBOLS), 32'h0, "corrected symbols after core reset");
+        apb.check(status_reg(p, EVENTS), 32'h0, "events after core reset");
+        apb.read(status_reg(p, STATE), value);
+        if (value[31:4] != 0)
+          fail($sformatf("port %0d: state %08h right after core reset", p, value));
+      end
     endtask
+
+    // Each counter must pass 16, so that every one of its bits has changed
+    function int fewest_uncorrectable();
+      int fewest;
+
+      fewest = ports[0].injected_uncorrectable;
+      for (int p = 1; p < PORTS; p++)
+        if (ports[p].injected_uncorrectable < fewest)
+          fewest = ports[p].injected_uncorrectable;
+      return fewest;
+    endfunction
 
     // One lane of port 2 lags, in the worst gap phase, while the other lanes
     // run 20 cycles apart from it
@@ -1991,6 +2041,13 @@ package fct_tb_pkg;
       for (int k = 0; k < 4; k++)
         ports[2].lane_phase[k] = (k == 1) ? lag_phase : (lag_phase + 20) % 40;
       report::note($sformatf("port 2 lane 1 lags by %0d bits (%.1f ns), valid phase %0d", skew_bits, skew_bits / LINE_BITS_PER_NS, lag_phase));
+
+      // Port 0 lane 3 lags by 250 ns with the spread valid pattern
+      if (must_lock) begin
+        for (int k = 0; k < 3; k++)
+          ports[0].lane_prepend[k] = $urandom_range(31);
+        ports[0].lane_prepend[3] = 32 + int'($ceil(250.0 * LINE_BITS_PER_NS));
+      end
       start_traffic();
 
       if (must_lock) begin
@@ -2003,6 +2060,17 @@ package fct_tb_pkg;
             check_events(p, 6'h00, 6'h3F, "skew 290 ns");
         check_running(4'hF, "skew 290 ns");
         check_tail(4'hF);
+        lock_loss_in_lag();
+
+        // The lagging lane of port 2 stops while the others go on, so their
+        // buffers overflow while the lanes are read
+        set_disturbed(4'h4);
+        ports[2].stall_lane  = 1;
+        ports[2].stall_first = core_cycle + 10;
+        ports[2].stall_end   = core_cycle + 110;
+        wait_cycles(600);
+        apb.snapshot();
+        check_events(2, 6'h02, 6'h03, "lane stopped while read");
       end else begin
         bring_up(4'hB, 4'hB);
         wait_frames(5);
@@ -2018,6 +2086,34 @@ package fct_tb_pkg;
       end
     endtask
 
+    // Port 0 loses lock on its three leading lanes at one marker. Lane 3
+    // still sends the codewords before that marker codeword, which are read
+    // while the client is no longer ok.
+    task lock_loss_in_lag();
+      logic [31:0] value;
+      int          marker;
+
+      set_disturbed(4'h1);
+      lock_setting[0] = 8'h11;
+      apb.write(port_reg(0, LOCK), 32'(lock_setting[0]));
+      apb.apply(0);
+      marker = ports[0].codeword_count / marker_spacing[0] + 2;
+      ports[0].marker_garble       = '{marker};
+      ports[0].marker_garble_lanes = '{4'h7};
+      report::note($sformatf("port 0 loses marker %0d on lanes 0 to 2", marker));
+      while (ports[0].codeword_count < marker * marker_spacing[0] + 3)
+        #50;
+      apb.write(REG_SNAPSHOT, 32'h1);
+      if (ports[0].codeword_count > marker * marker_spacing[0] + 5)
+        fail("bench: snapshot after the bad marker came too late");
+      apb.wait_status(3, 1'b0, 2000.0, "snapshot_busy to clear");
+      apb.read(status_reg(0, STATE), value);
+      if (value[5:0] !== 6'b011000)
+        fail($sformatf("port 0 state %08h after lock loss on lanes 0 to 2, lane 3 alone locked, still aligned and client not ok expected", value));
+      check_events(0, 6'h01, 6'h01, "lock loss on lanes 0 to 2");
+      report::note($sformatf("port 0 state %08h after the lock loss", value));
+    endtask
+
     // Port 3 has fewer slots than its busy rate needs, so fill is deleted there
     task run_load_step();
       int share [PORTS];
@@ -2029,6 +2125,12 @@ package fct_tb_pkg;
       for (int p = 0; p < PORTS; p++) begin
         ports[p].traffic_mode = MODE_MAXIMUM;
         ports[p].maximum_gap  = (p == 3) ? 28 : 8;
+      end
+
+      // Port 1 lanes in bursts, all in one phase
+      for (int k = 0; k < 4; k++) begin
+        ports[1].lane_burst[k] = 1'b1;
+        ports[1].lane_phase[k] = ports[1].lane_phase[0];
       end
       start_traffic();
       bring_up(4'hF, 4'hF);
@@ -2051,9 +2153,15 @@ package fct_tb_pkg;
     task run_lock_loss();
       int replacement_before;
       int restarts_before;
+      int replacement_list [PORTS];
+      int restart_list     [PORTS];
+      int base;
 
       default_setup();
+      lock_setting[0] = 8'h22;
       lock_setting[1] = 8'h12;
+      lock_setting[2] = 8'h22;
+      lock_setting[3] = 8'h22;
       start_traffic();
       bring_up(4'hF, 4'hF);
 
@@ -2091,6 +2199,104 @@ package fct_tb_pkg;
         fail("port 1: stream did not restart after lock loss");
       check_running(4'hF, "lock loss");
       check_tail(4'hF);
+
+      // Ports 0, 2 and 3 lose chosen markers on all four lanes
+      for (int p = 0; p < PORTS; p++) begin
+        replacement_list[p] = ports[p].replacement_seen;
+        restart_list[p]     = ports[p].restarts;
+      end
+      set_disturbed(4'hD);
+      base = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1 && ports[p].codeword_count / marker_spacing[p] + 2 > base)
+          base = ports[p].codeword_count / marker_spacing[p] + 2;
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == 1)
+          continue;
+        ports[p].marker_garble       = '{base, base + 2, base + 3, base + 5, base + 8};
+        ports[p].marker_garble_lanes = '{4'hF, 4'hF, 4'hF, 4'hF, 4'h1};
+      end
+      report::note($sformatf("ports 0, 2 and 3 lose markers %0d, %0d, %0d and %0d on every lane and %0d on lane 0",
+                             base, base + 2, base + 3, base + 5, base + 8));
+
+      // One bad marker, fewer than lock_bad, and one more after a good one
+      snapshot_between_markers(4'hD, base);
+      check_lanes(4'hD, 4'hF, 1'b0, "one bad marker");
+      snapshot_between_markers(4'hD, base + 2);
+      check_lanes(4'hD, 4'hF, 1'b0, "one bad marker after a good one");
+
+      // The second in a row loses lock
+      snapshot_between_markers(4'hD, base + 3);
+      check_lanes(4'hD, 4'h0, 1'b1, "two bad markers in a row");
+
+      // Hunt hit then a bad marker: the lane hunts again, so the lock needs
+      // the next hit and one more good marker
+      snapshot_between_markers(4'hD, base + 4);
+      check_lanes(4'hD, 4'h0, 1'b1, "hunt hit");
+      snapshot_between_markers(4'hD, base + 5);
+      check_lanes(4'hD, 4'h0, 1'b1, "bad marker after a hunt hit");
+      snapshot_between_markers(4'hD, base + 6);
+      check_lanes(4'hD, 4'h0, 1'b1, "hunt hit after a bad marker");
+      snapshot_between_markers(4'hD, base + 7);
+      check_lanes(4'hD, 4'hF, 1'b1, "second good marker after the hunt");
+
+      // The first marker paired after the lock is missing on lane 0, so the
+      // other lanes' group is dropped and pairing starts again
+      snapshot_between_markers(4'hD, base + 8);
+      check_lanes(4'hD, 4'hF, 1'b1, "one lane misses the first marker to pair");
+
+      wait_settled(4'hD, "bad marker recovery");
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == 1)
+          continue;
+        if (ports[p].replacement_seen == replacement_list[p])
+          fail($sformatf("port %0d: no replacement signal after lock loss", p));
+        if (ports[p].restarts == restart_list[p])
+          fail($sformatf("port %0d: stream did not restart after lock loss", p));
+      end
+      clear_events(4'hD);
+      wait_frames(2);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h3F, "after bad marker recovery");
+      check_running(4'hF, "bad markers");
+      check_tail(4'hF);
+    endtask
+
+    // Every listed port has judged marker m on all its lanes, and none has
+    // yet received marker m + 1, when the snapshot is taken
+    task snapshot_between_markers(int mask, int marker);
+      bit ready;
+
+      forever begin
+        ready = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (mask[p] && ports[p].codeword_count < marker * marker_spacing[p] + 3)
+            ready = 1'b0;
+        if (ready)
+          break;
+        #50;
+      end
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p] && ports[p].codeword_count > (marker + 1) * marker_spacing[p] - 1)
+          fail($sformatf("bench: snapshot after marker %0d of port %0d came too late", marker, p));
+    endtask
+
+    // Lane lock as expected; with a lane unlocked the client is not ok
+    task check_lanes(int mask, logic [3:0] lanes, bit lost, string what);
+      logic [31:0] value;
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (!mask[p])
+          continue;
+        apb.read(status_reg(p, STATE), value);
+        if (value[3:0] !== lanes)
+          fail($sformatf("%s: port %0d lane lock %04b, expected %04b", what, p, value[3:0], lanes));
+        if (lanes != 4'hF && value[5] !== 1'b0)
+          fail($sformatf("%s: port %0d client ok with lanes unlocked (state %08h)", what, p, value));
+        check_events(p, 6'(lost), 6'h01, what);
+      end
     endtask
 
     // The second calendar differs from the first only where one of them
@@ -2266,6 +2472,8 @@ package fct_tb_pkg;
       apb.read(REG_STATUS, value);
       if (value[1])
         fail("core_ready set during core reset");
+      if (value[3:2] != 2'b11)
+        fail($sformatf("STATUS %08h during core reset, apply_busy and snapshot_busy expected", value));
       apb.read_refused(applied_reg(0, MARKER));
       apb.read_refused(status_reg(1, STATE));
       apb.write_refused(status_reg(1, EVENTS), 32'h3F);
@@ -2377,6 +2585,34 @@ package fct_tb_pkg;
       wait_frames(1);
       check_running(4'hF, "pll");
       check_tail(4'hF);
+      shift_mode();
+    endtask
+
+    // Shift mode runs every domain on test_clk, so a divider can be applied
+    // with the reference stopped. A core reset then returns to functional mode.
+    task shift_mode();
+      set_disturbed(4'hF);
+      stop_gmp_check();
+      traffic_on = 1'b0;
+      @(negedge vif.pclk);
+      vif.scan_mode = 1'b1;
+      -> vif.drive;
+      vif.ref_hold = 1'b1;
+      check_core_period(10.0, "shift mode");
+      apb.write(REG_PLL_DIV, PLL_SLOW);
+      apb.apply(GROUP_PLL);
+      apb.check(REG_PLL_APPLIED, PLL_SLOW, "PLL divider applied in shift mode");
+
+      vif.ref_hold = 1'b0;
+      @(negedge vif.pclk);
+      vif.scan_mode = 1'b0;
+      -> vif.drive;
+      core_reset_assert();
+      core_reset_release();
+      apb.wait_status(0, 1'b1, 5000.0, "PLL lock after shift mode");
+      apb.wait_status(1, 1'b1, 5000.0, "core_ready after shift mode");
+      apb.check(REG_PLL_APPLIED, PLL_NOMINAL, "PLL divider after shift mode and core reset");
+      check_core_period(ref_period * 5.0 / 34.0, "after shift mode");
     endtask
 
     task run_registers();
@@ -2447,6 +2683,20 @@ package fct_tb_pkg;
       apb.write(REG_EVENTS, 32'h2);
       apb.check(REG_EVENTS, 32'h0, "apply dropped event cleared");
 
+      // Copies in the core are not read while their crossing is busy
+      apb.write(REG_APPLY, 32'h1);
+      apb.read_refused(applied_reg(0, CTRL));
+      apb.wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+      check_port_applied(0, "port 0 applied again");
+      apb.write(REG_APPLY, 32'(1) << GROUP_CALENDAR);
+      apb.read_refused(calendar_applied_reg(0));
+      apb.wait_status(2, 1'b0, 2000.0, "apply_busy to clear");
+      check_calendar(calendar_now, 1'b1, "calendar applied again");
+      apb.write(REG_SNAPSHOT, 32'h1);
+      apb.read_refused(status_reg(0, STATE));
+      apb.wait_status(3, 1'b0, 2000.0, "snapshot_busy to clear");
+      apb.check(REG_EVENTS, 32'h0, "no event from the refused reads");
+
       // Three ports run, then the fourth is enabled
       core_active = 1'b1;
       gmp_skip    = 2;
@@ -2470,6 +2720,8 @@ package fct_tb_pkg;
       apb.read(status_reg(1, STATE), value);
       if (value[5])
         fail("port 1 client ok while disabled");
+      if (value[14:8] != 0)
+        fail($sformatf("port 1 store fill %0d while disabled", value[14:8]));
       port_enabled[1] = 1'b1;
       ports[1].expect_restart();
       apb.write(port_reg(1, CTRL), 32'h1);
