@@ -110,8 +110,26 @@ global and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - 25 of 30 all, 9 of 20 control
+   * - mutants, strengthened bench
+     - fct_top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 all, 16 of 20 control
+   * - mutants, strengthened bench
+     - fct_port
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 of 30 all, control passed
 
 Area is the synthesized standard-cell area. The records are
 ``port-sizing.rst`` (both partition placements and the choice of N),
 ``store-steering.rst`` (the first bench runs), ``skew-phase.rst`` (the skew
-runs), ``top-placement.rst`` and ``trial-clock-tree.rst``.
+runs), ``top-placement.rst``, ``trial-clock-tree.rst`` and ``mutants.rst``.

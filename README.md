@@ -79,8 +79,14 @@ committed files.
 - Clock trees, routing, GDS, abstracts of the routed partition, and every
   layout, timing and deck check of sign-off.
 - Scan insertion (the RTL has the scan ports; the odb script is not written).
-- Mutants and coverage in CI; the mutant result of the first passing bench is
-  in `runs/runs.rst`.
+- Mutants: the top passes both bars (28 of 30, 16 of 20); the partition's
+  full draw catches 24 of 30 against 26 and stands in `signoff/pending`
+  (`runs/mutants.rst`). Coverage is not run yet.
+- The `[[crossing]]` entries of the top name RTL registers and are not yet
+  held to a netlist, since the crossings check needs the layout.
+- The RS decoder uses array indexing that Icarus cannot elaborate, so the
+  four-state reset simulation runs per unit (`tests/unit/front`,
+  `tests/unit/back`, `tests/unit/top`) and not yet on the whole top.
 - The partition is about twice its cell estimate, which enlarges the outline
   (see `runs/port-sizing.rst`).
 - A lane that stops sending never loses lock (design review DR-20), and the
