@@ -250,7 +250,7 @@ def write_lane_case(out):
     codewords = fec_tx.build_codewords(blocks, spacing, phase)
     padding = [p for p in MARKER_GROUP_SYMBOLS if p not in MARKER_PATTERN_SYMBOLS]
 
-    # markers at codewords 2, 15, 28, 41: lock on 2 and 15, read from 15
+    # markers at codewords 2, 15, 28, 41: the lanes pair on a marker after lock
     codewords[15].add_symbol_errors(rng.sample(padding, 4) + [200, 400, 527], rng)
     codewords[28].add_symbol_errors(rng.sample(list(MARKER_PATTERN_SYMBOLS), 3) + [130, 300, 513, 520], rng)
     codewords[41].add_symbol_errors(rng.sample(padding, 3) + rng.sample(range(128, 528), 5), rng)

@@ -70,7 +70,6 @@ FRAMER_LATENCY     = 10
 COUNT_SAMPLE       = 16
 
 # Words a lane buffer holds, SRAM and staging together
-DESKEW_CAPACITY    = 268
 
 # ============================================================================
 # Register reset values
