@@ -23,9 +23,9 @@ latest measured figure, with the run that gave it (records in `runs/`).
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | placed: fct_port +229.8 ps, fct_top +199.8 ps (ideal clocks, estimate) | port-sizing, top-placement; 7527edd |
 | Hold at FF | >= 0 | placed, before repair: fct_port -19.6 ps, fct_top +15.3 ps | same |
-| Line rate carried without loss | 112.2 Gb/s per port | 112.20 Gb/s (`FIGURE client_gbps`, sign-off bench) | store-steering, skew-phase; a018507 |
+| Line rate carried without loss | 112.2 Gb/s per port | 112.20 Gb/s (`FIGURE client_gbps`, sign-off bench) | store-steering, skew-phase, mutants; 9fcc799 |
 | Partition utilization | 48% | placed 39.8%, 47.8% at routing by the 1.2 growth estimate | port-sizing; 7527edd |
-| SLVT share | <= 32% each level | fct_port 30.9% synthesized; fct_top 21.8% synthesized | port-sizing, top-placement |
+| SLVT share | <= 32% each level | fct_port 30.9% synthesized, 24.6% placed; fct_top 21.8% synthesized | port-sizing, top-placement |
 | Partition cells | about 25,000 (estimate) | 54,155 at N = 12 (58,631 at N = 13) | port-sizing |
 | Top cells | about 13,000 (estimate) | 24,287 | top-placement |
 | Static IR, VDD/VSS | 3% (0.5% + 2.5%) | not run | open |
