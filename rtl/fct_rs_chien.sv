@@ -615,13 +615,24 @@ module fct_rs_chien
     .gated_clk   (advance_clk)
   );
 
+  // Root list of the bank in service
+  gf_t  [SLOTS-1:0]      forney_base;
+  logic [SLOTS-1:0][3:0] forney_position;
+  logic [SLOTS-1:0][5:0] forney_beat;
+  logic [SLOTS-1:0][3:0] forney_index;
+
+  assign forney_base     = list_base[forney_bank];
+  assign forney_position = list_position[forney_bank];
+  assign forney_beat     = list_beat[forney_bank];
+  assign forney_index    = list_index[forney_bank];
+
   always_ff @(posedge advance_clk) begin
     stage_bank[0]  <= forney_bank;
     stage_slot[0]  <= forney_slot;
-    stage_beat[0]  <= list_beat[forney_bank][forney_slot];
-    stage_index[0] <= list_index[forney_bank][forney_slot];
-    read_base      <= list_base[forney_bank][forney_slot];
-    read_position  <= list_position[forney_bank][forney_slot];
+    stage_beat[0]  <= forney_beat[forney_slot];
+    stage_index[0] <= forney_index[forney_slot];
+    read_base      <= forney_base[forney_slot];
+    read_position  <= forney_position[forney_slot];
     for (int i = 1; i < STAGES; i++) begin
       stage_bank[i]  <= stage_bank[i-1];
       stage_slot[i]  <= stage_slot[i-1];
@@ -647,17 +658,17 @@ module fct_rs_chien
   gf_t lambda_3;
   gf_t lambda_1;
 
-  assign omega_6  = omega_coef[stage_bank[0]][6];
-  assign omega_5  = omega_coef[stage_bank[0]][5];
-  assign omega_4  = omega_coef[stage_bank[1]][4];
-  assign omega_3  = omega_coef[stage_bank[1]][3];
-  assign omega_2  = omega_coef[stage_bank[2]][2];
-  assign omega_1  = omega_coef[stage_bank[2]][1];
-  assign omega_0  = omega_coef[stage_bank[5]][0];
-  assign lambda_7 = odd_bank[stage_bank[1]][3];
-  assign lambda_5 = odd_bank[stage_bank[1]][2];
-  assign lambda_3 = odd_bank[stage_bank[1]][1];
-  assign lambda_1 = odd_bank[stage_bank[2]][0];
+  assign omega_6  = stage_bank[0] ? omega_coef[1][6] : omega_coef[0][6];
+  assign omega_5  = stage_bank[0] ? omega_coef[1][5] : omega_coef[0][5];
+  assign omega_4  = stage_bank[1] ? omega_coef[1][4] : omega_coef[0][4];
+  assign omega_3  = stage_bank[1] ? omega_coef[1][3] : omega_coef[0][3];
+  assign omega_2  = stage_bank[2] ? omega_coef[1][2] : omega_coef[0][2];
+  assign omega_1  = stage_bank[2] ? omega_coef[1][1] : omega_coef[0][1];
+  assign omega_0  = stage_bank[5] ? omega_coef[1][0] : omega_coef[0][0];
+  assign lambda_7 = stage_bank[1] ? odd_bank[1][3] : odd_bank[0][3];
+  assign lambda_5 = stage_bank[1] ? odd_bank[1][2] : odd_bank[0][2];
+  assign lambda_3 = stage_bank[1] ? odd_bank[1][1] : odd_bank[0][1];
+  assign lambda_1 = stage_bank[2] ? odd_bank[1][0] : odd_bank[0][0];
 
   // Multiplier operands by phase
   gf_t [7:0] left;
@@ -682,7 +693,10 @@ module fct_rs_chien
   assign y1 = gf_frobenius(x1, 1);
   assign y2 = gf_frobenius(x2, 1);
 
-  always_comb begin
+  // Written as always @* because Icarus makes an always_comb sensitive to
+  // the locals of the field functions. Every caller shares them, so two
+  // such blocks would retrigger each other without end.
+  always @* begin
     left[0]   = phase ? x_mid : read_base;
     right[0]  = phase ? omega_6 : offset_power;
     addend[0] = phase ? omega_5 : '0;

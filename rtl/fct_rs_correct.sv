@@ -311,11 +311,21 @@ module fct_rs_correct (
   logic [119:0]     mask;
   logic             uncorrectable_p2;
 
-  assign uncorrectable_p2 = codeword_uncorrectable[bank_p[2]];
+  // Error lists of the banks in stages 1 and 2
+  logic [SLOTS-1:0]      present_p1;
+  logic [SLOTS-1:0][5:0] beat_list_p1;
+  logic [SLOTS-1:0][3:0] index_list_p2;
+  logic [SLOTS-1:0][9:0] magnitude_list_p2;
+
+  assign present_p1        = error_present[bank_p[1]];
+  assign beat_list_p1      = error_beat[bank_p[1]];
+  assign index_list_p2     = error_index[bank_p[2]];
+  assign magnitude_list_p2 = error_magnitude[bank_p[2]];
+  assign uncorrectable_p2  = codeword_uncorrectable[bank_p[2]];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_hit[s] <= error_present[bank_p[1]][s] && (error_beat[bank_p[1]][s] == beat_p[1]);
+      slot_hit[s] <= present_p1[s] && (beat_list_p1[s] == beat_p[1]);
     end
   end
 
@@ -324,8 +334,10 @@ module fct_rs_correct (
       for (int bit_index = 0; bit_index < 10; bit_index++) begin
         logic [SLOTS-1:0] column;
         for (int s = 0; s < SLOTS; s++) begin
-          column[s] = slot_hit[s] && !uncorrectable_p2 && (error_index[bank_p[2]][s] == 4'(i))
-                      && error_magnitude[bank_p[2]][s][bit_index];
+          logic [9:0] magnitude;
+          magnitude = magnitude_list_p2[s];
+          column[s] = slot_hit[s] && !uncorrectable_p2 && (index_list_p2[s] == 4'(i))
+                      && magnitude[bit_index];
         end
         mask[10*i + bit_index] = ^column;
       end

@@ -144,14 +144,19 @@ module fct_rs_keyeq
   gf_t [TERMS-1:0] product;
   gf_t             sum;
 
-  always_comb begin
+  // Written as always @* because Icarus makes an always_comb sensitive to
+  // the locals of the field functions. Every caller shares them, so two
+  // such blocks would retrigger each other without end.
+  always @* begin
     for (int i = 0; i < TERMS; i++) begin
       product[i] = gf_mul(locator[i], use_scale ? scale : window[i]);
     end
     for (int bit_index = 0; bit_index < 10; bit_index++) begin
       logic [TERMS-1:0] column;
       for (int i = 0; i < TERMS; i++) begin
-        column[i] = product[i][bit_index];
+        gf_t term;
+        term      = product[i];
+        column[i] = term[bit_index];
       end
       sum[bit_index] = ^column;
     end
@@ -178,7 +183,7 @@ module fct_rs_keyeq
   gf_t [TERMS-1:0] locator_next;
   logic [3:0]      length_next;
 
-  always_comb begin
+  always @* begin
     locator_next[0] = product[0];
     for (int i = 1; i < TERMS; i++) begin
       locator_next[i] = product[i] ^ gf_mul(auxiliary[i-1], discrepancy);

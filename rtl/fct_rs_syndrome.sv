@@ -49,7 +49,10 @@ module fct_rs_syndrome
     localparam gf_t ROOT   = gf_alpha_pow(i);
     localparam gf_t SQUARE = gf_alpha_pow(2 * i);
 
-    always_comb begin
+    // Written as always @* because Icarus makes an always_comb sensitive to
+    // the locals of the field functions. Every caller shares them, so two
+    // such blocks would retrigger each other without end.
+    always @* begin
       if (HEAD % 2 == 1) begin
         head_sum[i] = sym_data[9:0];
       end else begin
@@ -61,7 +64,7 @@ module fct_rs_syndrome
       end
     end
 
-    always_comb begin
+    always @* begin
       if (TAIL % 2 == 1) begin
         beat_sum[i] = gf_mul_const_add(head_sum_q[i], ROOT, tail_q[0]);
       end else begin
