@@ -80,6 +80,7 @@
       "+test=skew_290",
       "+test=skew_295",
       "+test=load_step",
+      "+test=steering",
       "+test=lock_loss",
       "+test=calendar",
       "+test=apb_reset",

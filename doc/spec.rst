@@ -839,6 +839,9 @@ Run                        Content
 ``+test=apb_reset``        APB reset alone in mid-traffic, access right after
 ``+test=core_reset``       core reset alone in mid-traffic, access right after
 ``+test=pll``              non-default divider, then each reset alone
+``+test=registers``        every register's reset value, access and event clear
+``+test=steering``         fill deletion on a port with few slots, three-bit marker
+                           errors on one lane, exact data count at a full store
 =========================  ===========================================================
 
 Unit tests are kept under ``tests/unit/rs``, ``tests/unit/front``,

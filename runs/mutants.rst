@@ -30,8 +30,57 @@ inverted (the write lands half a cycle later with the same data, and no
 address is read in the cycle it is written), a status register whose reset
 is covered by the lane lock's own reset within two cycles, a data count
 select whose reset value loads zero anyway, and a queue clear that the held
-packing stage makes redundant. The partition's full draw stays open in the
-pending list; its survivors are one bit of the key equation's zero test, the
-codeword buffer's codeword start, fill group fitting, one bit of the marker
-byte-error count, bit 4 of the store's high mark in the middle mark, and the
-deskew's marker hold.
+packing stage makes redundant. The partition's full draw then stayed open in
+the pending list.
+
+Partition survivors
+-------------------
+
+A twelfth run, ``+test=steering``, and a change to ``+test=errors`` then
+caught four of the partition's six survivors:
+
+* the key equation's zero-discrepancy test (bit 3): every third correctable
+  pattern of ``errors`` now has magnitudes that sum to a single bit, cycling
+  through all ten bits, so the first discrepancy is a single bit;
+* fill group fitting: port 2 has 19 slots and always deletes fill, and one gap
+  word in four is an ordered set, so runs of three fill words meet ordered
+  sets and a wrong fit deletes one, which the bench sees as a lost word;
+* one bit of the marker byte-error count: every marker on lane 2 after start
+  has three bit errors in one lane symbol, and with a bad-marker limit of two
+  the mutant drops lock;
+* bit 4 of the store's high mark in the middle mark: port 3 owns no slots, its
+  store stays full and refuses every block, and the four-frame sum of its data
+  count must equal 2040 plus four times a quarter of the fill less the middle
+  mark, at marks 16/48 and 40/52.
+
+The following table gives the results on the current RTL, from sign-off's
+mutant check on each level.
+
+=============  ============  ===============
+Level          Draw          caught
+=============  ============  ===============
+fct_port       all           28 of 30
+fct_port       control       16 of 20
+fct_top        all           28 of 30
+fct_top        control       16 of 20
+=============  ============  ===============
+
+The two partition survivors left were judged equivalent at the ports, which
+sign-off does not prove. A stuck codeword start in the codeword buffer never
+matters because a codeword's status arrives a fixed 76 cycles after its last
+beat while codewords are at least 44 cycles apart and a read lasts exactly 44
+cycles, so a read always starts in the cycle its status arrives; the status
+hold flag is then never set (line 157 of the codeword buffer is never taken
+in coverage), which may make that flag redundant logic. A deskew marker held
+after its pop only raises a false marker head about 512 words after a marker,
+which the reinterleaver never reads at a codeword start. Twelve runs take
+30.0 s, against 26.9 s for eleven.
+
+Coverage, measured by sign-off on the same bench, is 98.76% of lines and
+98.25% of branches on the partition and 99.06% and 98.38% on the top. The
+uncovered lines are count saturation in the mapper (16,384 words in a
+frame), Chien index sums of 24 or more (not reached at 12 symbols a cycle),
+the reinterleaver's wait for a full codeword buffer (never at line rate), the
+codeword buffer's status hold above, and two register file branches behind a
+clock gate that only ``scan_en`` opens. A copy of the configuration with both
+coverage bars at 99% was seen to fail.

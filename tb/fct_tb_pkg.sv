@@ -389,6 +389,9 @@ package fct_tb_pkg;
   localparam int KIND_MARKER        = 1;
   localparam int KIND_UNCORRECTABLE = 2;
 
+  // Bits 21, 25 and 29 of a lane marker, all in the lane's third symbol
+  localparam logic [9:0] MARKER_ERROR_BITS = 10'h222;
+
   typedef struct {
     word_t  word;
     int     position;
@@ -405,6 +408,7 @@ package fct_tb_pkg;
     int           marker_spacing         = 13;
     int           traffic_mode           = MODE_RANDOM;
     int           maximum_gap            = 8;
+    int           gap_sets               = 0;
     bit           in_frame               = 1'b0;
     int           gap_left               = 20;
     int           body_left              = 0;
@@ -441,6 +445,8 @@ package fct_tb_pkg;
     longint       stall_end              = -1;
     int           marker_garble [$];
     logic [3:0]   marker_garble_lanes [$];
+    bit           marker_bit_errors      = 1'b0;
+    int           single_bit_sums        = 0;
 
     // Received stream
     bit           strict                 = 1'b0;
@@ -508,6 +514,8 @@ package fct_tb_pkg;
         if (gap_left > 0)
           gap_left--;
         if (traffic_mode == MODE_RANDOM && $urandom_range(30) == 0)
+          return control_word(TYPE_OS);
+        if (gap_sets > 0 && $urandom_range(gap_sets - 1) == 0)
           return control_word(TYPE_OS);
         return FILL_WORD;
       end
@@ -634,6 +642,8 @@ package fct_tb_pkg;
       logic [9:0] magnitudes [$];
       int         position;
       int         result;
+      logic [9:0] sum;
+      bit         one_bit;
 
       case ($urandom_range(9))
         0, 1    : count = 0;
@@ -664,6 +674,19 @@ package fct_tb_pkg;
           else
             magnitudes.push_back(10'($urandom_range(1023, 1)));
         end
+
+        // Every third correctable pattern sums to one bit, each bit in turn,
+        // so that the key equation's first discrepancy (S_0) is a single bit
+        one_bit = count <= CORRECTABLE && injected_corrected % 3 == 0 && !(marker && count == 1);
+        if (one_bit) begin
+          sum = 10'(1 << (single_bit_sums % 10));
+          for (int e = 0; e < count - 1; e++)
+            sum ^= magnitudes[e];
+          if (sum == 0)
+            continue;
+          magnitudes[count - 1] = sum;
+        end
+
         received = symbols;
         for (int e = 0; e < count; e++)
           received[positions[e]] ^= magnitudes[e];
@@ -680,6 +703,8 @@ package fct_tb_pkg;
 
       for (int e = 0; e < count; e++)
         symbols[positions[e]] ^= magnitudes[e];
+      if (one_bit)
+        single_bit_sums++;
       if (marker)
         injected_marker++;
       if (count > CORRECTABLE) begin
@@ -766,6 +791,16 @@ package fct_tb_pkg;
         if (codeword_count < 2 && code.syndromes(symbols, syndrome))
           fail("bench encoder gave a nonzero syndrome");
         uncorrectable = error_injection ? inject_errors(marker, symbols) : 1'b0;
+
+        // Three bit errors in one symbol of every lane marker: each marker
+        // still matches, and the codeword holds four correctable errors
+        if (marker && marker_bit_errors && !error_injection) begin
+          for (int k = 0; k < 4; k++)
+            symbols[8 + k] ^= MARKER_ERROR_BITS;
+          injected_marker++;
+          injected_corrected++;
+          injected_symbols += 4;
+        end
       end
 
       for (int k = 0; k < 4; k++) begin
@@ -954,6 +989,9 @@ package fct_tb_pkg;
   localparam int  HISTORY          = 256;
   localparam real LINE_BITS_PER_NS = 28.05;
   localparam real CORE_GHZ         = 1.0625;
+  localparam int  STORE_ENTRIES    = 64;
+  localparam int  STEERING_FRAME   = 650;
+  localparam int  STEERING_BLOCKS  = 255;
 
   localparam logic [11:0] REG_APPLY       = 12'h004;
   localparam logic [11:0] REG_STATUS      = 12'h008;
@@ -2150,6 +2188,83 @@ package fct_tb_pkg;
       check_tail(4'hF);
     endtask
 
+    // Port 2 is short of slots, so its store stays near the high mark and
+    // fill is deleted, while its gaps hold many ordered sets that split the
+    // runs of FILL words. Port 3 owns no slot, and its gaps are too short
+    // for a fill group. Every marker after start-up has three bit errors on
+    // each lane, and two bad markers in a row lose lock.
+    task run_steering();
+      int share [PORTS];
+
+      default_setup();
+      share = '{25, 25, 19, 0};
+      make_calendar(share, calendar_now);
+      calendar_next = calendar_now;
+      set_frame(STEERING_FRAME, $urandom_range(1) == 1);
+      for (int p = 0; p < PORTS; p++)
+        lock_setting[p] = 8'h22;
+      ports[2].gap_sets = 4;
+      store_setting[2]  = 14'h2810;
+      ports[3].traffic_mode = MODE_MAXIMUM;
+      ports[3].maximum_gap  = 3;
+      start_traffic();
+      bring_up(4'h7, 4'hF);
+      for (int p = 0; p < PORTS; p++)
+        ports[p].marker_bit_errors = 1'b1;
+
+      check_data_count(3, "marks 16 and 48");
+      store_setting[3] = 14'h3428;
+      apb.write(port_reg(3, STORE), 32'(store_setting[3]));
+      apb.apply(3);
+      check_data_count(3, "marks 40 and 52");
+
+      apb.snapshot();
+      for (int p = 0; p < PORTS - 1; p++)
+        check_events(p, 6'h00, 6'h3F, "steering");
+      check_events(3, 6'h08, 6'h3F, "port without slots");
+      check_running(4'hF, "steering");
+      check_tail(4'h7);
+    endtask
+
+    // A port without slots is never read, so its store stays full and each
+    // block is refused and counts two words. At marker spacing 13 and line
+    // rate the blocks repeat every 2,600 cycles, 4 x 255 of them, so four
+    // frames of 650 cycles give an exact sum whatever their phase.
+    task check_data_count(int port, string what);
+      logic [31:0] value;
+      int          fill;
+      int          middle;
+      int          total;
+      int          expected;
+
+      wait_frames(1);
+      apb.snapshot();
+      apb.read(status_reg(port, STATE), value);
+      fill = int'(value[14:8]);
+      if (value[5:0] !== 6'h3F || fill < STORE_ENTRIES - 2)
+        fail($sformatf("%s: port %0d state %08h, a full store of a running client expected", what, port, value));
+
+      total = 0;
+      for (int f = 0; f < 4; f++) begin
+        if (f > 0)
+          wait_frames(1);
+        apb.snapshot();
+        apb.read(status_reg(port, COUNT), value);
+        total += int'(value[13:0]);
+      end
+      apb.read(status_reg(port, STATE), value);
+      if (int'(value[14:8]) != fill)
+        fail($sformatf("%s: port %0d store fill moved from %0d to %0d", what, port, fill, value[14:8]));
+
+      middle   = (int'(store_setting[port][5:0]) + int'(store_setting[port][13:8])) / 2;
+      expected = 4 * 2 * STEERING_BLOCKS + 4 * ((fill - middle) >>> 2);
+      report::note($sformatf("%s: port %0d data counts sum to %0d over four frames at fill %0d",
+                             what, port, total, fill));
+      if (total != expected)
+        fail($sformatf("%s: port %0d data counts sum to %0d over four frames, %0d expected at fill %0d and middle mark %0d",
+                       what, port, total, expected, fill, middle));
+    endtask
+
     task run_lock_loss();
       int replacement_before;
       int restarts_before;
@@ -2759,6 +2874,7 @@ package fct_tb_pkg;
         "skew_290"   : run_skew(290.0, 1'b1);
         "skew_295"   : run_skew(295.0, 1'b0);
         "load_step"  : run_load_step();
+        "steering"   : run_steering();
         "lock_loss"  : run_lock_loss();
         "calendar"   : run_calendar();
         "apb_reset"  : run_apb_reset();
