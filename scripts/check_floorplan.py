@@ -69,9 +69,10 @@ def is_routed(block):
 
 
 def check_utilization(report, block, plan):
-    # Before routing the window holds the projection by the growth that sized the outline
+    # Before routing the window holds the projection by the growth still to come
+    # from the clock tree, hold cells and repair, as the outline was sized
     figures = utilization.measure(block, plan["halo"])
-    growth = 1.0 if is_routed(block) else plan["routed_growth"]
+    growth = 1.0 if is_routed(block) else plan["routed_growth"] / plan["placed_growth"]
     projected = figures["utilization"] * growth
     low, high = UTILIZATION_RANGE
     report.check("utilization", low <= projected <= high,

@@ -3,12 +3,18 @@
 # ==============================================================================
 
 import argparse
+import math
 import os
 import sys
+from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import targets  # noqa: E402
+
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+FILL_AND_DECAP = ("FILLER", "DECAP")
 
 
 def box_of(inst, halo):
@@ -49,14 +55,27 @@ def is_counted(master):
     return not master.getName().startswith(PHYSICAL_ONLY)
 
 
+# Taps stay in the area, since only fill and decap give their rows back to logic
+def takes_area(master):
+    if master.isBlock() or master.getType() == "CORE_SPACER":
+        return False
+    return not master.getName().startswith(FILL_AND_DECAP)
+
+
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
+
+
 def measure(block, halo_um):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     halo = int(round(halo_um * dbu))
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     cells = [inst for inst in block.getInsts() if is_counted(inst.getMaster())]
+    area_cells = [inst for inst in block.getInsts() if takes_area(inst.getMaster())]
 
-    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in area_cells)
     core_area = core.dx() * core.dy()
     blocked = union_area([box_of(inst, halo) for inst in macros], core)
     square = dbu * dbu
@@ -69,21 +88,56 @@ def measure(block, halo_um):
     }
 
 
+def outline_at(block, figures, share):
+    """Core and die that give the share, the core scaled at its own aspect ratio."""
+    dbu = block.getDbUnitsPerMicron()
+    core, die = block.getCoreArea(), block.getDieArea()
+    needed = figures["cell_area_um2"] / share + figures["macro_halo_area_um2"]
+    scale = math.sqrt(needed / figures["core_area_um2"])
+    width, height = core.dx() / dbu * scale, core.dy() / dbu * scale
+    margin_x, margin_y = (die.dx() - core.dx()) / dbu, (die.dy() - core.dy()) / dbu
+    return width, height, width + margin_x, height + margin_y
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cell area over core area less macros and halos")
     parser.add_argument("database", nargs="?", default=os.environ.get("CHECK_ODB"))
     parser.add_argument("--halo", type=float, default=float(os.environ.get("MACRO_HALO", "1.0")),
                         help="halo in um where a macro has none in the database")
+    parser.add_argument("--target", action="store_true",
+                        help="judge the figure against the partition target and exit 1 on a miss")
+    parser.add_argument("--limit", type=float, default=targets.PARTITION_UTILIZATION_PCT,
+                        help="ceiling in percent")
     args = parser.parse_args()
     if not args.database:
-        sys.exit("utilization: name a database")
+        targets.cannot_run("utilization", "name a database")
+    if not os.path.isfile(args.database):
+        targets.cannot_run("utilization", f"{args.database} does not exist")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.database)
-    figures = measure(db.getChip().getBlock(), args.halo)
+    block = db.getChip().getBlock()
+    try:
+        figures = measure(block, args.halo)
+    except ZeroDivisionError:
+        targets.cannot_run("utilization", f"{args.database} has no free core area")
+    if figures["cell_area_um2"] <= 0:
+        targets.cannot_run("utilization", f"{args.database} has no cells")
     print(f"cells {figures['cells']}  cell area {figures['cell_area_um2']:.1f} um2  "
           f"core {figures['core_area_um2']:.1f} um2  macros and halos {figures['macro_halo_area_um2']:.1f} um2")
     print(f"utilization {100 * figures['utilization']:.1f}%")
+    if not args.target:
+        return
+
+    stage = "routed" if is_routed(block) else "placed"
+    core, die = block.getCoreArea(), block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    width, height, die_width, die_height = outline_at(block, figures, args.limit / 100)
+    print(f"outline now: core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, "
+          f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
+    print(f"outline at {args.limit:g}%: core {width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
+    passed = targets.target(f"{block.getName()}/utilization_{stage}_pct", 100 * figures["utilization"], args.limit)
+    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ include = "signoff/fct_port.limits.toml"
 design  = "designs/fct_port.json"
 
 [files]
-synth = "build/fct_port/results/1_synth.v"
+synth = "build/fct_port/results/1_2_yosys.v"
 odb   = "build/fct_port/results/6_final.odb"
 gds   = "build/fct_port/results/6_final.gds"
 

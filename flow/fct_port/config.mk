@@ -72,3 +72,37 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply_check.tcl
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# Flops are swapped after the floorplan and stitched once globally placed
+export SCAN_CHAINS                   = 8
+export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# Chains are regrouped by clock leaf once the tree is built
+export SCAN_REORDER = 1
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/cts_post.tcl
+export FLOW_SDC_FUNC          = $(PROJECT_ROOT)/constraints/fct_port.func.sdc
+
+# Flat timing reads hold inside a partition a few ps worse than alone
+export HOLD_SLACK_MARGIN = 15
+
+# Register files take their clock this many tree levels above their leaf
+export CTS_MACRO_LEVELS = 1
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export FASTROUTE_TCL = $(PORT_FLOW_DIR)/fastroute.tcl

@@ -11,7 +11,8 @@ PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
 
-.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_check fct_port_clean
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_final \
+        fct_port_check fct_port_clean
 
 # ==============================================================================
 # Synthesis
@@ -46,6 +47,33 @@ fct_port_place: fct_port_floorplan
 	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=3_layout \
 	  LAYOUT_ODB=3_place.odb LAYOUT_IMAGE=$(PORT_WORK)/fct_port_place.png LAYOUT_WIDTH=480 QT_QPA_PLATFORM=offscreen
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+fct_port_cts: fct_port_place
+	$(PORT_FLOW) cts
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=4_checks_shift \
+	  CHECK_ODB=4_cts.odb CHECK_SDC=$(PORT_SDC_SHIFT) CHECK_LAYOUT=0
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+fct_port_route: fct_port_cts
+	$(PORT_FLOW) route
+
+# ==============================================================================
+# Fill, final report and GDS
+# ==============================================================================
+
+fct_port_final: fct_port_route
+	$(PORT_FLOW) finish
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=6_utilization \
+	  CHECK_ODB=$(PORT_RESULTS)/6_final.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=6_layout \
+	  LAYOUT_ODB=6_final.odb LAYOUT_IMAGE=$(PORT_WORK)/fct_port_final.png LAYOUT_WIDTH=480 QT_QPA_PLATFORM=offscreen
 
 # ==============================================================================
 # Floorplan and scan targets

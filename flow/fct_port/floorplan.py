@@ -198,6 +198,7 @@ def main():
         "synthesized_area_um2": synthesized,
         "routed_area_um2": round(routed, 3),
         "routed_growth": settings["outline"]["routed_growth"],
+        "placed_growth": settings["outline"]["placed_growth"],
         "utilization": round(utilization, 4),
         "die": die,
         "core": core,
