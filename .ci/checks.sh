@@ -11,8 +11,8 @@ mkdir -p "$LOGS"
 export TMPDIR=/tmp
 
 # Sign-off groups that need no layout
-FUNCTION_CHECKS_PORT=lock,design,bench,mutants
-FUNCTION_CHECKS_TOP=lock,design,bench,mutants
+FUNCTION_CHECKS_PORT=lock,design,bench,mutants,coverage
+FUNCTION_CHECKS_TOP=lock,design,bench,mutants,coverage
 
 declare -A STATUS
 ORDER=()
@@ -82,6 +82,10 @@ run check-floorplan     make --no-print-directory fct_port_check
 # The top's floorplan on views of the placed partition, and its targets
 run fct_top_floorplan   make --no-print-directory fct_top_floorplan
 run check-top-floorplan make --no-print-directory fct_top_check_floorplan
+run power-sources       make --no-print-directory check-power-sources
+
+# The project's own target checks, each seen to fail on a bad input
+run targets-selftest    make --no-print-directory targets-selftest
 
 # ============================================================================
 # Summary
