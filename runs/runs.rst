@@ -5,7 +5,7 @@ Run table
 Each row is one run that decided something, in the order they were made. WNS
 and TNS are setup at SS with 5% OCV and 30 ps uncertainty, hold is at FF;
 placed figures use ideal clocks and are estimates. Overflow and DRC need
-global and detailed routing, which no run has reached yet.
+global and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +128,46 @@ global and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - 24 of 30 all, control passed
+   * - mutants, steering run added
+     - fct_port
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 all, 16 of 20 control
+   * - clock tree, register files on leaf nets
+     - fct_port
+     - clock tree (stopped)
+     - n/a
+     - n/a
+     - over 12,000 hold buffers, RSZ-0060
+     - n/a
+     - n/a
+     - n/a
+   * - clock tree, own buffer, HB delay cells
+     - fct_port
+     - global route
+     - +21.8
+     - 0
+     - 7,681 hold cells
+     - 0
+     - n/a
+     - 9,664 after the tree
+   * - full run, chains by clock leaf
+     - fct_port
+     - GDS
+     - +63.3
+     - 0
+     - 4,298 hold cells, 0 misses
+     - 0
+     - 0
+     - 9,319 routed, 45.2%
 
-Area is the synthesized standard-cell area. The records are
+Area is the synthesized standard-cell area unless the row says otherwise. The
+records are
 ``port-sizing.rst`` (both partition placements and the choice of N),
 ``store-steering.rst`` (the first bench runs), ``skew-phase.rst`` (the skew
-runs), ``top-placement.rst``, ``trial-clock-tree.rst`` and ``mutants.rst``.
+runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
+``partition-clock-tree.rst`` and ``partition-route.rst``.

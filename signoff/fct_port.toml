@@ -86,3 +86,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the project's odb script after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition's chains shift on scan_en alone; scan_mode selects the test clock in the spine and reaches the partition only to keep one scan port list at both levels"

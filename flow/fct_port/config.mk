@@ -106,3 +106,10 @@ export CTS_MACRO_LEVELS = 1
 # ==============================================================================
 
 export FASTROUTE_TCL = $(PORT_FLOW_DIR)/fastroute.tcl
+
+# ==============================================================================
+# ECO on the routed database
+# ==============================================================================
+
+export ECO_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
+export ECO_CLOCK_PATTERN = clkbuf_macro_*

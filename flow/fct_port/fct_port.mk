@@ -11,7 +11,7 @@ PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
 
-.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_final \
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_eco fct_port_final \
         fct_port_check fct_port_clean
 
 # ==============================================================================
@@ -63,6 +63,16 @@ fct_port_cts: fct_port_place
 
 fct_port_route: fct_port_cts
 	$(PORT_FLOW) route
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# Slew misses are repaired on the routed database, which is then written back
+# as the routed stage; the pre-ECO database is kept. Not part of the final
+# target yet: its detailed route took up the whole block again.
+fct_port_eco: fct_port_route
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # ==============================================================================
 # Fill, final report and GDS
