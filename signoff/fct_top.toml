@@ -2,11 +2,11 @@
 # fct_top.toml : sign-off configuration of the spine and four partitions
 # ============================================================================
 
-include = "signoff/fct_top.limits.toml"
+include = ["signoff/fct_top.limits.toml", "signoff/fct_top.power.toml"]
 design  = "designs/fct_top.json"
 
 [files]
-synth = "build/fct_top/results/1_synth.v"
+synth = "build/fct_top/results/1_2_yosys.v"
 odb   = "build/fct_top/results/6_final.odb"
 gds   = "build/fct_top/results/6_final.gds"
 
@@ -141,3 +141,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the project's odb script after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains at each partition boundary and clock domain change, transparent while their clock is low"
