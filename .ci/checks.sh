@@ -58,6 +58,7 @@ PLACE_PID=$!
 # ============================================================================
 
 run model-test          make --no-print-directory model-test
+run reset-sim           make --no-print-directory reset-sim
 
 # Both levels' function checks side by side; each builds the whole bench
 ( make --no-print-directory function-fct_port FUNCTION_CHECKS=$FUNCTION_CHECKS_PORT SIGNOFF_CORES=3 \
@@ -76,6 +77,11 @@ run early-fct_top       make --no-print-directory early-fct_top
 wait $PLACE_PID
 collect fct_port_place
 
+# Scan flush of the placed partition's chains, beside the checks below
+( make --no-print-directory scan-sim-fct_port > "$LOGS/scan-sim-fct_port.log" 2>&1
+  echo $? > "$LOGS/scan-sim-fct_port.rc" ) &
+SCAN_PID=$!
+
 run early-fct_port      make --no-print-directory early-fct_port
 run check-floorplan     make --no-print-directory fct_port_check
 
@@ -86,6 +92,9 @@ run power-sources       make --no-print-directory check-power-sources
 
 # The project's own target checks, each seen to fail on a bad input
 run targets-selftest    make --no-print-directory targets-selftest
+
+wait $SCAN_PID
+collect scan-sim-fct_port
 
 # ============================================================================
 # Summary

@@ -53,5 +53,45 @@ halfway through its first pass) and was stopped. The misses stay open in the
 pending list, and the register files' clock buffer is to be a BUFx12 in the
 next run of the flow.
 
-Not run here: the incremental route with only the changed nets' guides, and
-sign-off's own extraction, whose slew figures may differ.
+Sign-off of the routed partition
+--------------------------------
+
+``signoff run signoff/fct_port.toml`` on this layout passed 23 checks (lock,
+placement, size, structure, grid, design, lvs, equiv, parasitics, corners,
+crossings, exceptions, constrained, clocks, sdc, routing, power, macros,
+coverage, bench, drc, mutants, goals) and failed six, each now a pending row.
+The following table gives its main figures.
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+setup slack, func, SS / FF      +65.0 ps / +251.6 ps
+hold slack, func, SS / FF       +20.0 ps / +6.9 ps
+hold slack, shift, SS           -28.1 ps (22 endpoints)
+clock latency / skew, SS        354 ps / 74.9 ps
+port skew                       46.4 ps
+power (workload, TT)            88.8 mW
+static drop, VDD                1.53% (limit 0.5%)
+mutants, all / control          28 of 30 / 16 of 20
+lines / branches covered        98.76% / 98.25%
+==============================  ==============================
+
+The failures were:
+
+* electrical: the eleven slew misses above;
+* slack: hold in shift at all corners, 22 paths from ``scan_en`` to SE pins
+  by up to 28 ps, since the flow's constraints gave ``scan_en`` no input
+  delay and hold repair never saw them;
+* ir: 1.53% on VDD and 1.40% on VSS at the elastic store's corner, against
+  the partition's 0.5% share;
+* gatesim: ``+test=skew_290`` fails on the synthesized netlist from two of
+  three random starts and on the final one from one, with port 2 losing words;
+* rtl: 463 of 10,243 registers' next states differ from the RTL (block decode
+  output and carry registers, syndrome head sums, key equation and Chien
+  registers), while equiv proves the final netlist equal to its synthesis;
+* record: no recorded figures yet.
+
+The last two point at the same question, a difference between how the RTL
+simulates and how it is synthesized or at state that is not reset, and are
+under diagnosis. Not run here: the incremental route with only the changed
+nets' guides.
