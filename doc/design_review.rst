@@ -319,3 +319,43 @@ and are listed among the known limitations of the specification.
        each partition.
      - ``+test=lock_loss``, which clears the store events and expects the
        lock loss to stay, and the spine and port register unit tests
+   * - DR-24
+     - After a store underflow while the client is ok, the mapper carries on
+       with the next word, which may lie in the middle of a block. A deskew
+       fault in ``+test=skew_290`` drops the client for one cycle, the
+       codeword still in the decoder then refills the emptied store, and the
+       store runs empty again. Sign-off's gate-level runs from random starts
+       hit this at two of three starts, since the start state moves the
+       traffic's phase.
+     - medium
+     - Open. Proposed: a request that finds the store empty restarts the
+       stream at a block boundary, as a rise of the client's ok does, and
+       drops the blocks in flight. The interface specification then states
+       that a replacement always precedes a block start. Not yet in the RTL,
+       since the layout of this pass is built on the present RTL.
+     - Sign-off's gate-level check fails ``+test=skew_290`` and is listed
+       as pending; the RTL bench passes only from a zero start
+   * - DR-25
+     - Lane lock's hunt compares the pattern across the present and the
+       previous word, and the previous word has no reset, so the first valid
+       word after reset or enable can find a marker in a stale or random
+       word. From a random start, two lanes of a port locked three cycles
+       after enable and lost lock later.
+     - medium
+     - Open. Proposed: a reset flag, set on the first valid word, gates the
+       hunt, so the hunt starts from the second word received. Not yet in
+       the RTL, for the reason given for DR-24.
+     - The same gate-level check; a random-start RTL run of
+       ``+test=skew_290`` (seed 5) shows it
+   * - DR-26
+     - Sign-off cannot pair 463 registers of the partition's netlist with
+       the RTL. Synthesis takes the block decoder's ``lane_insert_lane``, a
+       register without reset loaded only with constants, for a state
+       machine and recodes it one-hot, and folds the Chien stage's
+       ``read_position`` into its table lookup. The function is unchanged.
+     - medium
+     - Open. Proposed: register the three lane comparisons in place of the
+       lane number, and register the table output in place of its index.
+       Not yet in the RTL, for the reason given for DR-24.
+     - Sign-off's rtl check, listed as pending; a 400,000-cycle comparison
+       of the rewritten decoder against the present one matched

@@ -91,7 +91,18 @@ The failures were:
   registers), while equiv proves the final netlist equal to its synthesis;
 * record: no recorded figures yet.
 
-The last two point at the same question, a difference between how the RTL
-simulates and how it is synthesized or at state that is not reset, and are
-under diagnosis. Not run here: the incremental route with only the changed
+The gate-level failure was traced on the RTL from random starts: the start
+state moves the traffic's phase, and two faults then show. After a store
+underflow the stream carries on in the middle of a block (design review
+DR-24), and lane lock's hunt reads a previous word that has no reset (DR-25).
+Fixes were tried on a copy of the RTL, where all twelve runs passed from three
+random starts and from all ones, and are left for the next pass so that this
+layout stays on its own RTL. The rtl check's mismatch is not a
+functional one: Yosys took the block decoder's ``lane_insert_lane``, a 2-bit
+register without reset loaded only with constants, for a state machine and
+recoded it one-hot, and folded the Chien stage's ``read_position`` into a
+table lookup, so the check cannot pair those registers or the 257 output
+bits and carry registers behind them. A rewrite that registers the compare
+results instead matched the present decoder over 400,000 random cycles, and a
+mutant of it was caught; it is also left for the next pass. Not run here: the incremental route with only the changed
 nets' guides.
