@@ -79,7 +79,42 @@ export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/connect_supplies.tcl
 
 # ==============================================================================
-# Final report
+# Scan
+# ==============================================================================
+
+# Chain k runs through chain k of every partition, then the spine's own flops.
+# The reset synchronizers stay plain, since their first stages clear
+# asynchronously.
+export SCAN_CHAINS           = 8
+export SCAN_PARTITIONS       = u_port0 u_port1 u_port2 u_port3
+export SCAN_EXCLUDE          = u_clock_reset/u_*_reset/*
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_enable.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/scan_mode.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export FLOW_SDC_FUNC          = $(PROJECT_ROOT)/constraints/fct_top.func.sdc
+
+export HOLD_SLACK_MARGIN = 15
+
+# Read by the tree hooks; the spine itself has no register files
+export CTS_MACRO_LEVELS = 1
+
+# ==============================================================================
+# Final report and GDS
 # ==============================================================================
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# The routed partition's own GDS goes into the top's. The PLL has no GDS, and
+# the register files inside the partition are abstracts only.
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/fct_port/results/6_final.gds
+export GDS_ALLOW_EMPTY = fct_pll|fakeregfile_.*

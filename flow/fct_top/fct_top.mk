@@ -1,5 +1,5 @@
 # ==============================================================================
-# fct_top.mk : fct_top spine from synthesis to placement
+# fct_top.mk : fct_top spine from synthesis to GDS
 # ==============================================================================
 
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common/orfs.mk)
@@ -14,13 +14,18 @@ TOP_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_top.func.sdc
 TOP_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_top.shift.sdc
 TOP_SCRIPTS   = $(FLOW_ROOT)/flow/fct_top
 
-PARTITION_ODB = $(FLOW_ROOT)/build/fct_port/results/3_place.odb
+# Views come from the routed partition with its parasitics. CI places the
+# partition only, and without a routed database the placed one serves.
+PARTITION_RESULTS = $(FLOW_ROOT)/build/fct_port/results
+PARTITION_ROUTED  = $(PARTITION_RESULTS)/6_final.odb
+PARTITION_ODB     = $(if $(wildcard $(PARTITION_ROUTED)),$(PARTITION_ROUTED),$(PARTITION_RESULTS)/3_place.odb)
+PARTITION_SPEF    = $(if $(wildcard $(PARTITION_ROUTED)),$(PARTITION_RESULTS)/6_final.spef)
 
 # Standard-cell areas for the cell count; the corner does not change them
 TOP_CELL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
 
-.PHONY: fct_top_synth fct_top_partition fct_top_outline fct_top_floorplan fct_top_place fct_top_check \
-        fct_top_check_floorplan fct_top_clean
+.PHONY: fct_top_synth fct_top_partition fct_top_outline fct_top_floorplan fct_top_place fct_top_cts \
+        fct_top_grt fct_top_route fct_top_final fct_top_eco fct_top_check fct_top_check_floorplan fct_top_clean
 
 # ==============================================================================
 # Synthesis
@@ -41,10 +46,10 @@ fct_top_synth:
 # Partition views
 # ==============================================================================
 
-# The partition is placed by its own flow, which may be running at the same
+# The partition is built by its own flow, which may be running at the same
 # time in the same folder, so it is never started from here
 $(PARTITION_ODB):
-	@echo "fct_top: $@ is missing; place the partition first (make fct_port_place)" >&2
+	@echo "fct_top: $@ is missing; build the partition first (make fct_port_place or fct_port_final)" >&2
 	@exit 1
 
 # One session per corner, since a session with several corners gives every
@@ -53,10 +58,11 @@ $(TOP_PARTITION)/fct_port_%.lib: $(PARTITION_ODB) $(TOP_SCRIPTS)/partition_views
                                  $(FLOW_ROOT)/constraints/fct_port.func.sdc
 	mkdir -p $(TOP_PARTITION)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/partition_views.tcl RUN_LOG_NAME_STEM=partition_$* \
-	  VIEW_CORNER=$* VIEW_ODB=$(PARTITION_ODB) VIEW_DIR=$(TOP_PARTITION) \
+	  VIEW_CORNER=$* VIEW_ODB=$(PARTITION_ODB) VIEW_SPEF=$(PARTITION_SPEF) VIEW_DIR=$(TOP_PARTITION) \
 	  VIEW_SDC=$(FLOW_ROOT)/constraints/fct_port.func.sdc
 
-$(TOP_PARTITION)/fct_port.lef: $(TOP_PARTITION)/fct_port_slow.lib
+$(TOP_PARTITION)/fct_port.lef $(TOP_PARTITION)/fct_port_slow.latency: $(TOP_PARTITION)/fct_port_slow.lib
+$(TOP_PARTITION)/fct_port_fast.latency: $(TOP_PARTITION)/fct_port_fast.lib
 
 fct_top_partition: $(TOP_PARTITION)/fct_port.lef $(TOP_PARTITION)/fct_port_fast.lib \
                    $(TOP_PARTITION)/fct_port_typical.lib
@@ -94,6 +100,62 @@ fct_top_place: fct_top_outline
 	  CHECK_ODB=3_place.odb CHECK_SDC=$(TOP_SDC_FUNC)
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_shift \
 	  CHECK_ODB=3_place.odb CHECK_SDC=$(TOP_SDC_SHIFT)
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Each stage below starts from the database of the one before, which the
+# target before builds when it is missing
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory fct_top_place
+
+$(TOP_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory fct_top_cts
+
+$(TOP_RESULTS)/5_1_grt.odb:
+	$(MAKE) --no-print-directory fct_top_grt
+
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory fct_top_route
+
+fct_top_cts: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=4_stage_report REPORT_STAGE=4_cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=4_checks_func \
+	  CHECK_ODB=4_cts.odb CHECK_SDC=$(TOP_SDC_FUNC)
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=4_checks_shift \
+	  CHECK_ODB=4_cts.odb CHECK_SDC=$(TOP_SDC_SHIFT) CHECK_LAYOUT=0
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Global routing is judged before the detailed router starts: the flow stops
+# on overflow, and the summary gives the slack after its repair
+fct_top_grt: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=5_1_stage_report REPORT_STAGE=5_1_grt
+
+fct_top_route: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) route
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=5_checks_func \
+	  CHECK_ODB=5_route.odb CHECK_SDC=$(TOP_SDC_FUNC)
+
+# ==============================================================================
+# Fill, final report and GDS
+# ==============================================================================
+
+# The GDS merges the routed partition's own
+fct_top_final: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) finish
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=6_stage_report REPORT_STAGE=6_final
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=6_checks_func \
+	  CHECK_ODB=6_final.odb CHECK_SDC=$(TOP_SDC_FUNC)
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=6_checks_shift \
+	  CHECK_ODB=6_final.odb CHECK_SDC=$(TOP_SDC_SHIFT) CHECK_LAYOUT=0
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=6_image \
+	  IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/fct_top_final.png
 
 # ==============================================================================
 # Floorplan targets

@@ -7,8 +7,11 @@ set view_dir   $::env(VIEW_DIR)
 set sdc_source $::env(VIEW_SDC)
 
 # ==============================================================================
-# Placed partition
+# Partition
 # ==============================================================================
+
+# A routed partition comes with its extracted parasitics, a placed one without
+set spef_file [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
 
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
@@ -75,9 +78,35 @@ set stream [open $view_sdc_file w]
 puts $stream [join $view_sdc "\n"]
 close $stream
 
-read_sdc $view_sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Behind a built tree the clock is propagated, so that every arc of the model
+# carries the partition's own clock latency
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_sdc $view_sdc_file
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $view_sdc_file
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Mean register clock latency behind the clock pin, which the spine's tree
+# lines its own registers up with. The model's clock tree paths give only the
+# earliest and the latest register. Late arrivals are taken at the slow
+# corner and early ones at the fast, as the spine measures its own.
+set latency_property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+  lappend latencies [get_property $pin $latency_property]
+}
+set latencies [lsort -real $latencies]
+set mean_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set stream [open $view_dir/fct_port_$corner.latency w]
+puts $stream [format "%.1f" $mean_latency]
+close $stream
+puts [format "fct_port $corner register clock latency: %.1f ps mean, %.1f to %.1f ps" \
+  $mean_latency [lindex $latencies 0] [lindex $latencies end]]
 
 # ==============================================================================
 # Views

@@ -163,24 +163,10 @@ MACRO fct_pll
       RECT 0.000 0.000 28.000 22.000 ;
     LAYER M4 ;
       RECT 0.000 0.000 28.000 22.000 ;
+    # M5 is blocked over the pins as well: the detailed router finds no
+    # access point on a pin that sits in a gap of the obstruction
     LAYER M5 ;
-      RECT 0.000 0.600 28.000 22.000 ;
-      RECT 0.000 0.000 3.888 0.600 ;
-      RECT 4.008 0.000 5.328 0.600 ;
-      RECT 5.448 0.000 6.768 0.600 ;
-      RECT 6.888 0.000 8.208 0.600 ;
-      RECT 8.328 0.000 9.648 0.600 ;
-      RECT 9.768 0.000 11.088 0.600 ;
-      RECT 11.208 0.000 12.528 0.600 ;
-      RECT 12.648 0.000 13.968 0.600 ;
-      RECT 14.088 0.000 15.408 0.600 ;
-      RECT 15.528 0.000 16.848 0.600 ;
-      RECT 16.968 0.000 18.288 0.600 ;
-      RECT 18.408 0.000 19.728 0.600 ;
-      RECT 19.848 0.000 21.168 0.600 ;
-      RECT 21.288 0.000 22.608 0.600 ;
-      RECT 22.728 0.000 24.048 0.600 ;
-      RECT 24.168 0.000 28.000 0.600 ;
+      RECT 0.000 0.000 28.000 22.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 28.000 22.000 ;
     LAYER M7 ;

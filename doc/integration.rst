@@ -1,0 +1,724 @@
+============================
+Toucan-FCT Chip Integration
+============================
+
+1. Design
+=========
+
+Toucan-FCT is the 128GFC client transcoder of a storage-over-OTN muxponder.
+It is handed to chip integration as one hard block, ``fct_top``, built in
+ASAP7 at 1.0625 GHz (941 ps). The block holds four hardened partitions of
+``fct_port`` (``u_port0`` to ``u_port3``), one per client, around a spine that
+contains the PLL, the clock and reset generation, the APB register file and
+the tributary slot mapper. The chip carries two of these blocks for eight
+client ports. The ports and registers are specified in the Toucan-FCT
+Interface Specification, and the sizes and margins are derived in the
+Toucan-FCT Specification.
+
+Coordinates are given in um in the block's own frame, with the origin at the
+lower-left corner of its bounding box and the block in R0. They come from the
+floorplan that the floorplan script derives from the routed partition's
+abstract, and they change whenever the partition is resized.
+
+1.1 Outline
+-----------
+
+The die is a rectangle of 452.088 x 322.920 um (1.400 : 1) with a notch at
+the bottom centre for the line framer. Its outline has the eight vertices of
+the following table, and the core lies 1.08 um inside it on every edge.
+
+======  ========  ========
+Vertex  x         y
+======  ========  ========
+1       0.000     0.000
+2       158.220   0.000
+3       158.220   80.730
+4       293.868   80.730
+5       293.868   0.000
+6       452.088   0.000
+7       452.088   322.920
+8       0.000     322.920
+======  ========  ========
+
+The main sizes of the outline are given in the following table.
+
+==================================  ===================================
+Item                                Size (um)
+==================================  ===================================
+Die bounding box                    452.088 x 322.920
+Notch                               135.648 x 80.730 (0.300 W, 0.250 H)
+Spine, as wide as the notch         x 158.220 to 293.868
+Partition                           151.740 x 157.140
+Channel between stacked partitions  6.432
+Lane buffer strip on each side      6.480
+==================================  ===================================
+
+1.2 Partitions
+--------------
+
+Each partition is placed fixed at the origin of the following table. Its
+inner edge meets the spine, and its clock pin lies at the end of that edge
+nearest the die's mid-height. The partition's core is 149.580 x 154.980 um,
+and once routed it holds 61,386 cells at 45.2% utilization against a 48%
+ceiling (partition route, ``runs/partition-route.rst``).
+
+===========  ===========  ==================  ===========  ===========================
+Instance     Position     Origin (x, y)       Orientation  Client pins
+===========  ===========  ==================  ===========  ===========================
+``u_port0``  lower left   (6.480, 1.104)      R0           ``client0_*``, left edge
+``u_port1``  upper left   (6.480, 164.676)    MX           ``client1_*``, left edge
+``u_port2``  lower right  (293.868, 1.104)    MY           ``client2_*``, right edge
+``u_port3``  upper right  (293.868, 164.676)  R180         ``client3_*``, right edge
+===========  ===========  ==================  ===========  ===========================
+
+1.3 Layers
+----------
+
+The metal layers are used as in the following table. No signal pin of the
+block lies above M7.
+
+======  ===============================================  ====================================
+Layer   Partition                                        Spine and block
+======  ===============================================  ====================================
+M1      cell pins, supply rails                          cell pins, supply rails
+M2, M3  signals, M2 supply rails                         signals, M2 supply rails
+M4      signals, every pin of the partition              signals, client pins
+M5      signals, supply straps                           signals, supply straps, pins on the
+                                                         top edge and the notch
+M6      signals, supply straps as the partition's pins   signals, supply straps
+M7      not used                                         signals, straps onto the partitions'
+                                                         M6 supply pins
+M8      not used                                         VDD and VSS mesh, PLL supply pins
+M9      not used                                         VDD and VSS mesh and supply pins,
+                                                         PLL rail straps and pins
+======  ===============================================  ====================================
+
+1.4 Signal pins
+---------------
+
+The signal pins lie in the windows of the following table. Pins on the top
+edge and on the notch's top edge are 0.024 x 0.084 um on M5, two tracks
+(0.096 um) apart. Each client pin on the left and right edges is placed at the
+height of the partition pin that it drives.
+
+========================  ==========================================  =====  ===========================
+Edge                      Ports, in order                             Pins   Span (um)
+========================  ==========================================  =====  ===========================
+Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 200.112 to 202.056
+                          ``scan_mode``, ``scan_en``, ``scan_in``,
+                          ``scan_out``, from the keep-out outwards
+Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 250.032 to 257.928
+                          ``penable``, ``pwrite``, ``pready``,
+                          ``pslverr``, ``paddr``, ``pwdata``,
+                          ``prdata``, from the keep-out outwards
+Notch top, y 80.730       ``core_clk_out`` at x 226.044, then the     584    x 198.096 to 254.088
+                          framer bus outwards to both sides
+Left, x 0                 ``client0_*``                               132    y 72.432 to 115.080
+Left, x 0                 ``client1_*``                               132    y 207.840 to 250.488
+Right, x 452.088          ``client2_*``                               132    y 72.432 to 115.080
+Right, x 452.088          ``client3_*``                               132    y 207.840 to 250.488
+========================  ==========================================  =====  ===========================
+
+From the centre of the notch edge to the left lie ``frm_fs``,
+``frm_dv[1]``, ``frm_dv[0]``, ``frm_data[255]`` down to ``frm_data[0]`` and
+``frm_count[31]`` down to ``frm_count[0]``. From the centre to the right lie
+``frm_pld``, ``frm_dv[2]``, ``frm_dv[3]``, ``frm_data[256]`` up to
+``frm_data[511]``, ``frm_count[32]`` up to ``frm_count[63]`` and
+``frm_count_valid``. Bits 255 and 256 of ``frm_data`` therefore sit next to
+the centre, and the framer's pin order must follow.
+
+2. Bump map
+===========
+
+2.1 Lattice
+-----------
+
+The bump map is an assumption of this block that chip integration must
+confirm. The pads are 16 um square. Each rail's sites lie on a 40 um square
+lattice, and the VSS lattice is offset from the VDD lattice by half a pitch
+in both directions, so neighbouring VDD and VSS sites are 28.3 um apart. The
+lattice is anchored on the PLL, as section 2.2 explains, and gives the sites
+of the following table, which the floorplan script writes.
+
+==========  ==============================  =====  ===============================
+Rail        Site centres (um)               Sites  Remark
+==========  ==============================  =====  ===============================
+VDD         (16.064 + 40 i, 32.600 + 40 j)  81     sites over the notch excluded
+VSS         (36.064 + 40 i, 12.600 + 40 j)  81     sites over the notch excluded
+VDD_PLL     (216.064, 312.600)              1      takes one site of the VDD lattice
+VSS_PLL     (236.064, 292.600)              1      takes one site of the VSS lattice
+==========  ==============================  =====  ===============================
+
+A site is counted when its centre lies inside the notched outline. Four
+pads beside the notch, two VDD pads at x 296.064 and two VSS pads at
+x 156.064, reach past the outline, and only their part over the core feeds
+the block.
+
+A second block on the same chip must fall on the same lattice. It must
+therefore be placed in R0, at an offset from the first that is a whole number
+of pitches (40 um) in x and in y. A mirrored block would put its VDD sites on
+neither lattice. If the chip's lattice differs, its pitch, pad size and strap
+positions are entered in the floorplan settings and the floorplan is built
+again.
+
+2.2 PLL pads
+------------
+
+A PLL of 28 x 22 um under a 40 um lattice can lie under at most one site of
+a rail. The PLL is therefore centred between one VDD site and its VSS
+neighbour below and to the right, and those two sites carry ``VDD_PLL`` and
+``VSS_PLL``. Their positions are given in the following table.
+
+==========  ====================  ==========================================
+Item        Centre (um)           Extent (um)
+==========  ====================  ==========================================
+PLL         (226.064, 302.600)    (212.064, 291.600) to (240.064, 313.600)
+VDD_PLL     (216.064, 312.600)    (208.064, 304.600) to (224.064, 320.600)
+VSS_PLL     (236.064, 292.600)    (228.064, 284.600) to (244.064, 300.600)
+Mesh hole   (226.064, 302.600)    (204.064, 283.600) to (248.064, 321.600)
+==========  ====================  ==========================================
+
+Each pad centre lies 10 um from the PLL centre in x and in y, so both pads
+fall inside the PLL's keep-out, which is also the hole in the core mesh.
+
+The PLL rail is never strapped to the core grid. No core strap enters the
+hole, which the top's floorplan check (``make fct_top_check``) verifies on M8
+and M9. The chip must bring ``VDD_PLL`` and ``VSS_PLL`` to their own two
+bumps at core voltage and must never join them to VDD or VSS on the die.
+
+2.3 Mesh and feed points
+------------------------
+
+The chip's bumps feed the block's M9 straps directly under each pad, as in
+the following table. The floorplan script writes the feed points, which are
+kept as ``signoff/fct_top.power.toml`` (``make fct_top_power_sources``) and
+included by the top's sign-off configuration, so sign-off's IR analysis feeds
+each rail at its pads and not over every top strap. CI holds the kept list to
+the floorplan's own (``make check-power-sources``).
+
+==========  ===================================  ====================================  ======
+Rail        M9 straps under a pad                Feed rows                             Points
+==========  ===================================  ====================================  ======
+VDD         three, at -5, 0 and +5 um from the   three, at -5, 0 and +5 um from the    723
+            pad centre                           pad centre
+VSS         as VDD                               as VDD                                723
+VDD_PLL     x 214.064, 218.064, 222.064          y 305.74, 307.45, 309.16              9
+VSS_PLL     x 230.064, 234.064, 238.064          y 296.68, 298.15, 299.62              9
+==========  ===================================  ====================================  ======
+
+The VDD and VSS points are the nine of each of the 81 sites of a rail less
+six, because one strap of each pad beside the notch falls outside the core.
+The PLL rails are fed where their pad overlaps the PLL's own M8 pins.
+
+The mesh below the pads is built as in the following table. The M8 straps run
+horizontally under each row of pads and the M9 straps vertically under each
+column.
+
+=====  ========  ============  =====================================================
+Layer  Width     Pitch         Placement
+=====  ========  ============  =====================================================
+M9     1.600 um  40 um a rail  three VDD and three VSS straps per pad column, VDD
+                               and VSS 20 um apart, cut out of the hole
+M8     1.600 um  40 um a rail  three straps per pad row, as M9, blocked over the
+                               hole while the grid is built
+M7     0.544 um  10.8 um       straps that drop onto the partitions' M6 pins
+M6     0.288 um  5.4 um        straps in the spine, the partitions' supply pins
+M5     0.120 um  5.4 um        straps across the rails, onto the register files'
+                               M4 pins inside the partitions
+M1/M2  0.018 um  0.54 um       rails along the rows
+=====  ========  ============  =====================================================
+
+Each PLL rail reaches its four M8 pins on its three M9 straps, each 1.600 um
+wide, over the macro. Those straps are the block's ``VDD_PLL`` and
+``VSS_PLL`` pins.
+
+2.4 Static IR budget
+--------------------
+
+The static IR drop from pad to cell is divided between the levels as in the
+following table. The partition's drop has been measured and exceeds its share
+at the elastic store's corner. The top's has not been measured yet.
+
+=================  =========  ======  ==============================================
+Rail               Partition  Top     Measured
+=================  =========  ======  ==============================================
+VDD, VSS           0.5%       2.5%    partition 1.53% on VDD and 1.40% on VSS, top
+                                      to be filled from the routed top
+VDD_PLL, VSS_PLL   none       2%      to be filled from the routed top
+=================  =========  ======  ==============================================
+
+The partition figures come from sign-off of the routed partition
+(``runs/partition-route.rst``), which also gives 88.8 mW for one partition
+under the workload at TT.
+
+The macro power used for IR is 2.5 mW for each 128x64 register file, 1.5 mW
+for each 64x64 register file and 6 mW for the PLL, all estimates.
+
+3. Clocks
+=========
+
+3.1 Clocks and pins
+-------------------
+
+The clocks of the block are listed in the following table.
+
+================  ========  ===========================  ================================
+Clock             Period    Pin (x, y)                   Use
+================  ========  ===========================  ================================
+``ref_clk``       6.4 ns    top edge (202.044, 322.920)  PLL reference, divider register
+``core_clk``      941 ps    PLL ``clk_out``              data path, mapper, core copies
+                            (226.092, 291.600)
+``pclk``          10 ns     top edge (250.044, 322.920)  APB register file
+``test_clk``      10 ns     top edge (201.948, 322.920)  every domain in shift
+``core_clk_out``  941 ps    notch (226.044, 80.730)      output to the framer and the
+                                                         gearboxes
+================  ========  ===========================  ================================
+
+The PLL multiplies ``ref_clk`` by 34/5 to 1062.5 MHz. ``pclk`` and
+``ref_clk`` are asynchronous to ``core_clk`` and to each other, and every
+crossing between them is inside the block.
+
+3.2 Core clock and core_clk_out
+-------------------------------
+
+The core clock root is the clock mux ``u_clock_reset/u_core_mux``, fixed at
+(226.044, 161.460) in the centre of the spine, midway between the four
+partition clock pins. Those pins lie on the partitions' inner edges at
+x 158.220 and 293.868 and at y 156.828 (lower pair) and 166.092 (upper pair),
+so each is 67.8 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
+lies 130.1 um straight above the root, and ``core_clk_out`` leaves the root
+for the notch's top edge 80.7 um straight below it.
+
+``core_clk_out`` carries the same clock as the root. The chip distributes it
+to the framer and the PMA gearboxes and must balance their trees to this
+block's mean register arrival, because every port budget of section 4 counts
+from that arrival. A framer or gearbox register clocked earlier or later than
+that arrival takes the difference from one side of the budget.
+
+No data is timed against ``core_clk_out``. The SDC declares it as a
+generated clock of the root on its port, and its zero output delay only keeps
+the timer from reporting the port as unconstrained.
+
+3.3 Shift mode
+--------------
+
+In shift, ``scan_mode`` selects ``test_clk`` in the spine's three clock muxes
+for the core, reference and APB domains, and ``core_clk_out`` then carries
+``test_clk``. In scan mode the core reset follows ``core_rst_n`` alone and
+ignores PLL lock. ``scan_mode`` and ``scan_en`` must be held at 0 in
+functional operation.
+
+3.4 Clock figures
+-----------------
+
+The clock figures that chip integration needs are given in the following
+table. The partition's figures come from sign-off of the routed partition
+(``runs/partition-route.rst``). The top's clock tree is not routed yet.
+
+===============================================  ===================================================
+Figure                                           Value
+===============================================  ===================================================
+``core_clk_out`` pin to mean register arrival    to be filled from the routed top, SS and FF
+PLL ``clk_out`` to the mean register arrival     to be filled from the routed top, SS and FF
+PLL ``clk_out`` to the ``core_clk_out`` pin      to be filled from the routed top, SS and FF
+Skew of the port registers about the mean        to be filled from the routed top
+``ref_clk`` transition at the PLL pin            at most 25 ps, to be filled from the routed top
+Partition clock pin to mean register arrival     354 ps at SS, 209 ps at FF
+Register clock skew inside a partition           74.9 ps at SS
+Skew of a partition's port registers             46.4 ps about their mean arrival
+===============================================  ===================================================
+
+4. Port budgets
+===============
+
+4.1 Top level
+-------------
+
+The top's port budgets are given in the following table. They count from the
+mean clock arrival at the block's registers, and every minimum delay is 0 ps.
+Each input is taken as driven by a BUFx2_ASAP7_75t_R and each output as
+loaded with 4 fF, with a transition limit of 150 ps and a fanout limit of 32.
+A weaker driver or a larger load moves the budgets and must be agreed with
+the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Mode
+   * - ``client<p>_data``, ``client<p>_valid``
+     - core
+     - 470 ps
+     - none
+     - func, shift
+   * - ``frm_fs``, ``frm_pld``
+     - core
+     - 380 ps
+     - none
+     - func, shift
+   * - ``frm_data``, ``frm_dv``, ``frm_count``, ``frm_count_valid``
+     - core
+     - none
+     - 380 ps
+     - func, shift
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - pclk
+     - 5.0 ns
+     - none
+     - func, shift
+   * - ``prdata``, ``pready``, ``pslverr``
+     - pclk
+     - none
+     - 5.0 ns
+     - func, shift
+   * - ``scan_in``
+     - core
+     - 300 ps
+     - none
+     - func
+   * - ``scan_out``
+     - core
+     - none
+     - 300 ps
+     - func
+   * - ``scan_en``, ``scan_in``
+     - test
+     - 2.0 ns
+     - none
+     - shift
+   * - ``scan_out``
+     - test
+     - none
+     - 2.0 ns
+     - shift
+
+In shift every budget counts from ``test_clk``, since the spine's clock
+muxes put it on every domain. ``core_rst_n`` and
+``presetn`` assert asynchronously and are released by the spine's reset
+synchronizers. They carry no budget, only a bound of 941 ps that keeps their
+wires short, and no hold check.
+
+4.2 Partition
+-------------
+
+The partition's budgets of the following table are the same for all four
+instances and are handed off with the views. They are estimates at SS with
+the 5% late derate, from the flow's wire estimate, and are to be closed flat
+with extracted parasitics of both levels. With these budgets the routed
+partition's worst setup slack is +65.0 ps at SS (sign-off of the routed
+partition, ``runs/partition-route.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 11 11 10 32
+
+   * - Partition ports
+     - Input
+     - Output
+     - Mode
+     - Basis
+   * - ``lane_data``, ``lane_valid``
+     - 500 ps
+     - none
+     - func, shift
+     - 470 + 31 ps
+   * - ``odu_fs``, ``odu_req``, ``cfg_*``, ``core_rst_n``
+     - 300 ps
+     - none
+     - func, shift
+     - 274 ps
+   * - ``scan_in``
+     - 300 ps
+     - none
+     - func
+     - 274 ps
+   * - ``odu_data``, ``odu_valid``, ``odu_count``, ``sts_*``
+     - none
+     - 300 ps
+     - func, shift
+     - 236 ps
+   * - ``scan_out``
+     - none
+     - 300 ps
+     - func
+     - 236 ps
+   * - ``scan_en``
+     - 2.0 ns
+     - none
+     - shift
+     - spine buffer tree
+   * - ``scan_in``
+     - 6.0 ns
+     - none
+     - shift
+     - 5.0 + 1.0 ns
+   * - ``scan_out``
+     - none
+     - 4.0 ns
+     - shift
+     - 1.0 ns of wire
+
+The lane budget is the top's 470 ps and one BUFx4 in the lane buffer strip
+(31 ps), rounded up to 500 ps, which leaves 411 ps inside the partition, so
+the lane registers sit at the pins. For a spine input, a spine register up to
+250 um away gives 109 ps of clock to output and 152 ps of repeated wire, 274
+ps with the derate. For a spine output the same wire, 23 ps of setup and 50
+ps that the wire load adds to the launching register give 236 ps. Both spine
+budgets are rounded up to 300 ps and leave 611 ps (65% of the period) inside
+the partition.
+
+In shift, ``scan_in`` is launched by the lockup latch ahead of the partition,
+which opens on the falling edge (5.0 ns), plus up to 1.0 ns of latch and
+spine wire. ``scan_out`` allows up to 1.0 ns of spine wire into the next
+lockup latch. ``scan_en`` reaches all four partitions through a buffer tree
+in the spine and is given 2.0 ns.
+
+4.3 Constraint files
+--------------------
+
+Each level has one SDC per mode (``func`` and ``shift``). The port delays are
+written through the procedure ``at_mean_arrival`` of the sign-off
+installation, which counts them from the mean register arrival once the clock
+tree is built. A team that reads these SDCs without that installation must
+give the same reference by its own means.
+
+5. PLL
+======
+
+5.1 Placement and keep-out
+--------------------------
+
+The PLL (cell ``fct_pll``, instance ``u_pll``) is a black box of 28 x 22 um,
+placed fixed in R0 at the top centre of the spine with its signal pins on its
+south edge. Its keep-out is given in the following table.
+
+===============================  ===================================================
+Item                             Value
+===============================  ===================================================
+Macro                            (212.064, 291.600) to (240.064, 313.600)
+Keep-out, free of cells          8 um on every side, (204.064, 283.600) to
+                                 (248.064, 321.600), 44 x 38 um
+Rows                             removed from the keep-out, so no cell or tap lands
+                                 in it
+Routing blockage                 M1 to M7 over the whole macro, the signal pins
+                                 included
+Core supply                      no VDD or VSS strap in the keep-out
+===============================  ===================================================
+
+5.2 Pins
+--------
+
+The pins of the PLL are listed in the following table. The signal pins are
+0.024 x 0.480 um on M5 along the south edge, 1.44 um apart, in the order
+``ref_clk``, ``ref_div[0:3]``, ``fb_div[0:1]``, ``clk_out``,
+``fb_div[2:7]``, ``lock``. Offsets are from the macro's lower-left corner.
+
+=============  ====  =====  ===================  =====================================
+Pin            Dir   Layer  x offset (um)        Timing and load
+=============  ====  =====  ===================  =====================================
+``ref_clk``    in    M5     3.936                1.20 fF, transition at most 25 ps
+``ref_div``    in    M5     5.376 to 9.696       0.60 fF, 150 ps setup and 40 ps hold
+                                                 to the rising ``ref_clk``
+``fb_div``     in    M5     11.136 to 22.656     as ``ref_div``
+``clk_out``    out   M5     14.016               60 fF at most, ``core_clk`` source
+``lock``       out   M5     24.096               20 fF at most, asynchronous
+``VDD_PLL``    pwr   M8     four 1.6 um straps   at core voltage
+``VSS_PLL``    gnd   M8     four 1.6 um straps   alternating with ``VDD_PLL``
+=============  ====  =====  ===================  =====================================
+
+The divider configuration is held in a ``ref_clk``-domain register and is
+loaded every bit at once on a synchronized apply strobe, so that the PLL
+samples it with its 150 ps setup and 40 ps hold. ``lock`` is synchronized
+into the ``core_clk`` and ``pclk`` domains.
+
+The ``ref_clk`` route runs from the top-edge pin at x 202.044, 2 um outside
+the keep-out, down its west side to the PLL's south edge, and must be
+rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
+holds as well. The transition reached is to be filled from the routed top.
+
+5.3 Supply
+----------
+
+The PLL has its own ``VDD_PLL`` and ``VSS_PLL`` at core voltage, fed from the
+two pads of section 2.2 and never strapped to the core grid. Its Liberty
+views give the whole draw as leakage, so that it reaches static IR analysis,
+with the values of the following table.
+
+======  =======  ==========
+Corner  Voltage  PLL power
+======  =======  ==========
+SS      0.63 V   5.4 mW
+TT      0.70 V   6.0 mW
+FF      0.77 V   6.6 mW
+======  =======  ==========
+
+At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
+pad to pin on each rail. The drop on the PLL rails is checked by the
+project's own script from sign-off's voltage map (``make targets-fct_top``),
+which has not been run, since the top is not routed yet.
+
+6. Hand-off views
+=================
+
+The views handed to chip integration are listed in the following table, with
+the make target that builds each and its state. ``make signoff`` builds both
+levels from a clean checkout to GDS, runs sign-off on each and then the
+project's own checks of section 6.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 28
+
+   * - View
+     - Content
+     - Target
+     - State
+   * - GDS
+     - ``fct_top`` with the four partitions merged
+     - ``make fct_top_final``
+     - not built, the top is not routed
+   * - GDS of ``fct_port``
+     - the routed partition, merged into the top's
+     - ``make fct_port_final``
+     - built (partition route, ``runs/partition-route.rst``)
+   * - LEF abstract of ``fct_top``
+     - outline, pins, M1 to M7 blocked, supply pins on M9
+     - none yet
+     - not built
+   * - LEF abstract of ``fct_port``
+     - outline, pins, M1 to M6 blocked over the whole footprint
+     - ``make fct_top_partition``
+     - built from the routed partition
+   * - Liberty of ``fct_port``, slow, typical and fast
+     - port timing of the partition, with its clock latency in every arc
+     - ``make fct_top_partition``
+     - built from the routed partition with its extracted parasitics
+   * - Liberty of ``fct_top``, slow, typical and fast
+     - port timing of the block
+     - none yet
+     - not built
+   * - Synthesized netlists
+     - ``fct_port`` and ``fct_top``
+     - ``make fct_port_synth``, ``make fct_top_synth``
+     - built
+   * - Routed netlists
+     - both levels, with scan stitched
+     - ``make fct_port_final``, ``make fct_top_final``
+     - built for ``fct_port`` only
+   * - SPEF
+     - both levels
+     - ``make fct_port_final``, ``make fct_top_final``
+     - built for ``fct_port`` only
+   * - SDC, ``func`` and ``shift``
+     - both levels, ``constraints/``
+     - none, kept as source
+     - written, partition budgets included
+   * - PLL views
+     - ``views/pll/fct_pll.lef``, ``fct_pll_ss.lib``, ``fct_pll_tt.lib``,
+       ``fct_pll_ff.lib``, the simulation model ``fct_pll_model.sv`` and the
+       black-box stub ``rtl/fct_pll.sv``
+     - none, kept as source
+     - written
+
+The partition's LEF and Liberty views are written by
+``flow/fct_top/partition_views.tcl`` into ``build/fct_top/partition/`` from
+the routed partition and its SPEF, with the clock propagated. Each Liberty
+view is written in a session that loads one corner only, because a session
+with several corners gives every view the slow corner's clock to output. It
+is written from the partition's functional SDC without a driving cell on the
+clock port, which would otherwise be counted into every arc, and without case
+analysis, so that one view serves both modes.
+
+Every figure that rests on an abstract, on placement parasitics or on the
+typical-only register file model is an estimate. These are the following:
+
+* every timing figure of the top before it is routed (placed run of the top,
+  ``runs/top-placement.rst``),
+* the PLL views, which are written from the PLL's requirements and not from
+  its design,
+* every path through a register file, whose typical view is used at all
+  corners with a 10% derate.
+
+6.1 Checks beside sign-off
+--------------------------
+
+The project's own checks have the targets of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Target
+     - Check
+     - State
+   * - ``make scan-sim-fct_port``, ``make scan-sim-fct_top``
+     - scan shift through every chain of a level's latest database
+     - passed on the routed partition and the placed top
+       (``runs/scan-and-reset.rst``)
+   * - ``make reset-sim``
+     - four-state simulation of the top, no unknown output after reset
+     - passed (``runs/scan-and-reset.rst``)
+   * - ``make flat-timing``
+     - timing across both levels with the routed netlists and SPEF
+     - not run, the top is not routed
+   * - ``make clock-report``
+     - clock arrival at the port registers of both levels
+     - not run, the top is not routed
+   * - ``make targets-fct_port``, ``make targets-fct_top``
+     - utilization, SLVT share, output latency, channel widths and the PLL
+       rails' drop
+     - partition utilization 45.2% (``runs/partition-route.rst``), the
+       rest not run
+
+7. Scan
+=======
+
+Scan is full, with eight chains that shift at 100 MHz on ``test_clk``. Every
+flip-flop except those of the reset synchronizers is an SDFH scan flop. The
+register files are not scanned and the registers at their pins are. The pins
+lie on the top edge left of the PLL, ``scan_in[0]`` to ``scan_in[7]`` at
+x 201.564 down to 200.892 and ``scan_out[0]`` to ``scan_out[7]`` at x 200.796
+down to 200.124, beside ``scan_en`` (201.660) and ``scan_mode`` (201.756). In
+shift ``scan_mode`` is held at 1 and ``scan_en`` is 1 while the chains shift,
+with the tester's budgets of section 4.1.
+
+Chain k enters at ``scan_in[k]`` and passes through the segments of the
+following table in order before it leaves at ``scan_out[k]`` through a BUFx4
+at the pin.
+
+=====  ===========================  =====================
+Order  Segment                      Lockup ahead of it
+=====  ===========================  =====================
+1      chain k of ``u_port0``       none
+2      chain k of ``u_port1``       on ``core_clk``
+3      chain k of ``u_port2``       on ``core_clk``
+4      chain k of ``u_port3``       on ``core_clk``
+5      spine flops on ``pclk``      on ``core_clk``
+6      spine flops on ``ref_clk``   on ``pclk``
+7      spine flops on ``core_clk``  on ``ref_clk``
+=====  ===========================  =====================
+
+Each lockup is a negative-level latch (DLLx1 as stitched), transparent while
+its clock is low, on the clock of the segment ahead of it. In shift all of
+these clocks carry ``test_clk``. A chain of odd length returns its data
+inverted, because every SDFH stage inverts and the lockups add no cycle. Each
+partition chain holds 1,270 or 1,271 flops and the spine's segment 571 to 575,
+so the chains are 5,651 to 5,659 flops long (scan shift simulation on the
+placed top, ``runs/scan-and-reset.rst``). The exact length of each chain is
+taken from the routed top's stitch report.
+
+The partition's chains are stitched by location after global placement
+(``flow/common/scan_stitch.tcl``). After the clock tree they are regrouped so
+that the flops of one clock leaf follow each other, which saves hold cells on
+the scan inputs (``flow/common/scan_reorder.tcl``). The spine's segment is
+stitched by location as well and grouped by clock domain. The top's stitch
+(``flow/fct_top/scan_stitch.tcl``) then moves the core segment to the end of
+each chain, because ``scan_out`` is budgeted against ``core_clk`` in
+functional mode. It also moves each partition's lockup from the partition
+output to the far end of the repeaters on that net, beside the scan input that
+it drives, so that the long wire between two partitions lies in the
+whole-cycle path ahead of the latch rather than in its half cycle.
