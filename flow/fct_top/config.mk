@@ -112,7 +112,7 @@ export CTS_MACRO_LEVELS = 1
 # Final report and GDS
 # ==============================================================================
 
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report_pre.tcl
 
 # The routed partition's own GDS goes into the top's. The PLL has no GDS, and
 # the register files inside the partition are abstracts only.

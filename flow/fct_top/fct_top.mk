@@ -140,13 +140,14 @@ fct_top_grt: $(TOP_RESULTS)/4_cts.odb
 fct_top_route: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) route
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=5_checks_func \
-	  CHECK_ODB=5_route.odb CHECK_SDC=$(TOP_SDC_FUNC)
+	  CHECK_ODB=5_route.odb CHECK_SDC=$(TOP_SDC_FUNC) CHECK_LAYOUT=0
 
 # ==============================================================================
 # Fill, final report and GDS
 # ==============================================================================
 
-# The GDS merges the routed partition's own
+# Fill cells join their supplies in the final report, so the layout checks
+# come after it. The GDS merges the routed partition's own.
 fct_top_final: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) finish
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=6_stage_report REPORT_STAGE=6_final
