@@ -359,3 +359,14 @@ and are listed among the known limitations of the specification.
        Not yet in the RTL, for the reason given for DR-24.
      - Sign-off's rtl check, listed as pending; a 400,000-cycle comparison
        of the rewritten decoder against the present one matched
+   * - DR-27
+     - The partitions' assertions are disabled by their synchronous reset,
+       which is itself unknown until the spine's reset synchronizers clear
+       it. From a random start the deskew's assertion on its full flag
+       (``fct_deskew.sv``, line 472) fires in the first nanoseconds, which
+       stops every gate-level run of the top.
+     - medium
+     - Open. Proposed: disable the assertions until the reset has been seen
+       asserted once, through a flag that the bench or a reset-seen register
+       provides. The RTL's function is not affected.
+     - Sign-off's gate-level check of the top, listed as pending

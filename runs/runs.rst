@@ -164,10 +164,20 @@ global and detailed routing.
      - 0
      - 0
      - 9,319 routed, 45.2%
+   * - full run on the routed partition's views
+     - fct_top
+     - GDS
+     - +1.5
+     - 0
+     - 13 misses (flow report)
+     - 0
+     - 0
+     - 30,966 cells
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
 ``port-sizing.rst`` (both partition placements and the choice of N),
 ``store-steering.rst`` (the first bench runs), ``skew-phase.rst`` (the skew
 runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
-``partition-clock-tree.rst`` and ``partition-route.rst``.
+``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst`` and
+``scan-and-reset.rst``.

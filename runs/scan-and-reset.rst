@@ -18,23 +18,23 @@ the expected length is four times the partition's chain plus the top's own
 segment.
 
 The following table gives the results on the routed partition (``6_final``,
-run of commit ea6d064) and on the placed top with the placed partition.
+run of commit ea6d064) and on the routed top with it (commit 87f8245).
 
 =====  ================  ==========  ===========  ==========  ======
 Chain  Partition length  Polarity    Top length   Polarity    Result
 =====  ================  ==========  ===========  ==========  ======
-0      1270              direct      5651         inverting   pass
-1      1271              inverting   5657         inverting   pass
-2      1270              direct      5655         inverting   pass
-3      1271              inverting   5658         direct      pass
+0      1270              direct      5652         direct      pass
+1      1271              inverting   5659         inverting   pass
+2      1270              direct      5653         inverting   pass
+3      1271              inverting   5657         inverting   pass
 4      1271              inverting   5656         direct      pass
-5      1270              direct      5654         direct      pass
-6      1271              inverting   5657         inverting   pass
+5      1270              direct      5652         direct      pass
+6      1271              inverting   5659         inverting   pass
 7      1271              inverting   5659         inverting   pass
 =====  ================  ==========  ===========  ==========  ======
 
-The partition run takes about two minutes, nearly all of it the Verilator
-build. With ``SCAN_BREAK=3`` the SI pin of element 636 of chain 3 is tied low
+The partition run takes about two minutes and the top about seven, nearly
+all of it the Verilator build. With ``SCAN_BREAK=3`` the SI pin of element 636 of chain 3 is tied low
 in a copy of the netlist, and chain 3 then failed with 144 of 256 bits wrong
 while the other seven passed; the top failed the same way with chain 5
 broken. Expected lengths one off, a missing report and a report newer than

@@ -98,6 +98,24 @@ modes  = ["func"]
 reason = "outside resets, asserted asynchronously and released through the spine's reset synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "the same resets in shift, where every domain's synchronizer runs on the test clock"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_pll_ctrl.fb_div", "u_pll_ctrl.ref_div"]
+modes  = ["shift"]
+reason = "in shift the divider register shifts on the test clock while the PLL samples it on the reference clock; the PLL's output clocks nothing while the test clock is selected, and a functional reset reloads the divider and waits for lock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_pll.lock"]
+modes  = ["func"]
+reason = "PLL lock holds the core domain in reset until it is asserted, through the core reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_pll/lock"]
 reason = "PLL lock is asynchronous; it gates the core reset and is read in the APB domain"
@@ -114,7 +132,8 @@ reason = "acknowledge toggles and core ready back into the APB domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.committed_port", "u_apb_regs.committed_calendar", "u_apb_regs.core_groups"]
+from   = ["u_apb_regs.committed_calendar", "u_apb_regs.core_groups", "u_apb_regs.g_port_commit[*].value"]
+modes  = ["func"]
 reason = "committed copies and the group mask, held from the request toggle until its acknowledgement, loaded by the core on the synchronized toggle"
 
 [[crossing]]
@@ -129,7 +148,7 @@ reason = "snapshot command and per-bit event clear, held with the status request
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core_config.snapshot", "u_core_config.applied_port", "u_core_config.applied_calendar", "u_pll_ctrl.fb_div", "u_pll_ctrl.ref_div"]
+from   = ["u_core_config.g_snapshot[*].value", "u_core_config.g_port[*].value", "u_core_config.applied_calendar", "u_pll_ctrl.fb_div", "u_pll_ctrl.ref_div"]
 reason = "snapshot and applied copies read by the APB domain only after the acknowledgement, while they are held"
 
 # ============================================================================
@@ -141,6 +160,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the project's odb script after placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["frm_count[14]", "frm_count[15]", "frm_count[30]", "frm_count[31]", "frm_count[46]", "frm_count[47]", "frm_count[62]", "frm_count[63]"]
+reason = "each port's per-frame data count fits 14 bits of its 16-bit field on the framer interface; the top two bits are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[18]", "pwdata[22]", "pwdata[26]", "pwdata[30]"]
+reason = "APB accesses are word aligned, and bit 2 of each calendar nibble above the port fields is reserved, so no register reads these bits"
 
 [[allow]]
 what   = "latch"
