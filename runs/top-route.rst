@@ -43,3 +43,9 @@ The top's own cells are 30,966, 13.2% of them SLVT, and every partition's
 stream reaches the framer pins through three register stages
 (``make targets-fct_top``). The lower and upper partitions are 6.432 um
 apart and 6.480 um from the die edge.
+
+The reference clock reaches the PLL's ``ref_clk`` pin with a transition of
+11.2 ps rising and 12.7 ps falling at SS, on sign-off's SS extraction of the
+routed top (OpenSTA, ``get_property slew_max_rise`` and ``slew_max_fall`` on
+``u_pll/ref_clk``), against the 25 ps limit that the PLL's Liberty also
+holds. Sign-off's electrical check passes that pin at every corner.
