@@ -49,3 +49,9 @@ The reference clock reaches the PLL's ``ref_clk`` pin with a transition of
 routed top (OpenSTA, ``get_property slew_max_rise`` and ``slew_max_fall`` on
 ``u_pll/ref_clk``), against the 25 ps limit that the PLL's Liberty also
 holds. Sign-off's electrical check passes that pin at every corner.
+
+Sign-off's IR check, fed at the bump sites of ``signoff/fct_top.power.toml``,
+found 4.17% on VDD at ``u_port0`` and 3.42% on VSS at ``u_port3`` against
+2.5%. The PLL's own rails passed; from sign-off's voltage files,
+``scripts/pll_rail_drop.py`` reads 6.38 mV (0.91%) on ``VDD_PLL`` and
+6.04 mV (0.86%) on ``VSS_PLL`` against 2%.

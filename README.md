@@ -31,8 +31,8 @@ latest measured figure, with the run that gave it (records in `runs/`).
 | SLVT share | <= 32% each level | fct_port 22.7%, fct_top 13.2% (routed, `make targets-*`) | partition-route, top-route |
 | Partition cells | about 25,000 (estimate) | 54,050 synthesized, 61,386 routed at N = 12 | port-sizing, partition-route |
 | Top cells | about 13,000 (estimate) | 30,966 routed (4 x 61,386 in the partitions) | top-route |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 1.53% VDD, 1.40% VSS (open); fct_top in its sign-off run | partition-route |
-| Static IR, PLL rails | 2% | from sign-off's voltage map by `make targets-fct_top`, once the top's IR check has run | top-route |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 1.53% VDD, 1.40% VSS; fct_top 4.17% VDD, 3.42% VSS, fed from the bump sites (both open) | partition-route |
+| Static IR, PLL rails | 2% | VDD_PLL 0.91%, VSS_PLL 0.86% (`scripts/pll_rail_drop.py` on sign-off's voltage map) | top-route |
 | Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (sign-off extraction); sign-off's electrical check passes the pin | top-route |
 | Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`make targets-fct_top`, routed top) | top-route |
 | Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | partition-route |
@@ -95,7 +95,8 @@ committed files.
   stopped; the next run is to build them as BUFx12.
 - `scan_en` has no input delay in the flow's constraints, so shift hold on
   its paths was not repaired; the top's tree leaves exceed the clock slew
-  limit; IR on the partition grid needs more straps.
+  limit; IR needs more straps on the partition grid and a denser M8/M9
+  mesh over the partitions at the top.
 - The lockup latches are added after synthesis, so equivalence and the RTL
   check see 24 rewired partition scan inputs; they are to move into the RTL.
 - The partition is about twice its cell estimate (61,386 routed cells against
