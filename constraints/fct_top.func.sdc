@@ -87,12 +87,14 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks pclk]
 
 # Only the scan chains pass from the reference domain to the core, through a
 # lockup latch at the end of the reference segment. They shift on test_clk,
-# so in this mode the transfer keeps a bound alone.
-
-# Reference to core: settles within one core period
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
-# Reference to core: no hold check across the crossing
-set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+# so in this mode the transfer keeps a bound alone. The synthesized netlist
+# has no chains yet, so the bound applies once the lockup latches exist.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # Reference to core: settles within one core period
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+  # Reference to core: no hold check across the crossing
+  set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+}
 
 # PLL lock is asynchronous: it is synchronized in the APB domain and released
 # into the core domain through the core reset synchronizer.
