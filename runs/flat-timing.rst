@@ -29,4 +29,9 @@ into the mapper, that sign-off reports on the top. Across each partition's
 edge the worst flat setup slack into and out of the instances is -0.6 to
 +172 ps at SS, and the worst hold +12 to +43 ps at FF.
 
+In the shift mode the flat run gives setup +158 ps at SS and +468 ps at FF,
+and hold -5 ps at SS and -11 ps at FF (TNS -60 and -371 ps), the same spine
+paths across the apply crossing that sign-off's top run reports in shift
+(-4.9 ps at SS, -10.7 ps at FF).
+
 Not run here: the flat run on sign-off's own per-corner extraction.
