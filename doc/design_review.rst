@@ -226,8 +226,9 @@ following table. Their fixes are built into the design.
 =========================
 
 The faults of the following table were found while the RTL was built and
-first run in the top-level testbench. Five are closed, and two remain open
-and are listed among the known limitations of the specification.
+run in the top-level testbench and at gate level. Eight are closed. DR-19
+and DR-20 remain open and are listed among the known limitations of the
+specification, and DR-26 remains open.
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +329,15 @@ and are listed among the known limitations of the specification.
        hit this at two of three starts, since the start state moves the
        traffic's phase.
      - medium
-     - Open. Proposed: a request that finds the store empty restarts the
-       stream at a block boundary, as a rise of the client's ok does, and
-       drops the blocks in flight. The interface specification then states
-       that a replacement always precedes a block start. Not yet in the RTL,
-       since the layout of this pass is built on the present RTL.
-     - Sign-off's gate-level check fails ``+test=skew_290`` and is listed
-       as pending; the RTL bench passes only from a zero start
+     - A request that finds the store empty restarts the stream at a block
+       boundary, as a rise of the client's ok does, and drops the blocks in
+       flight. The first client word after a replacement word always begins
+       a block.
+     - ``+test=skew_290`` in RTL simulation from random starts (seeds 1 to
+       12) and from all ones, whose scoreboard requires a block start after
+       every replacement quarter. With the restart removed, seeds 1, 3 and 5
+       fail on port 2. Sign-off's gate-level check passes every run on the
+       synthesized netlist
    * - DR-25
      - Lane lock's hunt compares the pattern across the present and the
        previous word, and the previous word has no reset, so the first valid
@@ -342,11 +345,13 @@ and are listed among the known limitations of the specification.
        word. From a random start, two lanes of a port locked three cycles
        after enable and lost lock later.
      - medium
-     - Open. Proposed: a reset flag, set on the first valid word, gates the
-       hunt, so the hunt starts from the second word received. Not yet in
-       the RTL, for the reason given for DR-24.
-     - The same gate-level check; a random-start RTL run of
-       ``+test=skew_290`` (seed 5) shows it
+     - A flag, cleared by reset and set by the first valid word, gates the
+       hunt, so the hunt starts with the second word received after reset
+       or enable.
+     - ``+test=skew_290`` in RTL simulation from random starts (seeds 1 to
+       12) and from all ones. With the flag removed, seed 5 reports a lane
+       lock loss on port 2. Sign-off's gate-level check passes every run on
+       the synthesized netlist
    * - DR-26
      - Sign-off cannot pair 463 registers of the partition's netlist with
        the RTL. Synthesis takes the block decoder's ``lane_insert_lane``, a
@@ -354,11 +359,15 @@ and are listed among the known limitations of the specification.
        machine and recodes it one-hot, and folds the Chien stage's
        ``read_position`` into its table lookup. The function is unchanged.
      - medium
-     - Open. Proposed: register the three lane comparisons in place of the
-       lane number, and register the table output in place of its index.
-       Not yet in the RTL, for the reason given for DR-24.
+     - Open. The block decoder now registers the three lane comparisons in
+       place of the lane number, which clears its 456 points but one, and
+       the Chien stage registers the table output in place of its index.
+       The check still fails on the new synthesis with 507 of 10,194
+       registers differing, because the Chien list entries that feed the
+       table, the corrector's beat count and the mapper's step counter are
+       not paired.
      - Sign-off's rtl check, listed as pending; a 400,000-cycle comparison
-       of the rewritten decoder against the present one matched
+       of the rewritten decoder against the previous one matched
    * - DR-27
      - The partitions' assertions are disabled by their synchronous reset,
        which is itself unknown until the spine's reset synchronizers clear
@@ -366,7 +375,9 @@ and are listed among the known limitations of the specification.
        (``fct_deskew.sv``, line 472) fires in the first nanoseconds, which
        stops every gate-level run of the top.
      - medium
-     - Open. Proposed: disable the assertions until the reset has been seen
-       asserted once, through a flag that the bench or a reset-seen register
-       provides. The RTL's function is not affected.
-     - Sign-off's gate-level check of the top, listed as pending
+     - Each module with assertions disables them until its reset has been
+       seen low once, through a register with an initial value of 0 that the
+       reset sets. The RTL's function is not affected.
+     - All twelve runs of the top-level testbench in RTL simulation from
+       three random starts and from all ones. Before the fix an assertion of
+       the deskew or of the port registers fired at 1 ns from every start

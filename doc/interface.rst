@@ -267,7 +267,9 @@ protocol without ``pstrb`` or ``pprot``.
 -------------
 
 A lane that is not locked hunts for the first 32 bits of its marker AM_k with
-an exact match at all 32 bit offsets. At the position where the next marker
+an exact match at all 32 bit offsets. The match spans the present and the
+previous word, so the hunt starts with the second valid word received after a
+reset or an enable. At the position where the next marker
 is due, K x 1,320 bits after the last, the full 64-bit AM_k is compared. The
 marker is good when at most 3 bits differ and bad otherwise. The lane locks
 after ``lock_good`` good markers in a row, counting the hunt hit, and a value
@@ -689,6 +691,11 @@ The store holds the 257b block stream packed into 128-bit words, least
 significant bit first, so word bit 0 is the earliest. The stream restarts at a
 block boundary whenever ``sts_client_ok`` rises, so the first word written
 after the rise begins with bit 0 of a block.
+
+A request that finds the store empty while the client is ok (event [2])
+restarts the stream in the same way, and the rest of the block being packed
+and the queued blocks are dropped. The first client word after a replacement word
+therefore always begins with bit 0 of a block.
 
 A block completes two store words, or three when it starts at the last bit
 of a word, which is one block in 128 after each restart. A block is taken

@@ -403,7 +403,7 @@ module fct_block_decode
   logic [3:0]       lane_control;
   logic [3:0]       lane_deleted;
   logic             lane_insert;
-  logic [1:0]       lane_insert_lane;
+  logic [3:1]       lane_fill_first;
   logic             lane_valid;
   logic             lane_gated_clk;
 
@@ -436,7 +436,9 @@ module fct_block_decode
     lane_control     <= hold_control;
     lane_deleted     <= hold_carried | (group_found ? group_upper : 4'd0);
     lane_insert      <= insert_found;
-    lane_insert_lane <= insert_lane;
+    for (int j = 1; j < 4; j++) begin
+      lane_fill_first[j] <= insert_found & (2'(j) > insert_lane);
+    end
   end
 
   // Each group is four words, two store words, which the data count adds
@@ -465,7 +467,7 @@ module fct_block_decode
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       lane_kept[j] = lane_valid & !lane_deleted[j];
-      if (lane_insert & (2'(j) > lane_insert_lane)) begin
+      if ((j > 0) && lane_fill_first[j]) begin
         first_value[j]    = FILL_VALUE;
         first_control[j]  = 1'b1;
         second_value[j]   = lane_value[j];
@@ -614,10 +616,19 @@ module fct_block_decode
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Blocks leave the extraction at most every other cycle, which leaves room
   // for the second block of an insertion
-  assert property (@(posedge clk) disable iff (!rst_n) !(word_valid && block_deliver));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(word_valid && block_deliver));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    !(lane_valid && lane_insert && (carry_valid != 4'd0)));
 
 endmodule

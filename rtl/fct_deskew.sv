@@ -452,28 +452,37 @@ module fct_deskew
     // Checks
     // ------------------------------------------------------------------------
 
+    // The checks start once the reset has been seen low, since the state
+    // before it is whatever power-up left (design review DR-27)
+    logic checks_on = 1'b0;
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // a write never lands on an entry that has not been read
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(write_high && lane_marked[lane]) || (8'(write_entry - read_entry) < 8'd128));
 
     // one marker at most between the read point and the write point
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(store && lane_marker[lane] && reading) || !marker_pending);
 
     // the registered read condition follows the queue and marker state
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       ready == ((queue_count != 3'd0) && !(marker_head && !marker_confirmed)));
 
     // the read valid register follows reading and the lane read conditions
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       rd_valid == (reading && (&lane_ready)));
 
     // the full flag follows the unread count
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       full == (unread == CAPACITY));
 
     // the SRAM output moves to the queue before the next read replaces it
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(sram_rd_en && sram_out_full) || move || clear);
 
   end

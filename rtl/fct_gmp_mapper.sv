@@ -34,6 +34,8 @@ module fct_gmp_mapper
 
   localparam logic [COUNT_WIDTH-1:0] COUNT_MAX = '1;
 
+  logic restart;
+
   // ==========================================================================
   // Block queue
   // ==========================================================================
@@ -83,7 +85,7 @@ module fct_gmp_mapper
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n | !client_ok) begin
+    if (!rst_n | restart) begin
       queue_valid      <= 2'b00;
       queue_write_slot <= 1'b0;
       queue_read_slot  <= 1'b0;
@@ -171,7 +173,7 @@ module fct_gmp_mapper
                       | (current_valid & (current_step == 2'd2));
 
   always_ff @(posedge clk) begin
-    if (!rst_n | !client_ok) begin
+    if (!rst_n | restart) begin
       current_valid <= 1'b0;
       current_step  <= 2'd0;
       bit_offset    <= 7'd0;
@@ -197,13 +199,13 @@ module fct_gmp_mapper
 
   fct_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (pack_write | !rst_n | !client_ok),
+    .enable      (pack_write | !rst_n | restart),
     .test_enable (scan_en),
     .gated_clk   (pending_gated_clk)
   );
 
   always_ff @(posedge pending_gated_clk) begin
-    if (!rst_n | !client_ok | (current_step == 2'd2)) begin
+    if (!rst_n | restart | (current_step == 2'd2)) begin
       pending <= '0;
     end else begin
       pending <= chunk_placed[2*WORD_BITS-1:WORD_BITS];
@@ -226,6 +228,7 @@ module fct_gmp_mapper
   logic [WORD_BITS-1:0] store_data;
   logic                 read_gated_clk;
   logic [2:0]           answer;
+  logic                 empty_request;
 
   // Pin registers of the store
   fct_clock_gate u_write_gate (
@@ -264,7 +267,13 @@ module fct_gmp_mapper
   // Requests are taken one cycle after the port samples them. A read and a
   // write in the same cycle never meet on one entry, because the store is
   // then neither empty nor full.
-  assign read = request & client_ok & stored_any;
+  assign read          = request & client_ok & stored_any;
+  assign empty_request = request & client_ok & !stored_any;
+
+  // A request that finds the store empty restarts the stream at a block
+  // boundary, as a rise of client_ok does. The replacement word it answers
+  // is then followed by the first bit of a block, never by the rest of one.
+  assign restart = !client_ok | empty_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,7 +286,7 @@ module fct_gmp_mapper
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n | !client_ok) begin
+    if (!rst_n | restart) begin
       write_enable  <= 1'b0;
       write_pointer <= 6'd0;
       read_pointer  <= 6'd0;
@@ -301,7 +310,7 @@ module fct_gmp_mapper
       read_enable  <= read;
       read_address <= read_pointer;
       answer       <= {answer[1:0], read};
-      underflow    <= request & client_ok & !stored_any;
+      underflow    <= empty_request;
       overflow     <= block_drop | queue_drop;
     end
   end
@@ -411,7 +420,16 @@ module fct_gmp_mapper
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    !(write_enable && read_enable && (write_address == read_address)));
 
 endmodule

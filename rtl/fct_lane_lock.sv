@@ -39,6 +39,7 @@ module fct_lane_lock
   logic [31:0] word_data;
   logic        word_valid;
   logic [31:0] prev_data;
+  logic        prev_valid;
   logic        word_clk;
   logic [63:0] window;
 
@@ -56,6 +57,16 @@ module fct_lane_lock
 
   always_ff @(posedge word_clk) begin
     prev_data <= word_data;
+  end
+
+  // prev_data has no reset, so the hunt waits until it holds a word of the
+  // stream received since the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prev_valid <= 1'b0;
+    end else if (word_valid) begin
+      prev_valid <= 1'b1;
+    end
   end
 
   assign window = {word_data, prev_data};
@@ -83,7 +94,7 @@ module fct_lane_lock
     end
   end
 
-  assign hunt_hit = |hunt_hits;
+  assign hunt_hit = prev_valid && (|hunt_hits);
 
   // ==========================================================================
   // Lock state

@@ -155,8 +155,17 @@ module fct_port_regs
   assign sts_cw_corrected      = count[1];
   assign sts_symbols_corrected = count[2];
 
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Codewords end at least 44 cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n) !(done && apply));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(done && apply));
 
   // ==========================================================================
   // Sticky events

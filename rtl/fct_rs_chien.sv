@@ -580,7 +580,7 @@ module fct_rs_chien
   logic [STAGES-1:0][5:0] stage_beat;
   logic [STAGES-1:0][3:0] stage_index;
   gf_t               read_base;
-  logic [3:0]        read_position;
+  gf_t               offset_power;
   logic              middle_clk;
   logic              advance_clk;
 
@@ -632,7 +632,7 @@ module fct_rs_chien
     stage_beat[0]  <= forney_beat[forney_slot];
     stage_index[0] <= forney_index[forney_slot];
     read_base      <= forney_base[forney_slot];
-    read_position  <= forney_position[forney_slot];
+    offset_power   <= OFFSET_POWER[10*forney_position[forney_slot] +: 10];
     for (int i = 1; i < STAGES; i++) begin
       stage_bank[i]  <= stage_bank[i-1];
       stage_slot[i]  <= stage_slot[i-1];
@@ -677,10 +677,7 @@ module fct_rs_chien
   gf_t [7:0] result;
 
   // Stage 0
-  gf_t offset_power;
   gf_t x_mid;
-
-  assign offset_power = OFFSET_POWER[10*read_position +: 10];
 
   // Stage inputs and mid-stage results
   gf_t x1, w1, w_mid1, v_mid1;
@@ -693,9 +690,9 @@ module fct_rs_chien
   assign y1 = gf_frobenius(x1, 1);
   assign y2 = gf_frobenius(x2, 1);
 
-  // Written as always @* because Icarus makes an always_comb sensitive to
-  // the locals of the field functions. Every caller shares them, so two
-  // such blocks would retrigger each other without end.
+  // Written as always @*: Icarus made the always_comb form of this block
+  // sensitive to the field functions' own variables, and several such
+  // blocks then retriggered each other without end.
   always @* begin
     left[0]   = phase ? x_mid : read_base;
     right[0]  = phase ? omega_6 : offset_power;
@@ -775,12 +772,21 @@ module fct_rs_chien
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A new locator may only arrive in the last cycle of the previous search
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(lambda_valid && running && (cycle != CYCLE_BITS'(CYCLES - 1))));
 
   // The Forney pipeline is done with a root list before the search refills it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !((write_q != '0) && (bank_q == forney_bank) && search_done[forney_bank]));
 
 endmodule

@@ -390,23 +390,32 @@ module fct_rs_correct (
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A magnitude must arrive before its beat reaches the mask stage
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(err_valid && valid_p[1] && (bank_p[1] == err_bank)) || (err_beat > beat_p[1]));
 
   // Every listed error of a correctable codeword has its magnitude in time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(clear_list && !uncorrectable_p2)
     || ($countones(error_present[clear_bank]) == int'(codeword_count[clear_bank])));
 
   // The lists of the other codeword in flight are never overwritten
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(err_valid && error_present[err_bank][err_slot]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(status_valid && status_ready[status_bank]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(in_write && full));
 
 endmodule

@@ -200,9 +200,18 @@ module fct_rs_decoder #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !accept || ((in_first == (input_beat == 6'd0)) && (in_last == (input_beat == 6'd43))));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !buffer_overflow);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !buffer_overflow);
 
 endmodule

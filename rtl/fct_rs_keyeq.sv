@@ -144,9 +144,9 @@ module fct_rs_keyeq
   gf_t [TERMS-1:0] product;
   gf_t             sum;
 
-  // Written as always @* because Icarus makes an always_comb sensitive to
-  // the locals of the field functions. Every caller shares them, so two
-  // such blocks would retrigger each other without end.
+  // Written as always @*: Icarus made the always_comb form of this block
+  // sensitive to the field functions' own variables, and several such
+  // blocks then retriggered each other without end.
   always @* begin
     for (int i = 0; i < TERMS; i++) begin
       product[i] = gf_mul(locator[i], use_scale ? scale : window[i]);
@@ -235,7 +235,16 @@ module fct_rs_keyeq
   // Checks
   // ==========================================================================
 
+  // The checks start once the reset has been seen low, since the state
+  // before it is whatever power-up left (design review DR-27)
+  logic checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A syndrome set arrives at most every 44 cycles, the solver needs 35
-  assert property (@(posedge clk) disable iff (!rst_n) !(syn_valid && active));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(syn_valid && active));
 
 endmodule

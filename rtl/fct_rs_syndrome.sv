@@ -49,9 +49,9 @@ module fct_rs_syndrome
     localparam gf_t ROOT   = gf_alpha_pow(i);
     localparam gf_t SQUARE = gf_alpha_pow(2 * i);
 
-    // Written as always @* because Icarus makes an always_comb sensitive to
-    // the locals of the field functions. Every caller shares them, so two
-    // such blocks would retrigger each other without end.
+    // Written as always @*: Icarus made the always_comb form of this block
+    // sensitive to the field functions' own variables, and several such
+    // blocks then retriggered each other without end.
     always @* begin
       if (HEAD % 2 == 1) begin
         head_sum[i] = sym_data[9:0];
