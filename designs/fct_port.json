@@ -47,6 +47,7 @@
       "rtl/fct_core_config.sv",
       "rtl/fct_stream_pipe.sv",
       "rtl/fct_ts_mapper.sv",
+      "rtl/fct_scan_lockup.sv",
       "rtl/fct_top.sv",
       "tb/fct_tb_if.sv",
       "tb/fct_tb_pkg.sv",

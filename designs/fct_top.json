@@ -30,6 +30,7 @@
     "rtl/fct_core_config.sv",
     "rtl/fct_stream_pipe.sv",
     "rtl/fct_ts_mapper.sv",
+    "rtl/fct_scan_lockup.sv",
     "rtl/fct_top.sv"
   ],
   "inc": [],

@@ -702,8 +702,11 @@ Order  Segment                      Lockup ahead of it
 7      spine flops on ``core_clk``  on ``ref_clk``
 =====  ===========================  =====================
 
-Each lockup is a negative-level latch (DLLx1 as stitched), transparent while
-its clock is low, on the clock of the segment ahead of it. In shift all of
+Each lockup is a negative-level latch (DLLx1), transparent while its clock is
+low, on the clock of the segment ahead of it. The four lockups behind the
+partitions are in the RTL (``fct_scan_lockup``, instances
+``g_lockup[p].u_lockup``, one latch per chain), and the two on each chain
+between the spine's clock domains are added by the stitch. In shift all of
 these clocks carry ``test_clk``. A chain of odd length returns its data
 inverted, because every SDFH stage inverts and the lockups add no cycle. Each
 partition chain holds 1,270 or 1,271 flops and the spine's segment 571 to 575,
@@ -718,7 +721,8 @@ the scan inputs (``flow/common/scan_reorder.tcl``). The spine's segment is
 stitched by location as well and grouped by clock domain. The top's stitch
 (``flow/fct_top/scan_stitch.tcl``) then moves the core segment to the end of
 each chain, because ``scan_out`` is budgeted against ``core_clk`` in
-functional mode. It also moves each partition's lockup from the partition
-output to the far end of the repeaters on that net, beside the scan input that
-it drives, so that the long wire between two partitions lies in the
-whole-cycle path ahead of the latch rather than in its half cycle.
+functional mode. It also finds each partition's lockup on the net from the
+partition's ``scan_out[k]`` and moves it to the far end of the repeaters on
+that net, beside the scan input that it drives, so that the long wire between
+two partitions lies in the whole-cycle path ahead of the latch rather than in
+its half cycle.

@@ -226,6 +226,10 @@ the previous or next marker of another lane. At K = 13 the bound is 8,580
 bits (306 ns), above every skew that the tests apply, so test spacings are at
 least 13 codewords.
 
+The hunt matches the marker across the present and the previous lane word,
+so it starts with the second valid word received after a reset or an enable,
+and a word left over from before cannot give a hit.
+
 Lane lock does not tag the marker found by its hunt, and the deskew pairs only
 markers of a lane that was locked before they arrived. The first marker paired
 is thus the one after lock, and alignment takes about ``lock_good`` + 1
@@ -303,7 +307,10 @@ about 992 words per frame, so one word per frame already steers about
 
 A block completes two store words, or three for one block in 128, and is
 taken only when the fill, with the write and the read already registered at
-the store's pins, leaves room for all of them. The mapper queues two blocks
+the store's pins, leaves room for all of them. A request that finds the store
+empty while the client is ok restarts the stream at a block boundary, as the
+client's start does, so the replacement word it receives is never followed by
+the rest of a block. The mapper queues two blocks
 besides the one it packs, which covers the extra block of an insertion
 arriving between two regular blocks.
 
@@ -497,8 +504,9 @@ Toucan-FCT Interface Specification, section 8.
 Scan is full, with eight chains. Chain k enters at ``scan_in[k]`` on the top
 edge, passes through chain k of ``u_port0``, ``u_port1``, ``u_port2`` and
 ``u_port3`` in turn, then through a segment of the top, and leaves at
-``scan_out[k]``. A lockup latch is placed at each partition boundary on the
-chain, because the partitions and the spine have separate clock trees. The
+``scan_out[k]``. Each partition's chain output is followed by a lockup latch
+on ``core_clk``, because the partitions and the spine have separate clock
+trees. These latches are part of the RTL (``fct_scan_lockup``). The
 flow's scan insertion does not work on ASAP7, so flip-flops are swapped to
 scan flops and stitched by the project's own odb script after placement. The
 chain lengths are balanced within each level once the first synthesis gives
@@ -843,6 +851,9 @@ Run                        Content
 ``+test=steering``         fill deletion on a port with few slots, three-bit marker
                            errors on one lane, exact data count at a full store
 =========================  ===========================================================
+
+The assertions in the RTL are disabled until their reset has been asserted
+once, so the random power-up state of a gate-level run cannot fire them.
 
 Unit tests are kept under ``tests/unit/rs``, ``tests/unit/front``,
 ``tests/unit/back`` and ``tests/unit/top``. Each level runs ``signoff`` in

@@ -193,15 +193,25 @@ module fct_top
   logic [3:0][31:0]              sts_cw_uncorrectable;
   logic [3:0][31:0]              sts_symbols_corrected;
   logic [3:0][6:0]               sts_store_fill;
+  logic [3:0][7:0]               partition_scan_out;
   logic [4:0][7:0]               scan_chain;
 
   assign lane_data  = {client3_data, client2_data, client1_data, client0_data};
   assign lane_valid = {client3_valid, client2_valid, client1_valid, client0_valid};
 
-  // Chain k runs through chain k of every partition; the spine segment and
-  // the lockup latches are stitched after placement
+  // Chain k runs through chain k of every partition, each followed by its
+  // lockup latch. The spine's own segment is stitched after placement,
+  // between the last lockup and scan_out.
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_lockup
+    fct_scan_lockup u_lockup (
+      .clk      (core_clk),
+      .scan_in  (partition_scan_out[p]),
+      .scan_out (scan_chain[p+1])
+    );
+  end
 
   // Held in reset until the core has reloaded every group, so lanes are
   // ignored and no port runs on a configuration it was not given
@@ -233,7 +243,7 @@ module fct_top
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
     .scan_in               (scan_chain[0]),
-    .scan_out              (scan_chain[1])
+    .scan_out              (partition_scan_out[0])
   );
 
   fct_port u_port1 (
@@ -264,7 +274,7 @@ module fct_top
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
     .scan_in               (scan_chain[1]),
-    .scan_out              (scan_chain[2])
+    .scan_out              (partition_scan_out[1])
   );
 
   fct_port u_port2 (
@@ -295,7 +305,7 @@ module fct_top
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
     .scan_in               (scan_chain[2]),
-    .scan_out              (scan_chain[3])
+    .scan_out              (partition_scan_out[2])
   );
 
   fct_port u_port3 (
@@ -326,7 +336,7 @@ module fct_top
     .scan_en               (scan_en),
     .scan_mode             (scan_mode),
     .scan_in               (scan_chain[3]),
-    .scan_out              (scan_chain[4])
+    .scan_out              (partition_scan_out[3])
   );
 
   // Status of each port, snapshot as one vector

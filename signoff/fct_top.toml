@@ -173,5 +173,5 @@ reason = "APB accesses are word aligned, and bit 2 of each calendar nibble above
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains at each partition boundary and clock domain change, transparent while their clock is low"
+names  = ["g_lockup[*].u_lockup.scan_out", "scan_lockup_*_domain_*"]
+reason = "scan lockup latches, transparent while their clock is low, behind each partition's chains (fct_scan_lockup in the RTL) and between the spine's clock domains (added by the stitch)"

@@ -71,21 +71,28 @@ proc stitch_release {bterm} {
   }
 }
 
-# A negative-level latch between driver and its net, clocked from clock_net
-proc stitch_lockup {name driver clock_net} {
-  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-  set latch [odb::dbInst_create $::stitch_block $master $name]
+# The lockup latch that a partition's scan output reaches through repeaters.
+# Timing-driven placement buffers that net and may resize the latch (DLLx2).
+proc stitch_partition_lockup {driver} {
   set net [$driver getNet]
-  set inner [stitch_net "${name}_d"]
-  $driver disconnect
-  $driver connect $inner
-  [$latch findITerm D] connect $inner
-  [$latch findITerm Q] connect $net
-  [$latch findITerm CLK] connect $clock_net
-  set box [$driver getBBox]
-  $latch setLocation [$box xMin] [$box yMin]
-  $latch setPlacementStatus PLACED
-  return $latch
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  error "no lockup latch behind [[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 
 # A negative-level latch loading net; returns the net it drives
@@ -237,7 +244,7 @@ if {[llength $stitch_partitions] == 0} {
 }
 
 # ==============================================================================
-# Top: chain k through each partition, lockups between, then the top's segment
+# Top: chain k through each partition and its lockup, then the top's segment
 # ==============================================================================
 
 if {[llength $stitch_partitions] > 0} {
@@ -264,10 +271,13 @@ if {[llength $stitch_partitions] > 0} {
     set lockups 0
     set count 0
 
-    # Partition boundaries
+    # Partition boundaries, each closed by a lockup latch of the RTL
     foreach partition $stitch_partitions {
       set driver [[$stitch_block findInst $partition] findITerm "scan_out\[$chain\]"]
-      set latch [stitch_lockup "scan_lockup_${chain}_$partition" $driver $core_net]
+      set latch [stitch_partition_lockup $driver]
+      if {[[$latch findITerm CLK] getNet] ne $core_net} {
+        error "lockup [$latch getName] is not on the partitions' clock"
+      }
       incr lockups
     }
 

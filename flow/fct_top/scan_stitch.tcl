@@ -108,9 +108,9 @@ utl::info FLW 905 "Scan chains turned to end on their core segments."
 
 # A lockup passes data half a cycle after its clock falls, so the long wire
 # between two partitions belongs ahead of it, where the path has a whole
-# cycle. The stitch puts each lockup at the partition output, in front of the
-# repeaters that placement gave the old partition-to-partition net, so the
-# lockup moves to the far end of those repeaters, beside the scan input that
+# cycle. Placement leaves each lockup somewhere along that wire, with
+# repeaters on either side, so the repeaters behind it are joined to those
+# ahead of it and the lockup moves to the far end, beside the scan input that
 # it drives.
 proc net_load {net} {
   foreach iterm [$net getITerms] {
@@ -123,25 +123,27 @@ proc net_load {net} {
 
 foreach partition $::stitch_partitions {
   for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set lockup [$segment_block findInst "scan_lockup_${chain}_$partition"]
-    set inner_net [[$lockup findITerm D] getNet]
-    set chain_net [[$lockup findITerm Q] getNet]
     set driver [[$segment_block findInst $partition] findITerm "scan_out\[$chain\]"]
+    set lockup [stitch_partition_lockup $driver]
+    set ahead_net [[$lockup findITerm D] getNet]
+    set behind_net [[$lockup findITerm Q] getNet]
+
+    # Repeaters behind the lockup joined to those ahead of it
+    [$lockup findITerm D] disconnect
+    [$lockup findITerm Q] disconnect
+    foreach iterm [$behind_net getITerms] {
+      $iterm disconnect
+      $iterm connect $ahead_net
+    }
+    odb::dbNet_destroy $behind_net
 
     # Last net of the repeaters, and the scan input at its end
-    set last_net $chain_net
+    set last_net $ahead_net
     set load [net_load $last_net]
     while {[string match BUF* [[[$load getInst] getMaster] getName]]} {
       set last_net [[[$load getInst] findITerm Y] getNet]
       set load [net_load $last_net]
     }
-
-    # Partition output straight onto the repeaters
-    [$lockup findITerm D] disconnect
-    [$lockup findITerm Q] disconnect
-    $driver disconnect
-    $driver connect $chain_net
-    odb::dbNet_destroy $inner_net
 
     # Lockup between the last repeater and the scan input
     set outer_net [odb::dbNet_create $segment_block "scan_lockup_${chain}_${partition}_q"]

@@ -25,6 +25,7 @@ RTL="$ROOT/rtl/fct_pkg.sv
      $ROOT/rtl/fct_core_config.sv
      $ROOT/rtl/fct_stream_pipe.sv
      $ROOT/rtl/fct_ts_mapper.sv
+     $ROOT/rtl/fct_scan_lockup.sv
      $ROOT/rtl/fct_top.sv
      $ROOT/views/pll/fct_pll_model.sv
      $ROOT/tests/unit/top/fct_port_stub.sv"
