@@ -11,9 +11,13 @@ set cts_block [ord::get_db_block]
 # Each register file gets a buffer of its own, fed from the tree a level above
 # the leaf that clocks its neighbours, halfway between the two. Its 25 fF clock
 # pins then stay off the leaf nets, which would otherwise clock it 60 ps after
-# its neighbours and make its 50 ps hold time worse.
+# its neighbours and make its 50 ps hold time worse. The buffer is the tree's
+# own size: a BUFx4 left the two 25 fF pins at 188 ps of slew at SS.
 set cts_macro_levels  $::env(CTS_MACRO_LEVELS)
-set cts_macro_buffer  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set cts_macro_buffer  [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+if {$cts_macro_buffer eq "NULL"} {
+  error "no cell $::env(CTS_MACRO_BUFFER) for the register files' clock buffers"
+}
 
 proc cts_is_register_pin {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -141,8 +145,12 @@ if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FUNC)
 
-# Scan enable stays free in the flow, so that shift paths get hold repair
+# Scan enable stays free in the flow, so that shift paths get hold repair.
+# The functional constraints give it no arrival, so it gets the shift mode's
+# earliest one, from the mean register arrival; its latest stays unset, since
+# the shift mode's budget is longer than the functional period.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival $::env(FLOW_SCAN_EN_CLOCK)] -min 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 report_clock_skew

@@ -16,7 +16,8 @@ export DESIGN_NICKNAME = fct_port
 
 # Spine units stay out of the partition's read
 TOP_ONLY_UNITS = fct_top fct_clock_reset fct_clock_mux fct_reset_sync fct_pll \
-                 fct_pll_ctrl fct_apb_regs fct_core_config fct_stream_pipe fct_ts_mapper
+                 fct_pll_ctrl fct_apb_regs fct_core_config fct_stream_pipe fct_ts_mapper \
+                 fct_scan_lockup
 
 PORT_PACKAGES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv))
 PORT_UNITS    = $(filter-out $(PORT_PACKAGES) $(foreach unit,$(TOP_ONLY_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv), \
@@ -98,8 +99,13 @@ export FLOW_SDC_FUNC          = $(PROJECT_ROOT)/constraints/fct_port.func.sdc
 # Flat timing reads hold inside a partition a few ps worse than alone
 export HOLD_SLACK_MARGIN = 15
 
-# Register files take their clock this many tree levels above their leaf
+# Register files take their clock this many tree levels above their leaf,
+# through a buffer of the tree's size
 export CTS_MACRO_LEVELS = 1
+export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+
+# Scan enable's earliest arrival in the flow counts from this clock
+export FLOW_SCAN_EN_CLOCK = core_clk
 
 # ==============================================================================
 # Routing
