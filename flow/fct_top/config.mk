@@ -99,14 +99,35 @@ export PRE_RESIZE_TCL        = $(TOP_FLOW_DIR)/scan_mode.tcl
 
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# With the partitions and the notch as obstructions, the tree builder moved
+# its branch points onto the channel between the partitions, and left leaf
+# buffers up to 75 um from the spine's registers (110 ps of clock slew at
+# TT). With obstruction handling off, legalization moved no clock buffer by
+# more than 1 um. CTS_ARGS replaces the flow's own flags, which are repeated.
+export CTS_CLUSTER_SIZE     = 10
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                              -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                              -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export FLOW_SDC_FUNC          = $(PROJECT_ROOT)/constraints/fct_top.func.sdc
 
 export HOLD_SLACK_MARGIN = 15
 
+# Global-route estimates read long nets in the APB register file 11% under
+# their extracted slew, so repair aims 20% under the limit
+export SLEW_MARGIN = 20
+
 # Read by the tree hooks; the spine itself has no register files
 export CTS_MACRO_LEVELS = 1
+export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+
+# Scan enable's earliest arrival in the flow counts from this clock, which
+# the test clock follows in shift
+export FLOW_SCAN_EN_CLOCK = core_clk
 
 # ==============================================================================
 # Final report and GDS

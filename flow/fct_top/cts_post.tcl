@@ -11,6 +11,58 @@ lassign [$root_mux getLocation] root_x root_y
 set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
 # ==============================================================================
+# Distant registers on a clock net
+# ==============================================================================
+
+# The tree builder leaves a few registers far from the rest of their net (the
+# APB reset synchronizers 100 um from their buffer, at 59 ps of clock slew at
+# TT). Registers over 30 um from their driver get a clock buffer of their own
+# at their centre.
+set far_distance [expr {30 * $dbu}]
+set far_index    0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [$driver getLocation] driver_x driver_y
+
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"
+        || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_far_$far_index]
+  set far_net [odb::dbNet_create $block clock_far_$far_index]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr far_index
+}
+utl::info FLW 916 "$far_index clock buffers added for distant registers."
+
+# ==============================================================================
 # Forwarded clock from the root
 # ==============================================================================
 
@@ -96,6 +148,72 @@ estimate_parasitics -placement
 insert_buffer -net [get_nets [$root_net getName]] -load_pins $partition_pins -buffer_cell $clock_buffer \
   -location $root_location -buffer_name partition_clock_driver -net_name partition_core_clk
 
+# The left and right pairs of clock pins lie 130 um apart, so each pair gets
+# a buffer of its own beside it
+foreach side {left right} {
+  set pair {}
+  set sum_y 0.0
+  foreach pin $partition_pins {
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    if {($side eq "left") == ($x < [lindex $root_location 0])} {
+      lappend pair $pin
+      set pair_x $x
+      set sum_y [expr {$sum_y + double([$box yMin]) / $dbu}]
+    }
+  }
+  set inward [expr {$side eq "left" ? 2.0 : -2.0}]
+  insert_buffer -net [get_nets -of_objects [lindex $pair 0]] -load_pins $pair -buffer_cell $clock_buffer \
+    -location [list [expr {$pair_x + $inward}] [expr {$sum_y / [llength $pair]}]] \
+    -buffer_name partition_clock_$side -net_name partition_core_clk_$side
+}
+
+# The scan lockups that drive a partition's scan inputs are clocked by a
+# buffer of their own on that partition's clock pin net. On their spine leaf
+# they opened 35 ps after the mean register, and the half cycle into the
+# partition missed setup by 20 ps. From the pin net the half cycle is kept
+# whole, and hold at the scan inputs still reads over 300 ps at SS and FF.
+set lockup_groups [dict create]
+foreach name $::cts_partition_pins {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [string match DLL* [[$inst getMaster] getName]]} {
+        dict lappend lockup_groups $name $inst
+      }
+    }
+  }
+}
+
+set partition_lockups {}
+dict for {target lockups} $lockup_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $lockups {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] lockup_clock_$target]
+  set lockup_net [odb::dbNet_create $block lockup_clock_$target]
+  $lockup_net setSigType CLOCK
+  [$buffer findITerm A] connect [[[$block findInst $target] findITerm core_clk] getNet]
+  [$buffer findITerm Y] connect $lockup_net
+  $buffer setLocation [expr {$sum_x / [llength $lockups]}] [expr {$sum_y / [llength $lockups]}]
+  $buffer setPlacementStatus PLACED
+  foreach inst $lockups {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $lockup_net
+    lappend partition_lockups [$inst getName]
+  }
+}
+set spine_registers [lmap pin $spine_registers {
+  if {[get_full_name [get_cells -of_objects $pin]] in $partition_lockups} continue
+  set pin
+}]
+utl::info FLW 915 "[llength $partition_lockups] scan lockups clocked from the partition clock pins."
+
 # The branch's first buffer, from the root
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -105,7 +223,8 @@ proc net_driver {net} {
   }
   error "[$net getName] has no driver"
 }
-set branch_head [net_driver [[[$block findInst [lindex $::cts_partition_pins 0]] findITerm core_clk] getNet]]
+set side_buffer [net_driver [[[$block findInst [lindex $::cts_partition_pins 0]] findITerm core_clk] getNet]]
+set branch_head [net_driver [[$side_buffer findITerm A] getNet]]
 
 set step 0
 while 1 {
@@ -199,7 +318,7 @@ foreach {clock mux} {ref_clk u_clock_reset/u_ref_mux/u_mux pclk u_clock_reset/u_
 detailed_placement
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 source $::env(FLOW_ROOT_DIR)/flow/common/cts_post.tcl
 

@@ -166,8 +166,8 @@ def lattice(start, low, high, pitch):
 
 
 def straps(settings, plan, pll_pins):
-    bumps = settings["bumps"]
-    pitch, pad, strap = bumps["pitch"], bumps["pad"], bumps["strap_width"]
+    bumps, grid = settings["bumps"], settings["mesh"]
+    pitch, pad, strap = bumps["pitch"], bumps["pad"], grid["m9_width"]
     centre_x, centre_y = plan["pll"]["centre"]
     margin = plan["margin"]
     core_box = [margin, margin, plan["die_width"] - margin, plan["die_height"] - margin]
@@ -191,29 +191,36 @@ def straps(settings, plan, pll_pins):
                               "box": [round(x - pad / 2, 6), round(y - pad / 2, 6),
                                       round(x + pad / 2, 6), round(y + pad / 2, 6)]})
 
-    # One pdngen stripe pair per strap position under the pads, its offset the
-    # first strap's centre from the core's lower-left corner; the pair starts
-    # with whichever rail comes first
-    def pairs(power_start, ground_start, low):
+    # M9: one pdngen stripe pair per strap position under the pads, its offset
+    # the first strap's centre from the core's lower-left corner; the pair
+    # starts with whichever rail comes first
+    def pairs(power_start, ground_start, low, offsets, width):
         result = []
-        for offset in bumps["strap_offset"]:
-            power = first_above(power_start + offset, low + strap / 2, pitch)
-            ground = first_above(ground_start + offset, low + strap / 2, pitch)
+        for offset in offsets:
+            power = first_above(power_start + offset, low + width / 2, pitch)
+            ground = first_above(ground_start + offset, low + width / 2, pitch)
             first, nets = (power, ["VDD", "VSS"]) if power < ground else (ground, ["VSS", "VDD"])
             result.append({"offset": round(first - low, 6), "nets": nets})
         return result
 
+    # M8: evenly spaced, a quarter pitch off the VDD pads' centres, so that
+    # every pad, VDD or VSS, sits over the same number of its own rail's rows
+    m8_pitch, m8_width = grid["m8_pitch"], grid["m8_width"]
+    m8_vdd = first_above(vdd_origin[1] + m8_pitch / 4, core_box[1] + m8_width / 2, m8_pitch)
+    m8_vss = first_above(vdd_origin[1] + 3 * m8_pitch / 4, core_box[1] + m8_width / 2, m8_pitch)
+    m8_first, m8_nets = (m8_vdd, ["VDD", "VSS"]) if m8_vdd < m8_vss else (m8_vss, ["VSS", "VDD"])
+
     mesh = {
-        "width": strap,
-        "pitch": pitch,
-        "spacing": round(pitch / 2 - strap, 6),
-        "M9": pairs(vdd_origin[0], vss_origin[0], core_box[0]),
-        "M8": pairs(vdd_origin[1], vss_origin[1], core_box[1]),
+        "M9": {"width": strap, "pitch": pitch, "spacing": round(pitch / 2 - strap, 6),
+               "straps": pairs(vdd_origin[0], vss_origin[0], core_box[0], grid["m9_offsets"], strap)},
+        "M8": {"width": m8_width, "pitch": m8_pitch, "spacing": round(m8_pitch / 2 - m8_width, 6),
+               "offset": round(m8_first - core_box[1], 6), "nets": m8_nets},
+        "M7": {"width": grid["m7_width"], "pitch": grid["m7_pitch"], "spacing": grid["m7_spacing"]},
     }
 
     # Strap centres that fit in the core
     def columns(start):
-        return {round(x, 6) for offset in bumps["strap_offset"]
+        return {round(x, 6) for offset in grid["m9_offsets"]
                 for x in lattice(start + offset, core_box[0] + strap / 2, core_box[2] - strap / 2, pitch)}
 
     m9_columns = {"VDD": columns(vdd_origin[0]), "VSS": columns(vss_origin[0])}
@@ -225,7 +232,11 @@ def straps(settings, plan, pll_pins):
         "VSS_PLL": [round(centre_x + distance, 6) for distance in bumps["pll_straps"]],
     }
 
-    # Feed points on the M9 straps under each pad, inside the wires' reach
+    # Feed points on the M9 straps under each pad, inside the wires' reach.
+    # pdngen cuts a core strap that comes within the wide-wire spacing of the
+    # PLL keep-out, so no point is taken there.
+    reach = strap / 2 + grid["m9_spacing"]
+    clear = [hole[0] - reach, hole[1] - reach, hole[2] + reach, hole[3] + reach]
     sources = {}
     for site in sites:
         if site["net"].endswith("_PLL"):
@@ -235,12 +246,15 @@ def straps(settings, plan, pll_pins):
             low, high = max(site["box"][1], pin_low), min(site["box"][3], pin_high)
             ys = [round(low + (high - low) * share, 6) for share in (0.2, 0.5, 0.8)]
         else:
-            xs = [round(site["x"] + offset, 6) for offset in bumps["strap_offset"]
+            xs = [round(site["x"] + offset, 6) for offset in grid["m9_offsets"]
                   if round(site["x"] + offset, 6) in m9_columns[site["net"]]]
-            ys = [round(site["y"] + offset, 6) for offset in bumps["feed_rows"]]
+            # The rail's own M8 rows under the pad, where the vias are
+            rows = m8_vdd if site["net"] == "VDD" else m8_vss
+            reach_y = pad / 2 - m8_width / 2
+            ys = lattice(rows, site["y"] - reach_y, site["y"] + reach_y, m8_pitch)
         for x in xs:
             for y in ys:
-                if inside(plan["core"], x, y) and (site["net"].endswith("_PLL") or not in_box(hole, x, y)):
+                if inside(plan["core"], x, y) and (site["net"].endswith("_PLL") or not in_box(clear, x, y)):
                     sources.setdefault(site["net"], []).append(["M9", x, y])
 
     return sites, mesh, pll_straps, sources
