@@ -363,9 +363,13 @@ specification, and DR-26 remains open.
        place of the lane number, which clears its 456 points but one, and
        the Chien stage registers the table output in place of its index.
        The check still fails on the new synthesis with 507 of 10,194
-       registers differing, because the Chien list entries that feed the
-       table, the corrector's beat count and the mapper's step counter are
-       not paired.
+       registers and four register-file read enables differing. The mapper
+       writes ``read_enable`` and ``answer[0]`` from the same signal, and the
+       corrector ``read_enable_q`` and ``valid_p[1]``, so synthesis keeps one
+       flop of each pair and the check cannot pair what they feed. Proposed:
+       each read enable taken from the kept register by an assign; on a
+       scratch synthesis of that change the check proved every register and
+       macro input. Not yet in the RTL of this layout.
      - Sign-off's rtl check, listed as pending; a 400,000-cycle comparison
        of the rewritten decoder against the previous one matched
    * - DR-27

@@ -83,14 +83,15 @@ Layer   Partition                                        Spine and block
 M1      cell pins, supply rails                          cell pins, supply rails
 M2, M3  signals, M2 supply rails                         signals, M2 supply rails
 M4      signals, every pin of the partition              signals, client pins
-M5      signals, supply straps                           signals, supply straps, pins on the
-                                                         top edge and the notch
+M5      signals, supply straps, denser straps over the   signals, supply straps, pins on the
+        register files onto their M4 supply pins         top edge and the notch
 M6      signals, supply straps as the partition's pins   signals, supply straps
-M7      not used                                         signals, straps onto the partitions'
-                                                         M6 supply pins
+M7      not used                                         signals, supply straps in the spine,
+                                                         strap pairs onto the partitions' M6
+                                                         supply pins
 M8      not used                                         VDD and VSS mesh, PLL supply pins
-M9      not used                                         VDD and VSS mesh and supply pins,
-                                                         PLL rail straps and pins
+M9      not used                                         VDD and VSS straps under the pads as
+                                                         supply pins, PLL rail straps and pins
 ======  ===============================================  ====================================
 
 1.4 Signal pins
@@ -189,70 +190,121 @@ bumps at core voltage and must never join them to VDD or VSS on the die.
 2.3 Mesh and feed points
 ------------------------
 
-The chip's bumps feed the block's M9 straps directly under each pad, as in
-the following table. The floorplan script writes the feed points, which are
-kept as ``signoff/fct_top.power.toml`` (``make fct_top_power_sources``) and
-included by the top's sign-off configuration, so sign-off's IR analysis feeds
-each rail at its pads and not over every top strap. CI holds the kept list to
-the floorplan's own (``make check-power-sources``).
+The block's supply grid is built as in the following table, from the top
+layer down. Each pitch is that of one VDD and VSS pair. The M5, M7 and M9
+straps run vertically and the M6 and M8 straps horizontally.
 
-==========  ===================================  ====================================  ======
-Rail        M9 straps under a pad                Feed rows                             Points
-==========  ===================================  ====================================  ======
-VDD         three, at -5, 0 and +5 um from the   three, at -5, 0 and +5 um from the    723
-            pad centre                           pad centre
-VSS         as VDD                               as VDD                                723
-VDD_PLL     x 214.064, 218.064, 222.064          y 305.74, 307.45, 309.16              9
-VSS_PLL     x 230.064, 234.064, 238.064          y 296.68, 298.15, 299.62              9
-==========  ===================================  ====================================  ======
+==================  ========  ==========  ==================================================
+Layer               Width     Pitch       Placement
+==================  ========  ==========  ==================================================
+M9                  2.000 um  40 um       three straps under each pad column, at -6, 0 and
+                                          +6 um from the pad centres, VDD and VSS columns
+                                          20 um apart, cut out of the mesh hole
+M8                  1.400 um  5 um        evenly over the core, each rail's straps a quarter
+                                          pitch off its own pad centres, blocked over the
+                                          PLL keep-out while the grid is built
+M7, partitions      0.544 um  5.4 um      VDD and VSS straps 0.480 um apart, laid out about
+                                          each partition's centre line, onto its M6 pins
+M7, spine           0.544 um  10.8 um     as over the partitions
+M6                  0.288 um  5.4 um      straps in the spine, the partitions' supply pins
+M5                  0.120 um  5.4 um      straps across the rails at both levels
+M5, register files  0.216 um  1.08 um     over each register file of a partition, onto its
+                                          M4 pins and up to M6
+M1, M2              0.018 um  0.54 um     rails along the rows
+==================  ========  ==========  ==================================================
 
-The VDD and VSS points are the nine of each of the 81 sites of a rail less
-six, because one strap of each pad beside the notch falls outside the core.
-The PLL rails are fed where their pad overlaps the PLL's own M8 pins.
+The M7 pairs over a partition are placed from its own edge, so that every
+orientation sees the same pattern. Inside a partition a row that ends at a
+register file's halo is fed from one side only, and the register files' clock
+buffers are placed at those row ends. Each such row end therefore gets a pair
+of 0.120 um M5 straps of its own, unless a regular pair lies within 1 um of it.
 
-The mesh below the pads is built as in the following table. The M8 straps run
-horizontally under each row of pads and the M9 straps vertically under each
-column.
+The chip's bumps feed each rail where its own M8 straps cross its own M9
+straps under a pad, three by three for each pad, as in the following table.
+The floorplan script writes these points, which are kept as
+``signoff/fct_top.power.toml`` (``make fct_top_power_sources``) and included
+by the top's sign-off configuration, so sign-off's IR analysis feeds each rail
+at its pads and not over every top strap. CI holds the kept list to the
+floorplan's own (``make check-power-sources``).
 
-=====  ========  ============  =====================================================
-Layer  Width     Pitch         Placement
-=====  ========  ============  =====================================================
-M9     1.600 um  40 um a rail  three VDD and three VSS straps per pad column, VDD
-                               and VSS 20 um apart, cut out of the hole
-M8     1.600 um  40 um a rail  three straps per pad row, as M9, blocked over the
-                               hole while the grid is built
-M7     0.544 um  10.8 um       straps that drop onto the partitions' M6 pins
-M6     0.288 um  5.4 um        straps in the spine, the partitions' supply pins
-M5     0.120 um  5.4 um        straps across the rails, onto the register files'
-                               M4 pins inside the partitions
-M1/M2  0.018 um  0.54 um       rails along the rows
-=====  ========  ============  =====================================================
+==========  ==============================  ================================  ======
+Rail        Feed columns                    Feed rows                         Points
+==========  ==============================  ================================  ======
+VDD         M9 straps at -6, 0 and +6 um    VDD M8 straps at -3.75, +1.25     720
+            from the pad centre             and +6.25 um from the pad centre
+VSS         as VDD                          VSS M8 straps at -6.25, -1.25     720
+                                            and +3.75 um from the pad centre
+VDD_PLL     x 214.064, 218.064, 222.064     y 305.74, 307.45, 309.16          9
+VSS_PLL     x 230.064, 234.064, 238.064     y 296.68, 298.15, 299.62          9
+==========  ==============================  ================================  ======
 
-Each PLL rail reaches its four M8 pins on its three M9 straps, each 1.600 um
-wide, over the macro. Those straps are the block's ``VDD_PLL`` and
-``VSS_PLL`` pins.
+Each of the two core rails has 81 sites, and 78 of them give nine points. The
+three sites of each rail in the following table give six, because one of their
+M9 straps carries no point.
+
+====  ====================================  =================  ===================================
+Rail  Site centres (um)                     Strap left out     Reason
+====  ====================================  =================  ===================================
+VDD   (296.064, 32.600), (296.064, 72.600)  -6 um, x 290.064   lies over the notch, outside the
+                                                               core
+VSS   (156.064, 12.600), (156.064, 52.600)  +6 um, x 162.064   lies over the notch, outside the
+                                                               core
+VDD   (256.064, 312.600)                    -6 um, x 250.064   its edge lies at the wide-wire
+                                                               spacing (1.0 um) from the PLL
+                                                               keep-out, where the grid generator
+                                                               cuts core straps
+VSS   (196.064, 292.600)                    +6 um, x 202.064   as the VDD site beside the PLL
+====  ====================================  =================  ===================================
+
+The PLL rails are fed on their own three M9 straps, at three heights in the
+part of their pad that lies over the PLL's M8 pins. Each PLL rail reaches its
+four M8 pins on those three straps, each 2.000 um wide, over the macro. Those
+straps are the block's ``VDD_PLL`` and ``VSS_PLL`` pins.
 
 2.4 Static IR budget
 --------------------
 
 The static IR drop from pad to cell is divided between the levels as in the
-following table. The partition's drop has been measured and exceeds its share
-at the elastic store's corner. The top's has not been measured yet.
+following table, because the drops of the two levels add.
 
-=================  =========  ======  ==============================================
-Rail               Partition  Top     Measured
-=================  =========  ======  ==============================================
-VDD, VSS           0.5%       2.5%    partition 1.53% on VDD and 1.40% on VSS, top
-                                      to be filled from the routed top
-VDD_PLL, VSS_PLL   none       2%      to be filled from the routed top
-=================  =========  ======  ==============================================
+=================  =========  ====  ==============================================
+Rail               Partition  Top   Checked by
+=================  =========  ====  ==============================================
+VDD, VSS           0.5%       2.5%  sign-off at each level
+VDD_PLL, VSS_PLL   none       2%    the project's own script from sign-off's
+                                    voltage map (``make targets-fct_top``)
+=================  =========  ====  ==============================================
 
-The partition figures come from sign-off of the routed partition
-(``runs/partition-route.rst``), which also gives 88.8 mW for one partition
-under the workload at TT.
+The drops found so far are given in the following table. The partition's
+figures come from its sign-off, first on the routed partition with M5 straps
+at 5.4 um only (``runs/partition-route.rst``) and then on the routed partition
+built from commit 707a149 with the register-file straps of section 2.3 (run
+of 2026-12-21). Those straps bring the partition within its share, from about
+three times the share at the elastic store's corner. Sign-off has not yet
+analysed the top with the current mesh. The top's figures are the project's
+own analysis of the previous routed top's database with the current mesh, and
+they are estimates.
 
-The macro power used for IR is 2.5 mW for each 128x64 register file, 1.5 mW
-for each 64x64 register file and 6 mW for the PLL, all estimates.
+========  ==========  ==============  ==========  ================================
+Rail      Partition,  Partition,      Top,        Top, sign-off
+          5.4 um      register-file   project's
+          straps      straps          estimate
+          only
+========  ==========  ==============  ==========  ================================
+VDD       1.53%       0.32%           1.90%       to be filled from the routed top
+VSS       1.40%       0.33%           1.80%       to be filled from the routed top
+VDD_PLL   n/a         n/a             1.10%       to be filled from the routed top
+VSS_PLL   n/a         n/a             1.08%       to be filled from the routed top
+========  ==========  ==============  ==========  ================================
+
+Sign-off adds the 6 mW macro power set for the PLL to the 6 mW that its
+typical Liberty view already gives as leakage, so the PLL rails are analysed
+at 12 mW, twice the estimate, and their figures are pessimistic.
+
+Sign-off of the first routed partition also gives 88.8 mW for one partition
+under the workload at TT. The macro power used for IR is 2.5 mW for each 128x64
+register file, 1.5 mW for each 64x64 register file and 6 mW for the PLL, all
+estimates.
 
 3. Clocks
 =========

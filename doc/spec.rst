@@ -659,16 +659,31 @@ the top on M1 to M7. M8 and M9 carry power only.
 9. Power grid and IR drop
 =========================
 
-Each partition has M1 and M2 rails, M5 straps that also reach the SRAMs' M4
-pins, and M6 straps that are its supply pins. The top adds rails in the spine,
-M7 straps that join the partitions' M6 pins, and an M8 and M9 mesh fed from
-the chip's bumps.
+Each partition has M1 and M2 rails, M5 straps of 0.120 um across them and
+M6 straps of 0.288 um that are its supply pins, each pair of straps at a
+5.4 um pitch. Each register file draws its current through its own M4 rails,
+and with the 5.4 um straps alone the partition's drop was three times its
+share. M5 straps of 0.216 um at a 1.08 um pitch therefore cover every register
+file and join its M4 pins to M6. A row that ends at a register file's halo is
+fed from one side only, so that row end gets an M5 strap pair of its own
+unless a regular pair lies within 1 um.
+
+The top adds rails in the spine and the edge strips, the same M5 and M6
+straps, and M7 straps of 0.544 um that join the partitions' M6 pins. Over a
+partition the M7 pairs are at a 5.4 um pitch, laid out about its centre line
+so that every orientation sees the same pattern, and over the spine at
+10.8 um. M8 straps of 1.4 um run evenly over the core, one VDD and one VSS
+strap every 5 um. Three M9 straps of 2.0 um lie under each pad, at -6, 0
+and +6 um from its centre.
 
 The bump map is an assumption that chip integration must confirm. The pads are
 16 um, each rail's sites lie on a 40 um square lattice, and the VDD and VSS
 lattices are offset by half a pitch in both directions, so neighbouring VDD
-and VSS sites are 28.3 um apart. Sign-off feeds each rail at its pads, on the
-M9 straps under them, and not over all top straps.
+and VSS sites are 28.3 um apart. Each rail's M8 straps lie a quarter pitch off
+its own pad centres, so every pad lies over three of them. Sign-off feeds each
+rail where its own M8 straps cross its own M9 straps under a pad, up to nine
+points for each pad, and not over all top straps. The feed points are listed in
+the Toucan-FCT Chip Integration, section 2.3.
 
 The static drop is divided between the levels as in the following table,
 because the two levels' drops add along the path from bump to cell.
@@ -683,7 +698,9 @@ VDD_PLL, VSS_PLL         none        2%          project's PLL rail script
 The top's sign-off limit is 2.5% for all nets, so the 2% on the PLL rails
 is checked by the project's own script from sign-off's voltage map. For IR
 the macro power is taken as 2.5 mW for each 128x64, 1.5 mW for each 64x64
-and 6 mW for the PLL, all estimates.
+and 6 mW for the PLL, all estimates. Sign-off adds the PLL's 6 mW to the
+6 mW that its typical Liberty view already gives as leakage, so the PLL rails
+are analysed at 12 mW, twice the estimate, and their drop is pessimistic.
 
 10. PLL
 =======
