@@ -117,5 +117,6 @@ export FASTROUTE_TCL = $(PORT_FLOW_DIR)/fastroute.tcl
 # ECO on the routed database
 # ==============================================================================
 
-export ECO_CLOCK_BUFFER  = BUFx12_ASAP7_75t_L
-export ECO_CLOCK_PATTERN = clkbuf_macro_*
+# Slew repair aims this far under the limit, and hold repair this far over
+export ECO_SLEW_MARGIN = 0
+export ECO_HOLD_MARGIN = 5

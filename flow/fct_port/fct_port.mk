@@ -11,7 +11,7 @@ PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
 
-.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_eco fct_port_final \
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_final \
         fct_port_check fct_port_clean
 
 # ==============================================================================
@@ -65,21 +65,44 @@ fct_port_route: fct_port_cts
 	$(PORT_FLOW) route
 
 # ==============================================================================
-# ECO
-# ==============================================================================
-
-# Slew misses are repaired on the routed database, which is then written back
-# as the routed stage; the pre-ECO database is kept. Not part of the final
-# target yet: its detailed route took up the whole block again.
-fct_port_eco: fct_port_route
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-# ==============================================================================
 # Fill, final report and GDS
 # ==============================================================================
 
-fct_port_final: fct_port_route
+fct_port_finish: fct_port_route
 	$(PORT_FLOW) finish
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# Slew and hold misses left on the routed partition are repaired on its final
+# database and routed incrementally. The result gets its own final report and
+# GDS in build/fct_port/eco, and then replaces the final files, whose earlier
+# copies are kept as 6_final_pre_eco.
+PORT_ECO         = $(PORT_WORK)/eco
+PORT_ECO_RESULTS = $(PORT_ECO)/results
+PORT_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_port/config.mk WORK_HOME=$(PORT_WORK) \
+  RESULTS_DIR=$(PORT_ECO_RESULTS) LOG_DIR=$(PORT_ECO)/logs REPORTS_DIR=$(PORT_ECO)/reports \
+  OBJECTS_DIR=$(PORT_WORK)/objects NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+PORT_FINAL_FILES = odb gds spef v def sdc
+
+# Six threads, fixed, so that the ECO's routing repeats and runs beside the
+# top's flow
+ECO_THREADS = 6
+
+fct_port_eco: fct_port_finish
+	rm -rf $(PORT_ECO)
+	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco NUM_CORES=$(ECO_THREADS) \
+	  ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef
+	$(PORT_ECO_FLOW) do-6_report do-gds
+	for kind in $(PORT_FINAL_FILES); do \
+	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
+	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
+	done
+
+fct_port_final: fct_port_eco
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=6_utilization \
 	  CHECK_ODB=$(PORT_RESULTS)/6_final.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=6_layout \
