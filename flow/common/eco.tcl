@@ -126,6 +126,19 @@ foreach other [$eco_block getInsts] {
     }
   }
 }
+# Pins that an earlier attempt found no access to, with their cells' nets
+set access_stream [open $::env(ECO_ACCESS_PINS)]
+foreach pin [split [string trim [read $access_stream]] "\n"] {
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [$eco_block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no cell for the pin $pin"
+  }
+  eco_add_nets $inst
+}
+close $access_stream
 set eco_nets $::eco_nets
 dict for {name net} $eco_nets {
   if {[$net getWire] ne "NULL"} {

@@ -7,6 +7,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common/orfs.mk)
 PORT_WORK      = $(FLOW_ROOT)/build/fct_port
 PORT_RESULTS   = $(PORT_WORK)/results
 PORT_REPORTS   = $(PORT_WORK)/reports
+PORT_LOGS      = $(FLOW_ROOT)/build/fct_port/logs
 PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
@@ -78,7 +79,8 @@ fct_port_finish: fct_port_route
 # Slew and hold misses left on the routed partition are repaired on its final
 # database and routed incrementally. The result gets its own final report and
 # GDS in build/fct_port/eco, and then replaces the final files, whose earlier
-# copies are kept as 6_final_pre_eco.
+# copies are kept as 6_final_pre_eco. Not part of the final target yet: the
+# router stopped on pins without access in two of its passes.
 PORT_ECO         = $(PORT_WORK)/eco
 PORT_ECO_RESULTS = $(PORT_ECO)/results
 PORT_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -91,18 +93,32 @@ PORT_FINAL_FILES = odb gds spef v def sdc
 # top's flow
 ECO_THREADS = 6
 
+# The router can find no access to a pin that the old wires around it block
+# (DRT-1231), on a net the ECO did not touch. Such a pin's nets are added to
+# the nets to route again, and the ECO starts over, four times at most.
+ECO_ATTEMPTS     = 1 2 3 4
+ECO_ACCESS_PINS  = $(PORT_ECO)/access_pins.txt
+
 fct_port_eco: fct_port_finish
 	rm -rf $(PORT_ECO)
 	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco NUM_CORES=$(ECO_THREADS) \
-	  ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef
+	touch $(ECO_ACCESS_PINS)
+	for attempt in $(ECO_ATTEMPTS); do \
+	  if $(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco NUM_CORES=$(ECO_THREADS) \
+	       ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef ECO_ACCESS_PINS=$(ECO_ACCESS_PINS); then \
+	    break; \
+	  fi; \
+	  grep -o 'Pin [^ ]* does not have access point' $(PORT_LOGS)/6_eco.log | cut -d' ' -f2 > $(PORT_ECO)/new_pins.txt; \
+	  if [ ! -s $(PORT_ECO)/new_pins.txt ] || [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ]; then exit 1; fi; \
+	  cat $(PORT_ECO)/new_pins.txt >> $(ECO_ACCESS_PINS); \
+	done
 	$(PORT_ECO_FLOW) do-6_report do-gds
 	for kind in $(PORT_FINAL_FILES); do \
 	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
 	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	done
 
-fct_port_final: fct_port_eco
+fct_port_final: fct_port_finish
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=6_utilization \
 	  CHECK_ODB=$(PORT_RESULTS)/6_final.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=6_layout \

@@ -10,12 +10,12 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 
 ![Routed top: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom](runs/fct_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS, the top on views
-of the routed partition, and `signoff` has run on both. Every check that
-failed is listed in `signoff/pending` with its figure; the largest open
-items are gate-level simulation, the RTL check and IR on the partition.
-The RTL is not frozen: the fixes for design review DR-24 to DR-27 wait for
-the next pass.
+**Status: not signed off.** Both levels were built again to GDS in a second
+pass, with the fixes for design review DR-24 to DR-27 in the RTL, and
+`signoff` ran whole on each. The rows left in `signoff/pending` are the
+partition's seven slew misses and its RTL check, the top's level check (the
+partition is not PASS) and the run record of each level. The RTL is not
+frozen: the RTL check needs one more change to the partition (DR-26).
 
 ## Targets and results
 
@@ -24,22 +24,22 @@ latest measured figure, with the run that gave it (records in `runs/`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +65.0 ps, fct_top +343.5 ps on the partition's views (sign-off, routed); flat across both levels -1 ps on one path into `u_port2` (`make flat-timing`, flow extraction) | partition-route, top-route; ea6d064, 87f8245 |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port func +6.9 ps, shift -28.1 ps on 22 scan_en paths; fct_top func -8.3 ps (12 paths), shift -10.7 ps (open) | partition-route, top-route |
-| Line rate carried without loss | 112.2 Gb/s per port | 112.20 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | mutants; 6833303 |
-| Partition utilization | 48% at most, routed | 45.2% routed (`scripts/utilization.py`); 48% would give a 147.96 x 153.36 um partition and a 436.3 x 311.6 um die | partition-route |
-| SLVT share | <= 32% each level | fct_port 22.7%, fct_top 13.2% (routed, `make targets-*`) | partition-route, top-route |
-| Partition cells | about 25,000 (estimate) | 54,050 synthesized, 61,386 routed at N = 12 | port-sizing, partition-route |
-| Top cells | about 13,000 (estimate) | 30,966 routed (4 x 61,386 in the partitions) | top-route |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 1.53% VDD, 1.40% VSS; fct_top 4.17% VDD, 3.42% VSS, fed from the bump sites (both open) | partition-route |
-| Static IR, PLL rails | 2% | VDD_PLL 0.91%, VSS_PLL 0.86% (`scripts/pll_rail_drop.py` on sign-off's voltage map) | top-route |
-| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (sign-off extraction); sign-off's electrical check passes the pin | top-route |
-| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`make targets-fct_top`, routed top) | top-route |
-| Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | partition-route |
-| Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | top-route |
-| APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | top-route |
-| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 28 of 30 and 16 of 20 | mutants |
-| Coverage, lines and branches | 90% | fct_port 98.76% and 98.25%; fct_top 99.06% and 98.38% | mutants |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +35.2 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels FLAT_SETUP | partition-second-pass, top-second-pass, flat-timing; 707a149, e885866 |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +3.4 ps in both modes; fct_top met in both modes (sign-off); flat FLAT_HOLD | partition-second-pass, top-second-pass, flat-timing |
+| Line rate carried without loss | 112.2 Gb/s per port | 112.20 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | partition-second-pass |
+| Partition utilization | 48% at most, routed | 45.2% routed (`scripts/utilization.py`); 48% would give a 147.96 x 152.82 um partition and a 435.5 x 311.1 um die | partition-second-pass |
+| SLVT share | <= 32% each level | fct_port 21.8%, fct_top 13.3% (routed, `scripts/slvt_share.py`) | partition-second-pass, top-second-pass |
+| Partition cells | about 25,000 (estimate) | 53,671 synthesized, 60,684 routed at N = 12 | partition-second-pass |
+| Top cells | about 13,000 (estimate) | 30,895 routed (4 x 60,684 in the partitions) | top-second-pass |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.32% VDD, 0.33% VSS; fct_top 1.56% VDD, 1.58% VSS, fed from the bump sites (sign-off) | partition-second-pass, top-second-pass |
+| Static IR, PLL rails | 2% | VDD_PLL 0.78%, VSS_PLL 0.84% (`scripts/pll_rail_drop.py` on sign-off's voltage map, at 12 mW) | top-second-pass |
+| Reference clock transition at PLL | 25 ps | 11.1 ps rising, 12.7 ps falling at SS (OpenSTA on sign-off's SS extraction); sign-off's electrical check passes the pin | top-second-pass |
+| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`scripts/output_latency.py`, routed top) | top-second-pass |
+| Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | top-second-pass |
+| Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | top-second-pass |
+| APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | top-second-pass |
+| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 28 of 30 and 17 of 20 | partition-second-pass, mutants |
+| Coverage, lines and branches | 90% | fct_port 98.79% and 98.31%; fct_top 99.08% and 98.43% | partition-second-pass |
 
 ## Tools
 
@@ -56,7 +56,8 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make ci` | the test command: model tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through placement and its scan flush, the top's floorplan, sign-off early runs on both levels, the floorplan checks, the bump list check and the self-test of the target scripts |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the scan flush, the reset simulation, flat timing, the clock report and the target scripts (`scripts/signoff_all.sh`) |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
-| `make fct_port_eco` | the scripted ECO on the routed partition (not part of `fct_port_final` yet) |
+| `make fct_port_eco` | slew and hold repair on the routed partition with incremental routing (not part of `fct_port_final` yet) |
+| `make fct_top_eco` | hold and slew repair on the routed top, one mode at a time, with the whole top routed again (not part of `fct_top_final`) |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
 | `make flat-timing`, `make clock-report` | flat timing of both levels with per-instance parasitics, and insertion delay and skew at the port registers |
@@ -85,23 +86,21 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- Design review DR-24 to DR-27: the stream carries on mid-block after a store
-  underflow, lane lock hunts across an unreset word, synthesis recodes two
-  registers so that the RTL check cannot pair them, and the partitions'
-  assertions fire from random starts. Each fix was tried on a copy of the RTL
-  (`runs/partition-route.rst`) and waits for the next pass, with RTL freeze.
-- The register files' clock buffers miss the slew limit, and the scripted ECO
-  that replaces them (`make fct_port_eco`) re-routed the whole block and was
-  stopped; the next run is to build them as BUFx12.
-- `scan_en` has no input delay in the flow's constraints, so shift hold on
-  its paths was not repaired; the top's tree leaves exceed the clock slew
-  limit; IR needs more straps on the partition grid and a denser M8/M9
-  mesh over the partitions at the top.
-- The lockup latches are added after synthesis, so equivalence and the RTL
-  check see 24 rewired partition scan inputs; they are to move into the RTL.
-- The partition is about twice its cell estimate (61,386 routed cells against
-  about 25,000), so the die is 452.1 x 322.9 um instead of the plan's
+- The partition's RTL check cannot pair 507 registers: synthesis merges the
+  mapper's and the corrector's read enables with registers written from the
+  same signal (DR-26). Writing each once proved every point on a scratch
+  synthesis. That change, and then RTL freeze, wait for the next pass of both
+  levels.
+- Seven pins of the partition miss the slew limit, on the mapper's stream
+  clear net and two output buffers. The scripted ECO (`make fct_port_eco`)
+  buffers them and routes incrementally, but the detailed router stopped on a
+  pin without access (DRT-1231) in each of its runs, on nets the ECO had not
+  touched, so it is not part of `fct_port_final` yet.
+- The partition is about twice its cell estimate (60,684 routed cells against
+  about 25,000), so the die is 450.6 x 321.8 um instead of the plan's
   334 x 239 um; at exactly 48% utilization the partition would be
-  147.96 x 153.36 um and the die 436.3 x 311.6 um.
+  147.96 x 152.82 um and the die 435.5 x 311.1 um.
 - A lane that stops sending never loses lock (DR-20), and the elastic store
   overflows during client start-up (DR-19).
+- Sign-off analyses the PLL rails at 12 mW: the locked limits add the PLL's
+  6 mW on top of the 6 mW that its Liberty view gives as leakage.
