@@ -35,3 +35,28 @@ paths across the apply crossing that sign-off's top run reports in shift
 (-4.9 ps at SS, -10.7 ps at FF).
 
 Not run here: the flat run on sign-off's own per-corner extraction.
+
+Second pass
+-----------
+
+Both levels of the second pass (``runs/partition-second-pass.rst``, the
+partition before its ECO, and ``runs/top-second-pass.rst``) were timed flat
+again, this time on sign-off's own extraction of each level at each corner.
+The following table gives ``scripts/flat_compare.py`` beside the top's
+sign-off run (ns).
+
+======  ======  ==========  =========  =========  ========  =========
+Mode    Corner  Setup flat  Setup top  Hold flat  Hold top  Violating
+======  ======  ==========  =========  =========  ========  =========
+func    SS      0.000       0.000      0.024      0.024     0/0
+func    FF      0.000       0.000      0.003      0.008     0/0
+shift   SS      0.148       0.142      0.019      0.024     0/0
+shift   FF      0.467       0.463      0.003      0.007     0/0
+======  ======  ==========  =========  =========  ========  =========
+
+Setup in the functional mode reads 0.000 at both levels on the partition
+lockups, which borrow from their open phase; no endpoint misses. Flat hold
+is 4 to 5 ps worse than on the partitions' views at FF, the margin that the
+partition's flow keeps (15 ps at the tree), and no endpoint misses in either
+mode. The scan path into ``u_port2`` and the spine paths across the apply
+crossing, which missed in the first pass, now pass.

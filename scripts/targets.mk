@@ -14,6 +14,12 @@ TARGETS_WORK     ?= build/targets
 TARGETS_PORT_ODB ?= build/fct_port/results/6_final.odb
 TARGETS_TOP_ODB  ?= build/fct_top/results/6_final.odb
 TARGETS_IR_DIR   ?= build/signoff/fct_top/ir
+TARGETS_DRC      ?= build/signoff/fct_top/drc/violations.txt
+
+# Rules whose top-level markers lie over the partitions' register files, which
+# sign-off's drc of the top leaves without their pins
+TARGETS_NESTED_RULES = --rule M4.W.3
+TARGETS_NESTED       = $(TARGETS_OPENROAD) scripts/nested_macro_markers.py
 
 # Sign-off's power corner is the typical one
 TARGETS_PLL_LIB  ?= views/pll/fct_pll_tt.lib
@@ -33,6 +39,7 @@ targets-fct_top:
 	$(TARGETS_OPENROAD) scripts/output_latency.py $(TARGETS_TOP_ODB) || status=1; \
 	$(TARGETS_OPENROAD) scripts/channel_widths.py $(TARGETS_TOP_ODB) || status=1; \
 	$(TARGETS_RAIL_DROP) $(TARGETS_IR_DIR) || status=1; \
+	$(TARGETS_NESTED) $(TARGETS_DRC) $(TARGETS_TOP_ODB) $(TARGETS_PORT_ODB) $(TARGETS_NESTED_RULES) || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -110,5 +117,12 @@ targets-selftest:
 	cp -r $(TARGETS_IR_GOOD) $(TARGETS_SELFTEST)/ir_missing
 	rm $(TARGETS_SELFTEST)/ir_missing/VSS_PLL.voltage.csv
 	@$(call targets_expect,2,ir_missing,$(TARGETS_RAIL_DROP) $(TARGETS_SELFTEST)/ir_missing)
+
+# Top-level markers, one of them in the spine
+	printf 'M4.W.3 200.000 200.000 200.000 200.096\n' > $(TARGETS_SELFTEST)/markers.txt
+	@$(call targets_expect,1,markers_spine,$(TARGETS_NESTED) $(TARGETS_SELFTEST)/markers.txt \
+	  $(TARGETS_SELFTEST_TOP_ODB) $(TARGETS_SELFTEST_PORT_ODB) $(TARGETS_NESTED_RULES))
+	@$(call targets_expect,2,markers_missing,$(TARGETS_NESTED) $(TARGETS_SELFTEST)/none.txt \
+	  $(TARGETS_SELFTEST_TOP_ODB) $(TARGETS_SELFTEST_PORT_ODB) $(TARGETS_NESTED_RULES))
 
 	@echo "targets self-test passed"

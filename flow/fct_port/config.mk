@@ -117,6 +117,9 @@ export FASTROUTE_TCL = $(PORT_FLOW_DIR)/fastroute.tcl
 # ECO on the routed database
 # ==============================================================================
 
-# Slew repair aims this far under the limit, and hold repair this far over
+# Sign-off's slew limit at SS (ps), which the threshold swap works to
+export ECO_SLEW_LIMIT = 150
+
+# The routed ECO's slew target under that limit (%) and hold margin (ps)
 export ECO_SLEW_MARGIN = 0
 export ECO_HOLD_MARGIN = 5

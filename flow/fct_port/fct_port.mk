@@ -12,7 +12,7 @@ PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
 
-.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_final \
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_eco_route fct_port_final \
         fct_port_check fct_port_clean
 
 # ==============================================================================
@@ -76,11 +76,11 @@ fct_port_finish: fct_port_route
 # ECO
 # ==============================================================================
 
-# Slew and hold misses left on the routed partition are repaired on its final
-# database and routed incrementally. The result gets its own final report and
-# GDS in build/fct_port/eco, and then replaces the final files, whose earlier
-# copies are kept as 6_final_pre_eco. Not part of the final target yet: the
-# router stopped on pins without access in two of its passes.
+# Slew misses left on the routed partition are repaired by swapping their
+# drivers to the fastest threshold flavour of the same cell, which keeps the
+# footprint, pins and wires, so only the GDS is written again. The result goes
+# to build/fct_port/eco and then replaces the final files, whose earlier copies
+# are kept as 6_final_pre_eco.
 PORT_ECO         = $(PORT_WORK)/eco
 PORT_ECO_RESULTS = $(PORT_ECO)/results
 PORT_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -93,13 +93,27 @@ PORT_FINAL_FILES = odb gds spef v def sdc
 # top's flow
 ECO_THREADS = 6
 
-# The router can find no access to a pin that the old wires around it block
-# (DRT-1231), on a net the ECO did not touch. Such a pin's nets are added to
-# the nets to route again, and the ECO starts over, four times at most.
+fct_port_eco: fct_port_finish
+	rm -rf $(PORT_ECO)
+	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
+	  ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef
+	cp -p $(PORT_RESULTS)/6_final.spef $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/
+	$(PORT_ECO_FLOW) do-gds
+	for kind in $(PORT_FINAL_FILES); do \
+	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
+	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
+	done
+
+# Slew and hold repair with new cells, routed incrementally, for misses that a
+# swap cannot mend. The router can find no access to a pin that the old wires
+# around it block (DRT-1231), on a net the ECO did not touch: such a pin's nets
+# are added to the nets to route again, and the ECO starts over, four times at
+# most. Its routing has not yet completed on this partition.
 ECO_ATTEMPTS     = 1 2 3 4
 ECO_ACCESS_PINS  = $(PORT_ECO)/access_pins.txt
 
-fct_port_eco: fct_port_finish
+fct_port_eco_route: fct_port_finish
 	rm -rf $(PORT_ECO)
 	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
 	touch $(ECO_ACCESS_PINS)
