@@ -18,12 +18,15 @@ Toucan-FCT Specification.
 Coordinates are given in um in the block's own frame, with the origin at the
 lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the routed partition's
-abstract, and they change whenever the partition is resized.
+abstract, and they change whenever the partition is resized. The figures here
+are those of the routed top of the second pass (``runs/top-second-pass.rst``),
+whose layout was built from commit e885866 on the routed partition of commit
+707a149 before its ECO.
 
 1.1 Outline
 -----------
 
-The die is a rectangle of 452.088 x 322.920 um (1.400 : 1) with a notch at
+The die is a rectangle of 450.576 x 321.840 um (1.400 : 1) with a notch at
 the bottom centre for the line framer. Its outline has the eight vertices of
 the following table, and the core lies 1.08 um inside it on every edge.
 
@@ -31,13 +34,13 @@ the following table, and the core lies 1.08 um inside it on every edge.
 Vertex  x         y
 ======  ========  ========
 1       0.000     0.000
-2       158.220   0.000
-3       158.220   80.730
-4       293.868   80.730
-5       293.868   0.000
-6       452.088   0.000
-7       452.088   322.920
-8       0.000     322.920
+2       157.680   0.000
+3       157.680   80.460
+4       292.896   80.460
+5       292.896   0.000
+6       450.576   0.000
+7       450.576   321.840
+8       0.000     321.840
 ======  ========  ========
 
 The main sizes of the outline are given in the following table.
@@ -45,12 +48,12 @@ The main sizes of the outline are given in the following table.
 ==================================  ===================================
 Item                                Size (um)
 ==================================  ===================================
-Die bounding box                    452.088 x 322.920
-Notch                               135.648 x 80.730 (0.300 W, 0.250 H)
-Spine, as wide as the notch         x 158.220 to 293.868
-Partition                           151.740 x 157.140
-Channel between stacked partitions  6.432
-Lane buffer strip on each side      6.480
+Die bounding box                    450.576 x 321.840
+Notch                               135.216 x 80.460 (0.300 W, 0.250 H)
+Spine, as wide as the notch         x 157.680 to 292.896
+Partition                           151.740 x 156.600
+Channel between stacked partitions  6.456
+Lane buffer strip on each side      5.940
 ==================================  ===================================
 
 1.2 Partitions
@@ -58,17 +61,17 @@ Lane buffer strip on each side      6.480
 
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
-nearest the die's mid-height. The partition's core is 149.580 x 154.980 um,
-and once routed it holds 61,386 cells at 45.2% utilization against a 48%
-ceiling (partition route, ``runs/partition-route.rst``).
+nearest the die's mid-height. The partition's core is 149.580 x 154.440 um,
+and once routed it holds 60,684 cells at 45.2% utilization against a 48%
+ceiling (partition second pass, ``runs/partition-second-pass.rst``).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
 ===========  ===========  ==================  ===========  ===========================
-``u_port0``  lower left   (6.480, 1.104)      R0           ``client0_*``, left edge
-``u_port1``  upper left   (6.480, 164.676)    MX           ``client1_*``, left edge
-``u_port2``  lower right  (293.868, 1.104)    MY           ``client2_*``, right edge
-``u_port3``  upper right  (293.868, 164.676)  R180         ``client3_*``, right edge
+``u_port0``  lower left   (5.940, 1.104)      R0           ``client0_*``, left edge
+``u_port1``  upper left   (5.940, 164.160)    MX           ``client1_*``, left edge
+``u_port2``  lower right  (292.896, 1.104)    MY           ``client2_*``, right edge
+``u_port3``  upper right  (292.896, 164.160)  R180         ``client3_*``, right edge
 ===========  ===========  ==================  ===========  ===========================
 
 1.3 Layers
@@ -105,19 +108,19 @@ height of the partition pin that it drives.
 ========================  ==========================================  =====  ===========================
 Edge                      Ports, in order                             Pins   Span (um)
 ========================  ==========================================  =====  ===========================
-Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 200.112 to 202.056
+Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 199.356 to 201.276
                           ``scan_mode``, ``scan_en``, ``scan_in``,
                           ``scan_out``, from the keep-out outwards
-Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 250.032 to 257.928
+Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 249.276 to 257.148
                           ``penable``, ``pwrite``, ``pready``,
                           ``pslverr``, ``paddr``, ``pwdata``,
                           ``prdata``, from the keep-out outwards
-Notch top, y 80.730       ``core_clk_out`` at x 226.044, then the     584    x 198.096 to 254.088
+Notch top, y 80.460       ``core_clk_out`` at x 225.276, then the     584    x 197.340 to 253.308
                           framer bus outwards to both sides
-Left, x 0                 ``client0_*``                               132    y 72.432 to 115.080
-Left, x 0                 ``client1_*``                               132    y 207.840 to 250.488
-Right, x 452.088          ``client2_*``                               132    y 72.432 to 115.080
-Right, x 452.088          ``client3_*``                               132    y 207.840 to 250.488
+Left, x 0                 ``client0_*``                               132    y 72.444 to 117.468
+Left, x 0                 ``client1_*``                               132    y 204.396 to 249.420
+Right, x 450.576          ``client2_*``                               132    y 72.444 to 117.468
+Right, x 450.576          ``client3_*``                               132    y 204.396 to 249.420
 ========================  ==========================================  =====  ===========================
 
 From the centre of the notch edge to the left lie ``frm_fs``,
@@ -144,15 +147,15 @@ of the following table, which the floorplan script writes.
 ==========  ==============================  =====  ===============================
 Rail        Site centres (um)               Sites  Remark
 ==========  ==============================  =====  ===============================
-VDD         (16.064 + 40 i, 32.600 + 40 j)  81     sites over the notch excluded
-VSS         (36.064 + 40 i, 12.600 + 40 j)  81     sites over the notch excluded
-VDD_PLL     (216.064, 312.600)              1      takes one site of the VDD lattice
-VSS_PLL     (236.064, 292.600)              1      takes one site of the VSS lattice
+VDD         (15.296 + 40 i, 31.520 + 40 j)  81     sites over the notch excluded
+VSS         (35.296 + 40 i, 11.520 + 40 j)  81     sites over the notch excluded
+VDD_PLL     (215.296, 311.520)              1      takes one site of the VDD lattice
+VSS_PLL     (235.296, 291.520)              1      takes one site of the VSS lattice
 ==========  ==============================  =====  ===============================
 
 A site is counted when its centre lies inside the notched outline. Four
-pads beside the notch, two VDD pads at x 296.064 and two VSS pads at
-x 156.064, reach past the outline, and only their part over the core feeds
+pads beside the notch, two VDD pads at x 295.296 and two VSS pads at
+x 155.296, reach past the outline, and only their part over the core feeds
 the block.
 
 A second block on the same chip must fall on the same lattice. It must
@@ -173,10 +176,10 @@ neighbour below and to the right, and those two sites carry ``VDD_PLL`` and
 ==========  ====================  ==========================================
 Item        Centre (um)           Extent (um)
 ==========  ====================  ==========================================
-PLL         (226.064, 302.600)    (212.064, 291.600) to (240.064, 313.600)
-VDD_PLL     (216.064, 312.600)    (208.064, 304.600) to (224.064, 320.600)
-VSS_PLL     (236.064, 292.600)    (228.064, 284.600) to (244.064, 300.600)
-Mesh hole   (226.064, 302.600)    (204.064, 283.600) to (248.064, 321.600)
+PLL         (225.296, 301.520)    (211.296, 290.520) to (239.296, 312.520)
+VDD_PLL     (215.296, 311.520)    (207.296, 303.520) to (223.296, 319.520)
+VSS_PLL     (235.296, 291.520)    (227.296, 283.520) to (243.296, 299.520)
+Mesh hole   (225.296, 301.520)    (203.296, 282.520) to (247.296, 320.520)
 ==========  ====================  ==========================================
 
 Each pad centre lies 10 um from the PLL centre in x and in y, so both pads
@@ -234,8 +237,8 @@ VDD         M9 straps at -6, 0 and +6 um    VDD M8 straps at -3.75, +1.25     72
             from the pad centre             and +6.25 um from the pad centre
 VSS         as VDD                          VSS M8 straps at -6.25, -1.25     720
                                             and +3.75 um from the pad centre
-VDD_PLL     x 214.064, 218.064, 222.064     y 305.74, 307.45, 309.16          9
-VSS_PLL     x 230.064, 234.064, 238.064     y 296.68, 298.15, 299.62          9
+VDD_PLL     x 213.296, 217.296, 221.296     y 304.66, 306.37, 308.08          9
+VSS_PLL     x 229.296, 233.296, 237.296     y 295.60, 297.07, 298.54          9
 ==========  ==============================  ================================  ======
 
 Each of the two core rails has 81 sites, and 78 of them give nine points. The
@@ -245,15 +248,15 @@ M9 straps carries no point.
 ====  ====================================  =================  ===================================
 Rail  Site centres (um)                     Strap left out     Reason
 ====  ====================================  =================  ===================================
-VDD   (296.064, 32.600), (296.064, 72.600)  -6 um, x 290.064   lies over the notch, outside the
+VDD   (295.296, 31.520), (295.296, 71.520)  -6 um, x 289.296   lies over the notch, outside the
                                                                core
-VSS   (156.064, 12.600), (156.064, 52.600)  +6 um, x 162.064   lies over the notch, outside the
+VSS   (155.296, 11.520), (155.296, 51.520)  +6 um, x 161.296   lies over the notch, outside the
                                                                core
-VDD   (256.064, 312.600)                    -6 um, x 250.064   its edge lies at the wide-wire
+VDD   (255.296, 311.520)                    -6 um, x 249.296   its edge lies at the wide-wire
                                                                spacing (1.0 um) from the PLL
                                                                keep-out, where the grid generator
                                                                cuts core straps
-VSS   (196.064, 292.600)                    +6 um, x 202.064   as the VDD site beside the PLL
+VSS   (195.296, 291.520)                    +6 um, x 201.296   as the VDD site beside the PLL
 ====  ====================================  =================  ===================================
 
 The PLL rails are fed on their own three M9 straps, at three heights in the
@@ -280,10 +283,13 @@ figures come from its sign-off, first on the routed partition with M5 straps
 at 5.4 um only (``runs/partition-route.rst``) and then on the routed partition
 built from commit 707a149 with the register-file straps of section 2.3 (run
 of 2026-12-21). Those straps bring the partition within its share, from about
-three times the share at the elastic store's corner. Sign-off has not yet
-analysed the top with the current mesh. The top's figures are the project's
-own analysis of the previous routed top's database with the current mesh, and
-they are estimates.
+three times the share at the elastic store's corner. The top's estimate is
+the project's own analysis of the previous routed top's database with the
+current mesh. The top's sign-off figures come from the sign-off run of
+2026-12-21 on the routed top of the second pass (``runs/top-second-pass.rst``),
+the core rails from sign-off's IR check and the PLL rails from
+``scripts/pll_rail_drop.py`` on its voltage map. Every rail is within its
+share.
 
 ========  ==========  ==============  ==========  ================================
 Rail      Partition,  Partition,      Top,        Top, sign-off
@@ -291,10 +297,10 @@ Rail      Partition,  Partition,      Top,        Top, sign-off
           straps      straps          estimate
           only
 ========  ==========  ==============  ==========  ================================
-VDD       1.53%       0.32%           1.90%       to be filled from the routed top
-VSS       1.40%       0.33%           1.80%       to be filled from the routed top
-VDD_PLL   n/a         n/a             1.10%       to be filled from the routed top
-VSS_PLL   n/a         n/a             1.08%       to be filled from the routed top
+VDD       1.53%       0.32%           1.90%       1.56%
+VSS       1.40%       0.33%           1.80%       1.58%
+VDD_PLL   n/a         n/a             1.10%       0.78%
+VSS_PLL   n/a         n/a             1.08%       0.84%
 ========  ==========  ==============  ==========  ================================
 
 Sign-off adds the 6 mW macro power set for the PLL to the 6 mW that its
@@ -317,12 +323,12 @@ The clocks of the block are listed in the following table.
 ================  ========  ===========================  ================================
 Clock             Period    Pin (x, y)                   Use
 ================  ========  ===========================  ================================
-``ref_clk``       6.4 ns    top edge (202.044, 322.920)  PLL reference, divider register
+``ref_clk``       6.4 ns    top edge (201.276, 321.840)  PLL reference, divider register
 ``core_clk``      941 ps    PLL ``clk_out``              data path, mapper, core copies
-                            (226.092, 291.600)
-``pclk``          10 ns     top edge (250.044, 322.920)  APB register file
-``test_clk``      10 ns     top edge (201.948, 322.920)  every domain in shift
-``core_clk_out``  941 ps    notch (226.044, 80.730)      output to the framer and the
+                            (225.312, 290.520)
+``pclk``          10 ns     top edge (249.276, 321.840)  APB register file
+``test_clk``      10 ns     top edge (201.180, 321.840)  every domain in shift
+``core_clk_out``  941 ps    notch (225.276, 80.460)      output to the framer and the
                                                          gearboxes
 ================  ========  ===========================  ================================
 
@@ -334,12 +340,12 @@ crossing between them is inside the block.
 -------------------------------
 
 The core clock root is the clock mux ``u_clock_reset/u_core_mux``, fixed at
-(226.044, 161.460) in the centre of the spine, midway between the four
+(225.288, 160.932) in the centre of the spine, midway between the four
 partition clock pins. Those pins lie on the partitions' inner edges at
-x 158.220 and 293.868 and at y 156.828 (lower pair) and 166.092 (upper pair),
-so each is 67.8 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
-lies 130.1 um straight above the root, and ``core_clk_out`` leaves the root
-for the notch's top edge 80.7 um straight below it.
+x 157.680 and 292.896 and at y 156.252 (lower pair) and 165.612 (upper pair),
+so each is 67.6 um from the root in x and 4.7 um in y. The PLL's ``clk_out``
+lies 129.6 um straight above the root, and ``core_clk_out`` leaves the root
+for the notch's top edge 80.5 um straight below it.
 
 ``core_clk_out`` carries the same clock as the root. The chip distributes it
 to the framer and the PMA gearboxes and must balance their trees to this
@@ -364,21 +370,55 @@ functional operation.
 -----------------
 
 The clock figures that chip integration needs are given in the following
-table. The partition's figures come from sign-off of the routed partition
-(``runs/partition-route.rst``). The top's clock tree is not routed yet.
+table. Every arrival counts from the PLL's ``clk_out``. The top's figures
+come from the routed top of the second pass (``runs/top-second-pass.rst``),
+the arrivals at the port registers from the clock report on sign-off's
+extraction in the functional mode and those at the ``core_clk_out`` driver
+from the flow's final report. The partition's figures come from sign-off of
+the partition of the second pass, before its ECO
+(``runs/partition-second-pass.rst``).
 
 ===============================================  ===================================================
 Figure                                           Value
 ===============================================  ===================================================
-``core_clk_out`` pin to mean register arrival    to be filled from the routed top, SS and FF
-PLL ``clk_out`` to the mean register arrival     to be filled from the routed top, SS and FF
-PLL ``clk_out`` to the ``core_clk_out`` pin      to be filled from the routed top, SS and FF
-Skew of the port registers about the mean        to be filled from the routed top
-``ref_clk`` transition at the PLL pin            at most 25 ps, to be filled from the routed top
-Partition clock pin to mean register arrival     354 ps at SS, 209 ps at FF
-Register clock skew inside a partition           74.9 ps at SS
-Skew of a partition's port registers             46.4 ps about their mean arrival
+PLL ``clk_out`` to the mean arrival at the       508.8 ps at SS, 306.3 ps at FF
+spine's port registers
+PLL ``clk_out`` to the mean arrival at a         512.3 to 518.1 ps at SS, 313.5 to 316.5 ps at FF
+partition's port registers
+PLL ``clk_out`` to the ``core_clk_out`` driver   118.2 ps slow, 57.3 ps fast
+PLL ``clk_out`` to the ``core_clk_out`` pin      not measured
+``core_clk_out`` pin to mean register arrival    not measured
+``ref_clk`` transition at the PLL pin            11.1 ps rising, 12.7 ps falling at SS, limit 25 ps
+Clock transition                                 within 60 ps at TT (top), 35 ps at TT (partition)
+Partition clock pin to mean register arrival     355 ps at SS, 213 ps at FF
+Register clock skew inside a partition           91.4 ps at SS
+Skew of a partition's port registers             48.9 ps
 ===============================================  ===================================================
+
+The clock report gives the arrival at the port registers of each partition
+instance and of the spine in the following table (ps). A port register is
+one that a port of the partition or of the block reaches, or that reaches
+such a port, through logic only. Each register counts at the midpoint of its
+early and late arrival, and the skew is the difference between the latest
+and the earliest register of the group.
+
+===========  =========  ==========================  ==========================  =================
+Group        Registers  SS min, max, mean           FF min, max, mean           Skew SS, FF
+===========  =========  ==========================  ==========================  =================
+``u_port0``  448        467.2, 522.0, 512.3         282.1, 321.9, 313.5         54.8, 39.8
+``u_port1``  448        469.1, 523.9, 514.2         283.8, 323.6, 315.2         54.8, 39.8
+``u_port2``  448        472.8, 527.6, 517.9         285.0, 324.8, 316.4         54.8, 39.8
+``u_port3``  448        473.0, 527.8, 518.1         285.2, 324.9, 316.5         54.8, 39.8
+spine        1,875      206.2, 593.2, 508.8         125.5, 333.5, 306.3         387.0, 208.1
+===========  =========  ==========================  ==========================  =================
+
+The partitions' mean arrival lies 3.6 to 9.3 ps after the spine's at SS and
+7.2 to 10.2 ps after it at FF. The spine's wide spread comes from the 32
+scan lockup latches (``g_lockup[p].u_lockup``), which the report counts as
+port registers and which carry data in shift only. The earliest of them is
+clocked at 206.2 ps at SS. Without them the report's register listing gives
+the spine's other 1,843 port registers between 484.1 and 540.5 ps at SS (mean
+512.3 ps) and between 292.9 and 333.5 ps at FF (mean 308.5 ps).
 
 4. Port budgets
 ===============
@@ -462,7 +502,9 @@ instances and are handed off with the views. They are estimates at SS with
 the 5% late derate, from the flow's wire estimate, and are to be closed flat
 with extracted parasitics of both levels. With these budgets the routed
 partition's worst setup slack is +65.0 ps at SS (sign-off of the routed
-partition, ``runs/partition-route.rst``).
+partition, ``runs/partition-route.rst``), and +35.2 ps at SS with hold
++3.4 ps at FF in both modes on the second pass (sign-off of 2026-12-21,
+``runs/partition-second-pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +593,9 @@ south edge. Its keep-out is given in the following table.
 ===============================  ===================================================
 Item                             Value
 ===============================  ===================================================
-Macro                            (212.064, 291.600) to (240.064, 313.600)
-Keep-out, free of cells          8 um on every side, (204.064, 283.600) to
-                                 (248.064, 321.600), 44 x 38 um
+Macro                            (211.296, 290.520) to (239.296, 312.520)
+Keep-out, free of cells          8 um on every side, (203.296, 282.520) to
+                                 (247.296, 320.520), 44 x 38 um
 Rows                             removed from the keep-out, so no cell or tap lands
                                  in it
 Routing blockage                 M1 to M7 over the whole macro, the signal pins
@@ -587,10 +629,12 @@ loaded every bit at once on a synchronized apply strobe, so that the PLL
 samples it with its 150 ps setup and 40 ps hold. ``lock`` is synchronized
 into the ``core_clk`` and ``pclk`` domains.
 
-The ``ref_clk`` route runs from the top-edge pin at x 202.044, 2 um outside
+The ``ref_clk`` route runs from the top-edge pin at x 201.276, 2 um outside
 the keep-out, down its west side to the PLL's south edge, and must be
 rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
-holds as well. The transition reached is to be filled from the routed top.
+holds as well. On the routed top the transition at the PLL pin is 11.1 ps
+rising and 12.7 ps falling at SS, read with OpenSTA on sign-off's SS
+extraction of the second pass (``runs/top-second-pass.rst``).
 
 5.3 Supply
 ----------
@@ -610,8 +654,9 @@ FF      0.77 V   6.6 mW
 
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
-project's own script from sign-off's voltage map (``make targets-fct_top``),
-which has not been run, since the top is not routed yet.
+project's own script from sign-off's voltage map (``make targets-fct_top``).
+On the routed top of the second pass it is 0.78% on ``VDD_PLL`` and 0.84% on
+``VSS_PLL`` at the 12 mW of section 2.4 (``runs/top-second-pass.rst``).
 
 6. Hand-off views
 =================
@@ -632,11 +677,13 @@ project's own checks of section 6.1.
    * - GDS
      - ``fct_top`` with the four partitions merged
      - ``make fct_top_final``
-     - not built, the top is not routed
+     - built, fails sign-off's DRC on rule M4.W.3 inside the partitions
+       (top second pass, ``runs/top-second-pass.rst``)
    * - GDS of ``fct_port``
      - the routed partition, merged into the top's
      - ``make fct_port_final``
-     - built (partition route, ``runs/partition-route.rst``)
+     - built before the ECO (partition second pass,
+       ``runs/partition-second-pass.rst``)
    * - LEF abstract of ``fct_top``
      - outline, pins, M1 to M7 blocked, supply pins on M9
      - none yet
@@ -660,11 +707,11 @@ project's own checks of section 6.1.
    * - Routed netlists
      - both levels, with scan stitched
      - ``make fct_port_final``, ``make fct_top_final``
-     - built for ``fct_port`` only
+     - built for both levels
    * - SPEF
      - both levels
      - ``make fct_port_final``, ``make fct_top_final``
-     - built for ``fct_port`` only
+     - built for both levels
    * - SDC, ``func`` and ``shift``
      - both levels, ``constraints/``
      - none, kept as source
@@ -709,22 +756,26 @@ The project's own checks have the targets of the following table.
      - State
    * - ``make scan-sim-fct_port``, ``make scan-sim-fct_top``
      - scan shift through every chain of a level's latest database
-     - passed on the routed partition and the placed top
-       (``runs/scan-and-reset.rst``)
+     - passed on the routed partition (1,528 shift cycles) and on the routed
+       top (8 chains, 5,919 shift cycles), ``runs/top-second-pass.rst``
    * - ``make reset-sim``
      - four-state simulation of the top, no unknown output after reset
      - passed (``runs/scan-and-reset.rst``)
    * - ``make flat-timing``
      - timing across both levels with the routed netlists and SPEF
-     - not run, the top is not routed
+     - no violating endpoint in either mode at SS or FF, with sign-off's
+       extraction, hold +3 ps at FF (``runs/top-second-pass.rst``)
    * - ``make clock-report``
      - clock arrival at the port registers of both levels
-     - not run, the top is not routed
+     - run on the second pass with sign-off's extraction, figures in
+       section 3.4 (``runs/top-second-pass.rst``)
    * - ``make targets-fct_port``, ``make targets-fct_top``
      - utilization, SLVT share, output latency, channel widths and the PLL
        rails' drop
-     - partition utilization 45.2% (``runs/partition-route.rst``), the
-       rest not run
+     - partition utilization 45.2% and SLVT share 21.8%
+       (``runs/partition-second-pass.rst``), top SLVT share 13.3%, three
+       output stages for every partition, channels 6.456 um, lane strips
+       5.940 um, PLL rails 0.78% and 0.84% (``runs/top-second-pass.rst``)
 
 7. Scan
 =======
@@ -733,8 +784,8 @@ Scan is full, with eight chains that shift at 100 MHz on ``test_clk``. Every
 flip-flop except those of the reset synchronizers is an SDFH scan flop. The
 register files are not scanned and the registers at their pins are. The pins
 lie on the top edge left of the PLL, ``scan_in[0]`` to ``scan_in[7]`` at
-x 201.564 down to 200.892 and ``scan_out[0]`` to ``scan_out[7]`` at x 200.796
-down to 200.124, beside ``scan_en`` (201.660) and ``scan_mode`` (201.756). In
+x 200.796 down to 200.124 and ``scan_out[0]`` to ``scan_out[7]`` at x 200.028
+down to 199.356, beside ``scan_en`` (200.892) and ``scan_mode`` (200.988). In
 shift ``scan_mode`` is held at 1 and ``scan_en`` is 1 while the chains shift,
 with the tester's budgets of section 4.1.
 
@@ -761,10 +812,23 @@ partitions are in the RTL (``fct_scan_lockup``, instances
 between the spine's clock domains are added by the stitch. In shift all of
 these clocks carry ``test_clk``. A chain of odd length returns its data
 inverted, because every SDFH stage inverts and the lockups add no cycle. Each
-partition chain holds 1,270 or 1,271 flops and the spine's segment 571 to 575,
-so the chains are 5,651 to 5,659 flops long (scan shift simulation on the
-placed top, ``runs/scan-and-reset.rst``). The exact length of each chain is
-taken from the routed top's stitch report.
+partition chain holds 1,271 or 1,272 flops and the spine's segment 572 to 575.
+The chains of the routed top have the lengths of the following table, from
+the scan shift simulation of the second pass (``runs/top-second-pass.rst``),
+which passes on every chain with 5,919 shift cycles.
+
+=====  ======  ==========
+Chain  Flops   Polarity
+=====  ======  ==========
+0      5,657   inverting
+1      5,658   direct
+2      5,656   direct
+3      5,658   direct
+4      5,656   direct
+5      5,656   direct
+6      5,659   inverting
+7      5,663   inverting
+=====  ======  ==========
 
 The partition's chains are stitched by location after global placement
 (``flow/common/scan_stitch.tcl``). After the clock tree they are regrouped so

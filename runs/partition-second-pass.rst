@@ -79,10 +79,27 @@ stopped on another pin in its third::
 
     [ERROR DRT-1231] Pin u_front/u_deskew/g_lane\[0\].g_entry\[2\].entry_data\[49\]$_DFF_P_/D does not have access point
 
-The make target now adds each such pin's nets and starts over, four times at
-most, but at about 40 minutes a run it is not part of ``fct_port_final``, and
-the seven misses stay in the pending list. Sign-off and the top used the
-partition before the ECO.
+That target, now ``make fct_port_eco_route``, adds each such pin's nets and
+starts over, four times at most, but at about 40 minutes a run it is not part
+of ``fct_port_final``.
+
+All seven misses lie on three nets whose drivers have a faster threshold
+flavour of the same size, which keeps the footprint, pins and wires. The
+ECO that the partition now uses (``make fct_port_eco``,
+``flow/common/eco_swap.tcl``) swaps the drivers of nets over the limit to
+SLVT and writes the GDS again, in under two minutes with no routing::
+
+    [INFO FLW-0930] ECO swap: u_mapper/_8813_ NAND2x2_ASAP7_75t_R -> NAND2x2_ASAP7_75t_SL
+    [INFO FLW-0930] ECO swap: place9544 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+    [INFO FLW-0930] ECO swap: place9528 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+
+On a copy of the partition after the swap, sign-off's lvs, slack and drc
+checks passed, and electrical found no pin over the limit; it failed only on
+the pending row that the landed layout still needs. Setup stayed at +35.2 ps
+and hold at +3.4 ps. The swap came after the top had been built
+and signed off on this partition, so the layout that both levels' records
+describe is the one before it, and the seven misses stay in the pending list
+until the next pass, where the swap is to end ``fct_port_final``.
 
 Sign-off of the routed partition
 --------------------------------

@@ -174,10 +174,30 @@ global and detailed routing.
      - 0
      - 30,966 cells
 
+   * - second pass, DR-24 to DR-27 fixed, new grid
+     - fct_port
+     - GDS
+     - +35.2 (sign-off)
+     - 0
+     - +3.4 (sign-off, both modes)
+     - 0
+     - 0
+     - 9,271 routed, 45.2%
+   * - second pass on the partition's views
+     - fct_top
+     - GDS
+     - 0.0 (lockups borrow)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 30,895 cells
+
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
 ``port-sizing.rst`` (both partition placements and the choice of N),
 ``store-steering.rst`` (the first bench runs), ``skew-phase.rst`` (the skew
 runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
-``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst`` and
-``scan-and-reset.rst``.
+``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst``,
+``scan-and-reset.rst``, ``partition-second-pass.rst``,
+``top-second-pass.rst`` and ``flat-timing.rst``.

@@ -14,7 +14,8 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 pass, with the fixes for design review DR-24 to DR-27 in the RTL, and
 `signoff` ran whole on each. The rows left in `signoff/pending` are the
 partition's seven slew misses and its RTL check, the top's level check (the
-partition is not PASS) and the run record of each level. The RTL is not
+partition is not PASS), a DRC rule at the top that the tool misjudges (a
+`tool:` row, with an own check standing in) and the run record of each level. The RTL is not
 frozen: the RTL check needs one more change to the partition (DR-26).
 
 ## Targets and results
@@ -56,7 +57,8 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make ci` | the test command: model tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through placement and its scan flush, the top's floorplan, sign-off early runs on both levels, the floorplan checks, the bump list check and the self-test of the target scripts |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the scan flush, the reset simulation, flat timing, the clock report and the target scripts (`scripts/signoff_all.sh`) |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
-| `make fct_port_eco` | slew and hold repair on the routed partition with incremental routing (not part of `fct_port_final` yet) |
+| `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing (not part of `fct_port_final` yet) |
+| `make fct_port_eco_route` | slew and hold repair with new cells and incremental routing (its routing has not yet completed) |
 | `make fct_top_eco` | hold and slew repair on the routed top, one mode at a time, with the whole top routed again (not part of `fct_top_final`) |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
@@ -92,10 +94,17 @@ committed files.
   synthesis. That change, and then RTL freeze, wait for the next pass of both
   levels.
 - Seven pins of the partition miss the slew limit, on the mapper's stream
-  clear net and two output buffers. The scripted ECO (`make fct_port_eco`)
-  buffers them and routes incrementally, but the detailed router stopped on a
-  pin without access (DRT-1231) in each of its runs, on nets the ECO had not
-  touched, so it is not part of `fct_port_final` yet.
+  clear net and two output buffers. `make fct_port_eco` swaps their three
+  drivers to SLVT, which cleared them on a copy of the partition, but the top
+  was built and signed off on the partition before the swap, so the swap is
+  to end `fct_port_final` in the next pass. The routed ECO
+  (`make fct_port_eco_route`) stopped on pins without access (DRT-1231).
+- Sign-off's drc of the top reports 2,512 M4.W.3 markers, all over register
+  files nested in the partitions: it takes only the top's own black box (the
+  PLL) as its LEF pins, so the supply vias on the register files' M4 pins
+  stand alone. The partition's own drc adds those pins and passes. The row is
+  pending as the tool's, and `scripts/nested_macro_markers.py` (in
+  `make targets-fct_top`) stands in, failing on any such marker elsewhere.
 - The partition is about twice its cell estimate (60,684 routed cells against
   about 25,000), so the die is 450.6 x 321.8 um instead of the plan's
   334 x 239 um; at exactly 48% utilization the partition would be
