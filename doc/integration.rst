@@ -677,8 +677,10 @@ project's own checks of section 6.1.
    * - GDS
      - ``fct_top`` with the four partitions merged
      - ``make fct_top_final``
-     - built, fails sign-off's DRC on rule M4.W.3 inside the partitions
-       (top second pass, ``runs/top-second-pass.rst``)
+     - built; sign-off's DRC of the top reports rule M4.W.3 over the
+       register files inside the partitions, whose pins it leaves out, and
+       the partition's own DRC passes (top second pass,
+       ``runs/top-second-pass.rst``)
    * - GDS of ``fct_port``
      - the routed partition, merged into the top's
      - ``make fct_port_final``

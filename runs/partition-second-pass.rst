@@ -105,7 +105,10 @@ Sign-off of the routed partition
 --------------------------------
 
 ``signoff run signoff/fct_port.toml`` on the layout before the ECO passed 23
-checks. The following table compares its figures with the first pass.
+checks. Slack, ir and gatesim failed only on their first-pass rows in the
+pending list, with nothing failing under them; with those rows taken out, an
+``--only slack,ir,gatesim`` run on the same layout passed all three. The
+following table compares the figures with the first pass.
 
 ======================  ==================  ==================
 Figure                  First pass          Second pass

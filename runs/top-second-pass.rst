@@ -117,9 +117,10 @@ drc           FAIL     M4.W.3, 2,512 markers, on 304 of 1,518 windows
 
 Each check marked * passed every item but one, the row that it still had in
 the pending list. Those rows were written for the first routed top, nothing
-fails under them on this layout, and sign-off fails such a row. They were
-taken out of the list after this run had started, and the run has not been
-repeated with the current list.
+fails under them on this layout, and sign-off fails such a row. Once they
+were taken out, ``signoff run signoff/fct_top.toml --only
+electrical,slack,clocks,equiv,ir,gatesim,rtl`` on the same layout passed all
+seven (7 of 7, 2026-12-21).
 
 The DRC failure is of another kind. Rule M4.W.3 (an M4 vertical width must not be an
 even multiple of the minimum width) has 2,512 markers, each an edge of
