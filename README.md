@@ -15,8 +15,9 @@ pass, with the fixes for design review DR-24 to DR-27 in the RTL, and
 `signoff` ran whole on each. The rows left in `signoff/pending` are the
 partition's seven slew misses and its RTL check, the top's level check (the
 partition is not PASS), a DRC rule at the top that the tool misjudges (a
-`tool:` row, with an own check standing in) and the run record of each level. The RTL is not
-frozen: the RTL check needs one more change to the partition (DR-26).
+`tool:` row, with an own check standing in) and the run record of each
+level. The RTL is not frozen: the RTL check needs one more change to the
+partition (DR-26).
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ latest measured figure, with the run that gave it (records in `runs/`).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +35.2 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels met, the lockups borrowing as at the top (`make flat-timing`, sign-off's extraction of both levels) | partition-second-pass, top-second-pass, flat-timing; 707a149, e885866 |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +3.4 ps in both modes; fct_top met in both modes (sign-off); flat +3 ps at FF in both modes, +19 ps and +24 ps at SS | partition-second-pass, top-second-pass, flat-timing |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +3.4 ps in both modes; fct_top +7.8 ps func and +7.4 ps shift (sign-off); flat +3 ps at FF in both modes, +19 ps and +24 ps at SS | partition-second-pass, top-second-pass, flat-timing |
 | Line rate carried without loss | 112.2 Gb/s per port | 112.20 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | partition-second-pass |
 | Partition utilization | 48% at most, routed | 45.2% routed (`scripts/utilization.py`); 48% would give a 147.96 x 152.82 um partition and a 435.5 x 311.1 um die | partition-second-pass |
 | SLVT share | <= 32% each level | fct_port 21.8%, fct_top 13.3% (routed, `scripts/slvt_share.py`) | partition-second-pass, top-second-pass |
