@@ -68,6 +68,12 @@ PORT_FUNCTION_PID=$!
 run function-fct_top    make --no-print-directory function-fct_top  FUNCTION_CHECKS=$FUNCTION_CHECKS_TOP SIGNOFF_CORES=3
 wait $PORT_FUNCTION_PID
 collect function-fct_port
+
+# Unit benches of the partition's and the spine's units
+( make --no-print-directory unit-test > "$LOGS/unit-test.log" 2>&1
+  echo $? > "$LOGS/unit-test.rc" ) &
+UNIT_PID=$!
+
 run early-fct_top       make --no-print-directory early-fct_top
 
 # ============================================================================
@@ -95,6 +101,8 @@ run targets-selftest    make --no-print-directory targets-selftest
 
 wait $SCAN_PID
 collect scan-sim-fct_port
+wait $UNIT_PID
+collect unit-test
 
 # ============================================================================
 # Summary

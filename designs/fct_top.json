@@ -6,6 +6,7 @@
     "rtl/fct_sram_tp_128x64.sv",
     "rtl/fct_sram_tp_64x64.sv",
     "rtl/fct_clock_gate.sv",
+    "rtl/fct_checks_arm.sv",
     "rtl/fct_lane_lock.sv",
     "rtl/fct_deskew.sv",
     "rtl/fct_reinterleave.sv",

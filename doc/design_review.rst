@@ -226,9 +226,9 @@ following table. Their fixes are built into the design.
 =========================
 
 The faults of the following table were found while the RTL was built and
-run in the top-level testbench and at gate level. Eight are closed. DR-19
+run in the top-level testbench and at gate level. Nine are closed. DR-19
 and DR-20 remain open and are listed among the known limitations of the
-specification, and DR-26 remains open.
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -359,19 +359,18 @@ specification, and DR-26 remains open.
        machine and recodes it one-hot, and folds the Chien stage's
        ``read_position`` into its table lookup. The function is unchanged.
      - medium
-     - Open. The block decoder now registers the three lane comparisons in
-       place of the lane number, which clears its 456 points but one, and
-       the Chien stage registers the table output in place of its index.
-       The check still fails on the new synthesis with 507 of 10,194
-       registers and four register-file read enables differing. The mapper
-       writes ``read_enable`` and ``answer[0]`` from the same signal, and the
-       corrector ``read_enable_q`` and ``valid_p[1]``, so synthesis keeps one
-       flop of each pair and the check cannot pair what they feed. Proposed:
-       each read enable taken from the kept register by an assign; on a
-       scratch synthesis of that change the check proved every register and
-       macro input. Not yet in the RTL of this layout.
-     - Sign-off's rtl check, listed as pending; a 400,000-cycle comparison
-       of the rewritten decoder against the previous one matched
+     - The block decoder registers the three lane comparisons in place of
+       the lane number, and the Chien stage registers the table output in
+       place of its index. The mapper wrote ``read_enable`` and
+       ``answer[0]`` from the same signal, and the corrector
+       ``read_enable_q`` and ``valid_p[1]``, so synthesis kept one flop of
+       each pair and 507 registers and four register-file read enables
+       could not be paired. Each read enable is now an assign from the kept
+       register.
+     - Sign-off's rtl check on the partition's synthesis of the frozen RTL
+       pairs every register and macro input (9 of 31,906 compare points on
+       20,000 random cycles); a 400,000-cycle comparison of the rewritten
+       decoder against the previous one matched
    * - DR-27
      - The partitions' assertions are disabled by their synchronous reset,
        which is itself unknown until the spine's reset synchronizers clear

@@ -616,14 +616,9 @@ module fct_block_decode
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset has been seen low, since the state
-  // before it is whatever power-up left (design review DR-27)
-  logic checks_on = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks start once the reset has been seen low (design review DR-27)
+  logic checks_on;
+  fct_checks_arm u_checks_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
 
   // Blocks leave the extraction at most every other cycle, which leaves room
   // for the second block of an insertion

@@ -230,6 +230,10 @@ module fct_gmp_mapper
   logic [2:0]           answer;
   logic                 empty_request;
 
+  // The store's read enable is the newest bit of the answer pipeline; one
+  // register, so that synthesis has no duplicate to merge
+  assign read_enable = answer[0];
+
   // Pin registers of the store
   fct_clock_gate u_write_gate (
     .clk         (clk),
@@ -301,13 +305,11 @@ module fct_gmp_mapper
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_enable  <= 1'b0;
       read_address <= 6'd0;
       answer       <= 3'd0;
       underflow    <= 1'b0;
       overflow     <= 1'b0;
     end else begin
-      read_enable  <= read;
       read_address <= read_pointer;
       answer       <= {answer[1:0], read};
       underflow    <= empty_request;
@@ -420,14 +422,9 @@ module fct_gmp_mapper
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset has been seen low, since the state
-  // before it is whatever power-up left (design review DR-27)
-  logic checks_on = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks start once the reset has been seen low (design review DR-27)
+  logic checks_on;
+  fct_checks_arm u_checks_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                    !(write_enable && read_enable && (write_address == read_address)));

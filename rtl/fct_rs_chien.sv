@@ -772,14 +772,9 @@ module fct_rs_chien
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset has been seen low, since the state
-  // before it is whatever power-up left (design review DR-27)
-  logic checks_on = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks start once the reset has been seen low (design review DR-27)
+  logic checks_on;
+  fct_checks_arm u_checks_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
 
   // A new locator may only arrive in the last cycle of the previous search
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)

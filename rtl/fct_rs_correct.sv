@@ -244,14 +244,6 @@ module fct_rs_correct (
   logic [63:0] read_high;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_enable_q <= 1'b0;
-    end else begin
-      read_enable_q <= read_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     read_address_q <= read_pointer;
   end
 
@@ -284,6 +276,10 @@ module fct_rs_correct (
   logic [3:1]      valid_p;
   logic [3:1]      bank_p;
   logic [3:1][5:0] beat_p;
+
+  // The memories' read enable is stage 1's valid bit; one register, so that
+  // synthesis has no duplicate to merge
+  assign read_enable_q = valid_p[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,14 +386,9 @@ module fct_rs_correct (
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset has been seen low, since the state
-  // before it is whatever power-up left (design review DR-27)
-  logic checks_on = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks start once the reset has been seen low (design review DR-27)
+  logic checks_on;
+  fct_checks_arm u_checks_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
 
   // A magnitude must arrive before its beat reaches the mask stage
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)

@@ -235,14 +235,9 @@ module fct_rs_keyeq
   // Checks
   // ==========================================================================
 
-  // The checks start once the reset has been seen low, since the state
-  // before it is whatever power-up left (design review DR-27)
-  logic checks_on = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks start once the reset has been seen low (design review DR-27)
+  logic checks_on;
+  fct_checks_arm u_checks_arm (.clk(clk), .rst_n(rst_n), .armed(checks_on));
 
   // A syndrome set arrives at most every 44 cycles, the solver needs 35
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(syn_valid && active));

@@ -93,8 +93,18 @@ PORT_FINAL_FILES = odb gds spef v def sdc
 # top's flow
 ECO_THREADS = 6
 
+# The database that the swap wrote is remembered by its checksum: when the
+# final files are still that ECO's, the swap starts again from the copies kept
+# before it, so that running the target twice repairs the routed partition once
+PORT_ECO_STAMP = $(PORT_WORK)/eco_final.md5
+
 fct_port_eco: fct_port_finish
-	rm -rf $(PORT_ECO)
+	if [ -f $(PORT_ECO_STAMP) ] && md5sum --status -c $(PORT_ECO_STAMP); then \
+	  for kind in $(PORT_FINAL_FILES); do \
+	    cp -p $(PORT_RESULTS)/6_final_pre_eco.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
+	  done; \
+	fi
+	rm -rf $(PORT_ECO) $(PORT_ECO_STAMP)
 	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
 	  ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef
@@ -104,6 +114,7 @@ fct_port_eco: fct_port_finish
 	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
 	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	done
+	md5sum $(PORT_RESULTS)/6_final.odb > $(PORT_ECO_STAMP)
 
 # Slew and hold repair with new cells, routed incrementally, for misses that a
 # swap cannot mend. The router can find no access to a pin that the old wires
@@ -114,7 +125,7 @@ ECO_ATTEMPTS     = 1 2 3 4
 ECO_ACCESS_PINS  = $(PORT_ECO)/access_pins.txt
 
 fct_port_eco_route: fct_port_finish
-	rm -rf $(PORT_ECO)
+	rm -rf $(PORT_ECO) $(PORT_ECO_STAMP)
 	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
 	touch $(ECO_ACCESS_PINS)
 	for attempt in $(ECO_ATTEMPTS); do \
@@ -132,7 +143,7 @@ fct_port_eco_route: fct_port_finish
 	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	done
 
-fct_port_final: fct_port_finish
+fct_port_final: fct_port_eco
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=6_utilization \
 	  CHECK_ODB=$(PORT_RESULTS)/6_final.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=6_layout \

@@ -26,7 +26,7 @@ FRONT="rtl/fct_gf_pkg.sv rtl/fct_sram_tp_128x64.sv views/sram/fakeregfile_128x64
        rtl/fct_symbol_gearbox.sv rtl/fct_rs_syndrome.sv rtl/fct_rs_keyeq.sv rtl/fct_rs_chien.sv
        rtl/fct_rs_correct.sv rtl/fct_rs_decoder.sv"
 
-BACK="rtl/fct_pkg.sv rtl/fct_clock_gate.sv rtl/fct_sram_tp_64x64.sv views/sram/fakeregfile_64x64.v
+BACK="rtl/fct_pkg.sv rtl/fct_clock_gate.sv rtl/fct_checks_arm.sv rtl/fct_sram_tp_64x64.sv views/sram/fakeregfile_64x64.v
       rtl/fct_block_decode.sv rtl/fct_gmp_mapper.sv rtl/fct_port_regs.sv"
 
 status=0

@@ -125,7 +125,13 @@ module tb_gmp_mapper;
     end else begin
       answer_data_line.push_back(REPLACEMENT_WORD);
     end
-    if (request && !expect_data && client_ok) underflows_expected++;
+
+    // A request that finds the store empty restarts the stream at a block
+    // boundary, so the unwritten rest of the last block is dropped
+    if (request && !expect_data && client_ok) begin
+      underflows_expected++;
+      restart_model();
+    end
   endtask
 
   always @(posedge clk) begin

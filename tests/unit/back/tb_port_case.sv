@@ -89,6 +89,26 @@ module tb_port_case;
   // Run
   // ==========================================================================
 
+  // Lanes cannot be aligned before all of them lock, so requests until then
+  // meet a client that is not ok. From then on only stored words are asked
+  // for, because a request that finds the store empty restarts the stream
+  // and drops the block being packed. The fill shows a request at the
+  // latest when it is answered.
+  localparam int REQUEST_WINDOW = ODU_LATENCY + 2;
+
+  logic [REQUEST_WINDOW-1:0] recent_requests = '0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      odu_req = 1'b0;
+    end else if (sts_lane_lock != 4'hf) begin
+      odu_req = 1'b1;
+    end else begin
+      odu_req = int'(sts_store_fill) > $countones(recent_requests);
+    end
+    recent_requests = {recent_requests[REQUEST_WINDOW-2:0], odu_req};
+  end
+
   logic [127:0] words[$];
 
   int cycle = 0;
@@ -119,7 +139,6 @@ module tb_port_case;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
     cfg_enable = 1'b1;
-    odu_req    = 1'b1;
     for (int c = 0; c < case_valid.size(); c++) begin
       lane_valid = case_valid[c];
       lane_data  = case_data[c];
@@ -164,6 +183,10 @@ module tb_port_case;
     if (sts_cw_corrected != case_counters[0] || sts_cw_uncorrectable != case_counters[1]
         || sts_symbols_corrected != case_counters[2]) begin
       $display("ERROR: counters differ from the case");
+      errors++;
+    end
+    if (sts_events[3:2] != 2'b00) begin
+      $display("ERROR: store events %b, expected no underflow and no overflow", sts_events[3:2]);
       errors++;
     end
     if (errors == 0) $display("PASS tb_port_case");

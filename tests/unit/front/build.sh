@@ -9,7 +9,7 @@ mkdir -p "$out"
 cd "$root"
 verilator --binary --timing --assert -j 4 -Wall -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module tb_lane_front -Mdir "$out/obj" -o tb_lane_front \
-  rtl/fct_pkg.sv rtl/fct_clock_gate.sv rtl/fct_sram_tp_128x64.sv views/sram/fakeregfile_128x64.v \
+  rtl/fct_pkg.sv rtl/fct_clock_gate.sv rtl/fct_checks_arm.sv rtl/fct_sram_tp_128x64.sv views/sram/fakeregfile_128x64.v \
   tests/unit/front/ICGx1_ASAP7_75t_R.sv \
   rtl/fct_lane_lock.sv rtl/fct_deskew.sv rtl/fct_reinterleave.sv rtl/fct_lane_front.sv \
   tests/unit/front/tb_lane_front.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }

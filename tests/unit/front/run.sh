@@ -143,7 +143,7 @@ xargs -P "$jobs" -L 1 bash -c 'run_case "$@"' _ < "$cases" | sort > "$out/summar
 # four-state reset check under Icarus
 mkdir -p "$out/icarus"
 if iverilog -g2012 -gno-assertions -o "$out/icarus/reset.vvp" -s tb_front_reset \
-     "$root"/rtl/fct_pkg.sv "$root"/rtl/fct_clock_gate.sv "$root"/rtl/fct_sram_tp_128x64.sv \
+     "$root"/rtl/fct_pkg.sv "$root"/rtl/fct_clock_gate.sv "$root"/rtl/fct_checks_arm.sv "$root"/rtl/fct_sram_tp_128x64.sv \
      "$root"/views/sram/fakeregfile_128x64.v "$here"/ICGx1_ASAP7_75t_R.sv \
      "$root"/rtl/fct_lane_lock.sv "$root"/rtl/fct_deskew.sv "$root"/rtl/fct_reinterleave.sv \
      "$root"/rtl/fct_lane_front.sv "$here"/tb_front_reset.sv > "$out/log/reset_four_state.log" 2>&1 \

@@ -13,6 +13,7 @@ JOBS    ?= 4
 RTL := $(REPO)/rtl/fct_pkg.sv \
        $(REPO)/rtl/fct_gf_pkg.sv \
        $(REPO)/rtl/fct_clock_gate.sv \
+       $(REPO)/rtl/fct_checks_arm.sv \
        $(REPO)/rtl/fct_sram_tp_128x64.sv \
        $(REPO)/views/sram/fakeregfile_128x64.v \
        $(REPO)/rtl/fct_symbol_gearbox.sv \
