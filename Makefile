@@ -105,11 +105,15 @@ ci:
 signoff:
 	bash scripts/signoff_all.sh
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
+# run whose figures are to become the record
+SIGNOFF_FLAGS ?=
+
 signoff-fct_port: fct_port_final
-	$(SIGNOFF) run signoff/fct_port.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/fct_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-fct_top: fct_top_final
-	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*

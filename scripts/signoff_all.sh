@@ -12,13 +12,12 @@ export TMPDIR=/tmp
 declare -A STATUS
 ORDER=()
 
-# step NAME TARGET: one make target, its log under build/signoff-all
+# step NAME TARGET [MAKE ARGS]: one make target, its log under build/signoff-all
 step() {
   local name=$1
-  local target=$2
   ORDER+=("$name")
   local start=$SECONDS
-  if make --no-print-directory "$target" > "$LOGS/$name.log" 2>&1; then
+  if make --no-print-directory "${@:2}" > "$LOGS/$name.log" 2>&1; then
     STATUS[$name]=pass
   else
     STATUS[$name]=fail
@@ -32,8 +31,17 @@ step() {
 # ============================================================================
 
 step fct_port_final   fct_port_final
-step signoff-fct_port signoff-fct_port
+
+# The partition's sign-off runs beside the top's flow, which reads only the
+# partition's final files; the partition, just built, is not made again
+step signoff-fct_port signoff-fct_port -o fct_port_final > "$LOGS/signoff-fct_port.summary" &
+PORT_SIGNOFF_PID=$!
 step fct_top_final    fct_top_final
+wait $PORT_SIGNOFF_PID
+cat "$LOGS/signoff-fct_port.summary"
+STATUS[signoff-fct_port]=$(awk 'NR == 1 { print $1 }' "$LOGS/signoff-fct_port.summary")
+ORDER+=(signoff-fct_port)
+
 step signoff-fct_top  signoff-fct_top
 
 # ============================================================================

@@ -12,7 +12,7 @@ PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
 
-.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_eco_route fct_port_final \
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_eco_swap fct_port_eco_route fct_port_final \
         fct_port_check fct_port_clean
 
 # ==============================================================================
@@ -93,20 +93,28 @@ PORT_FINAL_FILES = odb gds spef v def sdc
 # top's flow
 ECO_THREADS = 6
 
-# The database that the swap wrote is remembered by its checksum: when the
-# final files are still that ECO's, the swap starts again from the copies kept
-# before it, so that running the target twice repairs the routed partition once
+# The swap's database and script are remembered by their checksums. With both
+# unchanged the target does nothing; with the script changed it starts again
+# from the copies kept before the swap, so the routed partition is repaired once
 PORT_ECO_STAMP = $(PORT_WORK)/eco_final.md5
+PORT_ECO_SCRIPT = $(FLOW_ROOT)/flow/common/eco_swap.tcl
 
 fct_port_eco: fct_port_finish
-	if [ -f $(PORT_ECO_STAMP) ] && md5sum --status -c $(PORT_ECO_STAMP); then \
+	@if [ -f $(PORT_ECO_STAMP) ] && md5sum --status -c $(PORT_ECO_STAMP); then \
+	  echo "fct_port_eco: the final files already carry this swap"; \
+	else \
+	  $(MAKE) --no-print-directory fct_port_eco_swap; \
+	fi
+
+fct_port_eco_swap:
+	if [ -f $(PORT_ECO_STAMP) ] && grep 6_final.odb $(PORT_ECO_STAMP) | md5sum --status -c; then \
 	  for kind in $(PORT_FINAL_FILES); do \
 	    cp -p $(PORT_RESULTS)/6_final_pre_eco.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	  done; \
 	fi
 	rm -rf $(PORT_ECO) $(PORT_ECO_STAMP)
 	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
+	$(PORT_FLOW) run RUN_SCRIPT=$(PORT_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_swap \
 	  ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef
 	cp -p $(PORT_RESULTS)/6_final.spef $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/
 	$(PORT_ECO_FLOW) do-gds
@@ -114,7 +122,7 @@ fct_port_eco: fct_port_finish
 	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
 	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	done
-	md5sum $(PORT_RESULTS)/6_final.odb > $(PORT_ECO_STAMP)
+	md5sum $(PORT_RESULTS)/6_final.odb $(PORT_ECO_SCRIPT) > $(PORT_ECO_STAMP)
 
 # Slew and hold repair with new cells, routed incrementally, for misses that a
 # swap cannot mend. The router can find no access to a pin that the old wires
