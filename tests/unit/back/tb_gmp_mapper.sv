@@ -477,6 +477,36 @@ module tb_gmp_mapper;
     end
     drain();
 
+    // Request with the store empty while blocks are on their way in: one or
+    // two blocks presented up to the request's own cycle are queued or being
+    // packed when the request is taken, so they are dropped with the rest of
+    // the stream, and the next block presented after the restart begins a
+    // word at bit 0 (section 6.4 of the interface)
+    for (int lead = 1; lead <= 2; lead++) begin
+      frame_start();
+      underflows_expected = underflows_seen;
+      for (int k = 0; k < lead; k++) begin
+        blk_valid = 1'b1;
+        blk_data  = random_block();
+        pack_block(blk_data);
+        issue(k == lead - 1, 1'b0);
+        @(negedge clk);
+      end
+      blk_valid = 1'b0;
+      repeat (SETTLE) idle();
+      if (underflows_seen != underflows_expected || store_fill != 7'd0) begin
+        $display("ERROR: empty request with %0d blocks in flight: %0d underflow events for %0d, fill %0d",
+                 lead, underflows_seen, underflows_expected, store_fill);
+        errors++;
+      end
+      // The dropped blocks' words were never written, so the frame's count
+      // is left out and the next one is checked
+      frame_start(0);
+      traffic(60, 60);
+      drain();
+    end
+    frame_start();
+
     // Client lost while blocks are queued: store emptied, replacement sent
     // without underflow events, packing restarted at a block boundary
     frame_start();
