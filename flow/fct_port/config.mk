@@ -74,6 +74,12 @@ export PLACE_DENSITY = 0.60
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply_check.tcl
 
+# Slew repair before routing aims 15% under the limit. The routed partition
+# has missed the 150 ps limit on pins that this repair had passed on estimated
+# wires: seven in the second pass, and three in the third before its threshold
+# swap, the last of them scan_out[5] at 165.6 ps, which no swap could mend
+export SLEW_MARGIN = 15
+
 # ==============================================================================
 # Scan
 # ==============================================================================
