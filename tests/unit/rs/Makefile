@@ -34,6 +34,7 @@ all: test
 
 # Simulator per symbols-per-cycle value
 $(BUILD)/sim%/Vtb_rs_decoder: $(RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -GSYMBOLS=$* -Mdir $(BUILD)/sim$* $(RTL) $(BENCH) > $(BUILD)/verilate$*.log 2>&1
 
 # Every size, vector set and flow pattern; one line per run
