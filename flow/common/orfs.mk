@@ -2,7 +2,7 @@
 # orfs.mk : OpenROAD-flow-scripts invocation for every level
 # ==============================================================================
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 

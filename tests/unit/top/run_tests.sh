@@ -9,7 +9,7 @@ set -u
 SIMULATOR=${1:-all}
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=$ROOT/build/top/unit
-CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell
+CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$BUILD"
 
 KIT="$CELLS/asap7sc7p5t_SEQ_RVT_TT_220101.v $CELLS/asap7sc7p5t_AO_RVT_TT_201020.v $CELLS/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
