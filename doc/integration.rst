@@ -17,16 +17,19 @@ Toucan-FCT Specification.
 
 Coordinates are given in um in the block's own frame, with the origin at the
 lower-left corner of its bounding box and the block in R0. They come from the
-floorplan that the floorplan script derives from the routed partition's
-abstract, and they change whenever the partition is resized. The figures here
-are those of the routed top of the second pass (``runs/top-second-pass.rst``),
-whose layout was built from commit e885866 on the routed partition of commit
-707a149 before its ECO.
+floorplan that the floorplan script derives from the partition's abstract,
+and they change whenever the partition is resized. The floorplan figures are
+those of the floorplan of the frozen RTL (commit f51c014), built with the
+partition of 151.740 x 157.140 um. Figures from the routed layout, sign-off,
+IR drop, timing and the scan simulation are still those of the routed top of
+the second pass (``runs/top-second-pass.rst``). That layout was built from
+commit e885866 on the routed partition of commit 707a149 before its ECO, with
+a partition of 151.740 x 156.600 um and a die of 450.576 x 321.840 um.
 
 1.1 Outline
 -----------
 
-The die is a rectangle of 450.576 x 321.840 um (1.400 : 1) with a notch at
+The die is a rectangle of 452.088 x 322.920 um (1.400 : 1) with a notch at
 the bottom centre for the line framer. Its outline has the eight vertices of
 the following table, and the core lies 1.08 um inside it on every edge.
 
@@ -34,13 +37,13 @@ the following table, and the core lies 1.08 um inside it on every edge.
 Vertex  x         y
 ======  ========  ========
 1       0.000     0.000
-2       157.680   0.000
-3       157.680   80.460
-4       292.896   80.460
-5       292.896   0.000
-6       450.576   0.000
-7       450.576   321.840
-8       0.000     321.840
+2       158.220   0.000
+3       158.220   80.730
+4       293.868   80.730
+5       293.868   0.000
+6       452.088   0.000
+7       452.088   322.920
+8       0.000     322.920
 ======  ========  ========
 
 The main sizes of the outline are given in the following table.
@@ -48,12 +51,12 @@ The main sizes of the outline are given in the following table.
 ==================================  ===================================
 Item                                Size (um)
 ==================================  ===================================
-Die bounding box                    450.576 x 321.840
-Notch                               135.216 x 80.460 (0.300 W, 0.250 H)
-Spine, as wide as the notch         x 157.680 to 292.896
-Partition                           151.740 x 156.600
-Channel between stacked partitions  6.456
-Lane buffer strip on each side      5.940
+Die bounding box                    452.088 x 322.920
+Notch                               135.648 x 80.730 (0.300 W, 0.250 H)
+Spine, as wide as the notch         x 158.220 to 293.868
+Partition                           151.740 x 157.140
+Channel between stacked partitions  6.432
+Lane buffer strip on each side      6.480
 ==================================  ===================================
 
 1.2 Partitions
@@ -61,17 +64,17 @@ Lane buffer strip on each side      5.940
 
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
-nearest the die's mid-height. The partition's core is 149.580 x 154.440 um,
+nearest the die's mid-height. The partition's core is 149.580 x 154.980 um,
 and once routed it holds 60,684 cells at 45.2% utilization against a 48%
 ceiling (partition second pass, ``runs/partition-second-pass.rst``).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
 ===========  ===========  ==================  ===========  ===========================
-``u_port0``  lower left   (5.940, 1.104)      R0           ``client0_*``, left edge
-``u_port1``  upper left   (5.940, 164.160)    MX           ``client1_*``, left edge
-``u_port2``  lower right  (292.896, 1.104)    MY           ``client2_*``, right edge
-``u_port3``  upper right  (292.896, 164.160)  R180         ``client3_*``, right edge
+``u_port0``  lower left   (6.480, 1.104)      R0           ``client0_*``, left edge
+``u_port1``  upper left   (6.480, 164.676)    MX           ``client1_*``, left edge
+``u_port2``  lower right  (293.868, 1.104)    MY           ``client2_*``, right edge
+``u_port3``  upper right  (293.868, 164.676)  R180         ``client3_*``, right edge
 ===========  ===========  ==================  ===========  ===========================
 
 1.3 Layers
@@ -108,19 +111,19 @@ height of the partition pin that it drives.
 ========================  ==========================================  =====  ===========================
 Edge                      Ports, in order                             Pins   Span (um)
 ========================  ==========================================  =====  ===========================
-Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 199.356 to 201.276
+Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 200.124 to 202.044
                           ``scan_mode``, ``scan_en``, ``scan_in``,
                           ``scan_out``, from the keep-out outwards
-Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 249.276 to 257.148
+Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 250.044 to 257.916
                           ``penable``, ``pwrite``, ``pready``,
                           ``pslverr``, ``paddr``, ``pwdata``,
                           ``prdata``, from the keep-out outwards
-Notch top, y 80.460       ``core_clk_out`` at x 225.276, then the     584    x 197.340 to 253.308
+Notch top, y 80.730       ``core_clk_out`` at x 226.044, then the     584    x 198.108 to 254.076
                           framer bus outwards to both sides
-Left, x 0                 ``client0_*``                               132    y 72.444 to 117.468
-Left, x 0                 ``client1_*``                               132    y 204.396 to 249.420
-Right, x 450.576          ``client2_*``                               132    y 72.444 to 117.468
-Right, x 450.576          ``client3_*``                               132    y 204.396 to 249.420
+Left, x 0                 ``client0_*``                               132    y 72.444 to 114.108
+Left, x 0                 ``client1_*``                               132    y 208.812 to 250.476
+Right, x 452.088          ``client2_*``                               132    y 72.444 to 114.108
+Right, x 452.088          ``client3_*``                               132    y 208.812 to 250.476
 ========================  ==========================================  =====  ===========================
 
 From the centre of the notch edge to the left lie ``frm_fs``,
@@ -147,15 +150,15 @@ of the following table, which the floorplan script writes.
 ==========  ==============================  =====  ===============================
 Rail        Site centres (um)               Sites  Remark
 ==========  ==============================  =====  ===============================
-VDD         (15.296 + 40 i, 31.520 + 40 j)  81     sites over the notch excluded
-VSS         (35.296 + 40 i, 11.520 + 40 j)  81     sites over the notch excluded
-VDD_PLL     (215.296, 311.520)              1      takes one site of the VDD lattice
-VSS_PLL     (235.296, 291.520)              1      takes one site of the VSS lattice
+VDD         (16.064 + 40 i, 32.600 + 40 j)  81     sites over the notch excluded
+VSS         (36.064 + 40 i, 12.600 + 40 j)  81     sites over the notch excluded
+VDD_PLL     (216.064, 312.600)              1      takes one site of the VDD lattice
+VSS_PLL     (236.064, 292.600)              1      takes one site of the VSS lattice
 ==========  ==============================  =====  ===============================
 
 A site is counted when its centre lies inside the notched outline. Four
-pads beside the notch, two VDD pads at x 295.296 and two VSS pads at
-x 155.296, reach past the outline, and only their part over the core feeds
+pads beside the notch, two VDD pads at x 296.064 and two VSS pads at
+x 156.064, reach past the outline, and only their part over the core feeds
 the block.
 
 A second block on the same chip must fall on the same lattice. It must
@@ -176,10 +179,10 @@ neighbour below and to the right, and those two sites carry ``VDD_PLL`` and
 ==========  ====================  ==========================================
 Item        Centre (um)           Extent (um)
 ==========  ====================  ==========================================
-PLL         (225.296, 301.520)    (211.296, 290.520) to (239.296, 312.520)
-VDD_PLL     (215.296, 311.520)    (207.296, 303.520) to (223.296, 319.520)
-VSS_PLL     (235.296, 291.520)    (227.296, 283.520) to (243.296, 299.520)
-Mesh hole   (225.296, 301.520)    (203.296, 282.520) to (247.296, 320.520)
+PLL         (226.064, 302.600)    (212.064, 291.600) to (240.064, 313.600)
+VDD_PLL     (216.064, 312.600)    (208.064, 304.600) to (224.064, 320.600)
+VSS_PLL     (236.064, 292.600)    (228.064, 284.600) to (244.064, 300.600)
+Mesh hole   (226.064, 302.600)    (204.064, 283.600) to (248.064, 321.600)
 ==========  ====================  ==========================================
 
 Each pad centre lies 10 um from the PLL centre in x and in y, so both pads
@@ -237,8 +240,8 @@ VDD         M9 straps at -6, 0 and +6 um    VDD M8 straps at -3.75, +1.25     72
             from the pad centre             and +6.25 um from the pad centre
 VSS         as VDD                          VSS M8 straps at -6.25, -1.25     720
                                             and +3.75 um from the pad centre
-VDD_PLL     x 213.296, 217.296, 221.296     y 304.66, 306.37, 308.08          9
-VSS_PLL     x 229.296, 233.296, 237.296     y 295.60, 297.07, 298.54          9
+VDD_PLL     x 214.064, 218.064, 222.064     y 305.74, 307.45, 309.16          9
+VSS_PLL     x 230.064, 234.064, 238.064     y 296.68, 298.15, 299.62          9
 ==========  ==============================  ================================  ======
 
 Each of the two core rails has 81 sites, and 78 of them give nine points. The
@@ -248,15 +251,15 @@ M9 straps carries no point.
 ====  ====================================  =================  ===================================
 Rail  Site centres (um)                     Strap left out     Reason
 ====  ====================================  =================  ===================================
-VDD   (295.296, 31.520), (295.296, 71.520)  -6 um, x 289.296   lies over the notch, outside the
+VDD   (296.064, 32.600), (296.064, 72.600)  -6 um, x 290.064   lies over the notch, outside the
                                                                core
-VSS   (155.296, 11.520), (155.296, 51.520)  +6 um, x 161.296   lies over the notch, outside the
+VSS   (156.064, 12.600), (156.064, 52.600)  +6 um, x 162.064   lies over the notch, outside the
                                                                core
-VDD   (255.296, 311.520)                    -6 um, x 249.296   its edge lies at the wide-wire
+VDD   (256.064, 312.600)                    -6 um, x 250.064   its edge lies at the wide-wire
                                                                spacing (1.0 um) from the PLL
                                                                keep-out, where the grid generator
                                                                cuts core straps
-VSS   (195.296, 291.520)                    +6 um, x 201.296   as the VDD site beside the PLL
+VSS   (196.064, 292.600)                    +6 um, x 202.064   as the VDD site beside the PLL
 ====  ====================================  =================  ===================================
 
 The PLL rails are fed on their own three M9 straps, at three heights in the
@@ -323,12 +326,12 @@ The clocks of the block are listed in the following table.
 ================  ========  ===========================  ================================
 Clock             Period    Pin (x, y)                   Use
 ================  ========  ===========================  ================================
-``ref_clk``       6.4 ns    top edge (201.276, 321.840)  PLL reference, divider register
+``ref_clk``       6.4 ns    top edge (202.044, 322.920)  PLL reference, divider register
 ``core_clk``      941 ps    PLL ``clk_out``              data path, mapper, core copies
-                            (225.312, 290.520)
-``pclk``          10 ns     top edge (249.276, 321.840)  APB register file
-``test_clk``      10 ns     top edge (201.180, 321.840)  every domain in shift
-``core_clk_out``  941 ps    notch (225.276, 80.460)      output to the framer and the
+                            (226.080, 291.600)
+``pclk``          10 ns     top edge (250.044, 322.920)  APB register file
+``test_clk``      10 ns     top edge (201.948, 322.920)  every domain in shift
+``core_clk_out``  941 ps    notch (226.044, 80.730)      output to the framer and the
                                                          gearboxes
 ================  ========  ===========================  ================================
 
@@ -340,12 +343,12 @@ crossing between them is inside the block.
 -------------------------------
 
 The core clock root is the clock mux ``u_clock_reset/u_core_mux``, fixed at
-(225.288, 160.932) in the centre of the spine, midway between the four
+(226.044, 161.460) in the centre of the spine, midway between the four
 partition clock pins. Those pins lie on the partitions' inner edges at
-x 157.680 and 292.896 and at y 156.252 (lower pair) and 165.612 (upper pair),
-so each is 67.6 um from the root in x and 4.7 um in y. The PLL's ``clk_out``
-lies 129.6 um straight above the root, and ``core_clk_out`` leaves the root
-for the notch's top edge 80.5 um straight below it.
+x 158.220 and 293.868 and at y 156.828 (lower pair) and 166.092 (upper pair),
+so each is 67.8 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
+lies 130.1 um straight above the root, and ``core_clk_out`` leaves the root
+for the notch's top edge 80.7 um straight below it.
 
 ``core_clk_out`` carries the same clock as the root. The chip distributes it
 to the framer and the PMA gearboxes and must balance their trees to this
@@ -593,9 +596,9 @@ south edge. Its keep-out is given in the following table.
 ===============================  ===================================================
 Item                             Value
 ===============================  ===================================================
-Macro                            (211.296, 290.520) to (239.296, 312.520)
-Keep-out, free of cells          8 um on every side, (203.296, 282.520) to
-                                 (247.296, 320.520), 44 x 38 um
+Macro                            (212.064, 291.600) to (240.064, 313.600)
+Keep-out, free of cells          8 um on every side, (204.064, 283.600) to
+                                 (248.064, 321.600), 44 x 38 um
 Rows                             removed from the keep-out, so no cell or tap lands
                                  in it
 Routing blockage                 M1 to M7 over the whole macro, the signal pins
@@ -629,7 +632,7 @@ loaded every bit at once on a synchronized apply strobe, so that the PLL
 samples it with its 150 ps setup and 40 ps hold. ``lock`` is synchronized
 into the ``core_clk`` and ``pclk`` domains.
 
-The ``ref_clk`` route runs from the top-edge pin at x 201.276, 2 um outside
+The ``ref_clk`` route runs from the top-edge pin at x 202.044, 2 um outside
 the keep-out, down its west side to the PLL's south edge, and must be
 rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
 holds as well. On the routed top the transition at the PLL pin is 11.1 ps
@@ -786,8 +789,8 @@ Scan is full, with eight chains that shift at 100 MHz on ``test_clk``. Every
 flip-flop except those of the reset synchronizers is an SDFH scan flop. The
 register files are not scanned and the registers at their pins are. The pins
 lie on the top edge left of the PLL, ``scan_in[0]`` to ``scan_in[7]`` at
-x 200.796 down to 200.124 and ``scan_out[0]`` to ``scan_out[7]`` at x 200.028
-down to 199.356, beside ``scan_en`` (200.892) and ``scan_mode`` (200.988). In
+x 201.564 down to 200.892 and ``scan_out[0]`` to ``scan_out[7]`` at x 200.796
+down to 200.124, beside ``scan_en`` (201.660) and ``scan_mode`` (201.756). In
 shift ``scan_mode`` is held at 1 and ``scan_en`` is 1 while the chains shift,
 with the tester's budgets of section 4.1.
 
