@@ -112,8 +112,11 @@ SIGNOFF_FLAGS ?=
 signoff-fct_port: fct_port_final
 	$(SIGNOFF) run signoff/fct_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The top's sign-off runs alone, after both flows
+SIGNOFF_TOP_CORES ?= 12
+
 signoff-fct_top: fct_top_final
-	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*

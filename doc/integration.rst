@@ -65,8 +65,8 @@ Lane buffer strip on each side      6.480
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
 nearest the die's mid-height. The partition's core is 149.580 x 154.980 um,
-and once routed it holds 60,684 cells at 45.2% utilization against a 48%
-ceiling (partition second pass, ``runs/partition-second-pass.rst``).
+and once routed it holds 61,427 cells at 45.3% utilization against a 48%
+ceiling (third pass, ``runs/third-pass.rst``).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
@@ -284,8 +284,8 @@ VDD_PLL, VSS_PLL   none       2%    the project's own script from sign-off's
 The drops found so far are given in the following table. The partition's
 figures come from its sign-off, first on the routed partition with M5 straps
 at 5.4 um only (``runs/partition-route.rst``) and then on the routed partition
-built from commit 707a149 with the register-file straps of section 2.3 (run
-of 2026-12-21). Those straps bring the partition within its share, from about
+of the third pass, built from the frozen RTL with the register-file straps of
+section 2.3 (``runs/third-pass.rst``). Those straps bring the partition within its share, from about
 three times the share at the elastic store's corner. The top's estimate is
 the project's own analysis of the previous routed top's database with the
 current mesh. The top's sign-off figures come from the sign-off run of
@@ -300,8 +300,8 @@ Rail      Partition,  Partition,      Top,        Top, sign-off
           straps      straps          estimate
           only
 ========  ==========  ==============  ==========  ================================
-VDD       1.53%       0.32%           1.90%       1.56%
-VSS       1.40%       0.33%           1.80%       1.58%
+VDD       1.53%       0.36%           1.90%       1.56%
+VSS       1.40%       0.30%           1.80%       1.58%
 VDD_PLL   n/a         n/a             1.10%       0.78%
 VSS_PLL   n/a         n/a             1.08%       0.84%
 ========  ==========  ==============  ==========  ================================
@@ -310,8 +310,8 @@ Sign-off adds the 6 mW macro power set for the PLL to the 6 mW that its
 typical Liberty view already gives as leakage, so the PLL rails are analysed
 at 12 mW, twice the estimate, and their figures are pessimistic.
 
-Sign-off of the first routed partition also gives 88.8 mW for one partition
-under the workload at TT. The macro power used for IR is 2.5 mW for each 128x64
+Sign-off of the third pass gives 88.9 mW for one partition under the
+workload at TT. The macro power used for IR is 2.5 mW for each 128x64
 register file, 1.5 mW for each 64x64 register file and 6 mW for the PLL, all
 estimates.
 
@@ -505,9 +505,8 @@ instances and are handed off with the views. They are estimates at SS with
 the 5% late derate, from the flow's wire estimate, and are to be closed flat
 with extracted parasitics of both levels. With these budgets the routed
 partition's worst setup slack is +65.0 ps at SS (sign-off of the routed
-partition, ``runs/partition-route.rst``), and +35.2 ps at SS with hold
-+3.4 ps at FF in both modes on the second pass (sign-off of 2026-12-21,
-``runs/partition-second-pass.rst``).
+partition, ``runs/partition-route.rst``), and +43.1 ps at SS with hold
++6.8 ps at FF in both modes on the third pass (``runs/third-pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +686,8 @@ project's own checks of section 6.1.
    * - GDS of ``fct_port``
      - the routed partition, merged into the top's
      - ``make fct_port_final``
-     - built before the ECO (partition second pass,
-       ``runs/partition-second-pass.rst``)
+     - built with its ECO, SIGNOFF PASS (third pass,
+       ``runs/third-pass.rst``)
    * - LEF abstract of ``fct_top``
      - outline, pins, M1 to M7 blocked, supply pins on M9
      - none yet

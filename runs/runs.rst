@@ -192,6 +192,15 @@ global and detailed routing.
      - 0
      - 0
      - 30,895 cells
+   * - third pass, frozen RTL, 15% slew margin
+     - fct_port
+     - GDS, SIGNOFF PASS
+     - +43.1 (sign-off)
+     - 0
+     - +6.8 (sign-off, both modes)
+     - 0
+     - 0
+     - 9,336 routed, 45.3%
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -200,4 +209,4 @@ records are
 runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
-``top-second-pass.rst`` and ``flat-timing.rst``.
+``top-second-pass.rst``, ``flat-timing.rst`` and ``third-pass.rst``.

@@ -44,3 +44,45 @@ the second pass, most of it while the CI runs shared the machine.
 Routed, the partition holds 61,427 cells of 9,336.4 um2 in a core of
 23,181.9 um2 less 2,586.2 um2 of register files and halos, which is 45.3%
 against the 48% ceiling (``scripts/utilization.py`` on ``6_final.odb``).
+
+Partition sign-off
+------------------
+
+``signoff run signoff/fct_port.toml --record`` ran whole on this layout on
+2026-12-21 and ended::
+
+    SIGNOFF PASS fct_port: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+It wrote the run's 13 main figures to ``runs/signoff.csv``. The following
+table compares the main figures with the second pass.
+
+======================  ==================  ==================
+Figure                  Second pass         Third pass
+======================  ==================  ==================
+Setup, SS               +35.2 ps            +43.1 ps
+Hold, FF, both modes    +3.4 ps             +6.8 ps
+Worst slew, SS          188.3 ps (7 over)   144.6 ps at scan_out[4]
+IR drop, VDD / VSS      0.32% / 0.33%       0.36% / 0.30%
+Clock latency, SS       355 ps              356 ps
+Clock skew              91.4 ps             71.7 ps
+Power                   88.7 mW             88.9 mW
+Gate-level simulation   all 24 runs pass    all 24 runs pass
+RTL check               507 registers       pass, 7 of 7
+Mutants                 28 of 30, 16 of 20  28 of 30, 16 of 20
+Coverage, lines         98.79%              98.76%
+Coverage, branches      98.31%              98.26%
+======================  ==================  ==================
+
+The worst setup path runs from the ``lane_valid[3]`` input to its lane-lock
+register, and the worst hold path, at +6.8 ps, from a lane-lock register to
+the scan input of the gearbox's output register. Paths that touch the
+register files remain estimates, because their timing views are typical only.
+The skew at the partition's 447 port registers is 36.0 ps at SS, against
+sign-off's 47.1 ps.
+
+The project's own scripts on the same database give 22.3% SLVT cells
+(13,677 of 61,427) and 45.3% routed utilization. At exactly 48% the core would
+be 145.84 x 151.10 um and the partition 148.00 x 153.26 um
+(``scripts/utilization.py``). The scan flush passes through all eight
+chains of 1,271 or 1,272 flops in 1,528 shift cycles.

@@ -10,14 +10,13 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 
 ![Routed top: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom](runs/fct_top_final.png)
 
-**Status: not signed off.** Both levels were built again to GDS in a second
-pass, with the fixes for design review DR-24 to DR-27 in the RTL, and
-`signoff` ran whole on each. The rows left in `signoff/pending` are the
-partition's seven slew misses and its RTL check, the top's level check (the
-partition is not PASS), a DRC rule at the top that the tool misjudges (a
-`tool:` row, with an own check standing in) and the run record of each
-level. The RTL is not frozen: the RTL check needs one more change to the
-partition (DR-26).
+**Status: not signed off.** The RTL is frozen at commit f51c014. Both
+levels were built from it to GDS by `make signoff` from an empty build
+folder, in a third pass. The partition `fct_port` gives **SIGNOFF PASS**
+(28 checks passed, `runs/third-pass.rst`). The top's sign-off of this pass
+is recorded in the same file. The only row left in `signoff/pending` is a
+DRC rule at the top that the tool misjudges (a `tool:` row, with an own check
+standing in).
 
 ## Targets and results
 
@@ -26,22 +25,22 @@ latest measured figure, with the run that gave it (records in `runs/`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +35.2 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels met, the lockups borrowing as at the top (`make flat-timing`, sign-off's extraction of both levels) | partition-second-pass, top-second-pass, flat-timing; 707a149, e885866 |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +3.4 ps in both modes; fct_top +7.8 ps func and +7.4 ps shift (sign-off); flat +3 ps at FF in both modes, +19 ps and +24 ps at SS | partition-second-pass, top-second-pass, flat-timing |
-| Line rate carried without loss | 112.2 Gb/s per port | 112.20 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | partition-second-pass |
-| Partition utilization | 48% at most, routed | 45.2% routed (`scripts/utilization.py`); 48% would give a 147.96 x 152.82 um partition and a 435.5 x 311.1 um die | partition-second-pass |
-| SLVT share | <= 32% each level | fct_port 21.8%, fct_top 13.3% (routed, `scripts/slvt_share.py`) | partition-second-pass, top-second-pass |
-| Partition cells | about 25,000 (estimate) | 53,671 synthesized, 60,684 routed at N = 12 | partition-second-pass |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +43.1 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels met, the lockups borrowing as at the top (`make flat-timing`, sign-off's extraction of both levels) | third-pass (fct_port), top-second-pass, flat-timing |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.8 ps in both modes; fct_top +7.8 ps func and +7.4 ps shift (sign-off); flat +3 ps at FF in both modes, +19 ps and +24 ps at SS | third-pass (fct_port), top-second-pass, flat-timing |
+| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | third-pass |
+| Partition utilization | 48% at most, routed | 45.3% routed (`scripts/utilization.py`); 48% would give a 148.00 x 153.26 um partition and a 440.7 x 314.8 um die | third-pass |
+| SLVT share | <= 32% each level | fct_port 22.3% (routed, `scripts/slvt_share.py`); fct_top 13.3% | third-pass (fct_port), top-second-pass |
+| Partition cells | about 25,000 (estimate) | 54,089 synthesized, 61,427 routed at N = 12 | third-pass |
 | Top cells | about 13,000 (estimate) | 30,895 routed (4 x 60,684 in the partitions) | top-second-pass |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.32% VDD, 0.33% VSS; fct_top 1.56% VDD, 1.58% VSS, fed from the bump sites (sign-off) | partition-second-pass, top-second-pass |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.36% VDD, 0.30% VSS; fct_top 1.56% VDD, 1.58% VSS, fed from the bump sites (sign-off) | third-pass (fct_port), top-second-pass |
 | Static IR, PLL rails | 2% | VDD_PLL 0.78%, VSS_PLL 0.84% (`scripts/pll_rail_drop.py` on sign-off's voltage map, at 12 mW) | top-second-pass |
 | Reference clock transition at PLL | 25 ps | 11.1 ps rising, 12.7 ps falling at SS (OpenSTA on sign-off's SS extraction); sign-off's electrical check passes the pin | top-second-pass |
 | Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`scripts/output_latency.py`, routed top) | top-second-pass |
 | Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | top-second-pass |
 | Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | top-second-pass |
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | top-second-pass |
-| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 28 of 30 and 17 of 20 | partition-second-pass, mutants |
-| Coverage, lines and branches | 90% | fct_port 98.79% and 98.31%; fct_top 99.08% and 98.43% | partition-second-pass |
+| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 28 of 30 and 17 of 20 | third-pass (fct_port), top-second-pass, mutants |
+| Coverage, lines and branches | 90% | fct_port 98.76% and 98.26%; fct_top 99.08% and 98.43% | third-pass (fct_port), top-second-pass |
 
 ## Tools
 
@@ -55,10 +54,10 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through placement and its scan flush, the top's floorplan, sign-off early runs on both levels, the floorplan checks, the bump list check and the self-test of the target scripts |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the scan flush, the reset simulation, flat timing, the clock report and the target scripts (`scripts/signoff_all.sh`) |
+| `make ci` | the test command: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through placement and its scan flush, the top's floorplan, sign-off early runs on both levels, the floorplan checks, the bump list check and the self-test of the target scripts |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report and the target scripts (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
-| `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing (not part of `fct_port_final` yet) |
+| `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
 | `make fct_port_eco_route` | slew and hold repair with new cells and incremental routing (its routing has not yet completed) |
 | `make fct_top_eco` | hold and slew repair on the routed top, one mode at a time, with the whole top routed again (not part of `fct_top_final`) |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
@@ -89,28 +88,31 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- The partition's RTL check cannot pair 507 registers: synthesis merges the
-  mapper's and the corrector's read enables with registers written from the
-  same signal (DR-26). Writing each once proved every point on a scratch
-  synthesis. That change, and then RTL freeze, wait for the next pass of both
-  levels.
-- Seven pins of the partition miss the slew limit, on the mapper's stream
-  clear net and two output buffers. `make fct_port_eco` swaps their three
-  drivers to SLVT, which cleared them on a copy of the partition, but the top
-  was built and signed off on the partition before the swap, so the swap is
-  to end `fct_port_final` in the next pass. The routed ECO
-  (`make fct_port_eco_route`) stopped on pins without access (DRT-1231).
-- Sign-off's drc of the top reports 2,512 M4.W.3 markers, all over register
-  files nested in the partitions: it takes only the top's own black box (the
-  PLL) as its LEF pins, so the supply vias on the register files' M4 pins
-  stand alone. The partition's own drc adds those pins and passes. The row is
-  pending as the tool's, and `scripts/nested_macro_markers.py` (in
-  `make targets-fct_top`) stands in, failing on any such marker elsewhere.
-- The partition is about twice its cell estimate (60,684 routed cells against
-  about 25,000), so the die is 450.6 x 321.8 um instead of the plan's
-  334 x 239 um; at exactly 48% utilization the partition would be
-  147.96 x 152.82 um and the die 435.5 x 311.1 um.
+- Sign-off's drc of the top has reported M4.W.3 markers over the register
+  files nested in the partitions (2,512 in the second pass): it takes only
+  the top's own black box (the PLL) as its LEF pins, so the supply vias on the
+  register files' M4 pins stand alone. The partition's own drc adds those pins
+  and passes. The row is pending as the tool's, and
+  `scripts/nested_macro_markers.py` (in `make targets-fct_top`) stands in,
+  failing on any such marker elsewhere.
+- The partition is about twice its cell estimate (61,427 routed cells against
+  about 25,000), so the die is 452.1 x 322.9 um instead of the plan's
+  334 x 239 um. At exactly 48% utilization the partition would be
+  148.00 x 153.26 um, and the floorplan script gives a die of 440.7 x 314.8 um
+  for an abstract of that size.
 - A lane that stops sending never loses lock (DR-20), and the elastic store
   overflows during client start-up (DR-19).
+- A request that finds the elastic store empty restarts the stream (Interface
+  Specification, section 6.4). A port whose requests come as fast as its
+  writes, or faster, would restart on every such request and never carry the
+  client. The spine's requests stay below the offered rate, and no test
+  drives a port at or above it.
 - Sign-off analyses the PLL rails at 12 mW: the locked limits add the PLL's
   6 mW on top of the 6 mW that its Liberty view gives as leakage.
+- The routed ECOs (`make fct_port_eco_route`, `make fct_top_eco`) are not part
+  of the final targets. The partition's stopped on pins without access
+  (DRT-1231), and neither level needed one in the third pass.
+- The top's own LEF abstract and Liberty views for chip integration are not
+  written yet.
+- CI took 47 min 38 s in its last run from a clean clone, on a machine shared
+  with the flows, against the 20-minute aim.
