@@ -20,11 +20,14 @@ lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
 and they change whenever the partition is resized. The floorplan figures are
 those of the floorplan of the frozen RTL (commit f51c014), built with the
-partition of 151.740 x 157.140 um. Figures from the routed layout, sign-off,
-IR drop, timing and the scan simulation are still those of the routed top of
-the second pass (``runs/top-second-pass.rst``). That layout was built from
-commit e885866 on the routed partition of commit 707a149 before its ECO, with
-a partition of 151.740 x 156.600 um and a die of 450.576 x 321.840 um.
+partition of 151.740 x 157.140 um. Figures from the routed partition are
+those of the third pass (``runs/third-pass.rst``). Figures from the routed
+top, its sign-off, IR drop, timing and the scan simulation are those of the
+second pass (``runs/top-second-pass.rst``) unless they name the third pass.
+That layout was built from commit e885866 on the routed partition of commit
+707a149 before its ECO, with a partition of 151.740 x 156.600 um and a die of
+450.576 x 321.840 um. The third pass's top gives the same PLL rail drops,
+output latency and SLVT share within 0.1%.
 
 1.1 Outline
 -----------

@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is one run that decided something, in the order they were made. WNS
 and TNS are setup at SS with 5% OCV and 30 ps uncertainty, hold is at FF;
@@ -201,6 +201,15 @@ global and detailed routing.
      - 0
      - 0
      - 9,336 routed, 45.3%
+   * - third pass on the partition's views
+     - fct_top
+     - GDS, sign-off without drc
+     - 0.0 (lockups borrow)
+     - 0
+     - +3.7 (sign-off, both modes)
+     - 0
+     - 0
+     - 31,031 cells
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are

@@ -8,8 +8,11 @@ once, for the RTL check of design review DR-26) and one flow change: slew
 repair before routing aims 15% under the 150 ps limit (``SLEW_MARGIN`` in the
 partition's settings). The partition's threshold swap now ends
 ``fct_port_final``, and ``signoff run`` was started with ``--record`` on both
-levels. Eight flow threads on a machine shared, during placement and routing
-of the partition, with two CI runs.
+levels. The run started at commit ba7ab33. The slew margin (commit a4eb6a6)
+was in place before the partition's floorplan stage, and the top's bump list
+for the new die (commit bffd0fe, the same list that this run's floorplan
+wrote) before the top's sign-off. Eight flow threads, on a machine shared
+with CI runs during the partition's placement and routing.
 
 Partition stages
 ----------------
@@ -86,3 +89,154 @@ The project's own scripts on the same database give 22.3% SLVT cells
 be 145.84 x 151.10 um and the partition 148.00 x 153.26 um
 (``scripts/utilization.py``). The scan flush passes through all eight
 chains of 1,271 or 1,272 flops in 1,528 shift cycles.
+
+Top stages
+----------
+
+The top was built on the views of this partition, one corner per session.
+The following table gives each stage's figures from the flow's summaries.
+Setup is at SS and hold at FF. The setup endpoints at 0.0 ps are the
+partition lockups, which borrow from their open phase.
+
+=================  ========  ==========  ==============================================
+Stage              Time      Setup WNS   Other
+=================  ========  ==========  ==============================================
+synthesis          2 min     n/a         24,422 cells, 4,635 flops
+placement          16 min    n/a         scan stitched behind the RTL lockups
+clock tree         13 min    n/a         1,916 hold buffers
+shift hold repair  1 min     n/a         525 hold buffers, shift hold -28.3 -> +14.8 ps
+global route       8.9 min   0.0 ps      no overflow, 76 slew and 60 hold buffers
+=================  ========  ==========  ==============================================
+
+Global routing used under a fifth of M2 and M3 and almost nothing above M6::
+
+    M2   14.30%   M3   16.47%   M4   10.86%   M5   2.83%   M6   2.79%   M7   0.01%
+
+Top clock tree
+--------------
+
+``make clock-report`` read both routed netlists with sign-off's SS and FF
+extraction and gives the arrival of ``core_clk`` from the PLL's ``clk_out``
+at the port registers of each group in the functional mode (ps)::
+
+    group     regs   SS min  SS max  SS mean  SS skew   FF min  FF max  FF mean  FF skew
+    u_port0    447    465.0   530.5    517.9     65.5    275.9   321.6    312.6     45.7
+    u_port1    447    466.5   532.0    519.4     65.5    277.3   323.0    314.0     45.7
+    u_port2    447    469.6   535.1    522.5     65.5    277.8   323.6    314.6     45.7
+    u_port3    447    469.7   535.2    522.6     65.5    277.9   323.7    314.7     45.7
+    spine     1875    202.2   566.2    494.9    364.0    121.7   329.5    297.7    207.9
+
+The partitions' mean lies 23.0 to 27.8 ps after the spine's at SS and 14.9
+to 16.9 ps after it at FF, against 3.6 to 9.3 ps and 7.2 to 10.2 ps in the
+second pass. As there, both ends of the spine's spread are the scan lockup
+latches.
+
+Scan and reset
+--------------
+
+The top's scan flush passes through all eight chains, of 5,655 to 5,665
+flops, in 5,921 shift cycles (``make scan-sim-fct_top``, 7 minutes). The
+four-state reset simulation of the whole top (``make reset-sim``) ends with
+no unknown control output and no failure over 26 frames.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both routed netlists with sign-off's SS and FF
+extraction of each level, four sessions side by side (15 minutes). Its worst
+slacks are given below (ns)::
+
+    mode   corner  setup flat  hold flat  violating setup/hold
+    func   SS           0.000      0.023  0/0
+    func   FF           0.041      0.004  0/0
+    shift  SS           0.122      0.023  0/0
+    shift  FF           0.455     -0.000  0/2
+
+The functional setup slack of 0.000 is that of the lockups, which borrow.
+Two hold endpoints miss in the shift mode at FF, by 0.19 and 0.15 ps. Both
+are the lane-lock ``word_valid`` register of lane 0 in ``u_port2`` and
+``u_port3``, reached from the ``client2_valid[0]`` and ``client3_valid[0]``
+inputs with ``test_clk`` at both ends::
+
+    u_port2/u_front/g_lane[0].u_lane_lock/word_valid$_DFF_P_/D  442.40  442.22  -0.19 (VIOLATED)
+    u_port3/u_front/g_lane[0].u_lane_lock/word_valid$_DFF_P_/D  442.50  442.34  -0.15 (VIOLATED)
+
+Sign-off's slack check of the top, which times the partitions by their
+Liberty views, passes these paths. The flat path runs through the input's
+hold buffer in the partition (``u_port2/hold13476``, 47.7 ps) and is captured
+through the partition's own clock tree. Where the 0.2 ps between the two
+analyses comes from has not been traced. The miss is listed in the pending
+list. A hold buffer on
+these two inputs at the top (``make fct_top_eco``) was not run in this pass.
+
+Top sign-off
+------------
+
+``signoff run signoff/fct_top.toml --record -j 12`` was started on this layout
+on 2026-12-21 at 17:42, with the partitions timed by their Liberty views. By
+the time these files were committed, 26 checks had passed and drc was still
+running, so the run has no verdict and wrote no figures to
+``runs/signoff.csv``. The following table gives each check's result.
+
+============  =======  ======================================================
+Check         Result   Figures
+============  =======  ======================================================
+lock          pass
+placement     pass
+size          pass
+design        pass
+structure     pass
+parasitics    pass
+electrical    pass     19 of 19
+slack         pass     setup met at SS and FF in both modes, 0.0 ps only at
+                       the lockups, which borrow; hold +3.7 ps at FF and
+                       +23.3 ps at SS in both modes
+corners       pass
+crossings     pass     15 of 15
+grid          pass
+bench         pass     17 of 17
+gatesim       pass
+macros        pass
+clocks        pass
+constrained   pass
+exceptions    pass
+sdc           pass
+equiv         pass
+power         pass
+coverage      pass
+routing       pass
+rtl           pass     6 of 6
+ir            pass     VDD 10.9 mV (1.56%), VSS 11.0 mV (1.57%) against 2.5%
+mutants       pass
+lvs           pass
+drc           running  70 windows finished after 20 minutes, every one
+                       with M4.W.3 markers
+============  =======  ======================================================
+
+The finished windows show that the tool still reports rule M4.W.3 where
+the partition grid's supply vias meet the M4 pins of the register files
+nested in the partitions, as in the second pass. That row stays in the
+pending list as the tool's. ``scripts/nested_macro_markers.py`` needs the
+finished run's marker list and was not run on this layout. The top's ``levels``
+and ``record`` checks come after drc and were not reached.
+
+The project's own checks on the same layout give the following figures.
+
+=====================================  =============================================
+Check                                  Result
+=====================================  =============================================
+PLL rails (``make targets-fct_top``)   0.78% ``VDD_PLL``, 0.84% ``VSS_PLL`` against 2%
+SLVT share                             13.2% top (31,031 cells), 22.3% partition
+Output latency                         3 stages for every partition
+Channels, lane strips                  6.432 um, 6.480 um
+Scan flush, top and partition          pass, 5,921 and 1,528 shift cycles
+Reset simulation                       pass, no unknown control output
+Flat timing                            2 hold misses of 0.2 ps at FF in the shift
+                                       mode, see above
+Clock report                           partition means 23.0 to 27.8 ps after the
+                                       spine's at SS
+=====================================  =============================================
+
+Not run on this layout: the ``ref_clk`` transition at the PLL, which was
+read with OpenSTA by hand in the second pass and has no script yet, and the
+top's LEF abstract and Liberty views, which have no target yet.
