@@ -65,25 +65,9 @@ if {$parasitics eq "spef"} {
 }
 
 # One corner per session, because with several corners loaded the clock
-# latencies mix them. Standard cells come first, so that the session's units
-# are their ps and fF, as the SDC expects.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set cell_groups {
-    AO      211120.lib.gz
-    INVBUF  220122.lib.gz
-    OA      211120.lib.gz
-    SEQ     220123.lib
-    SIMPLE  211120.lib.gz
-}
-set libraries {}
-foreach flavour {LVT RVT SLVT} {
-    dict for {group stamp} $cell_groups {
-        lappend libraries $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$stamp
-    }
-}
-lappend libraries $project/views/pll/fct_pll_[string tolower $corner].lib
-lappend libraries $library_dir/fakeregfile_128x64.lib
-lappend libraries $library_dir/fakeregfile_64x64.lib
+# latencies mix them
+source [file join $project scripts sta_libraries.tcl]
+set libraries [sta_libraries $project $corner]
 
 foreach library $libraries {
     read_liberty [require $library "Liberty"]

@@ -21,6 +21,14 @@ TARGETS_DRC      ?= build/signoff/fct_top/drc/violations.txt
 TARGETS_NESTED_RULES = --rule M4.W.3
 TARGETS_NESTED       = $(TARGETS_OPENROAD) scripts/nested_macro_markers.py
 
+# The reference clock's transition at the PLL, on sign-off's SS extraction of
+# the top; the partitions link by their slow view
+TARGETS_TOP_NETLIST ?= build/fct_top/results/6_final.v
+TARGETS_TOP_SPEF    ?= build/signoff/fct_top/parasitics/SS.spef
+TARGETS_PORT_LIB    ?= build/fct_top/partition/fct_port_slow.lib
+TARGETS_STA          = sta -no_init -no_splash -threads 1 -exit
+TARGETS_REF_CLK      = $(TARGETS_STA) scripts/ref_clk_transition.tcl
+
 # Sign-off's power corner is the typical one
 TARGETS_PLL_LIB  ?= views/pll/fct_pll_tt.lib
 
@@ -40,6 +48,8 @@ targets-fct_top:
 	$(TARGETS_OPENROAD) scripts/channel_widths.py $(TARGETS_TOP_ODB) || status=1; \
 	$(TARGETS_RAIL_DROP) $(TARGETS_IR_DIR) || status=1; \
 	$(TARGETS_NESTED) $(TARGETS_DRC) $(TARGETS_TOP_ODB) $(TARGETS_PORT_ODB) $(TARGETS_NESTED_RULES) || status=1; \
+	RCT_NETLIST=$(TARGETS_TOP_NETLIST) RCT_SPEF=$(TARGETS_TOP_SPEF) RCT_PORT_LIB=$(TARGETS_PORT_LIB) \
+	  $(TARGETS_REF_CLK) 2>&1 | grep -v '^Warning' ; [ $${PIPESTATUS[0]} = 0 ] || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -49,6 +59,7 @@ targets-fct_top:
 # Databases that CI has built by the time the self-test runs
 TARGETS_SELFTEST_PORT_ODB ?= build/fct_port/results/3_place.odb
 TARGETS_SELFTEST_TOP_ODB  ?= build/fct_top/results/2_floorplan.odb
+TARGETS_SELFTEST_TOP_V    ?= build/fct_top/results/1_synth.v
 
 # Half the ceiling, which a partition sized for the target exceeds even
 # before routing
@@ -124,5 +135,16 @@ targets-selftest:
 	  $(TARGETS_SELFTEST_TOP_ODB) $(TARGETS_SELFTEST_PORT_ODB) $(TARGETS_NESTED_RULES))
 	@$(call targets_expect,2,markers_missing,$(TARGETS_NESTED) $(TARGETS_SELFTEST)/none.txt \
 	  $(TARGETS_SELFTEST_TOP_ODB) $(TARGETS_SELFTEST_PORT_ODB) $(TARGETS_NESTED_RULES))
+
+# Reference clock transition on the synthesized top, with the net from the
+# port to the PLL extracted by hand at 300 fF, which misses the limit; and a
+# missing extraction, which cannot run. The synthesized top has no buffer near
+# the PLL, so even a light net misses there (about 40 ps at SS from the port's
+# driving cell): the passing case is the routed top's, in targets-fct_top.
+	sed '/^\/\//d; s/@CAP@/150/; s/@TOTAL@/301/' tests/targets/ref_clk_load.spef.in > $(TARGETS_SELFTEST)/ref_clk_heavy.spef
+	@$(call targets_expect,1,ref_clk_heavy,env RCT_NETLIST=$(TARGETS_SELFTEST_TOP_V) RCT_PORT_LIB=$(TARGETS_PORT_LIB) \
+	  RCT_SPEF=$(TARGETS_SELFTEST)/ref_clk_heavy.spef $(TARGETS_REF_CLK))
+	@$(call targets_expect,2,ref_clk_missing,env RCT_NETLIST=$(TARGETS_SELFTEST_TOP_V) RCT_PORT_LIB=$(TARGETS_PORT_LIB) \
+	  RCT_SPEF=$(TARGETS_SELFTEST)/none.spef $(TARGETS_REF_CLK))
 
 	@echo "targets self-test passed"

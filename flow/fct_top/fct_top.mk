@@ -25,7 +25,8 @@ PARTITION_SPEF    = $(if $(wildcard $(PARTITION_ROUTED)),$(PARTITION_RESULTS)/6_
 TOP_CELL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
 
 .PHONY: fct_top_synth fct_top_partition fct_top_outline fct_top_floorplan fct_top_place fct_top_cts \
-        fct_top_grt fct_top_route fct_top_final fct_top_eco fct_top_check fct_top_check_floorplan fct_top_clean
+        fct_top_grt fct_top_route fct_top_finish fct_top_eco fct_top_eco_swap fct_top_final \
+        fct_top_eco_route fct_top_check fct_top_check_floorplan fct_top_clean
 
 # ==============================================================================
 # Synthesis
@@ -156,7 +157,7 @@ fct_top_route: $(TOP_RESULTS)/5_1_grt.odb
 
 # Fill cells join their supplies in the final report, so the layout checks
 # come after it. The GDS merges the routed partition's own.
-fct_top_final: $(TOP_RESULTS)/5_route.odb
+fct_top_finish: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) finish
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=6_stage_report REPORT_STAGE=6_final
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=6_checks_func \
@@ -170,9 +171,63 @@ fct_top_final: $(TOP_RESULTS)/5_route.odb
 # ECO
 # ==============================================================================
 
-# Hold and slew misses left on the routed top are repaired one mode at a time,
-# shift first, then routed again, and the result gets its final report and GDS
-# in a folder of its own
+# Hold misses that only flat timing shows, on paths from the top's inputs into
+# a partition, are repaired by swapping spine cells on those paths to a slower
+# threshold flavour of the same cell (scripts/top_hold_swap.sh finds them on
+# both levels timed flat). Footprint, pins and wires stay, so only the GDS is
+# written again. The result goes to build/fct_top/swap and then replaces the
+# final files, whose earlier copies are kept as 6_final_pre_eco. The stamp
+# holds the checksums of both levels' final databases and of the scripts: with
+# all unchanged the target does nothing; with a script or the partition
+# changed it starts again from the copies kept before the swap.
+TOP_SWAP         = $(TOP_WORK)/swap
+TOP_SWAP_RESULTS = $(TOP_SWAP)/results
+TOP_SWAP_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_top/config.mk WORK_HOME=$(TOP_WORK) \
+  RESULTS_DIR=$(TOP_SWAP_RESULTS) LOG_DIR=$(TOP_SWAP)/logs REPORTS_DIR=$(TOP_SWAP)/reports \
+  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+TOP_FINAL_FILES  = odb gds spef v def sdc
+TOP_SWAP_STAMP   = $(TOP_WORK)/swap_final.md5
+TOP_SWAP_INPUTS  = $(PARTITION_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_swap.tcl \
+  $(FLOW_ROOT)/scripts/top_hold_swap.sh $(FLOW_ROOT)/scripts/flat_hold_swap.tcl $(FLOW_ROOT)/scripts/flat_load.tcl \
+  $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory fct_top_finish
+
+fct_top_eco: $(TOP_RESULTS)/6_final.odb
+	@if [ -f $(TOP_SWAP_STAMP) ] && md5sum --status -c $(TOP_SWAP_STAMP); then \
+	  echo "fct_top_eco: the final files already carry this swap"; \
+	else \
+	  $(MAKE) --no-print-directory fct_top_eco_swap; \
+	fi
+
+fct_top_eco_swap:
+	if [ -f $(TOP_SWAP_STAMP) ] && grep 'results/6_final.odb' $(TOP_SWAP_STAMP) | grep fct_top | md5sum --status -c; then \
+	  for kind in $(TOP_FINAL_FILES); do \
+	    cp -p $(TOP_RESULTS)/6_final_pre_eco.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
+	  done; \
+	fi
+	rm -rf $(TOP_SWAP) $(TOP_SWAP_STAMP)
+	mkdir -p $(TOP_SWAP_RESULTS) $(TOP_SWAP)/logs $(TOP_SWAP)/reports
+	bash $(FLOW_ROOT)/scripts/top_hold_swap.sh $(TOP_SWAP)/swaps.txt $(TOP_SWAP)/logs
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
+	  ECO_RESULTS=$(TOP_SWAP_RESULTS) ECO_SWAP_LIST=$(TOP_SWAP)/swaps.txt
+	cp -p $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_SWAP_RESULTS)/
+	$(TOP_SWAP_FLOW) do-gds
+	for kind in $(TOP_FINAL_FILES); do \
+	  cp -p $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_pre_eco.$$kind && \
+	  cp -p $(TOP_SWAP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
+	done
+	cp -p $(TOP_SWAP)/swaps.txt $(TOP_REPORTS)/eco_swaps.txt
+	md5sum $(TOP_RESULTS)/6_final.odb $(TOP_SWAP_INPUTS) > $(TOP_SWAP_STAMP)
+
+fct_top_final: fct_top_eco
+
+# Hold and slew misses left on the routed top by its own timing are repaired
+# one mode at a time, shift first, then routed again, and the result gets its
+# final report and GDS in a folder of its own. It reroutes every signal net
+# and is not part of fct_top_final.
 TOP_ECO         = $(TOP_WORK)/eco
 TOP_ECO_RESULTS = $(TOP_ECO)/results
 ECO_HOLD_MARGIN = 5
@@ -181,10 +236,7 @@ TOP_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
   OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-$(TOP_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory fct_top_final
-
-fct_top_eco: $(TOP_RESULTS)/6_final.odb
+fct_top_eco_route: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO)/logs $(TOP_ECO)/reports
 	rm -f $(TOP_ECO_RESULTS)/7_routed.spef
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_shift \
