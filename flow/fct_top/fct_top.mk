@@ -257,6 +257,32 @@ fct_top_eco_route: $(TOP_RESULTS)/6_final.odb
 	  IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/fct_top_final.png
 
 # ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# The LEF abstract and one Liberty view a corner of the final top, for chip
+# integration, each corner in a session of its own. The core-domain ports are
+# timed against the PLL's clock, which starts inside the top, so their view
+# carries pin capacitance only; their budgets against core_clk_out are in the
+# integration notes.
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_top/config.mk WORK_HOME=$(TOP_WORK) \
+  RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_VIEWS)/logs REPORTS_DIR=$(TOP_VIEWS)/reports \
+  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=1 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: fct_top_views
+
+fct_top_views: fct_top_final
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)/logs $(TOP_VIEWS)/reports
+	for corner in slow typical fast; do \
+	  $(TOP_VIEWS_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views.tcl RUN_LOG_NAME_STEM=top_view_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) > $(TOP_VIEWS)/logs/top_view_$$corner.out 2>&1 || exit 1; \
+	done
+	ls -l $(TOP_VIEWS)/fct_top.lef $(TOP_VIEWS)/fct_top_slow.lib $(TOP_VIEWS)/fct_top_typical.lib $(TOP_VIEWS)/fct_top_fast.lib
+
+# ==============================================================================
 # Floorplan targets
 # ==============================================================================
 

@@ -1,0 +1,82 @@
+# ==============================================================================
+# top_views.tcl : fct_top hand-off views for chip integration, one corner
+# ==============================================================================
+#
+# The routed top with the flow's extraction, timed in the functional mode at
+# one corner, as the partition's views are: with several corners loaded every
+# view gets the slow corner's clock-to-output. Writes fct_top_CORNER.lib and,
+# at the slow corner, the abstract fct_top.lef, to VIEW_DIR.
+# ==============================================================================
+
+set corner   $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set results  $::env(RESULTS_DIR)
+
+read_db $results/6_final.odb
+set block [ord::get_db_block]
+if {[$block getName] ne "fct_top"} {
+  error "6_final.odb holds [$block getName], not fct_top"
+}
+
+# ==============================================================================
+# Libraries of this corner only
+# ==============================================================================
+
+set cell_libraries [dict get {
+  slow    WC_NLDM_LIB_FILES
+  fast    BC_NLDM_LIB_FILES
+  typical TC_NLDM_LIB_FILES
+} $corner]
+set pll_view [dict get {slow ss fast ff typical tt} $corner]
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach library $::env($cell_libraries) {
+  read_liberty $library
+}
+read_liberty $::env(FLOW_ROOT_DIR)/views/pll/fct_pll_$pll_view.lib
+read_liberty $::env(FLOW_ROOT_DIR)/build/fct_top/partition/fct_port_$corner.lib
+
+# ==============================================================================
+# Constraints for the view
+# ==============================================================================
+
+# The functional SDC without the driving cell on the clock ports, which
+# write_timing_model would otherwise add to every arc
+set stream [open $::env(FLOW_SDC_FUNC)]
+set text [read $stream]
+close $stream
+set view_sdc {}
+set clock_drive_removed 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_driving_cell\s.*\[all_inputs\]} $line]} {
+    set line [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $line]
+    incr clock_drive_removed
+  }
+  lappend view_sdc $line
+}
+if {$clock_drive_removed != 1} {
+  error "expected one set_driving_cell on all inputs in $::env(FLOW_SDC_FUNC), found $clock_drive_removed"
+}
+set view_sdc_file $view_dir/fct_top_$corner.sdc
+set stream [open $view_sdc_file w]
+puts $stream [join $view_sdc "\n"]
+close $stream
+
+read_spef $results/6_final.spef
+set ::clock_tree_built 1
+read_sdc $view_sdc_file
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+set lib_file $view_dir/fct_top_$corner.lib
+write_timing_model -library_name fct_top_$corner -cell_name fct_top $lib_file
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/fct_top.lef
+}
+
+puts "fct_top $corner view written to $view_dir"
