@@ -210,6 +210,15 @@ global and detailed routing.
      - 0
      - 0
      - 31,031 cells
+   * - third-pass top after its hold swap
+     - fct_top
+     - GDS, SIGNOFF OPEN (drc tool row only)
+     - 0.0 (lockups borrow)
+     - 0
+     - +3.7 (sign-off); flat +2.1
+     - 0
+     - 2,519 M4.W.3 (tool row)
+     - 31,031 cells
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -218,4 +227,5 @@ records are
 runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
-``top-second-pass.rst``, ``flat-timing.rst`` and ``third-pass.rst``.
+``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
+``top-final.rst``.

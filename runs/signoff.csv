@@ -12,3 +12,17 @@ fct_port,setup_slack_ns,0.043132
 fct_port,synth_cells,54089
 fct_port,timed_endpoints,52936
 fct_port,wire_length_um,340349
+fct_top,bench_client_gbps,112.2
+fct_top,cell_area_um2,4312.85
+fct_top,core_area_um2,144319
+fct_top,die_area_um2,145988
+fct_top,excepted_endpoints,1208
+fct_top,exceptions,25
+fct_top,hold_slack_ns,0.003725
+fct_top,max_delays_ns,17.341
+fct_top,period_ns,6.4
+fct_top,power_mw,377.095
+fct_top,setup_slack_ns,0
+fct_top,synth_cells,24422
+fct_top,timed_endpoints,25896
+fct_top,wire_length_um,304220

@@ -13,13 +13,13 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 **Status: not signed off.** The RTL is frozen at commit f51c014. Both
 levels were built from it to GDS by `make signoff` from an empty build
 folder, in a third pass (`runs/third-pass.rst`). The partition `fct_port`
-gives **SIGNOFF PASS** (28 checks passed). The top's sign-off of that layout
-had passed 26 checks, timing, IR, LVS, equivalence and gate-level simulation
-among them, when this record was written. Its drc was still running, and the
-finished windows show the M4.W.3 markers that the tool places over the
-register files nested in the partitions. That `tool:` row is the only
-sign-off row in `signoff/pending`. The project's flat timing misses hold by
-0.2 ps on two partition inputs in the shift mode at FF, also listed there.
+gives **SIGNOFF PASS** (28 checks passed). The top then had a threshold-swap
+ECO for flat hold (`runs/top-final.rst`). Its whole sign-off ends **SIGNOFF
+OPEN**: 28 checks passed, the partition's levels check among them, and drc
+is open on one rule. That rule, M4.W.3, is the only row in `signoff/pending`.
+It is a `tool:` row: every one of its 2,519 markers lies over a register
+file nested in a partition, whose pins the tool's drc of the top leaves out.
+Flat timing of both levels meets setup and hold in both modes at SS and FF.
 
 ## Targets and results
 
@@ -28,22 +28,22 @@ latest measured figure, with the run that gave it (records in `runs/`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +43.1 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels met, the lockups borrowing as at the top (`make flat-timing`, sign-off's extraction of both levels) | third-pass |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.8 ps in both modes; fct_top +3.7 ps at FF and +23.3 ps at SS in both modes (sign-off); flat +4 ps at FF in the functional mode, and two misses of 0.19 and 0.15 ps at FF in the shift mode (`signoff/pending`) | third-pass |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +43.1 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels met, the lockups borrowing as at the top (`make flat-timing`, sign-off's extraction of both levels) | third-pass, top-final |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.8 ps in both modes; fct_top +3.7 ps at FF and +23.3 ps at SS in both modes (sign-off); flat +4 ps at FF in the functional mode and +2.1 ps in the shift mode, after the top's hold swap | third-pass, top-final |
 | Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | third-pass |
 | Partition utilization | 48% at most, routed | 45.3% routed (`scripts/utilization.py`); 48% would give a 148.00 x 153.26 um partition and a 440.7 x 314.8 um die | third-pass |
-| SLVT share | <= 32% each level | fct_port 22.3%, fct_top 13.2% (routed, `scripts/slvt_share.py`) | third-pass |
+| SLVT share | <= 32% each level | fct_port 22.3%, fct_top 13.2% (routed, `scripts/slvt_share.py`) | third-pass, top-final |
 | Partition cells | about 25,000 (estimate) | 54,089 synthesized, 61,427 routed at N = 12 | third-pass |
 | Top cells | about 13,000 (estimate) | 31,031 routed (4 x 61,427 in the partitions) | third-pass |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.36% VDD, 0.30% VSS; fct_top 1.56% VDD, 1.57% VSS, fed from the bump sites (sign-off) | third-pass |
-| Static IR, PLL rails | 2% | VDD_PLL 0.78%, VSS_PLL 0.84% (`scripts/pll_rail_drop.py` on sign-off's voltage map, at 12 mW) | third-pass |
-| Reference clock transition at PLL | 25 ps | 11.1 ps rising, 12.7 ps falling at SS (OpenSTA by hand on sign-off's SS extraction, no script yet); not measured on the third pass | top-second-pass |
-| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`scripts/output_latency.py`, routed top) | third-pass |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.36% VDD, 0.30% VSS; fct_top 1.56% VDD, 1.57% VSS, fed from the bump sites (sign-off) | third-pass, top-final |
+| Static IR, PLL rails | 2% | VDD_PLL 0.78%, VSS_PLL 0.84% (`scripts/pll_rail_drop.py` on sign-off's voltage map, at 12 mW) | top-final |
+| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (`scripts/ref_clk_transition.tcl` on sign-off's SS extraction) | top-final |
+| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`scripts/output_latency.py`, routed top) | top-final |
 | Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | third-pass |
 | Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | third-pass |
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | third-pass |
-| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top passes sign-off's mutants check (17 of 20 control mutants in the second pass) | third-pass, mutants |
-| Coverage, lines and branches | 90% | fct_port 98.76% and 98.26%; fct_top passes sign-off's coverage check (99.08% and 98.43% in the second pass) | third-pass |
+| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 28 of 30 and 17 of 20 | third-pass, top-final |
+| Coverage, lines and branches | 90% | fct_port 98.76% and 98.26%; fct_top 99.06% and 98.40% | third-pass, top-final |
 
 ## Tools
 
@@ -58,11 +58,13 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through placement and its scan flush, the top's floorplan, sign-off early runs on both levels, the floorplan checks, the bump list check and the self-test of the target scripts |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report and the target scripts (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report, the target scripts and the top's hand-off views (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
 | `make fct_port_eco_route` | slew and hold repair with new cells and incremental routing (its routing has not yet completed) |
-| `make fct_top_eco` | hold and slew repair on the routed top, one mode at a time, with the whole top routed again (not part of `fct_top_final`) |
+| `make fct_top_eco` | hold repair on the routed top by threshold swap, found by timing both levels flat, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
+| `make fct_top_eco_route` | hold and slew repair on the routed top, one mode at a time, with the whole top routed again (not part of `fct_top_final`) |
+| `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
 | `make flat-timing`, `make clock-report` | flat timing of both levels with per-instance parasitics, and insertion delay and skew at the port registers |
@@ -91,21 +93,17 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- Sign-off's drc of the top reports M4.W.3 markers over the register files
-  nested in the partitions (2,512 in the second pass; the third pass's run was
-  still in its drc when this record was written): it takes only the top's own
-  black box (the PLL) as its LEF pins, so the supply vias on the register
-  files' M4 pins stand alone. The partition's own drc adds those pins and
-  passes. The row is pending as the tool's, and
-  `scripts/nested_macro_markers.py` (in `make targets-fct_top`) stands in,
-  failing on any such marker elsewhere; it needs the finished drc and was not
-  run on the third pass.
-- Flat timing misses hold by 0.19 and 0.15 ps at FF in the shift mode, from
-  `client2_valid[0]` and `client3_valid[0]` to the lane-lock registers, which
-  the top's sign-off passes on the partition's Liberty views. No hold ECO was
-  run at the top.
-- The `ref_clk` transition at the PLL has no script, and was not measured on
-  the third pass.
+- Sign-off's drc of the top reports 2,519 M4.W.3 markers, all over the
+  register files nested in the partitions: it takes only the top's own black
+  box (the PLL) as its LEF pins, so the supply vias on the register files' M4
+  pins stand alone. The partition's own drc adds those pins and passes. The
+  row is pending as the tool's, and `scripts/nested_macro_markers.py` (in
+  `make targets-fct_top`) stands in, failing on any such marker elsewhere.
+  It found none on the final top.
+- The top's Liberty views carry arcs for the APB and reference clock ports
+  only. The client and framer ports are timed against the PLL's clock, which
+  starts inside the block, so the views give them pin capacitance alone; their
+  budgets against `core_clk_out` are in `doc/integration.rst`.
 - The partition is about twice its cell estimate (61,427 routed cells against
   about 25,000), so the die is 452.1 x 322.9 um instead of the plan's
   334 x 239 um. At exactly 48% utilization the partition would be
@@ -120,10 +118,13 @@ committed files.
   drives a port at or above it.
 - Sign-off analyses the PLL rails at 12 mW: the locked limits add the PLL's
   6 mW on top of the 6 mW that its Liberty view gives as leakage.
-- The routed ECOs (`make fct_port_eco_route`, `make fct_top_eco`) are not part
-  of the final targets. The partition's stopped on pins without access
-  (DRT-1231), and the partition needed none in the third pass.
-- The top's own LEF abstract and Liberty views for chip integration are not
-  written yet.
-- CI took 47 min 38 s in its last run from a clean clone (14 passed,
-  0 failed), on a machine shared with the flows, against the 20-minute aim.
+- The routed ECOs (`make fct_port_eco_route`, `make fct_top_eco_route`) are
+  not part of the final targets. The partition's stopped on pins without
+  access (DRT-1231); neither level needed one in the third pass.
+- The top's flat hold in the shift mode at FF is +2.06 ps after the swap,
+  just over the swap's own 2 ps margin, at the lane-lock registers of the
+  partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
+  +3.8 ps.
+- CI took 45 min 50 s in its last run from a clean clone (14 passed,
+  0 failed), on a machine shared with the top's sign-off, against the
+  20-minute aim.
