@@ -116,9 +116,9 @@ for run in "${runs[@]}"; do
     fi
 
     # A CLOCK and an OTHER line for every group, an OFFSET line for every
-    # partition, and the session's notes
-    expected=$(( 3 * ${#groups[@]} - 1 ))
-    found=0
+    # partition, the forwarded clock's line and the session's notes
+    expected=$(( 3 * ${#groups[@]} ))
+    found=$(grep -cE "^FORWARD $mode $corner \S+( $number){2}\$" "$result" 2>/dev/null)
     for group in "${groups[@]}"; do
         found=$(( found + $(grep -cE "^CLOCK $mode $corner $group [1-9][0-9]*( $number){4}\$" "$result" 2>/dev/null) ))
         found=$(( found + $(grep -cE "^OTHER $mode $corner $group [0-9]+\$" "$result" 2>/dev/null) ))
@@ -134,7 +134,7 @@ for run in "${runs[@]}"; do
     fi
     while read -r line; do
         lines+=("$line")
-    done < <(grep -E "^(CLOCK|OFFSET|NOTE) " "$result")
+    done < <(grep -E "^(CLOCK|OFFSET|FORWARD|NOTE) " "$result")
 done
 
 if (( failed )); then
@@ -145,6 +145,7 @@ fi
 {
     echo "# CLOCK mode corner group registers min max mean skew (ps)"
     echo "# OFFSET mode corner partition mean-minus-spine-mean (ps)"
+    echo "# FORWARD mode corner driver-of-core_clk_out early late (ps), rising edge"
     printf '%s\n' "${lines[@]}"
 } > "$summary"
 

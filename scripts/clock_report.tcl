@@ -151,10 +151,13 @@ proc active_edge {vertex} {
 }
 
 # Latency in seconds of the active edge from each clock that reaches the pin,
-# the earliest (side min) or the latest (side max)
-proc latencies {pin side} {
+# the earliest (side min) or the latest (side max); a pin that launches
+# nothing, such as a port, needs its edge
+proc latencies {pin side {edge ""}} {
     set vertex [lindex [$pin vertices] 0]
-    set edge [active_edge $vertex]
+    if {$edge eq ""} {
+        set edge [active_edge $vertex]
+    }
     if {$edge eq ""} {
         fail "[get_full_name $pin] drives no clock-to-output arc"
     }
@@ -162,6 +165,10 @@ proc latencies {pin side} {
     set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
         set path [$paths next]
+        # Paths that only find a generated clock's source latency
+        if {[string match "* (genclk) *" [$path tag]]} {
+            continue
+        }
         if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} {
             fail "cannot read the clock of path tag '[$path tag]' at [get_full_name $pin]"
         }
@@ -226,6 +233,25 @@ foreach instance $instances {
     set offset [expr {[dict get $means $instance] - [dict get $means spine]}]
     lappend lines "OFFSET $label $instance [ps $offset]"
 }
+
+# The forwarded clock at the driver of its pin, rising edge, early and late.
+# The port itself carries the generated clock, whose latency OpenSTA takes at
+# its -source pin, so the mode's own clock is read at the driver instead.
+set forward_net [get_nets -quiet core_clk_out]
+if {$forward_net eq ""} {
+    fail "no net core_clk_out at the top"
+}
+set forward_pin [get_pins -quiet -filter "direction == output" -of_objects $forward_net]
+if {[llength $forward_pin] != 1} {
+    fail "core_clk_out has no single driver"
+}
+set forward_early [latencies $forward_pin min rise]
+set forward_late  [latencies $forward_pin max rise]
+if {![dict exists $forward_early $clock_name] || ![dict exists $forward_late $clock_name]} {
+    fail "$clock_name does not reach [get_full_name $forward_pin] (found: [dict keys $forward_late])"
+}
+lappend lines [format "FORWARD %s %s %s %s" $label [get_full_name $forward_pin] \
+    [ps [dict get $forward_early $clock_name]] [ps [dict get $forward_late $clock_name]]]
 
 # ============================================================================
 # Result
