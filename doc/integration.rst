@@ -23,11 +23,7 @@ those of the floorplan of the frozen RTL (commit f51c014), built with the
 partition of 151.740 x 157.140 um. Figures from the routed partition are
 those of the third pass (``runs/third-pass.rst``). Figures from the routed
 top, its sign-off, IR drop, timing and the scan simulation are those of the
-second pass (``runs/top-second-pass.rst``) unless they name the third pass.
-That layout was built from commit e885866 on the routed partition of commit
-707a149 before its ECO, with a partition of 151.740 x 156.600 um and a die of
-450.576 x 321.840 um. The third pass's top gives the same PLL rail drops,
-output latency and SLVT share within 0.1%.
+final top (``runs/top-final.rst``), the third pass's top after its hold swap.
 
 1.1 Outline
 -----------
@@ -292,10 +288,9 @@ section 2.3 (``runs/third-pass.rst``). Those straps bring the partition within i
 three times the share at the elastic store's corner. The top's estimate is
 the project's own analysis of the previous routed top's database with the
 current mesh. The top's sign-off figures come from the sign-off run of
-2026-12-21 on the routed top of the second pass (``runs/top-second-pass.rst``),
-the core rails from sign-off's IR check and the PLL rails from
-``scripts/pll_rail_drop.py`` on its voltage map. Every rail is within its
-share.
+2026-12-21 on the final top (``runs/top-final.rst``), the core rails from
+sign-off's IR check and the PLL rails from ``scripts/pll_rail_drop.py`` on
+its voltage map. Every rail is within its share.
 
 ========  ==========  ==============  ==========  ================================
 Rail      Partition,  Partition,      Top,        Top, sign-off
@@ -304,7 +299,7 @@ Rail      Partition,  Partition,      Top,        Top, sign-off
           only
 ========  ==========  ==============  ==========  ================================
 VDD       1.53%       0.36%           1.90%       1.56%
-VSS       1.40%       0.30%           1.80%       1.58%
+VSS       1.40%       0.30%           1.80%       1.57%
 VDD_PLL   n/a         n/a             1.10%       0.78%
 VSS_PLL   n/a         n/a             1.08%       0.84%
 ========  ==========  ==============  ==========  ================================
@@ -377,28 +372,30 @@ functional operation.
 
 The clock figures that chip integration needs are given in the following
 table. Every arrival counts from the PLL's ``clk_out``. The top's figures
-come from the routed top of the second pass (``runs/top-second-pass.rst``),
-the arrivals at the port registers from the clock report on sign-off's
-extraction in the functional mode and those at the ``core_clk_out`` driver
-from the flow's final report. The partition's figures come from sign-off of
-the partition of the second pass, before its ECO
-(``runs/partition-second-pass.rst``).
+come from the final top (``runs/top-final.rst``), the arrivals from the clock
+report (``make clock-report``) on sign-off's extraction in the functional
+mode. The partition's figures come from sign-off of the partition of the
+third pass (``runs/third-pass.rst``).
 
 ===============================================  ===================================================
 Figure                                           Value
 ===============================================  ===================================================
-PLL ``clk_out`` to the mean arrival at the       508.8 ps at SS, 306.3 ps at FF
+PLL ``clk_out`` to the mean arrival at the       494.9 ps at SS, 297.7 ps at FF
 spine's port registers
-PLL ``clk_out`` to the mean arrival at a         512.3 to 518.1 ps at SS, 313.5 to 316.5 ps at FF
+PLL ``clk_out`` to the mean arrival at a         517.9 to 522.6 ps at SS, 312.6 to 314.7 ps at FF
 partition's port registers
-PLL ``clk_out`` to the ``core_clk_out`` driver   118.2 ps slow, 57.3 ps fast
-PLL ``clk_out`` to the ``core_clk_out`` pin      not measured
-``core_clk_out`` pin to mean register arrival    not measured
-``ref_clk`` transition at the PLL pin            11.1 ps rising, 12.7 ps falling at SS, limit 25 ps
-Clock transition                                 within 60 ps at TT (top), 35 ps at TT (partition)
-Partition clock pin to mean register arrival     355 ps at SS, 213 ps at FF
-Register clock skew inside a partition           91.4 ps at SS
-Skew of a partition's port registers             48.9 ps
+PLL ``clk_out`` to the ``core_clk_out`` driver   95.4 to 116.3 ps at SS, 56.0 to 66.7 ps at FF,
+                                                 early to late
+``core_clk_out`` driver to the mean arrival at   389.0 ps at SS, 236.3 ps at FF, from the
+the spine's port registers                       driver's midpoint
+``core_clk_out`` pin                             the driver's figures and its wire to the pin,
+                                                 which the report does not give
+``ref_clk`` transition at the PLL pin            11.2 ps rising, 12.7 ps falling at SS, limit 25 ps
+Clock transition                                 31.9 ps at TT (top, limit 60 ps), 24.5 ps at TT
+                                                 (partition)
+Partition clock pin to mean register arrival     356 ps at SS, 212 ps at FF
+Register clock skew inside a partition           71.7 ps at SS
+Skew of a partition's port registers             36.0 ps at SS (limit 47.1 ps)
 ===============================================  ===================================================
 
 The clock report gives the arrival at the port registers of each partition
@@ -411,20 +408,20 @@ and the earliest register of the group.
 ===========  =========  ==========================  ==========================  =================
 Group        Registers  SS min, max, mean           FF min, max, mean           Skew SS, FF
 ===========  =========  ==========================  ==========================  =================
-``u_port0``  448        467.2, 522.0, 512.3         282.1, 321.9, 313.5         54.8, 39.8
-``u_port1``  448        469.1, 523.9, 514.2         283.8, 323.6, 315.2         54.8, 39.8
-``u_port2``  448        472.8, 527.6, 517.9         285.0, 324.8, 316.4         54.8, 39.8
-``u_port3``  448        473.0, 527.8, 518.1         285.2, 324.9, 316.5         54.8, 39.8
-spine        1,875      206.2, 593.2, 508.8         125.5, 333.5, 306.3         387.0, 208.1
+``u_port0``  447        465.0, 530.5, 517.9         275.9, 321.6, 312.6         65.5, 45.7
+``u_port1``  447        466.5, 532.0, 519.4         277.3, 323.0, 314.0         65.5, 45.7
+``u_port2``  447        469.6, 535.1, 522.5         277.8, 323.6, 314.6         65.5, 45.7
+``u_port3``  447        469.7, 535.2, 522.6         277.9, 323.7, 314.7         65.5, 45.7
+spine        1,875      202.2, 566.2, 494.9         121.7, 329.5, 297.7         364.0, 207.9
 ===========  =========  ==========================  ==========================  =================
 
-The partitions' mean arrival lies 3.6 to 9.3 ps after the spine's at SS and
-7.2 to 10.2 ps after it at FF. The spine's wide spread comes from the 32
-scan lockup latches (``g_lockup[p].u_lockup``), which the report counts as
+The partitions' mean arrival lies 23.0 to 27.8 ps after the spine's at SS
+and 14.9 to 16.9 ps after it at FF. The spine's wide spread comes from the
+32 scan lockup latches (``g_lockup[p].u_lockup``), which the report counts as
 port registers and which carry data in shift only. The earliest of them is
-clocked at 206.2 ps at SS. Without them the report's register listing gives
-the spine's other 1,843 port registers between 484.1 and 540.5 ps at SS (mean
-512.3 ps) and between 292.9 and 333.5 ps at FF (mean 308.5 ps).
+clocked at 202.2 ps at SS. Without them the report's register listing gives
+the spine's other 1,843 port registers between 482.2 and 545.0 ps at SS (mean
+498.3 ps) and between 286.9 and 329.5 ps at FF (mean 299.9 ps).
 
 4. Port budgets
 ===============
@@ -637,9 +634,10 @@ into the ``core_clk`` and ``pclk`` domains.
 The ``ref_clk`` route runs from the top-edge pin at x 202.044, 2 um outside
 the keep-out, down its west side to the PLL's south edge, and must be
 rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
-holds as well. On the routed top the transition at the PLL pin is 11.1 ps
-rising and 12.7 ps falling at SS, read with OpenSTA on sign-off's SS
-extraction of the second pass (``runs/top-second-pass.rst``).
+holds as well. On the final top the transition at the PLL pin is 11.2 ps
+rising and 12.7 ps falling at SS, from ``scripts/ref_clk_transition.tcl``
+(``make targets-fct_top``) on sign-off's SS extraction
+(``runs/top-final.rst``).
 
 5.3 Supply
 ----------
@@ -660,8 +658,8 @@ FF      0.77 V   6.6 mW
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
 project's own script from sign-off's voltage map (``make targets-fct_top``).
-On the routed top of the second pass it is 0.78% on ``VDD_PLL`` and 0.84% on
-``VSS_PLL`` at the 12 mW of section 2.4 (``runs/top-second-pass.rst``).
+On the final top it is 0.78% on ``VDD_PLL`` and 0.84% on ``VSS_PLL`` at the
+12 mW of section 2.4 (``runs/top-final.rst``).
 
 6. Hand-off views
 =================
@@ -682,19 +680,19 @@ project's own checks of section 6.1.
    * - GDS
      - ``fct_top`` with the four partitions merged
      - ``make fct_top_final``
-     - built; sign-off's DRC of the top reports rule M4.W.3 over the
-       register files inside the partitions, whose pins it leaves out, and
-       the partition's own DRC passes (top second pass,
-       ``runs/top-second-pass.rst``)
+     - built with its hold swap, SIGNOFF OPEN: 28 checks pass, and
+       sign-off's DRC of the top reports rule M4.W.3 over the register files
+       inside the partitions, whose pins it leaves out, while the
+       partition's own DRC passes (``runs/top-final.rst``)
    * - GDS of ``fct_port``
      - the routed partition, merged into the top's
      - ``make fct_port_final``
      - built with its ECO, SIGNOFF PASS (third pass,
        ``runs/third-pass.rst``)
    * - LEF abstract of ``fct_top``
-     - outline, pins, M1 to M7 blocked, supply pins on M9
-     - none yet
-     - not built
+     - outline, signal pins, M1 to M9 blocked, supply pins on M9
+     - ``make fct_top_views``
+     - built from the final top
    * - LEF abstract of ``fct_port``
      - outline, pins, M1 to M6 blocked over the whole footprint
      - ``make fct_top_partition``
@@ -704,9 +702,11 @@ project's own checks of section 6.1.
      - ``make fct_top_partition``
      - built from the routed partition with its extracted parasitics
    * - Liberty of ``fct_top``, slow, typical and fast
-     - port timing of the block
-     - none yet
-     - not built
+     - port timing of the APB and reference clock ports, pin capacitance of
+       every port
+     - ``make fct_top_views``
+     - built from the final top with its extraction; the client and framer
+       ports carry no arc, see below
    * - Synthesized netlists
      - ``fct_port`` and ``fct_top``
      - ``make fct_port_synth``, ``make fct_top_synth``
@@ -739,6 +739,13 @@ is written from the partition's functional SDC without a driving cell on the
 clock port, which would otherwise be counted into every arc, and without case
 analysis, so that one view serves both modes.
 
+The top's views are written in the same way by ``flow/fct_top/top_views.tcl``
+into ``build/fct_top/views/``, from the final top, its SPEF and the
+functional SDC. The client and framer ports are timed against ``core_clk``,
+which starts at the PLL inside the block, so ``write_timing_model`` gives
+them pin capacitance and no arc. Their timing is that of the budgets of
+section 4.1, against the clock figures of section 3.4.
+
 Every figure that rests on an abstract, on placement parasitics or on the
 typical-only register file model is an estimate. These are the following:
 
@@ -763,26 +770,35 @@ The project's own checks have the targets of the following table.
      - State
    * - ``make scan-sim-fct_port``, ``make scan-sim-fct_top``
      - scan shift through every chain of a level's latest database
-     - passed on the routed partition (1,528 shift cycles) and on the routed
-       top (8 chains, 5,919 shift cycles), ``runs/top-second-pass.rst``
+     - passed on the routed partition (1,528 shift cycles) and on the final
+       top (8 chains, 5,921 shift cycles), ``runs/top-final.rst``
    * - ``make reset-sim``
      - four-state simulation of the top, no unknown output after reset
-     - passed (``runs/scan-and-reset.rst``)
+     - passed on the final top (``runs/top-final.rst``)
    * - ``make flat-timing``
      - timing across both levels with the routed netlists and SPEF
      - no violating endpoint in either mode at SS or FF, with sign-off's
-       extraction, hold +3 ps at FF (``runs/top-second-pass.rst``)
+       extraction, hold +4 ps at FF in the functional mode and +2.1 ps in
+       the shift mode (``runs/top-final.rst``)
    * - ``make clock-report``
-     - clock arrival at the port registers of both levels
-     - run on the second pass with sign-off's extraction, figures in
-       section 3.4 (``runs/top-second-pass.rst``)
+     - clock arrival at the port registers of both levels and at the
+       ``core_clk_out`` driver
+     - run on the final top with sign-off's extraction, figures in
+       section 3.4 (``runs/top-final.rst``)
    * - ``make targets-fct_port``, ``make targets-fct_top``
-     - utilization, SLVT share, output latency, channel widths and the PLL
-       rails' drop
-     - partition utilization 45.2% and SLVT share 21.8%
-       (``runs/partition-second-pass.rst``), top SLVT share 13.3%, three
-       output stages for every partition, channels 6.456 um, lane strips
-       5.940 um, PLL rails 0.78% and 0.84% (``runs/top-second-pass.rst``)
+     - utilization, SLVT share, output latency, channel widths, the PLL
+       rails' drop, the ``ref_clk`` transition at the PLL and the top's DRC
+       markers off the register files
+     - partition utilization 45.3% and SLVT share 22.3%
+       (``runs/third-pass.rst``), top SLVT share 13.2%, three output stages
+       for every partition, channels 6.432 um, lane strips 6.480 um, PLL
+       rails 0.78% and 0.84%, ``ref_clk`` 11.2 and 12.7 ps, no marker off
+       the register files (``runs/top-final.rst``)
+   * - ``make fct_top_eco``
+     - flat hold repair of the top by threshold swap, the last step of
+       ``make fct_top_final``
+     - four input buffers swapped to RVT on the final top
+       (``runs/top-final.rst``)
 
 7. Scan
 =======
@@ -819,22 +835,22 @@ partitions are in the RTL (``fct_scan_lockup``, instances
 between the spine's clock domains are added by the stitch. In shift all of
 these clocks carry ``test_clk``. A chain of odd length returns its data
 inverted, because every SDFH stage inverts and the lockups add no cycle. Each
-partition chain holds 1,271 or 1,272 flops and the spine's segment 572 to 575.
-The chains of the routed top have the lengths of the following table, from
-the scan shift simulation of the second pass (``runs/top-second-pass.rst``),
-which passes on every chain with 5,919 shift cycles.
+partition chain holds 1,271 or 1,272 flops and the spine's segment the rest.
+The chains of the final top have the lengths of the following table, from
+its scan shift simulation (``runs/top-final.rst``), which passes on every
+chain with 5,921 shift cycles.
 
 =====  ======  ==========
 Chain  Flops   Polarity
 =====  ======  ==========
-0      5,657   inverting
+0      5,655   inverting
 1      5,658   direct
-2      5,656   direct
-3      5,658   direct
-4      5,656   direct
+2      5,657   inverting
+3      5,657   inverting
+4      5,658   direct
 5      5,656   direct
-6      5,659   inverting
-7      5,663   inverting
+6      5,657   inverting
+7      5,665   inverting
 =====  ======  ==========
 
 The partition's chains are stitched by location after global placement
