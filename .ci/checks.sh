@@ -49,7 +49,11 @@ collect() {
 # Placement of the main partition, in the background
 # ============================================================================
 
-( make --no-print-directory fct_port_place > "$LOGS/fct_port_place.log" 2>&1
+# Global placement without its timing- and routability-driven modes, which
+# take most of the stage's time; the full flow keeps both
+CI_PLACE_FLAGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+
+( make --no-print-directory fct_port_place $CI_PLACE_FLAGS > "$LOGS/fct_port_place.log" 2>&1
   echo $? > "$LOGS/fct_port_place.rc" ) &
 PLACE_PID=$!
 
@@ -88,7 +92,10 @@ collect fct_port_place
   echo $? > "$LOGS/scan-sim-fct_port.rc" ) &
 SCAN_PID=$!
 
-run early-fct_port      make --no-print-directory early-fct_port
+( make --no-print-directory early-fct_port > "$LOGS/early-fct_port.log" 2>&1
+  echo $? > "$LOGS/early-fct_port.rc" ) &
+EARLY_PID=$!
+
 run check-floorplan     make --no-print-directory fct_port_check
 
 # The top's floorplan on views of the placed partition, and its targets
@@ -99,6 +106,8 @@ run power-sources       make --no-print-directory check-power-sources
 # The project's own target checks, each seen to fail on a bad input
 run targets-selftest    make --no-print-directory targets-selftest
 
+wait $EARLY_PID
+collect early-fct_port
 wait $SCAN_PID
 collect scan-sim-fct_port
 wait $UNIT_PID

@@ -37,13 +37,17 @@ fct_port_floorplan: fct_port_synth
 # Placement
 # ==============================================================================
 
+# The checks and the report read the placed database only, side by side
 fct_port_place: fct_port_floorplan
 	$(PORT_FLOW) place
+	status=0; \
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_func \
-	  CHECK_ODB=3_place.odb CHECK_SDC=$(PORT_SDC_FUNC)
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(PORT_SDC_FUNC) & func=$$!; \
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_shift \
-	  CHECK_ODB=3_place.odb CHECK_SDC=$(PORT_SDC_SHIFT) CHECK_LAYOUT=0
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(PORT_SDC_SHIFT) CHECK_LAYOUT=0 & shift=$$!; \
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report & report=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; wait $$report || status=1; \
+	exit $$status
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=3_utilization \
 	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=3_layout \
