@@ -49,11 +49,7 @@ collect() {
 # Placement of the main partition, in the background
 # ============================================================================
 
-# Global placement without its timing- and routability-driven modes, which
-# take most of the stage's time; the full flow keeps both
-CI_PLACE_FLAGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
-
-( make --no-print-directory fct_port_place $CI_PLACE_FLAGS > "$LOGS/fct_port_place.log" 2>&1
+( make --no-print-directory fct_port_place > "$LOGS/fct_port_place.log" 2>&1
   echo $? > "$LOGS/fct_port_place.rc" ) &
 PLACE_PID=$!
 

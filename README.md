@@ -125,6 +125,11 @@ committed files.
   just over the swap's own 2 ps margin, at the lane-lock registers of the
   partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
   +3.8 ps.
-- CI took 45 min 50 s in its last run from a clean clone (14 passed,
-  0 failed), on a machine shared with the top's sign-off, against the
-  20-minute aim.
+- CI takes about 36 minutes from a clean clone (35 min 59 s, 14 passed,
+  0 failed, with no flow running beside it), against the 20-minute aim. The
+  partition's placement and the checks behind it are the longest chain: 27
+  minutes to the placed database, of which global placement takes 11 and its
+  timing-driven slew repair most of that. A trial without the timing- and
+  routability-driven modes saved the global placement's time but moved the
+  same repair into the resizer step (463 s against 25 s), so CI keeps the
+  full flow's placement.
