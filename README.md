@@ -128,8 +128,8 @@ committed files.
 - CI takes about 36 minutes from a clean clone (35 min 59 s, 14 passed,
   0 failed, with no flow running beside it), against the 20-minute aim. The
   partition's placement and the checks behind it are the longest chain: 27
-  minutes to the placed database, of which global placement takes 11 and its
-  timing-driven slew repair most of that. A trial without the timing- and
-  routability-driven modes saved the global placement's time but moved the
-  same repair into the resizer step (463 s against 25 s), so CI keeps the
-  full flow's placement.
+  minutes to the placed database, of which global placement, with its
+  timing- and routability-driven passes, takes 10. A trial without those
+  passes cut global placement to 59 s, but the resizer step after it then
+  took 463 s instead of 25 s for the slew repair, and the whole run took
+  35 min 26 s, so CI keeps the full flow's placement.
