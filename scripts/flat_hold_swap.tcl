@@ -16,10 +16,10 @@
 #   SWAP_OUT        the same list with this session's swaps added
 #   SWAP_ROUNDS     rounds of timing and swapping (default 4)
 #
-# Swaps are found at FF. At SS the session only applies the list. It fails
-# when an endpoint stays under the margin at FF with no cell left to swap, or
-# when setup in this mode and corner ends negative or worse than before by
-# more than the margin.
+# Swaps are found at FF. At SS the session only applies the list. An endpoint
+# left under the margin at FF, with no cell to swap, is reported and left to
+# flat timing. The session fails when setup in this mode and corner ends
+# negative or worse than before by more than the margin.
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
@@ -129,7 +129,6 @@ proc data_cells {path_end} {
     return $cells
 }
 
-set left {}
 for {set round 1} {$round <= $rounds} {incr round} {
     set path_ends [find_timing_paths -path_delay min -slack_max $margin_ps \
                        -group_path_count 1000 -endpoint_path_count 1]
@@ -138,7 +137,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
         break
     }
     set changed 0
-    set left {}
     foreach path_end $path_ends {
         set endpoint [get_full_name [[$path_end path] pin]]
         set slack_ps [format %.2f [expr {[$path_end slack] * 1e12}]]
@@ -155,7 +153,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
         if {$chosen eq ""} {
-            lappend left "$endpoint $slack_ps"
+            puts "  $endpoint ($slack_ps ps): no spine cell to swap"
             continue
         }
         lassign $chosen name master slower
@@ -189,11 +187,9 @@ set remaining {}
 if {$corner eq "FF"} {
     set remaining [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1]
 }
-if {[llength $remaining] > 0} {
-    foreach path_end $remaining {
-        puts [format "  left: %s %.2f ps" [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]]
-    }
-    fail "[llength $remaining] hold endpoints stay under $margin_ps ps in $label"
+# Endpoints left under the margin are reported, and flat timing judges them
+foreach path_end $remaining {
+    puts [format "  left: %s %.2f ps" [get_full_name [[$path_end path] pin]] [expr {[$path_end slack] * 1e12}]]
 }
 if {$setup_after < 0 || $setup_after < $setup_before - $margin} {
     fail [format "setup in %s fell from %.2f to %.2f ps" $label [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}]]

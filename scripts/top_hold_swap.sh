@@ -45,7 +45,7 @@ session() {
         grep -h "FLAT-ERROR\|^Error\|left:" "$log" >&2
         return 1
     fi
-    grep -E "^(Before|After|Round|Swaps)|->" "$log" | sed "s/^/$mode $corner: /"
+    grep -E "^(Before|After|Round|Swaps)|->|left:|no spine cell" "$log" | sed "s/^/$mode $corner: /"
 }
 
 # both CORNER [LIST IN]: the session in both modes, side by side
