@@ -125,8 +125,9 @@ committed files.
   just over the swap's own 2 ps margin, at the lane-lock registers of the
   partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
   +3.8 ps.
-- CI takes about 36 minutes from a clean clone (35 min 59 s, 14 passed,
-  0 failed, with no flow running beside it), against the 20-minute aim. The
+- CI takes 36 to 38 minutes from a clean clone (35 min 59 s at ac91507 and
+  38 min 11 s at 975cfaf, each 14 passed and 0 failed, with no flow running
+  beside it), against the 20-minute aim. The
   partition's placement and the checks behind it are the longest chain: 27
   minutes to the placed database, of which global placement, with its
   timing- and routability-driven passes, takes 10. A trial without those
