@@ -12,7 +12,7 @@ PORT_FLOW      = $(call orfs_make,fct_port)
 PORT_SDC_FUNC  = $(FLOW_ROOT)/constraints/fct_port.func.sdc
 PORT_SDC_SHIFT = $(FLOW_ROOT)/constraints/fct_port.shift.sdc
 
-.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_eco_swap fct_port_eco_route fct_port_final \
+.PHONY: fct_port_synth fct_port_floorplan fct_port_place fct_port_cts fct_port_route fct_port_finish fct_port_eco fct_port_eco_swap fct_port_final \
         fct_port_check fct_port_clean
 
 # ==============================================================================
@@ -93,7 +93,7 @@ PORT_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(PORT_WORK)/objects NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 PORT_FINAL_FILES = odb gds spef v def sdc
 
-# Six threads, fixed, so that the ECO's routing repeats and runs beside the
+# Six threads, fixed, so that the ECO repeats and runs beside the
 # top's flow
 ECO_THREADS = 6
 
@@ -127,33 +127,6 @@ fct_port_eco_swap:
 	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	done
 	md5sum $(PORT_RESULTS)/6_final.odb $(PORT_ECO_SCRIPT) > $(PORT_ECO_STAMP)
-
-# Slew and hold repair with new cells, routed incrementally, for misses that a
-# swap cannot mend. The router can find no access to a pin that the old wires
-# around it block (DRT-1231), on a net the ECO did not touch: such a pin's nets
-# are added to the nets to route again, and the ECO starts over, four times at
-# most. Its routing has not yet completed on this partition.
-ECO_ATTEMPTS     = 1 2 3 4
-ECO_ACCESS_PINS  = $(PORT_ECO)/access_pins.txt
-
-fct_port_eco_route: fct_port_finish
-	rm -rf $(PORT_ECO) $(PORT_ECO_STAMP)
-	mkdir -p $(PORT_ECO_RESULTS) $(PORT_ECO)/logs $(PORT_ECO)/reports
-	touch $(ECO_ACCESS_PINS)
-	for attempt in $(ECO_ATTEMPTS); do \
-	  if $(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco NUM_CORES=$(ECO_THREADS) \
-	       ECO_RESULTS=$(PORT_ECO_RESULTS) ECO_SPEF=$(PORT_RESULTS)/6_final.spef ECO_ACCESS_PINS=$(ECO_ACCESS_PINS); then \
-	    break; \
-	  fi; \
-	  grep -o 'Pin [^ ]* does not have access point' $(PORT_LOGS)/6_eco.log | cut -d' ' -f2 > $(PORT_ECO)/new_pins.txt; \
-	  if [ ! -s $(PORT_ECO)/new_pins.txt ] || [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ]; then exit 1; fi; \
-	  cat $(PORT_ECO)/new_pins.txt >> $(ECO_ACCESS_PINS); \
-	done
-	$(PORT_ECO_FLOW) do-6_report do-gds
-	for kind in $(PORT_FINAL_FILES); do \
-	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
-	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
-	done
 
 fct_port_final: fct_port_eco
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=6_utilization \

@@ -26,7 +26,7 @@ TOP_CELL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_
 
 .PHONY: fct_top_synth fct_top_partition fct_top_outline fct_top_floorplan fct_top_place fct_top_cts \
         fct_top_grt fct_top_route fct_top_finish fct_top_eco fct_top_eco_swap fct_top_final \
-        fct_top_eco_route fct_top_check fct_top_check_floorplan fct_top_clean
+        fct_top_check fct_top_check_floorplan fct_top_clean
 
 # ==============================================================================
 # Synthesis
@@ -127,7 +127,7 @@ $(TOP_RESULTS)/5_route.odb:
 # as sign-off does: with both corners loaded it read shift hold 9 ps better.
 fct_top_cts: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) cts
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=4_2_hold_shift CORNERS=fast \
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/hold_shift.tcl RUN_LOG_NAME_STEM=4_2_hold_shift CORNERS=fast \
 	  ECO_INPUT=$(TOP_RESULTS)/4_cts.odb ECO_SDC=$(TOP_SDC_SHIFT) \
 	  ECO_OUTPUT=$(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=4_stage_report REPORT_STAGE=4_cts
@@ -223,38 +223,6 @@ fct_top_eco_swap:
 	md5sum $(TOP_RESULTS)/6_final.odb $(TOP_SWAP_INPUTS) > $(TOP_SWAP_STAMP)
 
 fct_top_final: fct_top_eco
-
-# Hold and slew misses left on the routed top by its own timing are repaired
-# one mode at a time, shift first, then routed again, and the result gets its
-# final report and GDS in a folder of its own. It reroutes every signal net
-# and is not part of fct_top_final.
-TOP_ECO         = $(TOP_WORK)/eco
-TOP_ECO_RESULTS = $(TOP_ECO)/results
-ECO_HOLD_MARGIN = 5
-TOP_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_top/config.mk WORK_HOME=$(TOP_WORK) \
-  RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
-  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-
-fct_top_eco_route: $(TOP_RESULTS)/6_final.odb
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO)/logs $(TOP_ECO)/reports
-	rm -f $(TOP_ECO_RESULTS)/7_routed.spef
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_shift \
-	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC_SHIFT) ECO_SPEF=$(TOP_ECO_RESULTS)/7_routed.spef \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=0 ECO_OUTPUT=$(TOP_ECO_RESULTS)/7_1_eco_shift.odb
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_2_eco_func \
-	  ECO_INPUT=$(TOP_ECO_RESULTS)/7_1_eco_shift.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_SPEF=$(TOP_ECO_RESULTS)/7_routed.spef \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=1 ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_FLOW) do-6_report do-gds
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=7_stage_report REPORT_STAGE=6_final
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=7_checks_func \
-	  CHECK_ODB=6_final.odb CHECK_SDC=$(TOP_SDC_FUNC)
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=7_checks_shift \
-	  CHECK_ODB=6_final.odb CHECK_SDC=$(TOP_SDC_SHIFT) CHECK_LAYOUT=0
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=7_image \
-	  IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/fct_top_final.png
 
 # ==============================================================================
 # Hand-off views
