@@ -70,7 +70,8 @@ library (fct_pll_ff) {
     }
 
     /* Bias, VCO and divider current hardly depends on activity, so the whole
-       6.6 mW draw is given as leakage and reaches static IR analysis. */
+       6.6 mW draw is given as leakage. It is the PLL's only
+       power source in static IR analysis. */
     cell_leakage_power : 6600000000;
     leakage_power () {
       value         : 6600000000;

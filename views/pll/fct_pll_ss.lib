@@ -70,7 +70,8 @@ library (fct_pll_ss) {
     }
 
     /* Bias, VCO and divider current hardly depends on activity, so the whole
-       5.4 mW draw is given as leakage and reaches static IR analysis. */
+       5.4 mW draw is given as leakage. It is the PLL's only
+       power source in static IR analysis. */
     cell_leakage_power : 5400000000;
     leakage_power () {
       value         : 5400000000;
