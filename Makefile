@@ -84,6 +84,7 @@ check-power-sources: $(POWER_SOURCES_BUILT)
 -include tests/reset/reset.mk
 -include tests/scan/scan.mk
 -include scripts/targets.mk
+include scripts/handoff.mk
 
 .PHONY: flat-timing clock-report
 
