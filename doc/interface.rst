@@ -273,13 +273,33 @@ reset or an enable. At the position where the next marker
 is due, K x 1,320 bits after the last, the full 64-bit AM_k is compared. The
 marker is good when at most 3 bits differ and bad otherwise. The lane locks
 after ``lock_good`` good markers in a row, counting the hunt hit, and a value
-of 0 or 1 locks on the hunt hit itself. A locked lane loses lock after
-``lock_bad`` bad markers in a row (0 is taken as 1), sets event [0] and hunts
-again. ``sts_lane_lock[k]`` shows the lock of lane k.
+of 0 or 1 locks on the hunt hit itself. ``sts_lane_lock[k]`` shows the lock
+of lane k.
 
 Marker positions are counted in received words, so a marker is judged only
-when the words that hold it arrive. A lane whose words stop arriving
-altogether keeps its lock, because no timeout is applied.
+when the words that hold it arrive. A lane therefore also watches the time
+since its last valid word. Each partition has one free-running tick every
+``TIMEOUT_TICK`` (64) cycles, shared by its four lanes. A lane counts the
+ticks since its last valid word, and every valid word clears the count. The
+lane times out at the fourth tick without a valid word, which is 193 to 256
+cycles after its last valid word. A lane whose gaps are at most 192 cycles
+never times out, and one that receives no valid word for 256 cycles always
+does. At line rate a lane's longest gap is 7 cycles, in the bursty pattern.
+
+A locked lane loses lock in either of the following cases. It then sets
+event [0], clears ``sts_lane_lock[k]`` and hunts again.
+
+* ``lock_bad`` bad markers in a row (0 is taken as 1). The loss comes with
+  the judgement of the last of them, so at the reset values (K = 4096,
+  ``lock_bad`` = 4) a lane whose markers stop matching loses lock with its
+  fourth bad marker, three marker periods (614,400 cycles at line rate)
+  after the first.
+* A timeout.
+
+A lane that has found its marker but is not yet locked returns to the hunt
+on a bad marker or a timeout, without an event. After a timeout the hunt
+starts with the second valid word received, as after a reset, so the word
+received before the silence never takes part in a match.
 
 4.2 Deskew
 ----------
@@ -329,15 +349,26 @@ again on later markers.
 
    * - Cause
      - Last codeword delivered
-   * - Lane lock lost (event [0])
+   * - Lane lock lost on bad markers (event [0])
      - The one before the marker codeword whose marker made the lane lose
        lock
+   * - Lane lock lost on a timeout (event [0])
+     - The stream is cut at once, inside a codeword. The RS decoder restarts
+       and drops the codewords it holds, which the client, no longer ok,
+       would not carry.
    * - Deskew fault while reading (event [1])
      - The one in progress when the fault is raised
    * - Marker missing where the lockstep read expects a marker codeword
      - The one before that marker codeword, and no event is set
    * - ``cfg_enable`` or the port reset going low
      - The stream is cut at once, inside a codeword
+
+While the lanes are read in lockstep, a lane whose words stop holds up the
+read until it times out, and the other lanes go on writing. At line rate
+they receive at most 214 words in 256 cycles, so a stop raises no deskew
+fault while every other lane leads the stopped one by less than 40 words
+(45 ns). With a larger lead a buffer can fill first, and the stop then sets
+event [1] as well as event [0].
 
 4.3 Decoding
 ------------
@@ -400,9 +431,25 @@ section 2.4.
 deskew's aligned state and the absence of a deskew fault, registered together
 with ``sts_lane_lock`` and ``sts_aligned``. While it is 0 the block decoder is
 held in reset, the elastic store is held empty and requests are answered with
-the replacement signal. When it rises, the store restarts at a block boundary
-with the frame state clear. A deskew fault therefore clears
-``sts_client_ok`` for at least one cycle and restarts the store.
+the replacement signal. When it rises, the block decoder starts with the frame
+state clear and the mapper begins its start-up (section 6.5), after which the
+store stream starts at a block boundary. A deskew fault therefore clears
+``sts_client_ok`` for at least one cycle and starts the mapper again.
+
+A lane loss takes the port through the following steps, with no port
+restart and no software action.
+
+1. The lane loses lock (section 4.1). ``sts_lane_lock[k]`` and
+   ``sts_client_ok`` fall together, and event [0] is set.
+2. Requests are answered with the replacement signal without event (section
+   6.2), and no block decoded after the fall reaches the store.
+3. The deskew stops at a codeword boundary, or at once after a timeout
+   (section 4.2), and ``sts_aligned`` falls.
+4. The lane hunts, locks after ``lock_good`` good markers and is paired on
+   the marker after lock, so the lanes align again after about
+   ``lock_good`` + 1 marker periods plus the skew.
+5. ``sts_client_ok`` rises, and the client is carried again from the first
+   carried frame of the start-up (section 6.5).
 
 The sticky events of ``sts_events`` are given in the following table. An
 event stays set until its bit of ``cfg_event_clear`` or a core reset. When an
@@ -411,10 +458,12 @@ event is set in the cycle in which its clear arrives, it stays set.
 =====  ==========================  ================================================
 Bit    Event                       Set when
 =====  ==========================  ================================================
-0      lane lock lost              a locked lane loses lock
+0      lane lock lost              a locked lane loses lock, on bad markers or
+                                   on a timeout (section 4.1)
 1      deskew fault                a write would overwrite an unread word
 2      store underflow             a request finds the store empty while the
-                                   client is ok
+                                   client is ok and the port is carrying
+                                   (section 6.2)
 3      store overflow              a block is dropped for lack of room
 4      uncorrectable codeword      a codeword cannot be corrected
 5      codeword buffer overflow    a beat arrives with the buffer full (never at
@@ -431,9 +480,9 @@ Bit    Event                       Set when
 position appears on ``frm_data`` and ``frm_dv`` at edge e +
 ``FRAMER_LATENCY`` (10). A word with ``frm_pld`` low gives ``frm_data`` = 0
 and ``frm_dv`` = 0. ``frm_fs`` is a one-cycle pulse on the first word of each
-frame, and a frame lasts until the next pulse. Frames must be at least 64
-cycles long, which the partitions' data count timing needs, and all frames
-are assumed to have the same length.
+frame, and a frame lasts until the next pulse. Frames must be 64 to 16,383
+cycles long, which the partitions' data count and start-up timing need, and
+all frames are assumed to have the same length.
 
 5.2 Slot order
 --------------
@@ -595,7 +644,7 @@ on ``core_clk`` except the clock itself, and the scan ports in shift mode.
    * - ``sts_client_ok``
      - out
      - 1
-     - client data is mapped (section 4.5)
+     - lanes locked and aligned, client recovered (section 4.5)
    * - ``sts_events``
      - out
      - 6
@@ -651,20 +700,26 @@ the enable is registered as well.
 
 A request sampled at edge e is answered on ``odu_data`` and ``odu_valid`` at
 edge e + ``ODU_LATENCY`` (4). At most one request is made per cycle, and the
-outputs hold their value at edges that answer no request. The answer is given
-in the following table.
+outputs hold their value at edges that answer no request. The port is
+starting from the beginning of a start-up until its store takes blocks
+again (section 6.5), and carrying while the client is ok and the port is not
+starting. The answer is given in the following table.
 
-================================  =====================  ===========  ===========
-Condition at the request          ``odu_data``           odu_valid    Event
-================================  =====================  ===========  ===========
-client ok, store not empty        next store word        1            none
-client ok, store empty            ``REPLACEMENT_WORD``   0            [2]
-client not ok or port disabled    ``REPLACEMENT_WORD``   0            none
-================================  =====================  ===========  ===========
+===================================  =====================  ===========  ===============
+Condition at the request             ``odu_data``           odu_valid    Event
+===================================  =====================  ===========  ===============
+carrying, store not empty            next store word        1            none
+carrying, store empty                ``REPLACEMENT_WORD``   0            [2], start-up
+starting                             ``REPLACEMENT_WORD``   0            none
+client not ok or port disabled       ``REPLACEMENT_WORD``   0            none
+===================================  =====================  ===========  ===============
 
 ``REPLACEMENT_WORD`` is 0x5555...5555 (128 bits). The store is empty for a
 request when no entry is stored, a word being written at the store's pins
-counting as stored and a read already issued counting as taken.
+counting as stored and a read already issued counting as taken. A request
+that finds the store empty while the port is carrying sets event [2] and
+begins a start-up, so the next requests find the port starting and set no
+event.
 
 6.3 Data count
 --------------
@@ -673,32 +728,37 @@ When ``odu_fs`` is sampled at edge e, the port computes Cn = W + adj, clamped
 to 0 to 16383. W is the number of words offered to the store at the edges
 after the one that sampled the previous ``odu_fs``, up to and including edge
 e: each word written counts one, each block refused for want of room counts
-two and each fill group deleted by the block decoder counts two, and two are
-taken off for each fill group inserted, so that W follows the client's rate
-and not the store's steering. A W
-of 16384 or more gives Cn = 16383. With the mid point taken as
-(``store_low`` + ``store_high``) div 2, adj is a quarter of the distance of
-the store fill after edge e (``sts_store_fill`` in the cycle that follows
-edge e) from the mid point, rounded down, so it lies between -8 and +8. That
-fill includes the same writes as W. ``odu_count`` takes Cn at edge e + 3 and
-holds it until edge e' + 3 of the next ``odu_fs``, sampled at edge e'. The spine
-samples it 16 edges after ``odu_fs``.
+two, each block discarded while the port is starting counts two, and each
+fill group deleted by the block decoder counts two, while two are taken off
+for each fill group inserted. W therefore follows the client's rate and not
+the store's steering. A W of 16384 or more gives Cn = 16383. With the mid
+point taken as (``store_low`` + ``store_high``) div 2, adj is a quarter of
+the distance of the store fill after edge e (``sts_store_fill`` in the cycle
+that follows edge e) from the mid point, rounded down, so it lies between -8
+and +8. That fill includes the same writes as W.
+
+Two counts of a start-up differ from this rule (section 6.5). Cn is 0 when
+``odu_fs`` is sampled while the client is not ok, and at the first frame
+start F1 of a start-up, because W then covers at most part of a frame of
+the client. At the second frame start F2, adj is 0 and Cn = W, because the
+store is still held empty.
+
+``odu_count`` takes Cn at edge e + 3 and holds it until edge e' + 3 of the
+next ``odu_fs``, sampled at edge e'. The spine samples it 16 edges after
+``odu_fs`` and uses it in the next frame (section 5.4), so the count computed
+at the start of a frame is carried in the frame after it.
 
 6.4 Store stream
 ----------------
 
 The store holds the 257b block stream packed into 128-bit words, least
-significant bit first, so word bit 0 is the earliest. The stream restarts at a
-block boundary whenever ``sts_client_ok`` rises, so the first word written
-after the rise begins with bit 0 of a block.
-
-A request that finds the store empty while the client is ok (event [2])
-restarts the stream in the same way, and the rest of the block being packed
-and the queued blocks are dropped. The first client word after a replacement word
-therefore always begins with bit 0 of a block.
+significant bit first, so word bit 0 is the earliest. The stream starts at a
+block boundary at the end of every start-up, so the first word written
+begins with bit 0 of a block, and the first client word after a replacement
+word always begins with bit 0 of a block.
 
 A block completes two store words, or three when it starts at the last bit
-of a word, which is one block in 128 after each restart. A block is taken
+of a word, which is one block in 128 after each start-up. A block is taken
 only when the fill, plus a write and less a read already registered at the
 store's pins, leaves room for every word it completes. Otherwise it is
 dropped whole and event [3] is set. The mapper queues two blocks besides the
@@ -707,12 +767,44 @@ whole in the same way. The stream then lacks that block but still holds whole
 blocks, and the next block is packed where the dropped one would have
 started.
 
-The count used in a frame is the one computed at the start of the frame
-before (section 5.4), so the frame in which ``sts_client_ok`` rises and the
-next frame carry none of the port's data. The store fills in about 80
-cycles, so with frames of real length it overflows during this client
-start-up unless the client sends enough fill. Blocks are then dropped whole,
-the stream stays block aligned, and event [3] is expected.
+The requests follow the data count, so a port carries its client without
+loss whenever its calendar gives it at least as many opportunities per
+frame as the client offers words. Extra slots only spread the data
+opportunities (section 5.4). A calendar with fewer opportunities than the
+client's words clips the count, the store fills, and once fill deletion
+cannot keep it below the high mark, blocks are dropped whole and event [3]
+is set. The stream stays block aligned, and no start-up is made.
+
+6.5 Start-up
+------------
+
+A start-up begins at the edge at which ``sts_client_ok`` rises, and at the
+edge after a request that finds the store empty while the port is carrying.
+Let F1 and F2 be the edges that sample the first and second ``odu_fs`` at or
+after that edge, and L = F2 - F1 the frame length in edges. The port is then
+starting until edge F2 + L - ``START_LEAD`` (40), and meanwhile the
+following holds.
+
+* The store is held empty. Every block that reaches the mapper is discarded
+  whole, counts two words in W and sets no event.
+* Every request is answered with the replacement signal and sets no event.
+* Cn is 0 at F1, and Cn = W at F2 (section 6.3).
+
+The first carried block is the first block that the block decoder delivers
+to the mapper at edge F2 + L - ``START_LEAD`` or later. It and every block
+after it are written to the store unless the store or the queue is full
+(section 6.4). With frames of equal length this edge lies ``START_LEAD``
+cycles before the third frame start F3, and the store holds about 32
+entries, half of it, when F3 is sampled at line rate. The frame that
+begins at F3 is the first carried frame. Its count is the W of the whole
+frame from F1 to F2, so its requests take the client's rate, and the counts
+of later frames steer the store about its mid point. The frames before F3
+carry only the replacement signal for the port.
+
+A normal start-up therefore sets neither event [2] nor event [3]. While the
+port is starting no request can begin another start-up, and a start-up cut
+by a fall of ``sts_client_ok`` begins again at the next rise. Without
+``odu_fs`` the port stays starting.
 
 7. Registers
 ============
@@ -986,8 +1078,10 @@ After power-up the registers are set as follows.
 3. Write the port and calendar registers.
 4. Write APPLY with 0x1F, so that all groups go in one apply.
 5. Wait until STATUS.apply_busy reads 0, and check that EVENTS reads 0.
-6. Once a client has been ok for three frames, write PORT_EVENTS of its
-   port with 0x3F, because its start-up can set event [3] (section 6.4).
+6. Take a snapshot once the clients are ok. Each client is carried from the
+   first carried frame of its start-up, three frame starts after its
+   client ok rises at the latest (section 6.5). A normal start sets no
+   event, so PORT_EVENTS of every enabled port reads 0.
 
 8. Resets
 =========
@@ -1165,10 +1259,18 @@ address or resource, or states that their order is free.
    * - Port group change while traffic runs
      - Takes effect in the cycle it is loaded (section 6.1).
    * - ``odu_req`` while the store is empty
-     - ``REPLACEMENT_WORD`` with ``odu_valid`` = 0, and event [2] when the
-       client is ok (section 6.2).
+     - ``REPLACEMENT_WORD`` with ``odu_valid`` = 0. Event [2] and a start-up
+       when the port is carrying, no event while it is starting or the
+       client is not ok (section 6.2).
    * - ``odu_req`` and ``odu_fs`` in one cycle
      - Order is free. Cn counts writes only (section 6.3).
+   * - Empty-store request and ``odu_fs`` sampled at one edge
+     - That ``odu_fs`` is not F1 of the start-up. Its Cn follows the normal
+       rule, and F1 is the next ``odu_fs`` (section 6.5).
+   * - Rise of ``sts_client_ok`` and ``odu_fs`` sampled at one edge
+     - That ``odu_fs`` is F1 of the start-up, and its Cn is 0 (section 6.5).
+   * - Block reaching the mapper at edge F2 + L - ``START_LEAD``
+     - It is the first carried block (section 6.5).
    * - Store write and read in one cycle
      - Both are done. A word being written at the store's pins counts as
        stored for a request, and room for a block is judged on the fill with
@@ -1194,7 +1296,7 @@ following table.
 ========================  ==============  ==========================================
 Constant                  Value           Use
 ========================  ==============  ==========================================
-``SYMBOLS_PER_CYCLE``     13              RS symbols per cycle, 11 to 16 accepted
+``SYMBOLS_PER_CYCLE``     12              RS symbols per cycle, 11 to 16 accepted
 ``ODU_LATENCY``           4               request to answer at the partition
 ``FRAMER_LATENCY``        10              framer timing to framer word at the top
 ``COUNT_SAMPLE``          16              ``odu_fs`` to the spine's count sample
@@ -1202,4 +1304,7 @@ Constant                  Value           Use
 ``MARKER_MATCH_ERRORS``   3               bit errors accepted in a marker
 ``SLOTS``                 100             tributary slots
 ``STORE_ENTRIES``         64              elastic store entries of 128 bits
+``TIMEOUT_TICK``          64              cycles between the lane timeout ticks
+``TIMEOUT_TICKS``         4               ticks without a valid word to time out
+``START_LEAD``            40              cycles from the end of a start-up to F3
 ========================  ==============  ==========================================

@@ -64,7 +64,8 @@ Each unit is one module and is built at full size.
    * - ``fct_lane_lock`` (x4)
      - Finds the bit alignment of a lane, locks on its alignment marker with a
        match that tolerates bit errors, and marks the word that holds the
-       marker start. The marker stays in the stream.
+       marker start. The marker stays in the stream. Loses lock on bad
+       markers or when the lane's words stop.
      - none
    * - ``fct_deskew``
      - Writes each lane into its own buffer and reads all lanes in lockstep
@@ -300,28 +301,49 @@ per codeword, so insertion adds at most one block in 20. The data count
 adds a quarter of the fill's distance from the mid point of the marks (32
 entries), rounded down, so from -8 to +8 words. Because the count used in a
 frame was computed one frame earlier, the store level follows
-L(f+1) = L(f) - (L(f-1) - 32)/4, whose roots (magnitude 0.5) settle a full
+S(f+1) = S(f) - (S(f-1) - 32)/4, whose roots (magnitude 0.5) settle a full
 store within about five frames. At an ODUC5 frame of 1.163 us the port writes
 about 992 words per frame, so one word per frame already steers about
 1,000 ppm, well beyond the usual client tolerance of 100 ppm.
 
 A block completes two store words, or three for one block in 128, and is
 taken only when the fill, with the write and the read already registered at
-the store's pins, leaves room for all of them. A request that finds the store
-empty while the client is ok restarts the stream at a block boundary, as the
-client's start does, so the replacement word it receives is never followed by
-the rest of a block. The mapper queues two blocks
+the store's pins, leaves room for all of them. The mapper queues two blocks
 besides the one it packs, which covers the extra block of an insertion
 arriving between two regular blocks.
 
 The count used in a frame is computed at the start of the frame before, from
-the words offered in the frame before that. The frame in which the client
-becomes ok and the next one therefore carry none of its data, while the
-store fills in about 80 cycles. With frames of real length the store
-overflows during client start-up unless the client sends enough fill for
-deletion to keep up. Each overflow drops a whole block, so the stream stays
-block aligned, and the overflow event is set. This is a start-up transient,
-and the store settles within about five frames (section 13).
+the words offered in the frame before that. Left to itself, the frame in
+which the client becomes ok and the next one would carry none of its data,
+while the store fills in about 80 cycles, so the store would overflow at
+every start with frames of real length (an ODUC5 frame is about 1,236
+cycles). The same lag breaks a restart of the stream while the client is
+ok. The count then still asks for the client's full rate, so an emptied
+store is read as fast as it is written, runs empty again at once and
+restarts on every request.
+
+Both cases therefore go through one start-up. At a rise of the client's ok,
+and at a request that finds the store empty while the port carries, the
+mapper holds the store empty and discards the blocks that reach it, which
+count as offered, as a refused block does, and set no event. Requests are
+answered with the replacement word meanwhile and set no event, so a
+restart cannot repeat. Let F1 and F2 be the next two frame starts, and
+L = F2 - F1. The count computed at F1 covers at most part of a frame and is
+forced to 0, so the frame from F2 carries nothing. The count computed at F2
+covers the whole frame from F1 and becomes the first carried count, without
+the fill correction, because the store is held empty. The store takes
+blocks again from ``START_LEAD`` = 40 cycles before the expected frame start
+F3 = F2 + L. At 0.803 words per cycle it then holds about 32 entries, its
+mid point, when the first carried frame starts at F3, and the requests of
+that frame take the client's rate. The first block that reaches the mapper
+at or after F2 + L - 40 is the first carried block, and every later block
+is carried. A start-up takes two to three frames, up to about 3,700 cycles
+of ODUC5 frames, in which the client's data is discarded.
+
+The frame length is counted in one 14-bit counter of the mapper, up from F1
+and then down from F2 to the start of the writes, so frames must be at most
+16,383 cycles long, against the 64 that the data count timing needs at
+least.
 
 3.6 Tributary slots
 -------------------
@@ -349,6 +371,19 @@ for one frame while its new P is counted. Its 64-entry store holds far less
 than the 992 words written in a frame, so a client that is sending frames at
 that time loses data once. The comparison of old and new slots is registered
 at the frame start word, ahead of the data count loop.
+
+A port needs no more opportunities per frame than its client offers words,
+and extra slots do not change its rate. The mapper clips C to P and spreads
+the C data opportunities over the P opportunities of the frame, so with 24
+slots (about 1,140 opportunities) a client of 992 words per frame takes
+about six opportunities in seven, and its requests still follow the data
+count. With fewer opportunities than the client's words, the clipped count
+reads less than is written. Fill deletion then holds the store at the high
+mark while the client's gaps allow it, and beyond that blocks are dropped
+whole with the overflow event, so the stream keeps its block alignment.
+Neither case needs a change in the slot mapper, since the count, not the
+number of slots, sets the requests. The restarts that such a port suffered
+came from the partition's empty-store rule (section 3.5).
 
 3.7 Spine latency
 -----------------
@@ -378,6 +413,48 @@ e + 8    spine pipeline register
 e + 9    slot mux register
 e + 10   output register, driving ``frm_data`` and ``frm_dv``
 =======  =========================================================
+
+3.8 Lane lock and loss of lock
+------------------------------
+
+Lane lock judges each marker at the position where it is due, counted in
+received words, and marks the marker word whether it matches or not. A lane
+whose markers stop matching while its words go on arriving (a slipped bit,
+a swapped or garbled lane) therefore meets a bad marker at every due
+position and loses lock with the ``lock_bad``-th of them. The front-end unit
+test shows this with every marker garbled from the tenth on at the reset
+value ``lock_bad`` = 4, which loses lock once and does not lock again. At
+the reset marker spacing the loss comes three marker periods after the first
+bad marker, 614,400 cycles at line rate, and the codewords read meanwhile
+are decoded as any others, mostly as uncorrectable.
+
+A lane whose words stop arriving is never judged, because the position of
+its next marker is never reached. The lockstep read of the deskew then waits
+for the lane's next word and the port reports a client that is ok while
+nothing is delivered. Each lane therefore times out when it has received no
+valid word for four ticks of a free-running 64-cycle counter, which is
+shared by the four lanes of a partition. The timeout comes 193 to 256
+cycles after the last valid word. The longest legal gap is 7 cycles, in the
+bursty pattern of 33 valid cycles and 7 idle, so the margin is more than
+27 times that gap. The tick counter takes six flip-flops and each lane two
+more for its tick count.
+
+A timeout leaves the lockstep read inside a codeword, with the stopped lane
+unable to finish it. The deskew, the reinterleave and the RS decoder
+therefore restart at once, as on a disable of the port, while the other
+lanes keep their lock. The client is no longer ok from the same edge as the
+lock, so no block decoded after the loss reaches the store, and the
+codewords that the decoder drops would not have been carried. While the
+read waits for the timeout the other lanes go on writing, at most 214 words
+in 256 cycles. A lane that leads the stopped one by more than about 40 words
+can then fill its 270-word buffer first, and the deskew fault is raised as
+well.
+
+Recovery needs no restart of the port. The lane hunts again from its second
+valid word, locks after ``lock_good`` good markers, and the deskew pairs the
+marker after lock, so the port aligns again about ``lock_good`` + 1 marker
+periods after the lane's words return. The mapper's start-up then brings
+the client back (section 3.5).
 
 4. Configuration and status
 ===========================
@@ -892,16 +969,19 @@ The design has the open limitations of the following table.
    * - Limitation
      - Effect
      - Handling
-   * - Lane without words
-     - Lane lock judges markers only at positions counted in received words
-       and applies no timeout. A lane whose words stop arriving altogether
-       never loses lock, so ``sts_lane_lock`` stays 1 while the lockstep
-       read waits for the lane.
-     - Software watches the store underflow and deskew fault events, and
-       disables and enables the port to restart it.
-   * - Store overflow at client start-up
-     - With frames of real length the elastic store overflows in the two
-       frames that carry no data after the client becomes ok (section 3.5).
-       Blocks are dropped whole and the stream stays block aligned.
-     - The overflow event is expected then. Software clears the port's events
-       once the client has been ok for three frames.
+   * - Client start-up
+     - After each rise of the client's ok, and after each empty-store
+       request, two to three frames of the client's data are discarded
+       before the first carried frame (section 3.5).
+     - None needed. No event is set and no block after the first carried
+       one is lost.
+   * - Loss of lock on bad markers
+     - A lane whose markers stop matching keeps its lock until the
+       ``lock_bad``-th bad marker, three marker periods at the reset values
+       (section 3.8). Its codewords are mostly delivered as ERROR words
+       meanwhile.
+     - Software can lower ``lock_bad`` in PORT_LOCK.
+   * - Frame length
+     - Frames longer than 16,383 cycles are beyond the start-up's frame
+       length counter, and the store can then overflow at start-up.
+     - Not needed at the ODUC5 frame of about 1,236 cycles.
