@@ -131,8 +131,11 @@ fct_port_eco_swap:
 fct_port_final: fct_port_eco
 	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/utilization.py RUN_LOG_NAME_STEM=6_utilization \
 	  CHECK_ODB=$(PORT_RESULTS)/6_final.odb
-	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/save_layout.tcl RUN_LOG_NAME_STEM=6_layout \
-	  LAYOUT_ODB=6_final.odb LAYOUT_IMAGE=$(PORT_WORK)/fct_port_final.png LAYOUT_WIDTH=480 QT_QPA_PLATFORM=offscreen
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/layout_pictures.tcl RUN_LOG_NAME_STEM=6_picture_layout \
+	  PICTURE=layout PICTURE_FILE=$(PORT_WORK)/fct_port_layout.png PICTURE_WIDTH=720 \
+	  "PICTURE_HIDDEN=M1 M2 V1" QT_QPA_PLATFORM=offscreen
+	$(PORT_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/layout_pictures.tcl RUN_LOG_NAME_STEM=6_picture_congestion \
+	  PICTURE=congestion PICTURE_FILE=$(PORT_WORK)/fct_port_congestion.png PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen
 
 # ==============================================================================
 # Floorplan and scan targets

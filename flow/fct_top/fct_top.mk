@@ -164,8 +164,6 @@ fct_top_finish: $(TOP_RESULTS)/5_route.odb
 	  CHECK_ODB=6_final.odb CHECK_SDC=$(TOP_SDC_FUNC)
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=6_checks_shift \
 	  CHECK_ODB=6_final.odb CHECK_SDC=$(TOP_SDC_SHIFT) CHECK_LAYOUT=0
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/place_image.tcl RUN_LOG_NAME_STEM=6_image \
-	  IMAGE_STAGE=6_final IMAGE_FILE=$(TOP_WORK)/fct_top_final.png
 
 # ==============================================================================
 # ECO
@@ -222,7 +220,14 @@ fct_top_eco_swap:
 	cp -p $(TOP_SWAP)/swaps.txt $(TOP_REPORTS)/eco_swaps.txt
 	md5sum $(TOP_RESULTS)/6_final.odb $(TOP_SWAP_INPUTS) > $(TOP_SWAP_STAMP)
 
+# A plain picture of the routed top and its global-route congestion map. The
+# bump mesh above M7 would cover the spine.
 fct_top_final: fct_top_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/layout_pictures.tcl RUN_LOG_NAME_STEM=6_picture_layout \
+	  PICTURE=layout PICTURE_FILE=$(TOP_WORK)/fct_top_layout.png PICTURE_WIDTH=720 \
+	  "PICTURE_HIDDEN=M1 M2 V1 V7 M8 V8 M9" QT_QPA_PLATFORM=offscreen
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/layout_pictures.tcl RUN_LOG_NAME_STEM=6_picture_congestion \
+	  PICTURE=congestion PICTURE_FILE=$(TOP_WORK)/fct_top_congestion.png PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen
 
 # ==============================================================================
 # Hand-off views
