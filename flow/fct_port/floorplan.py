@@ -44,7 +44,7 @@ def layout(settings, sizes, top_height):
 
     top_width = outline["die_aspect"] * top_height
     width = snap_up(top_width * (1 - outline["spine_fraction"]) / 2 - outline["edge_strip"], grid)
-    height = snap_up((top_height - outline["stack_channel"]) / 2, grid)
+    height = snap_up((top_height - outline["stack_channel"] - 2 * outline["top_margin"]) / 2, grid)
     core = (margin, margin, width - margin, height - margin)
 
     stack_widths = [sizes[stack["master"]][0] for stack in stacks]
