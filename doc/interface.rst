@@ -368,7 +368,10 @@ read until it times out, and the other lanes go on writing. At line rate
 they receive at most 214 words in 256 cycles, so a stop raises no deskew
 fault while every other lane leads the stopped one by less than 40 words
 (45 ns). With a larger lead a buffer can fill first, and the stop then sets
-event [1] as well as event [0].
+event [1] as well as event [0]. The codewords already read keep the store
+supplied for only about 120 cycles after the stop, so a port that is
+carrying its client runs its store empty before the timeout. That request
+sets event [2] and begins a start-up (section 6.5).
 
 4.3 Decoding
 ------------

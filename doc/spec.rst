@@ -448,7 +448,11 @@ codewords that the decoder drops would not have been carried. While the
 read waits for the timeout the other lanes go on writing, at most 214 words
 in 256 cycles. A lane that leads the stopped one by more than about 40 words
 can then fill its 270-word buffer first, and the deskew fault is raised as
-well.
+well. The codewords in the decoder and the store last only about 120 and
+40 cycles once the read waits, so a port that carries its client meets an
+empty store before the timeout and reports the underflow too. A timeout
+that came first would have to end within about 120 cycles, and the design
+keeps the wider margin of 193 cycles over every legal gap instead.
 
 Recovery needs no restart of the port. The lane hunts again from its second
 valid word, locks after ``lock_good`` good markers, and the deskew pairs the

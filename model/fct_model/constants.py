@@ -68,8 +68,12 @@ QUARTERS           = 4
 ODU_LATENCY        = 4
 FRAMER_LATENCY     = 10
 COUNT_SAMPLE       = 16
+START_LEAD         = 40
+FRAME_LENGTH_MAX   = (1 << 14) - 1
 
-# Words a lane buffer holds, SRAM and staging together
+# Lane timeout: a free-running tick shared by the lanes of a port
+TIMEOUT_TICK       = 64
+TIMEOUT_TICKS      = 4
 
 # ============================================================================
 # Register reset values

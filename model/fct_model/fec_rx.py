@@ -7,7 +7,8 @@ from dataclasses import dataclass, field
 from . import bits, rs, words
 from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, LANES, LANE_CODEWORD_BITS, LANE_MARKER,
                         LANE_WORD_BITS, MARKER_BITS, MARKER_BLOCKS, MARKER_MATCH_ERRORS, HUNT_BITS,
-                        SYMBOL_BITS, BEAT_SYMBOLS, RESET_LOCK_BAD, RESET_LOCK_GOOD)
+                        SYMBOL_BITS, BEAT_SYMBOLS, RESET_LOCK_BAD, RESET_LOCK_GOOD, TIMEOUT_TICK,
+                        TIMEOUT_TICKS)
 from .fec_tx import message_blocks
 
 ERROR_BLOCK = words.encode_block([words.ERROR] * 4)
@@ -31,6 +32,8 @@ class Marker:
     lost: bool = False
     rotation: int = 0
     tagged: bool = False
+    timeout: bool = False
+    cycle: int = -1
 
     @property
     def rotated_word(self):
@@ -41,7 +44,34 @@ class Marker:
         return (self.bit - self.rotation) % LANE_WORD_BITS
 
 
-def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_LOCK_BAD):
+def lane_timeouts(arrivals, end_cycle=None, tick_phase=TIMEOUT_TICK - 1):
+    """(word index, cycle) of each timeout of a lane.
+
+    Ticks fall on the cycles c with c mod TIMEOUT_TICK = tick_phase. A valid
+    word clears the count of ticks, also in a cycle with a tick, and the
+    lane times out at the TIMEOUT_TICKS-th tick without a word. The word
+    index is that of the first word after the silence, or the number of
+    words for a silence that lasts to end_cycle.
+    """
+    def timeout_after(last, following):
+        first = last + 1 + (tick_phase - (last + 1)) % TIMEOUT_TICK
+        cycle = first + (TIMEOUT_TICKS - 1) * TIMEOUT_TICK
+        return cycle if following is None or cycle < following else None
+
+    timeouts = []
+    cycles = [cycle for cycle, _ in arrivals]
+    for index in range(1, len(cycles)):
+        cycle = timeout_after(cycles[index - 1], cycles[index])
+        if cycle is not None:
+            timeouts.append((index, cycle))
+    if cycles and end_cycle is not None:
+        cycle = timeout_after(cycles[-1], end_cycle)
+        if cycle is not None:
+            timeouts.append((len(cycles), cycle))
+    return timeouts
+
+
+def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_LOCK_BAD, timeouts=()):
     """Every marker position that lane lock examines, in order.
 
     Hunting looks for an exact match of the marker's first 32 bits at any bit
@@ -51,17 +81,33 @@ def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_L
     the bits just examined. A marker is tagged for the deskew when the lane
     was already locked as it arrived, so the hunt hit and the marker that
     completes the lock are never tagged.
+
+    timeouts holds (word index, cycle) pairs from lane_timeouts. A timeout
+    that falls after the hunt hit and before the last word of the next
+    marker ends the lock, or the confirmation, and is listed as a marker
+    entry with timeout set; hunting resumes with the words after the
+    silence, so a match never spans it.
     """
     marker_bits = bits.from_int(LANE_MARKER[lane], MARKER_BITS)
     hunt_bits = marker_bits[:HUNT_BITS]
     period = spacing * LANE_CODEWORD_BITS
+    pending = sorted(timeouts)
     markers = []
     start = 0
+
+    def timeout_before(hit_word, judged_word):
+        while pending and pending[0][0] <= hit_word:
+            pending.pop(0)
+        if pending and (judged_word is None or pending[0][0] <= judged_word):
+            return pending.pop(0)
+        return None
+
     while True:
         position = stream.find(hunt_bits, start)
         if position < 0 or position + MARKER_BITS > len(stream):
             return markers
         rotation = position % LANE_WORD_BITS
+        hit_word = position // LANE_WORD_BITS + 1
         errors = bits.distance(stream[position:position + MARKER_BITS], marker_bits)
         good = 1
         bad = 0
@@ -69,7 +115,16 @@ def lane_lock(lane, stream, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_L
         markers.append(Marker(position, errors, True, locked, hunt=True, rotation=rotation))
         while True:
             position += period
-            if position + MARKER_BITS > len(stream):
+            complete = position + MARKER_BITS <= len(stream)
+            judged_word = (position + MARKER_BITS - 1) // LANE_WORD_BITS if complete else None
+            timeout = timeout_before(hit_word, judged_word)
+            if timeout is not None:
+                word, cycle = timeout
+                markers.append(Marker(word * LANE_WORD_BITS, 0, False, False, lost=locked, rotation=rotation,
+                                      timeout=True, cycle=cycle))
+                start = word * LANE_WORD_BITS
+                break
+            if not complete:
                 return markers
             tagged = locked
             errors = bits.distance(stream[position:position + MARKER_BITS], marker_bits)
@@ -170,7 +225,8 @@ def deskew(lane_markers, lane_arrivals, spacing, capacity=LANE_BUFFER_WORDS, rea
     or in a group that then completes. The stream always stops at a
     codeword boundary: on a fault the codeword in progress is finished, on
     lock loss every codeword before the failing marker codeword is
-    delivered. The lanes then pair again on later markers.
+    delivered. A timeout of a locked lane cuts the stream at once, after
+    the codewords read in full. The lanes then pair again on later markers.
     """
     arrived = max(arrival[-1][0] for arrival in lane_arrivals if arrival) + 1
     cycles = arrived + word_latency + 1
@@ -198,7 +254,9 @@ def deskew(lane_markers, lane_arrivals, spacing, capacity=LANE_BUFFER_WORDS, rea
             if marker.tagged and first_word(marker) < len(lane_arrivals[lane]):
                 cycle = lane_arrivals[lane][first_word(marker)][0]
                 arriving.setdefault(cycle, []).append((lane, marker))
-            if marker.lost:
+            if marker.lost and marker.timeout:
+                lost_at.setdefault(marker.cycle, []).append((lane, marker))
+            elif marker.lost:
                 last_word = (marker.bit + MARKER_BITS - 1) // LANE_WORD_BITS
                 lost_at.setdefault(lane_arrivals[lane][last_word][0], []).append((lane, marker))
 
@@ -214,6 +272,18 @@ def deskew(lane_markers, lane_arrivals, spacing, capacity=LANE_BUFFER_WORDS, rea
 
     for cycle in range(cycles):
         lost = lost_at.get(cycle, [])
+        if segment is not None and any(marker.timeout for _, marker in lost):
+            if segment.limit is None:
+                segment.end_cycle = cycle
+                segment.end_reason = "timeout"
+            read = segment.words_read_codewords()
+            segment.limit = read if segment.limit is None else min(segment.limit, read)
+            segment.aligned_end = cycle
+            segment = None
+            marks = [None] * LANES
+            opener = None
+            overflow = False
+            continue
         if segment is not None:
             stopping = segment.limit is not None
             if lost and not stopping:
@@ -351,13 +421,19 @@ def receive(stimulus, spacing, lock_good=RESET_LOCK_GOOD, lock_bad=RESET_LOCK_BA
     """Recover codewords and 257b blocks from a port's lane words."""
     streams = [bits.from_words([word for _, word in arrivals], LANE_WORD_BITS)
                for arrivals in stimulus.lane_words]
-    lane_markers = [lane_lock(lane, streams[lane], spacing, lock_good, lock_bad) for lane in range(LANES)]
+    lane_markers = [lane_lock(lane, streams[lane], spacing, lock_good, lock_bad,
+                              lane_timeouts(stimulus.lane_words[lane], stimulus.cycles()))
+                    for lane in range(LANES)]
     aligned = deskew(lane_markers, stimulus.lane_words, spacing, capacity, read_latency)
 
+    # A timeout restarts the decoder, which drops the codewords it has not
+    # finished
     codewords = []
     blocks = []
     for segment_index, segment in enumerate(aligned.segments):
         for n in range(segment.codewords_read()):
+            if segment.end_reason == "timeout" and segment.codeword_done_cycle(n) + decode_latency > segment.end_cycle:
+                break
             starts = [start + LANE_CODEWORD_BITS * n for start in segment.marker_bits]
             received = reinterleave(streams, starts)
             corrected, errors, uncorrectable = rs.decode(received)

@@ -175,12 +175,15 @@ def serialize(streams, rng, delay_bits=(0, 0, 0, 0), patterns=("line",) * 4, pha
 
     delay_bits carries both skew and bit offset: lane lock sees the stream at
     bit offset delay mod 32. At least tail_bits random bits follow the stream,
-    so that its last word also leaves the bit rotation of lane lock.
+    so that its last word also leaves the bit rotation of lane lock. A
+    leading lane gets its lead as extra tail, so that the lanes end together
+    and none of them times out while a lagging lane still delivers.
     """
     lane_words = []
     for lane in range(LANES):
         stream = bits.random_bits(rng, delay_bits[lane]) + streams[lane]
-        tail = tail_bits + (-(len(stream) + tail_bits) % LANE_WORD_BITS)
+        lead = max(delay_bits) - delay_bits[lane]
+        tail = lead + tail_bits + (-(len(stream) + lead + tail_bits) % LANE_WORD_BITS)
         stream += bits.random_bits(rng, tail)
         lane_words.append(bits.to_words(stream, LANE_WORD_BITS))
 
@@ -205,3 +208,22 @@ def serialize(streams, rng, delay_bits=(0, 0, 0, 0), patterns=("line",) * 4, pha
         if all(next_word[lane] == len(lane_words[lane]) for lane in range(LANES)):
             break
     return PortStimulus(lane_data, lane_valid, arrivals, tuple(delay_bits))
+
+
+def stall(stimulus, lane, start, length, lose=True):
+    """The stimulus with lane's words lost from cycle start for length
+    cycles, as a lane whose signal drops out and comes back, or with
+    lose=False delayed by length cycles, as a lane that pauses."""
+    arrivals = [list(words) for words in stimulus.lane_words]
+    if lose:
+        arrivals[lane] = [(cycle, word) for cycle, word in arrivals[lane] if not start <= cycle < start + length]
+    else:
+        arrivals[lane] = [(cycle + length if cycle >= start else cycle, word) for cycle, word in arrivals[lane]]
+    cycles = max(words[-1][0] for words in arrivals if words) + 1
+    lane_data = [0] * cycles
+    lane_valid = [0] * cycles
+    for index, words in enumerate(arrivals):
+        for cycle, word in words:
+            lane_data[cycle] |= word << (LANE_WORD_BITS * index)
+            lane_valid[cycle] |= 1 << index
+    return PortStimulus(lane_data, lane_valid, arrivals, stimulus.delay_bits)

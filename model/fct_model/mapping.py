@@ -5,8 +5,8 @@
 from collections import deque
 
 from . import bits, words
-from .constants import (BLOCK_BITS, COUNT_MAX, REPLACEMENT_WORD, RESET_STORE_HIGH, RESET_STORE_LOW,
-                        STORE_ENTRIES, STORE_WORD_BITS)
+from .constants import (BLOCK_BITS, COUNT_MAX, FRAME_LENGTH_MAX, REPLACEMENT_WORD, RESET_STORE_HIGH,
+                        RESET_STORE_LOW, START_LEAD, STORE_ENTRIES, STORE_WORD_BITS)
 
 EVENT_LOCK_LOST     = 0
 EVENT_DESKEW_FAULT  = 1
@@ -117,12 +117,23 @@ class GmpMapper:
 
     A block that would complete a word while the store is full is dropped
     whole and raises the overflow event, so the stream stays block aligned.
+
+    A start-up begins when the client becomes ok, and when a request finds
+    the store empty while the port carries. Until it ends the store is held
+    empty, blocks count two words each without an event, and requests get
+    the replacement word without an event. F1 is the first frame start once
+    a block has reached the mapper in the start-up, and F2 the next. The
+    counts up to F1 are 0 and the count at F2 is the words offered between
+    them, and the store takes blocks again START_LEAD cycles before the
+    expected third frame start, F2 + (F2 - F1). The first block taken then
+    is the first carried block.
     """
 
-    def __init__(self, low=RESET_STORE_LOW, high=RESET_STORE_HIGH, entries=STORE_ENTRIES):
+    def __init__(self, low=RESET_STORE_LOW, high=RESET_STORE_HIGH, entries=STORE_ENTRIES, lead=START_LEAD):
         self.low = low
         self.high = high
         self.capacity = entries
+        self.lead = lead
         self.store = deque()
         self.partial = ""
         self.written = 0
@@ -130,23 +141,70 @@ class GmpMapper:
         self.client_ok = False
         self.events = 0
         self.dropped_blocks = 0
+        self.discarded_blocks = 0
         self.max_fill = 0
+        self.starting = True
+        self.frame_starts = 0
+        self.first_frame_start = None
+        self.write_start = None
+        self.flowing = False
+        self.start_ups = 0
+        self.began = False
+        self.carried_blocks = []
+        self.first_carried_fill = []
 
     @property
     def fill(self):
         return len(self.store)
 
+    @property
+    def carrying(self):
+        return self.client_ok and not self.starting
+
+    def _begin_start_up(self):
+        self.store.clear()
+        self.partial = ""
+        self.starting = True
+        self.frame_starts = 0
+        self.write_start = None
+        self.flowing = False
+        self.start_ups += 1
+        self.began = True
+
+    def finish_start_up(self):
+        """The store takes blocks again; the next block is the first carried."""
+        self.starting = False
+        self.carried_blocks.append(None)
+
     def set_client_ok(self, ok):
         if not ok:
             self.store.clear()
             self.partial = ""
+            self.starting = True
+            self.frame_starts = 0
+            self.write_start = None
+            self.flowing = False
+        elif not self.client_ok:
+            self._begin_start_up()
         self.client_ok = ok
+
+    def clock(self, cycle):
+        """Ends the start-up at its write start, ahead of the cycle's blocks."""
+        if self.client_ok and self.starting and self.write_start is not None and cycle >= self.write_start:
+            self.finish_start_up()
 
     def write_block(self, block):
         if not self.client_ok:
             return False
         if len(block) != BLOCK_BITS:
             raise ValueError("a block has 257 bits")
+        if self.starting:
+            self.discarded_blocks += 1
+            self.written += 2
+            self.flowing = True
+            return False
+        if self.carried_blocks and self.carried_blocks[-1] is None:
+            self.carried_blocks[-1] = block
         completed = (len(self.partial) + BLOCK_BITS) // STORE_WORD_BITS
         if self.fill + completed > self.capacity:
             self.events |= 1 << EVENT_OVERFLOW
@@ -171,26 +229,43 @@ class GmpMapper:
         middle = (self.low + self.high) // 2
         return (self.fill - middle) >> 2
 
-    def frame_start(self):
+    def frame_start(self, cycle=None):
         """Cn for the next frame, from the words offered since the last call.
 
-        Offered words are those written plus two for each refused block, so
-        that the count follows the client while the store is full. A count
-        past the largest data count gives the largest.
+        Offered words are those written plus two for each refused or
+        discarded block, so that the count follows the client while the
+        store is full or held. A count past the largest data count gives the
+        largest. The count is 0 while the client is not ok and in a start-up
+        up to F1, and has no fill correction at F2.
         """
-        if self.written > COUNT_MAX:
+        written = self.written
+        self.written = 0
+        if self.client_ok and self.starting and self.frame_starts == 1:
+            self.frame_starts = 2
+            length = min(cycle - self.first_frame_start, FRAME_LENGTH_MAX)
+            self.write_start = cycle + max(length - self.lead, 0)
+            self.first_carried_fill.append(None)
+            self.count = min(written, COUNT_MAX)
+        elif not self.client_ok or (self.starting and self.frame_starts == 0):
+            if self.client_ok and self.flowing:
+                self.frame_starts = 1
+                self.first_frame_start = cycle
+            self.count = 0
+        elif written > COUNT_MAX:
             self.count = COUNT_MAX
         else:
-            self.count = min(max(self.written + self.adjustment(), 0), COUNT_MAX)
-        self.written = 0
+            self.count = min(max(written + self.adjustment(), 0), COUNT_MAX)
+        if self.first_carried_fill and self.first_carried_fill[-1] is None and not self.starting:
+            self.first_carried_fill[-1] = self.fill
         return self.count
 
     def request(self):
         """One 128-bit word and its valid bit."""
-        if not self.client_ok:
+        if not self.carrying:
             return REPLACEMENT_WORD, False
         if not self.store:
             self.events |= 1 << EVENT_UNDERFLOW
+            self._begin_start_up()
             return REPLACEMENT_WORD, False
         return self.store.popleft(), True
 

@@ -13,16 +13,20 @@ from .mapping import BlockDecoder, GmpMapper
 # Framer timing
 # ============================================================================
 
-def framer_timing(cycles, frame_length, overhead=1, start=0):
+def framer_timing(cycles, frame_length, overhead=1, start=0, rows=1):
     """(frm_fs, frm_pld) per cycle: frames of frame_length words from cycle
-    start, the first overhead words of each frame without payload."""
+    start. The frame is split into rows of equal length, and the overhead
+    words without payload open the rows, spread as evenly as they go."""
+    row_length = frame_length // rows
+    row_overhead = [overhead // rows + (1 if row < overhead % rows else 0) for row in range(rows)]
     timing = []
     for cycle in range(cycles):
         if cycle < start:
             timing.append((False, False))
             continue
         position = (cycle - start) % frame_length
-        timing.append((position == 0, position >= overhead))
+        row = min(position // row_length, rows - 1)
+        timing.append((position == 0, position - row * row_length >= row_overhead[row]))
     return timing
 
 
@@ -49,12 +53,14 @@ class PortModel:
         return any(start <= cycle < end for start, end in self.ok_intervals)
 
     def step(self, cycle):
-        """Advance to cycle; True when the client became ok in it."""
+        """Advance to cycle; True when a start-up began since the last step,
+        on a rise of the client's ok or on an empty-store request."""
         ok = self.client_ok_at(cycle)
         if ok and not self.mapper.client_ok:
             self.decoder.restart()
             self.rises.append(cycle)
         self.mapper.set_client_ok(ok)
+        self.mapper.clock(cycle)
         while self.next_block < len(self.blocks) and self.blocks[self.next_block][0] <= cycle:
             _, block, codeword_start = self.blocks[self.next_block]
             self.next_block += 1
@@ -64,7 +70,9 @@ class PortModel:
                     self.mapper.write_block(edited)
                 self.mapper.count_fill_groups(self.decoder.deleted - deleted,
                                               self.decoder.inserted - inserted)
-        return ok and bool(self.rises) and self.rises[-1] == cycle
+        began = self.mapper.began
+        self.mapper.began = False
+        return began
 
 
 def client_ok_intervals(rx_result):
@@ -130,7 +138,7 @@ def run_top(ports, calendar, timing, calendar_changes=()):
         for index, port in enumerate(ports):
             if port.step(cycle):
                 restarts[index].append(mapper.owned[index])
-        counts = [port.mapper.frame_start() for port in ports] if fs else None
+        counts = [port.mapper.frame_start(cycle) for port in ports] if fs else None
         framer_words.append(mapper.word(fs, pld, [port.mapper for port in ports], counts))
         if not calendar_log or calendar_log[-1][1] != in_force:
             calendar_log.append((cycle, list(in_force)))

@@ -9,13 +9,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from fct_model import fec_rx, fec_tx, framer, scoreboard, system, traffic, words   # noqa: E402
+from fct_model import fec_rx, fec_tx, framer, mapping, scoreboard, system, traffic, words   # noqa: E402
 from fct_model.constants import LANE_CODEWORD_BITS                                  # noqa: E402
 from fct_model.fec_tx import MARKER_GROUP_SYMBOLS, MARKER_PATTERN_SYMBOLS           # noqa: E402
 
 SPACING      = 13
 CODEWORDS    = 60
-FRAME_LENGTH = 27
+FRAME_LENGTH = 120
 OVERHEAD     = 2
 SLOTS        = 24
 
@@ -132,27 +132,33 @@ class EndToEnd(unittest.TestCase):
             first = self.first_codeword(port)
             uncorrectable = {c.index for c in codewords if c.error_count() > 7}
             expected = scoreboard.expected_words(stream, codewords[first:], uncorrectable)
+            # one start-up at the rise of client ok, and one when the store
+            # runs dry after the lanes have stopped
+            model = self.top.ports[port]
             segments = scoreboard.port_segments(streams[port], self.top.restarts[port])
-            self.assertEqual(len(segments), 2)
+            self.assertEqual(len(segments), 3)
             self.assertEqual(segments[0], [])
+            self.assertEqual(segments[2], [])
             score = scoreboard.compare(expected, segments[1])
             self.assertTrue(score.ok, score.errors)
-            self.assertEqual(score.start, next(i for i, w in enumerate(expected) if not words.is_fill(w)))
+            self.assertEqual(score.gaps, [])
+            self.assertEqual(segments[1][:4], words.decode_block(model.mapper.carried_blocks[0]))
 
-            # all but what is still in the store and the block decoder
-            sent = sum(1 for w in expected if not words.is_fill(w))
+            # all from the first carried block but what is still in the
+            # store and the block decoder
+            sent = sum(1 for w in expected[score.start:] if not words.is_fill(w))
             self.assertGreater(score.matched, sent - 4 * (64 * 128 // 257 + 2))
-            # the store runs dry only once the lanes have stopped
-            model = self.top.ports[port]
             event = self.top.first_event_cycle(port)
-            self.assertTrue(event is None or event > model.blocks[-1][0])
+            self.assertGreater(event, model.blocks[-1][0])
+            self.assertEqual(model.mapper.events, 1 << mapping.EVENT_UNDERFLOW)
             self.assertEqual(model.mapper.dropped_blocks, 0)
             self.assertGreater(model.mapper.max_fill, 16)
+            self.assertTrue(24 <= model.mapper.first_carried_fill[0] <= 40)
 
     def test_counts_within_opportunities(self):
         for word in self.top.framer_words:
             if word.count_valid:
-                self.assertTrue(all(0 <= c <= SLOTS for c in word.counts))
+                self.assertTrue(all(0 <= c <= (FRAME_LENGTH - OVERHEAD) * SLOTS // 25 + 1 for c in word.counts))
         carried = sum(bin(w.dv).count("1") for w in self.top.framer_words)
         self.assertGreater(carried, 4 * 200)
 
@@ -194,13 +200,18 @@ class LockLossRestart(unittest.TestCase):
         top = system.run_top([port, None, None, None], calendar,
                              system.framer_timing(cycles, FRAME_LENGTH, OVERHEAD))
         received = scoreboard.port_segments(framer.demap(top.framer_words, calendar)[0], top.restarts[0])
-        self.assertEqual(len(received), 3)
-        for start, segment in zip(starts, received[1:]):
+        mapper = top.ports[0].mapper
+        self.assertEqual(len(received), 4)
+        self.assertEqual(received[3], [])
+        self.assertEqual(len(mapper.carried_blocks), 2)
+        for start, segment, first in zip(starts, received[1:3], mapper.carried_blocks):
             expected = scoreboard.expected_words(stream, codewords[start:])
             score = scoreboard.compare(expected, segment)
             self.assertTrue(score.ok, score.errors)
+            self.assertEqual(score.gaps, [])
             self.assertGreater(score.matched, 100)
-            self.assertEqual(score.start, next(i for i, w in enumerate(expected) if not words.is_fill(w)))
+            self.assertEqual(segment[:4], words.decode_block(first))
+        self.assertEqual(mapper.events, 1 << mapping.EVENT_UNDERFLOW)
 
         # without the restart the second alignment cannot be read
         joined = scoreboard.port_segments(framer.demap(top.framer_words, calendar)[0], [top.restarts[0][0]])

@@ -154,6 +154,13 @@ class FillEditing(unittest.TestCase):
         self.assertEqual(out, [])
 
 
+def carrying(store):
+    """A store whose client is ok and whose start-up has ended."""
+    store.set_client_ok(True)
+    store.finish_start_up()
+    return store
+
+
 class Store(unittest.TestCase):
 
     def blocks(self, count, seed=1):
@@ -161,8 +168,7 @@ class Store(unittest.TestCase):
         return [format(rng.getrandbits(257), "0257b") for _ in range(count)]
 
     def test_packing_lsb_first(self):
-        store = mapping.GmpMapper()
-        store.set_client_ok(True)
+        store = carrying(mapping.GmpMapper())
         blocks = self.blocks(10)
         for block in blocks:
             self.assertTrue(store.write_block(block))
@@ -178,8 +184,7 @@ class Store(unittest.TestCase):
         self.assertEqual(len(mapping.stream_words(out)), 9)
 
     def test_count_rule(self):
-        store = mapping.GmpMapper(low=16, high=48)
-        store.set_client_ok(True)
+        store = carrying(mapping.GmpMapper(low=16, high=48))
         for block in self.blocks(14):
             store.write_block(block)
         self.assertEqual(store.fill, 28)
@@ -193,8 +198,7 @@ class Store(unittest.TestCase):
         self.assertEqual(store.fill, 54)
         self.assertEqual(store.frame_start(), 20 + 5)
 
-        store = mapping.GmpMapper(low=16, high=48)
-        store.set_client_ok(True)
+        store = carrying(mapping.GmpMapper(low=16, high=48))
         for block in self.blocks(12):
             store.write_block(block)
         store.request()
@@ -220,8 +224,7 @@ class Store(unittest.TestCase):
         self.assertEqual(store.adjustment(), 1)
 
     def test_refused_blocks_count(self):
-        store = mapping.GmpMapper(low=16, high=48)
-        store.set_client_ok(True)
+        store = carrying(mapping.GmpMapper(low=16, high=48))
         for block in self.blocks(40):
             store.write_block(block)
         self.assertEqual(store.fill, 64)
@@ -230,8 +233,7 @@ class Store(unittest.TestCase):
         self.assertEqual(store.frame_start(), 64 + 2 * 8 + 8)
 
     def test_overflow_drops_whole_block(self):
-        store = mapping.GmpMapper()
-        store.set_client_ok(True)
+        store = carrying(mapping.GmpMapper())
         blocks = self.blocks(40)
         accepted = [block for block in blocks if store.write_block(block)]
         self.assertTrue(store.events >> mapping.EVENT_OVERFLOW & 1)
@@ -246,19 +248,84 @@ class Store(unittest.TestCase):
         self.assertEqual(store.events, 0)
         self.assertFalse(store.write_block(self.blocks(1)[0]))
 
+        # starting: replacement and discarded blocks without an event
         store.set_client_ok(True)
         self.assertEqual(store.request(), (REPLACEMENT_WORD, False))
-        self.assertEqual(store.events, 1 << mapping.EVENT_UNDERFLOW)
+        self.assertFalse(store.write_block(self.blocks(1)[0]))
+        self.assertEqual((store.events, store.fill, store.written), (0, 0, 2))
 
+        # carrying: an empty store sets the event once and starts up again
+        store.finish_start_up()
+        self.assertEqual(store.request(), (REPLACEMENT_WORD, False))
+        self.assertEqual(store.events, 1 << mapping.EVENT_UNDERFLOW)
+        self.assertTrue(store.starting)
+        store.events = 0
+        self.assertEqual(store.request(), (REPLACEMENT_WORD, False))
+        self.assertEqual(store.events, 0)
+
+        store.finish_start_up()
         for block in self.blocks(3):
             store.write_block(block)
         self.assertEqual(store.fill, 6)
         store.set_client_ok(False)
         self.assertEqual((store.fill, store.partial), (0, ""))
-        store.set_client_ok(True)
+        carrying(store)
         block = self.blocks(1, seed=5)[0]
         store.write_block(block)
         self.assertEqual(store.request()[0], int(block[:128][::-1], 2))
+
+
+class StartUp(unittest.TestCase):
+
+    def test_counts_and_write_start(self):
+        store = mapping.GmpMapper(low=16, high=48)
+        blocks = Store().blocks(30)
+        self.assertEqual(store.frame_start(100), 0)
+        store.set_client_ok(True)
+        for block in blocks[:5]:
+            store.write_block(block)
+        # F1: a partial frame counts 0, whatever was offered
+        self.assertEqual(store.frame_start(400), 0)
+        for block in blocks[5:25]:
+            store.write_block(block)
+        store.count_fill_groups(1, 2)
+        # F2: the whole frame, without the fill correction of an empty store
+        self.assertEqual(store.frame_start(1636), 2 * 20 - 2)
+        self.assertEqual(store.write_start, 1636 + 1236 - 40)
+        self.assertEqual((store.fill, store.events, store.discarded_blocks), (0, 0, 25))
+        store.clock(1636 + 1236 - 41)
+        self.assertTrue(store.starting)
+        store.clock(1636 + 1236 - 40)
+        self.assertFalse(store.starting)
+        for block in blocks[25:30]:
+            store.write_block(block)
+        self.assertEqual(store.carried_blocks, [blocks[25]])
+        self.assertEqual(store.fill, 10)
+        # F3: the normal rule again
+        self.assertEqual(store.frame_start(2872), 10 + ((10 - 32) >> 2))
+        self.assertEqual(store.first_carried_fill, [10])
+
+    def test_restart_waits_for_whole_frames(self):
+        store = carrying(mapping.GmpMapper())
+        store.request()
+        self.assertTrue(store.starting)
+        # the count of the frame start after the request is 0
+        for block in Store().blocks(4):
+            store.write_block(block)
+        self.assertEqual(store.frame_start(10), 0)
+        self.assertEqual(store.frame_start(110), 0)
+        self.assertEqual(store.write_start, 110 + 100 - 40)
+
+    def test_client_loss_during_start_up(self):
+        store = mapping.GmpMapper()
+        store.set_client_ok(True)
+        store.frame_start(0)
+        store.set_client_ok(False)
+        self.assertEqual(store.frame_start(300), 0)
+        store.set_client_ok(True)
+        self.assertEqual(store.frame_start(600), 0)
+        self.assertIsNone(store.write_start)
+        self.assertEqual(store.start_ups, 2)
 
 
 if __name__ == "__main__":
