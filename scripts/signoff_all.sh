@@ -57,10 +57,11 @@ step targets-fct_port  targets-fct_port
 step targets-fct_top   targets-fct_top
 
 # ============================================================================
-# Hand-off views of the top
+# Hand-off views
 # ============================================================================
 
 step fct_top_views     fct_top_views
+step handoff           handoff
 
 # ============================================================================
 # Summary
