@@ -579,8 +579,9 @@ in the spine and is given 2.0 ns.
 Each level has one SDC per mode (``func`` and ``shift``). The port delays are
 written through the procedure ``at_mean_arrival`` of the sign-off
 installation, which counts them from the mean register arrival once the clock
-tree is built. A team that reads these SDCs without that installation must
-give the same reference by its own means.
+tree is built. The hand-off folder carries each of these SDCs resolved, with
+the register that the budgets count from named, so that it reads without that
+installation (section 6.2).
 
 5. PLL
 ======
@@ -667,7 +668,8 @@ On the final top it is 0.78% on ``VDD_PLL`` and 0.84% on ``VSS_PLL`` at the
 The views handed to chip integration are listed in the following table, with
 the make target that builds each and its state. ``make signoff`` builds both
 levels from a clean checkout to GDS, runs sign-off on each and then the
-project's own checks of section 6.1.
+project's own checks of section 6.1. Its last step, ``make handoff``,
+collects the views into one folder (section 6.2).
 
 .. list-table::
    :header-rows: 1
@@ -716,13 +718,14 @@ project's own checks of section 6.1.
      - ``make fct_port_final``, ``make fct_top_final``
      - built for both levels
    * - SPEF
-     - both levels
-     - ``make fct_port_final``, ``make fct_top_final``
+     - both levels, sign-off's extraction at each corner
+     - ``make signoff-fct_port``, ``make signoff-fct_top``
      - built for both levels
    * - SDC, ``func`` and ``shift``
-     - both levels, ``constraints/``
-     - none, kept as source
-     - written, partition budgets included
+     - both levels, resolved from ``constraints/``
+     - ``make handoff``
+     - written, partition budgets included, read back without the sign-off
+       installation
    * - PLL views
      - ``views/pll/fct_pll.lef``, ``fct_pll_ss.lib``, ``fct_pll_tt.lib``,
        ``fct_pll_ff.lib``, the simulation model ``fct_pll_model.sv`` and the
@@ -799,6 +802,131 @@ The project's own checks have the targets of the following table.
        ``make fct_top_final``
      - four input buffers swapped to RVT on the final top
        (``runs/top-final.rst``)
+
+6.2 Hand-off folder
+-------------------
+
+``make handoff`` collects the subsystem's views into ``build/handoff/``. It
+builds no level. It reads the final files of both levels, the views of
+``make fct_top_views`` and ``make fct_top_partition`` and sign-off's
+extraction, and it stops with a message naming the file when one of them is
+missing, empty or older than the final database that it was made from. The
+folder holds the files of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Holds
+     - Leaves out
+   * - ``fct_top.gds``
+     - the routed block with its hold swap, and the routed partition merged in
+       as the cell ``fct_port``, placed four times
+     - the layout of ``fct_pll``, ``fakeregfile_128x64`` and
+       ``fakeregfile_64x64``, which are empty cells of those names, to be
+       replaced in chip assembly
+   * - ``fct_top_empty_cells.txt``
+     - every placement of an empty cell, with its origin and orientation in
+       the block's frame: 24 of ``fakeregfile_128x64``, 8 of
+       ``fakeregfile_64x64`` and the PLL at (212.064, 291.600) in R0
+     - none
+   * - ``fct_top.lef``
+     - the bounding box, the signal pins of section 1.4 and the supply pins
+       on M9 (sections 1.3 and 2.3)
+     - the notch and antenna data. Every layer from M1 to M9 is blocked over
+       the whole bounding box, the notch included.
+   * - ``fct_top_slow.lib``, ``fct_top_typical.lib``, ``fct_top_fast.lib``
+     - timing model at SS, TT and FF: arcs of the APB ports against ``pclk``
+       and of ``core_rst_n`` against ``pclk`` and ``ref_clk``, and the pin
+       capacitance of every port
+     - arcs of the client, framer and scan ports, which are timed against
+       ``core_clk`` from the PLL inside the block. Their budgets are those of
+       section 4.1, counted from the mean register arrival, which section 3.4
+       relates to ``core_clk_out``. The arc that the model gives
+       ``core_clk_out`` is related to the port itself and carries no usable
+       timing. ``paddr[1:0]`` and ``pwdata`` bits 18, 22, 26 and 30, which
+       drive no cell, have no arc. The model holds no power.
+   * - ``fct_top.v``
+     - the routed top's netlist with scan stitched and its hold swap, the
+       partitions as instances of ``fct_port`` and the PLL as ``fct_pll``
+     - filler, decap and tap cells, and supply connections
+   * - ``fct_port.v``
+     - the routed partition's netlist, with the register files as instances
+       of ``fakeregfile_128x64`` and ``fakeregfile_64x64``
+     - as ``fct_top.v``
+   * - ``fct_port.lef``, ``fct_port_slow.lib``, ``fct_port_typical.lib``,
+       ``fct_port_fast.lib``
+     - the partition's abstract and timing models, with which the top is
+       timed and its SDC resolved
+     - nothing that the chip places, since the partition is merged into the
+       top's GDS
+   * - ``fct_top_slow.spef``, ``fct_top_typical.spef``,
+       ``fct_top_fast.spef``, and the same three of ``fct_port``
+     - sign-off's extraction of each level (OpenROAD with the kit's rule
+       file), one file per corner
+     - corner-specific RC, because ASAP7 has one rule file, so the three files
+       of a level are the same. Drivers that drive no cell have no net in
+       it, 202 in the top and 913 in the partition.
+   * - ``fct_top.func.sdc``, ``fct_top.shift.sdc``
+     - the top's constraints of each mode: clocks propagated, exceptions, and
+       every port budget of section 4.1 with its reference register named
+     - the project's Tcl and the sign-off installation's procedures, which
+       are replaced by their result. The units are given (ps, fF).
+   * - ``fct_port.func.sdc``, ``fct_port.shift.sdc``
+     - the partition budgets of section 4.2, resolved in the same way
+     - as the top's SDC
+   * - ``fct_pll.lef``, ``fct_pll_ss.lib``, ``fct_pll_tt.lib``,
+       ``fct_pll_ff.lib``
+     - the PLL's abstract and its views at the three corners (section 5)
+     - the PLL's layout. The views are estimates written from its
+       requirements.
+   * - ``fct_pll.sv``, ``fct_pll_model.sv``
+     - the black-box stub, read with the netlists, and the behavioural model
+       for simulation
+     - the PLL's design
+   * - ``manifest.txt``
+     - the size and SHA-256 checksum of every other file in the folder
+     - none
+   * - ``logs/``
+     - the logs of the SDC sessions and the figures compared on read-back
+     - none
+
+Each SDC is resolved by OpenSTA's ``write_sdc`` in an OpenROAD session that
+loads the final database of its level with the SS, TT and FF corners and
+sign-off's extraction, so that ``at_mean_arrival`` takes for each clock the
+register nearest the mean arrival at all three corners. A ``set_units`` line
+is added to each file, because ``write_sdc`` gives its values in the kit's ps
+and fF without naming them. A second session in OpenSTA then reads the
+written SDC with the folder's own netlist, SPEF and Liberty views and
+without the sign-off installation. It must give the same worst setup and
+hold slack at each corner and the same slack at every constrained port,
+within 0.01 ps, or the target fails. Note that the budgets count from a
+register's clock pin, so a tool that reads these SDCs needs the netlist of
+the level. The top's SDC is resolved and read back with the partition's
+Liberty views, as sign-off times the top.
+
+The reference registers of the following table come from ``make handoff``
+on the final top and the third pass's partition (``runs/top-final.rst``).
+Their clock arrivals count from the clock's source, which is the PLL's
+``clk_out`` for the top's ``core_clk`` and the level's clock pin for the
+other clocks. Each register lies within 0.5 ps of its clock's mean register
+arrival at every corner.
+
+========  =====  ============  ================================================================  =======  =======  =======
+Level     Mode   Clock         Reference register (clock pin)                                    SS (ps)  TT (ps)  FF (ps)
+========  =====  ============  ================================================================  =======  =======  =======
+fct_top   func   ``core_clk``  ``g_pipe[1].u_pipe/out_data[26]$_SDFF_PN0_``                      495.3    369.5    297.9
+fct_top   func   ``pclk``      ``u_apb_regs/committed_calendar[55]$_SDFFCE_PN0P_``               515.0    381.3    305.0
+fct_top   shift  ``test_clk``  ``u_mapper/stuff_next[2][12]$_SDFFCE_PN0P_``                      641.6    475.9    382.9
+fct_port  both   ``core_clk``  ``u_front/u_deskew/g_lane[2].g_entry[0].entry_data[32]$_DFF_P_``  355.6    263.4    211.8
+========  =====  ============  ================================================================  =======  =======  =======
+
+In the same run every read-back agreed, on 2,418 figures for the top's
+``func`` SDC, 2,416 for its ``shift`` SDC and 916 for each of the
+partition's. The folder held 585 MB, and the target took 320 s with four
+sessions side by side. An earlier run on the same build gave the same
+checksum for every view.
 
 7. Scan
 =======
