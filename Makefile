@@ -99,6 +99,8 @@ clock-report:
 # Continuous integration and full sign-off
 # ============================================================================
 
+-include flow/common/ci.mk
+
 ci:
 	bash .ci/checks.sh
 

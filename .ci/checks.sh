@@ -5,109 +5,101 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-LOGS=build/ci
-rm -rf "$LOGS"
+rm -rf build/ci
+LOGS=build/ci/logs
 mkdir -p "$LOGS"
 export TMPDIR=/tmp
 
-# Sign-off groups that need no layout
-FUNCTION_CHECKS_PORT=lock,design,bench,mutants,coverage
-FUNCTION_CHECKS_TOP=lock,design,bench,mutants,coverage
+MAKE_CI="make --no-print-directory"
 
-declare -A STATUS
+# Sign-off groups that need no layout. The top's run has more mutants to
+# simulate, so it gets the larger share of the cores.
+FUNCTION_CHECKS=lock,design,bench,mutants,coverage
+TOP_FUNCTION_CORES=5
+PORT_FUNCTION_CORES=4
+
+declare -A STATUS PIDS
 ORDER=()
 
-# run NAME COMMAND...: one check, its log under build/ci
-run() {
+# start NAME COMMAND...: a check in the background, its log under build/ci/logs
+start() {
   local name=$1
   shift
-  ORDER+=("$name")
-  local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    STATUS[$name]=pass
-  else
-    STATUS[$name]=fail
-  fi
-  echo "${STATUS[$name]} $name ($((SECONDS - start)) s)"
-  tail -n 5 "$LOGS/$name.log" | sed 's/^/    /'
+  echo "$SECONDS" > "$LOGS/$name.start"
+  ( "$@" > "$LOGS/$name.log" 2>&1
+    echo "$? $SECONDS" > "$LOGS/$name.rc" ) &
+  PIDS[$name]=$!
 }
 
-# collect NAME: the result of a check that ran in the background
-collect() {
+# finish NAME: the result of a check once it has ended, with its start and end
+# in seconds from the start of CI
+finish() {
   local name=$1
+  wait "${PIDS[$name]}"
   ORDER+=("$name")
-  if [ "$(cat "$LOGS/$name.rc" 2>/dev/null)" = 0 ]; then
+  local code end began
+  read -r code end < "$LOGS/$name.rc" || code=missing
+  began=$(cat "$LOGS/$name.start")
+  if [ "$code" = 0 ]; then
     STATUS[$name]=pass
   else
     STATUS[$name]=fail
   fi
-  echo "${STATUS[$name]} $name"
+  echo "${STATUS[$name]} $name ($began to ${end:-?} s)"
   tail -n 5 "$LOGS/$name.log" | sed 's/^/    /'
 }
 
-# ============================================================================
-# Placement of the main partition, in the background
-# ============================================================================
-
-( make --no-print-directory fct_port_place > "$LOGS/fct_port_place.log" 2>&1
-  echo $? > "$LOGS/fct_port_place.rc" ) &
-PLACE_PID=$!
+run() {
+  start "$@"
+  finish "$1"
+}
 
 # ============================================================================
-# Model, function and constraints
+# From the start: partition placement, function checks and unit tests
 # ============================================================================
 
-run model-test          make --no-print-directory model-test
-run reset-sim           make --no-print-directory reset-sim
+start fct_port_place     $MAKE_CI ci-fct_port-place
+start function-fct_top   $MAKE_CI function-fct_top FUNCTION_CHECKS=$FUNCTION_CHECKS SIGNOFF_CORES=$TOP_FUNCTION_CORES
+start function-fct_port  $MAKE_CI function-fct_port FUNCTION_CHECKS=$FUNCTION_CHECKS SIGNOFF_CORES=$PORT_FUNCTION_CORES
+start unit-test          $MAKE_CI unit-test
 
-# Both levels' function checks side by side; each builds the whole bench
-( make --no-print-directory function-fct_port FUNCTION_CHECKS=$FUNCTION_CHECKS_PORT SIGNOFF_CORES=3 \
-    > "$LOGS/function-fct_port.log" 2>&1
-  echo $? > "$LOGS/function-fct_port.rc" ) &
-PORT_FUNCTION_PID=$!
-run function-fct_top    make --no-print-directory function-fct_top  FUNCTION_CHECKS=$FUNCTION_CHECKS_TOP SIGNOFF_CORES=3
-wait $PORT_FUNCTION_PID
-collect function-fct_port
+run model-test           $MAKE_CI model-test
+run reset-sim            $MAKE_CI reset-sim
 
-# Unit benches of the partition's and the spine's units
-( make --no-print-directory unit-test > "$LOGS/unit-test.log" 2>&1
-  echo $? > "$LOGS/unit-test.rc" ) &
-UNIT_PID=$!
-
-run early-fct_top       make --no-print-directory early-fct_top
+# The top's early run is on its synthesized netlist, as CI does not place it
+run fct_top_synth        $MAKE_CI ci-fct_top-synth
+start early-fct_top      $MAKE_CI ci-early-fct_top
 
 # ============================================================================
-# Placed partition
+# Partition at global placement
 # ============================================================================
 
-wait $PLACE_PID
-collect fct_port_place
+finish fct_port_place
 
-# Scan flush of the placed partition's chains, beside the checks below
-( make --no-print-directory scan-sim-fct_port > "$LOGS/scan-sim-fct_port.log" 2>&1
-  echo $? > "$LOGS/scan-sim-fct_port.rc" ) &
-SCAN_PID=$!
+start flow-checks        $MAKE_CI ci-fct_port-checks
+start early-fct_port     $MAKE_CI ci-early-fct_port
+start scan-sim-fct_port  $MAKE_CI ci-scan-sim-fct_port
+start check-floorplan    $MAKE_CI ci-fct_port-floorplan
 
-( make --no-print-directory early-fct_port > "$LOGS/early-fct_port.log" 2>&1
-  echo $? > "$LOGS/early-fct_port.rc" ) &
-EARLY_PID=$!
+# ============================================================================
+# Top floorplan on views of the placed partition
+# ============================================================================
 
-run check-floorplan     make --no-print-directory fct_port_check
+# The floorplan target copies the synthesized netlist again, so the early run
+# that reads it must have ended
+finish early-fct_top
 
-# The top's floorplan on views of the placed partition, and its targets
-run fct_top_floorplan   make --no-print-directory fct_top_floorplan
-run check-top-floorplan make --no-print-directory fct_top_check_floorplan
-run power-sources       make --no-print-directory check-power-sources
+run fct_top_floorplan    $MAKE_CI ci-fct_top-floorplan
+start check-top-floorplan $MAKE_CI ci-fct_top-check-floorplan
+start power-sources      $MAKE_CI ci-power-sources
 
 # The project's own target checks, each seen to fail on a bad input
-run targets-selftest    make --no-print-directory targets-selftest
+start targets-selftest   $MAKE_CI ci-targets-selftest
 
-wait $EARLY_PID
-collect early-fct_port
-wait $SCAN_PID
-collect scan-sim-fct_port
-wait $UNIT_PID
-collect unit-test
+for name in flow-checks early-fct_port scan-sim-fct_port check-floorplan check-top-floorplan power-sources \
+            targets-selftest unit-test function-fct_port function-fct_top; do
+  finish "$name"
+done
 
 # ============================================================================
 # Summary
