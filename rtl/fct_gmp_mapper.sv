@@ -35,6 +35,8 @@ module fct_gmp_mapper
   localparam logic [COUNT_WIDTH-1:0] COUNT_MAX = '1;
 
   logic restart;
+  logic starting;
+  logic request_starting;
 
   // ==========================================================================
   // Block queue
@@ -62,8 +64,8 @@ module fct_gmp_mapper
   assign queue_read  = queue_valid[queue_read_slot] & (!current_valid | current_done);
   assign queue_full  = queue_valid[queue_write_slot]
                      & !(queue_read & (queue_read_slot == queue_write_slot));
-  assign queue_write = blk_valid & client_ok & !queue_full;
-  assign queue_drop  = blk_valid & client_ok & queue_full;
+  assign queue_write = blk_valid & client_ok & !starting & !queue_full;
+  assign queue_drop  = blk_valid & client_ok & !starting & queue_full;
 
   for (genvar k = 0; k < 2; k++) begin : g_queue
     assign queue_load[k] = queue_write & (queue_write_slot == 1'(k));
@@ -271,12 +273,12 @@ module fct_gmp_mapper
   // Requests are taken one cycle after the port samples them. A read and a
   // write in the same cycle never meet on one entry, because the store is
   // then neither empty nor full.
-  assign read          = request & client_ok & stored_any;
-  assign empty_request = request & client_ok & !stored_any;
+  assign read          = request & client_ok & !request_starting & stored_any;
+  assign empty_request = request & client_ok & !request_starting & !stored_any;
 
-  // A request that finds the store empty restarts the stream at a block
-  // boundary, as a rise of client_ok does. The replacement word it answers
-  // is then followed by the first bit of a block, never by the rest of one.
+  // A request that finds the store empty empties it and begins a start-up,
+  // as a rise of client_ok does, so the stream starts again at a block
+  // boundary once the data count has caught up with the client.
   assign restart = !client_ok | empty_request;
 
   always_ff @(posedge clk) begin
@@ -341,6 +343,73 @@ module fct_gmp_mapper
   assign store_fill = fill;
 
   // ==========================================================================
+  // Start-up
+  // ==========================================================================
+
+  // F1 waits for a block, because the decoder's first blocks come about 120
+  // cycles after client_ok rises and a frame without them would count low.
+  // Requests are taken a cycle after they are sampled, so their copy of
+  // starting falls one edge later, at the edge that queues the first block.
+  localparam logic [1:0] WAIT_FIRST = 2'd0;
+  localparam logic [1:0] MEASURE    = 2'd1;
+  localparam logic [1:0] LEAD       = 2'd2;
+
+  localparam logic [COUNT_WIDTH-1:0] TIMER_MAX   = '1;
+  localparam logic [COUNT_WIDTH-1:0] LEAD_CYCLES = COUNT_WIDTH'(START_LEAD + 3);
+
+  logic [1:0]             start_step;
+  logic                   block_seen;
+  logic [COUNT_WIDTH-1:0] frame_timer;
+  logic                   discard;
+  logic                   first_start;
+  logic                   second_start;
+
+  assign discard      = blk_valid & client_ok & starting;
+  assign first_start  = frame_start & client_ok & starting & (start_step == WAIT_FIRST) & block_seen;
+  assign second_start = frame_start & client_ok & starting & (start_step == MEASURE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | restart) begin
+      request_starting <= 1'b1;
+    end else begin
+      request_starting <= starting;
+    end
+  end
+
+  // The timer counts up from F1 and from F2 down to the edge before the
+  // first carried block
+  always_ff @(posedge clk) begin
+    if (!rst_n | restart) begin
+      starting    <= 1'b1;
+      start_step  <= WAIT_FIRST;
+      block_seen  <= 1'b0;
+      frame_timer <= '0;
+    end else begin
+      if (discard) begin
+        block_seen <= 1'b1;
+      end
+      if (first_start) begin
+        start_step  <= MEASURE;
+        frame_timer <= COUNT_WIDTH'(1);
+      end else if (second_start) begin
+        start_step  <= LEAD;
+        frame_timer <= (frame_timer > LEAD_CYCLES) ? frame_timer - LEAD_CYCLES : '0;
+      end else if (start_step == MEASURE) begin
+        if (frame_timer != TIMER_MAX) begin
+          frame_timer <= frame_timer + COUNT_WIDTH'(1);
+        end
+      end else if (start_step == LEAD) begin
+        if (frame_timer != '0) begin
+          frame_timer <= frame_timer - COUNT_WIDTH'(1);
+        end else begin
+          starting   <= 1'b0;
+          start_step <= WAIT_FIRST;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Data count
   // ==========================================================================
 
@@ -354,14 +423,17 @@ module fct_gmp_mapper
   logic signed [COUNT_WIDTH+2:0] adjusted;
   logic                    count_sum;
   logic                    count_select;
+  logic                    count_zero;
 
   // Words the client offered: the one written at the pins, two for a block
-  // refused this cycle and two for a fill group deleted ahead of the store;
-  // inserted groups are taken off at the frame start. The count then follows
-  // the client's rate. Counting stored words alone made it follow its own
-  // output while the store was full, and counting them after deletion held
-  // the store at the high mark, where one codeword burst overflows it.
-  assign offered = {1'b0, block_drop, write_enable} + {1'b0, fill_deleted, 1'b0};
+  // refused or discarded this cycle and two for a fill group deleted ahead
+  // of the store; inserted groups are taken off at the frame start. The
+  // count then follows the client's rate. Counting stored words alone made
+  // it follow its own output while the store was full, and counting them
+  // after deletion held the store at the high mark, where one codeword
+  // burst overflows it. A discarded block never meets a refused one,
+  // because nothing is packed while the port is starting.
+  assign offered = {1'b0, block_drop | discard, write_enable} + {1'b0, fill_deleted, 1'b0};
 
   // The counts saturate at their top bit, which the clamp reads. The fill
   // correction is a quarter of the distance from the middle mark, so the
@@ -378,6 +450,7 @@ module fct_gmp_mapper
       adjusted       <= '0;
       count_sum      <= 1'b0;
       count_select   <= 1'b0;
+      count_zero     <= 1'b1;
       odu_count      <= '0;
     end else begin
       fill_middle  <= 6'(({1'b0, cfg_store_low} + {1'b0, cfg_store_high}) >> 1);
@@ -389,7 +462,12 @@ module fct_gmp_mapper
         inserted_total <= frame_inserted;
         frame_words    <= (COUNT_WIDTH+1)'(offered);
         frame_inserted <= {(COUNT_WIDTH-1)'(0), fill_inserted, 1'b0};
-        fill_error     <= $signed({1'b0, fill}) - $signed({2'b00, fill_middle});
+        count_zero     <= !client_ok | (starting & (start_step == WAIT_FIRST));
+        if (second_start) begin
+          fill_error <= '0;
+        end else begin
+          fill_error <= $signed({1'b0, fill}) - $signed({2'b00, fill_middle});
+        end
       end else begin
         if (!frame_words[COUNT_WIDTH]) begin
           frame_words <= frame_words + (COUNT_WIDTH+1)'(offered);
@@ -404,8 +482,11 @@ module fct_gmp_mapper
                   + (COUNT_WIDTH+3)'(fill_error >>> 2);
       end
 
+      // Up to F1 of a start-up the count covers part of a frame at most
       if (count_select) begin
-        if (frame_total[COUNT_WIDTH] && !inserted_total[COUNT_WIDTH]) begin
+        if (count_zero) begin
+          odu_count <= '0;
+        end else if (frame_total[COUNT_WIDTH] && !inserted_total[COUNT_WIDTH]) begin
           odu_count <= COUNT_MAX;
         end else if (adjusted < 0) begin
           odu_count <= '0;

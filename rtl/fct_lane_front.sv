@@ -22,16 +22,41 @@ module fct_lane_front
   output logic         cw_marker,
   output logic [3:0]   lane_locked,
   output logic         lock_lost,
+  output logic         lock_timed_out,
   output logic         aligned,
   output logic         deskew_fault
 );
 
-  // A disabled port holds every unit in reset.
-  logic front_rst_n;
+  // A disabled port holds every unit in reset. A lane timeout leaves the
+  // lockstep read inside a codeword that the stopped lane cannot finish, so
+  // the deskew and the reinterleave restart as well.
+  logic       front_rst_n;
+  logic       read_rst_n;
+  logic [3:0] lane_timed_out;
 
   always_ff @(posedge clk) begin
     front_rst_n <= rst_n & cfg_enable;
+    read_rst_n  <= rst_n & cfg_enable & !(|lane_timed_out);
   end
+
+  assign lock_timed_out = |lane_timed_out;
+
+  // ==========================================================================
+  // Timeout tick shared by the lanes
+  // ==========================================================================
+
+  logic [5:0] tick_count;
+  logic       timeout_tick;
+
+  always_ff @(posedge clk) begin
+    if (!front_rst_n) begin
+      tick_count <= '0;
+    end else begin
+      tick_count <= tick_count + 6'd1;
+    end
+  end
+
+  assign timeout_tick = (tick_count == 6'(TIMEOUT_TICK - 1));
 
   // ==========================================================================
   // Lane lock
@@ -56,13 +81,15 @@ module fct_lane_front
       .cfg_marker_spacing (cfg_marker_spacing),
       .cfg_lock_good      (cfg_lock_good),
       .cfg_lock_bad       (cfg_lock_bad),
+      .timeout_tick       (timeout_tick),
       .out_data           (locked_data[32*lane +: 32]),
       .out_valid          (locked_valid[lane]),
       .out_marker         (locked_marker[lane]),
       .out_offset         (locked_offset[5*lane +: 5]),
       .marker_checked     (marker_checked[lane]),
       .locked             (lane_locked[lane]),
-      .lock_lost          (lane_lock_lost[lane])
+      .lock_lost          (lane_lock_lost[lane]),
+      .timed_out          (lane_timed_out[lane])
     );
   end
 
@@ -83,7 +110,7 @@ module fct_lane_front
 
   fct_deskew u_deskew (
     .clk                (clk),
-    .rst_n              (front_rst_n),
+    .rst_n              (read_rst_n),
     .scan_en            (scan_en),
     .cfg_marker_spacing (cfg_marker_spacing),
     .lane_data          (locked_data),
@@ -110,7 +137,7 @@ module fct_lane_front
 
   fct_reinterleave u_reinterleave (
     .clk                (clk),
-    .rst_n              (front_rst_n),
+    .rst_n              (read_rst_n),
     .scan_en            (scan_en),
     .cfg_marker_spacing (cfg_marker_spacing),
     .rd_data            (read_data),

@@ -15,13 +15,15 @@ module fct_lane_lock
   input  logic [15:0] cfg_marker_spacing,
   input  logic [3:0]  cfg_lock_good,
   input  logic [3:0]  cfg_lock_bad,
+  input  logic        timeout_tick,
   output logic [31:0] out_data,
   output logic        out_valid,
   output logic        out_marker,
   output logic [4:0]  out_offset,
   output logic        marker_checked,
   output logic        locked,
-  output logic        lock_lost
+  output logic        lock_lost,
+  output logic        timed_out
 );
 
   localparam logic [63:0] MARKER       = LANE_MARKERS[64*LANE +: 64];
@@ -60,9 +62,11 @@ module fct_lane_lock
   end
 
   // prev_data has no reset, so the hunt waits until it holds a word of the
-  // stream received since the reset
+  // stream received since the reset or the last timeout
+  logic timeout;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || timeout) begin
       prev_valid <= 1'b0;
     end else if (word_valid) begin
       prev_valid <= 1'b1;
@@ -97,10 +101,28 @@ module fct_lane_lock
   assign hunt_hit = prev_valid && (|hunt_hits);
 
   // ==========================================================================
+  // Timeout: four shared ticks without a word
+  // ==========================================================================
+
+  // Marker positions are counted in received words, so a lane whose words
+  // stop is never judged again and would keep its lock without this.
+  logic [1:0] silent_ticks;
+  logic       hunting;
+
+  assign timeout = !hunting && !word_valid && timeout_tick && (silent_ticks == 2'(TIMEOUT_TICKS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || hunting || word_valid) begin
+      silent_ticks <= '0;
+    end else if (timeout_tick) begin
+      silent_ticks <= silent_ticks + 2'd1;
+    end
+  end
+
+  // ==========================================================================
   // Lock state
   // ==========================================================================
 
-  logic        hunting;
   logic [4:0]  rotation;
   logic [7:0]  bytes_left;
   logic [15:0] markers_left;
@@ -147,8 +169,10 @@ module fct_lane_lock
       marker_next    <= 1'b0;
       good_count     <= '0;
       bad_count      <= '0;
+      timed_out      <= 1'b0;
     end else begin
       lock_lost      <= 1'b0;
+      timed_out      <= 1'b0;
 
       // position of the next output word in the lane codeword
       if (hit) begin
@@ -190,6 +214,14 @@ module fct_lane_lock
           locked    <= 1'b0;
           lock_lost <= 1'b1;
         end
+      end
+
+      // a timeout comes long after the last word, so no marker is in flight
+      if (timeout) begin
+        hunting   <= 1'b1;
+        locked    <= 1'b0;
+        lock_lost <= locked;
+        timed_out <= locked;
       end
     end
   end

@@ -43,6 +43,10 @@ package fct_pkg;
 
   localparam int MARKER_MATCH_ERRORS = 3;
 
+  // Lane timeout at the fourth tick without a word, 193 to 256 cycles
+  localparam int TIMEOUT_TICK  = 64;
+  localparam int TIMEOUT_TICKS = 4;
+
   // ==========================================================================
   // Control words
   // ==========================================================================
@@ -71,6 +75,7 @@ package fct_pkg;
   localparam int COUNT_SAMPLE    = 16;
   localparam int SLOTS           = 100;
   localparam int STORE_ENTRIES   = 64;
+  localparam int START_LEAD      = 40;
 
   // ==========================================================================
   // Register reset values

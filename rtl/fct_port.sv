@@ -55,11 +55,14 @@ module fct_port
   // restarts whenever the client is lost, so that no block from before the
   // loss follows the restart of the store. Lane words are captured by the
   // first register of each lane lock, the requests by the mapper and the
-  // configuration by the port registers. Disabling the port cuts the lane
-  // stream inside a codeword, so the RS decoder restarts with it.
+  // configuration by the port registers. Disabling the port and a lane
+  // timeout cut the lane stream inside a codeword, so the RS decoder
+  // restarts with them.
+  logic lock_timed_out;
+
   always_ff @(posedge core_clk) begin
     rst_n        <= core_rst_n;
-    fec_rst_n    <= rst_n & enable;
+    fec_rst_n    <= rst_n & enable & !lock_timed_out;
     decode_rst_n <= rst_n & client_ok;
   end
 
@@ -154,6 +157,7 @@ module fct_port
     .cw_marker          (cw_marker),
     .lane_locked        (lane_locked),
     .lock_lost          (lock_lost),
+    .lock_timed_out     (lock_timed_out),
     .aligned            (aligned),
     .deskew_fault       (deskew_fault)
   );
