@@ -8,7 +8,7 @@
 
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/back/unit
+BUILD=${UNIT_BUILD:-$ROOT/build}/back/unit
 CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 TESTS=$ROOT/tests/unit/back
 mkdir -p "$BUILD"

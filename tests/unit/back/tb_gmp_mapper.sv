@@ -67,6 +67,8 @@ module tb_gmp_mapper;
   int           blocks_packed;
   int           words_read;
   longint       total_written;
+  longint       discarded;
+  bit           starting;
   longint       cycle = 0;
   int           errors = 0;
 
@@ -126,11 +128,12 @@ module tb_gmp_mapper;
       answer_data_line.push_back(REPLACEMENT_WORD);
     end
 
-    // A request that finds the store empty restarts the stream at a block
-    // boundary, so the unwritten rest of the last block is dropped
-    if (request && !expect_data && client_ok) begin
+    // A request that finds the store empty while the port carries begins a
+    // start-up, so the unwritten rest of the last block is dropped
+    if (request && !expect_data && client_ok && !starting) begin
       underflows_expected++;
       restart_model();
+      starting = 1'b1;
     end
   endtask
 
@@ -213,23 +216,38 @@ module tb_gmp_mapper;
     end
   end
 
-  // Frame start at a quiet time, so that the words of the frame are known
-  task automatic frame_start(bit check = 1);
+  // Words offered to the store: written, two per refused or discarded
+  // block and per deleted fill group, less two per inserted group
+  function automatic longint offered_total();
+    return total_written + 2 * (overflows_seen + discarded + groups_deleted - groups_inserted);
+  endfunction
+
+  // Frame start at a quiet time, so that the words of the frame are known.
+  // The count of F1 of a start-up is 0, and that of F2 has no fill term.
+  localparam int COUNT_NORMAL = 0;
+  localparam int COUNT_FIRST  = 1;
+  localparam int COUNT_SECOND = 2;
+
+  longint fs_edge = 0;
+
+  task automatic frame_start(bit check = 1, int kind = COUNT_NORMAL);
     longint words;
     int     fill;
     int     adjust;
     repeat (SETTLE) idle();
-    words            = total_written + 2 * (overflows_seen + groups_deleted - groups_inserted)
-                     - written_at_frame;
-    written_at_frame = total_written + 2 * (overflows_seen + groups_deleted - groups_inserted);
+    words            = offered_total() - written_at_frame;
+    written_at_frame = offered_total();
     fill             = model_words.size() - words_read;
-    adjust           = (fill - MIDDLE) >>> 2;
-    adjust_seen[(adjust > 0) - (adjust < 0) + 1]++;
-    odu_fs = 1'b1;
+    adjust           = (kind == COUNT_SECOND) ? 0 : (fill - MIDDLE) >>> 2;
+    if (kind == COUNT_NORMAL) adjust_seen[(adjust > 0) - (adjust < 0) + 1]++;
+    odu_fs  = 1'b1;
+    fs_edge = cycle + 1;
     issue(1'b0, 1'b0);
     @(negedge clk);
     odu_fs = 1'b0;
-    if (words + adjust > (1 << COUNT_WIDTH) - 1) begin
+    if (kind == COUNT_FIRST) begin
+      count_expected = 0;
+    end else if (words + adjust > (1 << COUNT_WIDTH) - 1) begin
       count_expected = (1 << COUNT_WIDTH) - 1;
       clamp_high_seen++;
     end else if (words + adjust < 0) begin
@@ -321,6 +339,68 @@ module tb_gmp_mapper;
     repeat (SETTLE) idle();
   endtask
 
+  // One cycle of a start-up: a block is discarded and counted, fill groups
+  // are counted, and a request gets the replacement word without an event
+  task automatic discard_step(bit block);
+    fill_deleted  = ($urandom_range(29) == 0);
+    fill_inserted = ($urandom_range(29) == 0);
+    groups_deleted  += fill_deleted;
+    groups_inserted += fill_inserted;
+    blk_valid = block;
+    if (block) begin
+      blk_data = random_block();
+      discarded++;
+    end
+    issue($urandom_range(3) == 0, 1'b0);
+    @(negedge clk);
+    blk_valid     = 1'b0;
+    fill_deleted  = 1'b0;
+    fill_inserted = 1'b0;
+  endtask
+
+  // Start-up after a rise of client_ok or an empty-store request, with
+  // frames of the given length. F1 waits for a block, F1 counts 0 and F2
+  // the words offered from F1, and blocks are stored again from edge
+  // F2 + length - START_LEAD. Blocks every other edge around that edge,
+  // from an odd or even offset, show which one is the first stored.
+  int start_ups = 0;
+
+  task automatic start_up(int length, bit odd);
+    longint first_edge;
+    longint write_edge;
+    int     underflows_before;
+    int     overflows_before;
+
+    underflows_before = underflows_seen;
+    overflows_before  = overflows_seen;
+    repeat (3) discard_step(1'b0);
+    discard_step(1'b1);
+    frame_start(1, COUNT_FIRST);
+    first_edge = fs_edge;
+    while (cycle + 1 < first_edge + length - SETTLE) discard_step($urandom_range(1));
+    frame_start(1, COUNT_SECOND);
+    if (fs_edge - first_edge != length) begin
+      $display("ERROR: bench frame of %0d edges for %0d", fs_edge - first_edge, length);
+      errors++;
+    end
+    write_edge = fs_edge + length - START_LEAD;
+    while (cycle + 1 < write_edge - 6 + odd) discard_step(1'b0);
+    for (int k = 0; k < 6; k++) begin
+      if (cycle + 1 >= write_edge) begin
+        starting = 1'b0;
+        step(1, 0);
+      end else begin
+        discard_step(1'b1);
+      end
+      idle();
+    end
+    if (underflows_seen != underflows_before || overflows_seen != overflows_before) begin
+      $display("ERROR: events in start-up %0d: underflow %0d, overflow %0d", start_ups, underflows_seen - underflows_before, overflows_seen - overflows_before);
+      errors++;
+    end
+    start_ups++;
+  endtask
+
   int seed;
 
   initial begin
@@ -334,6 +414,8 @@ module tb_gmp_mapper;
     void'($urandom(seed));
     restart_model();
     total_written = 0;
+    discarded     = 0;
+    starting      = 1'b1;
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -341,6 +423,7 @@ module tb_gmp_mapper;
     @(negedge clk);
 
     // Packing, latency and data count in ordinary traffic
+    start_up($urandom_range(300, 64), 1'b0);
     frame_start();
     for (int f = 0; f < 12; f++) begin
       traffic($urandom_range(300, 20), $urandom_range(100, 30));
@@ -368,6 +451,8 @@ module tb_gmp_mapper;
       $display("ERROR: %0d underflow events, expected %0d", underflows_seen, underflows_expected);
       errors++;
     end
+    start_up($urandom_range(300, 64), 1'b1);
+    frame_start();
 
     // Store filled to each side of the middle before a frame start
     for (int target = MIDDLE - 2; target <= MIDDLE + 2; target++) begin
@@ -430,12 +515,14 @@ module tb_gmp_mapper;
     // It follows block 126 directly, whose last word is still being written,
     // so with 62 words stored it is refused, and taken once a word is read.
     client_ok = 1'b0;
+    starting  = 1'b1;
     repeat (3) idle();
     client_ok = 1'b1;
     restart_model();
     repeat (SETTLE) idle();
+    start_up($urandom_range(300, 64), 1'b0);
     overflow_before = overflows_seen;
-    for (int k = 0; k < 126; k++) begin
+    for (int k = blocks_packed; k < 126; k++) begin
       blk_valid = 1'b1;
       blk_data  = random_block();
       pack_block(blk_data);
@@ -500,8 +587,9 @@ module tb_gmp_mapper;
         errors++;
       end
       // The dropped blocks' words were never written, so the frame's count
-      // is left out and the next one is checked
+      // is left out and the start-up's counts are checked
       frame_start(0);
+      start_up($urandom_range(300, 64), 1'(lead));
       traffic(60, 60);
       drain();
     end
@@ -516,6 +604,7 @@ module tb_gmp_mapper;
     step(1, 0);
     step(0, 0);
     client_ok = 1'b0;
+    starting  = 1'b1;
     underflows_expected = underflows_seen;
     overflow_before     = overflows_seen;
     for (int k = 0; k < 30; k++) begin
@@ -534,10 +623,10 @@ module tb_gmp_mapper;
       errors++;
     end
     restart_model();
-    written_at_frame = total_written + 2 * (overflows_seen + groups_deleted - groups_inserted);
+    written_at_frame = offered_total();
     client_ok = 1'b1;
     repeat (SETTLE) idle();
-    frame_start(0);
+    start_up($urandom_range(2000, 64), 1'b1);
     traffic(200, 60);
     drain();
     frame_start();
@@ -546,7 +635,7 @@ module tb_gmp_mapper;
     $display("answers %0d, edges checked %0d, frames counted %0d, clamps %0d/%0d, adjust below/at/above zero %0d/%0d/%0d",
              answers, edges_checked, count_checked, clamp_low_seen, clamp_high_seen,
              adjust_seen[0], adjust_seen[1], adjust_seen[2]);
-    $display("underflow events %0d, overflow events %0d", underflows_seen, overflows_seen);
+    $display("underflow events %0d, overflow events %0d, start-ups %0d", underflows_seen, overflows_seen, start_ups);
     if (clamp_low_seen == 0 || clamp_high_seen == 0 || adjust_seen[0] == 0 || adjust_seen[1] == 0
         || adjust_seen[2] == 0 || underflows_seen == 0 || overflows_seen == 0) begin
       $display("ERROR: a data count or event case was not reached");

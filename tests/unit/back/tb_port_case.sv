@@ -91,10 +91,24 @@ module tb_port_case;
 
   // Lanes cannot be aligned before all of them lock, so requests until then
   // meet a client that is not ok. From then on only stored words are asked
-  // for, because a request that finds the store empty restarts the stream
+  // for, because a request that finds the store empty begins a start-up
   // and drops the block being packed. The fill shows a request at the
-  // latest when it is answered.
+  // latest when it is answered. Frames of 100 cycles let the start-up
+  // reach its first carried block within the case.
   localparam int REQUEST_WINDOW = ODU_LATENCY + 2;
+  localparam int FRAME_CYCLES   = 100;
+
+  int frame_position = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      frame_position = 0;
+      odu_fs = 1'b0;
+    end else begin
+      odu_fs = (frame_position == 0);
+      frame_position = (frame_position + 1) % FRAME_CYCLES;
+    end
+  end
 
   logic [REQUEST_WINDOW-1:0] recent_requests = '0;
 
@@ -160,9 +174,17 @@ module tb_port_case;
       end
     end
 
+    // ERROR blocks repeat, so the start is where the first eight blocks match
     start = -1;
     foreach (case_blocks[k]) begin
-      if (start < 0 && blocks.size() > 0 && case_blocks[k] == blocks[0]) start = k;
+      if (start < 0 && blocks.size() > 0) begin
+        bit same;
+        same = 1'b1;
+        for (int j = 0; j < 8 && j < blocks.size(); j++) begin
+          if (k + j >= case_blocks.size() || case_blocks[k + j] != blocks[j]) same = 1'b0;
+        end
+        if (same) start = k;
+      end
     end
     if (start < 0) begin
       $display("ERROR: first delivered block not found in the case (%0d blocks out)", blocks.size());
@@ -183,6 +205,16 @@ module tb_port_case;
     if (sts_cw_corrected != case_counters[0] || sts_cw_uncorrectable != case_counters[1]
         || sts_symbols_corrected != case_counters[2]) begin
       $display("ERROR: counters differ from the case");
+      errors++;
+    end
+    // the lanes stop at the end of the case, so every lane times out
+    if (sts_lane_lock != 4'd0 || sts_aligned || sts_client_ok || !sts_events[0]) begin
+      $display("ERROR: lanes stopped for 600 cycles: lock %b, aligned %b, client ok %b, events %b",
+               sts_lane_lock, sts_aligned, sts_client_ok, sts_events);
+      errors++;
+    end
+    if (blocks.size() < 100) begin
+      $display("ERROR: %0d blocks delivered, at least 100 expected", blocks.size());
       errors++;
     end
     if (sts_events[3:2] != 2'b00) begin

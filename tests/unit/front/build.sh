@@ -4,7 +4,7 @@
 # ============================================================================
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/front
+out=${UNIT_BUILD:-$root/build}/front
 mkdir -p "$out"
 cd "$root"
 verilator --binary --timing --assert -j 4 -Wall -Wno-fatal -Wno-TIMESCALEMOD \

@@ -6,7 +6,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/front
+out=${UNIT_BUILD:-$root/build}/front
 jobs=${JOBS:-4}
 
 "$here/build.sh" || exit 1
@@ -81,6 +81,31 @@ done
 for lane in 1 2 3; do
   add "loss_period_${lane} pass +spacing=$((12 + lane)) +seed=$((70 + lane)) +cycles=20000" \
       "+loss_lane=$lane +loss_marker=10 +lock_good=1 +lock_bad=1 +expect_loss=1 +lag_bits=$((lane * 2000)) +lag_lane=$lane"
+done
+
+# ----------------------------------------------------------------------------
+# Every marker of one lane bad from the tenth on, at the reset lock_bad of 4
+# ----------------------------------------------------------------------------
+for lane in 0 3; do
+  add "bad_markers_${lane} pass +spacing=$((13 + lane)) +seed=$((60 + lane)) +cycles=20000" \
+      "+loss_lane=$lane +loss_marker=10 +loss_forever=1 +expect_loss=1 +lag_bits=2000 +lag_lane=$(( (lane + 1) % 4 ))"
+done
+
+# ----------------------------------------------------------------------------
+# Lane timeout: a signal loss on each lane, and pauses at the bounds of the
+# timeout (192 cycles never, 256 always) at many phases of the shared tick
+# ----------------------------------------------------------------------------
+for lane in 0 1 2 3; do
+  for pattern in burst line; do
+    add "timeout_${lane}_${pattern} pass +spacing=$((13 + lane)) +seed=$((110 + lane)) +cycles=16000 +pattern=$pattern" \
+        "+stop_lane=$lane +stop_at=$((6000 + lane * 37)) +stop_for=400 +expect_timeout=1 +expect_loss=1 +lag_bits=$((lane * 1100 + 200)) +lag_lane=$(( (lane + 2) % 4 ))"
+  done
+done
+for phase in $(seq 0 7 63); do
+  add "pause192_${phase} pass +spacing=13 +seed=$((120 + phase)) +cycles=12000 +pattern=burst" \
+      "+stop_lane=$((phase % 4)) +stop_at=$((6000 + phase)) +stop_for=192 +stop_lose=0 +lag_bits=1000 +lag_lane=$(( (phase + 1) % 4 ))"
+  add "pause256_${phase} pass +spacing=13 +seed=$((130 + phase)) +cycles=14000 +pattern=line" \
+      "+stop_lane=$((phase % 4)) +stop_at=$((6000 + phase)) +stop_for=256 +stop_lose=0 +expect_timeout=1 +expect_loss=1 +lag_bits=1000 +lag_lane=$(( (phase + 1) % 4 ))"
 done
 
 # ----------------------------------------------------------------------------

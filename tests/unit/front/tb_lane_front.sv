@@ -37,6 +37,12 @@ module tb_lane_front;
   int    min_codewords  = 20;
   int    wrong          = 0;
   int    verbose        = 0;
+  int    loss_forever   = 0;
+  int    stop_lane      = -1;
+  int    stop_at        = 0;
+  int    stop_for       = 0;
+  int    stop_lose      = 1;
+  int    expect_timeout = 0;
 
   int    phase [LANES];
   longint start_bit [LANES];
@@ -59,6 +65,7 @@ module tb_lane_front;
   logic         cw_marker;
   logic [3:0]   lane_locked;
   logic         lock_lost;
+  logic         lock_timed_out;
   logic         aligned;
   logic         deskew_fault;
 
@@ -82,6 +89,7 @@ module tb_lane_front;
     .cw_marker          (cw_marker),
     .lane_locked        (lane_locked),
     .lock_lost          (lock_lost),
+    .lock_timed_out     (lock_timed_out),
     .aligned            (aligned),
     .deskew_fault       (deskew_fault)
   );
@@ -165,13 +173,29 @@ module tb_lane_front;
   int     wrong_done = 0;
   int     change_countdown = -1;
   int     aligned_cycle = -1;
+  int     stop_last_word = -1;
+  bit     stop_silent = 1'b0;
 
+  // The stopped lane sends its first word at or after stop_at and then
+  // exactly stop_for cycles without a word. Its words are lost meanwhile
+  // when stop_lose is set, as in a signal loss, and held back otherwise, as
+  // in a pause. The word that ends the silence is sent whatever the pattern.
   always @(negedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (valid_at(lane, cycle)) begin
+        if (lane == stop_lane && stop_silent && cycle <= stop_last_word + stop_for) begin
+          if (stop_lose != 0 && valid_at(lane, cycle)) next_word[lane] = next_word[lane] + 1;
+          lane_data[32*lane +: 32] <= $urandom;
+          lane_valid[lane]         <= 1'b0;
+        end else if (valid_at(lane, cycle) || (lane == stop_lane && stop_silent)) begin
           logic [31:0] word;
+          if (lane == stop_lane && stop_silent) begin
+            stop_silent = 1'b0;
+          end else if (lane == stop_lane && cycle >= stop_at && stop_last_word < 0) begin
+            stop_last_word = cycle;
+            stop_silent    = 1'b1;
+          end
           word = lane_word(lane, next_word[lane]);
           if (wrong != 0 && wrong_done == 0 && lane == 1 && aligned_cycle >= 0 && cycle > aligned_cycle + 600) begin
             word[5]    = !word[5];
@@ -240,6 +264,8 @@ module tb_lane_front;
   int     max_unread = 0;
   int     latency_min = 1 << 30;
   int     latency_max = 0;
+  int     timeouts = 0;
+  int     timeout_delay = -1;
 
   function automatic int max(int left, int right);
     return (left > right) ? left : right;
@@ -356,6 +382,16 @@ module tb_lane_front;
         faults++;
         if (verbose != 0) $display("cycle %0d: deskew fault", cycle);
       end
+      // a timeout cuts the codeword in progress, as a disable does
+      if (lock_timed_out) begin
+        timeouts++;
+        if (timeout_delay < 0 && stop_last_word >= 0) timeout_delay = cycle - stop_last_word;
+        if (in_codeword) begin
+          realign_seen = 1'b1;
+          in_codeword  = 1'b0;
+        end
+        if (verbose != 0) $display("cycle %0d: lane timeout, locked %b", cycle, lane_locked);
+      end
       if (lock_lost) begin
         losses++;
         if (cfg_change_at >= 0 && cycle > cfg_change_at && first_loss_after < 0) first_loss_after = cycle;
@@ -461,6 +497,12 @@ module tb_lane_front;
     void'($value$plusargs("min_codewords=%d", min_codewords));
     void'($value$plusargs("wrong=%d", wrong));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("loss_forever=%d", loss_forever));
+    void'($value$plusargs("stop_lane=%d", stop_lane));
+    void'($value$plusargs("stop_at=%d", stop_at));
+    void'($value$plusargs("stop_for=%d", stop_for));
+    void'($value$plusargs("stop_lose=%d", stop_lose));
+    void'($value$plusargs("expect_timeout=%d", expect_timeout));
     void'($urandom(seed));
 
     // random bit offsets, then the lagging lane behind the leading one
@@ -495,9 +537,10 @@ module tb_lane_front;
       end
     end
 
-    // two bad markers in a row on one lane (four bits each)
+    // lock_bad bad markers in a row on one lane (four bits each), or every
+    // marker from loss_marker on
     if (loss_lane >= 0) begin
-      for (int m = loss_marker; m < loss_marker + lock_bad; m++) begin
+      for (int m = loss_marker; m < ((loss_forever != 0) ? 399 : loss_marker + lock_bad); m++) begin
         for (int e = 0; e < 4; e++) begin
           flip_marker_bit(longint'(m) * spacing, loss_lane, 16 * e + 3);
         end
@@ -514,7 +557,12 @@ module tb_lane_front;
 
     // every codeword fully sent on the lagging lane has to be out by now
     lagging_codeword = (start_bit[lag_lane] + 32 * next_word[lag_lane]) / LANE_CW_BITS - 3;
-    if (expect_fault == 0 && allow_fault == 0 && cfg_change_at < 0 && last_codeword < lagging_codeword) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((start_bit[lane] + 32 * next_word[lane]) / LANE_CW_BITS - 3 < lagging_codeword) begin
+        lagging_codeword = (start_bit[lane] + 32 * next_word[lane]) / LANE_CW_BITS - 3;
+      end
+    end
+    if (expect_fault == 0 && allow_fault == 0 && cfg_change_at < 0 && loss_forever == 0 && last_codeword < lagging_codeword) begin
       fail($sformatf("delivery behind: last codeword %0d, sent up to %0d", last_codeword, lagging_codeword));
     end
     if (delivered < min_codewords) fail($sformatf("only %0d codewords delivered", delivered));
@@ -522,6 +570,14 @@ module tb_lane_front;
     if (expect_fault == 0 && allow_fault == 0 && faults != 0) fail($sformatf("%0d deskew faults", faults));
     if (expect_loss != 0 && losses == 0) fail("no lock loss");
     if (expect_loss == 0 && cfg_change_at < 0 && losses != 0) fail($sformatf("%0d lock losses", losses));
+    if (expect_timeout != 0 && timeouts != 1) fail($sformatf("%0d lane timeouts, one expected", timeouts));
+    if (expect_timeout == 0 && timeouts != 0) fail($sformatf("%0d lane timeouts", timeouts));
+    // 193 to 256 cycles after the edge that samples the last word, seen
+    // here three cycles later
+    if (expect_timeout != 0 && (timeout_delay < 196 || timeout_delay > 259)) begin
+      fail($sformatf("timeout %0d cycles after the last word sent", timeout_delay));
+    end
+    if (expect_timeout != 0 && gaps == 0) fail("stream did not resume after the timeout");
     if (expect_fault == 0 && allow_fault == 0 && expect_loss == 0 && disable_at < 0 && cfg_change_at < 0 && gaps != 0) begin
       fail($sformatf("%0d gaps in delivery", gaps));
     end
@@ -535,11 +591,12 @@ module tb_lane_front;
       fail($sformatf("stream stopped after codeword %0d, expected %0d", stop_codeword,
                      longint'(loss_marker + lock_bad - 1) * spacing - 1));
     end
-    if (loss_lane >= 0 && gaps == 0) fail("stream did not resume");
+    if (loss_lane >= 0 && loss_forever == 0 && gaps == 0) fail("stream did not resume");
+    if (loss_forever != 0 && (losses != 1 || lane_locked[loss_lane])) fail("lane locked again on bad markers");
 
-    $display("result: delivered %0d codewords (%0d..%0d), gaps %0d, realigns %0d, faults %0d, losses %0d, max unread %0d, latency %0d..%0d cycles",
+    $display("result: delivered %0d codewords (%0d..%0d), gaps %0d, realigns %0d, faults %0d, losses %0d, max unread %0d, latency %0d..%0d cycles, timeouts %0d after %0d cycles",
              delivered, first_codeword, last_codeword, gaps, realigns, faults, losses, max_unread,
-             (delivered == 0) ? 0 : latency_min, latency_max);
+             (delivered == 0) ? 0 : latency_min, latency_max, timeouts, timeout_delay);
     if (errors != 0) begin
       $fatal(1, "FAIL (%0d errors)", errors);
     end

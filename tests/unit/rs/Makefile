@@ -3,7 +3,7 @@
 # ============================================================================
 
 REPO    := $(abspath ../../..)
-BUILD   := $(REPO)/build/rs
+BUILD   := $(if $(UNIT_BUILD),$(UNIT_BUILD),$(REPO)/build)/rs
 SIZES   ?= 11 12 13 16
 FLOWS   ?= 0 1 2 3 4
 VECTORS ?= correctable edges heavy

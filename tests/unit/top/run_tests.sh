@@ -8,7 +8,7 @@
 set -u
 SIMULATOR=${1:-all}
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/top/unit
+BUILD=${UNIT_BUILD:-$ROOT/build}/top/unit
 CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$BUILD"
 
