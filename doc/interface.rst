@@ -705,8 +705,8 @@ A request sampled at edge e is answered on ``odu_data`` and ``odu_valid`` at
 edge e + ``ODU_LATENCY`` (4). At most one request is made per cycle, and the
 outputs hold their value at edges that answer no request. The port is
 starting from the beginning of a start-up until its store takes blocks
-again (section 6.5), and carrying while the client is ok and the port is not
-starting. The answer is given in the following table.
+again (edge S of section 6.5), and carrying while the client is ok and the
+port is not starting. The answer is given in the following table.
 
 ===================================  =====================  ===========  ===============
 Condition at the request             ``odu_data``           odu_valid    Event
@@ -740,10 +740,10 @@ the distance of the store fill after edge e (``sts_store_fill`` in the cycle
 that follows edge e) from the mid point, rounded down, so it lies between -8
 and +8. That fill includes the same writes as W.
 
-Two counts of a start-up differ from this rule (section 6.5). Cn is 0 when
-``odu_fs`` is sampled while the client is not ok, and at the first frame
-start F1 of a start-up, because W then covers at most part of a frame of
-the client. At the second frame start F2, adj is 0 and Cn = W, because the
+The counts of a start-up differ from this rule (section 6.5). Cn is 0 when
+``odu_fs`` is sampled while the client is not ok, and at every frame start
+of a start-up up to and including F1, because W then covers at most part
+of a frame of the client's blocks. At F2, adj is 0 and Cn = W, because the
 store is still held empty.
 
 ``odu_count`` takes Cn at edge e + 3 and holds it until edge e' + 3 of the
@@ -783,31 +783,36 @@ is set. The stream stays block aligned, and no start-up is made.
 
 A start-up begins at the edge at which ``sts_client_ok`` rises, and at the
 edge after a request that finds the store empty while the port is carrying.
-Let F1 and F2 be the edges that sample the first and second ``odu_fs`` at or
-after that edge, and L = F2 - F1 the frame length in edges. The port is then
-starting until edge F2 + L - ``START_LEAD`` (40), and meanwhile the
-following holds.
+The first blocks reach the mapper about 120 cycles after ``sts_client_ok``
+rises, because the RS decoder holds each codeword until it is corrected.
+F1 is therefore the edge that samples the first ``odu_fs`` at or after the
+edge at which the first block of the start-up reaches the mapper, and F2
+the edge that samples the next ``odu_fs``. With L = F2 - F1, the frame
+length in edges, and S = F2 + L - ``START_LEAD`` (40), the following holds
+from the beginning of the start-up.
 
-* The store is held empty. Every block that reaches the mapper is discarded
-  whole, counts two words in W and sets no event.
-* Every request is answered with the replacement signal and sets no event.
-* Cn is 0 at F1, and Cn = W at F2 (section 6.3).
+* Every block that reaches the mapper before edge S is discarded whole,
+  counts two words in W and sets no event. The store stays empty.
+* Every request sampled before edge S is answered with the replacement
+  signal and sets no event.
+* Cn is 0 at every ``odu_fs`` up to and including F1, and Cn = W at F2
+  (section 6.3).
 
-The first carried block is the first block that the block decoder delivers
-to the mapper at edge F2 + L - ``START_LEAD`` or later. It and every block
-after it are written to the store unless the store or the queue is full
-(section 6.4). With frames of equal length this edge lies ``START_LEAD``
-cycles before the third frame start F3, and the store holds about 32
-entries, half of it, when F3 is sampled at line rate. The frame that
-begins at F3 is the first carried frame. Its count is the W of the whole
-frame from F1 to F2, so its requests take the client's rate, and the counts
-of later frames steer the store about its mid point. The frames before F3
-carry only the replacement signal for the port.
+From edge S on the port is carrying. The first carried block is the first
+block that the block decoder delivers to the mapper at edge S or later. It
+and every block after it are written to the store unless the store or the
+queue is full (section 6.4). With frames of equal length edge S lies
+``START_LEAD`` cycles before the third frame start F3, and at line rate the
+store then holds about 32 entries, half of it, when F3 is sampled. The frame
+that begins at F3 is the first carried frame. Its count is the W of the
+whole frame from F1 to F2, so its requests take the client's rate, and the
+counts of later frames steer the store about its mid point. The frames
+before F3 carry only the replacement signal for the port.
 
-A normal start-up therefore sets neither event [2] nor event [3]. While the
-port is starting no request can begin another start-up, and a start-up cut
-by a fall of ``sts_client_ok`` begins again at the next rise. Without
-``odu_fs`` the port stays starting.
+A normal start-up therefore sets neither event [2] nor event [3]. No request
+can begin another start-up before edge S, and a start-up cut by a fall of
+``sts_client_ok`` begins again at the next rise. Without blocks or without
+``odu_fs`` the port stays in its start-up.
 
 7. Registers
 ============
@@ -1082,9 +1087,9 @@ After power-up the registers are set as follows.
 4. Write APPLY with 0x1F, so that all groups go in one apply.
 5. Wait until STATUS.apply_busy reads 0, and check that EVENTS reads 0.
 6. Take a snapshot once the clients are ok. Each client is carried from the
-   first carried frame of its start-up, three frame starts after its
-   client ok rises at the latest (section 6.5). A normal start sets no
-   event, so PORT_EVENTS of every enabled port reads 0.
+   first carried frame of its start-up, the third or fourth frame start
+   after its client ok rises (section 6.5). A normal start sets no event,
+   so PORT_EVENTS of every enabled port reads 0.
 
 8. Resets
 =========
@@ -1268,12 +1273,15 @@ address or resource, or states that their order is free.
    * - ``odu_req`` and ``odu_fs`` in one cycle
      - Order is free. Cn counts writes only (section 6.3).
    * - Empty-store request and ``odu_fs`` sampled at one edge
-     - That ``odu_fs`` is not F1 of the start-up. Its Cn follows the normal
-       rule, and F1 is the next ``odu_fs`` (section 6.5).
-   * - Rise of ``sts_client_ok`` and ``odu_fs`` sampled at one edge
-     - That ``odu_fs`` is F1 of the start-up, and its Cn is 0 (section 6.5).
-   * - Block reaching the mapper at edge F2 + L - ``START_LEAD``
-     - It is the first carried block (section 6.5).
+     - That ``odu_fs`` follows the normal rule for its Cn, and F1 comes later
+       (section 6.5).
+   * - First block of a start-up reaching the mapper and ``odu_fs`` sampled
+       at one edge
+     - That ``odu_fs`` is F1, and its Cn is 0 (section 6.5).
+   * - Block reaching the mapper, or request sampled, at edge S of a
+       start-up
+     - The block is the first carried one, and the request is served from
+       the store (section 6.5).
    * - Store write and read in one cycle
      - Both are done. A word being written at the store's pins counts as
        stored for a request, and room for a block is judged on the fill with

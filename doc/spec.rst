@@ -327,9 +327,11 @@ and at a request that finds the store empty while the port carries, the
 mapper holds the store empty and discards the blocks that reach it, which
 count as offered, as a refused block does, and set no event. Requests are
 answered with the replacement word meanwhile and set no event, so a
-restart cannot repeat. Let F1 and F2 be the next two frame starts, and
-L = F2 - F1. The count computed at F1 covers at most part of a frame and is
-forced to 0, so the frame from F2 carries nothing. The count computed at F2
+restart cannot repeat. The decoder delivers its first blocks about 120
+cycles after the client's ok rises, so F1 is the first frame start once a
+block has reached the mapper, F2 is the next, and L = F2 - F1. The counts
+computed up to F1 cover at most part of a frame of blocks and are forced
+to 0, so the frame from F2 carries nothing. The count computed at F2
 covers the whole frame from F1 and becomes the first carried count, without
 the fill correction, because the store is held empty. The store takes
 blocks again from ``START_LEAD`` = 40 cycles before the expected frame start
@@ -337,8 +339,15 @@ F3 = F2 + L. At 0.803 words per cycle it then holds about 32 entries, its
 mid point, when the first carried frame starts at F3, and the requests of
 that frame take the client's rate. The first block that reaches the mapper
 at or after F2 + L - 40 is the first carried block, and every later block
-is carried. A start-up takes two to three frames, up to about 3,700 cycles
-of ODUC5 frames, in which the client's data is discarded.
+is carried. Requests take the same edge, one cycle after the blocks in the
+mapper's pipeline, through a second copy of its start-up flag. A start-up
+discards the client's data for two to three frames after its first block,
+up to about 3,800 cycles of ODUC5 frames. The model places the store at 30
+to 40 entries when F3 starts, over rises at twelve phases of the frame with
+21 and 24 slots (``model/tests/test_start_up.py``). The mapper's unit test
+(``tests/unit/back``) presents blocks on alternate edges around F2 + L - 40
+from both parities and checks by the data read back that the block at that
+edge is the first one stored and the one an edge earlier is discarded.
 
 The frame length is counted in one 14-bit counter of the mapper, up from F1
 and then down from F2 to the start of the writes, so frames must be at most
@@ -453,6 +462,11 @@ well. The codewords in the decoder and the store last only about 120 and
 empty store before the timeout and reports the underflow too. A timeout
 that came first would have to end within about 120 cycles, and the design
 keeps the wider margin of 193 cycles over every legal gap instead.
+
+The front-end unit test stops each lane in both valid patterns, and pauses
+a lane for exactly 192 and 256 cycles at nine phases of the tick. Every
+192-cycle pause keeps the lock, every 256-cycle pause and every stop times
+out, and the timeouts came 193 to 249 cycles after the last word.
 
 Recovery needs no restart of the port. The lane hunts again from its second
 valid word, locks after ``lock_good`` good markers, and the deskew pairs the
@@ -976,7 +990,8 @@ The design has the open limitations of the following table.
    * - Client start-up
      - After each rise of the client's ok, and after each empty-store
        request, two to three frames of the client's data are discarded
-       before the first carried frame (section 3.5).
+       from its first block on, before the first carried frame (section
+       3.5).
      - None needed. No event is set and no block after the first carried
        one is lost.
    * - Loss of lock on bad markers
