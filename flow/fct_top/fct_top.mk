@@ -251,7 +251,7 @@ fct_top_views: fct_top_final
 	mkdir -p $(TOP_VIEWS)/logs $(TOP_VIEWS)/reports
 	for corner in slow typical fast; do \
 	  $(TOP_VIEWS_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views.tcl RUN_LOG_NAME_STEM=top_view_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) > $(TOP_VIEWS)/logs/top_view_$$corner.out 2>&1 || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TOP_FLOORPLAN=$(TOP_WORK)/floorplan/floorplan.json > $(TOP_VIEWS)/logs/top_view_$$corner.out 2>&1 || exit 1; \
 	done
 	ls -l $(TOP_VIEWS)/fct_top.lef $(TOP_VIEWS)/fct_top_slow.lib $(TOP_VIEWS)/fct_top_typical.lib $(TOP_VIEWS)/fct_top_fast.lib
 

@@ -8,6 +8,8 @@
 # at the slow corner, the abstract fct_top.lef, to VIEW_DIR.
 # ==============================================================================
 
+package require json
+
 set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 set results  $::env(RESULTS_DIR)
@@ -77,6 +79,44 @@ write_timing_model -library_name fct_top_$corner -cell_name fct_top $lib_file
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/fct_top.lef
+}
+
+# ==============================================================================
+# Notch in the abstract
+# ==============================================================================
+
+# The abstract blocks each layer over the whole box, notch included. Each such
+# rectangle is replaced by three that leave the notch free for the line framer.
+if {$corner eq "slow"} {
+  set die [dict get [json::json2dict [exec cat $::env(TOP_FLOORPLAN)]] die]
+  lassign [lindex $die 1] notch_left
+  lassign [lindex $die 2] - notch_top
+  lassign [lindex $die 3] notch_right
+  lassign [lindex $die 6] die_width die_height
+  set whole "RECT  0 0 $die_width $die_height ;"
+
+  set stream [open $view_dir/fct_top.lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set edited {}
+  set replaced 0
+  foreach line $lines {
+    if {[string trim $line] eq $whole} {
+      lappend edited "     RECT  0 0 $notch_left $die_height ;"
+      lappend edited "     RECT  $notch_right 0 $die_width $die_height ;"
+      lappend edited "     RECT  $notch_left $notch_top $notch_right $die_height ;"
+      incr replaced
+    } else {
+      lappend edited $line
+    }
+  }
+  if {$replaced == 0} {
+    error "no whole-die obstruction ($whole) found in fct_top.lef"
+  }
+  set stream [open $view_dir/fct_top.lef w]
+  puts -nonewline $stream [join $edited "\n"]
+  close $stream
+  puts "fct_top.lef: notch ($notch_left to $notch_right, below $notch_top) freed on $replaced layers"
 }
 
 puts "fct_top $corner view written to $view_dir"
