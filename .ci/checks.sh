@@ -90,14 +90,15 @@ start check-floorplan    $MAKE_CI ci-fct_port-floorplan
 finish early-fct_top
 
 run fct_top_floorplan    $MAKE_CI ci-fct_top-floorplan
+start top-flow-checks    $MAKE_CI ci-fct_top-checks
 start check-top-floorplan $MAKE_CI ci-fct_top-check-floorplan
 start power-sources      $MAKE_CI ci-power-sources
 
 # The project's own target checks, each seen to fail on a bad input
 start targets-selftest   $MAKE_CI ci-targets-selftest
 
-for name in flow-checks early-fct_port scan-sim-fct_port check-floorplan check-top-floorplan power-sources \
-            targets-selftest unit-test function-fct_port function-fct_top; do
+for name in flow-checks early-fct_port scan-sim-fct_port check-floorplan top-flow-checks check-top-floorplan \
+            power-sources targets-selftest unit-test function-fct_port function-fct_top; do
   finish "$name"
 done
 

@@ -2,9 +2,8 @@
 # ci_legalize.tcl : legal copy of the global placement for CI
 # ==============================================================================
 
-# The keep-out check needs cells on legal sites, which global placement alone
-# does not give. Only the legalizer runs, on a copy, so that the checks on the
-# global placement itself are unaffected.
+# The legalizer alone runs, with the flow's padding, and writes a copy, so the
+# placement that the other checks read stays as global placement left it
 read_db $::env(RESULTS_DIR)/$::env(LEGALIZE_INPUT)
 
 set_placement_padding -global \
@@ -13,7 +12,7 @@ set_placement_padding -global \
 detailed_placement
 
 set violations [check_placement -verbose]
-if {$violations > 0} {
+if {$violations ne "" && $violations > 0} {
   error "$violations placement violations after legalization"
 }
 
