@@ -15,7 +15,7 @@ MAKE_CI="make --no-print-directory"
 # Sign-off groups that need no layout. The top's run has more mutants to
 # simulate, so it gets the larger share of the cores.
 FUNCTION_CHECKS=lock,design,bench,mutants,coverage
-TOP_FUNCTION_CORES=5
+TOP_FUNCTION_CORES=6
 PORT_FUNCTION_CORES=4
 
 declare -A STATUS PIDS

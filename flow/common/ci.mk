@@ -6,7 +6,9 @@
 # the stages of build/fct_port and build/fct_top that the full flow builds on
 CI_WORK = $(FLOW_ROOT)/build/ci
 
-# $(call ci_flow,LEVEL,CONFIG): the flow for flow/LEVEL/CONFIG, built in build/ci/LEVEL
+# $(call ci_flow,LEVEL,CONFIG): the flow for flow/LEVEL/CONFIG, built in
+# build/ci/LEVEL. No check reads the flow's timing metrics, which take over a
+# minute at global placement, so CI's stages skip them.
 ci_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/$(2) \
   WORK_HOME=$(CI_WORK)/$(1) \
@@ -15,7 +17,8 @@ ci_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(CI_WORK)/$(1)/reports \
   OBJECTS_DIR=$(CI_WORK)/$(1)/objects \
   NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  SKIP_REPORT_METRICS=1
 
 .PHONY: ci-fct_port-place ci-fct_port-checks ci-fct_port-floorplan ci-early-fct_port ci-scan-sim-fct_port \
         ci-fct_top-synth ci-early-fct_top ci-fct_top-floorplan ci-fct_top-checks ci-fct_top-check-floorplan \
