@@ -279,12 +279,24 @@ of lane k.
 Marker positions are counted in received words, so a marker is judged only
 when the words that hold it arrive. A lane therefore also watches the time
 since its last valid word. Each partition has one free-running tick every
-``TIMEOUT_TICK`` (64) cycles, shared by its four lanes. A lane counts the
-ticks since its last valid word, and every valid word clears the count. The
-lane times out at the fourth tick without a valid word, which is 193 to 256
-cycles after its last valid word. A lane whose gaps are at most 192 cycles
-never times out, and one that receives no valid word for 256 cycles always
-does. At line rate a lane's longest gap is 7 cycles, in the bursty pattern.
+``TIMEOUT_TICK`` (64) cycles, shared by its four lanes, whose phase is set
+when the port leaves reset or is enabled. A lane that has found its marker
+counts the ticks since its last valid word. A valid word clears the count,
+and a tick in the cycle of a valid word is not counted. The lane times out
+at the fourth counted tick, unless a valid word arrives in that cycle, so
+the timeout comes 193 to 256 cycles after the lane's last valid word. For a
+lane that has found its marker this gives the following rules at the ports.
+
+* A lane never times out while at most 192 consecutive edges sample no
+  valid word between two valid ones.
+* A lane always times out when 256 consecutive edges sample no valid word.
+* When the lane is locked, ``sts_lane_lock[k]`` falls and event [0] is set
+  at the edge 195 to 258 edges after the one that sampled its last valid
+  word.
+
+At line rate a lane's longest gap is 7 cycles, in the bursty pattern. A
+hunting lane counts no ticks, so a lane that stays silent times out once
+and sets event [0] once.
 
 A locked lane loses lock in either of the following cases. It then sets
 event [0], clears ``sts_lane_lock[k]`` and hunts again.
@@ -313,8 +325,10 @@ the arrival times of their markers' first bits. Markers are paired across
 lanes only when their apparent skew, counted on the lane whose marker came
 first, is less than half the marker spacing (K x 660 bits). When all four
 lanes have a paired marker they are read in lockstep from their marker words,
-and ``sts_aligned`` is set. Alignment therefore takes about ``lock_good`` + 1
-marker periods after the lanes start, plus the skew.
+and ``sts_aligned`` is set. Alignment therefore takes up to
+max(``lock_good``, 1) + 1 marker periods after the lanes start, plus the
+skew and a few cycles, because the hunt hit comes within one marker period
+and a ``lock_good`` of 0 locks on the hunt hit as 1 does.
 
 A lane buffer holds 270 unread words. A word that arrives while its lane
 holds 270 unread words is refused and raises the deskew fault, which sets
@@ -336,12 +350,13 @@ Skew    Valid pattern          Gap phase            Outcome
 295 ns  bursty                 other phases         aligns or deskew fault
 ======  =====================  ===================  ==========================
 
-The stream leaves the deskew in whole codewords and always stops at a
-codeword boundary, where ``sts_aligned`` falls. The deskew holds each lane's
-marker word until lane lock has judged that marker, so a marker codeword is
-never read ahead of the judgement. The last codeword delivered depends on the
-cause of the stop, as given in the following table. The lanes are then paired
-again on later markers.
+The stream leaves the deskew in whole codewords and stops at a codeword
+boundary, where ``sts_aligned`` falls, except where the following table cuts
+it inside a codeword. The deskew holds each lane's marker word until lane
+lock has judged that marker, so a marker codeword is never read ahead of the
+judgement. The last codeword delivered depends on the cause of the stop, as
+given in the following table. The lanes are then paired again on later
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -358,20 +373,42 @@ again on later markers.
        would not carry.
    * - Deskew fault while reading (event [1])
      - The one in progress when the fault is raised
+   * - Deskew fault while the read waits on a stopped lane (event [1])
+     - None after the fault, because the codeword in progress lacks the
+       stopped lane's words. The stream is cut inside it at the lane's
+       timeout, or ends after it when the lane's words return first.
    * - Marker missing where the lockstep read expects a marker codeword
      - The one before that marker codeword, and no event is set
    * - ``cfg_enable`` or the port reset going low
      - The stream is cut at once, inside a codeword
 
 While the lanes are read in lockstep, a lane whose words stop holds up the
-read until it times out, and the other lanes go on writing. At line rate
-they receive at most 214 words in 256 cycles, so a stop raises no deskew
-fault while every other lane leads the stopped one by less than 40 words
-(45 ns). With a larger lead a buffer can fill first, and the stop then sets
-event [1] as well as event [0]. The codewords already read keep the store
-supplied for only about 120 cycles after the stop, so a port that is
-carrying its client runs its store empty before the timeout. That request
-sets event [2] and begins a start-up (section 6.5).
+read once its unread words are used, and the other lanes go on writing until
+it times out. A stop here is a silence that lasts until the timeout (section
+4.1). Lane j leads the stopped lane by n words when, at the stopped lane's
+last valid word, lane j has written n more words into its buffer since their
+paired markers (0.877 words per ns of skew). The events of a stop are given in
+the following table. A testbench must accept either outcome where the table
+leaves it free.
+
+=====  ======================================================================
+Event  Outcome of a stop of a locked lane during the lockstep read
+=====  ======================================================================
+[0]    Always, at the timeout (section 4.1).
+[1]    Never while every other lane leads the stopped one by at most 56
+       words (64 ns). Always when a lane leads it by 113 words (129 ns) or
+       more. Free between these, where it depends on the valid patterns and
+       the phase of the timeout tick.
+[2]    When a request finds the store empty while the port is carrying
+       (section 6.2), which can happen only before ``sts_client_ok`` first
+       falls. Whether it happens depends on the store and the lead.
+=====  ======================================================================
+
+A stop of the lagging lane with the store near its mid point normally sets
+event [2], because the codewords read before the stop supply the store for
+only about 120 cycles. Event [2] can stay clear when the stopped lane led
+the others, when the store was fuller, and when a deskew fault cleared
+``sts_client_ok`` first.
 
 4.3 Decoding
 ------------
@@ -436,21 +473,31 @@ with ``sts_lane_lock`` and ``sts_aligned``. While it is 0 the block decoder is
 held in reset, the elastic store is held empty and requests are answered with
 the replacement signal. When it rises, the block decoder starts with the frame
 state clear and the mapper begins its start-up (section 6.5), after which the
-store stream starts at a block boundary. A deskew fault therefore clears
-``sts_client_ok`` for at least one cycle and starts the mapper again.
+store stream starts at a block boundary.
+
+A deskew fault sets event [1] and clears ``sts_client_ok`` at the same
+edge, for one cycle and without a change of lock. ``sts_client_ok`` rises
+again at the next edge while the lanes stay locked and aligned, so each
+fault begins a start-up, and it falls again when the deskew stops (section
+4.2). While the read waits on a stopped lane, the deskew stops only at the
+lane's timeout, so ``sts_client_ok`` can fall once for each fault before it
+falls with the lock.
 
 A lane loss takes the port through the following steps, with no port
 restart and no software action.
 
 1. The lane loses lock (section 4.1). ``sts_lane_lock[k]`` and
-   ``sts_client_ok`` fall together, and event [0] is set.
+   ``sts_client_ok`` fall at the same edge, at which event [0] is set. After
+   a lane stop ``sts_client_ok`` can also have fallen earlier, for one cycle
+   at each deskew fault.
 2. Requests are answered with the replacement signal without event (section
    6.2), and no block decoded after the fall reaches the store.
 3. The deskew stops at a codeword boundary, or at once after a timeout
    (section 4.2), and ``sts_aligned`` falls.
 4. The lane hunts, locks after ``lock_good`` good markers and is paired on
-   the marker after lock, so the lanes align again after about
-   ``lock_good`` + 1 marker periods plus the skew.
+   the marker after lock, so the lanes align again within
+   max(``lock_good``, 1) + 1 marker periods of the lane's words returning,
+   plus the skew (section 4.2).
 5. ``sts_client_ok`` rises, and the client is carried again from the first
    carried frame of the start-up (section 6.5).
 
@@ -485,7 +532,15 @@ position appears on ``frm_data`` and ``frm_dv`` at edge e +
 and ``frm_dv`` = 0. ``frm_fs`` is a one-cycle pulse on the first word of each
 frame, and a frame lasts until the next pulse. Frames must be 64 to 16,383
 cycles long, which the partitions' data count and start-up timing need, and
-all frames are assumed to have the same length.
+consecutive frames may differ in length by at most 8 cycles. An ODUC5 frame
+lasts 1.1626 us, which is 1,235.2 cycles, so its frames last 1,235 or 1,236
+cycles.
+
+A difference in length moves the store's fill at the first carried frame of a
+start-up by about 0.8 entries per cycle of difference (section 6.5), so by at
+most about 6.4 entries. In later frames it moves the store by about 0.8 words
+per cycle of difference, and the fill term of the data count takes that back
+(section 6.3).
 
 5.2 Slot order
 --------------
@@ -703,10 +758,14 @@ the enable is registered as well.
 
 A request sampled at edge e is answered on ``odu_data`` and ``odu_valid`` at
 edge e + ``ODU_LATENCY`` (4). At most one request is made per cycle, and the
-outputs hold their value at edges that answer no request. The port is
-starting from the beginning of a start-up until its store takes blocks
-again (edge S of section 6.5), and carrying while the client is ok and the
-port is not starting. The answer is given in the following table.
+outputs hold their value at edges that answer no request. A request is
+judged with the value that ``sts_client_ok`` takes at its sampling edge. The
+port is starting for requests sampled from the edge at which a start-up
+begins up to the edge before edge S of that start-up (section 6.5), and
+carrying for requests sampled at edge S or later, up to the next start-up,
+while the client is ok. A start-up ends only at edge S, for requests and
+blocks alike, unless a fall of ``sts_client_ok`` cuts it. The answer is
+given in the following table.
 
 ===================================  =====================  ===========  ===============
 Condition at the request             ``odu_data``           odu_valid    Event
@@ -734,11 +793,21 @@ e: each word written counts one, each block refused for want of room counts
 two, each block discarded while the port is starting counts two, and each
 fill group deleted by the block decoder counts two, while two are taken off
 for each fill group inserted. W therefore follows the client's rate and not
-the store's steering. A W of 16384 or more gives Cn = 16383. With the mid
-point taken as (``store_low`` + ``store_high``) div 2, adj is a quarter of
-the distance of the store fill after edge e (``sts_store_fill`` in the cycle
-that follows edge e) from the mid point, rounded down, so it lies between -8
-and +8. That fill includes the same writes as W.
+the store's steering. A W of 16384 or more gives Cn = 16383. The fill term
+is adj = floor((F - M)/4), where M = (``store_low`` + ``store_high``) div 2
+is the mid point and F is the store fill after edge e (``sts_store_fill`` in
+the cycle that follows edge e, 0 to 64). The division rounds toward minus
+infinity, so adj = -1 for F - M = -1. adj therefore lies between
+-ceil(M/4) and floor((64 - M)/4), which is -8 to +8 at the reset marks
+(M = 32). F includes the same writes as W.
+
+The marks must meet ``store_low`` < ``store_high`` with M from 24 to 36,
+which gives adj from -9 to +10. The register file does not check them.
+Whatever the marks, a start-up places about 32 entries in the store at F3
+(section 6.5), and the counts of the later frames steer the fill toward M.
+With ``store_low`` not below ``store_high`` only deletion is made where
+both are due (section 4.4), and with M outside its range the store can
+overflow or run empty at line rate.
 
 The counts of a start-up differ from this rule (section 6.5). Cn is 0 when
 ``odu_fs`` is sampled while the client is not ok, and at every frame start
@@ -774,9 +843,11 @@ The requests follow the data count, so a port carries its client without
 loss whenever its calendar gives it at least as many opportunities per
 frame as the client offers words. Extra slots only spread the data
 opportunities (section 5.4). A calendar with fewer opportunities than the
-client's words clips the count, the store fills, and once fill deletion
-cannot keep it below the high mark, blocks are dropped whole and event [3]
-is set. The stream stays block aligned, and no start-up is made.
+client's words clips the count, and the store fills. Fill deletion starts
+above the high mark but can remove only the fill that the client sends, and
+the high mark itself never drops a block. Blocks are dropped whole, with
+event [3], only when a block finds no room in the 64 entries or the queue
+full, as above. The stream stays block aligned, and no start-up is made.
 
 6.5 Start-up
 ------------
@@ -787,9 +858,11 @@ The first blocks reach the mapper about 120 cycles after ``sts_client_ok``
 rises, because the RS decoder holds each codeword until it is corrected.
 F1 is therefore the edge that samples the first ``odu_fs`` at or after the
 edge at which the first block of the start-up reaches the mapper, and F2
-the edge that samples the next ``odu_fs``. With L = F2 - F1, the frame
-length in edges, and S = F2 + L - ``START_LEAD`` (40), the following holds
-from the beginning of the start-up.
+the edge that samples the next ``odu_fs``. Blocks therefore flow through the
+whole frame from F1 to F2, whatever the phase of the rise against the frame.
+With L = F2 - F1, the frame length in edges, and S = F2 + L -
+``START_LEAD`` (40), the following holds from the beginning of the
+start-up.
 
 * Every block that reaches the mapper before edge S is discarded whole,
   counts two words in W and sets no event. The store stays empty.
@@ -801,18 +874,23 @@ from the beginning of the start-up.
 From edge S on the port is carrying. The first carried block is the first
 block that the block decoder delivers to the mapper at edge S or later. It
 and every block after it are written to the store unless the store or the
-queue is full (section 6.4). With frames of equal length edge S lies
-``START_LEAD`` cycles before the third frame start F3, and at line rate the
-store then holds about 32 entries, half of it, when F3 is sampled. The frame
-that begins at F3 is the first carried frame. Its count is the W of the
-whole frame from F1 to F2, so its requests take the client's rate, and the
-counts of later frames steer the store about its mid point. The frames
-before F3 carry only the replacement signal for the port.
+queue is full (section 6.4). Edge S lies ``START_LEAD`` + (F3 - F2) - L
+cycles before the third frame start F3, which is 40 cycles with frames of
+equal length and 32 to 48 cycles with frames within the tolerance of section
+5.1. At line rate the store gains about 0.8 entries per cycle of that lead,
+so it holds about 32 entries, half of it, when F3 is sampled after frames of
+equal length. The frame that begins at F3 is the first carried frame. Its
+count is the W of the whole frame from F1 to F2, so its requests take the
+client's rate, and the counts of later frames steer the store toward its
+mid point. The frames before F3 carry only the replacement signal for the
+port.
 
-A normal start-up therefore sets neither event [2] nor event [3]. No request
-can begin another start-up before edge S, and a start-up cut by a fall of
-``sts_client_ok`` begins again at the next rise. Without blocks or without
-``odu_fs`` the port stays in its start-up.
+A start-up at line rate, with frames and marks as specified (sections 5.1
+and 6.3) and enough opportunities in the calendar (section 6.4), therefore
+sets neither event [2] nor event [3], at any phase of the rise against the
+frame. No request can begin another start-up before edge S, and a start-up
+cut by a fall of ``sts_client_ok`` begins again at the next rise. Without
+blocks or without ``odu_fs`` the port stays in its start-up.
 
 7. Registers
 ============
@@ -1087,9 +1165,9 @@ After power-up the registers are set as follows.
 4. Write APPLY with 0x1F, so that all groups go in one apply.
 5. Wait until STATUS.apply_busy reads 0, and check that EVENTS reads 0.
 6. Take a snapshot once the clients are ok. Each client is carried from the
-   first carried frame of its start-up, the third or fourth frame start
-   after its client ok rises (section 6.5). A normal start sets no event,
-   so PORT_EVENTS of every enabled port reads 0.
+   first carried frame of its start-up, which with ODUC5 frames is the
+   third or fourth frame start after its client ok rises (section 6.5). A
+   normal start sets no event, so PORT_EVENTS of every enabled port reads 0.
 
 8. Resets
 =========
@@ -1317,5 +1395,5 @@ Constant                  Value           Use
 ``STORE_ENTRIES``         64              elastic store entries of 128 bits
 ``TIMEOUT_TICK``          64              cycles between the lane timeout ticks
 ``TIMEOUT_TICKS``         4               ticks without a valid word to time out
-``START_LEAD``            40              cycles from the end of a start-up to F3
+``START_LEAD``            40              cycles from edge S of a start-up to F2 + L
 ========================  ==============  ==========================================

@@ -233,12 +233,13 @@ and a word left over from before cannot give a hit.
 
 Lane lock does not tag the marker found by its hunt, and the deskew pairs only
 markers of a lane that was locked before they arrived. The first marker paired
-is thus the one after lock, and alignment takes about ``lock_good`` + 1
-marker periods plus the skew. The front-end unit test measures 10 cycles
-from the last lane word that a reinterleaved beat needs to the beat when the
-lanes arrive aligned, and 16 to 20 cycles with the bursty pattern. The first
-beat of a marker codeword leaves one cycle later, because its marker check is
-registered.
+is thus the one after lock, and alignment takes up to
+max(``lock_good``, 1) + 1 marker periods plus the skew, since a
+``lock_good`` of 0 locks on the hunt hit as 1 does. The front-end unit test
+measures 10 cycles from the last lane word that a reinterleaved beat needs
+to the beat when the lanes arrive aligned, and 16 to 20 cycles with the
+bursty pattern. The first beat of a marker codeword leaves one cycle later,
+because its marker check is registered.
 
 3.4 Codeword buffer
 -------------------
@@ -298,13 +299,13 @@ that every other word keeps its position within its block. Each block is
 decided when the next one arrives, with the fill registered then. At most one
 group starting in each block is deleted, and at most one group is inserted
 per codeword, so insertion adds at most one block in 20. The data count
-adds a quarter of the fill's distance from the mid point of the marks (32
-entries), rounded down, so from -8 to +8 words. Because the count used in a
-frame was computed one frame earlier, the store level follows
-S(f+1) = S(f) - (S(f-1) - 32)/4, whose roots (magnitude 0.5) settle a full
-store within about five frames. At an ODUC5 frame of 1.163 us the port writes
-about 992 words per frame, so one word per frame already steers about
-1,000 ppm, well beyond the usual client tolerance of 100 ppm.
+adds a quarter of the fill's distance from the mid point M of the marks,
+rounded down, which is -8 to +8 words at the reset M of 32. Because the
+count used in a frame was computed one frame earlier, the store level
+follows S(f+1) = S(f) - (S(f-1) - M)/4, whose roots (magnitude 0.5) settle
+a full store within about five frames. At an ODUC5 frame of 1.163 us the
+port writes about 992 words per frame, so one word per frame already steers
+about 1,000 ppm, well beyond the usual client tolerance of 100 ppm.
 
 A block completes two store words, or three for one block in 128, and is
 taken only when the fill, with the write and the read already registered at
@@ -312,47 +313,92 @@ the store's pins, leaves room for all of them. The mapper queues two blocks
 besides the one it packs, which covers the extra block of an insertion
 arriving between two regular blocks.
 
+The marks are software settings. Legal marks have the low mark below the high
+mark and M from 24 to 36 (Interface Specification, section 6.3). Within a
+frame the fill moves away from its level at the frame start, upward while the
+words without payload at the row starts pass and with each codeword burst, and
+downward by ten words in a marker codeword. A sweep of the reference model
+over rises at 11 phases of the frame, each with 21 and 24 slots, frames of
+1,235 and 1,236 cycles in turn and K = 4096 gave the fills of the following
+table for a client without deletable fill (gaps of one to three words between
+frames), with marks of M - 16 and M + 16. The fill is taken from the fourth
+carried frame on.
+
+=====  ==============  ===========================
+M      Fill            Events
+=====  ==============  ===========================
+24     22 to 54        none
+32     30 to 58        none
+36     32 to 60        none
+40     36 to 62        none
+44     39 to 64        event [3] in 6 of 22 runs
+=====  ==============  ===========================
+
+The upper limit of 36 keeps room for a three-word block above the highest
+fill, and the lower limit of 24 keeps a marker codeword's missing words
+clear of an empty store. The start-up does not follow the marks and places
+about 32 entries in the store at F3 whatever they are, and the counts of
+the later frames then steer the fill to M. At K = 13, the shortest test
+spacing, the same sweep overflowed the store in 4 of 22 runs at M = 32, in
+more at M = 36 and 40, and in none at M = 20 and 24 (section 13).
+
 The count used in a frame is computed at the start of the frame before, from
 the words offered in the frame before that. Left to itself, the frame in
 which the client becomes ok and the next one would carry none of its data,
 while the store fills in about 80 cycles, so the store would overflow at
-every start with frames of real length (an ODUC5 frame is about 1,236
+every start with frames of real length (an ODUC5 frame lasts 1,235 or 1,236
 cycles). The same lag breaks a restart of the stream while the client is
 ok. The count then still asks for the client's full rate, so an emptied
 store is read as fast as it is written, runs empty again at once and
 restarts on every request.
 
 Both cases therefore go through one start-up. At a rise of the client's ok,
-and at a request that finds the store empty while the port carries, the
-mapper holds the store empty and discards the blocks that reach it, which
-count as offered, as a refused block does, and set no event. Requests are
-answered with the replacement word meanwhile and set no event, so a
-restart cannot repeat. The decoder delivers its first blocks about 120
-cycles after the client's ok rises, so F1 is the first frame start once a
-block has reached the mapper, F2 is the next, and L = F2 - F1. The counts
-computed up to F1 cover at most part of a frame of blocks and are forced
-to 0, so the frame from F2 carries nothing. The count computed at F2
-covers the whole frame from F1 and becomes the first carried count, without
-the fill correction, because the store is held empty. The store takes
-blocks again from ``START_LEAD`` = 40 cycles before the expected frame start
-F3 = F2 + L. At 0.803 words per cycle it then holds about 32 entries, its
-mid point, when the first carried frame starts at F3, and the requests of
-that frame take the client's rate. The first block that reaches the mapper
-at or after F2 + L - 40 is the first carried block, and every later block
-is carried. Requests take the same edge, one cycle after the blocks in the
-mapper's pipeline, through a second copy of its start-up flag. A start-up
-discards the client's data for two to three frames after its first block,
-up to about 3,800 cycles of ODUC5 frames. The model places the store at 30
-to 40 entries when F3 starts, over rises at twelve phases of the frame with
-21 and 24 slots (``model/tests/test_start_up.py``). The mapper's unit test
+and at a request that finds the store empty while the port carries, the mapper
+holds the store empty and discards the blocks that reach it, which count as
+offered, as a refused block does, and set no event. Requests are answered with
+the replacement word meanwhile and set no event, so a restart cannot repeat.
+The decoder delivers its first blocks about 120 cycles after the client's ok
+rises, so F1 is the first frame start once a block has reached the mapper, F2
+is the next, and L = F2 - F1. The counts computed up to F1 cover at most part
+of a frame of blocks and are forced to 0, so the frame from F2 carries
+nothing. The count computed at F2 covers the whole frame from F1 and becomes
+the first carried count, without the fill correction, because the store is
+held empty. The store takes blocks again from ``START_LEAD`` = 40 cycles
+before the expected frame start F3 = F2 + L. At 0.803 words per cycle it then
+holds about 32 entries, half of it and the reset mid point, when the first
+carried frame starts at F3, and the requests of that frame take the client's
+rate. The first block that reaches the mapper at or after F2 + L - 40 is the
+first carried block, and every later block is carried. Requests take the same
+edge, one cycle after the blocks in the mapper's pipeline, through a second
+copy of its start-up flag. A start-up discards the client's data for two to
+three frames after its first block, up to about 3,800 cycles of ODUC5 frames.
+The model places the store at 32 to 40 entries when F3 starts, over rises at
+six phases of the frame, each with 21 and 24 slots
+(``model/tests/test_start_up.py``). The mapper's unit test
 (``tests/unit/back``) presents blocks on alternate edges around F2 + L - 40
 from both parities and checks by the data read back that the block at that
 edge is the first one stored and the one an edge earlier is discarded.
 
+Because F1 waits for a block, the count at F2 covers a whole frame of
+blocks at any phase of the rise against the frame. A rise up to 120 cycles
+ahead of a frame start would otherwise leave up to 100 words out of that
+count, which the client's next frame would add to the store. A sweep of the
+reference model over rises 0 to 200 cycles ahead of a frame start, one
+cycle apart, with 21 and 24 slots, decoder latencies of 115 and 140 cycles
+and frames of 1,236 cycles or of 1,235 and 1,236 in turn, set no event in
+any run, and the fill at the start of the second carried frame lay between
+27 and 44 entries.
+
 The frame length is counted in one 14-bit counter of the mapper, up from F1
 and then down from F2 to the start of the writes, so frames must be at most
 16,383 cycles long, against the 64 that the data count timing needs at
-least.
+least. The write start is placed from the length of the frame from F1 to F2,
+so a frame from F2 to F3 that is d cycles longer makes the lead 40 + d
+cycles and adds about 0.8d entries at F3. The interface allows consecutive
+frames to differ by 8 cycles, which moves the store at F3 by at most 6.4
+entries. ODUC5 frames differ by one cycle. In the same model sweep, frames
+of 1,228 and 1,236 cycles in turn, and of 1,232, 1,240 and 1,236 cycles in
+turn, placed the store at 24 to 42 entries at F3 and set no event.
 
 3.6 Tributary slots
 -------------------
@@ -443,25 +489,51 @@ for the lane's next word and the port reports a client that is ok while
 nothing is delivered. Each lane therefore times out when it has received no
 valid word for four ticks of a free-running 64-cycle counter, which is
 shared by the four lanes of a partition. The timeout comes 193 to 256
-cycles after the last valid word. The longest legal gap is 7 cycles, in the
-bursty pattern of 33 valid cycles and 7 idle, so the margin is more than
-27 times that gap. The tick counter takes six flip-flops and each lane two
-more for its tick count.
+cycles after the last valid word. A tick in the cycle of a valid word is not
+counted, and a valid word in the cycle of the fourth tick prevents the
+timeout, which makes 192 and 256 cycles exact bounds. A hunting lane counts
+no ticks, so a silent lane times out once. The longest legal gap is 7
+cycles, in the bursty pattern of 33 valid cycles and 7 idle, so the margin
+is more than 27 times that gap. The tick counter takes six flip-flops and
+each lane two more for its tick count.
 
 A timeout leaves the lockstep read inside a codeword, with the stopped lane
 unable to finish it. The deskew, the reinterleave and the RS decoder
 therefore restart at once, as on a disable of the port, while the other
 lanes keep their lock. The client is no longer ok from the same edge as the
 lock, so no block decoded after the loss reaches the store, and the
-codewords that the decoder drops would not have been carried. While the
-read waits for the timeout the other lanes go on writing, at most 214 words
-in 256 cycles. A lane that leads the stopped one by more than about 40 words
-can then fill its 270-word buffer first, and the deskew fault is raised as
-well. The codewords in the decoder and the store last only about 120 and
-40 cycles once the read waits, so a port that carries its client meets an
-empty store before the timeout and reports the underflow too. A timeout
-that came first would have to end within about 120 cycles, and the design
-keeps the wider margin of 193 cycles over every legal gap instead.
+codewords that the decoder drops would not have been carried.
+
+While the read waits for the timeout the other lanes go on writing. A lane
+that led the stopped one by n words holds n unread words once the stopped
+lane's last word has been read, and it receives 158 to 214 more in the 193
+to 256 cycles up to the timeout at line rate. The deskew fault needs 271
+words against the buffer of 270, so it is never raised for n up to 56
+(64 ns of skew) and always for n from 113 (129 ns), and in between it
+depends on the valid patterns and the tick phase. The front-end testbench,
+with a probe of the unread words added, stopped the lagging lane 1,392
+times at leads of 42 to 144 words, in both valid patterns and at eight tick
+phases. The fault came from a lead of 65 words on, and in every run from
+111 words on.
+
+A deskew fault clears the client's ok for one cycle only. While the read
+waits on the stopped lane the deskew stays aligned, so the client's ok
+rises again at the next edge and the mapper begins a start-up that the
+timeout then cuts. In 707 of the 761 runs with a fault, the client's ok
+rose again before the timeout.
+
+The store is supplied by the codewords already read for up to about 120
+cycles after the stop (76 cycles to the read of the last whole codeword and
+44 to read it), and then runs empty at the request rate, in about 40 cycles
+from its mid point. A port that carries its client therefore normally meets
+an empty store before the timeout and sets event [2] as well. It does not
+when the stopped lane led the others, because the read first goes on
+through that lane's unread words, when the store is fuller, or when a
+deskew fault has already cleared the client's ok, which holds the store
+empty from then on. The interface therefore leaves event [2] of a stop
+free. A timeout that came first would have to end within about 120 cycles,
+and the design keeps the wider margin of 193 cycles over every legal gap
+instead.
 
 The front-end unit test stops each lane in both valid patterns, and pauses
 a lane for exactly 192 and 256 cycles at nine phases of the tick. Every
@@ -470,9 +542,9 @@ out, and the timeouts came 193 to 249 cycles after the last word.
 
 Recovery needs no restart of the port. The lane hunts again from its second
 valid word, locks after ``lock_good`` good markers, and the deskew pairs the
-marker after lock, so the port aligns again about ``lock_good`` + 1 marker
-periods after the lane's words return. The mapper's start-up then brings
-the client back (section 3.5).
+marker after lock, so the port aligns again within max(``lock_good``, 1) + 1
+marker periods after the lane's words return. The mapper's start-up then
+brings the client back (section 3.5).
 
 4. Configuration and status
 ===========================
@@ -1003,4 +1075,17 @@ The design has the open limitations of the following table.
    * - Frame length
      - Frames longer than 16,383 cycles are beyond the start-up's frame
        length counter, and the store can then overflow at start-up.
-     - Not needed at the ODUC5 frame of about 1,236 cycles.
+       Consecutive frames that differ by more than 8 cycles move the store
+       at F3 by more than 6.4 entries (section 3.5).
+     - Not needed at ODUC5 frames of 1,235 or 1,236 cycles.
+   * - Store marks
+     - The register file accepts any marks, and marks outside the legal
+       range (low below high, mid point 24 to 36) leave the store without
+       the headroom of section 3.5.
+     - Software writes legal marks in PORT_STORE.
+   * - Store headroom at K = 13
+     - In the reference model a client without deletable fill, at K = 13
+       and the reset marks, filled the store and lost blocks with event [3]
+       in 4 of 22 runs with ODUC5 frames of 1,235 and 1,236 cycles in
+       turn (section 3.5). The RTL has not been run in this case.
+     - Open. The same sweep at the reset spacing of 4096 set no event.
