@@ -26,6 +26,30 @@ step() {
   tail -n 3 "$LOGS/$name.log" | sed 's/^/    /'
 }
 
+# beside GROUP NAME...: the targets one after another in the background, each
+# target named as its step; 'collect GROUP' waits and takes their verdicts
+declare -A GROUP_PID
+beside() {
+  local group=$1
+  rm -f "$LOGS/$group.status"
+  ( for name in "${@:2}"; do
+      step "$name" "$name"
+      echo "${STATUS[$name]} $name" >> "$LOGS/$group.status"
+    done ) > "$LOGS/$group.summary" 2>&1 &
+  GROUP_PID[$group]=$!
+}
+
+collect() {
+  local group=$1
+  wait "${GROUP_PID[$group]}"
+  cat "$LOGS/$group.summary"
+  local verdict name
+  while read -r verdict name; do
+    STATUS[$name]=$verdict
+    ORDER+=("$name")
+  done < "$LOGS/$group.status"
+}
+
 # ============================================================================
 # Partition, then the top on its routed views
 # ============================================================================
@@ -42,25 +66,22 @@ cat "$LOGS/signoff-fct_port.summary"
 STATUS[signoff-fct_port]=$(awk 'NR == 1 { print $1 }' "$LOGS/signoff-fct_port.summary")
 ORDER+=(signoff-fct_port)
 
+# ============================================================================
+# Top sign-off, with the checks that need only the final databases beside it
+# ============================================================================
+
+beside databases scan-sim-fct_port scan-sim-fct_top reset-sim targets-fct_port fct_top_views
 step signoff-fct_top  signoff-fct_top
+collect databases
 
 # ============================================================================
-# Checks that sign-off does not make
+# Checks on sign-off's extraction, then the hand-off folder
 # ============================================================================
 
-step scan-sim-fct_port scan-sim-fct_port
-step scan-sim-fct_top  scan-sim-fct_top
-step reset-sim         reset-sim
+beside clocks clock-report
 step flat-timing       flat-timing
-step clock-report      clock-report
-step targets-fct_port  targets-fct_port
+collect clocks
 step targets-fct_top   targets-fct_top
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-step fct_top_views     fct_top_views
 step handoff           handoff
 
 # ============================================================================
