@@ -57,7 +57,7 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through placement and its scan flush, the top's floorplan, sign-off early runs on both levels, the floorplan checks, the bump list check and the self-test of the target scripts |
+| `make ci` | the test command, which `.ci/run` gives a clean checkout: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through global placement with its flow checks, floorplan check and scan flush, the top's floorplan on views of that placement with its checks, sign-off early runs on both levels, the bump list check and the self-test of the target scripts. CI's flows build in `build/ci` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report, the target scripts and the top's hand-off views (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
@@ -125,12 +125,27 @@ committed files.
   just over the swap's own 2 ps margin, at the lane-lock registers of the
   partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
   +3.8 ps.
-- CI takes 36 to 38 minutes from a clean clone (35 min 59 s at ac91507 and
-  38 min 11 s at 975cfaf, each 14 passed and 0 failed, with no flow running
-  beside it), against the 20-minute aim. The
-  partition's placement and the checks behind it are the longest chain: 27
-  minutes to the placed database, of which global placement, with its
-  timing- and routability-driven passes, takes 10. A trial without those
-  passes cut global placement to 59 s, but the resizer step after it then
-  took 463 s instead of 25 s for the slew repair, and the whole run took
-  35 min 26 s, so CI keeps the full flow's placement.
+- CI took 18 min 58 s from a clean clone at 6d84c09, against the 20-minute
+  aim, while other place-and-route runs shared the 15-core machine (load
+  average 19 at the median). The CI before it took 36 min 36 s at fb9d240
+  (load average 9). The longest step was the top's function checks (1,135 s
+  on six cores), and the partition's chain came next: 804 s to its global
+  placement, then 281 s for the top's floorplan and the checks on it. That
+  run gave 16 passed and 1 failed. The failure is the top's mutant bar, with
+  25 of 30 caught against 26 needed, and three of its five survivors lie in
+  the lane time-out and the mapper's start-up.
+- CI's partition flow runs in `build/ci` with `flow/fct_port/ci_config.mk`
+  and stops at global placement (`3_3_place_gp.odb`). It leaves out the
+  timing- and routability-driven passes and the flow's timing metrics, which
+  no check at that stage judges. The port buffers get their supplies at that
+  stage, because the detailed placement hook that connects them in the full
+  flow is not reached. Sign-off's early run, the scan flush and the top's
+  partition views read this placement. The chains are stitched before it
+  ends, so the flush needs no later stage. The supply trace of the flow
+  checks and the keep-out check need cells on rows. On the full flow's global
+  placement the trace failed (PSM-0069) and 378 cells lay inside the halos,
+  so both read a copy legalized by `flow/fct_port/ci_legalize.tcl`. The
+  resizer, detailed placement, clock tree, the chains' regrouping by clock
+  leaf and routing are left to `make signoff`. The top's early run reads its
+  synthesized netlist before any partition view exists, so paths through the
+  partitions are not judged there.
