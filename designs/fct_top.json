@@ -79,16 +79,16 @@
     "plusargs": [
       "+test=workload",
       "+test=errors",
-      "+test=skew_290",
-      "+test=skew_295",
+      "+test=skew",
       "+test=load_step",
       "+test=steering",
       "+test=lock_loss",
       "+test=calendar",
-      "+test=apb_reset",
-      "+test=core_reset",
+      "+test=resets",
       "+test=pll",
-      "+test=registers"
+      "+test=registers",
+      "+test=lane_stop",
+      "+test=startup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -114,8 +114,8 @@ The faults of the first review are given in the following table.
      - Staging adds at least 12 words and the fault is raised at the true
        capacity. Markers pair only when their apparent skew is under half the
        spacing, and test spacings are at least 13 codewords.
-     - ``+test=skew_290`` (must align), ``+test=skew_295`` (must fault)
-       and ``tests/unit/front``
+     - ``+test=skew`` (290 ns on port 2 must align, 295 ns on port 3 must
+       fault) and ``tests/unit/front``
    * - DR-9
      - An APB reset alone cleared the register file while the core ran, and
        the next apply of one port's change pushed reset values to every
@@ -126,9 +126,9 @@ The faults of the first review are given in the following table.
        running values have separate read addresses. After a core reset the
        core reloads every group before it accepts lane data and answers core
        register accesses with an error until then.
-     - ``+test=apb_reset`` with a one-port write and apply in the first cycle
-       after, ``+test=core_reset`` with a read and a traffic check in the
-       first cycle after
+     - ``+test=resets``: an APB reset alone with a one-port write and apply
+       in the first cycle after, then a core reset alone with a read and a
+       traffic check in the first cycle after
    * - DR-10
      - At 25,000 cells of 0.15 um2 the planned partition was already at 48.5%
        before the 8 to 24% growth from scan to routing and the SRAMs' hold
@@ -219,7 +219,7 @@ following table. Their fixes are built into the design.
      - Reads of a configuration address return the register file, and the
        applied copy has separate read-only addresses.
      - ``tests/unit/top`` with a read-modify-write of two fields before an
-       apply, and ``+test=apb_reset`` comparing register file and applied-copy
+       apply, and ``+test=resets`` comparing register file and applied-copy
        reads after the reset
 
 4. Findings during design

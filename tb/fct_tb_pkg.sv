@@ -388,9 +388,14 @@ package fct_tb_pkg;
 
   localparam int KIND_MARKER        = 1;
   localparam int KIND_UNCORRECTABLE = 2;
+  localparam int KIND_LOST          = 4;
 
   // Bits 21, 25 and 29 of a lane marker, all in the lane's third symbol
   localparam logic [9:0] MARKER_ERROR_BITS = 10'h222;
+
+  // Bits 20 to 27 of a lane marker: a bad marker that the hunt cannot
+  // match, and one symbol error that the decoder corrects
+  localparam logic [9:0] MARKER_BAD_BITS = 10'h0FF;
 
   typedef struct {
     word_t  word;
@@ -440,11 +445,18 @@ package fct_tb_pkg;
     int           garble_lane            = 0;
     int           garble_first           = 0;
     int           garble_count           = 0;
-    int           stall_lane             = 0;
+    logic [3:0]   stall_lanes            = 4'h0;
     longint       stall_first            = -1;
     longint       stall_end              = -1;
+    logic [3:0]   drop_lanes             = 4'h0;
+    longint       drop_first             = -1;
+    longint       drop_end               = -1;
+    longint       lane_popped       [4];
+    longint       lane_resume_word  [4];
     int           marker_garble [$];
     logic [3:0]   marker_garble_lanes [$];
+    int           marker_corrupt [$];
+    logic [3:0]   marker_corrupt_lanes [$];
     bit           marker_bit_errors      = 1'b0;
     int           single_bit_sums        = 0;
 
@@ -465,6 +477,16 @@ package fct_tb_pkg;
     longint       blocks_checked         = 0;
     int           restarts               = 0;
     int           replacement_seen       = 0;
+    longint       received_blocks        = 0;
+    longint       last_match_block       = -1;
+    int           first_after_restart    = -1;
+    bit           steady_after_restart   = 1'b0;
+
+    // Whole-block scoreboard, for traffic without fill deletion or insertion
+    bit           block_exact            = 1'b0;
+    logic [256:0] sent_blocks [$];
+    int           next_block_index       = 0;
+    int           blocks_missing         = 0;
 
     function new(int index, rs_code code);
       this.index = index;
@@ -476,6 +498,8 @@ package fct_tb_pkg;
         lane_burst[k]        = 1'b0;
         lane_prepend[k]      = $urandom_range(31) + 32 * $urandom_range(40);
         lane_words[k]        = 0;
+        lane_popped[k]       = 0;
+        lane_resume_word[k]  = 0;
       end
     endfunction
 
@@ -543,11 +567,15 @@ package fct_tb_pkg;
 
     function logic [256:0] next_block(int codeword);
       block_words_t words;
+      logic [256:0] block;
 
       for (int i = 0; i < 4; i++)
         words[i] = next_word();
       record_words(words, codeword);
-      return block_encode(words);
+      block = block_encode(words);
+      if (block_exact && !(is_fill(words[0]) && is_fill(words[1]) && is_fill(words[2]) && is_fill(words[3])))
+        sent_blocks.push_back(block);
+      return block;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -587,12 +615,25 @@ package fct_tb_pkg;
     function bit lane_valid_at(int lane, longint at_cycle);
       int position;
 
-      if (lane == stall_lane && at_cycle >= stall_first && at_cycle < stall_end)
+      if (stall_lanes[lane] && at_cycle >= stall_first && at_cycle < stall_end)
         return 1'b0;
       position = int'((at_cycle + lane_phase[lane]) % 40);
       if (lane_burst[lane])
         return position < 33;
       return ((position * 7) % 40) >= 7;
+    endfunction
+
+    // A dropped word is taken from the lane and never sent, as on a lost
+    // signal, and every codeword that it carries a bit of is lost
+    function void drop_word(int lane);
+      longint first_bit;
+
+      first_bit = 32 * lane_popped[lane] - lane_prepend[lane];
+      lane_resume_word[lane] = lane_popped[lane] + 1;
+      if (first_bit >= 0)
+        codeword_kind[first_bit / LANE_BITS] |= 8'(KIND_LOST);
+      if (first_bit + 31 >= 0)
+        codeword_kind[(first_bit + 31) / LANE_BITS] |= 8'(KIND_LOST);
     endfunction
 
     function void drive(longint at_cycle, output logic [127:0] data, output logic [3:0] valid);
@@ -603,7 +644,14 @@ package fct_tb_pkg;
             make_codeword();
           data[32 * k +: 32] = lane_fifo[k].pop_front();
           valid[k] = 1'b1;
-          lane_words[k]++;
+          if (drop_lanes[k] && at_cycle >= drop_first && at_cycle < drop_end) begin
+            drop_word(k);
+            data[32 * k +: 32] = $urandom;
+            valid[k] = 1'b0;
+          end else begin
+            lane_words[k]++;
+          end
+          lane_popped[k]++;
         end else begin
           data[32 * k +: 32] = $urandom;
           valid[k] = 1'b0;
@@ -759,6 +807,13 @@ package fct_tb_pkg;
       return 1'b0;
     endfunction
 
+    function bit corrupted_marker(int marker, int lane);
+      foreach (marker_corrupt[i])
+        if (marker_corrupt[i] == marker && marker_corrupt_lanes[i][lane])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void make_codeword();
       logic [MESSAGE_BITS-1:0] message;
       logic [319:0]            marker_bits;
@@ -801,6 +856,12 @@ package fct_tb_pkg;
           injected_corrected++;
           injected_symbols += 4;
         end
+
+        // Eight bit errors in the third symbol of a listed lane's marker
+        if (marker && !error_injection)
+          for (int k = 0; k < 4; k++)
+            if (corrupted_marker(codeword_count / marker_spacing, k))
+              symbols[8 + k] ^= MARKER_BAD_BITS;
       end
 
       for (int k = 0; k < 4; k++) begin
@@ -865,9 +926,12 @@ package fct_tb_pkg;
         return;
       end
 
+      if (found > expected && last_match >= 0 && last_match_block == received_blocks)
+        fail($sformatf("words %0d to %0d lost inside a delivered block", expected, found - 1));
+
       if (found > expected && last_match >= 0) begin
         for (int e = expected; e < found; e++) begin
-          if (codeword_kind[sent[e].codeword] & KIND_UNCORRECTABLE)
+          if (codeword_kind[sent[e].codeword] & (KIND_UNCORRECTABLE | KIND_LOST))
             continue;
           lost_words++;
           if (measuring)
@@ -893,9 +957,42 @@ package fct_tb_pkg;
       end
       error_blocks_pending = 0;
 
-      last_match = found;
+      last_match       = found;
+      last_match_block = received_blocks;
       matched++;
       matched_since_restart++;
+
+      // The first word after a restart is the start of the carried stream
+      if (matched_since_restart == 1) begin
+        first_after_restart = found;
+        if (steady_after_restart) begin
+          steady_after_restart = 1'b0;
+          set_steady();
+        end
+      end
+    endfunction
+
+    // Every delivered block other than fill is a whole client block, later
+    // than the last one
+    function void match_block(logic [256:0] block);
+      int found;
+
+      found = -1;
+      for (int j = next_block_index; j < sent_blocks.size(); j++)
+        if (sent_blocks[j] == block) begin
+          found = j;
+          break;
+        end
+      if (found < 0) begin
+        fail($sformatf("delivered block is not a whole client block sent after block %0d", next_block_index - 1));
+        return;
+      end
+      if (found > next_block_index) begin
+        blocks_missing += found - next_block_index;
+        if (!loss_ok)
+          fail($sformatf("client blocks %0d to %0d missing", next_block_index, found - 1));
+      end
+      next_block_index = found + 1;
     endfunction
 
     function void receive_block(logic [256:0] block);
@@ -907,6 +1004,7 @@ package fct_tb_pkg;
         return;
       end
       blocks_checked++;
+      received_blocks++;
 
       errors = 0;
       for (int i = 0; i < 4; i++)
@@ -919,6 +1017,9 @@ package fct_tb_pkg;
       end
       if (errors != 0)
         fail("ERROR words do not fill their block");
+
+      if (block_exact && !(is_fill(words[0]) && is_fill(words[1]) && is_fill(words[2]) && is_fill(words[3])))
+        match_block(block);
 
       for (int i = 0; i < 4; i++)
         if (!is_fill(words[i]) && !is_error(words[i]))
@@ -973,8 +1074,9 @@ package fct_tb_pkg;
     endfunction
 
     function void summary();
-      $display("port %0d: codewords %0d, blocks checked %0d, words matched %0d, lost %0d, ERROR blocks %0d, restarts %0d, replacement quarters %0d",
-               index, codeword_count, blocks_checked, matched, lost_words, error_blocks, restarts, replacement_seen);
+      $display("port %0d: codewords %0d, blocks checked %0d, words matched %0d, lost %0d, ERROR blocks %0d, restarts %0d, replacement quarters %0d%s",
+               index, codeword_count, blocks_checked, matched, lost_words, error_blocks, restarts, replacement_seen,
+               block_exact ? $sformatf(", whole blocks missing %0d", blocks_missing) : "");
     endfunction
 
   endclass
@@ -992,6 +1094,10 @@ package fct_tb_pkg;
   localparam int  STORE_ENTRIES    = 64;
   localparam int  STEERING_FRAME   = 650;
   localparam int  STEERING_BLOCKS  = 255;
+  localparam int  ODUC5_FRAME      = 1236;
+  localparam int  ODUC5_PAYLOAD    = 1190;
+  localparam int  TIMEOUT_NEVER    = 192;
+  localparam int  TIMEOUT_ALWAYS   = 256;
 
   localparam logic [11:0] REG_APPLY       = 12'h004;
   localparam logic [11:0] REG_STATUS      = 12'h008;
@@ -1288,6 +1394,20 @@ package fct_tb_pkg;
       return 1'b1;
     endfunction
 
+    // Overhead words spread evenly over the frame, the frame start word first
+    function void set_frame_spread(int length, int payload);
+      int overhead;
+
+      overhead = length - payload;
+      frame_length = length;
+      frame_overhead = new[length];
+      foreach (frame_overhead[i])
+        frame_overhead[i] = 1'b0;
+      for (int i = 0; i < overhead; i++)
+        frame_overhead[(i * length) / overhead] = 1'b1;
+      payload_words = payload;
+    endfunction
+
     // Four overhead words per frame; the frame start word may carry payload
     function void set_frame(int length, bit fs_payload);
       frame_length = length;
@@ -1347,6 +1467,40 @@ package fct_tb_pkg;
     bit frame_strict      [PORTS];
     int frames_checked = 0;
 
+    // After a replacement word a port carries no client data until the
+    // first carried frame of its start-up, the first frame with a count
+    // after one without
+    bit     awaiting_carried [PORTS];
+    bit     zero_count_seen  [PORTS];
+    bit     first_carried    [PORTS];
+    int     carried_frames   [PORTS];
+    int     last_count       [PORTS];
+
+    function void expect_startup(int port);
+      awaiting_carried[port] = 1'b1;
+      zero_count_seen[port]  = 1'b0;
+    endfunction
+
+    // Blocks per cycle at line rate, 15 in a marker codeword and 20 in the
+    // others, one codeword per 50 cycles
+    function real client_blocks_per_cycle(int port);
+      return real'(20 * marker_spacing[port] - 5) / real'(50 * marker_spacing[port]);
+    endfunction
+
+    // The first carried count is the W of one whole frame of start-up, two
+    // words for each block discarded, clipped to the opportunities. One
+    // codeword's burst of 40 words is the tolerance.
+    function void check_carried_count(int port, int count);
+      int expected;
+
+      expected = int'(2.0 * client_blocks_per_cycle(port) * real'(frame_length));
+      if (expected > opportunities[port])
+        expected = opportunities[port];
+      report::note($sformatf("port %0d: first carried frame, C = %0d, %0d expected at the client's rate", port, count, expected));
+      if (count < expected - 48 || count > expected + 48)
+        fail($sformatf("port %0d: first carried frame has C = %0d, the client offers about %0d words a frame", port, count, expected));
+    endfunction
+
     function void close_frame();
       if (frame_open && frame_check) begin
         frames_checked++;
@@ -1373,6 +1527,18 @@ package fct_tb_pkg;
         frame_seen[p]        = 0;
         frame_data[p]        = 0;
         frame_strict[p]      = ports[p].strict && frame_check;
+        first_carried[p]     = 1'b0;
+        if (vif.frm_count_valid) begin
+          last_count[p] = frame_count_value[p];
+          if (awaiting_carried[p] && frame_count_value[p] == 0)
+            zero_count_seen[p] = 1'b1;
+          if (awaiting_carried[p] && zero_count_seen[p] && frame_count_value[p] != 0 && !calendar_transition) begin
+            awaiting_carried[p] = 1'b0;
+            first_carried[p]    = 1'b1;
+            carried_frames[p]++;
+            check_carried_count(p, frame_count_value[p]);
+          end
+        end
         if (vif.frm_count_valid && vif.frm_count[16 * p + 14 +: 2] != 2'b00)
           fail($sformatf("frm_count bits %0d and %0d not zero", 16 * p + 15, 16 * p + 14));
         if (frame_check && frame_count_value[p] > opportunities[p])
@@ -1450,12 +1616,19 @@ package fct_tb_pkg;
           frame_data[owner]++;
           if (!port_enabled[owner])
             fail($sformatf("port %0d: data while disabled", owner));
+          if (awaiting_carried[owner])
+            fail($sformatf("port %0d: client data before the first carried frame of a start-up", owner));
           ports[owner].receive_word(quarter);
         end else if (quarter == REPLACEMENT) begin
           ports[owner].replacement_seen++;
-          ports[owner].restart_pending = 1'b1;
+          ports[owner].restart_pending       = 1'b1;
+          ports[owner].matched_since_restart = 0;
           if (ports[owner].strict)
             fail($sformatf("port %0d: replacement signal in steady state", owner));
+          if (first_carried[owner])
+            fail($sformatf("port %0d: replacement signal in the first carried frame", owner));
+          if (!awaiting_carried[owner])
+            expect_startup(owner);
         end else if (quarter != '0) begin
           fail($sformatf("port %0d: quarter without frm_dv is neither stuff nor replacement", owner));
         end
@@ -1621,37 +1794,17 @@ package fct_tb_pkg;
       end
     endtask
 
-    // After a client start the store must pass two frames in a row without
-    // overflow or underflow within eight frames; checks are strict from then on
+    // A start-up sets no store event. Once traffic is back, the store events
+    // left by a disturbance are cleared and must stay clear for a frame;
+    // checks are strict from then on.
     task wait_settled(int mask, string what);
-      logic [31:0] value;
-      int          unsettled;
-      int          last_bad;
-      int          clean;
-
       wait_traffic(mask, 300, 12000, what);
-      unsettled = mask;
-      last_bad  = 0;
-      clean     = 0;
-      for (int attempt = 0; attempt < 8 && clean < 2; attempt++) begin
-        clear_events(unsettled, 6'h0C);
-        wait_frames(1);
-        apb.snapshot();
-        unsettled = 0;
-        for (int p = 0; p < PORTS; p++) begin
-          if (!mask[p])
-            continue;
-          apb.read(status_reg(p, EVENTS), value);
-          if (value[3:2] != 2'b00)
-            unsettled = unsettled | (1 << p);
-        end
-        if (unsettled != 0)
-          last_bad = unsettled;
-        clean = (unsettled == 0) ? clean + 1 : 0;
-      end
-      if (clean < 2)
-        fail($sformatf("%s: no two frames in a row without store overflow or underflow within eight frames (ports %04b in the last such frame)",
-                       what, last_bad));
+      clear_events(mask, 6'h0C);
+      wait_frames(1);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          check_events(p, 6'h00, 6'h0C, what);
       for (int p = 0; p < PORTS; p++)
         if (mask[p])
           ports[p].set_steady();
@@ -1666,8 +1819,10 @@ package fct_tb_pkg;
     endtask
 
     task restart_all();
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
         ports[p].expect_restart();
+        expect_startup(p);
+      end
     endtask
 
     // The frame that a reset or a calendar change cuts is left unchecked
@@ -1708,7 +1863,8 @@ package fct_tb_pkg;
 
     function void summary();
       for (int p = 0; p < PORTS; p++)
-        ports[p].summary();
+        if (ports[p] != null)
+          ports[p].summary();
       $display("frames checked %0d, core cycles %0d", frames_checked, core_cycle);
     endfunction
 
@@ -1750,6 +1906,8 @@ package fct_tb_pkg;
       count_opportunities();
       if (!calendar_legal(calendar_now))
         fail("bench calendar is not legal");
+      for (int p = 0; p < PORTS; p++)
+        expect_startup(p);
       traffic_on = 1'b1;
     endtask
 
@@ -1770,15 +1928,21 @@ package fct_tb_pkg;
       apb.check(REG_ID, ID_VALUE, "ID");
     endtask
 
-    // Every port in the mask carries traffic in steady state
+    // Every port in the mask carries traffic from its first carried frame,
+    // and a normal start-up sets no event
     task bring_up(int mask, int clear_mask);
       power_up();
       configure();
       core_active = 1'b1;
       gmp_skip    = 2;
-      wait_settled(mask, "start-up");
+      wait_traffic(mask, 300, 12000, "start-up");
       apb.snapshot();
-      clear_events(clear_mask);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p]) begin
+          check_events(p, 6'h00, 6'h3F, "start-up");
+          ports[p].set_steady();
+        end
+      clear_events(clear_mask & ~mask);
       report::note($sformatf("steady at cycle %0d", core_cycle));
     endtask
 
@@ -2032,9 +2196,9 @@ package fct_tb_pkg;
       return fewest;
     endfunction
 
-    // One lane of port 2 lags, in the worst gap phase, while the other lanes
+    // Lane 1 of the port lags, in the worst gap phase, while the other lanes
     // run 20 cycles apart from it
-    task run_skew(real skew_ns, bit must_lock);
+    function void set_skew(int port, real skew_ns, bit must_lock);
       int skew_bits;
       int base;
       int lag_phase;
@@ -2042,21 +2206,20 @@ package fct_tb_pkg;
       int count;
       int cycle;
 
-      default_setup();
-      marker_spacing[2] = 16;
+      marker_spacing[port] = 16;
       skew_bits = must_lock ? int'($ceil(skew_ns * LINE_BITS_PER_NS)) : int'($floor(skew_ns * LINE_BITS_PER_NS));
       base = 31;
       for (int k = 0; k < 4; k++) begin
-        ports[2].lane_burst[k] = 1'b1;
+        ports[port].lane_burst[k] = 1'b1;
         if (k != 1) begin
-          ports[2].lane_prepend[k] = $urandom_range(31);
-          if (ports[2].lane_prepend[k] < base)
-            base = ports[2].lane_prepend[k];
+          ports[port].lane_prepend[k] = $urandom_range(31);
+          if (ports[port].lane_prepend[k] < base)
+            base = ports[port].lane_prepend[k];
         end
       end
-      ports[2].lane_prepend[1] = base + skew_bits;
+      ports[port].lane_prepend[1] = base + skew_bits;
 
-      target    = ports[2].lane_prepend[1] / 32;
+      target    = ports[port].lane_prepend[1] / 32;
       lag_phase = 0;
       for (int phase = 0; phase < 40; phase++) begin
         count = 0;
@@ -2077,51 +2240,46 @@ package fct_tb_pkg;
       // tried from 20 to 35.
       lag_phase = (lag_phase + 25) % 40;
       for (int k = 0; k < 4; k++)
-        ports[2].lane_phase[k] = (k == 1) ? lag_phase : (lag_phase + 20) % 40;
-      report::note($sformatf("port 2 lane 1 lags by %0d bits (%.1f ns), valid phase %0d", skew_bits, skew_bits / LINE_BITS_PER_NS, lag_phase));
+        ports[port].lane_phase[k] = (k == 1) ? lag_phase : (lag_phase + 20) % 40;
+      report::note($sformatf("port %0d lane 1 lags by %0d bits (%.1f ns), valid phase %0d",
+                             port, skew_bits, skew_bits / LINE_BITS_PER_NS, lag_phase));
+    endfunction
+
+    // Port 2 lags by 290 ns and must align, port 3 by 295 ns and must raise
+    // the deskew fault
+    task run_skew();
+      default_setup();
+      set_skew(2, 290.0, 1'b1);
+      set_skew(3, 295.0, 1'b0);
 
       // Port 0 lane 3 lags by 250 ns with the spread valid pattern
-      if (must_lock) begin
-        for (int k = 0; k < 3; k++)
-          ports[0].lane_prepend[k] = $urandom_range(31);
-        ports[0].lane_prepend[3] = 32 + int'($ceil(250.0 * LINE_BITS_PER_NS));
-      end
+      for (int k = 0; k < 3; k++)
+        ports[0].lane_prepend[k] = $urandom_range(31);
+      ports[0].lane_prepend[3] = 32 + int'($ceil(250.0 * LINE_BITS_PER_NS));
       start_traffic();
 
-      if (must_lock) begin
-        bring_up(4'hF, 4'hB);
-        wait_frames(5);
-        apb.snapshot();
-        check_events(2, 6'h00, 6'h03, "skew 290 ns");
-        for (int p = 0; p < PORTS; p++)
-          if (p != 2)
-            check_events(p, 6'h00, 6'h3F, "skew 290 ns");
-        check_running(4'hF, "skew 290 ns");
-        check_tail(4'hF);
-        lock_loss_in_lag();
+      bring_up(4'h7, 4'h7);
+      wait_frames(5);
+      apb.snapshot();
+      check_events(2, 6'h00, 6'h03, "skew 290 ns");
+      check_events(3, 6'h02, 6'h02, "skew 295 ns");
+      for (int p = 0; p < 2; p++)
+        check_events(p, 6'h00, 6'h3F, "skew");
+      check_running(4'h7, "skew");
+      check_tail(4'h7);
+      if (ports[3].matched != 0)
+        fail($sformatf("port 3 delivered %0d words beyond the deskew capacity", ports[3].matched));
+      lock_loss_in_lag();
 
-        // The lagging lane of port 2 stops while the others go on, so their
-        // buffers overflow while the lanes are read
-        set_disturbed(4'h4);
-        ports[2].stall_lane  = 1;
-        ports[2].stall_first = core_cycle + 10;
-        ports[2].stall_end   = core_cycle + 110;
-        wait_cycles(600);
-        apb.snapshot();
-        check_events(2, 6'h02, 6'h03, "lane stopped while read");
-      end else begin
-        bring_up(4'hB, 4'hB);
-        wait_frames(5);
-        apb.snapshot();
-        check_events(2, 6'h02, 6'h02, "skew 295 ns");
-        for (int p = 0; p < PORTS; p++)
-          if (p != 2)
-            check_events(p, 6'h00, 6'h3F, "skew 295 ns");
-        check_running(4'hB, "skew 295 ns");
-        check_tail(4'hB);
-        if (ports[2].matched != 0)
-          fail($sformatf("port 2 delivered %0d words beyond the deskew capacity", ports[2].matched));
-      end
+      // The lagging lane of port 2 stops while the others go on, so their
+      // buffers overflow while the lanes are read
+      set_disturbed(4'h4);
+      ports[2].stall_lanes = 4'h2;
+      ports[2].stall_first = core_cycle + 10;
+      ports[2].stall_end   = core_cycle + 110;
+      wait_cycles(600);
+      apb.snapshot();
+      check_events(2, 6'h02, 6'h03, "lane stopped while read");
     endtask
 
     // Port 0 loses lock on its three leading lanes at one marker. Lane 3
@@ -2188,6 +2346,250 @@ package fct_tb_pkg;
       check_tail(4'hF);
     endtask
 
+    // ========================================================================
+    // Lane loss and start-up
+    // ========================================================================
+
+    function longint next_valid(int port, int lane, longint from_cycle);
+      longint at;
+
+      at = from_cycle;
+      while (!ports[port].lane_valid_at(lane, at))
+        at++;
+      return at;
+    endfunction
+
+    task wait_until(longint target);
+      while (core_cycle < target)
+        #50;
+    endtask
+
+    function void check_state(int port, logic [31:0] value, logic [5:0] expected, string what);
+      if (value[5:0] !== expected)
+        fail($sformatf("%s: port %0d state %08h, lanes %04b, aligned %0d and client ok %0d expected",
+                       what, port, value, expected[3:0], expected[4], expected[5]));
+    endfunction
+
+    task read_state(int port, logic [5:0] expected, string what);
+      logic [31:0] value;
+
+      apb.read(status_reg(port, STATE), value);
+      check_state(port, value, expected, what);
+    endtask
+
+    // Each carried stream restarts once more and is strict from its first
+    // word; the ports must be carried again within the limit
+    task wait_carried(int mask, int carried_before [PORTS], longint limit, string what);
+      bit done;
+
+      forever begin
+        done = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (mask[p] && (carried_frames[p] <= carried_before[p] || ports[p].matched_since_restart == 0))
+            done = 1'b0;
+        if (done)
+          return;
+        if (core_cycle > limit) begin
+          for (int p = 0; p < PORTS; p++)
+            if (mask[p] && (carried_frames[p] <= carried_before[p] || ports[p].matched_since_restart == 0))
+              fail($sformatf("%s: port %0d not carried again by cycle %0d", what, p, limit));
+          return;
+        end
+        #100;
+      end
+    endtask
+
+    // Port 3 lane 1 sends no word for 256 cycles and must lose lock, while
+    // port 0 lane 3 pauses for a gap of 192 cycles and must keep it. Port 1
+    // pauses all its lanes for 185 cycles at a frame start. The stores of
+    // ports 0 and 1 run empty, so they start up again without a loss of
+    // lock. Port 2 meets three bad markers in a row on lane 0. Every port
+    // recovers without a restart and is carried again from the first
+    // carried block of its start-up.
+    task run_lane_stop();
+      int          carried_before [PORTS];
+      int          marker;
+      int          first_codeword;
+      longint      stop_last;
+      longint      gap_last;
+      longint      resume_bit;
+      longint      recovered_by;
+      bit          recovered;
+
+      default_setup();
+
+      // A frame start follows port 1's pause once its blocks flow again
+      set_frame_spread(640, 616);
+      for (int p = 0; p < PORTS; p++)
+        lock_setting[p] = 8'h32;
+
+      // Every lane leads the stopped one by less than 40 words, and the
+      // stopped lane's lead is too short to keep the store supplied
+      for (int k = 0; k < 4; k++) begin
+        ports[0].lane_prepend[k] = $urandom_range(32 * 8);
+        ports[3].lane_prepend[k] = $urandom_range(32 * 8);
+      end
+      start_traffic();
+      bring_up(4'hF, 4'hF);
+      for (int p = 0; p < PORTS; p++)
+        carried_before[p] = carried_frames[p];
+
+      // Port 1: every lane pauses for 185 cycles right after a frame start
+      set_disturbed(4'h2);
+      while (frame_position != 8)
+        @(vif.drive);
+      ports[1].stall_lanes = 4'hF;
+      ports[1].stall_first = core_cycle + 1;
+      ports[1].stall_end   = core_cycle + 186;
+      ports[1].steady_after_restart = 1'b1;
+
+      // Port 0: lane 3 has a gap of exactly 192 cycles between two words
+      set_disturbed(4'h1);
+      gap_last = next_valid(0, 3, core_cycle);
+      while (!ports[0].lane_valid_at(3, gap_last + TIMEOUT_NEVER))
+        gap_last = next_valid(0, 3, gap_last + 1);
+      ports[0].stall_lanes = 4'h8;
+      ports[0].stall_first = gap_last + 1;
+      ports[0].stall_end   = gap_last + TIMEOUT_NEVER;
+      ports[0].steady_after_restart = 1'b1;
+
+      // Port 3: lane 1 loses its words for 256 cycles
+      set_disturbed(4'h8);
+      stop_last = next_valid(3, 1, core_cycle + 20);
+      ports[3].drop_lanes = 4'h2;
+      ports[3].drop_first = stop_last + 1;
+      ports[3].drop_end   = stop_last + TIMEOUT_ALWAYS + 1;
+      ports[3].steady_after_restart = 1'b1;
+      report::note($sformatf("port 0 lane 3 gap after cycle %0d, port 1 pause at cycle %0d, port 3 lane 1 stop after cycle %0d",
+                             gap_last, ports[1].stall_first, stop_last));
+
+      // Port 2: markers m and m + 1 bad on lane 0, then m + 2, the third
+      marker = ports[2].codeword_count / marker_spacing[2] + 1;
+      ports[2].marker_corrupt       = '{marker, marker + 1, marker + 2};
+      ports[2].marker_corrupt_lanes = '{4'h1, 4'h1, 4'h1};
+      ports[2].steady_after_restart = 1'b1;
+      report::note($sformatf("port 2 lane 0 has bad markers %0d to %0d", marker, marker + 2));
+
+      // Lock lost within 256 cycles of the last word, kept over 192
+      wait_until(stop_last + TIMEOUT_ALWAYS + 40);
+      apb.snapshot();
+      // Both stops run the store empty first
+      read_state(3, 6'b001101, "256 cycles without a word on lane 1");
+      check_events(3, 6'h05, 6'h3F, "256 cycles without a word on lane 1");
+      read_state(0, 6'b111111, "gap of 192 cycles on lane 3");
+      check_events(0, 6'h04, 6'h3F, "gap of 192 cycles on lane 3");
+      expect_startup(3);
+      clear_events(4'h8);
+      resume_bit   = 32 * ports[3].lane_resume_word[1] - ports[3].lane_prepend[1];
+      recovered_by = ports[3].drop_end + (lock_setting[3][3:0] + 2) * marker_spacing[3] * 50 + 200;
+      recovered    = 1'b0;
+
+      // Bad markers on port 2: locked after two, lost on the third
+      snapshot_between_markers(4'h4, marker + 1);
+      read_state(2, 6'h3F, "two bad markers of three");
+      check_events(2, 6'h00, 6'h01, "two bad markers of three");
+      set_disturbed(4'h4);
+      for (int step = 2; step <= 5; step++) begin
+        snapshot_between_markers(4'h4, marker + step);
+        case (step)
+          2 : read_state(2, 6'b001110, "third bad marker in a row");
+          3 : read_state(2, 6'b001110, "hunt hit on the first good marker");
+          4 : read_state(2, 6'b001111, "lane locked on its second good marker");
+          5 : read_state(2, 6'b111111, "lanes paired on the marker after lock");
+        endcase
+        if (step == 2) begin
+          check_events(2, 6'h01, 6'h3F, "third bad marker in a row");
+          expect_startup(2);
+          clear_events(4'h4);
+        end
+        if (!recovered && core_cycle >= recovered_by) begin
+          read_state(3, 6'h3F, "lane 1 back for its lock, pairing and skew");
+          recovered = 1'b1;
+        end
+      end
+      if (!recovered) begin
+        wait_until(recovered_by);
+        apb.snapshot();
+        read_state(3, 6'h3F, "lane 1 back for its lock, pairing and skew");
+      end
+
+      // Carried again within three frame starts of the client's recovery
+      wait_carried(4'hF, carried_before, core_cycle + 4 * frame_length, "recovery");
+      first_codeword = ports[2].sent[ports[2].first_after_restart].codeword;
+      if (first_codeword < (marker + 5) * marker_spacing[2])
+        fail($sformatf("port 2 carried codeword %0d before the marker codeword %0d that its lanes paired on",
+                       first_codeword, (marker + 5) * marker_spacing[2]));
+      // The hunt can hit the first marker that starts after the words return
+      first_codeword = ports[3].sent[ports[3].first_after_restart].codeword;
+      if (first_codeword < ((resume_bit + LANE_BITS * marker_spacing[3] - 1) / (LANE_BITS * marker_spacing[3]) + 2) * marker_spacing[3])
+        fail($sformatf("port 3 carried codeword %0d, before its lane could have paired again after bit %0d",
+                       first_codeword, resume_bit));
+      if (ports[1].replacement_seen == 0)
+        fail("port 1: no replacement signal after its store ran empty");
+
+      // Ports 0 and 1 report the empty store alone; the recovered ports
+      // report nothing after the loss, so their start-ups set no event
+      wait_frames(2);
+      apb.snapshot();
+      check_events(0, 6'h04, 6'h3F, "gap of 192 cycles on lane 3");
+      check_events(1, 6'h04, 6'h3F, "store run empty");
+      check_events(2, 6'h00, 6'h3F, "after bad marker recovery");
+      check_events(3, 6'h00, 6'h3F, "after lane stop recovery");
+      check_running(4'hF, "lane stop");
+      check_tail(4'hF);
+    endtask
+
+    // ODUC5 frames. Ports 0, 2 and 3 start without any event and carry every
+    // block from the first carried one, port 0 with 24 slots. Port 1 has 18
+    // slots and no fill to delete, so it drops whole blocks with the
+    // overflow event and never starts up again.
+    task run_startup();
+      int share [PORTS];
+      int carried_before [PORTS];
+
+      default_setup();
+      share = '{24, 18, 21, 21};
+      make_calendar(share, calendar_now);
+      calendar_next = calendar_now;
+      set_frame_spread(ODUC5_FRAME, ODUC5_PAYLOAD);
+
+      // Gaps of three FILL words hold no group to delete, and a low mark of
+      // 0 inserts none, so every block goes through unchanged
+      ports[1].traffic_mode = MODE_MAXIMUM;
+      ports[1].maximum_gap  = 3;
+      ports[1].block_exact  = 1'b1;
+      store_setting[1]      = 14'h3000;
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].strict = 1'b1;
+        if (p != 1)
+          ports[p].loss_ok = 1'b0;
+      end
+      start_traffic();
+      for (int p = 0; p < PORTS; p++)
+        carried_before[p] = carried_frames[p];
+      power_up();
+      configure();
+      core_active = 1'b1;
+      gmp_skip    = 2;
+
+      // Lock, pairing and at most three frame starts of start-up
+      wait_carried(4'hF, carried_before, core_cycle + 4 * marker_spacing[0] * 50 + 4 * frame_length, "start-up");
+      wait_frames(2);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1)
+          check_events(p, 6'h00, 6'h3F, "start-up with ODUC5 frames");
+      check_events(1, 6'h08, 6'h3F, "18 slots");
+      if (ports[1].blocks_missing == 0)
+        fail("port 1: no block dropped with 18 slots");
+      if (last_count[1] != opportunities[1])
+        fail($sformatf("port 1: C = %0d, clipped to its %0d opportunities expected", last_count[1], opportunities[1]));
+      if (ports[1].restarts != 1)
+        fail($sformatf("port 1: stream restarted %0d times", ports[1].restarts));
+      check_running(4'hF, "start-up");
+      check_tail(4'hD);
+    endtask
+
     // Port 2 is short of slots, so its store stays near the high mark and
     // fill is deleted, while its gaps hold many ordered sets that split the
     // runs of FILL words. Port 3 owns no slot, and its gaps are too short
@@ -2212,6 +2614,9 @@ package fct_tb_pkg;
       for (int p = 0; p < PORTS; p++)
         ports[p].marker_bit_errors = 1'b1;
 
+      // Port 3's store fills at the end of its start-up, one frame before
+      // the first frame that is counted
+      wait_frames(1);
       check_data_count(3, "marks 16 and 48");
       store_setting[3] = 14'h3428;
       apb.write(port_reg(3, STORE), 32'(store_setting[3]));
@@ -2266,8 +2671,6 @@ package fct_tb_pkg;
     endtask
 
     task run_lock_loss();
-      int replacement_before;
-      int restarts_before;
       int replacement_list [PORTS];
       int restart_list     [PORTS];
       int base;
@@ -2280,47 +2683,18 @@ package fct_tb_pkg;
       start_traffic();
       bring_up(4'hF, 4'hF);
 
-      replacement_before = ports[1].replacement_seen;
-      restarts_before    = ports[1].restarts;
-      set_disturbed(4'h2);
+      // Port 1 lane 2 loses its signal for one marker period while ports
+      // 0, 2 and 3 lose chosen markers on all four lanes
+      for (int p = 0; p < PORTS; p++) begin
+        replacement_list[p] = ports[p].replacement_seen;
+        restart_list[p]     = ports[p].restarts;
+      end
+      set_disturbed(4'hF);
       ports[1].garble_lane  = 2;
       ports[1].garble_first = ((ports[1].codeword_count + 2) / marker_spacing[1] + 1) * marker_spacing[1];
       ports[1].garble_count = marker_spacing[1];
       report::note($sformatf("port 1 lane 2 loses its signal for codewords %0d to %0d",
                              ports[1].garble_first, ports[1].garble_first + ports[1].garble_count - 1));
-      while (ports[1].codeword_count < ports[1].garble_first + ports[1].garble_count)
-        #100;
-      wait_cycles(2000);
-
-      // The event is latched; a clear of other events leaves it, its own clears it
-      apb.snapshot();
-      check_events(1, 6'h01, 6'h01, "lock loss latched");
-      clear_events(4'h2, 6'h0C);
-      apb.snapshot();
-      check_events(1, 6'h01, 6'h01, "lock loss kept after a clear of the store events");
-      clear_events(4'h2, 6'h01);
-      apb.snapshot();
-      check_events(1, 6'h00, 6'h01, "lock loss cleared by its own bit");
-      wait_settled(4'h2, "lock loss recovery");
-
-      apb.snapshot();
-      check_events(1, 6'h00, 6'h23, "after lock loss recovery");
-      for (int p = 0; p < PORTS; p++)
-        if (p != 1)
-          check_events(p, 6'h00, 6'h3F, "lock loss, other ports");
-      if (ports[1].replacement_seen == replacement_before)
-        fail("port 1: no replacement signal after lock loss");
-      if (ports[1].restarts == restarts_before)
-        fail("port 1: stream did not restart after lock loss");
-      check_running(4'hF, "lock loss");
-      check_tail(4'hF);
-
-      // Ports 0, 2 and 3 lose chosen markers on all four lanes
-      for (int p = 0; p < PORTS; p++) begin
-        replacement_list[p] = ports[p].replacement_seen;
-        restart_list[p]     = ports[p].restarts;
-      end
-      set_disturbed(4'hD);
       base = 0;
       for (int p = 0; p < PORTS; p++)
         if (p != 1 && ports[p].codeword_count / marker_spacing[p] + 2 > base)
@@ -2360,10 +2734,23 @@ package fct_tb_pkg;
       snapshot_between_markers(4'hD, base + 8);
       check_lanes(4'hD, 4'hF, 1'b1, "one lane misses the first marker to pair");
 
-      wait_settled(4'hD, "bad marker recovery");
+      // Port 1's lock loss is latched; a clear of other events leaves it,
+      // its own clears it
+      while (ports[1].codeword_count < ports[1].garble_first + ports[1].garble_count)
+        #100;
+      apb.snapshot();
+      check_events(1, 6'h01, 6'h01, "lock loss latched");
+      clear_events(4'h2, 6'h0C);
+      apb.snapshot();
+      check_events(1, 6'h01, 6'h01, "lock loss kept after a clear of the store events");
+      clear_events(4'h2, 6'h01);
+      apb.snapshot();
+      check_events(1, 6'h00, 6'h01, "lock loss cleared by its own bit");
+
+      wait_settled(4'hF, "lock loss recovery");
+      apb.snapshot();
+      check_events(1, 6'h00, 6'h23, "after lock loss recovery");
       for (int p = 0; p < PORTS; p++) begin
-        if (p == 1)
-          continue;
         if (ports[p].replacement_seen == replacement_list[p])
           fail($sformatf("port %0d: no replacement signal after lock loss", p));
         if (ports[p].restarts == restart_list[p])
@@ -2373,8 +2760,8 @@ package fct_tb_pkg;
       wait_frames(2);
       apb.snapshot();
       for (int p = 0; p < PORTS; p++)
-        check_events(p, 6'h00, 6'h3F, "after bad marker recovery");
-      check_running(4'hF, "bad markers");
+        check_events(p, 6'h00, 6'h3F, "after lock loss recovery");
+      check_running(4'hF, "lock loss");
       check_tail(4'hF);
     endtask
 
@@ -2504,12 +2891,20 @@ package fct_tb_pkg;
       check_running(4'hF, "calendar");
     endtask
 
-    task run_apb_reset();
-      logic [31:0] value;
-
+    // APB reset alone in mid-traffic, then core reset alone
+    task run_resets();
       default_setup();
       start_traffic();
       bring_up(4'hF, 4'hF);
+      apb_reset_alone();
+
+      // The APB reset cleared the committed copies that the core reloads
+      configure();
+      core_reset_alone();
+    endtask
+
+    task apb_reset_alone();
+      logic [31:0] value;
 
       // APB reset alone, with a write during it that must have no effect
       @(negedge vif.pclk);
@@ -2573,13 +2968,9 @@ package fct_tb_pkg;
       check_tail(4'hF);
     endtask
 
-    task run_core_reset();
+    task core_reset_alone();
       logic [31:0] value;
       bit          error;
-
-      default_setup();
-      start_traffic();
-      bring_up(4'hF, 4'hF);
 
       set_disturbed(4'hF);
       core_reset_assert();
@@ -2871,16 +3262,16 @@ package fct_tb_pkg;
       case (test_name)
         "workload"   : run_workload();
         "errors"     : run_errors();
-        "skew_290"   : run_skew(290.0, 1'b1);
-        "skew_295"   : run_skew(295.0, 1'b0);
+        "skew"       : run_skew();
         "load_step"  : run_load_step();
         "steering"   : run_steering();
         "lock_loss"  : run_lock_loss();
         "calendar"   : run_calendar();
-        "apb_reset"  : run_apb_reset();
-        "core_reset" : run_core_reset();
+        "resets"     : run_resets();
         "pll"        : run_pll();
         "registers"  : run_registers();
+        "lane_stop"  : run_lane_stop();
+        "startup"    : run_startup();
         default      : fail($sformatf("unknown run %s", test_name));
       endcase
       finish_run();
