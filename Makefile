@@ -83,6 +83,7 @@ check-power-sources: $(POWER_SOURCES_BUILT)
 
 -include tests/reset/reset.mk
 -include tests/scan/scan.mk
+-include tests/mutants/mutants.mk
 -include scripts/targets.mk
 include scripts/handoff.mk
 
