@@ -125,15 +125,16 @@ committed files.
   just over the swap's own 2 ps margin, at the lane-lock registers of the
   partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
   +3.8 ps.
-- CI took 18 min 58 s from a clean clone at 6d84c09, against the 20-minute
-  aim, while other place-and-route runs shared the 15-core machine (load
-  average 19 at the median). The CI before it took 36 min 36 s at fb9d240
-  (load average 9). The longest step was the top's function checks (1,135 s
-  on six cores), and the partition's chain came next: 804 s to its global
-  placement, then 281 s for the top's floorplan and the checks on it. That
-  run gave 16 passed and 1 failed. The failure is the top's mutant bar, with
-  25 of 30 caught against 26 needed, and three of its five survivors lie in
-  the lane time-out and the mapper's start-up.
+- CI took 18 min 58 s from a clean clone at 6d84c09 and 22 min 16 s at
+  485a218, against the 20-minute aim, while other place-and-route runs
+  shared the 15-core machine (median load averages 19 and 21). The CI before
+  it took 36 min 36 s at fb9d240 (load average 9). In the faster run the
+  longest step was the top's function checks (1,135 s on six cores), and the
+  partition's chain came next: 804 s to its global placement, then 281 s for
+  the top's floorplan and the checks on it. Both runs gave 16 passed and
+  1 failed. The failure is the top's mutant bar, with 25 of 30 caught against
+  26 needed, and three of its five survivors lie in the lane time-out and the
+  mapper's start-up.
 - CI's partition flow runs in `build/ci` with `flow/fct_port/ci_config.mk`
   and stops at global placement (`3_3_place_gp.odb`). It leaves out the
   timing- and routability-driven passes and the flow's timing metrics, which
