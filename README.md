@@ -61,10 +61,10 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report, the target scripts and the top's hand-off views (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
-| `make fct_port_eco_route` | slew and hold repair with new cells and incremental routing (its routing has not yet completed) |
 | `make fct_top_eco` | hold repair on the routed top by threshold swap, found by timing both levels flat, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
-| `make fct_top_eco_route` | hold and slew repair on the routed top, one mode at a time, with the whole top routed again (not part of `fct_top_final`) |
 | `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
+| `make handoff` | the subsystem's hand-off folder `build/handoff`: merged GDS, LEF, Liberty, netlists, SPEF, resolved SDC, PLL views and partition budgets, with a manifest |
+| `make mutants-new` | hand-written mutants of the lane timeout and the start-up, each of which the testbench must catch |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
 | `make flat-timing`, `make clock-report` | flat timing of both levels with per-instance parasitics, and insertion delay and skew at the port registers |
@@ -118,9 +118,6 @@ committed files.
   drives a port at or above it.
 - Sign-off analyses the PLL rails at 12 mW: the locked limits add the PLL's
   6 mW on top of the 6 mW that its Liberty view gives as leakage.
-- The routed ECOs (`make fct_port_eco_route`, `make fct_top_eco_route`) are
-  not part of the final targets. The partition's stopped on pins without
-  access (DRT-1231); neither level needed one in the third pass.
 - The top's flat hold in the shift mode at FF is +2.06 ps after the swap,
   just over the swap's own 2 ps margin, at the lane-lock registers of the
   partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
