@@ -226,9 +226,9 @@ following table. Their fixes are built into the design.
 =========================
 
 The faults of the following table were found while the RTL was built and
-run in the top-level testbench and at gate level. Nine are closed. DR-19
-and DR-20 remain open and are listed among the known limitations of the
-specification.
+run in the top-level testbench and at gate level. DR-19 and DR-20 were
+first left open as limitations and were then fixed in a change to the
+architecture, which had its own review (section 5).
 
 .. list-table::
    :header-rows: 1
@@ -271,22 +271,34 @@ specification.
        the start of the frame before, while the store fills in about 80
        cycles.
      - medium
-     - Open, listed among the limitations. Blocks are dropped whole, so the
-       stream stays block aligned and settles once the data count follows.
-       The overflow event is expected at start-up, and software clears it
-       afterwards.
-     - ``tests/unit/back/run_tests.sh``, mapper cases that refuse blocks
-       whole at a full store with one event each, and the top testbench,
-       which clears the start-up events before it checks
+     - A start-up sequence. The store is held empty and the blocks offered
+       meanwhile count as offered. The count is 0 up to the first frame
+       start after the first block arrives (F1), and the count at the next
+       one (F2) covers that whole frame. Writes start 40 cycles before the
+       frame that carries it, so that the store holds about 32 entries when
+       its reads begin. A normal start sets no event.
+     - ``+test=startup`` (frames of 1,236 cycles with 21, 24 and 18 slots:
+       no event at start-up and no lost block from the first carried one),
+       mapper cases of ``tests/unit/back`` on the counts at F1 and F2 and the
+       first stored block at both edge parities, and ``make mutants-new``
+       (write hold and start lead)
    * - DR-20
      - A lane whose words stop arriving altogether never loses lock, because
        lane lock judges markers only at positions counted in received words
        and has no timeout. The port keeps reporting the lane as locked.
      - medium
-     - Open, listed among the limitations. Software detects the case from
-       the port's events and restarts the port by disabling and enabling
-       it.
-     - Not covered. No test stops a lane.
+     - A timeout on a 64-cycle tick shared by the four lanes. A lane that
+       receives no word for four ticks (193 to 256 cycles) loses lock, sets
+       event [0] and restarts its hunt. The client falls, the deskew,
+       reinterleave and decoder restart, and the client is carried again
+       through the start-up of DR-19 without a port restart. Bad markers
+       keep the ``lock_bad`` rule, which acted as specified.
+     - ``+test=lane_stop`` (a lane silent for 256 cycles loses lock, one
+       silent for 192 keeps it, three bad markers at ``lock_bad`` 3, then
+       every port carried again from its first carried block),
+       ``tests/unit/front`` (every lane stopped, 192- and 256-cycle pauses
+       at nine tick phases, bad markers at ``lock_bad`` 4) and
+       ``make mutants-new`` (timeout length, event and lock drop)
    * - DR-21
      - The data count counted the words stored in the elastic store. With the
        store full it followed its own output and climbed one word a frame,
@@ -332,7 +344,8 @@ specification.
      - A request that finds the store empty restarts the stream at a block
        boundary, as a rise of the client's ok does, and drops the blocks in
        flight. The first client word after a replacement word always begins
-       a block.
+       a block. The restart now enters the start-up of DR-19, so that a port
+       whose requests come at or above its write rate settles (section 5).
      - ``+test=skew_290`` in RTL simulation from random starts (seeds 1 to
        12) and from all ones, whose scoreboard requires a block start after
        every replacement quarter. With the restart removed, seeds 1, 3 and 5
@@ -384,3 +397,85 @@ specification.
      - All twelve runs of the top-level testbench in RTL simulation from
        three random starts and from all ones. Before the fix an assertion of
        the deskew or of the port registers fired at 1 ns from every start
+
+5. Review of the start-up and loss-of-lock change
+=================================================
+
+The fixes of DR-19 and DR-20, and the case of Interface Specification
+section 6.4 in which requests come at or above the write rate, are one change
+to the architecture. It was reviewed as the plan was, by one reviewer who had
+no part in it and was given only the requirements and the changed sections
+of the two specifications. The review found the faults of the following
+table. The empty-store restart now enters the same start-up, and the review
+found that rule sound, as it did the rates, the steering loop and the
+recovery after a timeout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-28
+     - The first carried count missed the decoder's latency. With F1 taken
+       as the first frame start after the client's ok rises, a rise just
+       before a frame start leaves the count at F2 short by about 120
+       cycles of blocks (100 words at the rise on the frame start), and the
+       store overflows in the first carried frame, in about one start in
+       fifteen.
+     - high
+     - F1 is the first frame start at or after the first block of the
+       start-up reaches the mapper, so the count at F2 covers a whole frame
+       of blocks.
+     - Mapper cases of ``tests/unit/back`` (F1 waits for a block) and
+       ``+test=startup``. The review's sweep of the rise over 0 to 200
+       cycles before a frame start was run on the reference model only
+       (1,608 starts, no event), not in the testbench.
+   * - DR-29
+     - The specification stated the events of a lane stop as certain. They
+       depend on skew: a leading lane that stops leaves the store full when
+       the client falls, so event [2] is not set, and a lagging lane with a
+       lead of 57 to 112 words on another may or may not raise a deskew
+       fault before the timeout.
+     - low
+     - The outcome of a lane stop is given as conditions (Interface
+       Specification, section 4.2): event [0] always, event [1] never up to
+       a lead of 56 words and always from 113, event [2] only when the store
+       runs empty before the client falls.
+     - ``+test=lane_stop`` checks event [0] and the recovery. The lead band
+       of 57 to 112 words was measured on the front-end unit test with a
+       probe (1,392 stops), which is not part of the repository.
+   * - DR-30
+     - The range of the fill correction and the start-up fill held only for
+       the reset store marks. The marks are free 6-bit fields, and a mid
+       point of 44 overflows the store at start-up.
+     - low
+     - The legal marks are low below high with a mid point of 24 to 36,
+       and the correction is defined as floor((F - M) / 4). The register
+       file does not check the marks, which is listed among the
+       limitations.
+     - Not covered by a test. The model was run at mid points of 36, 40 and
+       44.
+   * - DR-31
+     - The specification required frames of equal length, which an ODUC5
+       interface at 1.0625 GHz cannot give (frames of 1,235 and 1,236
+       cycles).
+     - low
+     - Consecutive frames may differ by up to 8 cycles, which moves the
+       store fill at the first carried frame by at most about 6 entries.
+     - Model runs with frames of 1,235 and 1,236 cycles in turn. The
+       testbench runs frames of 1,236 cycles only.
+   * - DR-32
+     - Four rules could not be checked exactly: the end of a start-up had
+       two definitions, the timeout's tie at a tick edge was not given, the
+       alignment time read ``lock_good`` + 1 marker periods for a
+       ``lock_good`` of 0, and blocks were said to drop at the high mark.
+     - low
+     - The edge S alone ends a start-up, a word in the cycle of the fourth
+       tick prevents the timeout, alignment takes max(``lock_good``, 1) + 1
+       marker periods, and blocks drop only at a full store or queue.
+     - ``tests/unit/front`` (192- and 256-cycle pauses at nine tick phases)
+
