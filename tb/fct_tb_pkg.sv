@@ -486,6 +486,7 @@ package fct_tb_pkg;
     bit           block_exact            = 1'b0;
     logic [256:0] sent_blocks [$];
     int           next_block_index       = 0;
+    int           blocks_matched         = 0;
     int           blocks_missing         = 0;
 
     function new(int index, rs_code code);
@@ -973,7 +974,8 @@ package fct_tb_pkg;
     endfunction
 
     // Every delivered block other than fill is a whole client block, later
-    // than the last one
+    // than the last one; blocks before the first delivered one are not
+    // counted as missing
     function void match_block(logic [256:0] block);
       int found;
 
@@ -987,12 +989,13 @@ package fct_tb_pkg;
         fail($sformatf("delivered block is not a whole client block sent after block %0d", next_block_index - 1));
         return;
       end
-      if (found > next_block_index) begin
+      if (found > next_block_index && blocks_matched > 0) begin
         blocks_missing += found - next_block_index;
         if (!loss_ok)
           fail($sformatf("client blocks %0d to %0d missing", next_block_index, found - 1));
       end
       next_block_index = found + 1;
+      blocks_matched++;
     endfunction
 
     function void receive_block(logic [256:0] block);
@@ -1895,7 +1898,7 @@ package fct_tb_pkg;
       end
       make_calendar(share, calendar_now);
       calendar_next = calendar_now;
-      set_frame(320 + 4 * $urandom_range(20), $urandom_range(1) == 1);
+      set_frame(256 + 4 * $urandom_range(16), $urandom_range(1) == 1);
     endtask
 
     task start_traffic();
@@ -1928,20 +1931,21 @@ package fct_tb_pkg;
       apb.check(REG_ID, ID_VALUE, "ID");
     endtask
 
-    // Every port in the mask carries traffic from its first carried frame,
-    // and a normal start-up sets no event
+    // Every port in the mask carries every block from the first carried one
+    // of its start-up, and a normal start-up sets no event
     task bring_up(int mask, int clear_mask);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          ports[p].set_steady();
       power_up();
       configure();
       core_active = 1'b1;
       gmp_skip    = 2;
-      wait_traffic(mask, 300, 12000, "start-up");
+      wait_traffic(mask, 100, 12000, "start-up");
       apb.snapshot();
       for (int p = 0; p < PORTS; p++)
-        if (mask[p]) begin
+        if (mask[p])
           check_events(p, 6'h00, 6'h3F, "start-up");
-          ports[p].set_steady();
-        end
       clear_events(clear_mask & ~mask);
       report::note($sformatf("steady at cycle %0d", core_cycle));
     endtask
@@ -2489,6 +2493,9 @@ package fct_tb_pkg;
       read_state(2, 6'h3F, "two bad markers of three");
       check_events(2, 6'h00, 6'h01, "two bad markers of three");
       set_disturbed(4'h4);
+
+      // A clear is one pulse, so it cannot mask the loss that follows
+      clear_events(4'h4, 6'h01);
       for (int step = 2; step <= 5; step++) begin
         snapshot_between_markers(4'h4, marker + step);
         case (step)
@@ -2588,6 +2595,42 @@ package fct_tb_pkg;
         fail($sformatf("port 1: stream restarted %0d times", ports[1].restarts));
       check_running(4'hF, "start-up");
       check_tail(4'hD);
+      timeout_every_lane();
+    endtask
+
+    // Every lane of every port keeps its lock over a gap of at most 188
+    // cycles and has lost it 256 cycles into a silence. The silence outlasts
+    // the snapshot, because a lane that locks on its hunt hit could lock
+    // again on the first marker after its words return.
+    task timeout_every_lane();
+      longint start;
+
+      set_disturbed(4'hF);
+      start = core_cycle + 10;
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].stall_lanes = 4'hF;
+        ports[p].stall_first = start;
+        ports[p].stall_end   = start + 185;
+      end
+      wait_until(start + TIMEOUT_ALWAYS + 40);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        read_state(p, 6'b111111, "every lane after a gap of 188 cycles at most");
+        check_events(p, 6'h00, 6'h01, "every lane after a gap of 188 cycles at most");
+      end
+
+      start = core_cycle + 10;
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].drop_lanes = 4'hF;
+        ports[p].drop_first = start;
+        ports[p].drop_end   = start + 2 * TIMEOUT_ALWAYS;
+      end
+      wait_until(start + TIMEOUT_ALWAYS + 40);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        read_state(p, 6'b000000, "every lane after 256 cycles without a word");
+        check_events(p, 6'h01, 6'h01, "every lane after 256 cycles without a word");
+      end
     endtask
 
     // Port 2 is short of slots, so its store stays near the high mark and
