@@ -84,9 +84,7 @@ fct_port_finish: fct_port_route
 # drivers to the fastest threshold flavour of the same cell, which keeps the
 # footprint, pins and wires, so only the GDS is written again. The result goes
 # to build/fct_port/eco and then replaces the final files, whose earlier copies
-# are kept as 6_final_pre_eco. The merged GDS takes the swap too and is made
-# newer than the database, or the flow's next GDS step would copy the old one
-# back over it.
+# are kept as 6_final_pre_eco.
 PORT_ECO         = $(PORT_WORK)/eco
 PORT_ECO_RESULTS = $(PORT_ECO)/results
 PORT_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -128,8 +126,6 @@ fct_port_eco_swap:
 	  cp -p $(PORT_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final_pre_eco.$$kind && \
 	  cp -p $(PORT_ECO_RESULTS)/6_final.$$kind $(PORT_RESULTS)/6_final.$$kind || exit 1; \
 	done
-	cp -p $(PORT_RESULTS)/6_final.gds $(PORT_RESULTS)/6_1_merged.gds
-	touch $(PORT_RESULTS)/6_1_merged.gds $(PORT_RESULTS)/6_final.gds
 	md5sum $(PORT_RESULTS)/6_final.odb $(PORT_ECO_SCRIPT) > $(PORT_ECO_STAMP)
 
 fct_port_final: fct_port_eco

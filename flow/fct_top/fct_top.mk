@@ -177,9 +177,7 @@ fct_top_finish: $(TOP_RESULTS)/5_route.odb
 # final files, whose earlier copies are kept as 6_final_pre_eco. The stamp
 # holds the checksums of both levels' final databases and of the scripts: with
 # all unchanged the target does nothing; with a script or the partition
-# changed it starts again from the copies kept before the swap. The merged GDS
-# takes the swap too and is made newer than the database, or the flow's next
-# GDS step would copy the old one back over it.
+# changed it starts again from the copies kept before the swap.
 TOP_SWAP         = $(TOP_WORK)/swap
 TOP_SWAP_RESULTS = $(TOP_SWAP)/results
 TOP_SWAP_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -219,8 +217,6 @@ fct_top_eco_swap:
 	  cp -p $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_pre_eco.$$kind && \
 	  cp -p $(TOP_SWAP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
 	done
-	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_1_merged.gds
-	touch $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	cp -p $(TOP_SWAP)/swaps.txt $(TOP_REPORTS)/eco_swaps.txt
 	md5sum $(TOP_RESULTS)/6_final.odb $(TOP_SWAP_INPUTS) > $(TOP_SWAP_STAMP)
 
