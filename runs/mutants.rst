@@ -104,10 +104,12 @@ following table.
    * - ``lane_stop``
      - Frames of 640 cycles, K = 13, ``lock_good`` 2 and ``lock_bad`` 3.
        Port 3 lane 1 loses its words for 256 cycles and must lose lock with
-       events [0] and [2] only, its other lanes locked. Port 0 lane 3 pauses
-       for a gap of 192 cycles and must keep its lock. Port 1 pauses all
-       lanes for 185 cycles after a frame start. The stores of ports 0 and 1
-       run empty, so each reports event [2] alone and starts up again. Port 2
+       event [0] and no event [1], [3] or [4], its other lanes locked. Port 0
+       lane 3 pauses for a gap of 192 cycles and must keep its lock, with no
+       event but [2]. Event [2] of both is left free by the Interface
+       Specification, section 4.2. Port 1 pauses all lanes for 185 cycles
+       after a frame start, so its store runs empty, and it must report
+       event [2] alone and start up again. Port 2
        has markers 8 bits wrong on lane 0 and must stay locked over two of
        them, lose lock on the third, hunt, lock and pair on the next three
        clean markers. Every port must be carried again and lose no block

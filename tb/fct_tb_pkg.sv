@@ -2405,13 +2405,15 @@ package fct_tb_pkg;
 
     // Port 3 lane 1 sends no word for 256 cycles and must lose lock, while
     // port 0 lane 3 pauses for a gap of 192 cycles and must keep it. Port 1
-    // pauses all its lanes for 185 cycles at a frame start. The stores of
-    // ports 0 and 1 run empty, so they start up again without a loss of
-    // lock. Port 2 meets three bad markers in a row on lane 0. Every port
-    // recovers without a restart and is carried again from the first
-    // carried block of its start-up.
+    // pauses all its lanes for 185 cycles at a frame start, so that its
+    // store runs empty and it starts up again without a loss of lock. Port
+    // 2 meets three bad markers in a row on lane 0. Every port recovers
+    // without a restart and is carried again from the first carried block
+    // of its start-up.
     task run_lane_stop();
       int          carried_before [PORTS];
+      int          carried_mask;
+      int          replacement_before;
       int          marker;
       int          first_codeword;
       longint      stop_last;
@@ -2456,6 +2458,7 @@ package fct_tb_pkg;
       ports[0].stall_first = gap_last + 1;
       ports[0].stall_end   = gap_last + TIMEOUT_NEVER;
       ports[0].steady_after_restart = 1'b1;
+      replacement_before = ports[0].replacement_seen;
 
       // Port 3: lane 1 loses its words for 256 cycles
       set_disturbed(4'h8);
@@ -2477,15 +2480,18 @@ package fct_tb_pkg;
       // Lock lost within 256 cycles of the last word, kept over 192
       wait_until(stop_last + TIMEOUT_ALWAYS + 40);
       apb.snapshot();
-      // Both stops run the store empty first
+      // Whether a store runs empty before the timeout is left free
       read_state(3, 6'b001101, "256 cycles without a word on lane 1");
-      check_events(3, 6'h05, 6'h3F, "256 cycles without a word on lane 1");
+      check_events(3, 6'h01, 6'h3B, "256 cycles without a word on lane 1");
       read_state(0, 6'b111111, "gap of 192 cycles on lane 3");
-      check_events(0, 6'h04, 6'h3F, "gap of 192 cycles on lane 3");
+      check_events(0, 6'h00, 6'h3B, "gap of 192 cycles on lane 3");
       expect_startup(3);
       clear_events(4'h8);
+
+      // Aligned again within max(lock_good, 1) + 1 marker periods of the
+      // words' return, plus the skew
       resume_bit   = 32 * ports[3].lane_resume_word[1] - ports[3].lane_prepend[1];
-      recovered_by = ports[3].drop_end + (lock_setting[3][3:0] + 2) * marker_spacing[3] * 50 + 200;
+      recovered_by = ports[3].drop_end + ((lock_setting[3][3:0] > 1 ? lock_setting[3][3:0] : 1) + 1) * marker_spacing[3] * 50 + 200;
       recovered    = 1'b0;
 
       // Bad markers on port 2: locked after two, lost on the third
@@ -2520,8 +2526,16 @@ package fct_tb_pkg;
         read_state(3, 6'h3F, "lane 1 back for its lock, pairing and skew");
       end
 
-      // Carried again within three frame starts of the client's recovery
-      wait_carried(4'hF, carried_before, core_cycle + 4 * frame_length, "recovery");
+      // Carried again within four frame starts of port 2's pairing; port 0
+      // starts up only if its store ran empty over the gap
+      carried_mask = 4'hE;
+      if (ports[0].replacement_seen > replacement_before) begin
+        carried_mask[0] = 1'b1;
+      end else begin
+        ports[0].steady_after_restart = 1'b0;
+        ports[0].set_steady();
+      end
+      wait_carried(carried_mask, carried_before, core_cycle + 4 * frame_length, "recovery");
       first_codeword = ports[2].sent[ports[2].first_after_restart].codeword;
       if (first_codeword < (marker + 5) * marker_spacing[2])
         fail($sformatf("port 2 carried codeword %0d before the marker codeword %0d that its lanes paired on",
@@ -2534,11 +2548,11 @@ package fct_tb_pkg;
       if (ports[1].replacement_seen == 0)
         fail("port 1: no replacement signal after its store ran empty");
 
-      // Ports 0 and 1 report the empty store alone; the recovered ports
-      // report nothing after the loss, so their start-ups set no event
+      // Port 1 reports the empty store alone; the recovered ports report
+      // nothing after the loss, so their start-ups set no event
       wait_frames(2);
       apb.snapshot();
-      check_events(0, 6'h04, 6'h3F, "gap of 192 cycles on lane 3");
+      check_events(0, 6'h00, 6'h3B, "gap of 192 cycles on lane 3");
       check_events(1, 6'h04, 6'h3F, "store run empty");
       check_events(2, 6'h00, 6'h3F, "after bad marker recovery");
       check_events(3, 6'h00, 6'h3F, "after lane stop recovery");
