@@ -84,13 +84,15 @@ fct_port_finish: fct_port_route
 # drivers to the fastest threshold flavour of the same cell, which keeps the
 # footprint, pins and wires, so only the GDS is written again. The result goes
 # to build/fct_port/eco and then replaces the final files, whose earlier copies
-# are kept as 6_final_pre_eco.
+# are kept as 6_final_pre_eco. The ECO keeps its own objects folder: the
+# flow's GDS layer file names the LEFs relative to the DEF's folder, and a
+# shared one made the next GDS merge in results/ lose every via.
 PORT_ECO         = $(PORT_WORK)/eco
 PORT_ECO_RESULTS = $(PORT_ECO)/results
 PORT_ECO_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_port/config.mk WORK_HOME=$(PORT_WORK) \
   RESULTS_DIR=$(PORT_ECO_RESULTS) LOG_DIR=$(PORT_ECO)/logs REPORTS_DIR=$(PORT_ECO)/reports \
-  OBJECTS_DIR=$(PORT_WORK)/objects NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  OBJECTS_DIR=$(PORT_ECO)/objects NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 PORT_FINAL_FILES = odb gds spef v def sdc
 
 # Six threads, fixed, so that the ECO repeats and runs beside the

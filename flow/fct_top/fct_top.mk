@@ -177,13 +177,15 @@ fct_top_finish: $(TOP_RESULTS)/5_route.odb
 # final files, whose earlier copies are kept as 6_final_pre_eco. The stamp
 # holds the checksums of both levels' final databases and of the scripts: with
 # all unchanged the target does nothing; with a script or the partition
-# changed it starts again from the copies kept before the swap.
+# changed it starts again from the copies kept before the swap. The swap keeps
+# its own objects folder, whose GDS layer file names the LEFs relative to the
+# swap's DEF folder.
 TOP_SWAP         = $(TOP_WORK)/swap
 TOP_SWAP_RESULTS = $(TOP_SWAP)/results
 TOP_SWAP_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_top/config.mk WORK_HOME=$(TOP_WORK) \
   RESULTS_DIR=$(TOP_SWAP_RESULTS) LOG_DIR=$(TOP_SWAP)/logs REPORTS_DIR=$(TOP_SWAP)/reports \
-  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  OBJECTS_DIR=$(TOP_SWAP)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 TOP_FINAL_FILES  = odb gds spef v def sdc
 TOP_SWAP_STAMP   = $(TOP_WORK)/swap_final.md5
 TOP_SWAP_INPUTS  = $(PARTITION_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_swap.tcl \
