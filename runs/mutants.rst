@@ -180,7 +180,9 @@ Hand-written mutants
 RTL in ``build/mutants``, builds the top bench and runs ``lane_stop`` and
 ``startup``. It fails unless the unmutated copy passes and every mutant is
 caught. On the bench of commit ``9e178e7`` all nine were caught, as given in
-the following table.
+the following table. ``timeout_no_event`` and ``timeout_long``, whose checks
+commit ``f0e4ee2`` relaxed for event [2], were caught again on that commit
+with the same first failures.
 
 ===================  ===========================================  ==========================================
 Patch                Change                                       First failure in ``lane_stop``
@@ -201,7 +203,10 @@ Sign-off's draw
 
 The mutant and coverage checks were run with ``signoff run
 signoff/fct_top.toml --only design,bench,mutants,coverage -j 4`` and the same
-for ``signoff/fct_port.toml``. The first top run, on the bench of commit
+for ``signoff/fct_port.toml``, on commit ``9e178e7``. Commit ``f0e4ee2`` then
+relaxed only the event [2] checks of ports 0 and 3 in ``lane_stop``, and the
+one drawn mutant that ``lane_stop`` caught fails a check of port 2, so the
+draw was not run again. The first top run, on the bench of commit
 ``d6c863d``, caught 25 of 30. Three survivors stopped the timeout of one lane
 of port 0 or 1 or of every lane of port 2, which no run silenced, and one
 repeated event clears and snapshots in the core until the next request. The end of ``startup`` and the one-pulse clear in
@@ -246,12 +251,14 @@ and 98.67% and 97.79% on the partition. The new lines left uncovered are the
 start-up's frame timer below 43 cycles and at its 14-bit limit, which only
 frames shorter than 64 or longer than 16,383 cycles reach.
 
-Sign-off's bench check (``signoff run signoff/fct_top.toml --only
-design,bench -j 3``) measured 35.8 s of simulation for the twelve runs, under a
-machine load of about 10. The same runs took 38.2 s and 44.7 s inside the two
-mutant runs, beside four other jobs. Default frames are now 256 to 320 cycles,
-and bring-up waits for 100 words instead of 300, to keep the whole bench under
-40 s.
+The twelve runs simulate 116 us in all. Sign-off's bench check (``signoff run
+signoff/fct_top.toml --only design,bench -j 3``) measured 35.8 s for them on
+commit ``9e178e7``, under a machine load of about 10, and 52.2 s on commit
+``f0e4ee2``, while other benches and a placement shared the machine. They took
+38.2 s and 44.7 s inside the two mutant runs. Default frames are now 256 to
+320 cycles, and bring-up waits for 100 words instead of 300, to bring the
+bench under 40 s. The figure follows the load of the shared machine, and the
+limit is not met under the heavier load.
 
 Not checked: the first carried block is bounded by the frames and the
 codewords around it but not identified, because edge S is inside the
