@@ -1021,19 +1021,25 @@ Run                        Content
 ``+test=workload``         all four clients at line rate, every block checked,
                            prints ``FIGURE client_gbps``
 ``+test=errors``           seven and eight symbol errors, marker codewords included
-``+test=skew_290``         290 ns of skew in the worst gap phase of the bursty
-                           pattern, must align
-``+test=skew_295``         295 ns in the worst gap phase of the bursty pattern,
-                           must raise the deskew fault
+``+test=skew``             290 ns of skew in the worst gap phase of the bursty
+                           pattern on port 2, which must align, and 295 ns on
+                           port 3, which must raise the deskew fault
 ``+test=load_step``        clients stepped between idle and back-to-back frames
 ``+test=lock_loss``        lane lock lost for one marker period
 ``+test=calendar``         legal and refused slot calendars
-``+test=apb_reset``        APB reset alone in mid-traffic, access right after
-``+test=core_reset``       core reset alone in mid-traffic, access right after
+``+test=resets``           APB reset alone in mid-traffic with an access right
+                           after, then core reset alone with an access right
+                           after
 ``+test=pll``              non-default divider, then each reset alone
 ``+test=registers``        every register's reset value, access and event clear
 ``+test=steering``         fill deletion on a port with few slots, three-bit marker
                            errors on one lane, exact data count at a full store
+``+test=lane_stop``        a lane silent for 256 cycles loses lock and one silent
+                           for 192 keeps it, a store run empty, lock lost on the
+                           third bad marker, every port carried again
+``+test=startup``          frames of 1,236 cycles with 24, 21 and 18 slots, no
+                           event at a normal start and no block lost from the
+                           first carried one, overflow in whole blocks at 18
 =========================  ===========================================================
 
 The assertions in the RTL are disabled until their reset has been asserted
