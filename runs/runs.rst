@@ -219,6 +219,33 @@ global and detailed routing.
      - 0
      - 2,519 M4.W.3 (tool row)
      - 31,031 cells
+   * - trial at the 48% outline, third-pass RTL
+     - fct_port
+     - global route
+     - +33.0
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 9,310 at global route, 47.8%
+   * - fourth pass
+     - fct_port
+     - GDS, sign-off
+     - +44.3
+     - 0
+     - +6.2
+     - 0
+     - see record
+     - 9,347 routed, 47.8%
+   * - fourth pass on the partition's views
+     - fct_top
+     - global route
+     - 0.0 (lockups borrow)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 3,204 synthesized
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -228,4 +255,4 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
-``top-final.rst``.
+``top-final.rst``, ``outline-48.rst`` and ``fourth-pass.rst``.

@@ -8,18 +8,20 @@ framer interface. It is built in ASAP7 at 1.0625 GHz (941 ps) as four
 hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 (a black box with its own supply), the APB register file and the slot mapper.
 
-![Routed top: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom](runs/fct_top_final.png)
+![Routed top of the third pass: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom](runs/fct_top_final.png)
 
-**Status: not signed off.** The RTL is frozen at commit f51c014. Both
-levels were built from it to GDS by `make signoff` from an empty build
-folder, in a third pass (`runs/third-pass.rst`). The partition `fct_port`
-gives **SIGNOFF PASS** (28 checks passed). The top then had a threshold-swap
-ECO for flat hold (`runs/top-final.rst`). Its whole sign-off ends **SIGNOFF
-OPEN**: 28 checks passed, the partition's levels check among them, and drc
-is open on one rule. That rule, M4.W.3, is the only row in `signoff/pending`.
-It is a `tool:` row: every one of its 2,519 markers lies over a register
-file nested in a partition, whose pins the tool's drc of the top leaves out.
-Flat timing of both levels meets setup and hold in both modes at SS and FF.
+**Status: not signed off.** The RTL is frozen again at commit 330abb4,
+which adds a lane timeout and a start-up sequence for the elastic store
+(design review DR-19, DR-20 and DR-28 to DR-32). A fourth pass builds both
+levels from it at the outline that 48% utilization gives
+(`runs/fourth-pass.rst`). The partition `fct_port` is routed at 47.8% in
+149.04 x 152.82 um and its sign-off is in `runs/fourth-pass.rst`; its die
+area is 22,776 um2 against the goal's 22,700 um2, listed in
+`signoff/pending` (`runs/outline-48.rst`). The top of the fourth pass is
+placed and globally routed (die 440.208 x 314.280 um, inside its goal) and
+has not yet been routed or signed off. The top's figures below are those of
+the third pass, built from the RTL frozen at f51c014 (SIGNOFF OPEN on the
+M4.W.3 `tool:` row alone, `runs/top-final.rst`).
 
 ## Targets and results
 
@@ -28,22 +30,23 @@ latest measured figure, with the run that gave it (records in `runs/`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +43.1 ps (sign-off, routed); fct_top met, its only zero-slack endpoints being the partition lockups, which borrow (sign-off, on the partition's views); flat across both levels met, the lockups borrowing as at the top (`make flat-timing`, sign-off's extraction of both levels) | third-pass, top-final |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.8 ps in both modes; fct_top +3.7 ps at FF and +23.3 ps at SS in both modes (sign-off); flat +4 ps at FF in the functional mode and +2.1 ps in the shift mode, after the top's hold swap | third-pass, top-final |
-| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | third-pass |
-| Partition utilization | 48% at most, routed | 45.3% routed (`scripts/utilization.py`); 48% would give a 148.00 x 153.26 um partition and a 440.7 x 314.8 um die | third-pass |
-| SLVT share | <= 32% each level | fct_port 22.3%, fct_top 13.2% (routed, `scripts/slvt_share.py`) | third-pass, top-final |
-| Partition cells | about 25,000 (estimate) | 54,089 synthesized, 61,427 routed at N = 12 | third-pass |
-| Top cells | about 13,000 (estimate) | 31,031 routed (4 x 61,427 in the partitions) | third-pass |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.36% VDD, 0.30% VSS; fct_top 1.56% VDD, 1.57% VSS, fed from the bump sites (sign-off) | third-pass, top-final |
-| Static IR, PLL rails | 2% | VDD_PLL 0.78%, VSS_PLL 0.84% (`scripts/pll_rail_drop.py` on sign-off's voltage map, at 12 mW) | top-final |
-| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (`scripts/ref_clk_transition.tcl` on sign-off's SS extraction) | top-final |
-| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`scripts/output_latency.py`, routed top) | top-final |
-| Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | third-pass |
-| Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | third-pass |
-| APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | third-pass |
-| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 28 of 30 and 17 of 20 | third-pass, top-final |
-| Coverage, lines and branches | 90% | fct_port 98.76% and 98.26%; fct_top 99.06% and 98.40% | third-pass, top-final |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +44.3 ps (sign-off, routed); fct_top (third pass) met, its only zero-slack endpoints being the partition lockups, which borrow; flat across both levels (third pass) met | fourth-pass; top-final |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.2 ps (sign-off); fct_top (third pass) +3.7 ps at FF and +23.3 ps at SS in both modes; flat (third pass) +4 ps at FF in the functional mode and +2.1 ps in the shift mode | fourth-pass; top-final |
+| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | fourth-pass |
+| Partition utilization | 48% at most, routed | 47.8% routed in 149.04 x 152.82 um (`make targets-fct_port`); exactly 48% would be 148.81 x 152.58 um (22,705 um2) | fourth-pass |
+| Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 22,776 um2 (pending); fct_top 138,348 um2 (floorplan of the fourth pass) | fourth-pass |
+| SLVT share | <= 32% each level | fct_port 22.2% routed (`make targets-fct_port`); fct_top (third pass) 13.2% routed | fourth-pass; top-final |
+| Partition cells | about 25,000 (estimate) | 54,448 synthesized, 61,514 routed at N = 12 | fourth-pass |
+| Top cells | about 13,000 (estimate) | 24,422 synthesized (third pass: 31,031 routed) | fourth-pass; third-pass |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port in `runs/fourth-pass.rst`; fct_top (third pass) 1.56% VDD, 1.57% VSS, fed from the bump sites | fourth-pass; top-final |
+| Static IR, PLL rails | 2% | third pass 0.78% and 0.84% at 12 mW; at the Liberty's 6 mW alone not yet measured | top-final |
+| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (third pass) | top-final |
+| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (third pass) | top-final |
+| Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | fourth-pass |
+| Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | fourth-pass |
+| APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | fourth-pass |
+| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 17 of 20 (sign-off); fct_top 27 of 30 and 17 of 20 (`runs/mutants.rst`) | fourth-pass |
+| Coverage, lines and branches | 90% | fct_port 98.67% and 97.79%; fct_top 98.98% and 98.04% (`runs/mutants.rst`) | fourth-pass |
 
 ## Tools
 
@@ -93,45 +96,55 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- Sign-off's drc of the top reports 2,519 M4.W.3 markers, all over the
-  register files nested in the partitions: it takes only the top's own black
-  box (the PLL) as its LEF pins, so the supply vias on the register files' M4
-  pins stand alone. The partition's own drc adds those pins and passes. The
-  row is pending as the tool's, and `scripts/nested_macro_markers.py` (in
-  `make targets-fct_top`) stands in, failing on any such marker elsewhere.
-  It found none on the final top.
+- The fourth pass's top is placed and globally routed, with no overflow
+  (M2 15.65%, M3 17.97%), and has not been routed, swapped or signed off. Its
+  flat timing, scan flush, reset simulation, clock report, PLL rail drop and
+  hand-off views are still to come. `make signoff` was run from an empty
+  build folder, but not in one piece: it went on from the routed partition in
+  a checkout moved to a later commit, and its first partition sign-off read a
+  GDS that a second GDS merge had stripped of its vias (`runs/fourth-pass.rst`).
+- The partition's die area is 22,776 um2 against the goal's 22,700 um2. The
+  goal was set from the routed cells of the RTL before the lane timeout and
+  start-up fixes, which add 40 flip-flops a port. Exactly 48% would give
+  22,705 um2, so no outline on the 0.54 um grid meets both the goal and the
+  48% ceiling with this RTL.
+- Sign-off's drc of the top (third pass) reports 2,519 M4.W.3 markers, all
+  over the register files nested in the partitions: it takes only the top's
+  own black box (the PLL) as its LEF pins, so the supply vias on the register
+  files' M4 pins stand alone. The partition's own drc adds those pins and
+  passes. The row is pending as the tool's, and
+  `scripts/nested_macro_markers.py` (in `make targets-fct_top`) stands in,
+  failing on any such marker elsewhere. It has not yet been run on the fourth
+  pass's top.
 - The top's Liberty views carry arcs for the APB and reference clock ports
   only. The client and framer ports are timed against the PLL's clock, which
   starts inside the block, so the views give them pin capacitance alone; their
   budgets against `core_clk_out` are in `doc/integration.rst`.
-- The partition is about twice its cell estimate (61,427 routed cells against
-  about 25,000), so the die is 452.1 x 322.9 um instead of the plan's
-  334 x 239 um. At exactly 48% utilization the partition would be
-  148.00 x 153.26 um, and the floorplan script gives a die of 440.7 x 314.8 um
-  for an abstract of that size.
-- A lane that stops sending never loses lock (DR-20), and the elastic store
-  overflows during client start-up (DR-19).
-- A request that finds the elastic store empty restarts the stream (Interface
-  Specification, section 6.4). A port whose requests come as fast as its
-  writes, or faster, would restart on every such request and never carry the
-  client. The spine's requests stay below the offered rate, and no test
-  drives a port at or above it.
-- Sign-off analyses the PLL rails at 12 mW: the locked limits add the PLL's
-  6 mW on top of the 6 mW that its Liberty view gives as leakage.
-- The top's flat hold in the shift mode at FF is +2.06 ps after the swap,
-  just over the swap's own 2 ps margin, at the lane-lock registers of the
-  partitions' `client*_valid[0]` inputs; the next endpoints lie at +2.1 to
-  +3.8 ps.
-- CI took 18 min 58 s from a clean clone at 6d84c09 and 22 min 16 s at
-  485a218, against the 20-minute aim, while other place-and-route runs
-  shared the 15-core machine (median load averages 19 and 21). The CI before
-  it took 36 min 36 s at fb9d240 (load average 9). In the faster run the
-  longest step was the top's function checks (1,135 s on six cores), and the
-  partition's chain came next: 804 s to its global placement, then 281 s for
-  the top's floorplan and the checks on it. Both runs gave 16 passed and
-  1 failed. The failure is the top's mutant bar, with 25 of 30 caught against
-  26 needed, and three of its five survivors lie in the lane time-out and the
-  mapper's start-up.
+- The partition is about two and a half times its cell estimate (61,514
+  routed cells against about 25,000), so the die is 440.2 x 314.3 um instead
+  of the plan's 334 x 239 um.
+- The locked limits no longer add 6 mW for the PLL, so its Liberty's 6 mW of
+  leakage is the only power on its rails. The third pass's 0.78% and 0.84%
+  were analysed at 12 mW; the drop at 6 mW comes with the fourth pass's top
+  sign-off.
+- A start-up discards two to three frames of the client, and lock loss on
+  bad markers takes `lock_bad` marker periods (614,400 cycles at the reset
+  values). The store marks are not checked by the register file, and a mid
+  point above 36 can overflow the store at start-up (Specification, section
+  13).
+- The testbench runs frames of 1,236 cycles only; frames of 1,235 and 1,236
+  cycles in turn, and the rise of a client's ok at every phase before a frame
+  start, were run on the reference model only (design review DR-28, DR-31).
+- The bench's twelve runs took 35.8 s at a load of about 10 and up to 52 s on
+  a busy machine, against sign-off's 40 s guide for gate-level and mutant
+  runs.
+- CI took 23 min 57 s from a clean clone with an empty HOME at d36e779,
+  with 17 steps passed and 0 failed, while the top's flow and a partition
+  sign-off shared the 15-core machine (load average 17 to 26); earlier dry
+  runs took 18 min 58 s and 22 min 16 s under similar load, and the CI before
+  this pass 36 min 36 s. The longest step is the top's function checks
+  (about 1,140 s on six cores), then the partition's chain to global
+  placement (about 800 s) and the top's floorplan with its checks.
 - CI's partition flow runs in `build/ci` with `flow/fct_port/ci_config.mk`
   and stops at global placement (`3_3_place_gp.odb`). It leaves out the
   timing- and routability-driven passes and the flow's timing metrics, which
