@@ -57,7 +57,64 @@ GDS step, which shares the objects folder but writes to ``eco/results``, so
 the file named every LEF relative to that folder. From ``results/`` the
 technology LEF was not found, and KLayout dropped every via of the DEF with
 warnings only (``Invalid via name: VIA12``). The merged GDS shrank from 91.0
-to 70.0 MB. The swap's own GDS, 91.0 MB, is correct and was copied back,
+to 70.0 MB. The threshold swap had changed no cell, and its own GDS, 91.0 MB, was
+copied back,
 and the swap ECOs of both levels now keep their own objects folder (commit
 4324787). In a single run from an empty folder the GDS step runs once and is
 not affected.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/fct_port.toml -j 6 --record`` then ran whole on the
+routed partition with the restored GDS, on 2026-12-22 from 04:07 to 04:56,
+at a machine load of 10 to 26, and ended::
+
+    SIGNOFF OPEN fct_port (not signed off): 26 passed; open: goals; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The one open item is the die area (``fail die_area_um2: 22776 (at most
+22700)``), which ``signoff/pending`` lists with its cause. drc and lvs pass on
+the restored GDS. The run wrote its 13 main figures to ``runs/signoff.csv``.
+The following table compares the main figures with the third pass.
+
+======================  ==================  ==================
+Figure                  Third pass          Fourth pass
+======================  ==================  ==================
+Partition               151.74 x 157.14 um  149.04 x 152.82 um
+Utilization, routed     45.3%               47.8%
+Setup, SS               +43.1 ps            +44.3 ps
+Hold, FF, both modes    +6.8 ps             +6.2 ps
+IR drop, VDD / VSS      0.36% / 0.30%       0.32% / 0.32%
+Clock latency, SS       356 ps              358 ps
+Clock skew              71.7 ps             104.2 ps
+Port register skew      47.1 ps             61.5 ps
+Power                   88.9 mW             86.9 mW
+Mutants                 28 of 30, 16 of 20  28 of 30, 17 of 20
+Coverage, lines         98.76%              98.67%
+Coverage, branches      98.26%              97.79%
+Gate-level simulation   all 24 runs pass    all 24 runs pass
+======================  ==================  ==================
+
+The project's target scripts on the same database give 47.8% routed
+utilization (exactly 48% would be 148.81 x 152.58 um) and 22.2% SLVT cells
+(13,635 of 61,514), both passing. The bench's twelve runs took 47 s in the
+first sign-off run of this partition, at a load near 20, against the 40 s
+that sign-off notes as the limit for fast gate-level and mutant runs.
+
+Top stages
+----------
+
+The top was built on the views of this partition. Synthesis gave 24,422
+cells, the floorplan a die of 440.208 x 314.280 um (138,348 um2) with
+5.022 um edge strips and a 6.432 um channel, and the clock tree 1,760 hold
+buffers, with 544 more from the shift-mode repair. Global routing had no
+overflow and the only zero-slack setup endpoints are the partition lockups,
+which borrow::
+
+    M2   15.65%   M3   17.97%   M4   11.17%   M5   2.62%   M6   2.92%   M7   0.00%
+
+The run was stopped there at 04:45, after the top's global route had written
+its database, to free the machine for CI and the partition's sign-off. The
+top's detailed routing, its hold swap, its sign-off and the project's checks
+on both levels are not yet run for this pass.

@@ -1,17 +1,17 @@
 name,figure,value
 fct_port,bench_client_gbps,112.2
-fct_port,cell_area_um2,9238.72
-fct_port,core_area_um2,23181.9
-fct_port,die_area_um2,23844.4
+fct_port,cell_area_um2,9251.59
+fct_port,core_area_um2,22128.9
+fct_port,die_area_um2,22776.3
 fct_port,excepted_endpoints,0
 fct_port,exceptions,3
-fct_port,hold_slack_ns,0.006827
+fct_port,hold_slack_ns,0.006179
 fct_port,period_ns,0.941
-fct_port,power_mw,88.9309
-fct_port,setup_slack_ns,0.043132
-fct_port,synth_cells,54089
-fct_port,timed_endpoints,52936
-fct_port,wire_length_um,340349
+fct_port,power_mw,86.892
+fct_port,setup_slack_ns,0.044294
+fct_port,synth_cells,54448
+fct_port,timed_endpoints,53136
+fct_port,wire_length_um,335848
 fct_top,bench_client_gbps,112.2
 fct_top,cell_area_um2,4312.85
 fct_top,core_area_um2,144319

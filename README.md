@@ -15,9 +15,9 @@ which adds a lane timeout and a start-up sequence for the elastic store
 (design review DR-19, DR-20 and DR-28 to DR-32). A fourth pass builds both
 levels from it at the outline that 48% utilization gives
 (`runs/fourth-pass.rst`). The partition `fct_port` is routed at 47.8% in
-149.04 x 152.82 um and its sign-off is in `runs/fourth-pass.rst`; its die
-area is 22,776 um2 against the goal's 22,700 um2, listed in
-`signoff/pending` (`runs/outline-48.rst`). The top of the fourth pass is
+149.04 x 152.82 um, and its whole sign-off ends **SIGNOFF OPEN** with 26
+checks passed and one open: its die area of 22,776 um2 against the goal's
+22,700 um2, listed in `signoff/pending` (`runs/outline-48.rst`). The top of the fourth pass is
 placed and globally routed (die 440.208 x 314.280 um, inside its goal) and
 has not yet been routed or signed off. The top's figures below are those of
 the third pass, built from the RTL frozen at f51c014 (SIGNOFF OPEN on the
@@ -38,7 +38,7 @@ latest measured figure, with the run that gave it (records in `runs/`).
 | SLVT share | <= 32% each level | fct_port 22.2% routed (`make targets-fct_port`); fct_top (third pass) 13.2% routed | fourth-pass; top-final |
 | Partition cells | about 25,000 (estimate) | 54,448 synthesized, 61,514 routed at N = 12 | fourth-pass |
 | Top cells | about 13,000 (estimate) | 24,422 synthesized (third pass: 31,031 routed) | fourth-pass; third-pass |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port in `runs/fourth-pass.rst`; fct_top (third pass) 1.56% VDD, 1.57% VSS, fed from the bump sites | fourth-pass; top-final |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.32% VDD, 0.32% VSS (sign-off); fct_top (third pass) 1.56% VDD, 1.57% VSS, fed from the bump sites | fourth-pass; top-final |
 | Static IR, PLL rails | 2% | third pass 0.78% and 0.84% at 12 mW; at the Liberty's 6 mW alone not yet measured | top-final |
 | Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (third pass) | top-final |
 | Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (third pass) | top-final |
