@@ -304,14 +304,17 @@ VDD_PLL   n/a         n/a             1.10%       0.78%
 VSS_PLL   n/a         n/a             1.08%       0.84%
 ========  ==========  ==============  ==========  ================================
 
-Sign-off adds the 6 mW macro power set for the PLL to the 6 mW that its
-typical Liberty view already gives as leakage, so the PLL rails are analysed
-at 12 mW, twice the estimate, and their figures are pessimistic.
+The third pass's sign-off added a macro power of 6 mW for the PLL to the
+6 mW that its typical Liberty view gives as leakage, so the PLL rail figures
+above were analysed at 12 mW, twice the estimate. The limits no longer set a
+macro power for the PLL, and the Liberty's leakage is the only power on its
+rails. The figures at 6 mW come with the top's sign-off of the fourth pass,
+which has not yet run.
 
 Sign-off of the third pass gives 88.9 mW for one partition under the
 workload at TT. The macro power used for IR is 2.5 mW for each 128x64
-register file, 1.5 mW for each 64x64 register file and 6 mW for the PLL, all
-estimates.
+register file and 1.5 mW for each 64x64 register file, and the PLL draws the
+6 mW of its Liberty view, all estimates.
 
 3. Clocks
 =========
@@ -659,8 +662,9 @@ FF      0.77 V   6.6 mW
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
 project's own script from sign-off's voltage map (``make targets-fct_top``).
-On the final top it is 0.78% on ``VDD_PLL`` and 0.84% on ``VSS_PLL`` at the
-12 mW of section 2.4 (``runs/top-final.rst``).
+On the top of the third pass it was 0.78% on ``VDD_PLL`` and 0.84% on
+``VSS_PLL`` at 12 mW (section 2.4, ``runs/top-final.rst``). The drop at the
+Liberty's 6 mW is not yet measured.
 
 6. Hand-off views
 =================

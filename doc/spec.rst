@@ -864,10 +864,9 @@ VDD_PLL, VSS_PLL         none        2%          project's PLL rail script
 
 The top's sign-off limit is 2.5% for all nets, so the 2% on the PLL rails
 is checked by the project's own script from sign-off's voltage map. For IR
-the macro power is taken as 2.5 mW for each 128x64, 1.5 mW for each 64x64
-and 6 mW for the PLL, all estimates. Sign-off adds the PLL's 6 mW to the
-6 mW that its typical Liberty view already gives as leakage, so the PLL rails
-are analysed at 12 mW, twice the estimate, and their drop is pessimistic.
+the macro power is taken as 2.5 mW for each 128x64 and 1.5 mW for each
+64x64 register file, and the PLL draws the 6 mW that its Liberty view gives
+as leakage, all estimates.
 
 10. PLL
 =======
