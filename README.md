@@ -17,8 +17,8 @@ levels from it at the outline that 48% utilization gives
 (`runs/fourth-pass.rst`). The partition `fct_port` is routed at 47.8% in
 149.04 x 152.82 um, and its whole sign-off ends **SIGNOFF OPEN** with 26
 checks passed and one open: its die area of 22,776 um2 against the goal's
-22,700 um2, listed in `signoff/pending` (`runs/outline-48.rst`). The top of the fourth pass is
-placed and globally routed (die 440.208 x 314.280 um, inside its goal) and
+22,700 um2, listed in `signoff/pending` (`runs/outline-48.rst`). The top
+of the fourth pass is placed and globally routed (die 440.208 x 314.280 um, inside its goal) and
 has not yet been routed or signed off. The top's figures below are those of
 the third pass, built from the RTL frozen at f51c014 (SIGNOFF OPEN on the
 M4.W.3 `tool:` row alone, `runs/top-final.rst`).
@@ -26,7 +26,10 @@ M4.W.3 `tool:` row alone, `runs/top-final.rst`).
 ## Targets and results
 
 The following table gives each target of the hand-off sheet against the
-latest measured figure, with the run that gave it (records in `runs/`).
+latest measured figure, with the run that gave it (records in `runs/`). The
+fourth pass's partition was built at commit d7034fc and signed off at
+4324787, from the RTL of 330abb4. The third pass was built at ba7ab33 and its
+top signed off after the hold swap of 05e7af9, from the RTL of f51c014.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
