@@ -141,11 +141,11 @@ committed files.
 - The bench's twelve runs took 35.8 s at a load of about 10 and up to 52 s on
   a busy machine, against sign-off's 40 s guide for gate-level and mutant
   runs.
-- CI took 23 min 57 s from a clean clone with an empty HOME at d36e779,
-  with 17 steps passed and 0 failed, while the top's flow and a partition
-  sign-off shared the 15-core machine (load average 17 to 26); earlier dry
-  runs took 18 min 58 s and 22 min 16 s under similar load, and the CI before
-  this pass 36 min 36 s. The longest step is the top's function checks
+- CI took 18 min 15 s from a clean clone with an empty HOME at dfe2344,
+  with 17 steps passed and 0 failed, with nothing else running on the
+  15-core machine (load average 12 to 16, CI's own). At d36e779, beside the
+  top's flow and a partition sign-off (load 17 to 26), it took 23 min 57 s,
+  and the CI before this pass 36 min 36 s. The longest step is the top's function checks
   (about 1,140 s on six cores), then the partition's chain to global
   placement (about 800 s) and the top's floorplan with its checks.
 - CI's partition flow runs in `build/ci` with `flow/fct_port/ci_config.mk`
