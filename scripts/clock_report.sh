@@ -8,12 +8,6 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/fct_top/results/6_final.v}
-export FLAT_PORT_NETLIST=${FLAT_PORT_NETLIST:-build/fct_port/results/6_final.v}
-export FLAT_PARASITICS=${FLAT_PARASITICS:-spef}
-export FLAT_CLOCKS=${FLAT_CLOCKS:-propagated}
-
 out=${CLOCK_DIR:-build/clock-report}
 modes=${CLOCK_MODES:-func}
 corners=${CLOCK_CORNERS:-"SS FF"}
@@ -23,72 +17,17 @@ summary=$out/summary.txt
 table=$out/table.md
 
 # ============================================================================
-# Parasitics
-# ============================================================================
-
-# The sign-off extraction of a corner is preferred, unless it is older than the
-# netlist that it must annotate
-parasitics_for() {
-    local level=$1 corner=$2 netlist=$3
-    local signoff=build/signoff/$level/parasitics/$corner.spef
-    if [[ -f $signoff && ! $signoff -ot $netlist ]]; then
-        echo "$signoff"
-    else
-        echo "build/$level/results/6_final.spef"
-    fi
-}
-
-# ============================================================================
 # Sessions
 # ============================================================================
 
-run_session() {
-    local mode=$1 corner=$2
-    local dir=$out/$mode-$corner
-    mkdir -p "$dir"
-    rm -f "$dir/result.txt"
-    local top_spef=${FLAT_TOP_SPEF:-$(parasitics_for fct_top "$corner" "$FLAT_TOP_NETLIST")}
-    local port_spef=${FLAT_PORT_SPEF:-$(parasitics_for fct_port "$corner" "$FLAT_PORT_NETLIST")}
-    local start=$SECONDS
-    {
-        echo "netlists: $FLAT_TOP_NETLIST $FLAT_PORT_NETLIST"
-        echo "parasitics: $FLAT_PARASITICS ($top_spef $port_spef), clocks: $FLAT_CLOCKS"
-        FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_TOP_SPEF=$top_spef FLAT_PORT_SPEF=$port_spef \
-            sta -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl 2>&1 | grep -v "^Warning 1212:"
-        local status=${PIPESTATUS[0]}
-        echo "session time: $((SECONDS - start)) s, status $status"
-        exit "$status"
-    } > "$dir/clock.log"
-}
+script=scripts/clock_report.tcl
+log=clock.log
+# shellcheck source=flat_sessions.sh
+source scripts/flat_sessions.sh
 
 rm -f "$summary" "$table"
 mkdir -p "$out"
-
-declare -A status
-runs=()
-for mode in $modes; do
-    for corner in $corners; do
-        runs+=("$mode-$corner")
-    done
-done
-
-# At most $jobs sessions side by side, one thread each
-pending=()
-for run in "${runs[@]}"; do
-    run_session "${run%-*}" "${run#*-}" &
-    pending+=("$!:$run")
-    if (( ${#pending[@]} >= jobs )); then
-        for entry in "${pending[@]}"; do
-            wait "${entry%%:*}"
-            status[${entry#*:}]=$?
-        done
-        pending=()
-    fi
-done
-for entry in "${pending[@]}"; do
-    wait "${entry%%:*}"
-    status[${entry#*:}]=$?
-done
+flat_sessions
 
 # ============================================================================
 # Summary

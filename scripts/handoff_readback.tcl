@@ -2,24 +2,7 @@
 # handoff_readback.tcl : hand-off views timed without the project's Tcl
 # ============================================================================
 
-proc fail {message} {
-    puts "HANDOFF-ERROR: $message"
-    exit 1
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc require {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        fail "missing or empty: $path"
-    }
-    return $path
-}
+source [file join [file dirname [file normalize [info script]]] handoff_common.tcl]
 
 set level    [setting HANDOFF_LEVEL]
 set mode     [setting HANDOFF_MODE]

@@ -2,24 +2,7 @@
 # handoff_sdc.tcl : one mode's SDC written out resolved
 # ============================================================================
 
-proc fail {message} {
-    puts "HANDOFF-ERROR: $message"
-    exit 1
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc require {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        fail "missing or empty: $path"
-    }
-    return $path
-}
+source [file join [file dirname [file normalize [info script]]] handoff_common.tcl]
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set level   [setting HANDOFF_LEVEL]
