@@ -18,31 +18,33 @@ Toucan-FCT Specification.
 Coordinates are given in um in the block's own frame, with the origin at the
 lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
-and they change whenever the partition is resized. The floorplan figures are
-those of the floorplan of the frozen RTL (commit f51c014), built with the
-partition of 151.740 x 157.140 um. Figures from the routed partition are
-those of the third pass (``runs/third-pass.rst``). Figures from the routed
-top, its sign-off, IR drop, timing and the scan simulation are those of the
-final top (``runs/top-final.rst``), the third pass's top after its hold swap.
+and they change whenever the partition is resized. The floorplan figures of
+sections 1, 2.1 to 2.3, 3.1 and 5 are those of the fourth pass
+(``runs/fourth-pass.rst``), built with the partition of 149.040 x 152.820 um.
+Figures from the routed partition are those of the third pass
+(``runs/third-pass.rst``). Figures from the routed top, its sign-off, IR
+drop, timing and the scan simulation are those of the final top
+(``runs/top-final.rst``), the third pass's top after its hold swap.
 
 1.1 Outline
 -----------
 
-The die is a rectangle of 452.088 x 322.920 um (1.400 : 1) with a notch at
+The die is a rectangle of 440.208 x 314.280 um (1.401 : 1) with a notch at
 the bottom centre for the line framer. Its outline has the eight vertices of
-the following table, and the core lies 1.08 um inside it on every edge.
+the following table. The core lies 1.08 um inside the outline on every edge
+except the two sides of the notch, where the core's edge is the outline's.
 
 ======  ========  ========
 Vertex  x         y
 ======  ========  ========
 1       0.000     0.000
-2       158.220   0.000
-3       158.220   80.730
-4       293.868   80.730
-5       293.868   0.000
-6       452.088   0.000
-7       452.088   322.920
-8       0.000     322.920
+2       154.062   0.000
+3       154.062   78.570
+4       286.146   78.570
+5       286.146   0.000
+6       440.208   0.000
+7       440.208   314.280
+8       0.000     314.280
 ======  ========  ========
 
 The main sizes of the outline are given in the following table.
@@ -50,12 +52,12 @@ The main sizes of the outline are given in the following table.
 ==================================  ===================================
 Item                                Size (um)
 ==================================  ===================================
-Die bounding box                    452.088 x 322.920
-Notch                               135.648 x 80.730 (0.300 W, 0.250 H)
-Spine, as wide as the notch         x 158.220 to 293.868
-Partition                           151.740 x 157.140
+Die bounding box                    440.208 x 314.280
+Notch                               132.084 x 78.570 (0.300 W, 0.250 H)
+Spine, as wide as the notch         x 154.062 to 286.146
+Partition                           149.040 x 152.820
 Channel between stacked partitions  6.432
-Lane buffer strip on each side      6.480
+Lane buffer strip on each side      5.022
 ==================================  ===================================
 
 1.2 Partitions
@@ -63,17 +65,17 @@ Lane buffer strip on each side      6.480
 
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
-nearest the die's mid-height. The partition's core is 149.580 x 154.980 um,
+nearest the die's mid-height. The partition's core is 146.880 x 150.660 um,
 and once routed it holds 61,427 cells at 45.3% utilization against a 48%
 ceiling (third pass, ``runs/third-pass.rst``).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
 ===========  ===========  ==================  ===========  ===========================
-``u_port0``  lower left   (6.480, 1.104)      R0           ``client0_*``, left edge
-``u_port1``  upper left   (6.480, 164.676)    MX           ``client1_*``, left edge
-``u_port2``  lower right  (293.868, 1.104)    MY           ``client2_*``, right edge
-``u_port3``  upper right  (293.868, 164.676)  R180         ``client3_*``, right edge
+``u_port0``  lower left   (5.022, 1.104)      R0           ``client0_*``, left edge
+``u_port1``  upper left   (5.022, 160.356)    MX           ``client1_*``, left edge
+``u_port2``  lower right  (286.146, 1.104)    MY           ``client2_*``, right edge
+``u_port3``  upper right  (286.146, 160.356)  R180         ``client3_*``, right edge
 ===========  ===========  ==================  ===========  ===========================
 
 1.3 Layers
@@ -110,19 +112,19 @@ height of the partition pin that it drives.
 ========================  ==========================================  =====  ===========================
 Edge                      Ports, in order                             Pins   Span (um)
 ========================  ==========================================  =====  ===========================
-Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 200.124 to 202.044
+Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 194.172 to 196.092
                           ``scan_mode``, ``scan_en``, ``scan_in``,
                           ``scan_out``, from the keep-out outwards
-Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 250.044 to 257.916
+Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 244.092 to 251.964
                           ``penable``, ``pwrite``, ``pready``,
                           ``pslverr``, ``paddr``, ``pwdata``,
                           ``prdata``, from the keep-out outwards
-Notch top, y 80.730       ``core_clk_out`` at x 226.044, then the     584    x 198.108 to 254.076
+Notch top, y 78.570       ``core_clk_out`` at x 220.092, then the     584    x 192.156 to 248.124
                           framer bus outwards to both sides
-Left, x 0                 ``client0_*``                               132    y 72.444 to 114.108
-Left, x 0                 ``client1_*``                               132    y 208.812 to 250.476
-Right, x 452.088          ``client2_*``                               132    y 72.444 to 114.108
-Right, x 452.088          ``client3_*``                               132    y 208.812 to 250.476
+Left, x 0                 ``client0_*``                               132    y 72.444 to 123.996
+Left, x 0                 ``client1_*``                               132    y 190.284 to 241.836
+Right, x 440.208          ``client2_*``                               132    y 72.444 to 123.996
+Right, x 440.208          ``client3_*``                               132    y 190.284 to 241.836
 ========================  ==========================================  =====  ===========================
 
 From the centre of the notch edge to the left lie ``frm_fs``,
@@ -149,16 +151,18 @@ of the following table, which the floorplan script writes.
 ==========  ==============================  =====  ===============================
 Rail        Site centres (um)               Sites  Remark
 ==========  ==============================  =====  ===============================
-VDD         (16.064 + 40 i, 32.600 + 40 j)  81     sites over the notch excluded
-VSS         (36.064 + 40 i, 12.600 + 40 j)  81     sites over the notch excluded
-VDD_PLL     (216.064, 312.600)              1      takes one site of the VDD lattice
-VSS_PLL     (236.064, 292.600)              1      takes one site of the VSS lattice
+VDD         (10.112 + 40 i, 23.960 + 40 j)  81     sites over the notch excluded
+VSS         (30.112 + 40 i, 3.960 + 40 j)   81     sites over the notch excluded
+VDD_PLL     (210.112, 303.960)              1      takes one site of the VDD lattice
+VSS_PLL     (230.112, 283.960)              1      takes one site of the VSS lattice
 ==========  ==============================  =====  ===============================
 
-A site is counted when its centre lies inside the notched outline. Four
-pads beside the notch, two VDD pads at x 296.064 and two VSS pads at
-x 156.064, reach past the outline, and only their part over the core feeds
-the block.
+A site is counted when its centre lies inside the notched outline. Fifteen
+pads reach past the outline, and only their part over the core feeds the
+block. They are the two VDD pads at x 290.112 beside the notch, the eight VSS
+pads of the bottom row (y 3.960), which reach 4.04 um below the die, the VSS
+pad at (150.112, 43.960) beside the notch, and the four VSS pads at y 83.960
+from x 150.112 to 270.112, which reach 2.61 um down over the notch.
 
 A second block on the same chip must fall on the same lattice. It must
 therefore be placed in R0, at an offset from the first that is a whole number
@@ -178,10 +182,10 @@ neighbour below and to the right, and those two sites carry ``VDD_PLL`` and
 ==========  ====================  ==========================================
 Item        Centre (um)           Extent (um)
 ==========  ====================  ==========================================
-PLL         (226.064, 302.600)    (212.064, 291.600) to (240.064, 313.600)
-VDD_PLL     (216.064, 312.600)    (208.064, 304.600) to (224.064, 320.600)
-VSS_PLL     (236.064, 292.600)    (228.064, 284.600) to (244.064, 300.600)
-Mesh hole   (226.064, 302.600)    (204.064, 283.600) to (248.064, 321.600)
+PLL         (220.112, 293.960)    (206.112, 282.960) to (234.112, 304.960)
+VDD_PLL     (210.112, 303.960)    (202.112, 295.960) to (218.112, 311.960)
+VSS_PLL     (230.112, 283.960)    (222.112, 275.960) to (238.112, 291.960)
+Mesh hole   (220.112, 293.960)    (198.112, 274.960) to (242.112, 312.960)
 ==========  ====================  ==========================================
 
 Each pad centre lies 10 um from the PLL centre in x and in y, so both pads
@@ -237,29 +241,38 @@ Rail        Feed columns                    Feed rows                         Po
 ==========  ==============================  ================================  ======
 VDD         M9 straps at -6, 0 and +6 um    VDD M8 straps at -3.75, +1.25     720
             from the pad centre             and +6.25 um from the pad centre
-VSS         as VDD                          VSS M8 straps at -6.25, -1.25     720
+VSS         as VDD                          VSS M8 straps at -6.25, -1.25     687
                                             and +3.75 um from the pad centre
-VDD_PLL     x 214.064, 218.064, 222.064     y 305.74, 307.45, 309.16          9
-VSS_PLL     x 230.064, 234.064, 238.064     y 296.68, 298.15, 299.62          9
+VDD_PLL     x 208.112, 212.112, 216.112     y 297.10, 298.81, 300.52          9
+VSS_PLL     x 224.112, 228.112, 232.112     y 288.04, 289.51, 290.98          9
 ==========  ==============================  ================================  ======
 
-Each of the two core rails has 81 sites, and 78 of them give nine points. The
-three sites of each rail in the following table give six, because one of their
-M9 straps carries no point.
+Each of the two core rails has 81 sites. Every VDD site gives nine points
+except three, and every VSS site except fourteen. Those sites are listed in
+the following table with the straps that carry no point.
 
-====  ====================================  =================  ===================================
-Rail  Site centres (um)                     Strap left out     Reason
-====  ====================================  =================  ===================================
-VDD   (296.064, 32.600), (296.064, 72.600)  -6 um, x 290.064   lies over the notch, outside the
-                                                               core
-VSS   (156.064, 12.600), (156.064, 52.600)  +6 um, x 162.064   lies over the notch, outside the
-                                                               core
-VDD   (256.064, 312.600)                    -6 um, x 250.064   its edge lies at the wide-wire
-                                                               spacing (1.0 um) from the PLL
-                                                               keep-out, where the grid generator
-                                                               cuts core straps
-VSS   (196.064, 292.600)                    +6 um, x 202.064   as the VDD site beside the PLL
-====  ====================================  =================  ===================================
+====  ====================================  ======  =====================  ===================================
+Rail  Site centres (um)                     Points  Left out               Reason
+====  ====================================  ======  =====================  ===================================
+VDD   (290.112, 23.960), (290.112, 63.960)  6       M9 at -6 um,           lies over the notch, outside the
+                                                    x 284.112              core
+VDD   (250.112, 303.960)                    6       M9 at -6 um,           its edge lies at the wide-wire
+                                                    x 244.112              spacing (1.0 um) from the PLL
+                                                                           keep-out, where the grid generator
+                                                                           cuts core straps
+VSS   (190.112, 283.960)                    6       M9 at +6 um,           as the VDD site beside the PLL
+                                                    x 196.112
+VSS   (150.112, 43.960)                     6       M9 at +6 um,           lies over the notch, outside the
+                                                    x 156.112              core
+VSS   y 3.960, x 30.112 to 110.112 and      6       M8 at -6.25 um,        would lie below the die
+      x 310.112 to 430.112 (seven sites)            y -2.29
+VSS   (150.112, 3.960)                      4       M9 at +6 um and M8     the M9 strap lies over the notch
+                                                    at -6.25 um            and the M8 strap below the die
+VSS   y 83.960, x 190.112, 230.112 and      6       M8 at -6.25 um,        lies over the notch, below the
+      270.112                                       y 77.71                core's edge at y 79.650
+VSS   (150.112, 83.960)                     8       point (156.112,        lies over the notch, outside the
+                                                    77.71)                 core
+====  ====================================  ======  =====================  ===================================
 
 The PLL rails are fed on their own three M9 straps, at three heights in the
 part of their pad that lies over the PLL's M8 pins. Each PLL rail reaches its
@@ -327,12 +340,12 @@ The clocks of the block are listed in the following table.
 ================  ========  ===========================  ================================
 Clock             Period    Pin (x, y)                   Use
 ================  ========  ===========================  ================================
-``ref_clk``       6.4 ns    top edge (202.044, 322.920)  PLL reference, divider register
+``ref_clk``       6.4 ns    top edge (196.092, 314.280)  PLL reference, divider register
 ``core_clk``      941 ps    PLL ``clk_out``              data path, mapper, core copies
-                            (226.080, 291.600)
-``pclk``          10 ns     top edge (250.044, 322.920)  APB register file
-``test_clk``      10 ns     top edge (201.948, 322.920)  every domain in shift
-``core_clk_out``  941 ps    notch (226.044, 80.730)      output to the framer and the
+                            (220.128, 282.960)
+``pclk``          10 ns     top edge (244.092, 314.280)  APB register file
+``test_clk``      10 ns     top edge (195.996, 314.280)  every domain in shift
+``core_clk_out``  941 ps    notch (220.092, 78.570)      output to the framer and the
                                                          gearboxes
 ================  ========  ===========================  ================================
 
@@ -599,9 +612,9 @@ south edge. Its keep-out is given in the following table.
 ===============================  ===================================================
 Item                             Value
 ===============================  ===================================================
-Macro                            (212.064, 291.600) to (240.064, 313.600)
-Keep-out, free of cells          8 um on every side, (204.064, 283.600) to
-                                 (248.064, 321.600), 44 x 38 um
+Macro                            (206.112, 282.960) to (234.112, 304.960)
+Keep-out, free of cells          8 um on every side, (198.112, 274.960) to
+                                 (242.112, 312.960), 44 x 38 um
 Rows                             removed from the keep-out, so no cell or tap lands
                                  in it
 Routing blockage                 M1 to M7 over the whole macro, the signal pins
@@ -635,7 +648,7 @@ loaded every bit at once on a synchronized apply strobe, so that the PLL
 samples it with its 150 ps setup and 40 ps hold. ``lock`` is synchronized
 into the ``core_clk`` and ``pclk`` domains.
 
-The ``ref_clk`` route runs from the top-edge pin at x 202.044, 2 um outside
+The ``ref_clk`` route runs from the top-edge pin at x 196.092, 2 um outside
 the keep-out, down its west side to the PLL's south edge, and must be
 rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
 holds as well. On the final top the transition at the PLL pin is 11.2 ps

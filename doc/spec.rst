@@ -693,9 +693,11 @@ are.
 
 The die is a rectangle about 1.4 times as wide as it is tall, with a notch at
 the bottom centre 0.3 W wide and 0.25 H high for the line framer. The spine is
-exactly as wide as the notch. Each partition column is 0.35 W less a 5 um
-strip along the die edge for the lane input buffers. A partition is (H - c)/2 high, where the channel c between stacked
-partitions is at most 12 um and is planned at 6 um.
+exactly as wide as the notch. Each partition column is 0.35 W less a strip of
+at least 5 um along the die edge for the lane input buffers. A partition is
+(H - c - 2m)/2 high, where m is the top's core margin of 1.104 um above and
+below the partitions (1.08 um rounded up to the 48 nm pin tracks), and the
+channel c between stacked partitions is at most 12 um and is planned at 6 um.
 
 The partition is sized for its routed cell area, which is about 1.2 times the
 synthesized area once scan, the clock tree, repair and the SRAMs' hold
@@ -725,24 +727,52 @@ in a die of 335 x 239.3 um, at 47.8% utilization. The floorplan script
 derives these sizes again from each synthesis.
 
 The first synthesis at N = 12 gave 54,155 cells and 7,591 um2 for the
-partition, about twice the estimate, so the sizes built are those of the
-following table. They come from the same rules with the synthesized area.
+partition, about twice the estimate. The sizes built are those of the
+following table, from the floorplan of the fourth pass
+(``runs/fourth-pass.rst``). They come from the same rules with the
+synthesized area and the routed growth of 1.224 that was measured at global
+routing of the 48% outline (``runs/outline-48.rst``).
 
 ==============================================  ======================================
-Quantity                                        Built (from synthesis at N = 12)
+Quantity                                        Built (fourth pass)
 ==============================================  ======================================
-Synthesized standard-cell area                  7,591 um2
-Routed estimate (1.2 x)                         9,109 um2
-Partition                                       146.34 x 151.74 um
-Die, W x H                                      436.968 x 312.120 um
-Notch                                           131.112 x 78.030 um
+Synthesized standard-cell area                  7,637.3 um2 (54,448 cells)
+Routed estimate (1.224 x)                       9,348.1 um2
+Free area at 48% utilization                    19,475.1 um2
+Macros with 1 um halos, inside the core         2,585.0 um2
+Core area needed                                22,060.1 um2
+Partition                                       149.04 x 152.82 um (22,776 um2)
+Partition core                                  146.88 x 150.66 um (22,128.9 um2)
+Die, W x H                                      440.208 x 314.280 um
+Notch                                           132.084 x 78.570 um
+Spine, outside the notch                        31,133.5 um2
 Channel between stacked partitions              6.432 um
-Lane strip                                      6.588 um
+Lane strip                                      5.022 um
 ==============================================  ======================================
 
-The floorplan script sized the partition for 48.0% at routing. Its placed
-utilization is 39.8%, which the 1.2 growth estimate takes to 47.8%. The routed figure is measured once the partition
-is routed.
+The partition's floorplan script finds the lowest die height H at which a
+partition 0.35 x 1.4 H - 5 um wide and (H - 6 - 2 x 1.104)/2 high, both
+snapped up to the 0.54 um grid, holds the routed estimate at 48% or less of
+its core less the macros and halos. That height is 313.265 um, where the width
+steps from 148.50 to 149.04 um, and the partition's core then gives 47.8% at
+routing (9,348.1 um2 over 22,128.9 - 2,585.0 um2). The halos are counted
+inside the core only, because every stack stands on the core's south edge and
+the two outer stacks also on its west and east edges.
+
+The top's floorplan script builds the die from the partition's abstract. Its
+height is H = 1.104 + 2 x 152.82 + 6.432 + 1.104 = 314.280 um, a multiple of
+the 0.54 um row pair, with the upper pair's top edge on a pin track, which
+sets the channel at 6.432 um. Its width is the larger of 1.4 H = 439.992 um
+and (149.04 + 5)/0.35 = 440.114 um, snapped up to 0.108 um, which gives
+W = 440.208 um (1.401 : 1, 138,348.6 um2 in the bounding box). The spine
+starts at 0.35 W = 154.062 um, snapped to the 0.054 um site, so each lane
+strip is 154.062 - 149.04 = 5.022 um wide and the notch is 132.084 um
+(0.300 W) by 0.25 H = 78.570 um.
+
+The partition's area of 22,776 um2 is one outline step above the goal of
+22,700 um2, which was set for the RTL before the lane timeout and the
+elastic store's start-up were added. The partition of the fourth pass was at
+43.6% after placement and is at 47.8% routed (``runs/fourth-pass.rst``).
 
 Utilization is the standard-cell area of the routed database, fill and decap
 excluded, over the core area less the macros and their halos. It is measured
@@ -770,13 +800,16 @@ Instance     Position     Orientation    Client pins
 In partition coordinates the lanes enter on the west (outer) edge. The
 stream, request, configuration, status, scan, clock and reset pins are on the
 east edge, in a window from 6 um above the notch's height up to the north
-edge, which faces the channel. The lane pins on the west edge start 2 um
-above the western deskew stack. The clock pin is at the north end
-of the window.
+edge, which faces the channel. In the fourth pass this window runs from
+y 84.316 to 152.820 um, with the notch's height taken as 0.25 of the die
+height that the partition's script assumes (78.316 um). The lane pins on the
+west edge start 2 um above the western deskew stack's halo, at y 71.280 um.
+The clock pin is at the north end of the window, at y 151.404 um.
 
-The 6 um channel is a plain routing channel. The 5 um edge strips hold one
-input buffer per lane bit. Their rows are only 5 um long beside a partition,
-so the top's tap cell step must be checked to give each of them a tap.
+The 6.432 um channel is a plain routing channel. The 5.022 um edge strips
+hold one input buffer per lane bit. Their rows are only 2.916 um long beside
+a partition, so the top's tap cell step must be checked to give each of them
+a tap.
 
 Inside a partition the SRAMs stand in stacks of two on the south core edge in
 data-flow order. The two deskew stacks face each other across the lane lock
@@ -792,13 +825,15 @@ each SRAM are registered next to its pins.
 ---------
 
 The PLL is placed at the top centre with its pins on its south edge, an 8 um
-halo free of cells and M1 to M7 blocked over the macro. Its exact position is
-set by the bump lattice (section 9). The APB register file and the PLL
-control sit beside the PLL. The clock mux and root are at the centre, between
-the four partition clock pins, which lie about 50 um away on either side. The
-mapper and the framer output registers, 581 flip-flops, are placed just above
-the notch's top edge beside the lower pair's outputs, and the upper pair's
-streams come down through their pipeline stage.
+halo free of cells and M1 to M7 blocked over the macro. It is centred in the
+die's width on the 48 nm pin track and placed as high as its keep-out allows
+inside the core, at (206.112, 282.960) in the fourth pass, and the bump
+lattice is anchored on it (sections 9 and 10). The APB register file and the
+PLL control sit beside the PLL. The clock mux and root are at the centre,
+between the four partition clock pins, which lie 66.0 um away on either side.
+The mapper and the framer output registers, 581 flip-flops, are placed just
+above the notch's top edge beside the lower pair's outputs, and the upper
+pair's streams come down through their pipeline stage.
 
 8.4 Pins and layers
 -------------------
@@ -809,19 +844,23 @@ length and routing layers.
 ==========================  ======  ==========  ===========  ==============================
 Edge                        Pins    Length      Pitch        Layers (track pitch)
 ==========================  ======  ==========  ===========  ==============================
-Partition east window       318     51 um       160 nm       M4 (48 nm)
-Partition west window       132     47 um       356 nm       M4 (48 nm)
-Notch top (framer)          584     100 um      171 nm       M5 (48 nm), M7 (64 nm)
-Top edge, within the spine  104     56 um       540 nm       M5, M7 (beside the PLL)
-Left or right die edge      264     239 um      905 nm       M4, M6
+Partition east window       322     68.5 um     213 nm       M4 (48 nm)
+Partition west window       132     81.5 um     618 nm       M4 (48 nm)
+Notch top (framer)          584     132.1 um    226 nm       M5 (48 nm)
+Top edge, within the spine  104     88.1 um     847 nm       M5 (48 nm)
+Left or right die edge      264     314.3 um    1,190 nm     M4 (48 nm)
 ==========================  ======  ==========  ===========  ==============================
 
-The partition's east window needs a pin about every three and a half M4
-tracks, and the notch edge one about every three and a half M5 tracks, so the
-notch pins are spread over M5 and M7. The top-edge pins are APB, ``ref_clk``, ``pclk``, ``presetn``,
-``test_clk``, ``core_rst_n`` and scan, on both sides of the PLL's keep-out.
-``core_clk_out`` is on the notch's top edge. Partitions route on M1 to M6 and
-the top on M1 to M7. M8 and M9 carry power only.
+The lengths are those of the fourth pass's floorplan, and the top edge's is
+the spine less the PLL's 44 um keep-out. The partition's east window has room
+for a pin about every 4.4 M4 tracks, and the notch edge about every 4.7 M5
+tracks. The top's floorplan script places the notch and top-edge pins on M5,
+two tracks (96 nm) apart, from the notch's centre and from the PLL's keep-out
+outwards, so the framer bus takes the middle 56.0 um of the notch edge. The
+top-edge pins are APB, ``ref_clk``, ``pclk``, ``presetn``, ``test_clk``,
+``core_rst_n`` and scan, on both sides of the PLL's keep-out. ``core_clk_out``
+is on the notch's top edge. Partitions route on M1 to M6 and the top on M1 to
+M7. M8 and M9 carry power only.
 
 9. Power grid and IR drop
 =========================
@@ -847,10 +886,11 @@ The bump map is an assumption that chip integration must confirm. The pads are
 16 um, each rail's sites lie on a 40 um square lattice, and the VDD and VSS
 lattices are offset by half a pitch in both directions, so neighbouring VDD
 and VSS sites are 28.3 um apart. Each rail's M8 straps lie a quarter pitch off
-its own pad centres, so every pad lies over three of them. Sign-off feeds each
-rail where its own M8 straps cross its own M9 straps under a pad, up to nine
-points for each pad, and not over all top straps. The feed points are listed in
-the Toucan-FCT Chip Integration, section 2.3.
+its own pad centres, so every pad lies over three of them where the core
+reaches under it. Sign-off feeds each rail where its own M8 straps cross its
+own M9 straps under a pad, up to nine points for each pad, and not over all
+top straps. The feed points are listed in the Toucan-FCT Chip Integration,
+section 2.3.
 
 The static drop is divided between the levels as in the following table,
 because the two levels' drops add along the path from bump to cell.
