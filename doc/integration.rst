@@ -357,12 +357,12 @@ crossing between them is inside the block.
 -------------------------------
 
 The core clock root is the clock mux ``u_clock_reset/u_core_mux``, fixed at
-(226.044, 161.460) in the centre of the spine, midway between the four
+(220.104, 157.140) in the centre of the spine, midway between the four
 partition clock pins. Those pins lie on the partitions' inner edges at
-x 158.220 and 293.868 and at y 156.828 (lower pair) and 166.092 (upper pair),
-so each is 67.8 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
-lies 130.1 um straight above the root, and ``core_clk_out`` leaves the root
-for the notch's top edge 80.7 um straight below it.
+x 154.062 and 286.146 and at y 152.508 (lower pair) and 161.772 (upper pair),
+so each is 66.0 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
+lies 125.8 um straight above the root, and ``core_clk_out`` leaves the root
+for the notch's top edge 78.6 um straight below it.
 
 ``core_clk_out`` carries the same clock as the root. The chip distributes it
 to the framer and the PMA gearboxes and must balance their trees to this
@@ -846,13 +846,13 @@ folder holds the files of the following table.
    * - ``fct_top_empty_cells.txt``
      - every placement of an empty cell, with its origin and orientation in
        the block's frame: 24 of ``fakeregfile_128x64``, 8 of
-       ``fakeregfile_64x64`` and the PLL at (212.064, 291.600) in R0
+       ``fakeregfile_64x64`` and the PLL at (206.112, 282.960) in R0
      - none
    * - ``fct_top.lef``
      - the bounding box, the signal pins of section 1.4 and the supply pins
        on M9 (sections 1.3 and 2.3)
-     - the notch and antenna data. Every layer from M1 to M9 is blocked over
-       the whole bounding box, the notch included.
+     - antenna data. Every layer from M1 to M9 is blocked over the whole
+       bounding box except the notch, which is left free for the line framer.
    * - ``fct_top_slow.lib``, ``fct_top_typical.lib``, ``fct_top_fast.lib``
      - timing model at SS, TT and FF: arcs of the APB ports against ``pclk``
        and of ``core_rst_n`` against ``pclk`` and ``ref_clk``, and the pin
