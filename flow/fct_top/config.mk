@@ -117,9 +117,16 @@ export FLOW_SDC_FUNC          = $(PROJECT_ROOT)/constraints/fct_top.func.sdc
 
 export HOLD_SLACK_MARGIN = 15
 
-# Global-route estimates read long nets in the APB register file 11% under
-# their extracted slew, so repair aims 20% under the limit
-export SLEW_MARGIN = 20
+# Global-route estimates read long nets in the APB register file under their
+# extracted slew: 11% in the second pass, and in the fourth pass ten pins of
+# u_apb_regs reached 179.1 ps at SS in sign-off against the 150 ps limit, after
+# repair aimed at 120 ps, so the estimate read those nets at least a third
+# under the extraction. Repair now aims 35% under the limit (97.5 ps).
+export SLEW_MARGIN = 35
+
+# What repair leaves over the limit on the extracted top is swapped to the
+# fastest flavour of the same cell on the routed database (fct_top_eco)
+export ECO_SLEW_LIMIT = 150
 
 # Read by the tree hooks; the spine itself has no register files
 export CTS_MACRO_LEVELS = 1

@@ -172,8 +172,10 @@ fct_top_finish: $(TOP_RESULTS)/5_route.odb
 # Hold misses that only flat timing shows, on paths from the top's inputs into
 # a partition, are repaired by swapping spine cells on those paths to a slower
 # threshold flavour of the same cell (scripts/top_hold_swap.sh finds them on
-# both levels timed flat). Footprint, pins and wires stay, so only the GDS is
-# written again. The result goes to build/fct_top/swap and then replaces the
+# both levels timed flat). Then the drivers of pins over the slew limit on the
+# extracted top take the fastest flavour of the same cell
+# (flow/common/eco_swap.tcl, as in the partition). Footprint, pins and wires
+# stay, so only the GDS is written again. The result goes to build/fct_top/swap and then replaces the
 # final files, whose earlier copies are kept as 6_final_pre_eco. The stamp
 # holds the checksums of both levels' final databases and of the scripts: with
 # all unchanged the target does nothing; with a script or the partition
@@ -188,7 +190,8 @@ TOP_SWAP_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(TOP_SWAP)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 TOP_FINAL_FILES  = odb gds spef v def sdc
 TOP_SWAP_STAMP   = $(TOP_WORK)/swap_final.md5
-TOP_SWAP_INPUTS  = $(PARTITION_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_swap.tcl \
+SLEW_SWAP_SCRIPT = $(FLOW_ROOT)/flow/common/eco_swap.tcl
+TOP_SWAP_INPUTS  = $(PARTITION_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_swap.tcl $(SLEW_SWAP_SCRIPT) \
   $(FLOW_ROOT)/scripts/top_hold_swap.sh $(FLOW_ROOT)/scripts/flat_hold_swap.tcl $(FLOW_ROOT)/scripts/flat_load.tcl \
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 
@@ -214,6 +217,8 @@ fct_top_eco_swap:
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
 	  ECO_RESULTS=$(TOP_SWAP_RESULTS) ECO_SWAP_LIST=$(TOP_SWAP)/swaps.txt
 	cp -p $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_SWAP_RESULTS)/
+	$(TOP_SWAP_FLOW) run RUN_SCRIPT=$(SLEW_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_eco_slew \
+	  ECO_RESULTS=$(TOP_SWAP_RESULTS) ECO_SPEF=$(TOP_RESULTS)/6_final.spef
 	$(TOP_SWAP_FLOW) do-gds
 	for kind in $(TOP_FINAL_FILES); do \
 	  cp -p $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_pre_eco.$$kind && \
