@@ -118,3 +118,41 @@ The run was stopped there at 04:45, after the top's global route had written
 its database, to free the machine for CI and the partition's sign-off. The
 top's detailed routing, its hold swap, its sign-off and the project's checks
 on both levels are not yet run for this pass.
+
+Top routed and signed off, in part
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started again at 05:34 on the
+same build folder, in a checkout of commit f46fa22 (flow unchanged since
+d7034fc). The partition's final files and its sign-off were found current
+(SIGNOFF OPEN with the die-area goal alone open, all figures as above). The
+top's flow went on from its global route, at a machine load near 20:
+
+- ``fct_top_final``: 7,355 s. Detailed routing ended with 0 violations after
+  its sixth iteration. The final report gives setup 0.0 ps at SS (the
+  partition lockups, which borrow) and hold +5.7 ps at FF. The flat hold
+  swap of ``fct_top_eco`` swapped 4 input buffers; the shift-mode hold at FF
+  was +2.75 ps after it.
+- Beside the top's sign-off: scan flush of both levels, the four-state reset
+  simulation (no unknown, no failure), the partition's target scripts (SLVT
+  22.2%) and the top's views all passed.
+- ``signoff run signoff/fct_top.toml``: every group up to lvs passed except
+  electrical, with ten pins over the 150 ps slew limit at SS in both modes,
+  all in the APB register file::
+
+      fail slew/func/SS: 10 pins over 150 ps (worst u_apb_regs/_10512_/A2 179.1 ps)
+      fail slew/shift/SS: 10 pins over 150 ps (worst u_apb_regs/_10512_/A2 179.1 ps)
+
+  Each is driven by one placement buffer (``BUFx2_ASAP7_75t_L``, for example
+  ``place6529``, ``place6516``, ``place6471``, ``place6514`` and
+  ``place6454``) with one load at the end of a long wire. The flow had
+  repaired slew to 120 ps (``SLEW_MARGIN`` 20) on global-route estimates, so
+  the extraction read these nets at least a third above the estimate.
+
+The session ended before the top's sign-off completed, and the machine was
+then replaced, so this build folder, its reports and its pictures are lost;
+the lines above were read off its reports during the run. The fix (commit
+17932cd) has the top's repair aim 35% under the limit and adds to the top's
+final ECO the slew swap that the partition already has. Its effect is
+recorded with release 1.0 (``release-1.0.rst``), which rebuilds both levels
+from an empty build folder.
