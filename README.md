@@ -141,13 +141,15 @@ committed files.
 - The bench's twelve runs took 35.8 s at a load of about 10 and up to 52 s on
   a busy machine, against sign-off's 40 s guide for gate-level and mutant
   runs.
-- CI took 18 min 15 s from a clean clone with an empty HOME at dfe2344,
-  with 17 steps passed and 0 failed, with nothing else running on the
-  15-core machine (load average 12 to 16, CI's own). At d36e779, beside the
-  top's flow and a partition sign-off (load 17 to 26), it took 23 min 57 s,
-  and the CI before this pass 36 min 36 s. The longest step is the top's function checks
-  (about 1,140 s on six cores), then the partition's chain to global
-  placement (about 800 s) and the top's floorplan with its checks.
+- CI took 15 min 3 s (903 s, 17 steps passed, 0 failed) from a clean clone
+  with an empty HOME at 17932cd, on a new machine beside the first 15 minutes
+  of release 1.0's partition flow (synthesis and placement, eight threads).
+  At dfe2344 it took 18 min 15 s with nothing else running, and at d36e779,
+  beside the top's flow and a partition sign-off (load 17 to 26), 23 min
+  57 s. The critical path is the partition's chain to global placement
+  (712 s), then the top's floorplan on its views and the checks on it
+  (185 s). The unit tests and the function checks of both levels (700 to
+  755 s each) run beside the partition's chain.
 - CI's partition flow runs in `build/ci` with `flow/fct_port/ci_config.mk`
   and stops at global placement (`3_3_place_gp.odb`). It leaves out the
   timing- and routability-driven passes and the flow's timing metrics, which
