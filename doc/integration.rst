@@ -18,13 +18,12 @@ Toucan-FCT Specification.
 Coordinates are given in um in the block's own frame, with the origin at the
 lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
-and they change whenever the partition is resized. The floorplan figures of
-sections 1, 2.1 to 2.3, 3.1 and 5 are those of the fourth pass
-(``runs/fourth-pass.rst``), built with the partition of 149.040 x 152.820 um.
-Figures from the routed partition are those of the third pass
-(``runs/third-pass.rst``). Figures from the routed top, its sign-off, IR
-drop, timing and the scan simulation are those of the final top
-(``runs/top-final.rst``), the third pass's top after its hold swap.
+and they change whenever the partition is resized. The floorplan is that
+of the partition of 149.040 x 152.820 um, which the fourth pass
+(``runs/fourth-pass.rst``) and release 1.0 (``runs/release-1.0.rst``) share.
+Figures from the routed levels, their sign-off, IR drop, timing and the
+project's checks are those of release 1.0, built at commit 17932cd from the
+RTL frozen at 330abb4, unless a figure names another run.
 
 1.1 Outline
 -----------
@@ -66,8 +65,8 @@ Lane buffer strip on each side      5.022
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
 nearest the die's mid-height. The partition's core is 146.880 x 150.660 um,
-and once routed it holds 61,427 cells at 45.3% utilization against a 48%
-ceiling (third pass, ``runs/third-pass.rst``).
+and once routed it holds 61,514 cells at 47.8% utilization against a 48%
+ceiling (release 1.0).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
@@ -409,9 +408,9 @@ the spine's port registers                       driver's midpoint
 ``ref_clk`` transition at the PLL pin            11.2 ps rising, 12.7 ps falling at SS, limit 25 ps
 Clock transition                                 31.9 ps at TT (top, limit 60 ps), 24.5 ps at TT
                                                  (partition)
-Partition clock pin to mean register arrival     356 ps at SS, 212 ps at FF
-Register clock skew inside a partition           71.7 ps at SS
-Skew of a partition's port registers             36.0 ps at SS (limit 47.1 ps)
+Partition clock pin to mean register arrival     358 ps at SS, 212 ps at FF
+Register clock skew inside a partition           104.2 ps at SS
+Skew of a partition's port registers             35.6 ps at SS (limit 47.1 ps)
 ===============================================  ===================================================
 
 The clock report gives the arrival at the port registers of each partition
@@ -520,9 +519,8 @@ The partition's budgets of the following table are the same for all four
 instances and are handed off with the views. They are estimates at SS with
 the 5% late derate, from the flow's wire estimate, and are to be closed flat
 with extracted parasitics of both levels. With these budgets the routed
-partition's worst setup slack is +65.0 ps at SS (sign-off of the routed
-partition, ``runs/partition-route.rst``), and +43.1 ps at SS with hold
-+6.8 ps at FF in both modes on the third pass (``runs/third-pass.rst``).
+partition's worst setup slack is +44.3 ps at SS, with hold +6.2 ps at FF
+in both modes (sign-off of release 1.0).
 
 .. list-table::
    :header-rows: 1

@@ -12,10 +12,18 @@ export TMPDIR=/tmp
 declare -A STATUS
 ORDER=()
 
-# step NAME TARGET [MAKE ARGS]: one make target, its log under build/signoff-all
+# step NAME TARGET [MAKE ARGS]: one make target, its log under build/signoff-all.
+# Once the top's flow has failed, a step that needs its final files fails
+# unrun, so that no two steps rebuild the top at once.
+TOP_NEEDED=" fct_top_views signoff-fct_top flat-timing clock-report targets-fct_top handoff "
 step() {
   local name=$1
   ORDER+=("$name")
+  if [ "${STATUS[fct_top_final]:-}" = fail ] && [[ $TOP_NEEDED == *" $name "* ]]; then
+    STATUS[$name]=fail
+    echo "fail $name (not run: fct_top_final failed)"
+    return
+  fi
   local start=$SECONDS
   if make --no-print-directory "${@:2}" > "$LOGS/$name.log" 2>&1; then
     STATUS[$name]=pass
