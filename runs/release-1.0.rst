@@ -52,3 +52,80 @@ Global routing used the layers as before::
 
     cells 61514  cell area 9347.2 um2  core 22128.9 um2  macros and halos 2586.2 um2
     utilization 47.8%
+
+``signoff run signoff/fct_port.toml -j 6 --record`` ran beside the top's
+flow (1,782 s) and gave the fourth pass's verdict and figures exactly::
+
+    SIGNOFF OPEN fct_port (not signed off): 26 passed; open: goals; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+        fail die_area_um2: 22776 (at most 22700)
+
+Setup +44.3 ps at SS, hold +6.2 ps at FF in both modes, IR 0.32% on VDD and
+VSS, power 86.9 mW, clock latency 358 ps at SS, port register skew 35.6 ps
+at SS in the functional mode (at most 47.05 ps), coverage 98.67% of lines
+and 97.79% of branches, 28 of 30 and 17 of 20 mutants killed.
+
+Top
+~~~
+
+``fct_top_final`` failed after 7,927 s. Its flow ran to the routed database
+with no fault: global routing without overflow (M2 15.77%, M3 17.98%),
+detailed routing to 0 violations, and the final report timed on the
+partition's Liberty views::
+
+    6_final setup WNS 0.0 ps, TNS 0.0 ps (slow); hold WNS 6.7 ps, TNS 0.0 ps (fast)
+
+The raised slew margin had the resizer add 1,636 buffers in 482 nets at
+placement. The final ECO stopped in its first step, the flat sessions of
+``scripts/top_hold_swap.sh``, which time both levels flat on the flow's own
+extraction and fail when setup is negative at SS::
+
+    func FF: Before: setup 11.45 ps, hold 6.18 ps
+    shift SS: Before: setup 128.45 ps, hold 20.15 ps
+    top_hold_swap: func SS failed:
+    FLAT-ERROR: setup in func SS fell from -7.30 to -7.30 ps
+
+The one failing endpoint is the partition's reset register, reached from
+the spine's ``core_ready``. The path runs through eight spine buffers of the
+net's fan-out tree (about 490 ps) and the partition's two hold buffers on
+its ``rst_n`` input (255 ps), and the capturing register is clocked 50 ps
+before the launching one::
+
+    Startpoint: u_core_config/core_ready$_SDFFE_PN0P_
+    Endpoint: u_port0/rst_n$_DFF_P_
+       1    0.7   33.6  131.3 1244.7 v u_port0/hold13016/Y (HB4xp67_ASAP7_75t_R)
+       1    2.0   55.5  123.2 1401.0 v u_port0/hold13017/Y (HB4xp67_ASAP7_75t_R)
+                                -7.3   slack (VIOLATED)
+
+The fourth pass's flat sessions met setup at SS on the same partition, and
+the only change to the top since is the slew margin of commit 17932cd, so
+the deeper buffer trees that the margin gave are the likely cause. The top
+flow does not see the miss because it times the partition by its Liberty
+view, whose arcs carry the partition's mean clock latency rather than that
+of the reset register. The slew swap of the final ECO, which follows the
+flat sessions, was not reached, so the fix of the APB slew misses is
+untested.
+
+With ``fct_top_final`` failed, ``signoff-fct_top`` and ``fct_top_views``
+each started the top's ECO again, side by side in one swap folder, and both
+failed; ``scripts/signoff_all.sh`` now fails such steps unrun. The top was
+not signed off, and flat timing, the clock report, the top's target scripts
+and the hand-off folder have no result from this run.
+
+=====================  ====================================================
+Step                   Result
+=====================  ====================================================
+fct_port_final         pass, 8,560 s
+fct_top_final          fail, 7,927 s (flat setup -7.30 ps, func SS)
+signoff-fct_port       SIGNOFF OPEN, die-area goal alone open
+signoff-fct_top        fail, not reached
+scan-sim-fct_port      pass (99 s)
+scan-sim-fct_top       pass on the top's routed database before its ECO (315 s)
+reset-sim              pass, no unknown, no failure (12 s)
+targets-fct_port       pass, SLVT 22.2%
+fct_top_views          fail, not reached
+flat-timing, clock-report, targets-fct_top, handoff  no result
+=====================  ====================================================
+
+The run was stopped at the end of the session, after the failures above.
+Release 1.0 is not made.
