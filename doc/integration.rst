@@ -20,10 +20,13 @@ lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
 and they change whenever the partition is resized. The floorplan is that
 of the partition of 149.040 x 152.820 um, which the fourth pass
-(``runs/fourth-pass.rst``) and release 1.0 (``runs/release-1.0.rst``) share.
-Figures from the routed levels, their sign-off, IR drop, timing and the
-project's checks are those of release 1.0, built at commit 17932cd from the
-RTL frozen at 330abb4, unless a figure names another run.
+(``runs/fourth-pass.rst``) and the second attempt at release 1.0
+(``runs/release-1.0.rst``) share. Figures from the routed partition and its
+sign-off are those of that attempt, built at commit 17932cd from the RTL
+frozen at 330abb4, which repeat the fourth pass's exactly. That attempt did
+not complete the top, so figures from the routed top, its sign-off, IR drop,
+timing and the scan simulation are those of the final top of the third pass
+(``runs/top-final.rst``), unless a figure names another run.
 
 1.1 Outline
 -----------
@@ -66,7 +69,7 @@ Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
 nearest the die's mid-height. The partition's core is 146.880 x 150.660 um,
 and once routed it holds 61,514 cells at 47.8% utilization against a 48%
-ceiling (release 1.0).
+ceiling (release 1.0, second attempt).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
@@ -520,7 +523,7 @@ instances and are handed off with the views. They are estimates at SS with
 the 5% late derate, from the flow's wire estimate, and are to be closed flat
 with extracted parasitics of both levels. With these budgets the routed
 partition's worst setup slack is +44.3 ps at SS, with hold +6.2 ps at FF
-in both modes (sign-off of release 1.0).
+in both modes (sign-off in the second attempt at release 1.0).
 
 .. list-table::
    :header-rows: 1

@@ -246,6 +246,24 @@ global and detailed routing.
      - 0
      - n/a
      - 3,204 synthesized
+   * - release 1.0, second attempt (17932cd)
+     - fct_port
+     - GDS, sign-off
+     - +44.3
+     - 0
+     - +6.2
+     - 0
+     - see record
+     - 9,347 routed, 47.8%
+   * - release 1.0, second attempt (17932cd)
+     - fct_top
+     - routed, final ECO failed
+     - 0.0 (lockups borrow); flat -7.3
+     - 0
+     - +6.7
+     - 0
+     - not reached
+     - n/a
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -255,4 +273,5 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
-``top-final.rst``, ``outline-48.rst`` and ``fourth-pass.rst``.
+``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst`` and
+``release-1.0.rst``.

@@ -10,18 +10,22 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 
 ![Routed top of the third pass: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom](runs/fct_top_final.png)
 
-**Status: not signed off.** The RTL is frozen again at commit 330abb4,
-which adds a lane timeout and a start-up sequence for the elastic store
-(design review DR-19, DR-20 and DR-28 to DR-32). A fourth pass builds both
-levels from it at the outline that 48% utilization gives
-(`runs/fourth-pass.rst`). The partition `fct_port` is routed at 47.8% in
-149.04 x 152.82 um, and its whole sign-off ends **SIGNOFF OPEN** with 26
-checks passed and one open: its die area of 22,776 um2 against the goal's
-22,700 um2, listed in `signoff/pending` (`runs/outline-48.rst`). The top
-of the fourth pass is placed and globally routed (die 440.208 x 314.280 um, inside its goal) and
-has not yet been routed or signed off. The top's figures below are those of
-the third pass, built from the RTL frozen at f51c014 (SIGNOFF OPEN on the
-M4.W.3 `tool:` row alone, `runs/top-final.rst`).
+**Status: not signed off, and release 1.0 is not made.** The RTL is frozen
+at commit 330abb4, which adds a lane timeout and a start-up sequence for the
+elastic store (design review DR-19, DR-20 and DR-28 to DR-32). Release 1.0
+was run as one `make signoff` from a clean clone of commit 17932cd with an
+empty build folder (`runs/release-1.0.rst`). The partition `fct_port` was
+routed at 47.8% in 149.04 x 152.82 um, and its sign-off ended **SIGNOFF
+OPEN** with 26 checks passed and one open: its die area of 22,776 um2
+against the goal's 22,700 um2, listed in `signoff/pending`
+(`runs/outline-48.rst`). The top `fct_top` was routed without violations
+in a die of 440.208 x 314.280 um (138,348 um2, inside its goal), but its
+final ECO stopped on a flat setup miss of 7.3 ps at SS, from the spine's
+`core_ready` into each partition's reset register, so the top was not
+signed off and the flat timing, clock report, the top's target scripts and
+the hand-off folder have no result from that run. The top's figures below
+are those of the third pass, built from the RTL frozen at f51c014 (SIGNOFF
+OPEN on the M4.W.3 `tool:` row alone, `runs/top-final.rst`).
 
 ## Targets and results
 
@@ -99,13 +103,18 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- The fourth pass's top is placed and globally routed, with no overflow
-  (M2 15.65%, M3 17.97%), and has not been routed, swapped or signed off. Its
-  flat timing, scan flush, reset simulation, clock report, PLL rail drop and
-  hand-off views are still to come. `make signoff` was run from an empty
-  build folder, but not in one piece: it went on from the routed partition in
-  a checkout moved to a later commit, and its first partition sign-off read a
-  GDS that a second GDS merge had stripped of its vias (`runs/fourth-pass.rst`).
+- The top of release 1.0 misses setup by 7.3 ps at SS when both levels are
+  timed flat on the flow's extraction: `u_core_config/core_ready` to
+  `u_port0/rst_n` through eight spine buffers and the partition's two hold
+  buffers. The top's flow times the partition by its Liberty view and does
+  not see it. The fourth pass's top met flat setup, and the only change since
+  is the raised slew margin of 17932cd (`runs/release-1.0.rst`).
+- Sign-off of the fourth pass's top failed electrical only on ten pins of the
+  APB register file over the 150 ps slew limit at SS (worst 179.1 ps at
+  `u_apb_regs/_10512_/A2`), before the session ended and that build was lost
+  with its machine (`runs/fourth-pass.rst`). Commit 17932cd raises the top's
+  slew margin and adds a slew swap to the top's final ECO, and neither is yet
+  judged by sign-off.
 - The partition's die area is 22,776 um2 against the goal's 22,700 um2. The
   goal was set from the routed cells of the RTL before the lane timeout and
   start-up fixes, which add 40 flip-flops a port. Exactly 48% would give
@@ -117,8 +126,8 @@ committed files.
   files' M4 pins stand alone. The partition's own drc adds those pins and
   passes. The row is pending as the tool's, and
   `scripts/nested_macro_markers.py` (in `make targets-fct_top`) stands in,
-  failing on any such marker elsewhere. It has not yet been run on the fourth
-  pass's top.
+  failing on any such marker elsewhere. It has not yet been run on a top
+  built at the 48% outline, so the row is not retried there.
 - The top's Liberty views carry arcs for the APB and reference clock ports
   only. The client and framer ports are timed against the PLL's clock, which
   starts inside the block, so the views give them pin capacitance alone; their
@@ -128,8 +137,8 @@ committed files.
   of the plan's 334 x 239 um.
 - The locked limits no longer add 6 mW for the PLL, so its Liberty's 6 mW of
   leakage is the only power on its rails. The third pass's 0.78% and 0.84%
-  were analysed at 12 mW; the drop at 6 mW comes with the fourth pass's top
-  sign-off.
+  were analysed at 12 mW. The drop at 6 mW is not yet measured, since no
+  top at the 48% outline has completed sign-off.
 - A start-up discards two to three frames of the client, and lock loss on
   bad markers takes `lock_bad` marker periods (614,400 cycles at the reset
   values). The store marks are not checked by the register file, and a mid
