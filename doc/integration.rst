@@ -392,8 +392,8 @@ The clock figures that chip integration needs are given in the following
 table. Every arrival counts from the PLL's ``clk_out``. The top's figures
 come from the final top (``runs/top-final.rst``), the arrivals from the clock
 report (``make clock-report``) on sign-off's extraction in the functional
-mode. The partition's figures come from sign-off of the partition of the
-third pass (``runs/third-pass.rst``).
+mode. The partition's figures come from sign-off of the partition in the
+second attempt at release 1.0 (``runs/release-1.0.rst``).
 
 ===============================================  ===================================================
 Figure                                           Value
@@ -409,7 +409,7 @@ the spine's port registers                       driver's midpoint
 ``core_clk_out`` pin                             the driver's figures and its wire to the pin,
                                                  which the report does not give
 ``ref_clk`` transition at the PLL pin            11.2 ps rising, 12.7 ps falling at SS, limit 25 ps
-Clock transition                                 31.9 ps at TT (top, limit 60 ps), 24.5 ps at TT
+Clock transition                                 31.9 ps at TT (top, limit 60 ps), 30.9 ps at TT
                                                  (partition)
 Partition clock pin to mean register arrival     358 ps at SS, 212 ps at FF
 Register clock skew inside a partition           104.2 ps at SS
