@@ -124,8 +124,21 @@ scan-sim-fct_top       pass on the top's routed database before its ECO (315 s)
 reset-sim              pass, no unknown, no failure (12 s)
 targets-fct_port       pass, SLVT 22.2%
 fct_top_views          fail, not reached
-flat-timing, clock-report, targets-fct_top, handoff  no result
+flat-timing            fail: no top sign-off report to compare (1,142 s)
+clock-report           pass, on the top before its ECO (253 s)
+targets-fct_top        fail: no sign-off drc or SS extraction of the top
+handoff                fail: 7 inputs missing, no views written
 =====================  ====================================================
 
-The run was stopped at the end of the session, after the failures above.
-Release 1.0 is not made.
+The chain ended at 17:12:50Z after 5 h 11 min 44 s, with 7 steps passed and
+6 failed. Release 1.0 is not made.
+
+The chain's flat timing, although it failed for want of the top's sign-off
+report, wrote its own figures, which agree with the ECO's sessions. Only the
+functional mode at SS misses, at one endpoint, and only on the path into
+``u_port0``; the paths into the other three partitions keep +30 to +34 ps::
+
+    FLAT func SS -0.007 -0.007 0.020 0.000
+    VIOLATING func SS 1 0
+    CROSS func SS u_port0 into -0.007 0.073
+    CROSS func SS u_port1 into 0.034 0.076
