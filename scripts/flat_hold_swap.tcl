@@ -1,22 +1,27 @@
 # ============================================================================
-# flat_hold_swap.tcl : top-level threshold swaps for flat hold misses
+# flat_hold_swap.tcl : top-level threshold swaps for flat hold and setup misses
 # ============================================================================
 #
-# Both levels are timed flat at the fast corner in one mode (flat_load.tcl).
-# Every hold endpoint under the margin gets one spine cell on its data path
+# Both levels are timed flat in one mode and corner (flat_load.tcl). At FF,
+# every hold endpoint under the margin gets one spine cell on its data path
 # swapped to the next slower threshold flavour of the same cell (SLVT to LVT,
-# LVT to RVT). The flavours of one cell share footprint and pins, so the
-# routed top keeps its wires and only its GDS is written again. Cells inside a
-# partition are never touched: the partition is hardened.
+# LVT to RVT). At SS, with SWAP_SETUP_ROUNDS above zero, every setup endpoint
+# under the margin gets one spine cell on its data path swapped to the next
+# faster flavour (RVT to LVT, LVT to SLVT). The flavours of one cell share
+# footprint and pins, so the routed top keeps its wires and only its GDS is
+# written again. Cells inside a partition are never touched: the partition is
+# hardened. A cell swapped for hold is never taken for setup, nor one swapped
+# for setup for hold.
 #
 # Settings (environment), besides those of flat_load.tcl:
-#   SWAP_MARGIN_PS  hold slack in ps under which an endpoint is repaired
-#   SWAP_IN         file of "instance master" lines, read first and applied
-#                   (optional)
-#   SWAP_OUT        the same list with this session's swaps added
-#   SWAP_ROUNDS     rounds of timing and swapping (default 4)
+#   SWAP_MARGIN_PS     slack in ps under which an endpoint is repaired
+#   SWAP_IN            file of "instance master [setup]" lines, read first
+#                      and applied (optional); "setup" marks a setup swap
+#   SWAP_OUT           the same list with this session's swaps added
+#   SWAP_ROUNDS        rounds of hold timing and swapping at FF (default 4)
+#   SWAP_SETUP_ROUNDS  rounds of setup timing and swapping at SS (default 0)
 #
-# Swaps are found at FF. At SS the session only applies the list. An endpoint
+# Without setup rounds, the session only applies the list at SS. An endpoint
 # left under the margin at FF, with no cell to swap, is reported and left to
 # flat timing. The session fails when setup in this mode and corner ends
 # negative or worse than before by more than the margin.
@@ -28,12 +33,18 @@ set margin_ps [setting SWAP_MARGIN_PS]
 set in_file   [expr {[info exists ::env(SWAP_IN)] ? $::env(SWAP_IN) : ""}]
 set out_file  [setting SWAP_OUT]
 set rounds    [setting SWAP_ROUNDS 4]
+set setup_rounds [expr {[info exists ::env(SWAP_SETUP_ROUNDS)] && $::env(SWAP_SETUP_ROUNDS) ne "" ? $::env(SWAP_SETUP_ROUNDS) : 0}]
+if {![string is integer -strict $setup_rounds] || $setup_rounds < 0} {
+    fail "SWAP_SETUP_ROUNDS must be a whole number, not '$setup_rounds'"
+}
 if {![string is double -strict $margin_ps] || $margin_ps < 0} {
     fail "SWAP_MARGIN_PS must be a number of ps, not '$margin_ps'"
 }
-# At SS the session only applies the list and judges setup
+# Hold is repaired at FF only, setup at SS only
 if {$corner eq "SS"} {
     set rounds 0
+} else {
+    set setup_rounds 0
 }
 
 # Commands take the session's units, the standard cells' ps; slack values
@@ -51,6 +62,20 @@ proc slower_master {master} {
         return ""
     }
     set next [expr {$flavour eq "SL" ? "L" : "R"}]
+    set cell [get_lib_cells -quiet */${stem}$next]
+    if {$cell eq ""} {
+        return ""
+    }
+    return ${stem}$next
+}
+
+# The next faster flavour of a cell, or "" for SLVT and for anything that is
+# not a standard cell of the kit
+proc faster_master {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+        return ""
+    }
+    set next [expr {$flavour eq "R" ? "L" : "SL"}]
     set cell [get_lib_cells -quiet */${stem}$next]
     if {$cell eq ""} {
         return ""
@@ -85,6 +110,8 @@ proc swap {instance master} {
 # ============================================================================
 
 set swaps [dict create]
+# Cells swapped for setup; every other swap is for hold
+set setup_cells [dict create]
 if {$in_file ne ""} {
     set handle [open [require $in_file "swap list"] r]
     foreach line [split [read $handle] "\n"] {
@@ -92,7 +119,9 @@ if {$in_file ne ""} {
         if {$line eq "" || [string match "#*" $line]} {
             continue
         }
-        if {[llength $line] != 2} {
+        if {[llength $line] == 3 && [lindex $line 2] eq "setup"} {
+            dict set setup_cells [lindex $line 0] 1
+        } elseif {[llength $line] != 2} {
             fail "swap list line cannot be read: '$line'"
         }
         lassign $line instance master
@@ -143,7 +172,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set chosen ""
         foreach name [data_cells $path_end] {
             set master [get_property [get_cells $name] ref_name]
-            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || [dict exists $setup_cells $name]} {
                 continue
             }
             set slower [slower_master $master]
@@ -167,6 +196,50 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 }
 
+# Setup rounds at SS: one spine cell of each endpoint under the margin takes
+# the next faster flavour, the first on its data path that can
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -slack_max $margin_ps \
+                       -group_path_count 1000 -endpoint_path_count 1]
+    puts "Setup round $round: [llength $path_ends] setup endpoints under $margin_ps ps"
+    if {[llength $path_ends] == 0} {
+        break
+    }
+    set changed 0
+    foreach path_end $path_ends {
+        set endpoint [get_full_name [[$path_end path] pin]]
+        set slack_ps [format %.2f [expr {[$path_end slack] * 1e12}]]
+        set chosen ""
+        foreach name [data_cells $path_end] {
+            set master [get_property [get_cells $name] ref_name]
+            if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+                continue
+            }
+            if {[dict exists $swaps $name] && ![dict exists $setup_cells $name]} {
+                continue
+            }
+            set faster [faster_master $master]
+            if {$faster ne ""} {
+                set chosen [list $name $master $faster]
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts "  $endpoint ($slack_ps ps): no spine cell to swap for setup"
+            continue
+        }
+        lassign $chosen name master faster
+        swap $name $faster
+        dict set swaps $name $faster
+        dict set setup_cells $name 1
+        puts "  $endpoint ($slack_ps ps): $name $master -> $faster (setup)"
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+
 set setup_after [sta::worst_slack_cmd max]
 set hold_after  [sta::worst_slack_cmd min]
 puts [format "After: setup %.2f ps, hold %.2f ps" [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}]]
@@ -178,7 +251,7 @@ puts [format "After: setup %.2f ps, hold %.2f ps" [expr {$setup_after * 1e12}] [
 set handle [open $out_file w]
 puts $handle "# Generated by scripts/flat_hold_swap.tcl: spine cells and the masters they take"
 foreach instance [lsort [dict keys $swaps]] {
-    puts $handle "$instance [dict get $swaps $instance]"
+    puts $handle "$instance [dict get $swaps $instance][expr {[dict exists $setup_cells $instance] ? { setup} : {}}]"
 }
 close $handle
 puts "Swaps written: [dict size $swaps] to $out_file"

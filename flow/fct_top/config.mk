@@ -117,6 +117,13 @@ export FLOW_SDC_FUNC          = $(PROJECT_ROOT)/constraints/fct_top.func.sdc
 
 export HOLD_SLACK_MARGIN = 15
 
+# The flow times the partitions by their Liberty views, flat timing by their
+# netlists and extraction. In release 1.0's second attempt the flow ended at
+# 0.0 ps of setup at SS, and flat timing read -7.3 ps on core_ready into
+# u_port0's reset register (+30 to +34 ps into the other three partitions).
+# Repair aims 20 ps over zero to cover the difference between the two.
+export SETUP_SLACK_MARGIN = 20
+
 # Global-route estimates read long nets in the APB register file under their
 # extracted slew: 11% in the second pass, and in the fourth pass ten pins of
 # u_apb_regs reached 179.1 ps at SS in sign-off against the 150 ps limit, after

@@ -1,10 +1,10 @@
 # ==============================================================================
-# eco_swap.tcl : the flat hold swaps applied to the routed top
+# eco_swap.tcl : the flat hold and setup swaps applied to the routed top
 # ==============================================================================
 
-# The list comes from scripts/flat_hold_swap.tcl, which finds the swaps on
+# The list comes from scripts/top_hold_swap.sh, which finds the swaps on
 # both levels timed flat. Each line names a spine cell and the flavour of the
-# same cell that it takes; footprint and pins are the same, so the routed
+# same cell that it takes, and "setup" after a setup swap; footprint and pins are the same, so the routed
 # wires stay as they are and only the GDS is written again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,7 +20,7 @@ foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
-  if {[llength $line] != 2} {
+  if {!([llength $line] == 2 || ([llength $line] == 3 && [lindex $line 2] eq "setup"))} {
     utl::error FLW 931 "swap list line cannot be read: '$line'"
   }
   lassign $line name master_name

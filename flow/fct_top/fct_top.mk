@@ -171,8 +171,9 @@ fct_top_finish: $(TOP_RESULTS)/5_route.odb
 
 # Hold misses that only flat timing shows, on paths from the top's inputs into
 # a partition, are repaired by swapping spine cells on those paths to a slower
-# threshold flavour of the same cell (scripts/top_hold_swap.sh finds them on
-# both levels timed flat). Then the drivers of pins over the slew limit on the
+# threshold flavour of the same cell, and setup misses that only flat timing
+# shows by swapping spine cells to a faster one (scripts/top_hold_swap.sh
+# finds both on both levels timed flat). Then the drivers of pins over the slew limit on the
 # extracted top take the fastest flavour of the same cell
 # (flow/common/eco_swap.tcl, as in the partition). Footprint, pins and wires
 # stay, so only the GDS is written again. The result goes to build/fct_top/swap and then replaces the

@@ -71,7 +71,7 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report, the target scripts and the top's hand-off views (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
-| `make fct_top_eco` | hold repair on the routed top by threshold swap, found by timing both levels flat, then slew repair by threshold swap on the extracted top, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
+| `make fct_top_eco` | hold and setup repair on the routed top by threshold swap, found by timing both levels flat, then slew repair by threshold swap on the extracted top, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
 | `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
 | `make handoff` | the subsystem's hand-off folder `build/handoff`: merged GDS, LEF, Liberty, netlists, SPEF, resolved SDC, PLL views and partition budgets, with a manifest |
 | `make mutants-new` | hand-written mutants of the lane timeout and the start-up, each of which the testbench must catch |
