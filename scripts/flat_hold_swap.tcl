@@ -141,14 +141,29 @@ puts [format "Before: setup %.2f ps, hold %.2f ps" [expr {$setup_before * 1e12}]
 # ============================================================================
 
 # The spine's cells on a path's data part, from its startpoint to its
-# endpoint, with the delay of each; the clock network is not part of it
+# endpoint; the clock network is not part of it
 proc data_cells {path_end} {
+    # The path's pins run through the launching clock's network too: the data
+    # part starts at the startpoint, and the pins are put in order from it
+    set path  [$path_end path]
+    set pins  [$path pins]
+    set start [get_property $path_end startpoint]
+    if {[lindex $pins 0] eq [$path pin]} {
+        set pins [lreverse $pins]
+    }
+    set first [lsearch -exact $pins $start]
+    if {$first < 0} {
+        fail "startpoint [get_full_name $start] is not on the path to [get_full_name [$path pin]]"
+    }
     set cells {}
-    foreach pin [[$path_end path] pins] {
+    foreach pin [lrange $pins $first end] {
         if {[get_property $pin direction] ne "output"} {
             continue
         }
-        set cell [get_cells -of_objects $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
         set name [get_full_name $cell]
         if {![spine_cell $name]} {
             continue
