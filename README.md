@@ -8,7 +8,7 @@ framer interface. It is built in ASAP7 at 1.0625 GHz (941 ps) as four
 hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 (a black box with its own supply), the APB register file and the slot mapper.
 
-![Routed top of the third pass: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom](runs/fct_top_final.png)
+![Routed top of the fifth pass: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom; its global-route congestion map is runs/fct_top_congestion.png](runs/fct_top_layout.png)
 
 **Status: not signed off, and release 1.0 is not made.** The RTL is frozen
 at commit 330abb4, which adds a lane timeout and a start-up sequence for the
