@@ -20,13 +20,15 @@ lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
 and they change whenever the partition is resized. The floorplan is that
 of the partition of 149.040 x 152.820 um, which the fourth pass
-(``runs/fourth-pass.rst``) and the second attempt at release 1.0
-(``runs/release-1.0.rst``) share. Figures from the routed partition and its
-sign-off are those of that attempt, built at commit 17932cd from the RTL
-frozen at 330abb4, which repeat the fourth pass's exactly. That attempt did
-not complete the top, so figures from the routed top, its sign-off, IR drop,
-timing and the scan simulation are those of the final top of the third pass
-(``runs/top-final.rst``), unless a figure names another run.
+(``runs/fourth-pass.rst``), the second attempt at release 1.0
+(``runs/release-1.0.rst``) and the fifth pass (``runs/fifth-pass.rst``)
+share. Figures from the routed partition and its sign-off repeat exactly
+across those runs. Figures from the routed top, its sign-off, IR drop, flat
+timing and the scan simulation are those of the fifth pass, built at commit
+691b1c1 with the top's final ECO at 9dcca0e, from the RTL frozen at 330abb4,
+where this document names that run; older sections name the third pass
+(``runs/top-final.rst``), whose top was built from the RTL frozen at
+f51c014, and each figure names its run.
 
 1.1 Outline
 -----------
@@ -298,14 +300,15 @@ VDD_PLL, VSS_PLL   none       2%    the project's own script from sign-off's
 The drops found so far are given in the following table. The partition's
 figures come from its sign-off, first on the routed partition with M5 straps
 at 5.4 um only (``runs/partition-route.rst``) and then on the routed partition
-of the third pass, built from the frozen RTL with the register-file straps of
-section 2.3 (``runs/third-pass.rst``). Those straps bring the partition within its share, from about
-three times the share at the elastic store's corner. The top's estimate is
-the project's own analysis of the previous routed top's database with the
-current mesh. The top's sign-off figures come from the sign-off run of
-2026-12-21 on the final top (``runs/top-final.rst``), the core rails from
-sign-off's IR check and the PLL rails from ``scripts/pll_rail_drop.py`` on
-its voltage map. Every rail is within its share.
+of the fifth pass, built from the frozen RTL with the register-file straps of
+section 2.3 (``runs/fifth-pass.rst``, equal to the fourth pass's). Those
+straps bring the partition within its share, from about three times the
+share at the elastic store's corner. The top's estimate is the project's own
+analysis of an earlier routed top's database with the current mesh. The top's
+sign-off figures come from the sign-off run of 2026-12-22 on the final top
+of the fifth pass (``runs/fifth-pass.rst``), the core rails from sign-off's
+IR check and the PLL rails from ``scripts/pll_rail_drop.py`` on its voltage
+map (``make targets-fct_top``). Every rail is within its share.
 
 ========  ==========  ==============  ==========  ================================
 Rail      Partition,  Partition,      Top,        Top, sign-off
@@ -313,18 +316,17 @@ Rail      Partition,  Partition,      Top,        Top, sign-off
           straps      straps          estimate
           only
 ========  ==========  ==============  ==========  ================================
-VDD       1.53%       0.36%           1.90%       1.56%
-VSS       1.40%       0.30%           1.80%       1.57%
-VDD_PLL   n/a         n/a             1.10%       0.78%
-VSS_PLL   n/a         n/a             1.08%       0.84%
+VDD       1.53%       0.32%           1.90%       1.37%
+VSS       1.40%       0.32%           1.80%       1.41%
+VDD_PLL   n/a         n/a             1.10%       0.39% (2.74 mV)
+VSS_PLL   n/a         n/a             1.08%       0.42% (2.93 mV)
 ========  ==========  ==============  ==========  ================================
 
-The third pass's sign-off added a macro power of 6 mW for the PLL to the
-6 mW that its typical Liberty view gives as leakage, so the PLL rail figures
-above were analysed at 12 mW, twice the estimate. The limits no longer set a
-macro power for the PLL, and the Liberty's leakage is the only power on its
-rails. The figures at 6 mW come with the top's sign-off of the fourth pass,
-which has not yet run.
+The PLL rails are analysed at the 6 mW that the PLL's typical Liberty view
+gives as leakage, its only power: the limits set no macro power for it. The
+third pass's sign-off had added a macro power of 6 mW to that leakage, so
+its figures (0.78% and 0.84%, ``runs/top-final.rst``) were at 12 mW, twice
+the estimate.
 
 Sign-off of the third pass gives 88.9 mW for one partition under the
 workload at TT. The macro power used for IR is 2.5 mW for each 128x64
@@ -676,9 +678,9 @@ FF      0.77 V   6.6 mW
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
 project's own script from sign-off's voltage map (``make targets-fct_top``).
-On the top of the third pass it was 0.78% on ``VDD_PLL`` and 0.84% on
-``VSS_PLL`` at 12 mW (section 2.4, ``runs/top-final.rst``). The drop at the
-Liberty's 6 mW is not yet measured.
+On the top of the fifth pass, at the Liberty's 6 mW, it was 0.39% (2.74 mV)
+on ``VDD_PLL`` and 0.42% (2.93 mV) on ``VSS_PLL`` (section 2.4,
+``runs/fifth-pass.rst``); the third pass's 0.78% and 0.84% were at 12 mW.
 
 6. Hand-off views
 =================

@@ -130,3 +130,85 @@ flow's own extraction. The final list (``build/fct_top/reports/eco_swaps.txt``):
 
 The routed top and its global-route congestion map are
 ``runs/fct_top_layout.png`` and ``runs/fct_top_congestion.png``.
+
+Top sign-off and the project's checks
+--------------------------------------
+
+``make signoff-fct_top SIGNOFF_FLAGS=--record`` (13 threads) ran from 23:42
+to 00:41, with the drc check 3,520 s of it::
+
+    OPEN  drc          3 of 4 items passed, 3520 s
+            fail rule/M4.W.3: 3672 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail fct_port: build/signoff/fct_port/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN fct_top (not signed off): 27 passed; open: drc, levels; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's figures to ``runs/signoff.csv``.
+
+============  =======  ======================================================
+Check         Result   Figures
+============  =======  ======================================================
+slack         pass     setup 0.0 ps at SS and TT in the functional mode (the
+                       lockups, which borrow), +17.2 ps at FF; shift setup
+                       +149.7 ps at SS; hold +5.2 ps (functional) and +4.5 ps
+                       (shift) at FF, +18.1 ps at SS
+electrical    pass     no pin over the slew, capacitance or fanout limits in
+                       either mode at any corner; ``u_pll/ref_clk`` 12.7 ps
+                       at SS (limit 25 ps)
+clocks        pass     port skew of ``core_clk`` 39.2 ps (limit 47.1 ps),
+                       clock slew 43.4 ps (limit 60 ps)
+ir            pass     VDD 1.37%, VSS 1.41% (9.9 mV), ``VDD_PLL`` 0.39%,
+                       ``VSS_PLL`` 0.42%, the PLL at its Liberty's 6 mW
+power         pass     362.2 mW at TT on the workload run, 353.6 mW of it in
+                       the four partitions and the PLL
+coverage      pass     98.98% of lines, 98.04% of branches
+mutants       pass     27 of 30, control 17 of 20
+bench         pass     12 runs, ``client_gbps`` 112.2
+routing       pass     0 router violations, 300,832 um of signal wire
+drc           open     3,672 markers of M4.W.3, the tool's row in
+                       ``signoff/pending``
+levels        open     the partition's verdict is OPEN (its die-area goal)
+============  =======  ======================================================
+
+Beside it and after it, on the same databases:
+
+=========================  ======  ================================================
+Step                       Result  Figures
+=========================  ======  ================================================
+scan-sim-fct_top           pass    8 chains of 5,676 to 5,683 cells, 5,939 shift
+                                   cycles (495 s)
+reset-sim                  pass    no unknown, no failure, 26 frames (27 s)
+fct_top_views              pass    LEF and Liberty at SS, TT and FF (259 s)
+clock-report               pass    partition registers 68.4 ps of skew at SS,
+                                   38.8 to 43.6 ps after the spine's mean
+flat-timing                pass    see below: all four sessions met; the
+                                   comparison failed first, as it ran before
+                                   sign-off had written its report, and passed
+                                   when ``scripts/flat_compare.py`` ran again
+targets-fct_top            pass    SLVT 13.8%, 3 register stages for every
+                                   partition, channels 6.432 um, lane strips
+                                   5.022 um, PLL rails 0.39% and 0.42%,
+                                   ``ref_clk`` 11.1 and 12.7 ps, all 3,672 drc
+                                   markers over the partitions' register files
+                                   (the first run failed only because sign-off's
+                                   drc had not yet written its markers)
+=========================  ======  ================================================
+
+Flat timing of both levels on sign-off's extraction (``make flat-timing``),
+worst slack in ns::
+
+    mode   corner  setup flat  setup top    diff  hold flat  hold top    diff
+    func   SS           0.000      0.000   0.000      0.018     0.018  -0.000
+    func   FF           0.019      0.017   0.002      0.005     0.005  -0.000
+    shift  SS           0.129      0.150  -0.021      0.018     0.018  -0.000
+    shift  FF           0.467      0.476  -0.009      0.005     0.004   0.001
+
+No endpoint violates in any session. Into ``u_port0`` at SS the worst setup
+slack is +3 ps (the reset register after the swap), into the other
+partitions +31 to +34 ps.
+
+What this pass leaves open: it is not release 1.0, which is one
+``make signoff`` from a clean checkout of one commit; the fixes of this pass
+(691b1c1 and 9dcca0e) have run here only in stages, with the ECO stopped and
+run again once.

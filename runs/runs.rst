@@ -264,6 +264,24 @@ global and detailed routing.
      - 0
      - not reached
      - n/a
+   * - fifth pass (691b1c1, ECO at 9dcca0e)
+     - fct_port
+     - GDS, sign-off
+     - +44.3
+     - 0
+     - +6.2
+     - 0
+     - see record
+     - 9,347 routed, 47.8%
+   * - fifth pass (691b1c1, ECO at 9dcca0e)
+     - fct_top
+     - GDS, sign-off
+     - 0.0 (lockups borrow); flat met
+     - 0
+     - +4.5
+     - 0
+     - 3,672 M4.W.3 (tool row)
+     - 4,403 placed
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -273,5 +291,5 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``partition-clock-tree.rst``, ``partition-route.rst``, ``top-route.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
-``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst`` and
-``release-1.0.rst``.
+``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst``,
+``release-1.0.rst`` and ``fifth-pass.rst``.

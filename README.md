@@ -12,48 +12,51 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 
 **Status: not signed off, and release 1.0 is not made.** The RTL is frozen
 at commit 330abb4, which adds a lane timeout and a start-up sequence for the
-elastic store (design review DR-19, DR-20 and DR-28 to DR-32). Release 1.0
-was run as one `make signoff` from a clean clone of commit 17932cd with an
-empty build folder (`runs/release-1.0.rst`). The partition `fct_port` was
-routed at 47.8% in 149.04 x 152.82 um, and its sign-off ended **SIGNOFF
-OPEN** with 26 checks passed and one open: its die area of 22,776 um2
+elastic store (design review DR-19, DR-20 and DR-28 to DR-32). Release 1.0's
+second attempt, one `make signoff` from a clean clone of commit 17932cd,
+stopped at the top's final ECO on a flat setup miss of 7.3 ps
+(`runs/release-1.0.rst`). The fifth pass (`runs/fifth-pass.rst`) built
+both levels again in one build folder, the flows at commit 691b1c1 and the
+top's final ECO at 9dcca0e, which closes that miss. The partition `fct_port`
+was routed at 47.8% in 149.04 x 152.82 um, and its sign-off ended **SIGNOFF
+OPEN** with 28 checks passed and one open: its die area of 22,776 um2
 against the goal's 22,700 um2, listed in `signoff/pending`
 (`runs/outline-48.rst`). The top `fct_top` was routed without violations
-in a die of 440.208 x 314.280 um (138,348 um2, inside its goal), but its
-final ECO stopped on a flat setup miss of 7.3 ps at SS, from the spine's
-`core_ready` into each partition's reset register, so the top was not
-signed off and the flat timing, clock report, the top's target scripts and
-the hand-off folder have no result from that run. The top's figures below
-are those of the third pass, built from the RTL frozen at f51c014 (SIGNOFF
-OPEN on the M4.W.3 `tool:` row alone, `runs/top-final.rst`).
+in a die of 440.208 x 314.280 um (138,348 um2, inside its goal), flat timing
+of both levels met setup and hold in both modes at SS and FF, and its
+sign-off ended **SIGNOFF OPEN** with 27 checks passed and two open, both
+listed in `signoff/pending`: drc, whose 3,672 M4.W.3 markers are the `tool:`
+row (the register files nested in the partitions get no LEF pins in the
+top's drc), and levels, since the partition's own verdict is OPEN. Release 1.0 itself, one `make signoff` from a
+clean checkout of one commit, is still to be run.
 
 ## Targets and results
 
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run that gave it (records in `runs/`). The
-fourth pass's partition was built at commit d7034fc and signed off at
-4324787, from the RTL of 330abb4. The third pass was built at ba7ab33 and its
-top signed off after the hold swap of 05e7af9, from the RTL of f51c014.
+fifth pass built both levels at commit 691b1c1, with the top's final ECO at
+9dcca0e, from the RTL of 330abb4; its partition repeats the fourth pass's
+and release 1.0's second attempt figure for figure.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +44.3 ps (sign-off, routed); fct_top (third pass) met, its only zero-slack endpoints being the partition lockups, which borrow; flat across both levels (third pass) met | fourth-pass; top-final |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.2 ps (sign-off); fct_top (third pass) +3.7 ps at FF and +23.3 ps at SS in both modes; flat (third pass) +4 ps at FF in the functional mode and +2.1 ps in the shift mode | fourth-pass; top-final |
-| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs) | fourth-pass |
-| Partition utilization | 48% at most, routed | 47.8% routed in 149.04 x 152.82 um (`make targets-fct_port`); exactly 48% would be 148.81 x 152.58 um (22,705 um2) | fourth-pass |
-| Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 22,776 um2 (pending); fct_top 138,348 um2 (floorplan of the fourth pass) | fourth-pass |
-| SLVT share | <= 32% each level | fct_port 22.2% routed (`make targets-fct_port`); fct_top (third pass) 13.2% routed | fourth-pass; top-final |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +44.3 ps (sign-off, routed); fct_top met, 0.0 ps only at the partition lockups, which borrow (sign-off); flat across both levels met in both modes at SS (functional 0.0 ps at the lockups, shift +129 ps) | fifth-pass |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.2 ps (sign-off); fct_top +4.5 ps at FF (shift) and +18.1 ps at SS (sign-off); flat +5 ps at FF in both modes | fifth-pass |
+| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs, both levels) | fifth-pass |
+| Partition utilization | 48% at most, routed | 47.8% routed in 149.04 x 152.82 um (`make targets-fct_port`); exactly 48% would be 148.81 x 152.58 um (22,705 um2) | fourth-pass; fifth-pass |
+| Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 22,776 um2 (pending); fct_top 138,349 um2 (sign-off) | fifth-pass |
+| SLVT share | <= 32% each level | fct_port 22.2% routed (`make targets-fct_port`); fct_top 13.8% routed (`make targets-fct_top`) | fourth-pass; fifth-pass |
 | Partition cells | about 25,000 (estimate) | 54,448 synthesized, 61,514 routed at N = 12 | fourth-pass |
-| Top cells | about 13,000 (estimate) | 24,422 synthesized (third pass: 31,031 routed) | fourth-pass; third-pass |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.32% VDD, 0.32% VSS (sign-off); fct_top (third pass) 1.56% VDD, 1.57% VSS, fed from the bump sites | fourth-pass; top-final |
-| Static IR, PLL rails | 2% | third pass 0.78% and 0.84% at 12 mW; at the Liberty's 6 mW alone not yet measured | top-final |
-| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (third pass) | top-final |
-| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (third pass) | top-final |
+| Top cells | about 13,000 (estimate) | 24,422 synthesized, 31,936 placed (sign-off) | fifth-pass |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.32% VDD, 0.32% VSS (sign-off); fct_top 1.37% VDD, 1.41% VSS, fed from the bump sites (sign-off) | fifth-pass |
+| Static IR, PLL rails | 2% | 0.39% VDD_PLL and 0.42% VSS_PLL at the Liberty's 6 mW (`make targets-fct_top`) | fifth-pass |
+| Reference clock transition at PLL | 25 ps | 11.1 ps rising, 12.7 ps falling at SS (`make targets-fct_top`) | fifth-pass |
+| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`make targets-fct_top`) | fifth-pass |
 | Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | fourth-pass |
 | Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | fourth-pass |
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | fourth-pass |
-| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 17 of 20 (sign-off); fct_top 27 of 30 and 17 of 20 (`runs/mutants.rst`) | fourth-pass |
-| Coverage, lines and branches | 90% | fct_port 98.67% and 97.79%; fct_top 98.98% and 98.04% (`runs/mutants.rst`) | fourth-pass |
+| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 17 of 20 (sign-off); fct_top 27 of 30 and 17 of 20 (sign-off) | fifth-pass |
+| Coverage, lines and branches | 90% | fct_port 98.67% and 97.79%; fct_top 98.98% and 98.04% (sign-off) | fifth-pass |
 
 ## Tools
 
@@ -103,31 +106,32 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- The top of release 1.0 misses setup by 7.3 ps at SS when both levels are
-  timed flat on the flow's extraction: `u_core_config/core_ready` to
-  `u_port0/rst_n` through eight spine buffers and the partition's two hold
-  buffers. The top's flow times the partition by its Liberty view and does
-  not see it. The fourth pass's top met flat setup, and the only change since
-  is the raised slew margin of 17932cd (`runs/release-1.0.rst`).
-- Sign-off of the fourth pass's top failed electrical only on ten pins of the
-  APB register file over the 150 ps slew limit at SS (worst 179.1 ps at
-  `u_apb_regs/_10512_/A2`), before the session ended and that build was lost
-  with its machine (`runs/fourth-pass.rst`). Commit 17932cd raises the top's
-  slew margin and adds a slew swap to the top's final ECO, and neither is yet
-  judged by sign-off.
+- Release 1.0's second attempt (17932cd) stopped on a flat setup miss of
+  7.3 ps at SS, `u_core_config/core_ready` into `u_port0`'s reset register,
+  which the top's flow did not see on the partition's Liberty view. The
+  fifth pass read the same path at -8.76 ps flat though the views gave it
+  +22.9 ps at global route, so the views are about 30 ps optimistic there.
+  The top's final ECO now swaps one spine cell a round to a faster flavour
+  where flat timing misses setup (here `u_core_config/_2115_`, INVx2 RVT to
+  LVT), and times hold and setup again on the result; flat timing of the
+  fifth pass met setup and hold in both modes at SS and FF
+  (`runs/fifth-pass.rst`). It is not yet part of a release run.
+- The APB register file's ten pins over the slew limit in the fourth pass's
+  top sign-off (worst 179.1 ps) are gone in the fifth pass with the slew
+  margin of 35% (sign-off's electrical check passed); the top's slew swap
+  found nothing to swap, so it has not yet been seen to change a database.
 - The partition's die area is 22,776 um2 against the goal's 22,700 um2. The
   goal was set from the routed cells of the RTL before the lane timeout and
   start-up fixes, which add 40 flip-flops a port. Exactly 48% would give
   22,705 um2, so no outline on the 0.54 um grid meets both the goal and the
   48% ceiling with this RTL.
-- Sign-off's drc of the top (third pass) reports 2,519 M4.W.3 markers, all
-  over the register files nested in the partitions: it takes only the top's
-  own black box (the PLL) as its LEF pins, so the supply vias on the register
-  files' M4 pins stand alone. The partition's own drc adds those pins and
-  passes. The row is pending as the tool's, and
-  `scripts/nested_macro_markers.py` (in `make targets-fct_top`) stands in,
-  failing on any such marker elsewhere. It has not yet been run on a top
-  built at the 48% outline, so the row is not retried there.
+- Sign-off's drc of the top (fifth pass, signoff 1.6d) reports 3,672
+  M4.W.3 markers, all over the register files nested in the partitions
+  (`scripts/nested_macro_markers.py` in `make targets-fct_top`): it takes
+  only the top's own black box (the PLL) as its LEF pins, so the supply vias
+  on the register files' M4 pins stand alone. The partition's own drc adds
+  those pins and passes. The row is pending as the tool's, and the script
+  stands in, failing on any such marker elsewhere.
 - The top's Liberty views carry arcs for the APB and reference clock ports
   only. The client and framer ports are timed against the PLL's clock, which
   starts inside the block, so the views give them pin capacitance alone; their
@@ -135,10 +139,9 @@ committed files.
 - The partition is about two and a half times its cell estimate (61,514
   routed cells against about 25,000), so the die is 440.2 x 314.3 um instead
   of the plan's 334 x 239 um.
-- The locked limits no longer add 6 mW for the PLL, so its Liberty's 6 mW of
-  leakage is the only power on its rails. The third pass's 0.78% and 0.84%
-  were analysed at 12 mW. The drop at 6 mW is not yet measured, since no
-  top at the 48% outline has completed sign-off.
+- The PLL rails, at the Liberty's 6 mW of leakage alone, drop 0.39% and
+  0.42% (fifth pass, `make targets-fct_top` on sign-off's voltage map); the
+  third pass's 0.78% and 0.84% were at 12 mW.
 - A start-up discards two to three frames of the client, and lock loss on
   bad markers takes `lock_bad` marker periods (614,400 cycles at the reset
   values). The store marks are not checked by the register file, and a mid
