@@ -193,6 +193,11 @@ targets-fct_top            pass    SLVT 13.8%, 3 register stages for every
                                    markers over the partitions' register files
                                    (the first run failed only because sign-off's
                                    drc had not yet written its markers)
+handoff                    pass    28 views and their manifest in
+                                   ``build/handoff``; the merged GDS leaves
+                                   fakeregfile_128x64 (24), fakeregfile_64x64
+                                   (8) and fct_pll (1) as named empty cells
+                                   (322 s)
 =========================  ======  ================================================
 
 Flat timing of both levels on sign-off's extraction (``make flat-timing``),
