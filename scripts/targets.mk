@@ -61,8 +61,7 @@ TARGETS_SELFTEST_PORT_ODB ?= build/fct_port/results/3_place.odb
 TARGETS_SELFTEST_TOP_ODB  ?= build/fct_top/results/2_floorplan.odb
 TARGETS_SELFTEST_TOP_V    ?= build/fct_top/results/1_synth.v
 
-# Half the ceiling, which a partition sized for the target exceeds even
-# before routing
+# Half the target, far outside the band for a partition sized for 48%
 TARGETS_SELFTEST_CEILING  ?= 24
 
 TARGETS_SELFTEST  = $(TARGETS_WORK)/selftest
@@ -86,7 +85,7 @@ targets-selftest:
 	rm -rf $(TARGETS_SELFTEST)
 	mkdir -p $(TARGETS_SELFTEST)
 
-# Partition utilization, against a tightened ceiling
+# Partition utilization, against a target of half the real one
 	@$(call targets_expect,1,utilization_limit,$(TARGETS_OPENROAD) scripts/utilization.py --target \
 	  --limit $(TARGETS_SELFTEST_CEILING) $(TARGETS_SELFTEST_PORT_ODB))
 	@$(call targets_expect,2,utilization_missing,$(TARGETS_OPENROAD) scripts/utilization.py --target $(TARGETS_MISSING))

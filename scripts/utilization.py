@@ -107,7 +107,9 @@ def main():
     parser.add_argument("--target", action="store_true",
                         help="judge the figure against the partition target and exit 1 on a miss")
     parser.add_argument("--limit", type=float, default=targets.PARTITION_UTILIZATION_PCT,
-                        help="ceiling in percent")
+                        help="target in percent")
+    parser.add_argument("--band", type=float, default=targets.PARTITION_UTILIZATION_BAND_PCT,
+                        help="largest distance from the target in percentage points")
     args = parser.parse_args()
     if not args.database:
         targets.cannot_run("utilization", "name a database")
@@ -125,7 +127,7 @@ def main():
         targets.cannot_run("utilization", f"{args.database} has no cells")
     print(f"cells {figures['cells']}  cell area {figures['cell_area_um2']:.1f} um2  "
           f"core {figures['core_area_um2']:.1f} um2  macros and halos {figures['macro_halo_area_um2']:.1f} um2")
-    print(f"utilization {100 * figures['utilization']:.1f}%")
+    print(f"utilization {100 * figures['utilization']:.2f}%")
     if not args.target:
         return
 
@@ -136,7 +138,8 @@ def main():
     print(f"outline now: core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, "
           f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
     print(f"outline at {args.limit:g}%: core {width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
-    passed = targets.target(f"{block.getName()}/utilization_{stage}_pct", 100 * figures["utilization"], args.limit)
+    passed = targets.band(f"{block.getName()}/utilization_{stage}_pct", 100 * figures["utilization"],
+                          args.limit, args.band)
     sys.exit(0 if passed else 1)
 
 

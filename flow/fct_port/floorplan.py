@@ -113,7 +113,19 @@ def solve(settings, sizes, routed_area):
             low = middle
         else:
             high = middle
-    return utilization(high)
+
+    # The outline moves in grid steps, so the smallest outline at or under the
+    # target can sit most of a step below it. Take the next smaller outline
+    # where it comes nearer the target, so the routed share lands within half
+    # a step of it on either side.
+    under = utilization(high)
+    step = high
+    while True:
+        step -= 0.001
+        over = utilization(step)
+        if over[1]["die"] != under[1]["die"]:
+            break
+    return over if abs(over[0] - target) < abs(under[0] - target) else under
 
 
 def pin_windows(settings, plan):
