@@ -33,7 +33,7 @@ f51c014, and each figure names its run.
 1.1 Outline
 -----------
 
-The die is a rectangle of 440.208 x 314.280 um (1.401 : 1) with a notch at
+The die is a rectangle of 439.992 x 314.280 um (1.400 : 1) with a notch at
 the bottom centre for the line framer. Its outline has the eight vertices of
 the following table. The core lies 1.08 um inside the outline on every edge
 except the two sides of the notch, where the core's edge is the outline's.
@@ -42,12 +42,12 @@ except the two sides of the notch, where the core's edge is the outline's.
 Vertex  x         y
 ======  ========  ========
 1       0.000     0.000
-2       154.062   0.000
-3       154.062   78.570
-4       286.146   78.570
-5       286.146   0.000
-6       440.208   0.000
-7       440.208   314.280
+2       154.008   0.000
+3       154.008   78.570
+4       285.984   78.570
+5       285.984   0.000
+6       439.992   0.000
+7       439.992   314.280
 8       0.000     314.280
 ======  ========  ========
 
@@ -56,12 +56,12 @@ The main sizes of the outline are given in the following table.
 ==================================  ===================================
 Item                                Size (um)
 ==================================  ===================================
-Die bounding box                    440.208 x 314.280
-Notch                               132.084 x 78.570 (0.300 W, 0.250 H)
-Spine, as wide as the notch         x 154.062 to 286.146
-Partition                           149.040 x 152.820
+Die bounding box                    439.992 x 314.280
+Notch                               131.976 x 78.570 (0.300 W, 0.250 H)
+Spine, as wide as the notch         x 154.008 to 285.984
+Partition                           148.500 x 152.820
 Channel between stacked partitions  6.432
-Lane buffer strip on each side      5.022
+Lane buffer strip on each side      5.508
 ==================================  ===================================
 
 1.2 Partitions
@@ -69,17 +69,17 @@ Lane buffer strip on each side      5.022
 
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
-nearest the die's mid-height. The partition's core is 146.880 x 150.660 um,
+nearest the die's mid-height. The partition's core is 146.340 x 150.660 um,
 and once routed it holds 61,514 cells at 47.8% utilization against a 48%
 ceiling (release 1.0, second attempt).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
 ===========  ===========  ==================  ===========  ===========================
-``u_port0``  lower left   (5.022, 1.104)      R0           ``client0_*``, left edge
-``u_port1``  upper left   (5.022, 160.356)    MX           ``client1_*``, left edge
-``u_port2``  lower right  (286.146, 1.104)    MY           ``client2_*``, right edge
-``u_port3``  upper right  (286.146, 160.356)  R180         ``client3_*``, right edge
+``u_port0``  lower left   (5.508, 1.104)      R0           ``client0_*``, left edge
+``u_port1``  upper left   (5.508, 160.356)    MX           ``client1_*``, left edge
+``u_port2``  lower right  (285.984, 1.104)    MY           ``client2_*``, right edge
+``u_port3``  upper right  (285.984, 160.356)  R180         ``client3_*``, right edge
 ===========  ===========  ==================  ===========  ===========================
 
 1.3 Layers
@@ -116,19 +116,19 @@ height of the partition pin that it drives.
 ========================  ==========================================  =====  ===========================
 Edge                      Ports, in order                             Pins   Span (um)
 ========================  ==========================================  =====  ===========================
-Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 194.172 to 196.092
+Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 194.076 to 195.996
                           ``scan_mode``, ``scan_en``, ``scan_in``,
                           ``scan_out``, from the keep-out outwards
-Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 244.092 to 251.964
+Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 243.996 to 251.868
                           ``penable``, ``pwrite``, ``pready``,
                           ``pslverr``, ``paddr``, ``pwdata``,
                           ``prdata``, from the keep-out outwards
-Notch top, y 78.570       ``core_clk_out`` at x 220.092, then the     584    x 192.156 to 248.124
+Notch top, y 78.570       ``core_clk_out`` at x 219.996, then the     584    x 192.060 to 248.028
                           framer bus outwards to both sides
-Left, x 0                 ``client0_*``                               132    y 72.444 to 123.996
-Left, x 0                 ``client1_*``                               132    y 190.284 to 241.836
-Right, x 440.208          ``client2_*``                               132    y 72.444 to 123.996
-Right, x 440.208          ``client3_*``                               132    y 190.284 to 241.836
+Left, x 0                 ``client0_*``                               132    y 72.444 to 124.572
+Left, x 0                 ``client1_*``                               132    y 189.708 to 241.836
+Right, x 439.992          ``client2_*``                               132    y 72.444 to 124.572
+Right, x 439.992          ``client3_*``                               132    y 189.708 to 241.836
 ========================  ==========================================  =====  ===========================
 
 From the centre of the notch edge to the left lie ``frm_fs``,
@@ -155,18 +155,18 @@ of the following table, which the floorplan script writes.
 ==========  ==============================  =====  ===============================
 Rail        Site centres (um)               Sites  Remark
 ==========  ==============================  =====  ===============================
-VDD         (10.112 + 40 i, 23.960 + 40 j)  81     sites over the notch excluded
-VSS         (30.112 + 40 i, 3.960 + 40 j)   81     sites over the notch excluded
-VDD_PLL     (210.112, 303.960)              1      takes one site of the VDD lattice
-VSS_PLL     (230.112, 283.960)              1      takes one site of the VSS lattice
+VDD         (10.016 + 40 i, 23.960 + 40 j)  81     sites over the notch excluded
+VSS         (30.016 + 40 i, 3.960 + 40 j)   81     sites over the notch excluded
+VDD_PLL     (210.016, 303.960)              1      takes one site of the VDD lattice
+VSS_PLL     (230.016, 283.960)              1      takes one site of the VSS lattice
 ==========  ==============================  =====  ===============================
 
 A site is counted when its centre lies inside the notched outline. Fifteen
 pads reach past the outline, and only their part over the core feeds the
-block. They are the two VDD pads at x 290.112 beside the notch, the eight VSS
+block. They are the two VDD pads at x 290.016 beside the notch, the eight VSS
 pads of the bottom row (y 3.960), which reach 4.04 um below the die, the VSS
-pad at (150.112, 43.960) beside the notch, and the four VSS pads at y 83.960
-from x 150.112 to 270.112, which reach 2.61 um down over the notch.
+pad at (150.016, 43.960) beside the notch, and the four VSS pads at y 83.960
+from x 150.016 to 270.016, which reach 2.61 um down over the notch.
 
 A second block on the same chip must fall on the same lattice. It must
 therefore be placed in R0, at an offset from the first that is a whole number
@@ -186,10 +186,10 @@ neighbour below and to the right, and those two sites carry ``VDD_PLL`` and
 ==========  ====================  ==========================================
 Item        Centre (um)           Extent (um)
 ==========  ====================  ==========================================
-PLL         (220.112, 293.960)    (206.112, 282.960) to (234.112, 304.960)
-VDD_PLL     (210.112, 303.960)    (202.112, 295.960) to (218.112, 311.960)
-VSS_PLL     (230.112, 283.960)    (222.112, 275.960) to (238.112, 291.960)
-Mesh hole   (220.112, 293.960)    (198.112, 274.960) to (242.112, 312.960)
+PLL         (220.016, 293.960)    (206.016, 282.960) to (234.016, 304.960)
+VDD_PLL     (210.016, 303.960)    (202.016, 295.960) to (218.016, 311.960)
+VSS_PLL     (230.016, 283.960)    (222.016, 275.960) to (238.016, 291.960)
+Mesh hole   (220.016, 293.960)    (198.016, 274.960) to (242.016, 312.960)
 ==========  ====================  ==========================================
 
 Each pad centre lies 10 um from the PLL centre in x and in y, so both pads
@@ -247,8 +247,8 @@ VDD         M9 straps at -6, 0 and +6 um    VDD M8 straps at -3.75, +1.25     72
             from the pad centre             and +6.25 um from the pad centre
 VSS         as VDD                          VSS M8 straps at -6.25, -1.25     687
                                             and +3.75 um from the pad centre
-VDD_PLL     x 208.112, 212.112, 216.112     y 297.10, 298.81, 300.52          9
-VSS_PLL     x 224.112, 228.112, 232.112     y 288.04, 289.51, 290.98          9
+VDD_PLL     x 208.016, 212.016, 216.016     y 297.10, 298.81, 300.52          9
+VSS_PLL     x 224.016, 228.016, 232.016     y 288.04, 289.51, 290.98          9
 ==========  ==============================  ================================  ======
 
 Each of the two core rails has 81 sites. Every VDD site gives nine points
@@ -258,23 +258,23 @@ the following table with the straps that carry no point.
 ====  ====================================  ======  =====================  ===================================
 Rail  Site centres (um)                     Points  Left out               Reason
 ====  ====================================  ======  =====================  ===================================
-VDD   (290.112, 23.960), (290.112, 63.960)  6       M9 at -6 um,           lies over the notch, outside the
-                                                    x 284.112              core
-VDD   (250.112, 303.960)                    6       M9 at -6 um,           its edge lies at the wide-wire
-                                                    x 244.112              spacing (1.0 um) from the PLL
+VDD   (290.016, 23.960), (290.016, 63.960)  6       M9 at -6 um,           lies over the notch, outside the
+                                                    x 284.016              core
+VDD   (250.016, 303.960)                    6       M9 at -6 um,           its edge lies at the wide-wire
+                                                    x 244.016              spacing (1.0 um) from the PLL
                                                                            keep-out, where the grid generator
                                                                            cuts core straps
-VSS   (190.112, 283.960)                    6       M9 at +6 um,           as the VDD site beside the PLL
-                                                    x 196.112
-VSS   (150.112, 43.960)                     6       M9 at +6 um,           lies over the notch, outside the
-                                                    x 156.112              core
-VSS   y 3.960, x 30.112 to 110.112 and      6       M8 at -6.25 um,        would lie below the die
-      x 310.112 to 430.112 (seven sites)            y -2.29
-VSS   (150.112, 3.960)                      4       M9 at +6 um and M8     the M9 strap lies over the notch
+VSS   (190.016, 283.960)                    6       M9 at +6 um,           as the VDD site beside the PLL
+                                                    x 196.016
+VSS   (150.016, 43.960)                     6       M9 at +6 um,           lies over the notch, outside the
+                                                    x 156.016              core
+VSS   y 3.960, x 30.016 to 110.016 and      6       M8 at -6.25 um,        would lie below the die
+      x 310.016 to 430.016 (seven sites)            y -2.29
+VSS   (150.016, 3.960)                      4       M9 at +6 um and M8     the M9 strap lies over the notch
                                                     at -6.25 um            and the M8 strap below the die
-VSS   y 83.960, x 190.112, 230.112 and      6       M8 at -6.25 um,        lies over the notch, below the
-      270.112                                       y 77.71                core's edge at y 79.650
-VSS   (150.112, 83.960)                     8       point (156.112,        lies over the notch, outside the
+VSS   y 83.960, x 190.016, 230.016 and      6       M8 at -6.25 um,        lies over the notch, below the
+      270.016                                       y 77.71                core's edge at y 79.650
+VSS   (150.016, 83.960)                     8       point (156.016,        lies over the notch, outside the
                                                     77.71)                 core
 ====  ====================================  ======  =====================  ===================================
 
@@ -344,12 +344,12 @@ The clocks of the block are listed in the following table.
 ================  ========  ===========================  ================================
 Clock             Period    Pin (x, y)                   Use
 ================  ========  ===========================  ================================
-``ref_clk``       6.4 ns    top edge (196.092, 314.280)  PLL reference, divider register
+``ref_clk``       6.4 ns    top edge (195.996, 314.280)  PLL reference, divider register
 ``core_clk``      941 ps    PLL ``clk_out``              data path, mapper, core copies
-                            (220.128, 282.960)
-``pclk``          10 ns     top edge (244.092, 314.280)  APB register file
+                            (220.032, 282.960)
+``pclk``          10 ns     top edge (243.996, 314.280)  APB register file
 ``test_clk``      10 ns     top edge (195.996, 314.280)  every domain in shift
-``core_clk_out``  941 ps    notch (220.092, 78.570)      output to the framer and the
+``core_clk_out``  941 ps    notch (219.996, 78.570)      output to the framer and the
                                                          gearboxes
 ================  ========  ===========================  ================================
 
@@ -361,9 +361,9 @@ crossing between them is inside the block.
 -------------------------------
 
 The core clock root is the clock mux ``u_clock_reset/u_core_mux``, fixed at
-(220.104, 157.140) in the centre of the spine, midway between the four
+(219.996, 157.140) in the centre of the spine, midway between the four
 partition clock pins. Those pins lie on the partitions' inner edges at
-x 154.062 and 286.146 and at y 152.508 (lower pair) and 161.772 (upper pair),
+x 154.008 and 285.984 and at y 152.508 (lower pair) and 161.772 (upper pair),
 so each is 66.0 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
 lies 125.8 um straight above the root, and ``core_clk_out`` leaves the root
 for the notch's top edge 78.6 um straight below it.
@@ -615,9 +615,9 @@ south edge. Its keep-out is given in the following table.
 ===============================  ===================================================
 Item                             Value
 ===============================  ===================================================
-Macro                            (206.112, 282.960) to (234.112, 304.960)
-Keep-out, free of cells          8 um on every side, (198.112, 274.960) to
-                                 (242.112, 312.960), 44 x 38 um
+Macro                            (206.016, 282.960) to (234.016, 304.960)
+Keep-out, free of cells          8 um on every side, (198.016, 274.960) to
+                                 (242.016, 312.960), 44 x 38 um
 Rows                             removed from the keep-out, so no cell or tap lands
                                  in it
 Routing blockage                 M1 to M7 over the whole macro, the signal pins
@@ -651,7 +651,7 @@ loaded every bit at once on a synchronized apply strobe, so that the PLL
 samples it with its 150 ps setup and 40 ps hold. ``lock`` is synchronized
 into the ``core_clk`` and ``pclk`` domains.
 
-The ``ref_clk`` route runs from the top-edge pin at x 196.092, 2 um outside
+The ``ref_clk`` route runs from the top-edge pin at x 195.996, 2 um outside
 the keep-out, down its west side to the PLL's south edge, and must be
 rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
 holds as well. On the final top the transition at the PLL pin is 11.2 ps
@@ -849,7 +849,7 @@ folder holds the files of the following table.
    * - ``fct_top_empty_cells.txt``
      - every placement of an empty cell, with its origin and orientation in
        the block's frame: 24 of ``fakeregfile_128x64``, 8 of
-       ``fakeregfile_64x64`` and the PLL at (206.112, 282.960) in R0
+       ``fakeregfile_64x64`` and the PLL at (206.016, 282.960) in R0
      - none
    * - ``fct_top.lef``
      - the bounding box, the signal pins of section 1.4 and the supply pins

@@ -741,21 +741,25 @@ Routed estimate (1.224 x)                       9,348.1 um2
 Free area at 48% utilization                    19,475.1 um2
 Macros with 1 um halos, inside the core         2,585.0 um2
 Core area needed                                22,060.1 um2
-Partition                                       149.04 x 152.82 um (22,776 um2)
-Partition core                                  146.88 x 150.66 um (22,128.9 um2)
-Die, W x H                                      440.208 x 314.280 um
-Notch                                           132.084 x 78.570 um
-Spine, outside the notch                        31,133.5 um2
+Partition                                       148.50 x 152.82 um (22,693.8 um2)
+Partition core                                  146.34 x 150.66 um (22,047.6 um2)
+Die, W x H                                      439.992 x 314.280 um
+Notch                                           131.976 x 78.570 um
+Spine, outside the notch                        31,108.1 um2
 Channel between stacked partitions              6.432 um
-Lane strip                                      5.022 um
+Lane strip                                      5.508 um
 ==============================================  ======================================
 
 The partition's floorplan script finds the lowest die height H at which a
 partition 0.35 x 1.4 H - 5 um wide and (H - 6 - 2 x 1.104)/2 high, both
 snapped up to the 0.54 um grid, holds the routed estimate at 48% or less of
 its core less the macros and halos. That height is 313.265 um, where the width
-steps from 148.50 to 149.04 um, and the partition's core then gives 47.8% at
-routing (9,348.1 um2 over 22,128.9 - 2,585.0 um2). The halos are counted
+steps from 148.50 to 149.04 um. The 149.04 um outline gives 47.83% at
+routing (9,348.1 um2 over 22,128.9 - 2,585.0 um2) and the 148.50 um outline
+48.03% (9,348.1 um2 over 22,047.6 - 2,585.0 um2). The script takes the
+outline nearer 48%, so that the routed share lies within half a grid step
+(about 0.1 points) of it, and the project's utilization check holds the
+routed figure within 0.3 points of 48%. The halos are counted
 inside the core only, because every stack stands on the core's south edge and
 the two outer stacks also on its west and east edges.
 
@@ -763,11 +767,11 @@ The top's floorplan script builds the die from the partition's abstract. Its
 height is H = 1.104 + 2 x 152.82 + 6.432 + 1.104 = 314.280 um, a multiple of
 the 0.54 um row pair, with the upper pair's top edge on a pin track, which
 sets the channel at 6.432 um. Its width is the larger of 1.4 H = 439.992 um
-and (149.04 + 5)/0.35 = 440.114 um, snapped up to 0.108 um, which gives
-W = 440.208 um (1.401 : 1, 138,348.6 um2 in the bounding box). The spine
-starts at 0.35 W = 154.062 um, snapped to the 0.054 um site, so each lane
-strip is 154.062 - 149.04 = 5.022 um wide and the notch is 132.084 um
-(0.300 W) by 0.25 H = 78.570 um.
+and (148.50 + 5)/0.35 = 438.571 um, snapped up to 0.108 um, which gives
+W = 439.992 um (1.400 : 1, 138,280.7 um2 in the bounding box). The spine
+starts at 0.35 W = 153.997 um, snapped to the 0.054 um site at 154.008 um, so
+each lane strip is 154.008 - 148.50 = 5.508 um wide and the notch is
+131.976 um (0.300 W) by 0.25 H = 78.570 um.
 
 The partition's area of 22,776 um2 is one outline step above the goal of
 22,700 um2, which was set for the RTL before the lane timeout and the
@@ -806,8 +810,8 @@ height that the partition's script assumes (78.316 um). The lane pins on the
 west edge start 2 um above the western deskew stack's halo, at y 71.280 um.
 The clock pin is at the north end of the window, at y 151.404 um.
 
-The 6.432 um channel is a plain routing channel. The 5.022 um edge strips
-hold one input buffer per lane bit. Their rows are only 2.916 um long beside
+The 6.432 um channel is a plain routing channel. The 5.508 um edge strips
+hold one input buffer per lane bit. Their rows are only 3.402 um long beside
 a partition, so the top's tap cell step must be checked to give each of them
 a tap.
 
@@ -827,7 +831,7 @@ each SRAM are registered next to its pins.
 The PLL is placed at the top centre with its pins on its south edge, an 8 um
 halo free of cells and M1 to M7 blocked over the macro. It is centred in the
 die's width on the 48 nm pin track and placed as high as its keep-out allows
-inside the core, at (206.112, 282.960) in the fourth pass, and the bump
+inside the core, at (206.016, 282.960) in release 1.0, and the bump
 lattice is anchored on it (sections 9 and 10). The APB register file and the
 PLL control sit beside the PLL. The clock mux and root are at the centre,
 between the four partition clock pins, which lie 66.0 um away on either side.
