@@ -142,3 +142,83 @@ functional mode at SS misses, at one endpoint, and only on the path into
     VIOLATING func SS 1 0
     CROSS func SS u_port0 into -0.007 0.073
     CROSS func SS u_port1 into 0.034 0.076
+
+Third attempt, at 689e14b
+-------------------------
+
+Started at 01:26:34Z on 2026-12-23 from commit 689e14b, in a clean clone
+with an empty build folder (``build`` a link to ``/var/cache/release/build``).
+The commit takes the partition's outline at the grid step nearest 48%
+(commit 59596e7) and the top's bump feed points regenerated for the new die.
+A first clone of 59596e7, started at 01:08:00Z, was stopped after 18 minutes
+in the partition's synthesis and floorplan, when the CI dry run of the same
+commit failed its power-sources check on the old feed points; nothing of it
+is kept. The CI dry run of 689e14b ran beside the first 16 minutes of this
+attempt.
+
+The outline
+~~~~~~~~~~~
+
+The fifth pass routed the partition at 47.83% in 149.04 x 152.82 um
+(22,776 um2), one 0.54 um step wider than the goal's 22,700 um2 allows. The
+floorplan script took the smallest outline whose utilization is at or under
+48%, so the routed share could land most of a step under the target. It now
+takes the next smaller outline where that comes nearer 48%, and the project's
+utilization check holds the routed figure within 0.3 points of 48% instead
+of taking 48% as a ceiling. For the same synthesis the script gives::
+
+    partition               148.50 x 152.82 um, core 146.34 x 150.66 um
+    macros with halos           2585.0 um2
+    utilization at routing        48.0 %
+
+and the top's floorplan script a die of 439.992 x 314.280 um (138,280.7 um2)
+with 5.508 um lane strips and the 6.432 um channel.
+
+Partition
+~~~~~~~~~
+
+``fct_port_final`` took 10,589 s (01:26 to 04:23), alone on the machine but
+for the CI dry run in its first 16 minutes.
+
+=================  ======  ==========================================================
+Stage              Time    Figures
+=================  ======  ==========================================================
+synthesis          6 min   54,448 cells, 7,637.3 um2
+floorplan          3 min   148.50 x 152.82 um, core 146.34 x 150.66 um
+placement          26 min  25 slew buffers in 10 nets; 43.82% placed
+clock tree         7 min   4,235 hold buffers at 3,843 endpoints
+global route       13 min  no overflow; 78 slew buffers in 38 nets, 184 hold buffers;
+                           worst setup slack +5.2 ps (``client_ok`` into the
+                           mapper's pending-block clock gate)
+detailed route     110 min 0 violations after the eighth iteration (16,723 at the
+                           first, 1,961 at the second)
+final and ECO      11 min  setup +57.03 ps at SS, hold +11.22 ps at FF, no slew swap
+=================  ======  ==========================================================
+
+Global routing at the smaller outline::
+
+    M2   45.81%   M3   48.56%   M4   20.34%   M5   20.78%   M6   4.07%
+
+against 45.21% and 47.18% on M2 and M3 at 149.04 um. The congestion map
+(``runs/fct_port_congestion.png``) has its densest routing in the east half,
+between the codeword buffer and the elastic store, as before, and no
+overflowed tile. ``scripts/utilization.py`` on the routed database::
+
+    cells 61865  cell area 9372.5 um2  core 22047.6 um2  macros and halos 2586.2 um2
+    utilization 48.16%
+
+``signoff run signoff/fct_port.toml -j 6 --record`` ran beside the top's
+flow (2,164 s, 04:23 to 04:59)::
+
+    SIGNOFF PASS fct_port: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+        PASS  goals        2 of 2 items passed
+        die_area_um2: 22694 (at most 22700)
+
+Setup +57.0 ps at SS (``u_mapper/last_offset`` into a queue clock gate),
+hold +10.9 ps at FF in both modes, IR 0.279% on VDD and 0.279% on VSS
+(at most 0.5%), power 86.8 mW on the workload at TT, mean register clock
+latency 334.5 ps at SS, port register skew 23.6 ps at SS in the functional
+mode (at most 47.05 ps), clock slew 50.8 ps at TT (at most 60 ps), coverage
+98.67% of lines and 97.79% of branches, 28 of 30 and 17 of 20 mutants
+caught, bench 112.2 Gb/s.
