@@ -222,3 +222,47 @@ latency 334.5 ps at SS, port register skew 23.6 ps at SS in the functional
 mode (at most 47.05 ps), clock slew 50.8 ps at TT (at most 60 ps), coverage
 98.67% of lines and 97.79% of branches, 28 of 30 and 17 of 20 mutants
 caught, bench 112.2 Gb/s.
+
+Top
+~~~
+
+``fct_top_final`` took 9,302 s (04:23 to 06:58), beside the partition's
+sign-off for its first 36 minutes.
+
+=================  ======  ==========================================================
+Stage              Time    Figures
+=================  ======  ==========================================================
+synthesis, views,  30 min  24,422 cells; die 439.992 x 314.280 um, 5.508 um lane
+floorplan,                 strips, 6.432 um channel; 1,483 slew buffers in 419 nets,
+placement                  284 cells resized
+clock tree         16 min  setup repair to the 20 ps margin: 28 endpoints under it,
+                           156 cells resized (134 to a faster flavour), 70 buffers;
+                           1,800 hold buffers, 584 more in the shift mode
+global route       11 min  no overflow; 336 slew buffers in 215 nets, 106 hold
+                           buffers; setup 0.0 ps (the lockups), hold +15.0 ps
+detailed route     72 min  0 violations at the end (8,266 after the first pass)
+fill, final        14 min  setup 0.0 ps at SS (the lockups), hold +10.2 ps at FF
+report, GDS
+final ECO          12 min  no swap
+=================  ======  ==========================================================
+
+Global routing used the layers as before::
+
+    M2   15.91%   M3   17.60%   M4   10.79%   M5   2.78%   M6   2.57%
+
+The final ECO's flat sessions (``scripts/top_hold_swap.sh``) timed both
+levels flat on the flow's extraction and found nothing to repair, so the
+routed database is the flow's own::
+
+    1 func FF: Before: setup 27.49 ps, hold 10.20 ps
+    1 shift FF: Before: setup 479.45 ps, hold 3.11 ps
+    2 func SS: Before: setup 0.00 ps, hold 22.69 ps
+      Setup round 1: 21 setup endpoints under 2 ps
+      g_lockup[1].u_lockup/scan_out[2]$_DLATCH_N_/D (0.00 ps): no spine cell to swap for setup
+    2 shift SS: Before: setup 164.95 ps, hold 22.17 ps
+    [INFO FLW-0937] ECO swap: 0 cells swapped
+
+The 21 endpoints at SS are the partition-boundary scan lockups, which
+borrow and so end at 0.0 ps; no path into a partition misses setup flat on
+this layout, where the fifth pass had one at -8.76 ps. The slew swap on the
+extracted top also found nothing to swap.
