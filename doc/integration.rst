@@ -19,16 +19,15 @@ Coordinates are given in um in the block's own frame, with the origin at the
 lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
 and they change whenever the partition is resized. The floorplan is that
-of the partition of 149.040 x 152.820 um, which the fourth pass
-(``runs/fourth-pass.rst``), the second attempt at release 1.0
-(``runs/release-1.0.rst``) and the fifth pass (``runs/fifth-pass.rst``)
-share. Figures from the routed partition and its sign-off repeat exactly
-across those runs. Figures from the routed top, its sign-off, IR drop, flat
-timing and the scan simulation are those of the fifth pass, built at commit
-691b1c1 with the top's final ECO at 9dcca0e, from the RTL frozen at 330abb4,
-where this document names that run; older sections name the third pass
+of the partition of 148.500 x 152.820 um, and the figures of the routed
+partition, the routed top, their sign-off, IR drop, flat timing, the scan
+simulation and the hand-off views are those of release 1.0
+(``runs/release-1.0.rst``, third attempt, commit 689e14b, RTL frozen at
+330abb4) where this document names that run. Older sections name the run
+that gave their figure: the fifth pass (``runs/fifth-pass.rst``), which
+built the partition of 149.040 x 152.820 um, or the third pass
 (``runs/top-final.rst``), whose top was built from the RTL frozen at
-f51c014, and each figure names its run.
+f51c014.
 
 1.1 Outline
 -----------
@@ -70,8 +69,8 @@ Lane buffer strip on each side      5.508
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
 nearest the die's mid-height. The partition's core is 146.340 x 150.660 um,
-and once routed it holds 61,514 cells at 47.8% utilization against a 48%
-ceiling (release 1.0, second attempt).
+and once routed it holds 61,865 cells at 48.16% utilization, within 0.3
+points of the 48% target (release 1.0).
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins

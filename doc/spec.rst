@@ -728,13 +728,13 @@ derives these sizes again from each synthesis.
 
 The first synthesis at N = 12 gave 54,155 cells and 7,591 um2 for the
 partition, about twice the estimate. The sizes built are those of the
-following table, from the floorplan of the fourth pass
-(``runs/fourth-pass.rst``). They come from the same rules with the
+following table, from the floorplan of release 1.0
+(``runs/release-1.0.rst``). They come from the same rules with the
 synthesized area and the routed growth of 1.224 that was measured at global
 routing of the 48% outline (``runs/outline-48.rst``).
 
 ==============================================  ======================================
-Quantity                                        Built (fourth pass)
+Quantity                                        Built (release 1.0)
 ==============================================  ======================================
 Synthesized standard-cell area                  7,637.3 um2 (54,448 cells)
 Routed estimate (1.224 x)                       9,348.1 um2
@@ -773,10 +773,10 @@ starts at 0.35 W = 153.997 um, snapped to the 0.054 um site at 154.008 um, so
 each lane strip is 154.008 - 148.50 = 5.508 um wide and the notch is
 131.976 um (0.300 W) by 0.25 H = 78.570 um.
 
-The partition's area of 22,776 um2 is one outline step above the goal of
-22,700 um2, which was set for the RTL before the lane timeout and the
-elastic store's start-up were added. The partition of the fourth pass was at
-43.6% after placement and is at 47.8% routed (``runs/fourth-pass.rst``).
+The partition's area of 22,694 um2 is inside the goal of 22,700 um2. In
+release 1.0 the partition was at 43.82% after placement and at 48.16%
+routed (9,372.5 um2 over 22,047.6 - 2,586.2 um2), as the routed cells came
+out 0.3% above the estimate (``runs/release-1.0.rst``).
 
 Utilization is the standard-cell area of the routed database, fill and decap
 excluded, over the core area less the macros and their halos. It is measured
