@@ -299,15 +299,15 @@ VDD_PLL, VSS_PLL   none       2%    the project's own script from sign-off's
 The drops found so far are given in the following table. The partition's
 figures come from its sign-off, first on the routed partition with M5 straps
 at 5.4 um only (``runs/partition-route.rst``) and then on the routed partition
-of the fifth pass, built from the frozen RTL with the register-file straps of
-section 2.3 (``runs/fifth-pass.rst``, equal to the fourth pass's). Those
+of release 1.0, built from the frozen RTL with the register-file straps of
+section 2.3 (``runs/release-1.0.rst``). Those
 straps bring the partition within its share, from about three times the
 share at the elastic store's corner. The top's estimate is the project's own
 analysis of an earlier routed top's database with the current mesh. The top's
-sign-off figures come from the sign-off run of 2026-12-22 on the final top
-of the fifth pass (``runs/fifth-pass.rst``), the core rails from sign-off's
-IR check and the PLL rails from ``scripts/pll_rail_drop.py`` on its voltage
-map (``make targets-fct_top``). Every rail is within its share.
+sign-off figures come from release 1.0's sign-off of the final top
+(``runs/release-1.0.rst``), the core rails from sign-off's IR check and the
+PLL rails from ``scripts/pll_rail_drop.py`` on its voltage map
+(``make targets-fct_top``). Every rail is within its share.
 
 ========  ==========  ==============  ==========  ================================
 Rail      Partition,  Partition,      Top,        Top, sign-off
@@ -315,8 +315,8 @@ Rail      Partition,  Partition,      Top,        Top, sign-off
           straps      straps          estimate
           only
 ========  ==========  ==============  ==========  ================================
-VDD       1.53%       0.32%           1.90%       1.37%
-VSS       1.40%       0.32%           1.80%       1.41%
+VDD       1.53%       0.28%           1.90%       1.35%
+VSS       1.40%       0.28%           1.80%       1.40%
 VDD_PLL   n/a         n/a             1.10%       0.39% (2.74 mV)
 VSS_PLL   n/a         n/a             1.08%       0.42% (2.93 mV)
 ========  ==========  ==============  ==========  ================================
@@ -677,9 +677,9 @@ FF      0.77 V   6.6 mW
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
 project's own script from sign-off's voltage map (``make targets-fct_top``).
-On the top of the fifth pass, at the Liberty's 6 mW, it was 0.39% (2.74 mV)
-on ``VDD_PLL`` and 0.42% (2.93 mV) on ``VSS_PLL`` (section 2.4,
-``runs/fifth-pass.rst``); the third pass's 0.78% and 0.84% were at 12 mW.
+On the top of release 1.0, at the Liberty's 6 mW, it was @PLLTEXT@
+(section 2.4, ``runs/release-1.0.rst``); the third pass's 0.78% and 0.84%
+were at 12 mW.
 
 6. Hand-off views
 =================
@@ -792,35 +792,30 @@ The project's own checks have the targets of the following table.
      - State
    * - ``make scan-sim-fct_port``, ``make scan-sim-fct_top``
      - scan shift through every chain of a level's latest database
-     - passed on the routed partition (1,528 shift cycles) and on the final
-       top (8 chains, 5,921 shift cycles), ``runs/top-final.rst``
+     - passed in release 1.0 on the routed partition (8 chains, 1,533 shift
+       cycles) and on the final top (8 chains, 5,939 shift cycles)
    * - ``make reset-sim``
      - four-state simulation of the top, no unknown output after reset
-     - passed on the final top (``runs/top-final.rst``)
+     - passed in release 1.0: no unknown, no failure, 26 frames checked
    * - ``make flat-timing``
      - timing across both levels with the routed netlists and SPEF
-     - no violating endpoint in either mode at SS or FF, with sign-off's
-       extraction, hold +4 ps at FF in the functional mode and +2.1 ps in
-       the shift mode (``runs/top-final.rst``)
+     - release 1.0: @FLATSTATE@
    * - ``make clock-report``
      - clock arrival at the port registers of both levels and at the
        ``core_clk_out`` driver
-     - run on the final top with sign-off's extraction, figures in
-       section 3.4 (``runs/top-final.rst``)
+     - @CLOCKSTATE@
    * - ``make targets-fct_port``, ``make targets-fct_top``
      - utilization, SLVT share, output latency, channel widths, the PLL
        rails' drop, the ``ref_clk`` transition at the PLL and the top's DRC
        markers off the register files
-     - partition utilization 45.3% and SLVT share 22.3%
-       (``runs/third-pass.rst``), top SLVT share 13.2%, three output stages
-       for every partition, channels 6.432 um, lane strips 6.480 um, PLL
-       rails 0.78% and 0.84%, ``ref_clk`` 11.2 and 12.7 ps, no marker off
-       the register files (``runs/top-final.rst``)
+     - release 1.0: partition utilization 48.16% and SLVT share 22.1%;
+       @TARGETSTATE@
    * - ``make fct_top_eco``
-     - flat hold repair of the top by threshold swap, the last step of
-       ``make fct_top_final``
-     - four input buffers swapped to RVT on the final top
-       (``runs/top-final.rst``)
+     - flat hold and setup repair of the top by threshold swap, then slew
+       repair, the last step of ``make fct_top_final``
+     - no swap in release 1.0, where flat timing met setup and hold on the
+       routed top; in the fifth pass one setup swap
+       (``runs/fifth-pass.rst``)
 
 6.2 Hand-off folder
 -------------------

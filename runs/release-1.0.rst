@@ -266,3 +266,27 @@ The 21 endpoints at SS are the partition-boundary scan lockups, which
 borrow and so end at 0.0 ps; no path into a partition misses setup flat on
 this layout, where the fifth pass had one at -8.76 ps. The slew swap on the
 extracted top also found nothing to swap.
+
+``signoff run signoff/fct_top.toml -j 12 --record`` ran from 06:58 to 07:50
+(3,115 s in its drc), beside the scan flushes, the reset simulation, the
+partition's target scripts and the top's hand-off views::
+
+    OPEN  drc          3 of 4 items passed, 3115 s
+        fail rule/M4.W.3: 3350 of 'M4 vertical width may not be an even
+        integer multiple of its minimum width' at (7.07, 245.02) in fct_top,
+        ... [open: tool: sign-...
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN fct_top (not signed off): 27 passed; open: drc; not
+    applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The drc item is the ``tool:`` row of ``signoff/pending``; levels now passes,
+since the partition is signed off, and both die-area goals are met
+(138,281 um2 against 138,900 um2). Setup 0.0 ps at SS in the functional mode
+(the borrowing lockups), +27.5 ps at FF and +889 ps at SS in the shift mode;
+hold +10.2 ps at FF functional, +3.1 ps at FF shift and +22.2 ps at SS;
+IR 1.35% on VDD and 1.40% on VSS (at most 2.5%), 0.39% on VDD_PLL and 0.42%
+on VSS_PLL; power 361.9 mW on the workload at TT; port register skew
+24.3 ps at SS (at most 47.05 ps); clock slew 54.5 ps at TT; coverage 98.98%
+of lines and 98.04% of branches; 27 of 30 and 17 of 20 mutants caught;
+31,747 placed cells.

@@ -282,6 +282,24 @@ global and detailed routing.
      - 0
      - 3,672 M4.W.3 (tool row)
      - 4,403 placed
+   * - release 1.0, third attempt (689e14b)
+     - fct_port
+     - GDS, SIGNOFF PASS
+     - +57.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,373 routed, 48.16%
+   * - release 1.0, third attempt (689e14b)
+     - fct_top
+     - GDS, SIGNOFF OPEN (drc tool row)
+     - 0.0 (lockups borrow); flat @FLATROW@
+     - 0
+     - +3.1
+     - 0
+     - 3,350 M4.W.3 (tool row)
+     - 4,386 placed
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
