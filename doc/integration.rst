@@ -677,7 +677,8 @@ FF      0.77 V   6.6 mW
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
 project's own script from sign-off's voltage map (``make targets-fct_top``).
-On the top of release 1.0, at the Liberty's 6 mW, it was @PLLTEXT@
+On the top of release 1.0, at the Liberty's 6 mW, it was 0.39% (2.74 mV)
+on ``VDD_PLL`` and 0.42% (2.93 mV) on ``VSS_PLL``
 (section 2.4, ``runs/release-1.0.rst``); the third pass's 0.78% and 0.84%
 were at 12 mW.
 
@@ -799,17 +800,26 @@ The project's own checks have the targets of the following table.
      - passed in release 1.0: no unknown, no failure, 26 frames checked
    * - ``make flat-timing``
      - timing across both levels with the routed netlists and SPEF
-     - release 1.0: @FLATSTATE@
+     - release 1.0: no violating endpoint in either mode at SS or FF, with sign-off's
+       extraction: setup 0.0 ps at SS in the functional mode (the borrowing
+       lockups; +45 ps on the paths into ``u_port0``) and +165 ps in the
+       shift mode, hold +10 ps at FF in the functional mode and +3 ps in
+       the shift mode
    * - ``make clock-report``
      - clock arrival at the port registers of both levels and at the
        ``core_clk_out`` driver
-     - @CLOCKSTATE@
+     - run in release 1.0 on the final top with sign-off's extraction:
+       port register skew 37.6 to 37.9 ps at SS and 23.4 to 23.7 ps at FF
+       within each partition, mean arrival 458.6 to 463.0 ps at SS
    * - ``make targets-fct_port``, ``make targets-fct_top``
      - utilization, SLVT share, output latency, channel widths, the PLL
        rails' drop, the ``ref_clk`` transition at the PLL and the top's DRC
        markers off the register files
      - release 1.0: partition utilization 48.16% and SLVT share 22.1%;
-       @TARGETSTATE@
+       top SLVT share 13.5%, three output stages for every partition,
+       channels 6.432 um, lane strips 5.508 um, PLL rails 0.39% and 0.42%,
+       ``ref_clk`` 11.2 and 12.7 ps, all 3,350 M4.W.3 markers over the
+       register files
    * - ``make fct_top_eco``
      - flat hold and setup repair of the top by threshold swap, then slew
        repair, the last step of ``make fct_top_final``

@@ -290,3 +290,52 @@ on VSS_PLL; power 361.9 mW on the workload at TT; port register skew
 24.3 ps at SS (at most 47.05 ps); clock slew 54.5 ps at TT; coverage 98.98%
 of lines and 98.04% of branches; 27 of 30 and 17 of 20 mutants caught;
 31,747 placed cells.
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+=====================  ====================================================
+Step                   Result
+=====================  ====================================================
+fct_port_final         pass, 10,589 s
+fct_top_final          pass, 9,302 s
+signoff-fct_port       pass, SIGNOFF PASS (2,164 s)
+signoff-fct_top        pass as a step, SIGNOFF OPEN on the drc tool row
+                       alone (3,157 s)
+scan-sim-fct_port      pass, 8 chains, 1,533 shift cycles (128 s)
+scan-sim-fct_top       pass, 8 chains, 5,939 shift cycles (404 s)
+reset-sim              pass, no unknown, no failure, 26 frames (18 s)
+targets-fct_port       pass, utilization 48.16%, SLVT 22.1% (8 s)
+fct_top_views          pass, LEF and three Liberty views (195 s)
+flat-timing            pass, no violating endpoint in either mode at SS
+                       or FF (1,163 s)
+clock-report           pass (290 s)
+targets-fct_top        pass, SLVT 13.5%, 3 output stages, channels
+                       6.432 um, strips 5.508 um, PLL rails 0.39% and
+                       0.42%, ``ref_clk`` 11.2 and 12.7 ps, 3,350 of 3,350
+                       markers over the register files (36 s)
+handoff                pass, 28 views and their manifest (312 s)
+=====================  ====================================================
+
+Flat timing with sign-off's extraction of both levels, worst setup, then
+hold, in ns::
+
+    FLAT func SS 0.000 0.000 0.023 0.000
+    FLAT func FF 0.027 0.000 0.010 0.000
+    FLAT shift SS 0.165 0.000 0.022 0.000
+    FLAT shift FF 0.479 0.000 0.003 0.000
+    CROSS func SS u_port0 into 0.045 0.076
+
+The hand-off folder ``build/handoff`` holds ``fct_top.gds`` (142 MB, the
+four partitions merged in; 24 ``fakeregfile_128x64``, 8
+``fakeregfile_64x64`` and ``fct_pll`` left as empty cells, listed in
+``fct_top_empty_cells.txt``), ``fct_top.lef``, ``fct_top_{slow,typical,
+fast}.lib``, ``fct_top.v`` and ``fct_port.v``, SPEF of both levels at the
+three corners, ``fct_top.func.sdc`` and ``fct_top.shift.sdc`` resolved,
+``fct_pll.lef``, ``fct_pll_{ss,tt,ff}.lib``, ``fct_pll.sv`` and its model,
+the partition's LEF and Liberty views and its budgets as
+``fct_port.func.sdc`` and ``fct_port.shift.sdc``, with ``manifest.txt``.
+
+The chain ended at 08:15:53Z after 6 h 49 min 19 s, with 13 steps passed
+and 0 failed. Release 1.0 is made at commit 689e14b: ``fct_port`` SIGNOFF
+PASS, ``fct_top`` SIGNOFF OPEN on the ``tool:`` row of M4.W.3 alone.

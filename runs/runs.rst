@@ -294,7 +294,7 @@ global and detailed routing.
    * - release 1.0, third attempt (689e14b)
      - fct_top
      - GDS, SIGNOFF OPEN (drc tool row)
-     - 0.0 (lockups borrow); flat @FLATROW@
+     - 0.0 (lockups borrow); flat met
      - 0
      - +3.1
      - 0

@@ -11,14 +11,14 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 ![Routed top of release 1.0: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom; its global-route congestion map is runs/fct_top_congestion.png](runs/fct_top_layout.png)
 
 **Release 1.0 is one `make signoff` from a clean checkout of commit 689e14b
-(`runs/release-1.0.rst`, third attempt, @DURATION@). The partition `fct_port`
+(`runs/release-1.0.rst`, third attempt, 6 h 49 min from 01:26 to 08:16 UTC on 2026-12-23). The partition `fct_port`
 is signed off (SIGNOFF PASS). The top `fct_top` is not: its sign-off ended
 SIGNOFF OPEN with 27 checks passed and one open, drc, whose 3,350 M4.W.3 markers are the `tool:` row of `signoff/pending` (the register files nested in the partitions get no LEF pins in the top's drc).** The RTL is frozen at commit 330abb4, which adds a lane
 timeout and a start-up sequence for the elastic store (design review DR-19,
 DR-20 and DR-28 to DR-32). The partition was routed at 48.16% in
 148.50 x 152.82 um (22,694 um2, inside its goal of 22,700 um2) and the top in
 a die of 439.992 x 314.280 um (138,281 um2, inside its goal of 138,900 um2).
-Flat timing of both levels with extracted parasitics @FLAT_SUMMARY@, and the project's own checks @CHECKS_SUMMARY@ (`runs/release-1.0.rst`).
+Flat timing of both levels with extracted parasitics met setup and hold in both modes at SS and FF with no violating endpoint, and the project's own checks all passed: scan flush through every chain, four-state reset simulation, clock report, target scripts and the hand-off folder of 28 views (`runs/release-1.0.rst`).
 
 ## Targets and results
 
@@ -30,18 +30,18 @@ own run.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +57.0 ps (sign-off); fct_top met, 0.0 ps only at the partition-boundary scan lockups, which borrow (sign-off; +27.5 ps at FF, +889 ps in the shift mode); flat across both levels @FLAT_SETUP@ | release 1.0, 689e14b |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +10.9 ps in both modes (sign-off); fct_top +10.2 ps at FF functional, +3.1 ps at FF shift, +22.2 ps at SS (sign-off); flat @FLAT_HOLD@ | release 1.0, 689e14b |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +57.0 ps (sign-off); fct_top met, 0.0 ps only at the partition-boundary scan lockups, which borrow (sign-off; +27.5 ps at FF, +889 ps in the shift mode); flat across both levels met in both modes at SS and FF with no violating endpoint (functional 0.0 ps at the lockups, +45 ps into `u_port0`; shift +165 ps) (`make flat-timing`) | release 1.0, 689e14b |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +10.9 ps in both modes (sign-off); fct_top +10.2 ps at FF functional, +3.1 ps at FF shift, +22.2 ps at SS (sign-off); flat +10 ps at FF functional and +3 ps at FF shift (`make flat-timing`) | release 1.0, 689e14b |
 | Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs, both levels) | release 1.0, 689e14b |
 | Partition utilization | 48%, routed (held within 0.3 points) | 48.16% routed in 148.50 x 152.82 um (`make targets-fct_port`) | release 1.0, 689e14b |
 | Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 22,694 um2; fct_top 138,281 um2 (sign-off) | release 1.0, 689e14b |
-| SLVT share | <= 32% each level | fct_port 22.1% routed (`make targets-fct_port`); fct_top @TOP_SLVT@ routed (`make targets-fct_top`) | release 1.0, 689e14b |
+| SLVT share | <= 32% each level | fct_port 22.1% routed (`make targets-fct_port`); fct_top 13.5% routed (`make targets-fct_top`) | release 1.0, 689e14b |
 | Partition cells | about 25,000 (estimate) | 54,448 synthesized, 61,865 routed at N = 12 | release 1.0, 689e14b |
 | Top cells | about 13,000 (estimate) | 24,422 synthesized, 31,747 placed (sign-off) | release 1.0, 689e14b |
 | Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.28% VDD, 0.28% VSS (sign-off); fct_top 1.35% VDD, 1.40% VSS, fed from the bump sites (sign-off) | release 1.0, 689e14b |
-| Static IR, PLL rails | 2% | @PLL_IR@ at the Liberty's 6 mW (`make targets-fct_top`) | release 1.0, 689e14b |
-| Reference clock transition at PLL | 25 ps | @REFCLK@ at SS (`make targets-fct_top`) | release 1.0, 689e14b |
-| Partition output to framer pin | <= 4 cycles | @LATENCY@ (`make targets-fct_top`) | release 1.0, 689e14b |
+| Static IR, PLL rails | 2% | 0.39% VDD_PLL (2.74 mV) and 0.42% VSS_PLL (2.93 mV) at the Liberty's 6 mW (`make targets-fct_top`) | release 1.0, 689e14b |
+| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (`make targets-fct_top`) | release 1.0, 689e14b |
+| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`make targets-fct_top`) | release 1.0, 689e14b |
 | Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | release 1.0, 689e14b |
 | Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | release 1.0, 689e14b |
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | release 1.0, 689e14b |
@@ -98,7 +98,7 @@ committed files.
 
 - `signoff/pending` lists every failing item of both levels with its figure.
 - Sign-off's drc of the top (release 1.0, signoff 1.6d) reports 3,350
-  M4.W.3 markers@MARKERS@: it takes only the top's own black box (the PLL)
+  M4.W.3 markers, all 3,350 over the register files nested in the four partitions (`scripts/nested_macro_markers.py` in `make targets-fct_top`): it takes only the top's own black box (the PLL)
   as its LEF pins, so the supply vias on the register files' M4 pins stand
   alone. The partition's own drc adds those pins and passes. The row is
   pending as the tool's, and `scripts/nested_macro_markers.py` in
