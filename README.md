@@ -98,22 +98,23 @@ committed files.
 
 - `signoff/pending` lists every failing item of both levels with its figure.
 - Sign-off's drc of the top (release 1.0, signoff 1.6d) reports 3,350
-  M4.W.3 markers, all 3,350 over the register files nested in the four partitions (`scripts/nested_macro_markers.py` in `make targets-fct_top`): it takes only the top's own black box (the PLL)
-  as its LEF pins, so the supply vias on the register files' M4 pins stand
+  M4.W.3 markers, all over the register files nested in the four
+  partitions: it takes only the top's own black box (the PLL) as its LEF
+  pins, so the supply vias on the register files' M4 pins stand
   alone. The partition's own drc adds those pins and passes. The row is
   pending as the tool's, and `scripts/nested_macro_markers.py` in
   `make targets-fct_top` stands in, failing on any such marker elsewhere.
-- The partition's Liberty views are optimistic by about 5% of the
-  partition's clock latency on setup. An STA session on the fifth pass's
+- The partition's Liberty views (also in the hand-off folder) are
+  optimistic by about 5% of the partition's clock latency on setup. An STA session on the fifth pass's
   partition (not part of the repository) timed `core_rst_n` into the reset
   register at SS: with the SDC's 5% early derate on the capturing clock the
   setup arc is -77.1 ps, without it -96.2 ps, and the view written by
   `write_timing_model` holds -94.9 ps, so the model takes the partition's
   clock path without its early derate (about 19 ps here). The top's flow,
-  which times the partitions by these views, therefore misses flat setup
-  violations of up to about 20 to 30 ps; flat timing of both levels
-  (`make flat-timing`) and the top's final ECO, which swaps spine cells where
-  flat timing misses, stand in. The top's own Liberty views for the
+  which times the partitions by these views, can therefore miss flat setup
+  violations (-8.76 ps in the fifth pass, none in release 1.0); flat timing
+  of both levels (`make flat-timing`) and the top's final ECO, which swaps
+  spine cells where flat timing misses, stand in. The top's own Liberty views for the
   integrator are written by the same command and may carry the same
   optimism on the APB and reference clock arcs; that was not measured.
 - The slew swap of both levels' final ECOs found nothing to swap in release
