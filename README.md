@@ -137,8 +137,9 @@ committed files.
   start, were run on the reference model only (design review DR-28, DR-31).
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took 16 min 14 s (974 s, 17 steps passed, 0 failed) from a clean clone
-  with an empty HOME at 689e14b, beside the first 16 minutes of release 1.0's
+- CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
+  with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
+  (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
   partition flow (synthesis, floorplan and placement, eight threads). At
   3ced570 it passed in 913 s on landing. The critical path is the
   partition's chain to global placement (764 s), then the top's floorplan on
