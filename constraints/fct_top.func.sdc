@@ -96,13 +96,10 @@ if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
   set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 }
 
-# PLL lock is asynchronous: it is synchronized in the APB domain and released
-# into the core domain through the core reset synchronizer.
-
-# PLL lock: settles within one core period
-set_max_delay 941 -ignore_clock_latency -from [get_pins u_pll/lock]
-# PLL lock: no hold check, being asynchronous
-set_false_path -hold -from [get_pins u_pll/lock]
+# PLL lock is asynchronous, and the PLL's Liberty view gives it no arc, so it
+# starts no timing path and takes no exception. It holds the core reset
+# synchronizer in reset and enters the APB domain through a synchronizer,
+# and both accept it at any time.
 
 # ==============================================================================
 # Port budgets

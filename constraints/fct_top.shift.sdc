@@ -66,12 +66,10 @@ set_max_delay 6400 -ignore_clock_latency -from [get_clocks test_clk] -to [get_cl
 # Divider to PLL: no hold check across the crossing
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks ref_clk]
 
-# PLL lock is asynchronous and is synchronized in the APB domain.
-
-# PLL lock: settles within one core period
-set_max_delay 941 -ignore_clock_latency -from [get_pins u_pll/lock]
-# PLL lock: no hold check, being asynchronous
-set_false_path -hold -from [get_pins u_pll/lock]
+# PLL lock is asynchronous, and the PLL's Liberty view gives it no arc, so it
+# starts no timing path and takes no exception. It holds the core reset
+# synchronizer in reset and enters the APB domain through a synchronizer,
+# and both accept it at any time.
 
 # ==============================================================================
 # Port budgets

@@ -102,9 +102,15 @@ ci-fct_top-floorplan:
 	$(CI_TOP_MAKE) -j 3 $(CI_TOP_VIEWS)
 	$(CI_TOP_MAKE) fct_top_outline
 
+CI_TOP_CHECKS = $(CI_TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl CHECK_ODB=2_floorplan.odb
+
 ci-fct_top-checks:
-	$(CI_TOP_FLOW) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=2_checks_func \
-	  CHECK_ODB=2_floorplan.odb CHECK_SDC=$(TOP_SDC_FUNC)
+	status=0; \
+	$(CI_TOP_CHECKS) RUN_LOG_NAME_STEM=2_checks_func CHECK_SDC=$(TOP_SDC_FUNC) & func=$$!; \
+	$(CI_TOP_CHECKS) RUN_LOG_NAME_STEM=2_checks_shift CHECK_SDC=$(TOP_SDC_SHIFT) CHECK_LAYOUT=0 & shift=$$!; \
+	wait $$func || status=1; \
+	wait $$shift || status=1; \
+	exit $$status
 
 ci-fct_top-check-floorplan:
 	$(CI_TOP_MAKE) fct_top_check_floorplan

@@ -28,11 +28,24 @@ if {[info commands ::sta::sta_warn_unchecked] eq ""} {
   }
 }
 
-read_sdc $sdc_file
+# An exception from or to a pin that starts or ends no timing path is dropped
+# by the timer with a warning from C++, which only the report output shows
+sta::redirect_string_begin
+set sdc_status [catch {read_sdc $sdc_file} sdc_error]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$sdc_status} {
+  error "cannot read $sdc_file: $sdc_error"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 foreach message $::unmatched {
   lappend failures "constraint matches nothing: $message"
+}
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {STA-(1551|1554)\]} $line]} {
+    lappend failures "constraint ignored by the timer: [string trim $line]"
+  }
 }
 
 # ==============================================================================
