@@ -31,6 +31,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The partition's views give each clock-to-output entry as its latest path
+# over the late factor, and its earliest paths are up to 11% shorter than
+# that at SS, so the views take a wider early factor. The views are written
+# for this factor and fail where it would not cover a path.
+set partition_views [get_lib_cells -quiet */fct_port]
+if {[llength $partition_views] > 0} {
+  set_timing_derate -early 0.85 -cell_delay $partition_views
+}
+
 # ==============================================================================
 # Mode
 # ==============================================================================

@@ -57,7 +57,7 @@ set label "$mode $corner"
 
 set top_netlist  [require [setting FLAT_TOP_NETLIST] "top netlist"]
 set port_netlist [require [setting FLAT_PORT_NETLIST] "partition netlist"]
-set sdc          [require $project/constraints/fct_top.$mode.sdc "$mode SDC"]
+set sdc          [require [setting FLAT_SDC $project/constraints/fct_top.$mode.sdc] "$mode SDC"]
 
 if {$parasitics eq "spef"} {
     set top_spef  [require [setting FLAT_TOP_SPEF] "top SPEF"]

@@ -168,13 +168,31 @@ done
 (( failed )) && fail "a view could not be written or checked, logs in $logs"
 
 grep -h "every loaded driver\|figures agree\|reference" "$logs"/*.log | sed 's/^/    /'
+
+# ============================================================================
+# Views against flat timing
+# ============================================================================
+
+# Every setup, hold and clock-to-output arc of both levels' views against flat
+# timing of the same databases with sign-off's extraction
+spef_arguments=()
+for corner in $corners; do
+    spef_arguments+=(--spef "fct_port:$corner=$out/fct_port_$corner.spef" --spef "fct_top:$corner=$out/fct_top_$corner.spef")
+done
+python3 scripts/view_compare.py --level fct_port --view-dir "$top/partition" --level fct_top --view-dir "$top/views" \
+    --port-netlist "$out/fct_port.v" --top-netlist "$out/fct_top.v" "${spef_arguments[@]}" \
+    --work "$logs/view-compare" --jobs "$threads" > "$logs/view_compare.log" 2>&1
+compare_status=$?
+grep -h "arc pins\|view-compare" "$logs/view_compare.log" | sed 's/^/    /'
+(( compare_status == 0 )) || fail "a view is optimistic against flat timing or could not be compared, log $logs/view_compare.log"
+copy "$logs/view-compare/view_compare.rst" view_compare.rst
 grep -h "placed\|empty cells" "$logs/gds.log" | sed 's/^/    /'
 
 # ============================================================================
 # Every view present, then the manifest
 # ============================================================================
 
-views=(fct_top.gds fct_top_empty_cells.txt fct_top.lef fct_top.v fct_port.v fct_port.lef
+views=(fct_top.gds fct_top_empty_cells.txt view_compare.rst fct_top.lef fct_top.v fct_port.v fct_port.lef
        fct_pll.lef fct_pll.sv fct_pll_model.sv
        fct_top.func.sdc fct_top.shift.sdc fct_port.func.sdc fct_port.shift.sdc)
 for corner in $corners; do

@@ -56,7 +56,8 @@ $(PARTITION_ODB):
 # One session per corner, since a session with several corners gives every
 # view the slow clock-to-output
 $(TOP_PARTITION)/fct_port_%.lib: $(PARTITION_ODB) $(TOP_SCRIPTS)/partition_views.tcl \
-                                 $(FLOW_ROOT)/constraints/fct_port.func.sdc
+                                 $(FLOW_ROOT)/flow/common/view_arcs.tcl \
+                                 $(FLOW_ROOT)/constraints/fct_port.func.sdc $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	mkdir -p $(TOP_PARTITION)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/partition_views.tcl RUN_LOG_NAME_STEM=partition_$* \
 	  VIEW_CORNER=$* VIEW_ODB=$(PARTITION_ODB) VIEW_SPEF=$(PARTITION_SPEF) VIEW_DIR=$(TOP_PARTITION) \
@@ -247,6 +248,11 @@ fct_top_final: fct_top_eco
 # carries pin capacitance only; their budgets against core_clk_out are in the
 # integration notes.
 TOP_VIEWS = $(TOP_WORK)/views
+
+# Early factor for the chip's timing of the block's clock-to-output arcs, as
+# the integration notes give it; the views fail where it is too high
+TOP_VIEW_EARLY_DERATE = 0.85
+
 TOP_VIEWS_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/fct_top/config.mk WORK_HOME=$(TOP_WORK) \
   RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_VIEWS)/logs REPORTS_DIR=$(TOP_VIEWS)/reports \
@@ -259,7 +265,7 @@ fct_top_views: fct_top_final
 	mkdir -p $(TOP_VIEWS)/logs $(TOP_VIEWS)/reports
 	for corner in slow typical fast; do \
 	  $(TOP_VIEWS_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views.tcl RUN_LOG_NAME_STEM=top_view_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) TOP_FLOORPLAN=$(TOP_WORK)/floorplan/floorplan.json > $(TOP_VIEWS)/logs/top_view_$$corner.out 2>&1 || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) VIEW_EARLY_DERATE=$(TOP_VIEW_EARLY_DERATE) TOP_FLOORPLAN=$(TOP_WORK)/floorplan/floorplan.json > $(TOP_VIEWS)/logs/top_view_$$corner.out 2>&1 || exit 1; \
 	done
 	ls -l $(TOP_VIEWS)/fct_top.lef $(TOP_VIEWS)/fct_top_slow.lib $(TOP_VIEWS)/fct_top_typical.lib $(TOP_VIEWS)/fct_top_fast.lib
 

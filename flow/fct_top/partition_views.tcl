@@ -148,6 +148,27 @@ puts -nonewline $stream $text
 close $stream
 puts "constant outputs in the view: [dict keys $constants]"
 
+# The clock-to-output tables are written for the derates that the top's SDC
+# gives the partition's views, the same in both modes
+source $::env(FLOW_ROOT_DIR)/flow/common/view_arcs.tcl
+derate_check_arcs $lib_file
+
+set reading_derates {}
+foreach mode {func shift} {
+  set stream [open $::env(FLOW_ROOT_DIR)/constraints/fct_top.$mode.sdc]
+  set top_sdc [read $stream]
+  close $stream
+  if {![regexp {set_timing_derate -early ([0-9.]+) -cell_delay \$partition_views} $top_sdc -> early] ||
+      ![regexp -line {^set_timing_derate -late\s+([0-9.]+) -cell_delay$} $top_sdc -> late]} {
+    error "fct_top.$mode.sdc gives the partition's views no early factor or the design no late factor"
+  }
+  lappend reading_derates [list $early $late]
+}
+if {[lindex $reading_derates 0] ne [lindex $reading_derates 1]} {
+  error "the top's modes derate the partition's views differently: $reading_derates"
+}
+derate_output_arcs $lib_file {*}[lindex $reading_derates 0]
+
 if {$corner eq "slow"} {
   set lef_file $view_dir/fct_port.lef
   write_abstract_lef -bloat_occupied_layers $lef_file

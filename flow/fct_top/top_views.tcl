@@ -76,6 +76,14 @@ set_clock_latency -source 0 [all_clocks]
 
 set lib_file $view_dir/fct_top_$corner.lib
 write_timing_model -library_name fct_top_$corner -cell_name fct_top $lib_file
+# The chip reads the block's clock-to-output tables with the early factor
+# that the integration notes give and the SDC's late factor
+source $::env(FLOW_ROOT_DIR)/flow/common/view_arcs.tcl
+derate_check_arcs $lib_file
+if {![regexp -line {^set_timing_derate -late\s+([0-9.]+) -cell_delay$} $text -> late]} {
+  error "no design-wide late factor in $::env(FLOW_SDC_FUNC)"
+}
+derate_output_arcs $lib_file $::env(VIEW_EARLY_DERATE) $late
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/fct_top.lef

@@ -1,0 +1,328 @@
+# ==============================================================================
+# view_arcs.tcl : a view's arcs rewritten from derated timing
+# ==============================================================================
+
+# write_timing_model times every arc without the SDC's timing derates. Each
+# setup and hold arc, and each clock-to-output table, is written again here
+# from this session's derated timing, with every arc pin at its clock's edge
+# and no uncertainty, as the model assumes.
+
+# Pin groups of one direction, from the direction line to the next pin
+proc view_pin_spans {text direction} {
+  set spans {}
+  set position 0
+  set pattern [string map [list DIRECTION $direction] {pin\("([^"]+)"\) \{\n\s*direction : DIRECTION;}]
+  while {[regexp -start $position -indices $pattern $text match name]} {
+    set start [expr {[lindex $match 1] + 1}]
+    set end [string first "\n    pin(" $text $start]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    lappend spans [string range $text {*}$name] $start $end
+    set position $end
+  }
+  return $spans
+}
+
+proc view_clock_of_port {port} {
+  set found {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        lappend found $clock
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] clocks on $port"
+  }
+  return [lindex $found 0]
+}
+
+# Worst slack in ps of the paths from or to one port at one edge, captured by
+# the given clock
+proc view_worst_slack {option port check clock} {
+  set worst ""
+  foreach path_end [find_timing_paths $option [get_ports $port] -path_delay $check \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    if {[$path_end target_clk] ne $clock} {
+      error "$port is timed against [get_name [$path_end target_clk]], not [get_name $clock]"
+    }
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check path $option $port"
+  }
+  return $worst
+}
+
+proc view_read {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc view_write {lib_file text} {
+  set stream [open $lib_file w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+# ==============================================================================
+# Setup and hold
+# ==============================================================================
+
+# A level that reads the view derates no check, so each check carries the
+# block's derated data and clock paths itself
+proc derate_check_arcs {lib_file} {
+  set text [view_read $lib_file]
+  set arc_pattern {timing\(\) \{\n\s*related_pin : "([^"]+)";\n\s*timing_type : (\w+);\n\s*rise_constraint\(scalar\) \{\n\s*values\("([^"]+)"\);\n\s*\}\n\s*fall_constraint\(scalar\) \{\n\s*values\("([^"]+)"\);\n\s*\}\n\s*\}}
+
+  set arcs {}
+  foreach {pin start end} [view_pin_spans $text input] {
+    foreach {group clock_pin type rise fall} [regexp -all -inline $arc_pattern [string range $text $start $end]] {
+      if {$type ni {setup_rising hold_rising}} {
+        error "$lib_file: $pin has a $type arc, which is not rewritten"
+      }
+      lappend arcs [list $pin $clock_pin $type]
+    }
+  }
+
+  # Checks of any other form would keep their underated figures
+  set written [regexp -all {timing_type : (setup|hold|recovery|removal)_} $text]
+  if {$written != [llength $arcs]} {
+    error "$lib_file: [llength $arcs] of $written setup and hold groups could be read"
+  }
+  if {$written == 0} {
+    return
+  }
+
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  unset_input_delay [all_inputs -no_clocks]
+  unset_output_delay [all_outputs]
+  foreach arc $arcs {
+    lassign $arc pin clock_pin
+    set_input_delay 0 -clock [view_clock_of_port $clock_pin] [get_ports $pin]
+  }
+
+  # Setup is the period less the worst slack, hold the worst slack negated
+  set figures {}
+  foreach arc $arcs {
+    lassign $arc pin clock_pin type
+    set clock [view_clock_of_port $clock_pin]
+    set period [get_property $clock period]
+    foreach edge {rise fall} {
+      if {$type eq "setup_rising"} {
+        set figure [expr {$period - [view_worst_slack -${edge}_from $pin max $clock]}]
+      } else {
+        set figure [expr {-[view_worst_slack -${edge}_from $pin min $clock]}]
+      }
+      dict lappend figures "$pin $type" $figure
+    }
+  }
+
+  set result {}
+  set position 0
+  set largest 0.0
+  foreach {pin start end} [view_pin_spans $text input] {
+    append result [string range $text $position [expr {$start - 1}]]
+    set body [string range $text $start [expr {$end - 1}]]
+    foreach {group clock_pin type rise fall} [regexp -all -inline $arc_pattern $body] {
+      lassign [dict get $figures "$pin $type"] new_rise new_fall
+      set largest [expr {max($largest, $new_rise - $rise, $new_fall - $fall)}]
+      set replacement [string map [list "values(\"$rise\")" [format {values("%.5f")} $new_rise] \
+                                        "values(\"$fall\")" [format {values("%.5f")} $new_fall]] $group]
+      set body [string map [list $group $replacement] $body]
+    }
+    append result $body
+    set position $end
+  }
+  append result [string range $text $position end]
+
+  view_write $lib_file $result
+  puts [format "%s: %d setup and hold arcs derated, largest increase %.1f ps" \
+          [file tail $lib_file] [llength $arcs] $largest]
+}
+
+# ==============================================================================
+# Clock to output
+# ==============================================================================
+
+# The reading level derates the view's delay arcs as it does a cell's, with
+# the factors given here. Each table entry is the block's derated latest
+# clock-to-output at that load, divided by the late factor, and no more than
+# its derated earliest divided by the early factor.
+proc derate_output_arcs {lib_file early late} {
+  set text [view_read $lib_file]
+  set arc_pattern {timing\(\) \{\n\s*related_pin : "([^"]+)";\n\s*timing_type : rising_edge;\n(?:[^{}]*\{[^{}]*\}\n)*?\s*\}}
+  set table_pattern {(cell_rise|cell_fall)\(\w+\) \{\n\s*index_1\("([^"]+)"\);\n\s*values\("([^"]+)"\);}
+
+  set arcs {}
+  set loads ""
+  foreach {pin start end} [view_pin_spans $text output] {
+    set body [string range $text $start $end]
+    foreach {group clock_pin} [regexp -all -inline $arc_pattern $body] {
+      if {![regexp {^\s*capacitance : ([0-9.]+);} $body -> capacitance]} {
+        error "$lib_file: $pin has no capacitance"
+      }
+      lappend arcs [list $pin $clock_pin $capacitance]
+      foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
+        set index [string map {" " ""} $index]
+        if {$loads eq ""} {
+          set loads $index
+        } elseif {$index ne $loads} {
+          error "$lib_file: $pin has loads $index, not $loads"
+        }
+      }
+    }
+  }
+  set written [regexp -all {timing_type : (rising|falling)_edge} $text]
+  if {$written != [llength $arcs]} {
+    error "$lib_file: [llength $arcs] of $written clock-to-output groups could be read"
+  }
+  if {$written == 0} {
+    return
+  }
+
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  unset_input_delay [all_inputs -no_clocks]
+  unset_output_delay [all_outputs]
+  foreach arc $arcs {
+    lassign $arc pin clock_pin
+    set_output_delay 0 -clock [view_clock_of_port $clock_pin] [get_ports $pin]
+  }
+
+  # Latest and earliest clock to output at each load of the tables and halfway
+  # between. A table is read at the load outside plus the pin's capacitance,
+  # which is the block's own wire, so each entry is timed with that much less
+  # outside.
+  set table_loads [split $loads ","]
+  set timed_loads {}
+  foreach load $table_loads next [lrange $table_loads 1 end] {
+    lappend timed_loads $load
+    if {$next ne ""} {
+      lappend timed_loads [expr {($load + $next) / 2.0}]
+    }
+  }
+  set latest {}
+  set earliest {}
+  foreach load $timed_loads {
+    foreach arc $arcs {
+      lassign $arc pin clock_pin capacitance
+      set_load [expr {max(0.0, $load - $capacitance)}] [get_ports $pin]
+    }
+    foreach arc $arcs {
+      lassign $arc pin clock_pin
+      set clock [view_clock_of_port $clock_pin]
+      set period [get_property $clock period]
+      foreach edge {rise fall} {
+        dict lappend latest "$pin $edge" [expr {$period - [view_worst_slack -${edge}_to $pin max $clock]}]
+        dict lappend earliest "$pin $edge" [view_worst_slack -${edge}_to $pin min $clock]
+      }
+    }
+  }
+
+  # Each entry is the latest over the late factor. Where the table's straight
+  # line falls short of the latest halfway, both ends are raised by a quarter
+  # more than the shortfall, since the curve bends between the loads.
+  set figures {}
+  set tightest ""
+  set limited 0
+  set worst_over 0.0
+  dict for {key times} $latest {
+    set entries {}
+    foreach {point half} $times {
+      lappend entries [expr {$point / $late}]
+    }
+    set raised $entries
+    for {set k 0} {$k < [llength $entries] - 1} {incr k} {
+      set line [expr {([lindex $entries $k] + [lindex $entries [expr {$k + 1}]]) / 2.0}]
+      set shortfall [expr {1.25 * ([lindex $times [expr {2 * $k + 1}]] / $late - $line)}]
+      if {$shortfall > 0} {
+        foreach j [list $k [expr {$k + 1}]] {
+          lset raised $j [expr {max([lindex $raised $j], [lindex $entries $j] + $shortfall)}]
+        }
+      }
+    }
+
+    # The early factor that would keep every entry and halfway point at or
+    # under the block's earliest path
+    set shortest [dict get $earliest $key]
+    for {set k 0} {$k < [llength $timed_loads]} {incr k} {
+      set allowed [expr {[lindex $shortest $k] / [view_table_point $raised $k]}]
+      if {$tightest eq "" || $allowed < [lindex $tightest 0]} {
+        set tightest [list $allowed {*}$key [lindex $timed_loads $k]]
+      }
+    }
+
+    # Where the factor does not, the entries come down to the earliest path,
+    # which leaves the latest one over the table, so that the hold side is
+    # never optimistic and the comparison with flat timing shows the setup side
+    for {set k 0} {$k < [llength $timed_loads]} {incr k} {
+      set excess [expr {[view_table_point $raised $k] - [lindex $shortest $k] / $early}]
+      if {$excess > 0} {
+        foreach j [lsort -unique [list [expr {$k / 2}] [expr {($k + 1) / 2}]]] {
+          lset raised $j [expr {[lindex $raised $j] - $excess}]
+        }
+        incr limited
+      }
+    }
+    for {set k 0} {$k < [llength $timed_loads]} {incr k} {
+      set over [expr {[lindex $times $k] - $late * [view_table_point $raised $k]}]
+      set worst_over [expr {max($worst_over, $over)}]
+    }
+    dict set figures $key $raised
+  }
+
+  set result {}
+  set position 0
+  foreach {pin start end} [view_pin_spans $text output] {
+    append result [string range $text $position [expr {$start - 1}]]
+    set body [string range $text $start [expr {$end - 1}]]
+    foreach {group clock_pin} [regexp -all -inline $arc_pattern $body] {
+      set replacement $group
+      foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
+        set edge [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
+        set entries {}
+        foreach figure [dict get $figures "$pin $edge"] {
+          lappend entries [format %.5f $figure]
+        }
+        set replacement [string map [list "values(\"$values\")" "values(\"[join $entries ,]\")"] $replacement]
+      }
+      set body [string map [list $group $replacement] $body]
+    }
+    append result $body
+    set position $end
+  }
+  append result [string range $text $position end]
+
+  # The library's comment records the factors for the reading level
+  set comment {comment                        : "";}
+  if {[string first $comment $result] < 0} {
+    error "$lib_file: no empty library comment to record the derates in"
+  }
+  set result [string map [list $comment [format {comment                        : "clock to output for timing derates early %.3f late %.3f";} $early $late]] $result]
+
+  view_write $lib_file $result
+  lassign $tightest allowed pin edge load
+  puts [format "%s: %d clock-to-output arcs derated for factors %.3f and %.3f; early factor allowed %.3f (%s %s at %s fF)" \
+          [file tail $lib_file] [llength $arcs] $early $late $allowed $pin $edge $load]
+  if {$limited > 0} {
+    puts [format "%s: %d table points brought down to the earliest path, latest path up to %.1f ps over them" \
+            [file tail $lib_file] $limited $worst_over]
+  }
+}
+
+# A table's figure at timed load k: an entry, or halfway between two
+proc view_table_point {entries k} {
+  if {$k % 2 == 0} {
+    return [lindex $entries [expr {$k / 2}]]
+  }
+  return [expr {([lindex $entries [expr {$k / 2}]] + [lindex $entries [expr {$k / 2 + 1}]]) / 2.0}]
+}
