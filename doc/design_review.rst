@@ -479,3 +479,68 @@ recovery after a timeout.
        marker periods, and blocks drop only at a full store or queue.
      - ``tests/unit/front`` (192- and 256-cycle pauses at nine tick phases)
 
+
+6. Findings in the hand-off of release 1.0
+==========================================
+
+Release 1.0 was read as a chip integrator reads a hand-off, against the
+Hand-off and Verification and sign-off sections of the requirements. The
+faults of the following table were found. None of them is a fault of the
+frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-34
+     - ``write_timing_model`` times every arc of a view without the SDC's
+       timing derates, and a level that reads the view derates no check.
+       On the partition after its clock tree, the setup arc of
+       ``core_rst_n`` read -83.3 ps in the view against -51.7 ps in flat
+       timing with the 5% derates, its hold arc 157.4 ps against 186.8 ps,
+       and 640 of the view's arcs at SS were optimistic. Each
+       clock-to-output table held one figure, while the partition's
+       earliest path to an output is up to 16% shorter than its latest,
+       so no single figure under the top's 5% factors covers both. The top
+       flow therefore missed hold and setup paths into and out of the
+       partitions that only flat timing found.
+     - high
+     - After ``write_timing_model``, ``flow/common/view_arcs.tcl`` writes
+       every setup and hold arc again from the same session's derated
+       timing, and every clock-to-output entry as the latest derated path
+       over the reading level's late factor, at each load of the table and
+       halfway. The top's SDC gives the partition's views an early factor
+       of 0.85, which covers their earliest paths, and the integration
+       notes give the same factor for the top's own views. An entry that
+       the factor would not cover is brought down to the earliest path.
+     - ``scripts/view_compare.py`` in ``make handoff``: every arc of both
+       levels' views at each corner against flat timing of the same
+       databases with sign-off's extraction, failing on an optimistic arc.
+   * - DR-35
+     - Both modes of the top's SDC set a 941 ps maximum delay and a hold
+       false path from ``u_pll/lock``. The PLL's Liberty view gives
+       ``lock`` no arc, as the lock is asynchronous, so the pin starts no
+       path and the timer dropped both lines with STA-1554 at every stage,
+       while CI passed.
+     - low
+     - Both lines are removed. The lock holds the core reset synchronizer
+       in reset and enters the APB domain through a synchronizer, and both
+       take it at any time, so the path needs no bound. The flow checks
+       fail on an exception from or to a pin that starts or ends no path
+       (STA-1551 and STA-1554), in CI on both modes of the top.
+     - ``flow/common/flow_checks.tcl`` in CI, seen to fail on the SDCs of
+       release 1.0.
+   * - DR-36
+     - The integration notes took their clock, pin, register and view
+       figures from three different layouts (the third pass's top, the
+       fifth pass's partition and release 1.0), so no figure set described
+       the handed-off layout.
+     - medium
+     - Every figure of the integration notes and of the README's table is
+       taken from one release run, and the history is kept in ``runs/``.
+     - The release record names the run of every figure.

@@ -762,12 +762,37 @@ is written from the partition's functional SDC without a driving cell on the
 clock port, which would otherwise be counted into every arc, and without case
 analysis, so that one view serves both modes.
 
+``write_timing_model`` times every arc without the SDC's timing derates, and
+a level that reads a view derates none of its checks. Each view is therefore
+rewritten in the same session by ``flow/common/view_arcs.tcl``. Every setup
+and hold arc takes the derated figure of its worst path, with the pin at its
+clock's edge and no uncertainty. Every clock-to-output table takes, at each
+of its loads, the latest derated path divided by the late factor that the
+reading level applies (1.05), since that level derates the view's delay arcs
+as it does a cell's. A view holds one figure for both the latest and the
+earliest path, and the partition's earliest path to an output is up to 16%
+shorter than its latest at the same load, so the reading level must give the
+view a wider early factor. The top's SDC gives the partition's views 0.85,
+and the chip must give the block's own views the same. Each view records
+both factors in its library comment. An entry that the early factor would not
+keep at or under the earliest path is brought down to it, and the view writer
+reports the count.
+
 The top's views are written in the same way by ``flow/fct_top/top_views.tcl``
 into ``build/fct_top/views/``, from the final top, its SPEF and the
 functional SDC. The client and framer ports are timed against ``core_clk``,
 which starts at the PLL inside the block, so ``write_timing_model`` gives
 them pin capacitance and no arc. Their timing is that of the budgets of
 section 4.1, against the clock figures of section 3.4.
+
+``make handoff`` compares every arc of both levels' views at each corner
+with flat timing of the same databases and sign-off's extraction
+(``scripts/view_compare.py``). Each side times every arc pin from or to its
+clock's edge. The flat side reads the view's own SDC, with its derates, and
+the view side reads the view in a wrapper with the factors that the view
+records. The comparison fails on any arc whose view figure is optimistic by
+more than 0.05 ps, which is the resolution of the written figures, and
+writes its table into the hand-off folder (``view_compare.rst``).
 
 Every figure that rests on an abstract, on placement parasitics or on the
 typical-only register file model is an estimate. These are the following:
