@@ -413,6 +413,7 @@ package fct_tb_pkg;
     int           marker_spacing         = 13;
     int           traffic_mode           = MODE_RANDOM;
     int           maximum_gap            = 8;
+    int           minimum_gap            = -1;
     int           gap_sets               = 0;
     bit           in_frame               = 1'b0;
     int           gap_left               = 20;
@@ -528,8 +529,10 @@ package fct_tb_pkg;
           return data_word();
         end
         in_frame = 1'b0;
-        if (traffic_mode == MODE_MAXIMUM)
+        if (traffic_mode == MODE_MAXIMUM && minimum_gap < 0)
           gap_left = maximum_gap;
+        else if (traffic_mode == MODE_MAXIMUM)
+          gap_left = $urandom_range(maximum_gap, minimum_gap);
         else
           gap_left = $urandom_range(40, 6);
         return control_word(TYPE_EOF);
@@ -614,14 +617,36 @@ package fct_tb_pkg;
     endfunction
 
     function bit lane_valid_at(int lane, longint at_cycle);
-      int position;
-
       if (stall_lanes[lane] && at_cycle >= stall_first && at_cycle < stall_end)
         return 1'b0;
+      return pattern_valid(lane, at_cycle);
+    endfunction
+
+    function bit pattern_valid(int lane, longint at_cycle);
+      int position;
+
       position = int'((at_cycle + lane_phase[lane]) % 40);
       if (lane_burst[lane])
         return position < 33;
       return ((position * 7) % 40) >= 7;
+    endfunction
+
+    // Cycle of a lane's word, counted from the first valid cycle at or
+    // after the given one. Every 40 cycles hold 33 valid ones.
+    function longint word_cycle(int lane, longint first, int word);
+      longint at;
+      int     seen;
+
+      at   = first + 40 * (word / 33);
+      seen = 33 * (word / 33);
+      forever begin
+        if (pattern_valid(lane, at)) begin
+          if (seen == word)
+            return at;
+          seen++;
+        end
+        at++;
+      end
     endfunction
 
     // A dropped word is taken from the lane and never sent, as on a lost
@@ -1097,10 +1122,24 @@ package fct_tb_pkg;
   localparam int  STORE_ENTRIES    = 64;
   localparam int  STEERING_FRAME   = 650;
   localparam int  STEERING_BLOCKS  = 255;
-  localparam int  ODUC5_FRAME      = 1236;
+  localparam int  ODUC5_TENTHS     = 12352;
   localparam int  ODUC5_PAYLOAD    = 1190;
   localparam int  TIMEOUT_NEVER    = 192;
   localparam int  TIMEOUT_ALWAYS   = 256;
+
+  // Measured on the RTL. The client rises 3 cycles after the last lane's
+  // second marker word, and its first block makes a frame start F1 when the
+  // start comes 152 cycles or more after the rise. A snapshot shows the
+  // store fill after the edge that follows the first core edge after its
+  // write ends.
+  localparam int  RISE_LATENCY     = 3;
+  localparam int  BLOCK_LATENCY    = 152;
+  localparam int  SNAPSHOT_LATENCY = 1;
+
+  // Rise phases of the start-up run, the reference model's extremes mapped
+  // to the RTL: highest fill at F3 on port 0, lowest at F3 on port 1,
+  // lowest at F4 on port 2 and highest at F4 on port 3
+  localparam int  STARTUP_PHASES [4] = '{30, 5, 11, 94};
 
   localparam logic [11:0] REG_APPLY       = 12'h004;
   localparam logic [11:0] REG_STATUS      = 12'h008;
@@ -1411,6 +1450,79 @@ package fct_tb_pkg;
       payload_words = payload;
     endfunction
 
+    // ODUC5 frames of 1,235 and 1,236 cycles. The remainder carries the
+    // tenths of a cycle from frame to frame, so one frame in five is the
+    // longer one and the long frames never come together.
+    bit oduc5_timing    = 1'b0;
+    int frame_remainder = 0;
+    int oduc5_frames    = 0;
+    int long_frames     = 0;
+    bit last_long       = 1'b0;
+
+    function int oduc5_length(ref int remainder);
+      remainder += ODUC5_TENTHS % 10;
+      if (remainder >= 10) begin
+        remainder -= 10;
+        return ODUC5_TENTHS / 10 + 1;
+      end
+      return ODUC5_TENTHS / 10;
+    endfunction
+
+    function void set_frame_oduc5(int remainder);
+      oduc5_timing    = 1'b1;
+      frame_remainder = remainder;
+      next_oduc5_frame();
+    endfunction
+
+    // An ODUC5 frame holds 1,190 payload words whatever its length in cycles
+    // (four rows of 3,808 payload columns of five OPUs, 64 bytes a word), so
+    // the longer frame has one more word without payload
+    function void next_oduc5_frame();
+      bit longer;
+
+      set_frame_spread(oduc5_length(frame_remainder), ODUC5_PAYLOAD);
+      longer = frame_length > ODUC5_TENTHS / 10;
+      if (longer && last_long)
+        fail("two long ODUC5 frames in a row");
+      last_long = longer;
+      oduc5_frames++;
+      if (longer)
+        long_frames++;
+    endfunction
+
+    // Start cycles and lengths of the coming frames
+    function void next_frames(int count, ref longint starts [$], ref int lengths [$]);
+      int     remainder;
+      longint start;
+      int     length;
+
+      starts.delete();
+      lengths.delete();
+      remainder = frame_remainder;
+      start     = core_cycle + (frame_position == 0 ? 0 : frame_length - frame_position);
+      length    = frame_length;
+      if (frame_position != 0)
+        length = oduc5_timing ? oduc5_length(remainder) : frame_length;
+      for (int i = 0; i < count; i++) begin
+        starts.push_back(start);
+        lengths.push_back(length);
+        start += length;
+        length = oduc5_timing ? oduc5_length(remainder) : frame_length;
+      end
+    endfunction
+
+    // The frames driven hold the ODUC5 ratio to within one frame
+    function void check_frame_timing();
+      int expected;
+
+      if (!oduc5_timing)
+        return;
+      expected = (oduc5_frames * (ODUC5_TENTHS % 10) + 5) / 10;
+      $display("FRAMES %0d ODUC5 frames, %0d of them %0d cycles long", oduc5_frames, long_frames, ODUC5_TENTHS / 10 + 1);
+      if (long_frames < expected - 1 || long_frames > expected + 1)
+        fail($sformatf("%0d long frames in %0d, about %0d expected", long_frames, oduc5_frames, expected));
+    endfunction
+
     // Four overhead words per frame; the frame start word may carry payload
     function void set_frame(int length, bit fs_payload);
       frame_length = length;
@@ -1435,6 +1547,7 @@ package fct_tb_pkg;
     int frame_position = 0;
     int payload_count  = 0;
     int frames_started = 0;
+    longint frame_log [$];
     bit history_fs      [HISTORY];
     bit history_payload [HISTORY];
     int history_word    [HISTORY];
@@ -1448,6 +1561,8 @@ package fct_tb_pkg;
       if (vif.frm_fs) begin
         payload_count = 0;
         frames_started++;
+        if (frame_log.size() == 0)
+          frame_log.push_back(core_cycle);
       end
       history_fs[slot]      = vif.frm_fs;
       history_payload[slot] = vif.frm_pld;
@@ -1455,6 +1570,13 @@ package fct_tb_pkg;
       if (vif.frm_pld)
         payload_count++;
       frame_position = (frame_position + 1) % frame_length;
+      if (frame_position == 0) begin
+        if (payload_count != payload_words)
+          fail($sformatf("bench framer gave %0d payload words in a frame, %0d intended", payload_count, payload_words));
+        frame_log.push_back(core_cycle + 1);
+        if (oduc5_timing)
+          next_oduc5_frame();
+      end
     endfunction
 
     // ========================================================================
@@ -1540,6 +1662,10 @@ package fct_tb_pkg;
             first_carried[p]    = 1'b1;
             carried_frames[p]++;
             check_carried_count(p, frame_count_value[p]);
+            if (observed_third[p] < 0) begin
+              observed_third[p] = core_cycle - FRAMER_DELAY;
+              first_count[p]    = frame_count_value[p];
+            end
           end
         end
         if (vif.frm_count_valid && vif.frm_count[16 * p + 14 +: 2] != 2'b00)
@@ -1872,6 +1998,7 @@ package fct_tb_pkg;
     endfunction
 
     task finish_run();
+      check_frame_timing();
       summary();
       if (report::errors == 0)
         $display("BENCH PASS");
@@ -1941,6 +2068,9 @@ package fct_tb_pkg;
       configure();
       core_active = 1'b1;
       gmp_skip    = 2;
+      for (int p = 0; p < PORTS; p++)
+        if (rise_phase[p] >= 0)
+          place_rise(p, core_cycle + 10);
       wait_traffic(mask, 100, 12000, "start-up");
       apb.snapshot();
       for (int p = 0; p < PORTS; p++)
@@ -1949,6 +2079,184 @@ package fct_tb_pkg;
       clear_events(clear_mask & ~mask);
       report::note($sformatf("steady at cycle %0d", core_cycle));
     endtask
+
+    // ========================================================================
+    // Client rise against the frame
+    // ========================================================================
+
+    // A placed port's lanes stay silent until a start cycle chosen so that
+    // its client rises the given number of cycles ahead of a frame start.
+    // The start-up frame of 1,236 cycles can be chosen as well: 0 for none,
+    // 1 for the frame from F1 to F2, 2 for the frame from F2 to F3 and -1
+    // for the first frames that come.
+    int     rise_phase     [PORTS] = '{-1, -1, -1, -1};
+    int     long_frame     [PORTS] = '{-1, -1, -1, -1};
+    int     placed_phase   [PORTS];
+    longint planned_third  [PORTS];
+    longint planned_fourth [PORTS];
+    longint observed_third [PORTS] = '{-1, -1, -1, -1};
+    int     first_count    [PORTS];
+    int     third_fill     [PORTS] = '{-1, -1, -1, -1};
+    int     fourth_fill    [PORTS] = '{-1, -1, -1, -1};
+    int     third_offset   [PORTS];
+    int     fourth_offset  [PORTS];
+
+    localparam longint SILENT = 64'h7FFF_FFFF_FFFF;
+
+    // With lock_good at 1 each lane locks on its first marker and is paired
+    // on the second, and the client rises when the last lane has delivered
+    // its second marker
+    function longint predicted_rise(int port, longint start);
+      longint latest;
+      longint arrival;
+      int     word;
+
+      latest = 0;
+      for (int k = 0; k < 4; k++) begin
+        word    = (ports[port].lane_prepend[k] + marker_spacing[port] * LANE_BITS + 63) / 32;
+        arrival = ports[port].word_cycle(k, start, word);
+        if (arrival > latest)
+          latest = arrival;
+      end
+      return latest + RISE_LATENCY;
+    endfunction
+
+    // The hunt needs a whole lane word ahead of the first marker
+    function void hold_lanes(int port);
+      int shortest;
+
+      shortest = ports[port].lane_prepend[0];
+      for (int k = 1; k < 4; k++)
+        if (ports[port].lane_prepend[k] < shortest)
+          shortest = ports[port].lane_prepend[k];
+      if (shortest < 64)
+        for (int k = 0; k < 4; k++)
+          ports[port].lane_prepend[k] += 64;
+      ports[port].stall_lanes = 4'hF;
+      ports[port].stall_first = 0;
+      ports[port].stall_end   = SILENT;
+    endfunction
+
+    function void place_rise(int port, longint earliest);
+      longint starts [$];
+      int     lengths [$];
+      longint target;
+      longint start;
+      longint rise;
+      int     first;
+
+      next_frames(24, starts, lengths);
+      for (int i = 0; i + 4 < starts.size(); i++) begin
+        target = starts[i] - rise_phase[port];
+        start  = target - (predicted_rise(port, earliest) - earliest);
+        if (start < earliest)
+          continue;
+        while (start > earliest && predicted_rise(port, start) > target)
+          start--;
+        while (predicted_rise(port, start + 1) <= target)
+          start++;
+        rise  = predicted_rise(port, start);
+        first = (rise + BLOCK_LATENCY <= starts[i]) ? i : i + 1;
+        if (long_frame[port] == 0 && (lengths[first] != ODUC5_TENTHS / 10 || lengths[first + 1] != ODUC5_TENTHS / 10))
+          continue;
+        if (long_frame[port] == 1 && lengths[first] == ODUC5_TENTHS / 10)
+          continue;
+        if (long_frame[port] == 2 && lengths[first + 1] == ODUC5_TENTHS / 10)
+          continue;
+        ports[port].stall_end = start;
+        placed_phase[port]    = int'(starts[i] - rise);
+        planned_third[port]   = starts[first + 2];
+        planned_fourth[port]  = starts[first + 3];
+        report::note($sformatf("port %0d: lanes from cycle %0d, rise planned at cycle %0d, %0d ahead of the frame start at %0d, F3 at %0d",
+                               port, start, rise, placed_phase[port], starts[i], planned_third[port]));
+        return;
+      end
+      fail($sformatf("port %0d: no frame start for a rise %0d cycles ahead", port, rise_phase[port]));
+    endfunction
+
+    // The write starts on the pclk falling edge that puts the snapshot at
+    // the given cycle or just after it
+    task snapshot_after(longint cycle, output longint taken);
+      realtime ending;
+      longint  edge_cycle;
+
+      do begin
+        @(negedge vif.pclk);
+        ending     = $realtime + 1.5 * pclk_period;
+        edge_cycle = core_cycle - 1 + longint'($ceil((ending - last_core_edge - core_period / 2.0) / core_period));
+      end while (edge_cycle + SNAPSHOT_LATENCY < cycle);
+      taken = edge_cycle + SNAPSHOT_LATENCY;
+      apb.write(REG_SNAPSHOT, 32'h1, 1'b1);
+      apb.wait_status(3, 1'b0, 2000.0, "snapshot_busy to clear");
+    endtask
+
+    // Store fill of the placed ports at their F3 and F4
+    task read_start_fills(int mask);
+      longint times [$];
+      longint taken;
+      logic [31:0] value;
+
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p]) begin
+          times.push_back(planned_third[p]);
+          times.push_back(planned_fourth[p]);
+        end
+      times.sort();
+      times = times.unique();
+      foreach (times[t]) begin
+        snapshot_after(times[t], taken);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!mask[p] || (times[t] != planned_third[p] && times[t] != planned_fourth[p]))
+            continue;
+          apb.read(status_reg(p, STATE), value);
+          if (times[t] == planned_third[p]) begin
+            third_fill[p]   = int'(value[14:8]);
+            third_offset[p] = int'(taken - times[t]);
+          end else begin
+            fourth_fill[p]   = int'(value[14:8]);
+            fourth_offset[p] = int'(taken - times[t]);
+          end
+        end
+      end
+    endtask
+
+    // One line per placed port, read by the frame sweep
+    task report_start(int mask, string kind);
+      logic [31:0] value;
+      int          third;
+      int          f1;
+      int          f2;
+      string       fills;
+
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        if (!mask[p])
+          continue;
+        apb.read(status_reg(p, EVENTS), value);
+        third = -1;
+        foreach (frame_log[i])
+          if (frame_log[i] == observed_third[p])
+            third = i;
+        f1 = (third >= 2) ? int'(frame_log[third - 1] - frame_log[third - 2]) : 0;
+        f2 = (third >= 2) ? int'(frame_log[third] - frame_log[third - 1]) : 0;
+        if (observed_third[p] == planned_third[p] && third_fill[p] >= 0)
+          fills = $sformatf("fill %0d at F3+%0d and %0d at F4+%0d", third_fill[p], third_offset[p], fourth_fill[p], fourth_offset[p]);
+        else
+          fills = $sformatf("fill not seen, F3 at cycle %0d and %0d planned", observed_third[p], planned_third[p]);
+        $display("%s port %0d: %0d slots, rise %0d cycles ahead of a frame start, frames of %0d and %0d, first carried C %0d, %s, events %06b",
+                 kind, p, owned_slots(p), placed_phase[p], f1, f2, first_count[p], fills, value[5:0]);
+      end
+    endtask
+
+    function int owned_slots(int port);
+      int owned;
+
+      owned = 0;
+      for (int s = 0; s < SLOTS; s++)
+        if (calendar_now[s][2] && calendar_now[s][1:0] == 2'(port))
+          owned++;
+      return owned;
+    endfunction
 
     // ========================================================================
     // Runs
@@ -1970,6 +2278,14 @@ package fct_tb_pkg;
       share = '{22, 21, 22, 21};
       make_calendar(share, calendar_now);
       calendar_next = calendar_now;
+      set_frame_oduc5(2 * $urandom_range(4));
+
+      // A rise 160 cycles ahead of a frame start makes that start F1, so
+      // the start-up takes the fewest frames
+      for (int p = 0; p < PORTS; p++) begin
+        rise_phase[p] = 160;
+        hold_lanes(p);
+      end
       start_traffic();
       bring_up(4'hF, 4'hF);
 
@@ -1978,7 +2294,7 @@ package fct_tb_pkg;
         start_words[p] = ports[p].valid_words();
         ports[p].measuring = 1'b1;
       end
-      wait_frames(8);
+      wait_frames(3);
       apb.snapshot();
       for (int p = 0; p < PORTS; p++)
         check_events(p, 6'h00, 6'h3F, "workload");
@@ -2563,16 +2879,31 @@ package fct_tb_pkg;
     // ODUC5 frames. Ports 0, 2 and 3 start without any event and carry every
     // block from the first carried one, port 0 with 24 slots. Port 1 has 18
     // slots and no fill to delete, so it drops whole blocks with the
-    // overflow event and never starts up again.
+    // overflow event and never starts up again. Each port rises at a phase
+    // of the frame that gave an extreme store fill in the reference model,
+    // or every port at the phase of +phase, with the long frame of
+    // +long_frame.
     task run_startup();
-      int share [PORTS];
-      int carried_before [PORTS];
+      int     share [PORTS];
+      int     carried_before [PORTS];
+      int     phase;
+      longint limit;
 
       default_setup();
       share = '{24, 18, 21, 21};
       make_calendar(share, calendar_now);
       calendar_next = calendar_now;
-      set_frame_spread(ODUC5_FRAME, ODUC5_PAYLOAD);
+
+      // The fifth frame is the first long one, so that the ports that ask
+      // for a long F1 or F2 start up soon after the lanes can first rise
+      set_frame_oduc5(0);
+      rise_phase = STARTUP_PHASES;
+      if ($value$plusargs("phase=%d", phase))
+        for (int p = 0; p < PORTS; p++) begin
+          rise_phase[p] = phase;
+          long_frame[p] = 0;
+          void'($value$plusargs("long_frame=%d", long_frame[p]));
+        end
 
       // Gaps of three FILL words hold no group to delete, and a low mark of
       // 0 inserts none, so every block goes through unchanged
@@ -2584,6 +2915,7 @@ package fct_tb_pkg;
         ports[p].strict = 1'b1;
         if (p != 1)
           ports[p].loss_ok = 1'b0;
+        hold_lanes(p);
       end
       start_traffic();
       for (int p = 0; p < PORTS; p++)
@@ -2593,9 +2925,16 @@ package fct_tb_pkg;
       core_active = 1'b1;
       gmp_skip    = 2;
 
-      // Lock, pairing and at most three frame starts of start-up
-      wait_carried(4'hF, carried_before, core_cycle + 4 * marker_spacing[0] * 50 + 4 * frame_length, "start-up");
-      wait_frames(2);
+      // Lanes released, then the fills at F3 and F4
+      limit = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        place_rise(p, core_cycle + 10);
+        if (planned_third[p] > limit)
+          limit = planned_third[p];
+      end
+      read_start_fills(4'hF);
+      wait_carried(4'hF, carried_before, limit + 2 * frame_length, "start-up");
+      wait_frames(1);
       apb.snapshot();
       for (int p = 0; p < PORTS; p++)
         if (p != 1)
@@ -2609,7 +2948,72 @@ package fct_tb_pkg;
         fail($sformatf("port 1: stream restarted %0d times", ports[1].restarts));
       check_running(4'hF, "start-up");
       check_tail(4'hD);
+      report_start(4'hF, "PHASE");
       timeout_every_lane();
+    endtask
+
+    // Store headroom at K = 13. Every client sends its longest frames with
+    // gaps of one to three words, so no fill can be deleted, and the marks
+    // are the reset ones. Overflow is reported and allowed. Any other
+    // event, a restart, a word out of its block position or a lost word
+    // without the overflow event is a failure. Insertion moves FILL words
+    // across block borders, so blocks are not compared whole.
+    task run_headroom();
+      int          share [PORTS];
+      int          phase;
+      int          lost;
+      int          lost_before [PORTS];
+      logic [31:0] value;
+
+      default_setup();
+      share = '{24, 21, 24, 21};
+      make_calendar(share, calendar_now);
+      calendar_next = calendar_now;
+      set_frame_oduc5(2 * $urandom_range(4));
+      phase = 0;
+      void'($value$plusargs("phase=%d", phase));
+      for (int p = 0; p < PORTS; p++) begin
+        rise_phase[p]           = phase;
+        ports[p].traffic_mode   = MODE_MAXIMUM;
+        ports[p].minimum_gap    = 1;
+        ports[p].maximum_gap    = 3;
+        ports[p].strict         = 1'b1;
+        hold_lanes(p);
+      end
+      start_traffic();
+      power_up();
+      configure();
+      core_active = 1'b1;
+      gmp_skip    = 2;
+      for (int p = 0; p < PORTS; p++)
+        place_rise(p, core_cycle + 10);
+      read_start_fills(4'hF);
+
+      // A start-up sets no event; the carried frames are judged from F4 on
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++)
+        check_events(p, 6'h00, 6'h3F, "start-up at K = 13");
+      clear_events(4'hF);
+      for (int p = 0; p < PORTS; p++)
+        lost_before[p] = ports[p].lost_words;
+
+      // Ten carried frames after F4
+      wait_frames(10);
+      apb.snapshot();
+      for (int p = 0; p < PORTS; p++) begin
+        apb.read(status_reg(p, EVENTS), value);
+        lost = ports[p].lost_words - lost_before[p];
+        if (value[5:0] & 6'h37)
+          fail($sformatf("port %0d: events %06b, only the overflow event [3] may be set", p, value[5:0]));
+        if (lost != 0 && !value[3])
+          fail($sformatf("port %0d: %0d words lost without the overflow event", p, lost));
+        if (ports[p].restarts != 1)
+          fail($sformatf("port %0d: stream restarted %0d times", p, ports[p].restarts));
+        $display("HEADROOM port %0d: %0d slots, rise %0d cycles ahead of a frame start, %0d words lost, event [3] %s",
+                 p, owned_slots(p), placed_phase[p], lost, value[3] ? "set" : "clear");
+      end
+      check_running(4'hF, "headroom");
+      report_start(4'hF, "HEADROOM");
     endtask
 
     // Every lane of every port keeps its lock over a gap of at most 188
@@ -3329,6 +3733,7 @@ package fct_tb_pkg;
         "registers"  : run_registers();
         "lane_stop"  : run_lane_stop();
         "startup"    : run_startup();
+        "headroom"   : run_headroom();
         default      : fail($sformatf("unknown run %s", test_name));
       endcase
       finish_run();
