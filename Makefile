@@ -84,6 +84,7 @@ check-power-sources: $(POWER_SOURCES_BUILT)
 -include tests/reset/reset.mk
 -include tests/scan/scan.mk
 -include tests/mutants/mutants.mk
+-include tests/frames/frames.mk
 -include scripts/targets.mk
 include scripts/handoff.mk
 

@@ -69,6 +69,7 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
 | `make handoff` | the subsystem's hand-off folder `build/handoff`: merged GDS, LEF, Liberty, netlists, SPEF, resolved SDC, PLL views and partition budgets, with a manifest |
 | `make mutants-new` | hand-written mutants of the lane timeout and the start-up, each of which the testbench must catch |
+| `make frame-sweep` | the testbench's start-up with ODUC5 frames at every rise from 0 to 200 cycles ahead of a frame start, each with the 1,236-cycle frame from F1 to F2, from F2 to F3 or in neither, and the store headroom case at K = 13 at eleven phases; one line per run in `build/frame-sweep/summary.txt`, failing when any run fails (about 15 minutes on four cores) |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
 | `make flat-timing`, `make clock-report` | flat timing of both levels with per-instance parasitics, and insertion delay and skew at the port registers |
