@@ -854,7 +854,7 @@ full, as above. The stream stays block aligned, and no start-up is made.
 
 A start-up begins at the edge at which ``sts_client_ok`` rises, and at the
 edge after a request that finds the store empty while the port is carrying.
-The first blocks reach the mapper about 120 cycles after ``sts_client_ok``
+The first blocks reach the mapper about 155 cycles after ``sts_client_ok``
 rises, because the RS decoder holds each codeword until it is corrected.
 F1 is therefore the edge that samples the first ``odu_fs`` at or after the
 edge at which the first block of the start-up reaches the mapper, and F2

@@ -340,7 +340,9 @@ clear of an empty store. The start-up does not follow the marks and places
 about 32 entries in the store at F3 whatever they are, and the counts of
 the later frames then steer the fill to M. At K = 13, the shortest test
 spacing, the same sweep overflowed the store in 4 of 22 runs at M = 32, in
-more at M = 36 and 40, and in none at M = 20 and 24 (section 13).
+more at M = 36 and 40, and in none at M = 20 and 24 (section 13). The RTL,
+run in this case by the frame sweep below, set event [3] in none of 44
+starts after the start-up.
 
 The count used in a frame is computed at the start of the frame before, from
 the words offered in the frame before that. Left to itself, the frame in
@@ -357,7 +359,7 @@ and at a request that finds the store empty while the port carries, the mapper
 holds the store empty and discards the blocks that reach it, which count as
 offered, as a refused block does, and set no event. Requests are answered with
 the replacement word meanwhile and set no event, so a restart cannot repeat.
-The decoder delivers its first blocks about 120 cycles after the client's ok
+The decoder delivers its first blocks about 155 cycles after the client's ok
 rises, so F1 is the first frame start once a block has reached the mapper, F2
 is the next, and L = F2 - F1. The counts computed up to F1 cover at most part
 of a frame of blocks and are forced to 0, so the frame from F2 carries
@@ -380,14 +382,51 @@ from both parities and checks by the data read back that the block at that
 edge is the first one stored and the one an edge earlier is discarded.
 
 Because F1 waits for a block, the count at F2 covers a whole frame of
-blocks at any phase of the rise against the frame. A rise up to 120 cycles
-ahead of a frame start would otherwise leave up to 100 words out of that
-count, which the client's next frame would add to the store. A sweep of the
-reference model over rises 0 to 200 cycles ahead of a frame start, one
+blocks at any phase of the rise against the frame. A rise up to 155 cycles
+ahead of a frame start would otherwise leave up to about 125 words out of
+that count, which the client's next frame would add to the store. A sweep of
+the reference model over rises 0 to 200 cycles ahead of a frame start, one
 cycle apart, with 21 and 24 slots, decoder latencies of 115 and 140 cycles
 and frames of 1,236 cycles or of 1,235 and 1,236 in turn, set no event in
 any run, and the fill at the start of the second carried frame lay between
-27 and 44 entries.
+27 and 44 entries. The same sweep with one 1,236-cycle frame in five, as an
+ODUC5 framer gives them, at each of the five places of the long frame, set
+no event in 4,020 starts and placed the store at 30 to 42 entries at F3 and
+at 25 to 44 entries at F4, the start of the second carried frame.
+
+The testbench repeats this sweep on the RTL (``make frame-sweep``). Its
+start-up run holds each client's lanes silent until a start chosen so that
+the client rises the given number of cycles ahead of a frame start. Its
+framer gives ODUC5 frames of 1,235 and 1,236 cycles, one long frame in five
+spread by a remainder, each with the 1,190 payload words of section 3.6. The
+RTL delivers its first block 155 cycles after the rise, 22 cycles sooner than
+the model at a decoder latency of 115 cycles, so phase p of the model is
+phase p - 22 of the RTL. The model's extremes then fall at 30 cycles
+(highest fill at F3), 5 (lowest at F3), 11 (lowest at F4) and 94 (highest at
+F4), and the sign-off start-up run places one port at each. The sweep runs
+every phase from 0 to 200 three times, with the 1,236-cycle frame from F1 to
+F2, from F2 to F3 or in neither, which gives 1,809 starts at 21 and 24 slots.
+Its first full run gave the results of the following table, with the fill
+read by a snapshot 0 to 10 cycles after the frame start.
+
+=====================  ====================================
+Quantity               RTL, 1,809 starts
+=====================  ====================================
+Fill at F3             24 to 41 entries
+Fill at F4             16 to 46 entries
+Event [3]              13 starts (7 at 24 slots, 6 at 21),
+                       client words lost in 4 of them
+Other events           none
+=====================  ====================================
+
+The starts with event [3] break the rule of the Interface Specification,
+section 6.5, and are open. In two such starts traced in simulation, the
+store held 11 and 16 entries when a block was dropped. The writes had begun
+below the low mark, so the block decoder inserted fill in the last block of
+one codeword and in the first block of the next, and after the gap between
+the codewords four or five blocks reached the mapper on consecutive edges,
+more than the two queued blocks and the one being packed can take. The
+model has no queue and does not show it.
 
 The frame length is counted in one 14-bit counter of the mapper, up from F1
 and then down from F2 to the start of the writes, so frames must be at most
@@ -1061,8 +1100,8 @@ Its runs are selected by plusargs, as in the following table.
 =========================  ===========================================================
 Run                        Content
 =========================  ===========================================================
-``+test=workload``         all four clients at line rate, every block checked,
-                           prints ``FIGURE client_gbps``
+``+test=workload``         all four clients at line rate with ODUC5 frames, every
+                           block checked, prints ``FIGURE client_gbps``
 ``+test=errors``           seven and eight symbol errors, marker codewords included
 ``+test=skew``             290 ns of skew in the worst gap phase of the bursty
                            pattern on port 2, which must align, and 295 ns on
@@ -1080,10 +1119,17 @@ Run                        Content
 ``+test=lane_stop``        a lane silent for 256 cycles loses lock and one silent
                            for 192 keeps it, a store run empty, lock lost on the
                            third bad marker, every port carried again
-``+test=startup``          frames of 1,236 cycles with 24, 21 and 18 slots, no
-                           event at a normal start and no block lost from the
-                           first carried one, overflow in whole blocks at 18
+``+test=startup``          ODUC5 frames with 24, 21 and 18 slots, each client
+                           rising at one of the model's extreme phases, no event
+                           at a normal start and no block lost from the first
+                           carried one, overflow in whole blocks at 18
+``+test=headroom``         store headroom at K = 13 with ODUC5 frames and clients
+                           without deletable fill, outside sign-off
 =========================  ===========================================================
+
+``make frame-sweep`` runs ``+test=startup`` with ``+phase`` and ``+long_frame``
+at every rise from 0 to 200 cycles ahead of a frame start, and
+``+test=headroom`` at eleven phases (section 3.5). It is run outside CI.
 
 The assertions in the RTL are disabled until their reset has been asserted
 once, so the random power-up state of a gate-level run cannot fire them.
@@ -1136,5 +1182,8 @@ The design has the open limitations of the following table.
      - In the reference model a client without deletable fill, at K = 13
        and the reset marks, filled the store and lost blocks with event [3]
        in 4 of 22 runs with ODUC5 frames of 1,235 and 1,236 cycles in
-       turn (section 3.5). The RTL has not been run in this case.
+       turn (section 3.5). On the RTL the frame sweep ran the case at eleven
+       phases with 21 and 24 slots and one 1,236-cycle frame in five, for
+       ten carried frames after F4, and set event [3] in none of 44
+       starts.
      - Open. The same sweep at the reset spacing of 4096 set no event.
