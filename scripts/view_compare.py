@@ -159,9 +159,9 @@ def read_result(path):
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if len(fields) == 6 and fields[0] == "ARC" and fields[5] == "none":
-            figures[(fields[1], fields[2], fields[4])] = None
+            figures[(fields[1], fields[2], fields[3], fields[4])] = None
         elif len(fields) == 7 and fields[0] == "ARC":
-            figures[(fields[1], fields[2], fields[4])] = (float(fields[5]), float(fields[6]))
+            figures[(fields[1], fields[2], fields[3], fields[4])] = (float(fields[5]), float(fields[6]))
         else:
             raise CompareError(f"{path}: unreadable line: {line}")
     return figures
@@ -182,15 +182,15 @@ def compare(level, corner, arcs, flat, view, tolerance):
     """Rows of the worst pin of each group and check, and the failures."""
     groups = {}
     failures = []
-    for direction, pin, _ in arcs:
+    for direction, pin, clock in arcs:
         for check in ("max", "min"):
-            key = (direction, pin, check)
+            key = (direction, pin, clock, check)
             flat_value = flat.get(key, "absent")
             view_value = view.get(key, "absent")
             if flat_value == "absent" or view_value == "absent":
                 raise CompareError(f"{level} {corner}: no figure for {pin} {check} on one side")
             base = re.sub(r"\[\d+\]$", "", pin)
-            group = groups.setdefault((base, direction, check), {"pins": 0, "worst": None, "unpaired": 0})
+            group = groups.setdefault((base, clock, direction, check), {"pins": 0, "worst": None, "unpaired": 0})
             group["pins"] += 1
             if view_value is None and flat_value is None:
                 group["unpaired"] += 1
@@ -212,13 +212,13 @@ def compare(level, corner, arcs, flat, view, tolerance):
                 failures.append(f"{level} {corner} {pin} {CHECK_NAMES[(direction, check)]}: "
                                 f"view {row[2]:.1f} ps, flat {row[3]:.1f} ps, optimistic by {optimism:.3f} ps")
     rows = []
-    for (base, direction, check), group in sorted(groups.items()):
+    for (base, clock, direction, check), group in sorted(groups.items()):
         worst = group["worst"]
         rows.append({
             "view": f"{level}_{corner}.lib",
             "corner": corner,
             "group": f"{base} ({group['pins']})" if group["pins"] > 1 else base,
-            "check": CHECK_NAMES[(direction, check)],
+            "check": f"{CHECK_NAMES[(direction, check)]} ({clock})",
             "view_ps": None if worst is None else worst[2],
             "flat_ps": None if worst is None else worst[3],
             "optimism_ps": None if worst is None else worst[0],

@@ -164,14 +164,15 @@ foreach line [split [read $stream] "\n"] {
         fail "no port $pin for its arc"
     }
     set clock [clock_of_port $clock_pin]
-    if {$direction eq "input"} {
-        set_input_delay 0 -clock $clock $port
-    } elseif {$direction eq "output"} {
-        set_output_delay 0 -clock $clock $port
-    } else {
+    if {$direction ni {input output}} {
         fail "unreadable arc line: $line"
     }
-    lappend entries [list $direction $pin [get_name $clock]]
+
+    # The first delay of a port replaces the SDC's, a second clock's adds
+    set add [expr {[info exists delay_set($pin)] ? "-add_delay" : ""}]
+    set_${direction}_delay 0 -clock $clock {*}$add $port
+    set delay_set($pin) 1
+    lappend entries [list $direction $pin $clock_pin [get_name $clock]]
 }
 close $stream
 
@@ -183,14 +184,14 @@ close $stream
 # a period for setup and zero for hold, from which the arc's figure follows
 set channel [open $result w]
 foreach entry $entries {
-    lassign $entry direction pin clock
+    lassign $entry direction pin clock_pin clock
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach check {max min} {
         set worst ""
         foreach path_end [find_timing_paths $option [get_ports $pin] -path_delay $check \
                               -group_path_count 1 -endpoint_path_count 1] {
             if {[get_name [$path_end target_clk]] ne $clock} {
-                fail "$pin is timed against [get_name [$path_end target_clk]], not $clock"
+                continue
             }
             set slack [$path_end slack]
             if {$worst eq "" || $slack < [lindex $worst 0]} {
@@ -199,10 +200,10 @@ foreach entry $entries {
             }
         }
         if {$worst eq ""} {
-            puts $channel "ARC $direction $pin $clock $check none"
+            puts $channel "ARC $direction $pin $clock_pin $check none"
         } else {
             lassign $worst slack edge
-            puts $channel [format "ARC %s %s %s %s %.3f %.3f" $direction $pin $clock $check \
+            puts $channel [format "ARC %s %s %s %s %.3f %.3f" $direction $pin $clock_pin $check \
                                [expr {$slack * 1e12}] [expr {$edge * 1e12}]]
         }
     }

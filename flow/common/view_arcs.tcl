@@ -40,13 +40,13 @@ proc view_clock_of_port {port} {
 }
 
 # Worst slack in ps of the paths from or to one port at one edge, captured by
-# the given clock
+# the given clock. A port may have arcs to several clocks, one path group each.
 proc view_worst_slack {option port check clock} {
   set worst ""
   foreach path_end [find_timing_paths $option [get_ports $port] -path_delay $check \
                       -group_path_count 1 -endpoint_path_count 1] {
     if {[$path_end target_clk] ne $clock} {
-      error "$port is timed against [get_name [$path_end target_clk]], not [get_name $clock]"
+      continue
     }
     set slack [expr {[$path_end slack] * 1e12}]
     if {$worst eq "" || $slack < $worst} {
@@ -57,6 +57,18 @@ proc view_worst_slack {option port check clock} {
     error "no $check path $option $port"
   }
   return $worst
+}
+
+# A port's first delay replaces those of the SDC, which unset_input_delay
+# leaves where they name a reference pin; a second clock's is added to it
+proc view_port_delay {direction pin clock} {
+  set key "$direction $pin"
+  if {[info exists ::view_delay_set($key)]} {
+    set_${direction}_delay 0 -clock $clock -add_delay [get_ports $pin]
+  } else {
+    set_${direction}_delay 0 -clock $clock [get_ports $pin]
+    set ::view_delay_set($key) 1
+  }
 }
 
 proc view_read {lib_file} {
@@ -80,15 +92,20 @@ proc view_write {lib_file text} {
 # block's derated data and clock paths itself
 proc derate_check_arcs {lib_file} {
   set text [view_read $lib_file]
-  set arc_pattern {timing\(\) \{\n\s*related_pin : "([^"]+)";\n\s*timing_type : (\w+);\n\s*rise_constraint\(scalar\) \{\n\s*values\("([^"]+)"\);\n\s*\}\n\s*fall_constraint\(scalar\) \{\n\s*values\("([^"]+)"\);\n\s*\}\n\s*\}}
+  set arc_pattern {timing\(\) \{\n\s*related_pin : "([^"]+)";\n\s*timing_type : (\w+);\n((?:\s*(?:rise|fall)_constraint\(scalar\) \{\n\s*values\("[^"]+"\);\n\s*\}\n)+)\s*\}}
+  set value_pattern {(rise|fall)_constraint\(scalar\) \{\n\s*values\("([^"]+)"\);}
 
   set arcs {}
   foreach {pin start end} [view_pin_spans $text input] {
-    foreach {group clock_pin type rise fall} [regexp -all -inline $arc_pattern [string range $text $start $end]] {
+    foreach {group clock_pin type constraints} [regexp -all -inline $arc_pattern [string range $text $start $end]] {
       if {$type ni {setup_rising hold_rising}} {
         error "$lib_file: $pin has a $type arc, which is not rewritten"
       }
-      lappend arcs [list $pin $clock_pin $type]
+      set edges {}
+      foreach {whole edge value} [regexp -all -inline $value_pattern $constraints] {
+        lappend edges $edge
+      }
+      lappend arcs [list $pin $clock_pin $type $edges]
     }
   }
 
@@ -105,24 +122,25 @@ proc derate_check_arcs {lib_file} {
   set_clock_uncertainty -hold 0 [all_clocks]
   unset_input_delay [all_inputs -no_clocks]
   unset_output_delay [all_outputs]
+  array unset ::view_delay_set
   foreach arc $arcs {
     lassign $arc pin clock_pin
-    set_input_delay 0 -clock [view_clock_of_port $clock_pin] [get_ports $pin]
+    view_port_delay input $pin [view_clock_of_port $clock_pin]
   }
 
   # Setup is the period less the worst slack, hold the worst slack negated
   set figures {}
   foreach arc $arcs {
-    lassign $arc pin clock_pin type
+    lassign $arc pin clock_pin type edges
     set clock [view_clock_of_port $clock_pin]
     set period [get_property $clock period]
-    foreach edge {rise fall} {
+    foreach edge $edges {
       if {$type eq "setup_rising"} {
         set figure [expr {$period - [view_worst_slack -${edge}_from $pin max $clock]}]
       } else {
         set figure [expr {-[view_worst_slack -${edge}_from $pin min $clock]}]
       }
-      dict lappend figures "$pin $type" $figure
+      dict set figures "$pin $clock_pin $type $edge" $figure
     }
   }
 
@@ -132,11 +150,14 @@ proc derate_check_arcs {lib_file} {
   foreach {pin start end} [view_pin_spans $text input] {
     append result [string range $text $position [expr {$start - 1}]]
     set body [string range $text $start [expr {$end - 1}]]
-    foreach {group clock_pin type rise fall} [regexp -all -inline $arc_pattern $body] {
-      lassign [dict get $figures "$pin $type"] new_rise new_fall
-      set largest [expr {max($largest, $new_rise - $rise, $new_fall - $fall)}]
-      set replacement [string map [list "values(\"$rise\")" [format {values("%.5f")} $new_rise] \
-                                        "values(\"$fall\")" [format {values("%.5f")} $new_fall]] $group]
+    foreach {group clock_pin type constraints} [regexp -all -inline $arc_pattern $body] {
+      set replacement $group
+      foreach {whole edge value} [regexp -all -inline $value_pattern $constraints] {
+        set figure [dict get $figures "$pin $clock_pin $type $edge"]
+        set largest [expr {max($largest, $figure - $value)}]
+        set written [string map [list "values(\"$value\")" [format {values("%.5f")} $figure]] $whole]
+        set replacement [string map [list $whole $written] $replacement]
+      }
       set body [string map [list $group $replacement] $body]
     }
     append result $body
@@ -170,7 +191,11 @@ proc derate_output_arcs {lib_file early late} {
       if {![regexp {^\s*capacitance : ([0-9.]+);} $body -> capacitance]} {
         error "$lib_file: $pin has no capacitance"
       }
-      lappend arcs [list $pin $clock_pin $capacitance]
+      set edges {}
+      foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
+        lappend edges [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
+      }
+      lappend arcs [list $pin $clock_pin $capacitance $edges]
       foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
         set index [string map {" " ""} $index]
         if {$loads eq ""} {
@@ -193,9 +218,10 @@ proc derate_output_arcs {lib_file early late} {
   set_clock_uncertainty -hold 0 [all_clocks]
   unset_input_delay [all_inputs -no_clocks]
   unset_output_delay [all_outputs]
+  array unset ::view_delay_set
   foreach arc $arcs {
     lassign $arc pin clock_pin
-    set_output_delay 0 -clock [view_clock_of_port $clock_pin] [get_ports $pin]
+    view_port_delay output $pin [view_clock_of_port $clock_pin]
   }
 
   # Latest and earliest clock to output at each load of the tables and halfway
@@ -218,12 +244,12 @@ proc derate_output_arcs {lib_file early late} {
       set_load [expr {max(0.0, $load - $capacitance)}] [get_ports $pin]
     }
     foreach arc $arcs {
-      lassign $arc pin clock_pin
+      lassign $arc pin clock_pin capacitance edges
       set clock [view_clock_of_port $clock_pin]
       set period [get_property $clock period]
-      foreach edge {rise fall} {
-        dict lappend latest "$pin $edge" [expr {$period - [view_worst_slack -${edge}_to $pin max $clock]}]
-        dict lappend earliest "$pin $edge" [view_worst_slack -${edge}_to $pin min $clock]
+      foreach edge $edges {
+        dict lappend latest "$pin $clock_pin $edge" [expr {$period - [view_worst_slack -${edge}_to $pin max $clock]}]
+        dict lappend earliest "$pin $clock_pin $edge" [view_worst_slack -${edge}_to $pin min $clock]
       }
     }
   }
@@ -257,7 +283,7 @@ proc derate_output_arcs {lib_file early late} {
     for {set k 0} {$k < [llength $timed_loads]} {incr k} {
       set allowed [expr {[lindex $shortest $k] / [view_table_point $raised $k]}]
       if {$tightest eq "" || $allowed < [lindex $tightest 0]} {
-        set tightest [list $allowed {*}$key [lindex $timed_loads $k]]
+        set tightest [list $allowed [lindex $key 0] [lindex $key 2] [lindex $timed_loads $k]]
       }
     }
 
@@ -290,7 +316,7 @@ proc derate_output_arcs {lib_file early late} {
       foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
         set edge [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
         set entries {}
-        foreach figure [dict get $figures "$pin $edge"] {
+        foreach figure [dict get $figures "$pin $clock_pin $edge"] {
           lappend entries [format %.5f $figure]
         }
         set replacement [string map [list "values(\"$values\")" "values(\"[join $entries ,]\")"] $replacement]
