@@ -43,13 +43,17 @@ read_liberty $::env(FLOW_ROOT_DIR)/build/fct_top/partition/fct_port_$corner.lib
 # ==============================================================================
 
 # The functional SDC without the driving cell on the clock ports, which
-# write_timing_model would otherwise add to every arc
+# write_timing_model would otherwise add to every arc, and without port
+# delays. The model sets its own, and the arcs are rewritten with a delay on
+# each port against each of its clocks, which a budget against the core
+# clock's reference register would refuse.
 set stream [open $::env(FLOW_SDC_FUNC)]
 set text [read $stream]
 close $stream
 set view_sdc {}
 set clock_drive_removed 0
 foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_(input|output)_delay\s} $line]} continue
   if {[regexp {^\s*set_driving_cell\s.*\[all_inputs\]} $line]} {
     set line [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $line]
     incr clock_drive_removed
