@@ -53,9 +53,6 @@ proc view_worst_slack {option port check clock} {
       set worst $slack
     }
   }
-  if {$worst eq ""} {
-    error "no $check path $option $port"
-  }
   return $worst
 }
 
@@ -130,16 +127,22 @@ proc derate_check_arcs {lib_file} {
 
   # Setup is the period less the worst slack, hold the worst slack negated
   set figures {}
+  set kept {}
   foreach arc $arcs {
     lassign $arc pin clock_pin type edges
     set clock [view_clock_of_port $clock_pin]
     set period [get_property $clock period]
     foreach edge $edges {
-      if {$type eq "setup_rising"} {
-        set figure [expr {$period - [view_worst_slack -${edge}_from $pin max $clock]}]
-      } else {
-        set figure [expr {-[view_worst_slack -${edge}_from $pin min $clock]}]
+      set check [expr {$type eq "setup_rising" ? "max" : "min"}]
+      set slack [view_worst_slack -${edge}_from $pin $check $clock]
+
+      # A path under a maximum delay of its own (the reset ports) has no
+      # capturing clock, so its arc keeps the model's figure
+      if {$slack eq ""} {
+        lappend kept "$pin $clock_pin $type $edge"
+        continue
       }
+      set figure [expr {$check eq "max" ? $period - $slack : -$slack}]
       dict set figures "$pin $clock_pin $type $edge" $figure
     }
   }
@@ -153,6 +156,7 @@ proc derate_check_arcs {lib_file} {
     foreach {group clock_pin type constraints} [regexp -all -inline $arc_pattern $body] {
       set replacement $group
       foreach {whole edge value} [regexp -all -inline $value_pattern $constraints] {
+        if {![dict exists $figures "$pin $clock_pin $type $edge"]} continue
         set figure [dict get $figures "$pin $clock_pin $type $edge"]
         set largest [expr {max($largest, $figure - $value)}]
         set written [string map [list "values(\"$value\")" [format {values("%.5f")} $figure]] $whole]
@@ -168,6 +172,9 @@ proc derate_check_arcs {lib_file} {
   view_write $lib_file $result
   puts [format "%s: %d setup and hold arcs derated, largest increase %.1f ps" \
           [file tail $lib_file] [llength $arcs] $largest]
+  if {[llength $kept] > 0} {
+    puts "[file tail $lib_file]: [llength $kept] arc edges under a maximum delay kept as written: $kept"
+  }
 }
 
 # ==============================================================================
@@ -248,8 +255,13 @@ proc derate_output_arcs {lib_file early late} {
       set clock [view_clock_of_port $clock_pin]
       set period [get_property $clock period]
       foreach edge $edges {
-        dict lappend latest "$pin $clock_pin $edge" [expr {$period - [view_worst_slack -${edge}_to $pin max $clock]}]
-        dict lappend earliest "$pin $clock_pin $edge" [view_worst_slack -${edge}_to $pin min $clock]
+        set late_slack [view_worst_slack -${edge}_to $pin max $clock]
+        set early_slack [view_worst_slack -${edge}_to $pin min $clock]
+        if {$late_slack eq "" || $early_slack eq ""} {
+          error "$lib_file: no path to $pin ($edge) captured at $clock_pin for its clock-to-output arc"
+        }
+        dict lappend latest "$pin $clock_pin $edge" [expr {$period - $late_slack}]
+        dict lappend earliest "$pin $clock_pin $edge" $early_slack
       }
     }
   }
