@@ -45,7 +45,7 @@ proc view_worst_slack {option port check clock} {
   set worst ""
   foreach path_end [find_timing_paths $option [get_ports $port] -path_delay $check \
                       -group_path_count 1 -endpoint_path_count 1] {
-    if {[$path_end target_clk] ne $clock} {
+    if {[$path_end is_path_delay] || [$path_end target_clk] ne $clock} {
       continue
     }
     set slack [expr {[$path_end slack] * 1e12}]
@@ -199,18 +199,31 @@ proc derate_output_arcs {lib_file early late} {
         error "$lib_file: $pin has no capacitance"
       }
       set edges {}
+      set loads ""
       foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
         lappend edges [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
-      }
-      lappend arcs [list $pin $clock_pin $capacitance $edges]
-      foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
         set index [string map {" " ""} $index]
         if {$loads eq ""} {
           set loads $index
         } elseif {$index ne $loads} {
-          error "$lib_file: $pin has loads $index, not $loads"
+          error "$lib_file: $pin has tables at loads $index and at $loads"
         }
       }
+
+      # Each arc's tables have loads of their own, timed and halfway between
+      set table_loads [split $loads ","]
+      set timed_loads {}
+      foreach load $table_loads next [lrange $table_loads 1 end] {
+        lappend timed_loads $load
+        if {$next ne ""} {
+          lappend timed_loads [expr {($load + $next) / 2.0}]
+        }
+      }
+      if {[info exists point_count] && [llength $timed_loads] != $point_count} {
+        error "$lib_file: $pin has [llength $table_loads] loads in its tables, unlike the other outputs"
+      }
+      set point_count [llength $timed_loads]
+      lappend arcs [list $pin $clock_pin $capacitance $edges $timed_loads]
     }
   }
   set written [regexp -all {timing_type : (rising|falling)_edge} $text]
@@ -235,26 +248,20 @@ proc derate_output_arcs {lib_file early late} {
   # between. A table is read at the load outside plus the pin's capacitance,
   # which is the block's own wire, so each entry is timed with that much less
   # outside.
-  set table_loads [split $loads ","]
-  set timed_loads {}
-  foreach load $table_loads next [lrange $table_loads 1 end] {
-    lappend timed_loads $load
-    if {$next ne ""} {
-      lappend timed_loads [expr {($load + $next) / 2.0}]
-    }
-  }
   set latest {}
   set earliest {}
-  foreach load $timed_loads {
+  set timed_by_key {}
+  for {set point 0} {$point < $point_count} {incr point} {
     foreach arc $arcs {
-      lassign $arc pin clock_pin capacitance
-      set_load [expr {max(0.0, $load - $capacitance)}] [get_ports $pin]
+      lassign $arc pin clock_pin capacitance edges timed_loads
+      set_load [expr {max(0.0, [lindex $timed_loads $point] - $capacitance)}] [get_ports $pin]
     }
     foreach arc $arcs {
       lassign $arc pin clock_pin capacitance edges
       set clock [view_clock_of_port $clock_pin]
       set period [get_property $clock period]
       foreach edge $edges {
+        dict set timed_by_key "$pin $clock_pin $edge" $timed_loads
         set late_slack [view_worst_slack -${edge}_to $pin max $clock]
         set early_slack [view_worst_slack -${edge}_to $pin min $clock]
         if {$late_slack eq "" || $early_slack eq ""} {
@@ -292,6 +299,7 @@ proc derate_output_arcs {lib_file early late} {
     # The early factor that would keep every entry and halfway point at or
     # under the block's earliest path
     set shortest [dict get $earliest $key]
+    set timed_loads [dict get $timed_by_key $key]
     for {set k 0} {$k < [llength $timed_loads]} {incr k} {
       set allowed [expr {[lindex $shortest $k] / [view_table_point $raised $k]}]
       if {$tightest eq "" || $allowed < [lindex $tightest 0]} {
