@@ -87,7 +87,7 @@ def view_arcs(pins):
         for related, kind in timings:
             if direction == "input" and kind in INPUT_CHECKS:
                 arcs.add(("input", name, related))
-            elif direction == "output" and kind in OUTPUT_EDGES:
+            elif direction == "output" and kind in OUTPUT_EDGES and related != name:
                 arcs.add(("output", name, related))
             else:
                 other += 1

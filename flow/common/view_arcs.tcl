@@ -191,10 +191,14 @@ proc derate_output_arcs {lib_file early late} {
   set table_pattern {(cell_rise|cell_fall)\(\w+\) \{\n\s*index_1\("([^"]+)"\);\n\s*values\("([^"]+)"\);}
 
   set arcs {}
-  set loads ""
+  set clock_outputs {}
   foreach {pin start end} [view_pin_spans $text output] {
     set body [string range $text $start $end]
     foreach {group clock_pin} [regexp -all -inline $arc_pattern $body] {
+      if {$clock_pin eq $pin} {
+        lappend clock_outputs $pin
+        continue
+      }
       if {![regexp {^\s*capacitance : ([0-9.]+);} $body -> capacitance]} {
         error "$lib_file: $pin has no capacitance"
       }
@@ -226,8 +230,14 @@ proc derate_output_arcs {lib_file early late} {
       lappend arcs [list $pin $clock_pin $capacitance $edges $timed_loads]
     }
   }
-  set written [regexp -all {timing_type : (rising|falling)_edge} $text]
-  if {$written != [llength $arcs]} {
+
+  # A forwarded clock's arcs to itself describe the clock, not data
+  set written [regexp -all {timing_type : rising_edge} $text]
+  set falling [regexp -all {timing_type : falling_edge} $text]
+  if {$falling > [llength $clock_outputs]} {
+    error "$lib_file: $falling falling-edge groups, which are not rewritten"
+  }
+  if {$written != [llength $arcs] + [llength $clock_outputs]} {
     error "$lib_file: [llength $arcs] of $written clock-to-output groups could be read"
   }
   if {$written == 0} {
