@@ -342,6 +342,7 @@ proc derate_output_arcs {lib_file early late} {
     append result [string range $text $position [expr {$start - 1}]]
     set body [string range $text $start [expr {$end - 1}]]
     foreach {group clock_pin} [regexp -all -inline $arc_pattern $body] {
+      if {$clock_pin eq $pin} continue
       set replacement $group
       foreach {table kind index values} [regexp -all -inline $table_pattern $group] {
         set edge [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
