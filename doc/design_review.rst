@@ -430,10 +430,12 @@ recovery after a timeout.
      - F1 is the first frame start at or after the first block of the
        start-up reaches the mapper, so the count at F2 covers a whole frame
        of blocks.
-     - Mapper cases of ``tests/unit/back`` (F1 waits for a block) and
-       ``+test=startup``. The review's sweep of the rise over 0 to 200
-       cycles before a frame start was run on the reference model only
-       (1,608 starts, no event), not in the testbench.
+     - Mapper cases of ``tests/unit/back`` (F1 waits for a block), and
+       ``+test=startup`` with the clients rising at the model's extreme
+       phases (30, 5, 11 and 94 cycles ahead of a frame start). ``make
+       frame-sweep`` runs the start-up on the RTL at every rise from 0 to
+       200 cycles ahead of a frame start with each place of the 1,236-cycle
+       frame (1,809 starts); it found DR-37.
    * - DR-29
      - The specification stated the events of a lane stop as certain. They
        depend on skew: a leading lane that stops leaves the store full when
@@ -466,8 +468,10 @@ recovery after a timeout.
      - low
      - Consecutive frames may differ by up to 8 cycles, which moves the
        store fill at the first carried frame by at most about 6 entries.
-     - Model runs with frames of 1,235 and 1,236 cycles in turn. The
-       testbench runs frames of 1,236 cycles only.
+     - The testbench's framer gives ODUC5 frames of 1,235 and 1,236
+       cycles, one in five long, in ``+test=workload`` and
+       ``+test=startup``, and ``make frame-sweep`` places the long frame
+       from F1 to F2, from F2 to F3 or in neither (DR-33).
    * - DR-32
      - Four rules could not be checked exactly: the end of a start-up had
        two definitions, the timeout's tie at a tick edge was not given, the
@@ -485,8 +489,8 @@ recovery after a timeout.
 
 Release 1.0 was read as a chip integrator reads a hand-off, against the
 Hand-off and Verification and sign-off sections of the requirements. The
-faults of the following table were found. None of them is a fault of the
-frozen RTL.
+faults of the following table were found. DR-37, which the new frame
+sweep of DR-33 found, is a fault of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +501,21 @@ frozen RTL.
      - Severity
      - Fix, or reason for none
      - Covered by
+   * - DR-33
+     - The testbench drove frames of 1,236 cycles only, and each client
+       rose at whatever phase its lanes gave, so neither the 1,235-cycle
+       frames of an ODUC5 framer nor the rise phases of DR-28 reached the
+       RTL, and the store headroom case at K = 13 was run on the model
+       alone.
+     - medium
+     - The framer gives one 1,236-cycle frame in five, spread by a
+       remainder, and the bench places each client's rise against the
+       frame start. The sign-off start-up run places the four clients at
+       the model's extreme phases, and the full sweep and the K = 13 case
+       run outside sign-off.
+     - ``+test=startup``, ``+test=workload``, ``make frame-sweep``
+       (1,809 starts and 44 at K = 13), seen to fail on a wrong frame
+       ratio.
    * - DR-34
      - ``write_timing_model`` times every arc of a view without the SDC's
        timing derates, and a level that reads the view derates no check.
@@ -544,3 +563,17 @@ frozen RTL.
      - Every figure of the integration notes and of the README's table is
        taken from one release run, and the history is kept in ``runs/``.
      - The release record names the run of every figure.
+   * - DR-37
+     - Found by ``make frame-sweep`` (DR-33): in 13 of 1,809 start-ups with
+       ODUC5 frames the mapper's queue overflowed and set event [3], with
+       client words lost in 4, against Interface Specification section
+       6.5. The writes begin below the low mark, so the block decoder
+       inserts fill in the last block of one codeword and again in the
+       first block of the next, and after the gap between the codewords
+       four or five blocks reach the mapper on consecutive edges, more than
+       its two queued blocks and the one being packed can take. The model
+       has no queue and does not show it.
+     - high
+     - Open. The fix is a functional ECO of the frozen RTL, to be made on
+       the release 1.0 database with its own sign-off configuration.
+     - ``make frame-sweep`` (fails, listed in ``signoff/pending``).
