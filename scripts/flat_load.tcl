@@ -39,8 +39,8 @@ set unannotated_max [setting FLAT_UNANNOTATED_MAX 0]
 if {$mode ni {func shift}} {
     fail "FLAT_MODE must be func or shift, not '$mode'"
 }
-if {$corner ni {SS FF}} {
-    fail "FLAT_CORNER must be SS or FF, not '$corner'"
+if {$corner ni {SS TT FF}} {
+    fail "FLAT_CORNER must be SS, TT or FF, not '$corner'"
 }
 if {$parasitics ni {spef none}} {
     fail "FLAT_PARASITICS must be spef or none, not '$parasitics'"
