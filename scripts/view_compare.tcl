@@ -190,7 +190,9 @@ foreach entry $entries {
         set worst ""
         foreach path_end [find_timing_paths $option [get_ports $pin] -path_delay $check \
                               -group_path_count 1 -endpoint_path_count 1] {
-            if {[get_name [$path_end target_clk]] ne $clock} {
+            # A path under a maximum delay of its own (the reset ports) has
+            # no arc of its kind in a view, and is not compared
+            if {[$path_end is_path_delay] || [get_name [$path_end target_clk]] ne $clock} {
                 continue
             }
             set slack [$path_end slack]
