@@ -300,6 +300,24 @@ global and detailed routing.
      - 0
      - 3,350 M4.W.3 (tool row)
      - 4,386 placed
+   * - sixth pass, derated views (15d8402, top at cad62d6)
+     - fct_port
+     - GDS, SIGNOFF PASS
+     - +57.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,373 routed, 48.16%
+   * - sixth pass, derated views (cad62d6)
+     - fct_top
+     - GDS, sign-off 27 passed, drc tool row open, record stale
+     - 0.0 (lockups borrow); flat met, no swap
+     - 0
+     - +5.3
+     - 0
+     - 3,700 M4.W.3 (tool row)
+     - 4,417 placed
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -310,4 +328,4 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
 ``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst``,
-``release-1.0.rst`` and ``fifth-pass.rst``.
+``release-1.0.rst``, ``fifth-pass.rst`` and ``sixth-pass.rst``.

@@ -20,6 +20,17 @@ DR-20 and DR-28 to DR-32). The partition was routed at 48.16% in
 a die of 439.992 x 314.280 um (138,281 um2, inside its goal of 138,900 um2).
 Flat timing of both levels with extracted parasitics met setup and hold in both modes at SS and FF with no violating endpoint, and the project's own checks all passed: scan flush through every chain, four-state reset simulation, clock report, target scripts and the hand-off folder of 28 views (`runs/release-1.0.rst`).
 
+Since release 1.0 the hand-off views carry the SDC's derates, which
+`write_timing_model` leaves out, and `make handoff` compares every arc of
+both levels' views with flat timing; the PLL lock exceptions, which the
+timer ignored, are removed and CI's flow checks fail on such an exception;
+and the testbench drives the framer's real frame timing. These were built
+and checked in the sixth pass (`runs/sixth-pass.rst`), which is not a
+release: the partition came out as release 1.0's and passed sign-off, and
+the top's flow closed on the new views without the flat swap. The new
+frame sweep found a fault of the frozen RTL (design review DR-37, open). The
+next release is to be one `make signoff` at the commit that holds its fix.
+
 ## Targets and results
 
 The following table gives each target of the hand-off sheet against the
@@ -105,19 +116,15 @@ committed files.
   alone. The partition's own drc adds those pins and passes. The row is
   pending as the tool's, and `scripts/nested_macro_markers.py` in
   `make targets-fct_top` stands in, failing on any such marker elsewhere.
-- The partition's Liberty views (also in the hand-off folder) are
-  optimistic by about 5% of the partition's clock latency on setup. An STA session on the fifth pass's
-  partition (not part of the repository) timed `core_rst_n` into the reset
-  register at SS: with the SDC's 5% early derate on the capturing clock the
-  setup arc is -77.1 ps, without it -96.2 ps, and the view written by
-  `write_timing_model` holds -94.9 ps, so the model takes the partition's
-  clock path without its early derate (about 19 ps here). The top's flow,
-  which times the partitions by these views, can therefore miss flat setup
-  violations (-8.76 ps in the fifth pass, none in release 1.0); flat timing
-  of both levels (`make flat-timing`) and the top's final ECO, which swaps
-  spine cells where flat timing misses, stand in. The top's own Liberty views for the
-  integrator are written by the same command and may carry the same
-  optimism on the APB and reference clock arcs; that was not measured.
+- The hand-off views of release 1.0 were optimistic: `write_timing_model`
+  leaves out the SDC's derates (the setup arc of `core_rst_n` 31.6 ps and its
+  hold arc 29.4 ps short on the clocked partition). `flow/common/view_arcs.tcl`
+  now writes every setup and hold arc and every clock-to-output table from
+  derated timing, for an early factor of 0.85 on the views, and
+  `scripts/view_compare.py` in `make handoff` fails on an arc that is
+  optimistic against flat timing (sixth pass; release 1.0's hand-off folder
+  is not rebuilt). Three arc edges of the top's reset ports, which run under a
+  maximum delay of their own, keep the model's figure.
 - The slew swap of both levels' final ECOs found nothing to swap in release
   1.0, as in the fifth pass, so it has not yet been seen to change a
   database; sign-off's electrical check passed at both levels.
@@ -133,12 +140,17 @@ committed files.
   values). The store marks are not checked by the register file, and a mid
   point above 36 can overflow the store at start-up (Specification, section
   13).
-- The testbench runs frames of 1,236 cycles only; frames of 1,235 and 1,236
-  cycles in turn, and the rise of a client's ok at every phase before a frame
-  start, were run on the reference model only (design review DR-28, DR-31).
+- `make frame-sweep` sets event [3] in 13 of 1,809 start-ups with ODUC5
+  frames, with client words lost in 4: fill inserted in two blocks in a row
+  below the low mark overflows the mapper's two-block queue (design review
+  DR-37, `signoff/pending` row `frame-sweep`). Sign-off's start-up run, at
+  the reference model's four extreme phases, passes. The fix is a functional
+  ECO of the frozen RTL and is not made.
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
+- CI took 11 min 15 s (17 steps passed, 0 failed) from a clean clone with an
+  empty HOME at 3e02819, beside the sixth pass's hand-off.
+- Before that, CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
   with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
   (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
   partition flow (synthesis, floorplan and placement, eight threads). At
