@@ -145,7 +145,8 @@ under a maximum delay of their own, are not compared (6 checks a corner).
 The first comparison on the top stopped at the typical corner, which the
 flat sessions did not accept, and then counted ``presetn``'s maximum delay
 against the APB period; both were fixed (315d2c0 and 585be50).
-``make handoff`` itself was not run again after these fixes.
+``make handoff`` was then run again at 585be50 and passed in 649 s, with
+29 views and the comparison's table among them.
 
 PLL lock
 --------
