@@ -8,18 +8,25 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=$root/build/reset-sim
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-mkdir -p "$out"
 cd "$root"
+out=${RESET_DIR:-$root/build/reset-sim}
+mkdir -p "$out"
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
 # Design files in their elaboration order, with the PLL model for its stub
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fct_top.json"))["files"]))') || exit 1
+design=${RESET_DESIGN:-designs/fct_top.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 rtl=${rtl/rtl\/fct_pll.sv/views/pll/fct_pll_model.sv}
+for file in $rtl; do
+  if [ ! -s "$file" ]; then
+    echo "FAIL reset-sim: $file from $design is missing or empty"
+    exit 1
+  fi
+done
 
 models="views/sram/fakeregfile_128x64.v
         views/sram/fakeregfile_64x64.v
