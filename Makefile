@@ -88,7 +88,7 @@ check-power-sources: $(POWER_SOURCES_BUILT)
 -include scripts/targets.mk
 include scripts/handoff.mk
 
-.PHONY: flat-timing clock-report
+.PHONY: flat-timing clock-report flat-timing-eco clock-report-eco
 
 flat-timing:
 	bash scripts/flat_timing.sh
@@ -96,6 +96,19 @@ flat-timing:
 
 clock-report:
 	bash scripts/clock_report.sh
+
+# The ECO partition inside the release 1.0 top, on the extraction of the ECO
+# sign-off runs alone
+FLAT_ECO = FLAT_TOP_NETLIST=build/fct_top_eco/results/6_final.v FLAT_PORT_NETLIST=build/fct_port_eco/results/6_final.v \
+           FLAT_TOP_SIGNOFF=build/signoff/fct_top_eco FLAT_PORT_SIGNOFF=build/signoff/fct_port_eco FLAT_EXTRACTION=required
+
+flat-timing-eco:
+	$(FLAT_ECO) FLAT_DIR=build/flat-timing-eco bash scripts/flat_timing.sh
+	$(PYTHON) scripts/flat_compare.py --summary build/flat-timing-eco/summary.txt \
+	  --report build/signoff/fct_top_eco/report.json
+
+clock-report-eco:
+	$(FLAT_ECO) CLOCK_DIR=build/clock-report-eco bash scripts/clock_report.sh
 
 # ============================================================================
 # Continuous integration and full sign-off

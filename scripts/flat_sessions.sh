@@ -16,16 +16,23 @@ export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/fct_top/results/6_final.v}
 export FLAT_PORT_NETLIST=${FLAT_PORT_NETLIST:-build/fct_port/results/6_final.v}
 export FLAT_PARASITICS=${FLAT_PARASITICS:-spef}
 export FLAT_CLOCKS=${FLAT_CLOCKS:-propagated}
+FLAT_TOP_SIGNOFF=${FLAT_TOP_SIGNOFF:-build/signoff/fct_top}
+FLAT_PORT_SIGNOFF=${FLAT_PORT_SIGNOFF:-build/signoff/fct_port}
+FLAT_EXTRACTION=${FLAT_EXTRACTION:-preferred}
 
 # The sign-off extraction of a corner is preferred, unless it is older than the
-# netlist that it must annotate
+# netlist that it must annotate; the flow's own, beside the netlist, then
+# stands in. With FLAT_EXTRACTION=required nothing stands in.
 parasitics_for() {
-    local level=$1 corner=$2 netlist=$3
-    local signoff=build/signoff/$level/parasitics/$corner.spef
-    if [[ -f $signoff && ! $signoff -ot $netlist ]]; then
-        echo "$signoff"
+    local signoff=$1 corner=$2 netlist=$3
+    local extraction=$signoff/parasitics/$corner.spef
+    if [[ -f $extraction && ! $extraction -ot $netlist ]]; then
+        echo "$extraction"
+    elif [[ $FLAT_EXTRACTION == required ]]; then
+        echo "FLAT-ERROR: $extraction is missing or older than $netlist" >&2
+        return 1
     else
-        echo "build/$level/results/6_final.spef"
+        echo "${netlist%/*}/6_final.spef"
     fi
 }
 
@@ -36,10 +43,11 @@ run_session() {
     local dir=$out/$mode-$corner
     mkdir -p "$dir"
     rm -f "$dir/result.txt"
-    local top_spef=${FLAT_TOP_SPEF:-$(parasitics_for fct_top "$corner" "$FLAT_TOP_NETLIST")}
-    local port_spef=${FLAT_PORT_SPEF:-$(parasitics_for fct_port "$corner" "$FLAT_PORT_NETLIST")}
     local start=$SECONDS
     {
+        local top_spef port_spef
+        top_spef=${FLAT_TOP_SPEF:-$(parasitics_for "$FLAT_TOP_SIGNOFF" "$corner" "$FLAT_TOP_NETLIST")} || exit 1
+        port_spef=${FLAT_PORT_SPEF:-$(parasitics_for "$FLAT_PORT_SIGNOFF" "$corner" "$FLAT_PORT_NETLIST")} || exit 1
         echo "netlists: $FLAT_TOP_NETLIST $FLAT_PORT_NETLIST"
         echo "parasitics: $FLAT_PARASITICS ($top_spef $port_spef), clocks: $FLAT_CLOCKS"
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_TOP_SPEF=$top_spef FLAT_PORT_SPEF=$port_spef \
@@ -47,7 +55,7 @@ run_session() {
         local status=${PIPESTATUS[0]}
         echo "session time: $((SECONDS - start)) s, status $status"
         exit "$status"
-    } > "$dir/$log"
+    } > "$dir/$log" 2>&1
 }
 
 # flat_sessions: every mode at every corner, at most $jobs side by side
