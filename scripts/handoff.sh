@@ -13,6 +13,8 @@ out=${HANDOFF_DIR:-build/handoff}
 top=${HANDOFF_TOP:-build/fct_top}
 port=${HANDOFF_PORT:-build/fct_port}
 signoff=${HANDOFF_SIGNOFF:-build/signoff}
+top_signoff=${HANDOFF_TOP_SIGNOFF:-$signoff/fct_top}
+port_signoff=${HANDOFF_PORT_SIGNOFF:-$signoff/fct_port}
 logs=$out/logs
 threads=4
 start=$SECONDS
@@ -58,9 +60,11 @@ require "$top/views/fct_top.lef" "$top_odb"
 require "$top/partition/fct_port.lef" "$port_odb"
 for corner in $corners; do
     require "$top/views/fct_top_$corner.lib" "$top_odb"
+    require "$top/views/fct_top_$corner.sdc" "$top_odb"
     require "$top/partition/fct_port_$corner.lib" "$port_odb"
-    require "$signoff/fct_top/parasitics/${signoff_corner[$corner]}.spef" "$top_odb"
-    require "$signoff/fct_port/parasitics/${signoff_corner[$corner]}.spef" "$port_odb"
+    require "$top/partition/fct_port_$corner.sdc" "$port_odb"
+    require "$top_signoff/parasitics/${signoff_corner[$corner]}.spef" "$top_odb"
+    require "$port_signoff/parasitics/${signoff_corner[$corner]}.spef" "$port_odb"
     require "views/pll/fct_pll_${pll_corner[$corner]}.lib"
 done
 require views/pll/fct_pll.lef
@@ -102,11 +106,11 @@ copy rtl/fct_pll.sv                 fct_pll.sv
 for corner in $corners; do
     sign=${signoff_corner[$corner]}
     pll=${pll_corner[$corner]}
-    copy "$top/views/fct_top_$corner.lib"           "fct_top_$corner.lib"
-    copy "$top/partition/fct_port_$corner.lib"      "fct_port_$corner.lib"
-    copy "$signoff/fct_top/parasitics/$sign.spef"   "fct_top_$corner.spef"
-    copy "$signoff/fct_port/parasitics/$sign.spef"  "fct_port_$corner.spef"
-    copy "views/pll/fct_pll_$pll.lib"               "fct_pll_$pll.lib"
+    copy "$top/views/fct_top_$corner.lib"         "fct_top_$corner.lib"
+    copy "$top/partition/fct_port_$corner.lib"    "fct_port_$corner.lib"
+    copy "$top_signoff/parasitics/$sign.spef"     "fct_top_$corner.spef"
+    copy "$port_signoff/parasitics/$sign.spef"    "fct_port_$corner.spef"
+    copy "views/pll/fct_pll_$pll.lib"             "fct_pll_$pll.lib"
 done
 
 # ============================================================================
