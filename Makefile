@@ -10,7 +10,7 @@ SIGNOFF  := signoff
 export TMPDIR := /tmp
 
 .PHONY: all model-test cases unit-test function early-fct_port early-fct_top ci signoff signoff-fct_port \
-        signoff-fct_top clean
+        signoff-fct_top signoff-fct_port_eco signoff-fct_top_eco clean
 
 all: ci
 
@@ -135,6 +135,13 @@ SIGNOFF_TOP_CORES ?= 12
 
 signoff-fct_top: fct_top_final
 	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
+
+signoff-fct_port_eco: fct_port_eco_final
+	$(SIGNOFF) run signoff/fct_port_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The ECO top's design file names the patched copy of the RTL
+signoff-fct_top_eco: fct_top_eco_final eco-source
+	$(SIGNOFF) run signoff/fct_top_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*
