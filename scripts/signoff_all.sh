@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : both levels to GDS, sign-off and project checks
+# signoff_all.sh : release 1.0 and its ECO, sign-off and project checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -12,20 +12,45 @@ export TMPDIR=/tmp
 declare -A STATUS
 ORDER=()
 
-# step NAME TARGET [MAKE ARGS]: one make target, its log under build/signoff-all.
-# Once the top's flow has failed, a step that needs its final files fails
-# unrun, so that no two steps rebuild the top at once.
-TOP_NEEDED=" fct_top_views signoff-fct_top flat-timing clock-report targets-fct_top handoff "
+# Each step reads what the targets listed against it have built. Make is told
+# not to build them again (-o), since another step may be reading them at the
+# time: in release 1.0 two steps rebuilt the top at once in one swap folder.
+# A step also fails unrun once one of them has failed.
+declare -A BUILT=(
+  [fct_top_final]="fct_port_final"
+  [fct_port_eco_final]="fct_port_final fct_port_eco_synth"
+  [signoff-fct_port]="fct_port_final"
+  [signoff-fct_port_eco]="fct_port_eco_final"
+  [fct_top_eco_final]="fct_top_final fct_port_final fct_port_eco_layout fct_port_eco_final"
+  [fct_top_eco_views]="fct_top_eco_final"
+  [fct_top_views]="fct_top_final"
+  [signoff-fct_top]="fct_top_final"
+  [signoff-fct_top_eco]="fct_top_eco_final"
+  [scan-sim-fct_port_eco]="fct_port_eco_final"
+  [scan-sim-fct_top_eco]="fct_top_eco_final"
+  [targets-fct_port_eco]="fct_port_eco_final"
+  [flat-timing-eco]="fct_top_eco_final"
+  [clock-report-eco]="fct_top_eco_final"
+  [targets-fct_top_eco]="fct_top_eco_final"
+  [handoff-eco]="fct_top_eco_views"
+)
+
+# step TARGET: one make target, its log under build/signoff-all
 step() {
-  local name=$1
+  local name=$1 built
+  local arguments=()
   ORDER+=("$name")
-  if [ "${STATUS[fct_top_final]:-}" = fail ] && [[ $TOP_NEEDED == *" $name "* ]]; then
-    STATUS[$name]=fail
-    echo "fail $name (not run: fct_top_final failed)"
-    return
-  fi
+  for built in ${BUILT[$name]:-}; do
+    if [ "${STATUS[$built]:-}" = fail ]; then
+      STATUS[$name]=fail
+      echo "not run: $built failed" > "$LOGS/$name.log"
+      echo "fail $name (not run: $built failed)"
+      return
+    fi
+    arguments+=(-o "$built")
+  done
   local start=$SECONDS
-  if make --no-print-directory "${@:2}" > "$LOGS/$name.log" 2>&1; then
+  if make --no-print-directory "$name" "${arguments[@]}" > "$LOGS/$name.log" 2>&1; then
     STATUS[$name]=pass
   else
     STATUS[$name]=fail
@@ -34,14 +59,14 @@ step() {
   tail -n 3 "$LOGS/$name.log" | sed 's/^/    /'
 }
 
-# beside GROUP NAME...: the targets one after another in the background, each
-# target named as its step; 'collect GROUP' waits and takes their verdicts
+# beside GROUP TARGET...: the steps one after another in the background;
+# 'collect GROUP' waits and takes their verdicts
 declare -A GROUP_PID
 beside() {
   local group=$1
   rm -f "$LOGS/$group.status"
   ( for name in "${@:2}"; do
-      step "$name" "$name"
+      step "$name"
       echo "${STATUS[$name]} $name" >> "$LOGS/$group.status"
     done ) > "$LOGS/$group.summary" 2>&1 &
   GROUP_PID[$group]=$!
@@ -59,38 +84,48 @@ collect() {
 }
 
 # ============================================================================
-# Partition, then the top on its routed views
+# Release 1.0 partition, with the patched RTL beside it
 # ============================================================================
 
-step fct_port_final   fct_port_final
-
-# The partition's sign-off runs beside the top's flow, which reads only the
-# partition's final files; the partition, just built, is not made again
-step signoff-fct_port signoff-fct_port -o fct_port_final > "$LOGS/signoff-fct_port.summary" &
-PORT_SIGNOFF_PID=$!
-step fct_top_final    fct_top_final
-wait $PORT_SIGNOFF_PID
-cat "$LOGS/signoff-fct_port.summary"
-STATUS[signoff-fct_port]=$(awk 'NR == 1 { print $1 }' "$LOGS/signoff-fct_port.summary")
-ORDER+=(signoff-fct_port)
+beside source fct_port_eco_synth reset-sim-eco
+step fct_port_final
+collect source
 
 # ============================================================================
-# Top sign-off, with the checks that need only the final databases beside it
+# Top flow, with the ECO partition and both partition sign-offs beside it
 # ============================================================================
 
-beside databases scan-sim-fct_port scan-sim-fct_top reset-sim targets-fct_port fct_top_views
-step signoff-fct_top  signoff-fct_top
+# The ECO's detailed routing (about 22 GB) overlaps the top's flow and never
+# a top sign-off. Both flows keep their eight threads, about 16 on 15 cores
+# until the ECO is routed, then 14 with a partition sign-off.
+beside partition fct_port_eco_final signoff-fct_port signoff-fct_port_eco
+step fct_top_final
+collect partition
+
+# ============================================================================
+# Release 1.0 top sign-off, with the ECO top and both levels' views beside it
+# ============================================================================
+
+beside views fct_top_eco_final fct_top_eco_views fct_top_views
+step signoff-fct_top
+collect views
+
+# ============================================================================
+# ECO top sign-off, with the checks that need only the final databases
+# ============================================================================
+
+beside databases scan-sim-fct_port_eco scan-sim-fct_top_eco targets-fct_port_eco
+step signoff-fct_top_eco
 collect databases
 
 # ============================================================================
-# Checks on sign-off's extraction, then the hand-off folder
+# Checks on the ECO sign-off extraction, then the hand-off folder
 # ============================================================================
 
-beside clocks clock-report
-step flat-timing       flat-timing
+beside clocks clock-report-eco targets-fct_top_eco
+step flat-timing-eco
 collect clocks
-step targets-fct_top   targets-fct_top
-step handoff           handoff
+step handoff-eco
 
 # ============================================================================
 # Summary
