@@ -74,17 +74,23 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 |---|---|
 | `make ci` | the test command, which `.ci/run` gives a clean checkout: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through global placement with its flow checks, floorplan check and scan flush, the top's floorplan on views of that placement with its checks, sign-off early runs on both levels, the bump list check and the self-test of the target scripts. CI's flows build in `build/ci` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report, the target scripts and the top's hand-off views (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
+| `make signoff-fct_port_eco`, `make signoff-fct_top_eco` | `signoff run` on a level of the insertion spacing ECO (`signoff/fct_port_eco.toml`, `signoff/fct_top_eco.toml`), after its layout is built |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
 | `make fct_top_eco` | hold and setup repair on the routed top by threshold swap, found by timing both levels flat, then slew repair by threshold swap on the extracted top, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
 | `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
 | `make handoff` | the subsystem's hand-off folder `build/handoff`: merged GDS, LEF, Liberty, netlists, SPEF, resolved SDC, PLL views and partition budgets, with a manifest |
+| `make handoff-eco` | the same hand-off folder from the ECO layout: the ECO partition and its views inside the release 1.0 top, with the extraction of the ECO sign-off runs |
 | `make mutants-new` | hand-written mutants of the lane timeout and the start-up, each of which the testbench must catch |
 | `make frame-sweep` | the testbench's start-up with ODUC5 frames at every rise from 0 to 200 cycles ahead of a frame start, each with the 1,236-cycle frame from F1 to F2, from F2 to F3 or in neither, and the store headroom case at K = 13 at eleven phases; one line per run in `build/frame-sweep/summary.txt`, failing when any run fails (about 15 minutes on four cores) |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
+| `make scan-sim-fct_port_eco`, `make scan-sim-fct_top_eco` | scan flush through every chain of the ECO's final databases, in `build/scan-sim-eco` |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
+| `make reset-sim-eco` | the same simulation on the ECO's file list, with the patched copy of the RTL |
 | `make flat-timing`, `make clock-report` | flat timing of both levels with per-instance parasitics, and insertion delay and skew at the port registers |
+| `make flat-timing-eco`, `make clock-report-eco` | the same on the ECO partition inside the release 1.0 top, with the extraction of the ECO sign-off runs and no other |
 | `make targets-fct_port`, `make targets-fct_top`, `make targets-selftest` | the target scripts on the final databases, and their failing demonstrations |
+| `make targets-fct_port_eco`, `make targets-fct_top_eco` | the target scripts on the ECO's final databases, its sign-off reports and its partition views |
 | `make model-test`, `make unit-test` | reference model and unit tests |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
