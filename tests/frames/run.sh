@@ -4,11 +4,13 @@
 # ============================================================================
 #
 # Usage: run.sh [phase ...]; FRAME_PHASES, FRAME_LONG and FRAME_HEADROOM set
-# the runs, FRAME_BUILD the folder and FRAME_JOBS the parallel runs.
+# the runs, FRAME_DESIGN the design file, FRAME_BUILD the folder and
+# FRAME_JOBS the parallel runs.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+design=${FRAME_DESIGN:-designs/fct_top.json}
 out=${FRAME_BUILD:-build/frame-sweep}
 case $out in /*) ;; *) out=$root/$out ;; esac
 jobs=${FRAME_JOBS:-4}
@@ -24,9 +26,9 @@ cd "$root"
 # Bench build
 # ----------------------------------------------------------------------------
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fct_top.json"))["files"]))') || exit 1
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 rtl=${rtl/rtl\/fct_pll.sv/views/pll/fct_pll_model.sv}
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fct_top.json"))["bench"]["files"]))') || exit 1
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
 models="views/sram/fakeregfile_128x64.v views/sram/fakeregfile_64x64.v"
 kit="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
