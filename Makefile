@@ -87,6 +87,7 @@ check-power-sources: $(POWER_SOURCES_BUILT)
 -include tests/frames/frames.mk
 -include scripts/targets.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .PHONY: flat-timing clock-report flat-timing-eco clock-report-eco
 

@@ -36,7 +36,7 @@ foreach library $::env($cell_libraries) {
   read_liberty $library
 }
 read_liberty $::env(FLOW_ROOT_DIR)/views/pll/fct_pll_$pll_view.lib
-read_liberty $::env(FLOW_ROOT_DIR)/build/fct_top/partition/fct_port_$corner.lib
+read_liberty $::env(WORK_HOME)/partition/fct_port_$corner.lib
 
 # ==============================================================================
 # Constraints for the view

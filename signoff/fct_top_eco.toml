@@ -1,0 +1,31 @@
+# ============================================================================
+# fct_top_eco.toml : sign-off of the top with the spacing ECO partition
+# ============================================================================
+
+include = ["signoff/fct_top.limits.toml", "signoff/fct_top.power.toml", "signoff/fct_top.common.toml"]
+design  = "designs/fct_top_eco.json"
+
+[files]
+synth = "build/fct_top/results/1_2_yosys.v"
+odb   = "build/fct_top_eco/results/6_final.odb"
+gds   = "build/fct_top_eco/results/6_final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name   = "fct_port"
+lef    = "build/fct_top_eco/partition/fct_port.lef"
+gds    = "build/fct_port_eco/results/6_final.gds"
+report = "build/signoff/fct_port_eco/report.json"
+lib    = { slow = "build/fct_top_eco/partition/fct_port_slow.lib", typical = "build/fct_top_eco/partition/fct_port_typical.lib", fast = "build/fct_top_eco/partition/fct_port_fast.lib" }
+
+# ============================================================================
+# Release 1.0 layout kept
+# ============================================================================
+
+[frozen]
+start  = "build/fct_top/results/6_final.odb"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the spine's cells, wires and fill stay as released; only the partition's GDS merged into the top's changes"
