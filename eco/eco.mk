@@ -38,10 +38,11 @@ DR37_PORT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(DR37_PORT_WORK)/objects NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 DR37_PORT_SCRIPT = $(ECO_ROOT)/flow/fct_port/eco_dr37.tcl
+DR37_PORT_FINISH = $(ECO_ROOT)/flow/fct_port/eco_dr37_finish.tcl
 DR37_PORT_CELLS  = $(ECO_ROOT)/eco/dr37_cells.v
 DR37_PORT_STAMP  = $(DR37_PORT_WORK)/eco_dr37.md5
 DR37_PORT_INPUTS = $(PORT_RELEASE)/6_final.odb $(PORT_RELEASE)/6_final.sdc $(ECO_ROOT)/build/fct_port/reports/scan_chains.txt \
-  $(DR37_PORT_SCRIPT) $(DR37_PORT_CELLS)
+  $(DR37_PORT_SCRIPT) $(DR37_PORT_FINISH) $(DR37_PORT_CELLS)
 
 .PHONY: fct_port_eco_synth fct_port_eco_layout fct_port_eco_run fct_port_eco_final
 
@@ -63,7 +64,9 @@ fct_port_eco_run:
 	cp -p $(PORT_RELEASE)/6_final.odb $(DR37_PORT_RESULTS)/6_eco_start.odb
 	cp -p $(PORT_RELEASE)/6_final.sdc $(DR37_PORT_RESULTS)/6_eco_start.sdc
 	$(DR37_PORT_FLOW) run RUN_SCRIPT=$(DR37_PORT_SCRIPT) RUN_LOG_NAME_STEM=6_eco_dr37 \
-	  ECO_CELLS=$(DR37_PORT_CELLS) ECO_SCAN_REPORT=$(ECO_ROOT)/build/fct_port/reports/scan_chains.txt
+	  ECO_CELLS=$(DR37_PORT_CELLS)
+	$(DR37_PORT_FLOW) run RUN_SCRIPT=$(DR37_PORT_FINISH) RUN_LOG_NAME_STEM=6_eco_dr37_finish \
+	  ECO_SCAN_REPORT=$(ECO_ROOT)/build/fct_port/reports/scan_chains.txt
 	cp -p $(DR37_PORT_RESULTS)/6_eco_start.sdc $(DR37_PORT_RESULTS)/6_final.sdc
 	$(DR37_PORT_FLOW) do-gds
 	md5sum $(DR37_PORT_INPUTS) > $(DR37_PORT_STAMP)
