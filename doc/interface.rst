@@ -455,7 +455,10 @@ fill registered at that time, so a block is held until the next one comes.
   block, only when no word of the block is deleted, and at most once per
   codeword. The allowance is renewed by the first block that each codeword
   delivers (block 5 of a marker codeword), and an unused allowance is not
-  added to the next.
+  added to the next. From release 1.1 on, no insertion is made within 20
+  delivered blocks of the previous one, counted from the block after it.
+  Release 1.0 can insert in the last block of one codeword and again in the
+  first block of the next.
 * When a block qualifies for both (``store_low`` above ``store_high``), only
   the deletion is made.
 
