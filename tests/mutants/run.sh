@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : hand-written mutants of lane loss and start-up
+# run.sh : hand-written mutants of lane loss, start-up and fill spacing
 # ============================================================================
 #
 # Usage: run.sh [mutant ...], for example run.sh timeout_ticks.patch
@@ -12,7 +12,12 @@ out=${MUTANT_BUILD:-$root/build/mutants}
 jobs=${MUTANT_JOBS:-3}
 seconds=${MUTANT_SECONDS:-300}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-runs="+test=lane_stop +test=startup"
+
+# The ECO names its own design file, its patched copy of the RTL and its runs,
+# which are separated by semicolons
+design=${MUTANT_DESIGN:-designs/fct_top.json}
+source=${MUTANT_SOURCE:-rtl}
+runs=${MUTANT_RUNS:-+test=lane_stop;+test=startup}
 cd "$root"
 
 if [ $# -gt 0 ]; then
@@ -21,14 +26,19 @@ else
   mutants=$(cd "$here" && ls *.patch)
 fi
 
+if [ ! -d "$source" ]; then
+  echo "FAIL mutants: no RTL folder $source"
+  exit 1
+fi
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
 # Design files in their elaboration order, with the PLL model for its stub
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fct_top.json"))["files"]))') || exit 1
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 rtl=${rtl/rtl\/fct_pll.sv/views/pll/fct_pll_model.sv}
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("designs/fct_top.json"))["bench"]["files"]))') || exit 1
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
 
 models="views/sram/fakeregfile_128x64.v views/sram/fakeregfile_64x64.v"
 kit="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
@@ -42,19 +52,21 @@ kit="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.
 judge() {
   local name=$1 patch=$2
   local dir=$out/$name
-  local files="" status="PASSED" run log
+  local files="" status="PASSED" run label log
+  local -a run_list
 
   rm -rf "$dir"
   mkdir -p "$dir"
-  cp -r rtl "$dir/rtl"
+  cp -r "$source" "$dir/rtl"
   if [ -n "$patch" ] && ! patch -s -p1 -d "$dir" < "$here/$patch" > "$dir/patch.log" 2>&1; then
     echo "ERROR $name: patch does not apply (see $dir/patch.log)" > "$dir/result"
     return
   fi
   for file in $rtl; do
     case $file in
-      rtl/*) files="$files $dir/$file" ;;
-      *)     files="$files $root/$file" ;;
+      "$source"/*) files="$files $dir/rtl/${file#"$source"/}" ;;
+      rtl/*)       files="$files $dir/$file" ;;
+      *)           files="$files $root/$file" ;;
     esac
   done
 
@@ -67,14 +79,17 @@ judge() {
     return
   fi
 
-  for run in $runs; do
-    log=$dir/${run#+test=}.log
-    timeout "$seconds" "$dir/obj/bench" +verilator+seed+1 "$run" +period_ns=6.4 > "$log" 2>&1
+  IFS=';' read -r -a run_list <<< "$runs"
+  for run in "${run_list[@]}"; do
+    label=${run//+/}
+    label=${label// /,}
+    log=$dir/${label#test=}.log
+    timeout "$seconds" "$dir/obj/bench" +verilator+seed+1 $run +period_ns=6.4 > "$log" 2>&1
 
     # Verilator's own report lines follow the bench's last line
     last=$(grep -v -e '^- ' -e '^$' "$log" | tail -n 1)
     if [ "$last" != "BENCH PASS" ] || grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
-      status="CAUGHT by ${run#+test=}"
+      status="CAUGHT by ${label#test=}"
       break
     fi
   done
@@ -82,7 +97,7 @@ judge() {
 }
 
 export -f judge
-export out here root rtl bench models kit runs seconds
+export out here root source rtl bench models kit runs seconds
 
 # ----------------------------------------------------------------------------
 # Reference, then every mutant
