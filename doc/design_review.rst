@@ -490,7 +490,8 @@ recovery after a timeout.
 Release 1.0 was read as a chip integrator reads a hand-off, against the
 Hand-off and Verification and sign-off sections of the requirements. The
 faults of the following table were found. DR-37, which the new frame
-sweep of DR-33 found, is a fault of the frozen RTL.
+sweep of DR-33 found, is a fault of the frozen RTL and is fixed from
+release 1.1 by a functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +575,20 @@ sweep of DR-33 found, is a fault of the frozen RTL.
        its two queued blocks and the one being packed can take. The model
        has no queue and does not show it.
      - high
-     - Open. The fix is a functional ECO of the frozen RTL, to be made on
-       the release 1.0 database with its own sign-off configuration.
-     - ``make frame-sweep`` (fails, listed in ``signoff/pending``).
+     - Fixed from release 1.1 by ``eco/dr37_insertion_spacing.patch``, a
+       functional ECO on the release 1.0 database with its own sign-off
+       configurations (``signoff/fct_port_eco.toml`` and
+       ``signoff/fct_top_eco.toml``). A 5-bit count in the block decoder
+       allows no insertion in the 20 delivered blocks that follow the
+       previous one, so the last block of one codeword and the first of the
+       next never both get one. The frozen RTL keeps the fault.
+     - ``make frame-sweep-eco`` at commit 90d74e1: 614 runs passed, with no
+       event [3] in 1,809 start-ups or in 44 runs at K = 13, and the fill
+       at 24 to 40 entries at F3 and 16 to 45 at F4. The ECO's bench adds
+       ``+test=startup +phase=23 +long_frame=2``, a start-up that sets
+       event [3] on the frozen RTL. Three mutants of ``make mutants-eco``
+       (the count loaded with 0, and the count or the insertion pulse left
+       out of the low mark) are each caught by that run. No run checks the
+       spacing itself, and a count that runs down on every cycle instead
+       of every delivered block passes them all. ``make frame-sweep`` still
+       fails on the frozen RTL (``signoff/pending``).
