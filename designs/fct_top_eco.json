@@ -88,8 +88,7 @@
       "+test=pll",
       "+test=registers",
       "+test=lane_stop",
-      "+test=startup",
-      "+test=startup +phase=23 +long_frame=2"
+      "+test=startup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,6 +22,18 @@ report = "build/signoff/fct_port_eco/report.json"
 lib    = { slow = "build/fct_top_eco/partition/fct_port_slow.lib", typical = "build/fct_top_eco/partition/fct_port_typical.lib", fast = "build/fct_top_eco/partition/fct_port_fast.lib" }
 
 # ============================================================================
+# Start-up that overflowed the mapper's queue on the frozen RTL
+# ============================================================================
+
+# Port 0 rises 23 cycles ahead of a frame start with the long frame from F2
+# to F3, the case that lost a client word before the ECO (design review
+# DR-37); the bench allows twelve runs, which the release's tests fill
+[[extra_bench]]
+top      = "fct_tb"
+files    = ["tb/fct_tb_if.sv", "tb/fct_tb_pkg.sv", "tb/fct_tb.sv"]
+plusargs = ["+test=startup +phase=23 +long_frame=2"]
+
+# ============================================================================
 # Release 1.0 layout kept
 # ============================================================================
 
