@@ -91,7 +91,9 @@ proc eco_signal_net {signal} {
   if {[dict exists $port_nets $signal]} {
     return [dict get $port_nets $signal]
   }
-  set name eco_dr37_[string map {[ _ ] ""} $signal]
+  # A net must not share a cell's name: SPEF readers take such a node for a
+  # pin of the cell and leave the net unannotated
+  set name eco_dr37_[string map {[ _ ] ""} $signal]_net
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
