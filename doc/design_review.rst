@@ -584,11 +584,12 @@ release 1.1 by a functional ECO.
        next never both get one. The frozen RTL keeps the fault.
      - ``make frame-sweep-eco`` at commit 90d74e1: 614 runs passed, with no
        event [3] in 1,809 start-ups or in 44 runs at K = 13, and the fill
-       at 24 to 40 entries at F3 and 16 to 45 at F4. The ECO's bench adds
-       ``+test=startup +phase=23 +long_frame=2``, a start-up that sets
-       event [3] on the frozen RTL. Three mutants of ``make mutants-eco``
+       at 24 to 40 entries at F3 and 16 to 45 at F4. The ECO's sign-off
+       configurations add ``+test=startup +phase=23 +long_frame=2``, a
+       start-up that sets event [3] on the frozen RTL, as an extra bench. Three mutants of ``make mutants-eco``
        (the count loaded with 0, and the count or the insertion pulse left
        out of the low mark) are each caught by that run. No run checks the
        spacing itself, and a count that runs down on every cycle instead
-       of every delivered block passes them all. ``make frame-sweep`` still
-       fails on the frozen RTL (``signoff/pending``).
+       of every delivered block passes them all (``signoff/pending`` row
+       ``mutants-eco``). ``make frame-sweep`` still fails on the frozen RTL
+       (``signoff/pending``).
