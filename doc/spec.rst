@@ -406,21 +406,24 @@ phase p - 22 of the RTL. The model's extremes then fall at 30 cycles
 F4), and the sign-off start-up run places one port at each. The sweep runs
 every phase from 0 to 200 three times, with the 1,236-cycle frame from F1 to
 F2, from F2 to F3 or in neither, which gives 1,809 starts at 21 and 24 slots.
-Its first full run gave the results of the following table, with the fill
-read by a snapshot 0 to 10 cycles after the frame start.
+Its first full run and the run on the ECO's RTL gave the results of the
+following table, with the fill read by a snapshot 0 to 10 cycles after the
+frame start.
 
-=====================  ====================================
-Quantity               RTL, 1,809 starts
-=====================  ====================================
-Fill at F3             24 to 41 entries
-Fill at F4             16 to 46 entries
-Event [3]              13 starts (7 at 24 slots, 6 at 21),
+=====================  ====================================  ====================================
+Quantity               Release 1.0 RTL, 1,809 starts         Release 1.1 RTL, 1,809 starts
+=====================  ====================================  ====================================
+Fill at F3             24 to 41 entries                      24 to 40 entries
+Fill at F4             16 to 46 entries                      16 to 45 entries
+Event [3]              13 starts (7 at 24 slots, 6 at 21),   none
                        client words lost in 4 of them
-Other events           none
-=====================  ====================================
+Other events           none                                  none
+=====================  ====================================  ====================================
 
 The starts with event [3] break the rule of the Interface Specification,
-section 6.5, and are open. In two such starts traced in simulation, the
+section 6.5, on the release 1.0 RTL. Release 1.1 spaces insertions at least
+20 delivered blocks apart (Interface Specification, section 4.4), as a
+functional ECO, and its column is ``make frame-sweep-eco`` at commit 90d74e1. In two such starts traced in simulation, the
 store held 11 and 16 entries when a block was dropped. The writes had begun
 below the low mark, so the block decoder inserted fill in the last block of
 one codeword and in the first block of the next, and after the gap between
