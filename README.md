@@ -72,8 +72,11 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` gives a clean checkout: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through global placement with its flow checks, floorplan check and scan flush, the top's floorplan on views of that placement with its checks, sign-off early runs on both levels, the bump list check and the self-test of the target scripts. CI's flows build in `build/ci` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's flow), then the scan flush, the reset simulation, flat timing, the clock report, the target scripts and the top's hand-off views (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
+| `make ci` | the test command, which `.ci/run` gives a clean checkout: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench and coverage on both levels and lock, design, bench, mutants and coverage on both levels of the ECO, the partition flow through global placement with its flow checks, floorplan check and scan flush, the top's floorplan on views of that placement with its checks, sign-off early runs on both levels, the bump list check and the self-test of the target scripts. CI's flows build in `build/ci` |
+| `make signoff` | release 1.0 and the insertion spacing ECO from a clean checkout to GDS, `signoff run` on all four configurations, then the project's checks and the hand-off folder on the ECO layout (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
+| `make eco-source` | the patched copy of the RTL in `build/eco/source`, from `eco/dr37_insertion_spacing.patch` |
+| `make fct_port_eco_final` | the insertion spacing ECO on the routed release 1.0 partition (`flow/fct_port/eco_dr37.tcl` and `eco_dr37_finish.tcl`, cells from `eco/dr37_cells.v`) into `build/fct_port_eco`, with the patched RTL's synthesis for equivalence |
+| `make fct_top_eco_final`, `make fct_top_eco_views` | the release 1.0 top with the ECO partition's views and GDS in `build/fct_top_eco`, and its hand-off views |
 | `make signoff-fct_port_eco`, `make signoff-fct_top_eco` | `signoff run` on a level of the insertion spacing ECO (`signoff/fct_port_eco.toml`, `signoff/fct_top_eco.toml`), after its layout is built |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
@@ -83,6 +86,7 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make handoff-eco` | the same hand-off folder from the ECO layout: the ECO partition and its views inside the release 1.0 top, with the extraction of the ECO sign-off runs |
 | `make mutants-new` | hand-written mutants of the lane timeout and the start-up, each of which the testbench must catch |
 | `make frame-sweep` | the testbench's start-up with ODUC5 frames at every rise from 0 to 200 cycles ahead of a frame start, each with the 1,236-cycle frame from F1 to F2, from F2 to F3 or in neither, and the store headroom case at K = 13 at eleven phases; one line per run in `build/frame-sweep/summary.txt`, failing when any run fails (about 15 minutes on four cores) |
+| `make frame-sweep-eco`, `make mutants-eco` | the frame sweep and the hand-written mutants on the ECO's patched copy |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make scan-sim-fct_port_eco`, `make scan-sim-fct_top_eco` | scan flush through every chain of the ECO's final databases, in `build/scan-sim-eco` |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
@@ -107,6 +111,7 @@ committed files.
 | `views/` | PLL LEF, Liberty and model; SRAM models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks: scan, clock tree, ECO and floorplan generators by level |
+| `eco/` | the insertion spacing ECO: RTL patch, added cells and its make targets |
 | `scripts/` | cell counts, floorplan checks, target scripts, flat timing and clock report |
 | `signoff/` | sign-off configurations, locked limits, the bump list and the pending list |
 | `doc/` | specification, interface, integration, design review |
