@@ -318,6 +318,33 @@ global and detailed routing.
      - 0
      - 3,700 M4.W.3 (tool row)
      - 4,417 placed
+   * - release 1.0 rebuilt on a new machine (650965a)
+     - fct_port
+     - GDS, SIGNOFF PASS
+     - +57.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,373 routed, 48.16%
+   * - insertion spacing ECO on it (b3d3c12 and later)
+     - fct_port_eco
+     - GDS, SIGNOFF PASS
+     - +56.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 9,377 routed, 48.18%
+   * - insertion spacing ECO, top kept (b3d3c12 and later)
+     - fct_top_eco
+     - GDS, SIGNOFF OPEN (drc tool row)
+     - 0.0 (lockups borrow); flat met, no swap
+     - 0
+     - +5.3
+     - 0
+     - 3,700 M4.W.3 (tool row)
+     - 4,417 placed
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -328,4 +355,5 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
 ``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst``,
-``release-1.0.rst``, ``fifth-pass.rst`` and ``sixth-pass.rst``.
+``release-1.0.rst``, ``fifth-pass.rst``, ``sixth-pass.rst`` and
+``insertion-spacing-eco.rst``.

@@ -24,12 +24,25 @@ Since release 1.0 the hand-off views carry the SDC's derates, which
 `write_timing_model` leaves out, and `make handoff` compares every arc of
 both levels' views with flat timing; the PLL lock exceptions, which the
 timer ignored, are removed and CI's flow checks fail on such an exception;
-and the testbench drives the framer's real frame timing. These were built
-and checked in the sixth pass (`runs/sixth-pass.rst`), which is not a
-release: the partition came out as release 1.0's and passed sign-off, and
-the top's flow closed on the new views without the flat swap. The new
-frame sweep found a fault of the frozen RTL (design review DR-37, open). The
-next release is to be one `make signoff` at the commit that holds its fix.
+and the testbench drives the framer's real frame timing (sixth pass,
+`runs/sixth-pass.rst`). The new frame sweep found a fault of the frozen RTL:
+at start-up, fill inserted in two blocks in a row can overflow the mapper's
+queue (design review DR-37). Its fix is a functional ECO on the release 1.0
+databases, which `make` still rebuilds unchanged. `eco/dr37_insertion_spacing.patch`
+keeps insertions 20 delivered blocks apart in a copy of the RTL, and
+`flow/fct_port/eco_dr37.tcl` adds its 26 cells (`eco/dr37_cells.v`) to the
+routed partition. The top's database is kept, and its GDS merges the ECO
+partition's. Both have their own sign-off configurations
+(`signoff/fct_port_eco.toml`, `signoff/fct_top_eco.toml`) with the same
+limits and a frozen table. In a validation run on release 1.0 rebuilt from a
+clean clone (`runs/insertion-spacing-eco.rst`, not a release) the ECO
+partition gave SIGNOFF PASS (29 passed, setup +56.7 ps, hold +10.8 ps, 26
+cells added and none moved) and the top SIGNOFF OPEN on the same M4.W.3
+`tool:` row alone (29 passed, frozen against the release's DEF with no cell
+added, moved or rerouted). Flat timing, the scan flush, the reset simulation,
+the clock report and the target scripts passed on the ECO layout. Release
+1.1 is to be one
+`make signoff` at a commit that holds the ECO.
 
 ## Targets and results
 
@@ -151,12 +164,18 @@ committed files.
   values). The store marks are not checked by the register file, and a mid
   point above 36 can overflow the store at start-up (Specification, section
   13).
-- `make frame-sweep` sets event [3] in 13 of 1,809 start-ups with ODUC5
-  frames, with client words lost in 4: fill inserted in two blocks in a row
-  below the low mark overflows the mapper's two-block queue (design review
-  DR-37, `signoff/pending` row `frame-sweep`). Sign-off's start-up run, at
-  the reference model's four extreme phases, passes. The fix is a functional
-  ECO of the frozen RTL and is not made.
+- `make frame-sweep` sets event [3] in 13 of 1,809 start-ups of the frozen
+  RTL with ODUC5 frames, with client words lost in 4 (design review DR-37,
+  `signoff/pending` row `frame-sweep`). The insertion spacing ECO fixes it:
+  `make frame-sweep-eco` passes all 614 runs with no event [3] (commit
+  90d74e1). Release 1.0's database keeps the fault until release 1.1.
+- No test checks the spacing of insertions itself. The hand-written mutant
+  that runs the spacing count down on every cycle instead of every delivered
+  block passes all runs (`make mutants-eco`, 12 of 13 caught,
+  `signoff/pending` row `mutants-eco`).
+- The ECO's sign-off benches keep the release's twelve runs, the most that
+  sign-off allows, and add the start-up that failed on the frozen RTL as an
+  extra bench.
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
 - CI took 11 min 15 s (17 steps passed, 0 failed) from a clean clone with an
