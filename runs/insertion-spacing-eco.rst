@@ -110,3 +110,67 @@ The frozen check's figures were 26 cells added, none removed, resized or
 moved, and 380 nets rerouted. The scan flush passed through 8 chains in
 1,537 shift cycles, the reset simulation on the patched RTL passed, and the
 partition's target scripts gave 48.18% utilization and a 22.1% SLVT share.
+
+Top
+---
+
+The top's database is release 1.0's, copied unchanged into
+``build/fct_top_eco``. The partition's views were written again from the ECO
+database, and the top's GDS was merged again with the ECO partition's.
+``signoff run signoff/fct_top_eco.toml -j 14 --record`` gave SIGNOFF OPEN,
+29 checks passed and drc open on its ``tool:`` row alone::
+
+    fail rule/M4.W.3: 3700 of 'M4 vertical width may not be an even integer
+    multiple of its minimum width' ... [open: tool: ...]
+    PASS  frozen       9 of 9 items passed
+    PASS  levels       1 of 1 items passed
+
+signoff 1.6d thus still leaves the register files nested in the partitions
+without their LEF pins, and ``scripts/nested_macro_markers.py`` found every
+marker over one of them. A first run of the frozen check from the release's
+database stopped with ``frozen.start is the final layout itself``, since the
+copy is identical, so the frozen table starts from the release's DEF, on
+which all nine kept aspects pass with no cell added, moved or rerouted.
+
+==============================  ================  ================
+Figure                          Sixth pass        ECO
+==============================  ================  ================
+Setup slack at SS               0.0 ps            0.0 ps (lockups)
+Hold slack at FF                +5.3 ps           +5.3 ps
+Static IR drop, VDD and VSS     1.35%, 1.40%      1.36%, 1.41%
+Power                           362.0 mW          364.4 mW
+==============================  ================  ================
+
+Flat timing of the ECO partition inside the top, with both ECO sign-off
+extractions (``make flat-timing-eco``), met in both modes at SS and FF with
+no violating endpoint: functional 0.000 ns at SS (the lockups) and hold
++0.005 ns at FF, shift +0.184 ns at SS. Its comparison step ran first beside
+the top's sign-off and failed for want of that run's report; it passed once
+the report was written. The scan flush of the top passed through 8 chains in
+5,956 shift cycles, the clock report gave the partitions' port registers
+17.8 to 22.4 ps after the spine's, and the top's target scripts all passed
+(SLVT 14.1%, PLL rails 0.39% and 0.42%, no drc marker off a register file,
+reference clock transition 11.2 and 12.7 ps).
+
+Hand-off and CI
+---------------
+
+``make handoff-eco`` wrote the 29 views of the ECO layout and their manifest
+in 383 s, and its view comparison passed at all three corners: no arc of
+either level's views was optimistic against flat timing of the same
+databases (453 arc pins of the partition, 78 of the top, 6 checks a corner on
+the top's reset ports under their own maximum delay not compared).
+
+The CI dry run at 2ee327c, from a clean clone with an empty HOME, passed
+20 steps with none failed in 9 min 13 s, beside the hand-off above. It now
+runs the function checks of both ECO levels.
+
+Not run
+-------
+
+The new ``make signoff`` chain, which builds release 1.0 and the ECO in one
+run, was not run as a whole: this record's steps were started by hand in the
+same order. The release 1.0 top's own sign-off was not run on this machine.
+``make mutants-eco`` was not run again after the surviving mutant was put
+back in its set. The integration notes still give the figures of release 1.0
+and the sixth pass, and wait for release 1.1.

@@ -178,8 +178,9 @@ committed files.
   extra bench.
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took 11 min 15 s (17 steps passed, 0 failed) from a clean clone with an
-  empty HOME at 3e02819, beside the sixth pass's hand-off.
+- CI took 9 min 13 s (20 steps passed, 0 failed) from a clean clone with an
+  empty HOME at 2ee327c, beside the ECO's hand-off run, and 11 min 15 s (17
+  steps) at 3e02819, beside the sixth pass's hand-off.
 - Before that, CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
   with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
   (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
