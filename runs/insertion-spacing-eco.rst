@@ -152,14 +152,18 @@ the report was written. The scan flush of the top passed through 8 chains in
 (SLVT 14.1%, PLL rails 0.39% and 0.42%, no drc marker off a register file,
 reference clock transition 11.2 and 12.7 ps).
 
-Hand-off and CI
----------------
+Hand-off, mutants and CI
+------------------------
 
 ``make handoff-eco`` wrote the 29 views of the ECO layout and their manifest
 in 383 s, and its view comparison passed at all three corners: no arc of
 either level's views was optimistic against flat timing of the same
 databases (453 arc pins of the partition, 78 of the top, 6 checks a corner on
 the top's reset ports under their own maximum delay not compared).
+
+``make mutants-eco`` at 832822b caught 12 of its 13 hand-written mutants and
+failed, as listed in ``signoff/pending``: ``spacing_every_cycle``, which runs
+the count down on every cycle, passed every run.
 
 The CI dry run at 2ee327c, from a clean clone with an empty HOME, passed
 20 steps with none failed in 9 min 13 s, beside the hand-off above. It now
@@ -171,6 +175,5 @@ Not run
 The new ``make signoff`` chain, which builds release 1.0 and the ECO in one
 run, was not run as a whole: this record's steps were started by hand in the
 same order. The release 1.0 top's own sign-off was not run on this machine.
-``make mutants-eco`` was not run again after the surviving mutant was put
-back in its set. The integration notes still give the figures of release 1.0
+The integration notes still give the figures of release 1.0
 and the sixth pass, and wait for release 1.1.
