@@ -413,32 +413,67 @@ module fct_gmp_mapper
   // Data count
   // ==========================================================================
 
+  localparam int WINDOW_EDGES = 128;
+  localparam int WINDOW_SHIFT = 7;
+  localparam int SUM_WIDTH    = COUNT_WIDTH + 12;
+
   logic [5:0]              fill_middle;
+  logic [6:0]              discard_phase;
+  logic                    discard_long;
   logic [2:0]              offered;
+  logic signed [3:0]       offered_net;
   logic [COUNT_WIDTH:0]    frame_words;
   logic [COUNT_WIDTH:0]    frame_inserted;
   logic [COUNT_WIDTH:0]    frame_total;
   logic [COUNT_WIDTH:0]    inserted_total;
-  logic signed [7:0]       fill_error;
-  logic signed [COUNT_WIDTH+2:0] adjusted;
-  logic                    count_sum;
-  logic                    count_select;
-  logic                    count_zero;
+  logic                    frame_zero;
+  logic                    frame_second;
 
-  // Words the client offered: the one written at the pins, two for a block
-  // refused or discarded this cycle and two for a fill group deleted ahead
-  // of the store; inserted groups are taken off at the frame start. The
-  // count then follows the client's rate. Counting stored words alone made
-  // it follow its own output while the store was full, and counting them
-  // after deletion held the store at the high mark, where one codeword
+  logic [7:0]              window_edge;
+  logic                    window_open;
+  logic                    window_done;
+  logic signed [10:0]      window_words;
+  logic signed [17:0]      window_sum;
+  logic signed [17:0]      window_sum_previous;
+  logic signed [17:0]      window_total;
+  logic [13:0]             fill_sum;
+  logic [13:0]             fill_total;
+
+  logic signed [18:0]      tail_difference;
+  logic signed [15:0]      fill_offset;
+  logic signed [SUM_WIDTH-1:0] rate_part;
+  logic signed [SUM_WIDTH-1:0] adjusted;
+  logic signed [SUM_WIDTH-WINDOW_SHIFT-3:0] rounded;
+  logic [2:0]              count_step;
+  logic                    count_zero;
+  logic                    count_saturated;
+
+  // A block discarded while starting counts as the words it would have
+  // completed, two or three as in the packing, so the first carried count
+  // follows the client and not the start-up
+  always_ff @(posedge clk) begin
+    if (!rst_n | restart) begin
+      discard_phase <= 7'd0;
+    end else if (discard) begin
+      discard_phase <= discard_phase + 7'd1;
+    end
+  end
+
+  assign discard_long = discard & (discard_phase == 7'(LAST_SHIFT));
+
+  // Words the client offered: the one written at the pins, two or three for
+  // a block discarded and two for a block refused this cycle, and two for a
+  // fill group deleted ahead of the store; inserted groups are taken off.
+  // The count then follows the client's rate. Counting stored words alone
+  // made it follow its own output while the store was full, and counting
+  // them after deletion held the store at the high mark, where one codeword
   // burst overflows it. A discarded block never meets a refused one,
   // because nothing is packed while the port is starting.
-  assign offered = {1'b0, block_drop | discard, write_enable} + {1'b0, fill_deleted, 1'b0};
+  assign offered     = {1'b0, block_drop | discard, write_enable | discard_long}
+                     + {1'b0, fill_deleted, 1'b0};
+  assign offered_net = $signed({1'b0, offered}) - $signed({1'b0, fill_inserted, 1'b0});
 
-  // The counts saturate at their top bit, which the clamp reads. The fill
-  // correction is a quarter of the distance from the middle mark, so the
-  // store settles in a few frames despite the data count's one-frame lead.
-  // The data count is ready three cycles after the frame start.
+  // Frame totals
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_middle    <= 6'd0;
@@ -446,28 +481,18 @@ module fct_gmp_mapper
       frame_inserted <= '0;
       frame_total    <= '0;
       inserted_total <= '0;
-      fill_error     <= '0;
-      adjusted       <= '0;
-      count_sum      <= 1'b0;
-      count_select   <= 1'b0;
-      count_zero     <= 1'b1;
-      odu_count      <= '0;
+      frame_zero     <= 1'b1;
+      frame_second   <= 1'b0;
     end else begin
-      fill_middle  <= 6'(({1'b0, cfg_store_low} + {1'b0, cfg_store_high}) >> 1);
-      count_sum    <= frame_start;
-      count_select <= count_sum;
+      fill_middle <= 6'(({1'b0, cfg_store_low} + {1'b0, cfg_store_high}) >> 1);
 
       if (frame_start) begin
         frame_total    <= frame_words;
         inserted_total <= frame_inserted;
         frame_words    <= (COUNT_WIDTH+1)'(offered);
         frame_inserted <= {(COUNT_WIDTH-1)'(0), fill_inserted, 1'b0};
-        count_zero     <= !client_ok | (starting & (start_step == WAIT_FIRST));
-        if (second_start) begin
-          fill_error <= '0;
-        end else begin
-          fill_error <= $signed({1'b0, fill}) - $signed({2'b00, fill_middle});
-        end
+        frame_zero     <= !client_ok | (starting & (start_step == WAIT_FIRST));
+        frame_second   <= second_start;
       end else begin
         if (!frame_words[COUNT_WIDTH]) begin
           frame_words <= frame_words + (COUNT_WIDTH+1)'(offered);
@@ -476,28 +501,97 @@ module fct_gmp_mapper
           frame_inserted <= frame_inserted + (COUNT_WIDTH+1)'(2);
         end
       end
+    end
+  end
 
-      if (count_sum) begin
-        adjusted <= $signed({2'b00, frame_total}) - $signed({2'b00, inserted_total})
-                  + (COUNT_WIDTH+3)'(fill_error >>> 2);
+  // Window of 128 edges from the frame start. The sum of the words offered
+  // since the frame start, taken at each edge of the window, averages the
+  // frame's words over 128 positions of its ends, which takes the codeword
+  // bursts and the lanes' gaps out of the count. The fill is averaged over
+  // the same edges.
+  assign window_done  = window_open & (window_edge == 8'(WINDOW_EDGES - 1));
+  assign window_total = window_sum + 18'(window_words);
+  assign fill_total   = fill_sum + 14'(fill);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_edge         <= '0;
+      window_open         <= 1'b0;
+      window_words        <= '0;
+      window_sum          <= '0;
+      window_sum_previous <= '0;
+      fill_sum            <= '0;
+    end else if (frame_start) begin
+      window_edge  <= 8'd1;
+      window_open  <= 1'b1;
+      window_words <= 11'(offered_net);
+      window_sum   <= '0;
+      fill_sum     <= 14'(fill);
+    end else if (window_open) begin
+      window_edge  <= window_edge + 8'd1;
+      window_words <= window_words + 11'(offered_net);
+      window_sum   <= window_sum + 18'(window_words);
+      fill_sum     <= fill_total;
+      if (window_done) begin
+        window_open         <= 1'b0;
+        window_sum_previous <= window_total;
+      end
+    end
+  end
+
+  // Cn = W + (tail - previous tail)/128 + (fill sum/128 - M)/4, rounded to
+  // nearest, in four steps after the window closes. The counts saturate at
+  // their top bit, which the clamp reads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_step      <= '0;
+      tail_difference <= '0;
+      fill_offset     <= '0;
+      rate_part       <= '0;
+      adjusted        <= '0;
+      count_zero      <= 1'b1;
+      count_saturated <= 1'b0;
+      odu_count       <= '0;
+    end else begin
+      count_step <= {count_step[1:0], window_done};
+
+      if (window_done) begin
+        tail_difference <= 19'(window_total) - 19'(window_sum_previous);
+        fill_offset     <= $signed({2'b00, fill_total}) - $signed({3'b000, fill_middle, 7'd0});
+        count_zero      <= frame_zero;
+        count_saturated <= frame_total[COUNT_WIDTH] & !inserted_total[COUNT_WIDTH];
+      end
+
+      if (count_step[0]) begin
+        rate_part <= ($signed({2'b00, frame_total, 9'd0}) - $signed({2'b00, inserted_total, 9'd0}))
+                   + (SUM_WIDTH'(tail_difference) <<< 2);
+        if (frame_second) begin
+          fill_offset <= '0;
+        end
+      end
+
+      if (count_step[1]) begin
+        adjusted <= rate_part + SUM_WIDTH'(fill_offset) + SUM_WIDTH'(256);
       end
 
       // Up to F1 of a start-up the count covers part of a frame at most
-      if (count_select) begin
+      if (count_step[2]) begin
         if (count_zero) begin
           odu_count <= '0;
-        end else if (frame_total[COUNT_WIDTH] && !inserted_total[COUNT_WIDTH]) begin
+        end else if (count_saturated) begin
           odu_count <= COUNT_MAX;
-        end else if (adjusted < 0) begin
+        end else if (rounded < 0) begin
           odu_count <= '0;
-        end else if (adjusted > $signed((COUNT_WIDTH+3)'(COUNT_MAX))) begin
+        end else if (rounded > $signed((SUM_WIDTH-WINDOW_SHIFT-2)'(COUNT_MAX))) begin
           odu_count <= COUNT_MAX;
         end else begin
-          odu_count <= adjusted[COUNT_WIDTH-1:0];
+          odu_count <= rounded[COUNT_WIDTH-1:0];
         end
       end
     end
   end
+
+  assign rounded = (SUM_WIDTH-WINDOW_SHIFT-2)'(adjusted >>> (WINDOW_SHIFT + 2));
 
   // ==========================================================================
   // Checks

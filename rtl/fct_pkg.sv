@@ -72,7 +72,7 @@ package fct_pkg;
   localparam int ODU_LATENCY     = 4;
   localparam int FRAMER_LATENCY  = 10;
   localparam int COUNT_WIDTH     = 14;
-  localparam int COUNT_SAMPLE    = 16;
+  localparam int COUNT_SAMPLE    = 144;
   localparam int SLOTS           = 100;
   localparam int STORE_ENTRIES   = 64;
   localparam int START_LEAD      = 40;

@@ -384,18 +384,19 @@ module fct_ts_mapper
   // Data count sampling
   // ==========================================================================
 
-  // The ports sample odu_fs one edge after b_fs; Cn is taken 16 edges later
-  logic [4:0] sample_timer;
+  // The ports sample odu_fs one edge after b_fs and average the count over
+  // the 128 edges that follow, so Cn is taken 144 edges after b_fs
+  logic [7:0] sample_timer;
 
-  assign sample_now = (sample_timer == 5'd1);
+  assign sample_now = (sample_timer == 8'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_timer <= '0;
     end else if (b_fs) begin
-      sample_timer <= 5'(COUNT_SAMPLE);
+      sample_timer <= 8'(COUNT_SAMPLE);
     end else if (sample_timer != '0) begin
-      sample_timer <= sample_timer - 5'd1;
+      sample_timer <= sample_timer - 8'd1;
     end
   end
 
