@@ -324,7 +324,7 @@ module fct_block_decode
       above_high <= 1'b0;
       below_low  <= 1'b0;
     end else begin
-      above_high <= store_fill > {1'b0, cfg_store_high};
+      above_high <= (store_fill > {1'b0, cfg_store_high}) | (store_fill > 7'(DELETE_CEILING));
       below_low  <= (store_fill < {1'b0, cfg_store_low}) & !fill_inserted & (insert_spacing == 5'd0);
     end
   end

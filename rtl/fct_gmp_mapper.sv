@@ -559,7 +559,7 @@ module fct_gmp_mapper
         tail_difference <= 19'(window_total) - 19'(window_sum_previous);
         fill_offset     <= $signed({2'b00, fill_total}) - $signed({3'b000, fill_middle, 7'd0});
         count_zero      <= frame_zero;
-        count_saturated <= frame_total[COUNT_WIDTH] & !inserted_total[COUNT_WIDTH];
+        count_saturated <= frame_total[COUNT_WIDTH];
       end
 
       if (count_step[0]) begin

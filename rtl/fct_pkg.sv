@@ -76,6 +76,7 @@ package fct_pkg;
   localparam int SLOTS           = 100;
   localparam int STORE_ENTRIES   = 64;
   localparam int START_LEAD      = 40;
+  localparam int DELETE_CEILING  = 40;
 
   // ==========================================================================
   // Register reset values
