@@ -10,7 +10,7 @@ SIGNOFF  := signoff
 export TMPDIR := /tmp
 
 .PHONY: all model-test cases unit-test function early-fct_port early-fct_top ci signoff signoff-fct_port \
-        signoff-fct_top signoff-fct_port_eco signoff-fct_top_eco clean
+        signoff-fct_top clean
 
 all: ci
 
@@ -85,11 +85,11 @@ check-power-sources: $(POWER_SOURCES_BUILT)
 -include tests/scan/scan.mk
 -include tests/mutants/mutants.mk
 -include tests/frames/frames.mk
+-include tests/headroom/headroom.mk
 -include scripts/targets.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
-.PHONY: flat-timing clock-report flat-timing-eco clock-report-eco
+.PHONY: flat-timing clock-report
 
 flat-timing:
 	bash scripts/flat_timing.sh
@@ -97,19 +97,6 @@ flat-timing:
 
 clock-report:
 	bash scripts/clock_report.sh
-
-# The ECO partition inside the release 1.0 top, on the extraction of the ECO
-# sign-off runs alone
-FLAT_ECO = FLAT_TOP_NETLIST=build/fct_top_eco/results/6_final.v FLAT_PORT_NETLIST=build/fct_port_eco/results/6_final.v \
-           FLAT_TOP_SIGNOFF=build/signoff/fct_top_eco FLAT_PORT_SIGNOFF=build/signoff/fct_port_eco FLAT_EXTRACTION=required
-
-flat-timing-eco:
-	$(FLAT_ECO) FLAT_DIR=build/flat-timing-eco bash scripts/flat_timing.sh
-	$(PYTHON) scripts/flat_compare.py --summary build/flat-timing-eco/summary.txt \
-	  --report build/signoff/fct_top_eco/report.json
-
-clock-report-eco:
-	$(FLAT_ECO) CLOCK_DIR=build/clock-report-eco bash scripts/clock_report.sh
 
 # ============================================================================
 # Continuous integration and full sign-off
@@ -136,13 +123,6 @@ SIGNOFF_TOP_CORES ?= 12
 
 signoff-fct_top: fct_top_final
 	$(SIGNOFF) run signoff/fct_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
-
-signoff-fct_port_eco: fct_port_eco_final
-	$(SIGNOFF) run signoff/fct_port_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# The ECO top's design file names the patched copy of the RTL
-signoff-fct_top_eco: fct_top_eco_final eco-source
-	$(SIGNOFF) run signoff/fct_top_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -169,7 +169,12 @@ module fct_tb;
     runs.run(test_name);
   end
 
+  // Long runs name their own limit
   initial begin
+    real requested;
+
+    if ($value$plusargs("watchdog_us=%f", requested))
+      watchdog_ns = 1000.0 * requested;
     #(watchdog_ns);
     $display("ERROR watchdog expired at %.1f ns", $realtime);
     $display("BENCH FAIL watchdog");

@@ -158,15 +158,16 @@ package fct_tb_pkg;
   class report;
 
     static int     errors = 0;
+    static int     limit  = ERROR_LIMIT;
     static longint cycle  = 0;
     static string  figure = "";
 
     // A run stopped early still reports its figure, as nothing carried
     static function void fail(string message);
       errors++;
-      if (errors <= ERROR_LIMIT)
+      if (errors <= limit)
         $display("ERROR %.1f ns cycle %0d: %s", $realtime, cycle, message);
-      if (errors == ERROR_LIMIT) begin
+      if (errors == limit) begin
         if (figure != "")
           $display("FIGURE %s 0.00", figure);
         $display("BENCH FAIL %0d errors (run stopped)", errors);
@@ -385,6 +386,7 @@ package fct_tb_pkg;
   localparam int MODE_RANDOM  = 0;
   localparam int MODE_IDLE    = 1;
   localparam int MODE_MAXIMUM = 2;
+  localparam int MODE_BUSY    = 3;
 
   localparam int KIND_MARKER        = 1;
   localparam int KIND_UNCORRECTABLE = 2;
@@ -402,7 +404,20 @@ package fct_tb_pkg;
     int     position;
     int     codeword;
     longint cycle;
+    longint block;
+    int     fills_before;
   } sent_t;
+
+  // A client FILL word: its block, its rank among the FILL words sent, and
+  // whether it is the last FILL word of its block
+  typedef struct {
+    longint block;
+    longint rank;
+    bit     last;
+  } fill_t;
+
+  // Fewest delivered blocks from one insertion's block to the next one's
+  localparam int INSERT_SPACING = 21;
 
   class client_port;
 
@@ -424,6 +439,14 @@ package fct_tb_pkg;
     sent_t        sent [$];
     int           sent_lookup [longint unsigned];
     byte          codeword_kind [$];
+
+    // Client FILL words carry a tag in their content, so that inserted
+    // fill (content 0) can be told from them at the framer
+    bit           fill_tags              = 1'b1;
+    longint       block_count            = 0;
+    longint       fill_count             = 0;
+    int           fills_pending          = 0;
+    fill_t        fill_sent [longint unsigned];
 
     // Lanes
     logic [31:0]  lane_fifo [4][$];
@@ -460,6 +483,7 @@ package fct_tb_pkg;
     logic [3:0]   marker_corrupt_lanes [$];
     bit           marker_bit_errors      = 1'b0;
     int           single_bit_sums        = 0;
+    bit           uncorrectable_all      = 1'b0;
 
     // Received stream
     bit           strict                 = 1'b0;
@@ -482,6 +506,23 @@ package fct_tb_pkg;
     longint       last_match_block       = -1;
     int           first_after_restart    = -1;
     bit           steady_after_restart   = 1'b0;
+
+    // Losses inside a carried stream, after the first word of a start-up
+    int           carried_lost_words     = 0;
+    int           carried_lost_blocks    = 0;
+    longint       last_lost_block        = -1;
+
+    // Inserted and deleted fill seen at the framer
+    longint       previous_fill_block    = -1;
+    bit           previous_fill_last     = 1'b0;
+    longint       last_fill_rank         = -1;
+    int           fills_received         = 0;
+    int           insert_run             = 0;
+    longint       last_insert_block      = -1;
+    int           insertions             = 0;
+    int           closest_insertions     = -1;
+    int           fill_groups_deleted    = 0;
+    bit           stream_started         = 1'b0;
 
     // Whole-block scoreboard, for traffic without fill deletion or insertion
     bit           block_exact            = 1'b0;
@@ -522,6 +563,12 @@ package fct_tb_pkg;
       return '{control: 1'b1, value: {8'(index), 24'(tag_count), 24'($urandom), type_byte}};
     endfunction
 
+    function word_t fill_word();
+      return fill_tags ? control_word(TYPE_FILL) : FILL_WORD;
+    endfunction
+
+    // Busy traffic: frames of random length, gaps of minimum_gap to
+    // maximum_gap FILL words and no ordered set
     function word_t next_word();
       if (in_frame) begin
         if (body_left > 0) begin
@@ -531,7 +578,7 @@ package fct_tb_pkg;
         in_frame = 1'b0;
         if (traffic_mode == MODE_MAXIMUM && minimum_gap < 0)
           gap_left = maximum_gap;
-        else if (traffic_mode == MODE_MAXIMUM)
+        else if (traffic_mode == MODE_MAXIMUM || traffic_mode == MODE_BUSY)
           gap_left = $urandom_range(maximum_gap, minimum_gap);
         else
           gap_left = $urandom_range(40, 6);
@@ -545,12 +592,14 @@ package fct_tb_pkg;
           return control_word(TYPE_OS);
         if (gap_sets > 0 && $urandom_range(gap_sets - 1) == 0)
           return control_word(TYPE_OS);
-        return FILL_WORD;
+        return fill_word();
       end
 
       in_frame = 1'b1;
       if (traffic_mode == MODE_MAXIMUM)
         body_left = MAXIMUM_DATA;
+      else if (traffic_mode == MODE_BUSY)
+        body_left = $urandom_range(MAXIMUM_DATA, 4);
       else if ($urandom_range(3) == 0)
         body_left = $urandom_range(MAXIMUM_DATA, 200);
       else
@@ -558,15 +607,31 @@ package fct_tb_pkg;
       return control_word(TYPE_SOF);
     endfunction
 
-    // The lookup keeps a value's first sending; a repeat is found by search
+    // The lookup keeps a value's first sending; a repeat is found by search.
+    // Tagged FILL words go to their own table, untagged ones nowhere.
     function void record_words(block_words_t words, int codeword);
+      bit last;
+
       for (int i = 0; i < 4; i++) begin
-        if (is_fill(words[i]))
+        if (is_fill(words[i])) begin
+          fills_pending++;
+          if (words[i].value[63:8] == 56'h0)
+            continue;
+          last = 1'b1;
+          for (int j = i + 1; j < 4; j++)
+            if (is_fill(words[j]))
+              last = 1'b0;
+          fill_sent[words[i].value] = '{block: block_count, rank: fill_count, last: last};
+          fill_count++;
           continue;
+        end
         if (!sent_lookup.exists(words[i].value))
           sent_lookup[words[i].value] = sent.size();
-        sent.push_back('{word: words[i], position: i, codeword: codeword, cycle: cycle});
+        sent.push_back('{word: words[i], position: i, codeword: codeword, cycle: cycle,
+                         block: block_count, fills_before: fills_pending});
+        fills_pending = 0;
       end
+      block_count++;
     endfunction
 
     function logic [256:0] next_block(int codeword);
@@ -792,6 +857,36 @@ package fct_tb_pkg;
       return 1'b0;
     endfunction
 
+    // Nine to twelve symbol errors that the bench decoder cannot correct. In
+    // a marker codeword they stay clear of the lane markers' 64 bits
+    // (symbols 0 to 27), so that every lane keeps its lock.
+    function bit inject_uncorrectable(bit marker, ref codeword_t symbols);
+      codeword_t received;
+      int        count;
+      int        positions [$];
+      int        position;
+
+      forever begin
+        count    = $urandom_range(12, 9);
+        received = symbols;
+        positions.delete();
+        for (int e = 0; e < count; e++) begin
+          do
+            position = $urandom_range(CODEWORD_SYMBOLS - 1, marker ? 28 : 0);
+          while (listed(position, positions));
+          positions.push_back(position);
+          received[position] ^= 10'($urandom_range(1023, 1));
+        end
+        if (code.decode(received) < 0)
+          break;
+      end
+      symbols = received;
+      injected_uncorrectable++;
+      if (marker)
+        injected_marker++;
+      return 1'b1;
+    endfunction
+
     // A received codeword from the case file replaces the generated one; its
     // words, as the decoder must deliver them, go to the scoreboard
     function bit take_case(bit marker, ref codeword_t symbols);
@@ -872,6 +967,8 @@ package fct_tb_pkg;
         if (codeword_count < 2 && code.syndromes(symbols, syndrome))
           fail("bench encoder gave a nonzero syndrome");
         uncorrectable = error_injection ? inject_errors(marker, symbols) : 1'b0;
+        if (uncorrectable_all)
+          uncorrectable = inject_uncorrectable(marker, symbols);
 
         // Three bit errors in one symbol of every lane marker: each marker
         // still matches, and the codeword holds four correctable errors
@@ -955,19 +1052,17 @@ package fct_tb_pkg;
       if (found > expected && last_match >= 0 && last_match_block == received_blocks)
         fail($sformatf("words %0d to %0d lost inside a delivered block", expected, found - 1));
 
-      if (found > expected && last_match >= 0) begin
-        for (int e = expected; e < found; e++) begin
-          if (codeword_kind[sent[e].codeword] & (KIND_UNCORRECTABLE | KIND_LOST))
-            continue;
-          lost_words++;
-          if (measuring)
-            lost_after_steady++;
-          if (!loss_ok) begin
-            fail($sformatf("%0d words lost before word %0d, the first sent at cycle %0d in codeword %0d",
-                           found - e, found, sent[e].cycle, sent[e].codeword));
-            break;
-          end
-        end
+      // The words before the first one of a start-up are not carried
+      if (found > expected && last_match >= 0 && matched_since_restart > 0)
+        count_lost(expected, found);
+
+      // Fill deleted from a whole gap goes in groups of four
+      if (found == expected && matched_since_restart > 0 && error_blocks_pending == 0 && fill_tags) begin
+        if (fills_received > sent[found].fills_before || (sent[found].fills_before - fills_received) % 4 != 0)
+          fail($sformatf("%0d of the %0d FILL words before word %0d received, not a deletion of whole groups of four",
+                         fills_received, sent[found].fills_before, found));
+        else
+          fill_groups_deleted += (sent[found].fills_before - fills_received) / 4;
       end
 
       if (sent[found].position != position)
@@ -996,6 +1091,100 @@ package fct_tb_pkg;
           set_steady();
         end
       end
+    endfunction
+
+    // Words sent between two received ones, other than those of lost or
+    // uncorrectable codewords, and the client blocks that held them
+    function void count_lost(int expected, int found);
+      int lost;
+      int blocks;
+
+      lost   = 0;
+      blocks = 0;
+      for (int e = expected; e < found; e++) begin
+        if (codeword_kind[sent[e].codeword] & (KIND_UNCORRECTABLE | KIND_LOST))
+          continue;
+        lost++;
+        if (sent[e].block != last_lost_block)
+          blocks++;
+        last_lost_block = sent[e].block;
+      end
+      if (lost == 0)
+        return;
+      lost_words          += lost;
+      carried_lost_words  += lost;
+      carried_lost_blocks += blocks;
+      if (measuring)
+        lost_after_steady += lost;
+      if (!loss_ok)
+        fail($sformatf("%0d words of %0d blocks lost before word %0d, the first sent at cycle %0d in codeword %0d",
+                       lost, blocks, found, sent[expected].cycle, sent[expected].codeword));
+    endfunction
+
+    // Inserted fill is four FILL words with content 0 right after the last
+    // FILL word of a delivered block, and the next insertion comes
+    // INSERT_SPACING delivered blocks after that block at the earliest.
+    // Client FILL words arrive in order.
+    function void receive_fill(word_t word);
+      fill_t sent_fill;
+
+      if (!fill_tags)
+        return;
+
+      // A stream can start inside an inserted group
+      if (word.value[63:8] == 56'h0 && !stream_started)
+        return;
+      stream_started = 1'b1;
+
+      if (word.value[63:8] == 56'h0) begin
+        if (insert_run == 0) begin
+          insertions++;
+          if (previous_fill_block < 0) begin
+            fail("inserted fill does not follow a client FILL word");
+          end else if (!previous_fill_last) begin
+            fail($sformatf("inserted fill follows a FILL word of block %0d that is not the block's last", previous_fill_block));
+          end else begin
+            if (last_insert_block >= 0) begin
+              if (previous_fill_block - last_insert_block < INSERT_SPACING)
+                fail($sformatf("fill inserted in block %0d, %0d blocks after the insertion in block %0d",
+                               previous_fill_block, previous_fill_block - last_insert_block, last_insert_block));
+              if (closest_insertions < 0 || previous_fill_block - last_insert_block < closest_insertions)
+                closest_insertions = int'(previous_fill_block - last_insert_block);
+            end
+            last_insert_block = previous_fill_block;
+          end
+        end
+        insert_run++;
+        if (insert_run > 4)
+          fail("more than four inserted FILL words in a row");
+        return;
+      end
+
+      close_insertion();
+      if (!fill_sent.exists(word.value)) begin
+        fail($sformatf("received FILL word %016h was never sent", word.value));
+        return;
+      end
+      sent_fill = fill_sent[word.value];
+      if (sent_fill.rank <= last_fill_rank)
+        fail($sformatf("FILL word %0d received again or out of order, after %0d", sent_fill.rank, last_fill_rank));
+      last_fill_rank      = sent_fill.rank;
+      previous_fill_block = sent_fill.block;
+      previous_fill_last  = sent_fill.last;
+      fills_received++;
+    endfunction
+
+    function void close_insertion();
+      if (insert_run != 0 && insert_run != 4)
+        fail($sformatf("%0d inserted FILL words in a row, four expected", insert_run));
+      insert_run = 0;
+    endfunction
+
+    // Any word other than a FILL word ends a gap
+    function void receive_other();
+      close_insertion();
+      previous_fill_block = -1;
+      stream_started      = 1'b1;
     endfunction
 
     // Every delivered block other than fill is a whole client block, later
@@ -1041,6 +1230,7 @@ package fct_tb_pkg;
       if (errors == 4) begin
         error_blocks++;
         error_blocks_pending++;
+        receive_other();
         return;
       end
       if (errors != 0)
@@ -1049,9 +1239,16 @@ package fct_tb_pkg;
       if (block_exact && !(is_fill(words[0]) && is_fill(words[1]) && is_fill(words[2]) && is_fill(words[3])))
         match_block(block);
 
-      for (int i = 0; i < 4; i++)
-        if (!is_fill(words[i]) && !is_error(words[i]))
+      for (int i = 0; i < 4; i++) begin
+        if (is_fill(words[i])) begin
+          receive_fill(words[i]);
+          continue;
+        end
+        receive_other();
+        if (!is_error(words[i]))
           match_word(words[i], i);
+        fills_received = 0;
+      end
     endfunction
 
     // A restart begins at a block boundary, LSB first in each 128-bit word
@@ -1062,6 +1259,11 @@ package fct_tb_pkg;
         receive_count         = 0;
         error_blocks_pending  = 0;
         matched_since_restart = 0;
+        insert_run            = 0;
+        last_insert_block     = -1;
+        previous_fill_block   = -1;
+        fills_received        = 0;
+        stream_started        = 1'b0;
         restarts++;
       end
 
@@ -1102,9 +1304,11 @@ package fct_tb_pkg;
     endfunction
 
     function void summary();
-      $display("port %0d: codewords %0d, blocks checked %0d, words matched %0d, lost %0d, ERROR blocks %0d, restarts %0d, replacement quarters %0d%s",
+      $display("port %0d: codewords %0d, blocks checked %0d, words matched %0d, lost %0d, ERROR blocks %0d, restarts %0d, replacement quarters %0d%s%s",
                index, codeword_count, blocks_checked, matched, lost_words, error_blocks, restarts, replacement_seen,
-               block_exact ? $sformatf(", whole blocks missing %0d", blocks_missing) : "");
+               block_exact ? $sformatf(", whole blocks missing %0d", blocks_missing) : "",
+               fill_tags ? $sformatf(", fill insertions %0d (closest %0d blocks apart), fill groups deleted %0d",
+                                     insertions, closest_insertions, fill_groups_deleted) : "");
     endfunction
 
   endclass
@@ -1450,10 +1654,30 @@ package fct_tb_pkg;
       payload_words = payload;
     endfunction
 
+    // Overhead words at the four row starts, the frame start word first, and
+    // the first rows take one more where they do not divide evenly
+    function void set_frame_rows(int length, int payload);
+      int overhead;
+      int row_start;
+
+      overhead = length - payload;
+      frame_length = length;
+      frame_overhead = new[length];
+      foreach (frame_overhead[i])
+        frame_overhead[i] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        row_start = (r * length) / 4;
+        for (int i = 0; i < overhead / 4 + (r < overhead % 4 ? 1 : 0); i++)
+          frame_overhead[row_start + i] = 1'b1;
+      end
+      payload_words = payload;
+    endfunction
+
     // ODUC5 frames of 1,235 and 1,236 cycles. The remainder carries the
     // tenths of a cycle from frame to frame, so one frame in five is the
     // longer one and the long frames never come together.
     bit oduc5_timing    = 1'b0;
+    bit row_overhead    = 1'b0;
     int frame_remainder = 0;
     int oduc5_frames    = 0;
     int long_frames     = 0;
@@ -1480,7 +1704,10 @@ package fct_tb_pkg;
     function void next_oduc5_frame();
       bit longer;
 
-      set_frame_spread(oduc5_length(frame_remainder), ODUC5_PAYLOAD);
+      if (row_overhead)
+        set_frame_rows(oduc5_length(frame_remainder), ODUC5_PAYLOAD);
+      else
+        set_frame_spread(oduc5_length(frame_remainder), ODUC5_PAYLOAD);
       longer = frame_length > ODUC5_TENTHS / 10;
       if (longer && last_long)
         fail("two long ODUC5 frames in a row");
@@ -1600,6 +1827,8 @@ package fct_tb_pkg;
     bit     first_carried    [PORTS];
     int     carried_frames   [PORTS];
     int     last_count       [PORTS];
+    longint carried_third    [PORTS];
+    int     carried_count    [PORTS];
 
     function void expect_startup(int port);
       awaiting_carried[port] = 1'b1;
@@ -1661,6 +1890,8 @@ package fct_tb_pkg;
             awaiting_carried[p] = 1'b0;
             first_carried[p]    = 1'b1;
             carried_frames[p]++;
+            carried_third[p] = core_cycle - FRAMER_DELAY;
+            carried_count[p] = frame_count_value[p];
             check_carried_count(p, frame_count_value[p]);
             if (observed_third[p] < 0) begin
               observed_third[p] = core_cycle - FRAMER_DELAY;
@@ -1752,10 +1983,15 @@ package fct_tb_pkg;
           ports[owner].replacement_seen++;
           ports[owner].restart_pending       = 1'b1;
           ports[owner].matched_since_restart = 0;
-          if (ports[owner].strict)
+          if (ports[owner].strict) begin
             fail($sformatf("port %0d: replacement signal in steady state", owner));
-          if (first_carried[owner])
+            ports[owner].set_disturbed();
+            frame_strict[owner] = 1'b0;
+          end
+          if (first_carried[owner]) begin
             fail($sformatf("port %0d: replacement signal in the first carried frame", owner));
+            first_carried[owner] = 1'b0;
+          end
           if (!awaiting_carried[owner])
             expect_startup(owner);
         end else if (quarter != '0) begin
@@ -2444,7 +2680,10 @@ package fct_tb_pkg;
       logic [31:0] symbols_before       [PORTS];
       logic [31:0] value;
 
+      // The case codewords hold FILL words with content 0, like inserted ones
       default_setup();
+      for (int p = 0; p < PORTS; p++)
+        ports[p].fill_tags = 1'b0;
       start_traffic();
       bring_up(4'hF, 4'hF);
       for (int p = 0; p < PORTS; p++) begin
@@ -3014,6 +3253,269 @@ package fct_tb_pkg;
       end
       check_running(4'hF, "headroom");
       report_start(4'hF, "HEADROOM");
+    endtask
+
+    // ========================================================================
+    // Store headroom over repeated start-ups
+    // ========================================================================
+
+    // The port processes and the fill monitor share the APB master
+    bit apb_held = 1'b0;
+
+    task apb_take();
+      while (apb_held)
+        @(negedge vif.pclk);
+      apb_held = 1'b1;
+    endtask
+
+    task apb_give();
+      apb_held = 1'b0;
+    endtask
+
+    int  startup_total        = 4;
+    int  carried_span         = 6;
+    bit  expect_uncorrectable = 1'b0;
+    bit  monitor_on           = 1'b0;
+    int  fill_at [PORTS][longint];
+    int  fill_lag [longint];
+    int  startups_done        = 0;
+    int  startups_failed      = 0;
+    int  startups_overflow    = 0;
+    int  startups_underflow   = 0;
+    int  startups_lossy       = 0;
+    int  blocks_lost          = 0;
+
+    // Store fill of every port just after every frame start
+    task monitor_fills();
+      longint      starts [$];
+      int          lengths [$];
+      longint      target;
+      longint      taken;
+      logic [31:0] value;
+
+      while (monitor_on) begin
+        next_frames(2, starts, lengths);
+        target = (starts[0] > core_cycle + 80) ? starts[0] : starts[1];
+        wait_until(target - 80);
+        apb_take();
+        snapshot_after(target, taken);
+        for (int p = 0; p < PORTS; p++) begin
+          apb.read(status_reg(p, STATE), value);
+          fill_at[p][target] = int'(value[14:8]);
+        end
+        fill_lag[target] = int'(taken - target);
+        apb_give();
+      end
+    endtask
+
+    function string fill_text(int port, longint start, string name);
+      if (start < 0 || !fill_at[port].exists(start))
+        return $sformatf("fill - at %s", name);
+      return $sformatf("fill %0d at %s+%0d", fill_at[port][start], name, fill_lag[start]);
+    endfunction
+
+    function longint frame_after(longint start);
+      foreach (frame_log[i])
+        if (frame_log[i] == start && i + 1 < frame_log.size())
+          return frame_log[i + 1];
+      return -1;
+    endfunction
+
+    // Lanes and enable at a random phase, the carried frames, then the port
+    // disabled and its lanes silent. The events of each start-up are read
+    // while the port is disabled, so none is missed between read and clear.
+    task cycle_port(int port);
+      int          carried_before;
+      int          lost_words_before;
+      int          lost_blocks_before;
+      int          insertions_before;
+      int          deleted_before;
+      int          lost_words;
+      int          lost_blocks;
+      longint      silence_start;
+      longint      limit;
+      longint      third;
+      longint      fourth;
+      logic [31:0] value;
+      logic [5:0]  events;
+      logic [5:0]  expected;
+      bit          carried;
+      string       problems;
+
+      silence_start = core_cycle;
+      for (int number = 1; number <= startup_total; number++) begin
+        carried_before     = carried_frames[port];
+        lost_words_before  = ports[port].carried_lost_words;
+        lost_blocks_before = ports[port].carried_lost_blocks;
+        insertions_before  = ports[port].insertions;
+        deleted_before     = ports[port].fill_groups_deleted;
+
+        // Lanes back after 200 to 1,400 silent cycles, then the enable
+        wait_until(silence_start + $urandom_range(1400, 200));
+        ports[port].stall_end = core_cycle + 1;
+        if (number > 1) begin
+          port_enabled[port] = 1'b1;
+          apb_take();
+          apb.write(port_reg(port, CTRL), 32'h1);
+          apb.apply(port);
+          apb_give();
+        end
+
+        // Lock within two marker periods, then up to four frame starts
+        limit = core_cycle + 3 * 50 * marker_spacing[port] + 5 * frame_length;
+        while (carried_frames[port] == carried_before && core_cycle < limit)
+          #100;
+        carried = carried_frames[port] > carried_before;
+        third   = carried ? carried_third[port] : -1;
+        if (carried) begin
+          ports[port].set_steady();
+          wait_frames(carried_span);
+        end
+
+        // Disabled, events read and cleared, lanes silent
+        set_disturbed(4'(1 << port));
+        apb_take();
+        apb.write(port_reg(port, CTRL), 32'h0);
+        apb.apply(port);
+        port_enabled[port]      = 1'b0;
+        silence_start           = core_cycle;
+        ports[port].stall_lanes = 4'hF;
+        ports[port].stall_first = core_cycle + 1;
+        ports[port].stall_end   = SILENT;
+        apb.snapshot();
+        apb.read(status_reg(port, EVENTS), value);
+        apb.write(status_reg(port, EVENTS), 32'h3F);
+        apb.wait_status(3, 1'b0, 2000.0, "event clear to finish");
+        apb_give();
+
+        // Judgement of the start-up
+        events      = value[5:0];
+        expected    = expect_uncorrectable ? 6'h10 : 6'h00;
+        lost_words  = ports[port].carried_lost_words - lost_words_before;
+        lost_blocks = ports[port].carried_lost_blocks - lost_blocks_before;
+        fourth      = carried ? frame_after(third) : -1;
+        problems    = "";
+        if (!carried)
+          problems = {problems, ", not carried"};
+        if (events[3])
+          problems = {problems, ", event [3]"};
+        if (events[2])
+          problems = {problems, ", event [2]"};
+        if ((events & ~6'h0C) != expected)
+          problems = {problems, $sformatf(", events %06b where %06b expected", events, expected)};
+        if (lost_words != 0)
+          problems = {problems, ", words lost"};
+        startups_done++;
+        startups_failed    += (problems != "");
+        startups_overflow  += events[3];
+        startups_underflow += events[2];
+        startups_lossy     += (lost_words != 0);
+        blocks_lost        += lost_blocks;
+        if (problems != "")
+          fail($sformatf("port %0d start-up %0d: %s", port, number, problems.substr(2, problems.len() - 1)));
+        $display("STARTUP port %0d number %0d: F3 at cycle %0d, C %0d, %s, %s, lost %0d words in %0d blocks, insertions %0d, deletions %0d, events %06b, %s",
+                 port, number, third, carried ? carried_count[port] : 0, fill_text(port, third, "F3"), fill_text(port, fourth, "F4"),
+                 lost_words, lost_blocks, ports[port].insertions - insertions_before,
+                 ports[port].fill_groups_deleted - deleted_before, events,
+                 problems == "" ? "PASS" : {"FAIL ", problems.substr(2, problems.len() - 1)});
+      end
+    endtask
+
+    // Every port is started up startup_total times at line rate, each time
+    // at a random phase of the ODUC5 frame, and carried for carried_span
+    // frames from its first carried frame. The plusargs set the marker
+    // spacing, the marks, the slots per port, the FILL words between frames
+    // and uncorrectable codewords. The words without payload stand at the
+    // row starts, where the store rises most, and +rows=0 spreads them over
+    // the frame as in the other ODUC5 runs.
+    task run_store_headroom();
+      int  seed;
+      int  spacing;
+      int  store_low;
+      int  store_high;
+      int  slots;
+      int  gap_minimum;
+      int  gap_maximum;
+      int  uncorrectable;
+      int  offset;
+      int  rows;
+      string errors;
+
+      if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
+      spacing       = 13;
+      store_low     = 16;
+      store_high    = 48;
+      slots         = 21;
+      gap_minimum   = 1;
+      gap_maximum   = 3;
+      uncorrectable = 0;
+      void'($value$plusargs("marker=%d", spacing));
+      void'($value$plusargs("store_low=%d", store_low));
+      void'($value$plusargs("store_high=%d", store_high));
+      void'($value$plusargs("slots=%d", slots));
+      void'($value$plusargs("gap_min=%d", gap_minimum));
+      void'($value$plusargs("gap_max=%d", gap_maximum));
+      void'($value$plusargs("uncorrectable=%d", uncorrectable));
+      void'($value$plusargs("startups=%d", startup_total));
+      void'($value$plusargs("carried_frames=%d", carried_span));
+      expect_uncorrectable = uncorrectable != 0;
+
+      // A failing start-up gives a few errors, and the run goes on to the end
+      report::limit = 40 * PORTS * startup_total;
+
+      // Port p owns slot 4g + p of the first groups
+      default_setup();
+      for (int s = 0; s < SLOTS; s++)
+        calendar_now[s] = (s / 4 < slots) ? {1'b1, 2'(s % 4)} : 3'b000;
+      calendar_next = calendar_now;
+      row_overhead  = 1'b1;
+      if ($value$plusargs("rows=%d", rows))
+        row_overhead = rows != 0;
+      set_frame_oduc5(2 * $urandom_range(4));
+
+      // Bursty lanes at their own phases, every lane at one bit offset
+      for (int p = 0; p < PORTS; p++) begin
+        marker_spacing[p] = spacing;
+        store_setting[p]  = {6'(store_high), 2'b00, 6'(store_low)};
+        lock_setting[p]   = 8'h41;
+        ports[p].traffic_mode      = MODE_BUSY;
+        ports[p].minimum_gap       = gap_minimum;
+        ports[p].maximum_gap       = gap_maximum;
+        ports[p].uncorrectable_all = expect_uncorrectable;
+        offset = 64 + $urandom_range(31);
+        for (int k = 0; k < 4; k++) begin
+          ports[p].lane_burst[k]   = 1'b1;
+          ports[p].lane_prepend[k] = offset;
+        end
+        hold_lanes(p);
+      end
+      start_traffic();
+      power_up();
+      configure();
+      core_active = 1'b1;
+      gmp_skip    = 2;
+      errors = "";
+      if (expect_uncorrectable)
+        errors = ", every codeword uncorrectable";
+      report::note($sformatf("K = %0d, marks %0d and %0d, %0d slots, %0d opportunities a frame, gaps of %0d to %0d FILL words%s",
+                             spacing, store_low, store_high, slots, opportunities[0], gap_minimum, gap_maximum, errors));
+
+      monitor_on = 1'b1;
+      fork
+        monitor_fills();
+      join_none
+      fork
+        cycle_port(0);
+        cycle_port(1);
+        cycle_port(2);
+        cycle_port(3);
+      join
+      monitor_on = 1'b0;
+
+      $display("STORE HEADROOM K %0d, marks %0d and %0d, %0d slots, gaps %0d to %0d%s: %0d start-ups, %0d failed, %0d with event [3], %0d with event [2], %0d with words lost, %0d blocks lost",
+               spacing, store_low, store_high, slots, gap_minimum, gap_maximum, errors,
+               startups_done, startups_failed, startups_overflow, startups_underflow, startups_lossy, blocks_lost);
     endtask
 
     // Every lane of every port keeps its lock over a gap of at most 188
@@ -3721,20 +4223,21 @@ package fct_tb_pkg;
       join_none
       $display("run %s", test_name);
       case (test_name)
-        "workload"   : run_workload();
-        "errors"     : run_errors();
-        "skew"       : run_skew();
-        "load_step"  : run_load_step();
-        "steering"   : run_steering();
-        "lock_loss"  : run_lock_loss();
-        "calendar"   : run_calendar();
-        "resets"     : run_resets();
-        "pll"        : run_pll();
-        "registers"  : run_registers();
-        "lane_stop"  : run_lane_stop();
-        "startup"    : run_startup();
-        "headroom"   : run_headroom();
-        default      : fail($sformatf("unknown run %s", test_name));
+        "workload"       : run_workload();
+        "errors"         : run_errors();
+        "skew"           : run_skew();
+        "load_step"      : run_load_step();
+        "steering"       : run_steering();
+        "lock_loss"      : run_lock_loss();
+        "calendar"       : run_calendar();
+        "resets"         : run_resets();
+        "pll"            : run_pll();
+        "registers"      : run_registers();
+        "lane_stop"      : run_lane_stop();
+        "startup"        : run_startup();
+        "headroom"       : run_headroom();
+        "store_headroom" : run_store_headroom();
+        default          : fail($sformatf("unknown run %s", test_name));
       endcase
       finish_run();
     endtask

@@ -67,8 +67,11 @@ SLOTS              = 100
 QUARTERS           = 4
 ODU_LATENCY        = 4
 FRAMER_LATENCY     = 10
-COUNT_SAMPLE       = 16
+COUNT_WINDOW       = 128
+COUNT_READY        = 131
+COUNT_SAMPLE       = 144
 START_LEAD         = 40
+FRAME_LENGTH_MIN   = 160
 FRAME_LENGTH_MAX   = (1 << 14) - 1
 
 # Lane timeout: a free-running tick shared by the lanes of a port

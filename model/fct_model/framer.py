@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass
 
-from .constants import QUARTERS, SLOTS
+from .constants import COUNT_SAMPLE, FRAME_LENGTH_MIN, QUARTERS, SLOTS
 
 PORTS = 4
 
@@ -102,18 +102,19 @@ class TsMapper:
     """Fills the four quarters of each payload word from the owning ports.
 
     For each port, P is the number of opportunities it had in the previous
-    frame and C the count it reported at the previous frame start, clipped to
-    P. Opportunity i of a frame (i < P) carries data when the accumulator,
-    cleared at frame start, reaches P after adding C. A calendar set during a
-    frame is used from the next frame start. The first frame is all stuff for
-    every port, and so is the frame of a port whose owned slots differ from
-    those of the frame before.
+    frame and C its count sampled COUNT_SAMPLE cycles after the previous
+    frame start, clipped to P. Opportunity i of a frame (i < P) carries data
+    when the accumulator, cleared at frame start, reaches P after adding C.
+    A calendar set during a frame is used from the next frame start. The
+    first frame is all stuff for every port, and so is the frame of a port
+    whose owned slots differ from those of the frame before.
     """
 
     def __init__(self, calendar):
         self.calendar = list(calendar)
         self.frame_calendar = None
-        self.latched_counts = [0] * PORTS
+        self.sampled_counts = [0] * PORTS
+        self.frame_cycles = 0
         self.period = [None] * PORTS
         self.count = [0] * PORTS
         self.accumulator = [0] * PORTS
@@ -131,25 +132,32 @@ class TsMapper:
             return False
         return owned_slots(self.frame_calendar, port) == owned_slots(self.calendar, port)
 
-    def frame_start(self, reported_counts):
+    def frame_start(self):
+        if self.in_frame and self.frame_cycles < FRAME_LENGTH_MIN:
+            raise ValueError("a frame is at least %d cycles long" % FRAME_LENGTH_MIN)
         for port in range(PORTS):
             if self.period_known(port):
                 self.period[port] = self.opportunity[port]
-                self.count[port] = min(self.latched_counts[port], self.period[port])
+                self.count[port] = min(self.sampled_counts[port], self.period[port])
             else:
                 self.period[port] = None
                 self.count[port] = 0
         self.frame_calendar = list(self.calendar)
-        self.latched_counts = list(reported_counts or [0] * PORTS)
         self.accumulator = [0] * PORTS
         self.opportunity = [0] * PORTS
         self.payload_word = 0
+        self.frame_cycles = 0
         self.in_frame = True
 
-    def word(self, fs, pld, ports, reported_counts=None):
-        """One framer word. ports[p].request() supplies port p's data."""
+    def word(self, fs, pld, ports, counts):
+        """One framer word. ports[p].request() supplies port p's data, and
+        counts holds the ports' data counts in this cycle."""
         if fs:
-            self.frame_start(reported_counts)
+            self.frame_start()
+        if self.in_frame and self.frame_cycles == COUNT_SAMPLE:
+            self.sampled_counts = list(counts)
+        self.frame_cycles += 1
+
         quarters = [0] * QUARTERS
         dv = 0
         if pld and self.in_frame:

@@ -90,7 +90,11 @@ def compare(expected, received, allow_gaps=False, max_errors=10):
     got = [(i, w) for i, w in enumerate(received) if not words.is_fill(w)]
     if not got:
         return score
-    j = _find(want, got, 0, 0)
+
+    # ERROR words of uncorrectable codewords recur, so the start is found
+    # from the first other word
+    anchor = next((k for k, (_, w) in enumerate(got) if w != words.ERROR), 0)
+    j = _find(want, got, anchor, anchor) - anchor
     if j < 0:
         score.errors.append("received stream starts with %s, not found in the expected stream"
                             % words.describe(got[0][1]))

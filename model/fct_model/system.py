@@ -4,9 +4,13 @@
 
 from dataclasses import dataclass, field
 
-from .constants import RESET_STORE_HIGH, RESET_STORE_LOW
+from .constants import BLOCKS_PER_CODEWORD, MARKER_BLOCKS, RESET_STORE_HIGH, RESET_STORE_LOW
+from .fec_rx import block_delay
 from .framer import PORTS, TsMapper
 from .mapping import BlockDecoder, GmpMapper
+
+CODEWORD_CYCLES = 50
+DECODE_LATENCY  = 115
 
 
 # ============================================================================
@@ -16,18 +20,23 @@ from .mapping import BlockDecoder, GmpMapper
 def framer_timing(cycles, frame_length, overhead=1, start=0, rows=1):
     """(frm_fs, frm_pld) per cycle: frames of frame_length words from cycle
     start. The frame is split into rows of equal length, and the overhead
-    words without payload open the rows, spread as evenly as they go."""
-    row_length = frame_length // rows
-    row_overhead = [overhead // rows + (1 if row < overhead % rows else 0) for row in range(rows)]
-    timing = []
-    for cycle in range(cycles):
-        if cycle < start:
-            timing.append((False, False))
-            continue
-        position = (cycle - start) % frame_length
-        row = min(position // row_length, rows - 1)
-        timing.append((position == 0, position - row * row_length >= row_overhead[row]))
-    return timing
+    words without payload open the rows, spread as evenly as they go.
+    frame_length and overhead may also be sequences, taken frame by frame
+    in turn."""
+    lengths = tuple(frame_length) if isinstance(frame_length, (list, tuple)) else (frame_length,)
+    overheads = tuple(overhead) if isinstance(overhead, (list, tuple)) else (overhead,)
+    timing = [(False, False)] * min(start, cycles)
+    frame = 0
+    while len(timing) < cycles:
+        length = lengths[frame % len(lengths)]
+        words = overheads[frame % len(overheads)]
+        row_length = length // rows
+        row_overhead = [words // rows + (1 if row < words % rows else 0) for row in range(rows)]
+        for position in range(length):
+            row = min(position // row_length, rows - 1)
+            timing.append((position == 0, position - row * row_length >= row_overhead[row]))
+        frame += 1
+    return timing[:cycles]
 
 
 # ============================================================================
@@ -73,6 +82,28 @@ class PortModel:
         began = self.mapper.began
         self.mapper.began = False
         return began
+
+
+def line_rate_blocks(blocks, spacing, first_cycle, pauses=(), latency=DECODE_LATENCY):
+    """(cycle, block, codeword start) at line rate, as the decoder delivers
+    them: a codeword every 50 cycles, 15 blocks in a marker codeword and 20
+    in any other, each block after the beat that completes it. Codeword 0
+    is a marker codeword. pauses holds (codeword, cycles) pairs that delay
+    every later codeword, as a client whose lanes stall would."""
+    timed = []
+    index = 0
+    codeword = 0
+    done = first_cycle
+    delays = dict(pauses)
+    while index < len(blocks):
+        done += CODEWORD_CYCLES + delays.get(codeword, 0)
+        marker = codeword % spacing == 0
+        count = BLOCKS_PER_CODEWORD - MARKER_BLOCKS if marker else BLOCKS_PER_CODEWORD
+        for i in range(min(count, len(blocks) - index)):
+            timed.append((done + latency + block_delay(i, marker), blocks[index], i == 0))
+            index += 1
+        codeword += 1
+    return timed
 
 
 def client_ok_intervals(rx_result):
@@ -138,8 +169,13 @@ def run_top(ports, calendar, timing, calendar_changes=()):
         for index, port in enumerate(ports):
             if port.step(cycle):
                 restarts[index].append(mapper.owned[index])
-        counts = [port.mapper.frame_start(cycle) for port in ports] if fs else None
+        if fs:
+            for port in ports:
+                port.mapper.frame_start(cycle)
+        counts = [port.mapper.count for port in ports]
         framer_words.append(mapper.word(fs, pld, [port.mapper for port in ports], counts))
+        for port in ports:
+            port.mapper.sample(cycle)
         if not calendar_log or calendar_log[-1][1] != in_force:
             calendar_log.append((cycle, list(in_force)))
         fill_trace.append([port.mapper.fill for port in ports])

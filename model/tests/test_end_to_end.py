@@ -15,7 +15,7 @@ from fct_model.fec_tx import MARKER_GROUP_SYMBOLS, MARKER_PATTERN_SYMBOLS       
 
 SPACING      = 13
 CODEWORDS    = 60
-FRAME_LENGTH = 120
+FRAME_LENGTH = 200
 OVERHEAD     = 2
 SLOTS        = 24
 

@@ -9,7 +9,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from fct_model import framer                               # noqa: E402
+from fct_model.constants import COUNT_SAMPLE               # noqa: E402
 from fct_model.system import framer_timing                 # noqa: E402
+
+# 200 payload words, eight rounds of the 25 slot groups
+FRAME_LENGTH = 202
+OVERHEAD     = 2
 
 
 class TaggedPort:
@@ -23,7 +28,7 @@ class TaggedPort:
         return (self.port << 32) | self.sent, True
 
 
-def run(calendar, counts, frames, frame_length=27, overhead=2, changes=()):
+def run(calendar, counts, frames, frame_length=FRAME_LENGTH, overhead=OVERHEAD, changes=()):
     ports = [TaggedPort(p) for p in range(4)]
     mapper = framer.TsMapper(calendar)
     changes = dict(changes)
@@ -31,8 +36,12 @@ def run(calendar, counts, frames, frame_length=27, overhead=2, changes=()):
     for cycle, (fs, pld) in enumerate(framer_timing(frames * frame_length, frame_length, overhead)):
         if cycle in changes:
             mapper.set_calendar(changes[cycle])
-        out.append(mapper.word(fs, pld, ports, counts if fs else None))
+        out.append(mapper.word(fs, pld, ports, counts))
     return out, ports
+
+
+def cycle_in(frame, offset):
+    return frame * FRAME_LENGTH + offset
 
 
 def without_groups(calendar, port, groups):
@@ -91,8 +100,8 @@ class SlotOrder(unittest.TestCase):
         for group in range(25):
             for quarter in range(4):
                 calendar[4 * group + quarter] = (quarter + group) % 4 if group % 5 else None
-        counts = [100] * 4
-        out, _ = run(calendar, counts, 4, frame_length=60, overhead=3)
+        counts = [1000] * 4
+        out, _ = run(calendar, counts, 4, frame_length=203, overhead=3)
         frames = frames_of(out)
         for frame in frames[2:]:
             payload = [w for w in frame if w.pld]
@@ -119,32 +128,34 @@ class Gmp(unittest.TestCase):
 
     def test_sigma_delta_spreads_count(self):
         calendar = framer.interleaved_calendar(24)
-        out, _ = run(calendar, [17, 24, 0, 30], 5)
+        out, _ = run(calendar, [170, 192, 0, 300], 5)
         frames = frames_of(out)
         self.assertEqual(frames[0][0].counts, [0, 0, 0, 0])
         self.assertTrue(all(w.dv == 0 for w in frames[0]))
         for frame in frames[1:]:
-            self.assertEqual(frame[0].counts, [17, 24, 0, 24])
+            self.assertEqual(frame[0].counts, [170, 192, 0, 192])
             self.assertTrue(frame[0].count_valid)
             self.assertFalse(any(w.count_valid for w in frame[1:]))
-            pattern = [w.dv & 1 for w in frame if w.pld][:24]
-            expected = [int((i + 1) * 17 // 24 > i * 17 // 24) for i in range(24)]
+            payload = [w for w in frame if w.pld]
+            pattern = [w.dv & 1 for k, w in enumerate(payload) if k % 25 < 24]
+            expected = [int((i + 1) * 170 // 192 > i * 170 // 192) for i in range(192)]
             self.assertEqual(pattern, expected)
-            self.assertEqual(sum(bin(w.dv & 2).count("1") for w in frame), 24)
+            self.assertEqual(sum(bin(w.dv & 2).count("1") for w in frame), 192)
             self.assertEqual(sum(w.dv >> 2 & 1 for w in frame), 0)
-        self.assertEqual(frames[1][0].count_bus, (24 << 48) | (24 << 16) | 17)
+        self.assertEqual(frames[1][0].count_bus, (192 << 48) | (192 << 16) | 170)
 
     def test_period_from_previous_frame(self):
         calendar = framer.interleaved_calendar(24)
-        out, _ = run(calendar, [30] * 4, 3, frame_length=20, overhead=2)
+        out, _ = run(calendar, [300] * 4, 3, frame_length=180, overhead=2)
         frames = frames_of(out)
-        # 18 payload words reach slot 71: 18 opportunities per port per frame
-        self.assertEqual(frames[1][0].counts, [18] * 4)
+        # 178 payload words, seven rounds of the groups and three more: 171
+        # opportunities per port per frame
+        self.assertEqual(frames[1][0].counts, [171] * 4)
 
     def test_calendar_change_gives_stuff_frame(self):
         first = framer.interleaved_calendar(24)
         second = framer.interleaved_calendar(20)
-        out, _ = run(first, [10] * 4, 5, changes=[(60, second)])
+        out, _ = run(first, [10] * 4, 5, changes=[(cycle_in(2, 6), second)])
         frames = frames_of(out)
         self.assertEqual(frames[2][0].counts, [10] * 4)
         self.assertEqual(frames[3][0].counts, [0] * 4)
@@ -155,21 +166,22 @@ class Gmp(unittest.TestCase):
     def test_one_port_change(self):
         first = framer.interleaved_calendar(24)
         second = without_groups(first, 1, range(20, 24))
-        out, ports = run(first, [10, 30, 10, 10], 6, changes=[(60, second)])
+        out, ports = run(first, [10, 300, 10, 10], 6, changes=[(cycle_in(2, 6), second)])
         frames = frames_of(out)
 
         # frame 2 keeps the first calendar to its end, port 1 full
-        self.assertEqual([w.dv >> 1 & 1 for w in out[76:80]], [1] * 4)
-        self.assertEqual(frames[2][0].counts, [10, 24, 10, 10])
+        payload = [w for w in frames[2] if w.pld]
+        self.assertEqual([w.dv >> 1 & 1 for w in payload[-5:-1]], [1] * 4)
+        self.assertEqual(frames[2][0].counts, [10, 192, 10, 10])
 
         # only port 1 stops, for one frame, and resumes with its new P
         self.assertEqual(frames[3][0].counts, [10, 0, 10, 10])
-        self.assertEqual(frames[4][0].counts, [10, 20, 10, 10])
+        self.assertEqual(frames[4][0].counts, [10, 160, 10, 10])
         for index in range(1, 6):
             self.assertEqual([data_words(frames[index], p) for p in (0, 2, 3)], [10] * 3)
-        self.assertEqual([data_words(frames[index], 1) for index in range(2, 6)], [24, 0, 20, 20])
+        self.assertEqual([data_words(frames[index], 1) for index in range(2, 6)], [192, 0, 160, 160])
 
-        streams = framer.demap(out, first, changes=[(81, second)])
+        streams = framer.demap(out, first, changes=[(cycle_in(3, 0), second)])
         for port in range(4):
             data = [value & 0xFFFFFFFF for value, valid in streams[port] if valid]
             self.assertEqual(data, list(range(1, ports[port].sent + 1)))
@@ -177,7 +189,7 @@ class Gmp(unittest.TestCase):
     def test_change_undone_before_frame_start(self):
         first = framer.interleaved_calendar(24)
         second = without_groups(first, 1, range(20, 24))
-        out, _ = run(first, [10] * 4, 5, changes=[(60, second), (70, first)])
+        out, _ = run(first, [10] * 4, 5, changes=[(cycle_in(2, 6), second), (cycle_in(2, 16), first)])
         frames = frames_of(out)
         for frame in frames[2:]:
             self.assertEqual(frame[0].counts, [10] * 4)
@@ -188,12 +200,38 @@ class Gmp(unittest.TestCase):
         second = without_groups(first, 1, range(20, 24))
         third = without_groups(second, 1, range(16, 20))
         fourth = without_groups(third, 2, range(0, 4))
-        out, _ = run(first, [10] * 4, 7, changes=[(60, second), (90, third), (120, fourth)])
+        changes = [(cycle_in(2, 6), second), (cycle_in(3, 9), third), (cycle_in(4, 12), fourth)]
+        out, _ = run(first, [10] * 4, 7, changes=changes)
         frames = frames_of(out)
         # port 1 changes again in its stuff frame, then port 2 alone
         self.assertEqual([frames[index][0].counts for index in range(2, 7)],
                          [[10] * 4, [10, 0, 10, 10], [10, 0, 10, 10], [10, 10, 0, 10], [10] * 4])
         self.assertEqual([data_words(frames[5], p) for p in range(4)], [10, 10, 0, 10])
+
+    def test_count_sampled_after_the_frame_start(self):
+        # the count of each port changes one cycle either side of the sample
+        calendar = framer.interleaved_calendar(24)
+        mapper = framer.TsMapper(calendar)
+        ports = [TaggedPort(p) for p in range(4)]
+        out = []
+        for cycle, (fs, pld) in enumerate(framer_timing(3 * FRAME_LENGTH, FRAME_LENGTH, OVERHEAD)):
+            position = cycle % FRAME_LENGTH
+            counts = [10 if position < COUNT_SAMPLE else 20,
+                      10 if position <= COUNT_SAMPLE else 20, 30, 40]
+            out.append(mapper.word(fs, pld, ports, counts))
+        frames = frames_of(out)
+        self.assertEqual(frames[1][0].counts, [20, 10, 30, 40])
+        self.assertEqual([data_words(frames[1], p) for p in range(4)], [20, 10, 30, 40])
+
+    def test_frame_shorter_than_the_rule(self):
+        mapper = framer.TsMapper(framer.interleaved_calendar(24))
+        ports = [TaggedPort(p) for p in range(4)]
+        with self.assertRaises(ValueError):
+            for fs, pld in framer_timing(400, 159, OVERHEAD):
+                mapper.word(fs, pld, ports, [0] * 4)
+        mapper = framer.TsMapper(framer.interleaved_calendar(24))
+        for fs, pld in framer_timing(400, 160, OVERHEAD):
+            mapper.word(fs, pld, ports, [0] * 4)
 
 
 if __name__ == "__main__":

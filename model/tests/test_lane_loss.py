@@ -13,7 +13,7 @@ from fct_model import fec_rx, fec_tx, framer, mapping, scoreboard, system, traff
 from fct_model.constants import LANE_CODEWORD_BITS, TIMEOUT_TICK                    # noqa: E402
 
 SPACING      = 13
-FRAME_LENGTH = 120
+FRAME_LENGTH = 200
 OVERHEAD     = 2
 SLOTS        = 24
 DELAYS       = (40, 900, 13, 333)

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from fct_model import mapping, words                          # noqa: E402
-from fct_model.constants import REPLACEMENT_WORD, TYPE_EOF, TYPE_OS, TYPE_SOF   # noqa: E402
+from fct_model.constants import COUNT_READY, REPLACEMENT_WORD, TYPE_EOF, TYPE_OS, TYPE_SOF   # noqa: E402
 
 F = words.FILL
 
@@ -116,13 +116,15 @@ class FillEditing(unittest.TestCase):
         self.assertEqual(decoder.inserted, 1)
         self.assertEqual(out, stream[:7] + [F] * 4 + stream[7:12])
 
-    def test_one_insertion_per_codeword(self):
-        stream = [eof()] + [F] * 79
-        decoder = mapping.BlockDecoder()
-        blocks = [stream[i:i + 4] for i in range(0, 80, 4)]
-        out = push_blocks(decoder, blocks, [0] * 20, [n % 10 == 0 for n in range(20)])
-        self.assertEqual(decoder.inserted, 2)
-        self.assertEqual(len(out) + len(decoder.edited) + len(decoder.held), 88)
+    def test_insertion_spacing(self):
+        # one insertion per codeword, and none in the 20 blocks after one
+        stream = [eof()] + [F] * 199
+        blocks = [stream[i:i + 4] for i in range(0, 200, 4)]
+        for codeword_blocks, inserted in ((10, 3), (20, 3), (25, 2), (50, 1)):
+            decoder = mapping.BlockDecoder()
+            out = push_blocks(decoder, blocks, [0] * 50, [n % codeword_blocks == 0 for n in range(50)])
+            self.assertEqual(decoder.inserted, inserted, codeword_blocks)
+            self.assertEqual(len(out) + len(decoder.edited) + len(decoder.held), 200 + 4 * inserted)
 
     def test_insertion_after_last_fill_of_block(self):
         stream = [F, F, sof(), d(1)] + [d(2)] * 8
@@ -161,6 +163,15 @@ def carrying(store):
     return store
 
 
+def frame_count(store, cycle):
+    """The count of a frame start at cycle, with the store left as it is
+    until the count is ready."""
+    store.frame_start(cycle)
+    for edge in range(cycle, cycle + COUNT_READY + 1):
+        store.sample(edge)
+    return store.count
+
+
 class Store(unittest.TestCase):
 
     def blocks(self, count, seed=1):
@@ -184,44 +195,72 @@ class Store(unittest.TestCase):
         self.assertEqual(len(mapping.stream_words(out)), 9)
 
     def test_count_rule(self):
+        # W plus a quarter of the fill's distance from M = 32, rounded to nearest
         store = carrying(mapping.GmpMapper(low=16, high=48))
         for block in self.blocks(14):
             store.write_block(block)
         self.assertEqual(store.fill, 28)
-        self.assertEqual(store.frame_start(), 28 - 1)
+        self.assertEqual(frame_count(store, 0), 28 - 1)
         for block in self.blocks(3):
             store.write_block(block)
         self.assertEqual(store.fill, 34)
-        self.assertEqual(store.frame_start(), 6 + 0)
+        self.assertEqual(frame_count(store, 1000), 6 + 1)
         for block in self.blocks(10):
             store.write_block(block)
         self.assertEqual(store.fill, 54)
-        self.assertEqual(store.frame_start(), 20 + 5)
+        self.assertEqual(frame_count(store, 2000), 20 + 6)
 
+        # a client that is not ok counts 0
+        store = mapping.GmpMapper(low=17, high=48)
+        self.assertEqual(frame_count(store, 0), 0)
+
+    def test_count_window(self):
         store = carrying(mapping.GmpMapper(low=16, high=48))
-        for block in self.blocks(12):
+        for block in self.blocks(16):
             store.write_block(block)
-        store.request()
-        self.assertEqual(store.fill, 23)
-        store = mapping.GmpMapper(low=17, high=48)
-        self.assertEqual(store.frame_start(), 0)
 
-    def test_adjustment_at_half_marks(self):
-        store = mapping.GmpMapper(low=16, high=48)
-        store.store.extend([0] * 32)
-        self.assertEqual(store.adjustment(), 0)
+        # ready 131 cycles after the frame start
+        store.frame_start(0)
+        for edge in range(COUNT_READY):
+            store.sample(edge)
+        self.assertEqual(store.count, 0)
+        store.sample(COUNT_READY)
+        self.assertEqual(store.count, 32)
 
-        # the middle is rounded down: (17 + 48) / 2 = 32, and a quarter of
-        # the distance is rounded down too
-        store = mapping.GmpMapper(low=17, high=48)
-        store.store.extend([0] * 31)
-        self.assertEqual(store.adjustment(), -1)
-        store.store.append(0)
-        self.assertEqual(store.adjustment(), 0)
-        store.store.extend([0] * 3)
-        self.assertEqual(store.adjustment(), 0)
-        store.store.append(0)
-        self.assertEqual(store.adjustment(), 1)
+        # a block 64 cycles into the window adds 2 x 64 to T(e) and 2 to
+        # half the fills: (512 x 4 + 4 x 128 + 64 x 36 + 64 x 38 - 128 x 32
+        # + 256) / 512 = 6.75
+        store.write_block(self.blocks(2)[0])
+        store.write_block(self.blocks(2)[1])
+        store.frame_start(1000)
+        for edge in range(1000, 1000 + COUNT_READY + 1):
+            if edge == 1064:
+                store.write_block(self.blocks(3)[2])
+            store.sample(edge)
+        self.assertEqual(store.fill, 38)
+        self.assertEqual(store.count, 6)
+
+        # that block counts in this frame's W, and T(e') takes it back:
+        # (512 x 2 - 4 x 128 + 128 x (38 - 32) + 256) / 512 = 3
+        self.assertEqual(frame_count(store, 2000), 3)
+
+    def test_fill_term_rounds_to_nearest(self):
+        # the middle is rounded down: (17 + 48) / 2 = 32
+        for fill, count in ((32, 10), (31, 10), (30, 10), (29, 9), (33, 10), (34, 11), (0, 2)):
+            store = carrying(mapping.GmpMapper(low=17, high=48))
+            store.store.extend([0] * fill)
+            store.count_fill_groups(5, 0)
+            self.assertEqual(frame_count(store, 0), count, fill)
+
+    def test_count_clamps(self):
+        store = carrying(mapping.GmpMapper(low=16, high=48))
+        store.count_fill_groups(0, 3)
+        self.assertEqual(frame_count(store, 0), 0)
+        store.count_fill_groups(8192, 0)
+        self.assertEqual(frame_count(store, 1000), 16383)
+        store.count_fill_groups(8191, 0)
+        store.store.extend([0] * 64)
+        self.assertEqual(frame_count(store, 2000), 16383)
 
     def test_refused_blocks_count(self):
         store = carrying(mapping.GmpMapper(low=16, high=48))
@@ -230,7 +269,7 @@ class Store(unittest.TestCase):
         self.assertEqual(store.fill, 64)
         self.assertEqual(store.dropped_blocks, 8)
         # 64 words stored and two for each refused block, plus (64 - 32) / 4
-        self.assertEqual(store.frame_start(), 64 + 2 * 8 + 8)
+        self.assertEqual(frame_count(store, 0), 64 + 2 * 8 + 8)
 
     def test_overflow_drops_whole_block(self):
         store = carrying(mapping.GmpMapper())
@@ -252,7 +291,7 @@ class Store(unittest.TestCase):
         store.set_client_ok(True)
         self.assertEqual(store.request(), (REPLACEMENT_WORD, False))
         self.assertFalse(store.write_block(self.blocks(1)[0]))
-        self.assertEqual((store.events, store.fill, store.written), (0, 0, 2))
+        self.assertEqual((store.events, store.fill, store.offered), (0, 0, 2))
 
         # carrying: an empty store sets the event once and starts up again
         store.finish_start_up()
@@ -280,17 +319,17 @@ class StartUp(unittest.TestCase):
     def test_counts_and_write_start(self):
         store = mapping.GmpMapper(low=16, high=48)
         blocks = Store().blocks(30)
-        self.assertEqual(store.frame_start(100), 0)
+        self.assertEqual(frame_count(store, 100), 0)
         store.set_client_ok(True)
         for block in blocks[:5]:
             store.write_block(block)
         # F1: a partial frame counts 0, whatever was offered
-        self.assertEqual(store.frame_start(400), 0)
+        self.assertEqual(frame_count(store, 400), 0)
         for block in blocks[5:25]:
             store.write_block(block)
         store.count_fill_groups(1, 2)
-        # F2: the whole frame, without the fill correction of an empty store
-        self.assertEqual(store.frame_start(1636), 2 * 20 - 2)
+        # F2: the whole frame, without the fill term of an empty store
+        self.assertEqual(frame_count(store, 1636), 2 * 20 - 2)
         self.assertEqual(store.write_start, 1636 + 1236 - 40)
         self.assertEqual((store.fill, store.events, store.discarded_blocks), (0, 0, 25))
         store.clock(1636 + 1236 - 41)
@@ -301,9 +340,47 @@ class StartUp(unittest.TestCase):
             store.write_block(block)
         self.assertEqual(store.carried_blocks, [blocks[25]])
         self.assertEqual(store.fill, 10)
-        # F3: the normal rule again
-        self.assertEqual(store.frame_start(2872), 10 + ((10 - 32) >> 2))
+        # F3: the normal rule again, 10 - 22 / 4 rounded to nearest
+        self.assertEqual(frame_count(store, 2872), 5)
         self.assertEqual(store.first_carried_fill, [10])
+
+    def test_second_count_averages_from_the_first(self):
+        # blocks in the window of F1 move to the frame before F2
+        store = mapping.GmpMapper()
+        store.set_client_ok(True)
+        blocks = Store().blocks(40)
+        store.write_block(blocks[0])
+        store.frame_start(1000)
+        for edge in range(1000, 1400):
+            if 1000 < edge <= 1128 and edge % 8 == 0:
+                store.write_block(blocks[(edge - 1000) // 8])
+            store.sample(edge)
+        self.assertEqual(store.count, 0)
+
+        # W = 32, T(F1) = 2 x 8 x (1 + 2 + ... + 15) = 1920 and T(F2) = 0,
+        # so Cn = 32 - 1920 / 128 = 17
+        store.frame_start(2000)
+        self.assertEqual(store.write_start, 2000 + 1000 - 40)
+        for edge in range(2000, 2000 + COUNT_READY + 1):
+            store.sample(edge)
+        self.assertEqual(store.count, 17)
+
+    def test_discarded_blocks_count_the_words_they_would_complete(self):
+        # every 128th block of a start-up starts at bit 127 and completes three
+        store = mapping.GmpMapper()
+        store.set_client_ok(True)
+        for block in Store().blocks(300):
+            store.write_block(block)
+        self.assertEqual(store.offered, 2 * 300 + 2)
+
+        # the count starts again with each start-up
+        store.set_client_ok(False)
+        store.set_client_ok(True)
+        for block in Store().blocks(127):
+            store.write_block(block)
+        self.assertEqual(store.offered, 602 + 2 * 127)
+        store.write_block(Store().blocks(1)[0])
+        self.assertEqual(store.offered, 602 + 2 * 127 + 3)
 
     def test_restart_waits_for_whole_frames(self):
         store = carrying(mapping.GmpMapper())
@@ -312,20 +389,28 @@ class StartUp(unittest.TestCase):
         # the count of the frame start after the request is 0
         for block in Store().blocks(4):
             store.write_block(block)
-        self.assertEqual(store.frame_start(10), 0)
-        self.assertEqual(store.frame_start(110), 0)
-        self.assertEqual(store.write_start, 110 + 100 - 40)
+        self.assertEqual(frame_count(store, 10), 0)
+        self.assertEqual(frame_count(store, 210), 0)
+        self.assertEqual(store.write_start, 210 + 200 - 40)
 
     def test_client_loss_during_start_up(self):
         store = mapping.GmpMapper()
         store.set_client_ok(True)
-        store.frame_start(0)
+        frame_count(store, 0)
         store.set_client_ok(False)
-        self.assertEqual(store.frame_start(300), 0)
+        self.assertEqual(frame_count(store, 300), 0)
         store.set_client_ok(True)
-        self.assertEqual(store.frame_start(600), 0)
+        self.assertEqual(frame_count(store, 600), 0)
         self.assertIsNone(store.write_start)
         self.assertEqual(store.start_ups, 2)
+
+    def test_frame_shorter_than_the_window(self):
+        store = mapping.GmpMapper()
+        store.frame_start(0)
+        for edge in range(100):
+            store.sample(edge)
+        with self.assertRaises(ValueError):
+            store.frame_start(100)
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from fct_model import fec_rx, framer, mapping, scoreboard, system, traffic, words   # noqa: E402
+from fct_model import framer, mapping, scoreboard, system, traffic, words   # noqa: E402
 from fct_model.constants import START_LEAD, STORE_ENTRIES                          # noqa: E402
 
 # ODUC5 frame: 1,236 cycles with 1,190 payload words, its overhead at the
@@ -18,37 +18,13 @@ FRAME_LENGTH = 1236
 OVERHEAD     = 46
 ROWS         = 4
 
-CODEWORD_CYCLES = 50
-DECODE_LATENCY  = 115
-
-
-def timed_blocks(blocks, spacing, first_cycle, pauses=()):
-    """(cycle, block, codeword start) at line rate, as the decoder delivers
-    them: a codeword every 50 cycles, 15 blocks in a marker codeword and 20
-    in any other. pauses holds (codeword, cycles) pairs that delay every
-    later codeword, as a client whose lanes stall would."""
-    timed = []
-    index = 0
-    codeword = 0
-    done = first_cycle
-    delays = dict(pauses)
-    while index < len(blocks):
-        done += CODEWORD_CYCLES + delays.get(codeword, 0)
-        marker = codeword % spacing == 0
-        count = 15 if marker else 20
-        for i in range(min(count, len(blocks) - index)):
-            timed.append((done + DECODE_LATENCY + fec_rx.block_delay(i, marker), blocks[index], i == 0))
-            index += 1
-        codeword += 1
-    return timed
-
 
 def run_port(slots, rise, frames, seed=1, spacing=4096, pauses=(), **traffic_options):
     """One port from a rise of client ok through the given number of frames."""
     rng = random.Random(seed)
     cycles = frames * FRAME_LENGTH
     stream, blocks = traffic.client_blocks(rng, cycles // 2, **traffic_options)
-    timed = [item for item in timed_blocks(blocks, spacing, rise, pauses) if item[0] < cycles]
+    timed = [item for item in system.line_rate_blocks(blocks, spacing, rise, pauses) if item[0] < cycles]
     port = system.PortModel(timed, [(rise, float("inf"))])
     calendar = framer.interleaved_calendar(slots, ports=(0,))
     timing = system.framer_timing(cycles, FRAME_LENGTH, OVERHEAD, rows=ROWS)
@@ -100,6 +76,21 @@ class NormalStart(unittest.TestCase):
         # the frame start after them and not the one just after the rise
         for rise in (FRAME_LENGTH - 5, 2 * FRAME_LENGTH - 1):
             self.check_start(21, rise)
+
+
+class ShortMarkerSpacing(unittest.TestCase):
+
+    def test_no_overflow_at_the_shortest_spacing(self):
+        # K = 13 and a client without deletable fill; the count at the frame
+        # start alone overflowed the store at the rise of 1,233 cycles
+        for slots in (21, 24):
+            for rise in (100, 512, 924, 1233):
+                stream, port, top, received = run_port(slots, rise, 12, spacing=13, gap_words=(1, 3))
+                mapper = port.mapper
+                self.assertEqual((mapper.events, mapper.start_ups), (0, 1), (slots, rise))
+                score = scoreboard.compare(stream, received[1])
+                self.assertTrue(score.ok, score.errors)
+                self.assertEqual(score.gaps, [])
 
 
 class Restart(unittest.TestCase):

@@ -75,6 +75,7 @@ if build tb_gmp_mapper $BACK $TESTS/tb_gmp_mapper.sv; then
   for seed in $SEEDS; do
     run tb_gmp_mapper PASS "gmp_mapper_seed$seed" +seed=$seed
   done
+  run tb_gmp_mapper PASS gmp_mapper_restart_block +seed=1 +restart_block
 fi
 
 if build tb_port_regs $BACK $TESTS/tb_port_regs.sv; then

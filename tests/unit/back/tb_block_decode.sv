@@ -12,6 +12,9 @@ module tb_block_decode;
   localparam int LOW  = 16;
   localparam int HIGH = 48;
 
+  // Delivered blocks after an insertion that take none
+  localparam int INSERT_SPACING = 20;
+
   // ==========================================================================
   // Clock, reset and device
   // ==========================================================================
@@ -282,6 +285,8 @@ module tb_block_decode;
   int    insertions = 0;
   int    deletion_lane[4];
   int    insertion_lane[4];
+  int    spacing_held = 0;
+  int    spacing_first = 0;
   int    framed_fill_kept = 0;
   int    mark_phase_groups[5];
   int    errors = 0;
@@ -305,6 +310,7 @@ module tb_block_decode;
     int    p;
     int    n;
     int    last;
+    int    last_inserted;
     int    fill;
     bit    group;
     word_t fill_word;
@@ -352,7 +358,9 @@ module tb_block_decode;
     end
 
     // One insertion per codeword, after the last FILL between frames of the
-    // first block of that codeword that has one and loses no word
+    // first block of that codeword that has one and loses no word, and none
+    // in the 20 delivered blocks after the block that holds the last one
+    last_inserted = -INSERT_SPACING - 1;
     for (n = 0; n < decided; n++) begin
       bit any_deleted;
       int codeword;
@@ -365,10 +373,16 @@ module tb_block_decode;
         if (between[4 * n + k]) last = k;
       end
       if (fill < LOW && token[codeword] && !any_deleted && last >= 0) begin
-        insert_after[4 * n + last] = 1;
-        token[codeword] = 0;
-        insertions++;
-        insertion_lane[last]++;
+        if (n - last_inserted <= INSERT_SPACING) begin
+          spacing_held++;
+        end else begin
+          if (n - last_inserted == INSERT_SPACING + 1) spacing_first++;
+          insert_after[4 * n + last] = 1;
+          token[codeword] = 0;
+          last_inserted   = n;
+          insertions++;
+          insertion_lane[last]++;
+        end
       end
     end
 
@@ -506,8 +520,9 @@ module tb_block_decode;
         errors++;
       end
     end
-    if (mark_phase_groups[1] == 0 || framed_fill_kept == 0 || error_codewords == 0 || unknown_words == 0) begin
-      $display("ERROR: a mark, framing or error case was not reached");
+    if (mark_phase_groups[1] == 0 || framed_fill_kept == 0 || error_codewords == 0 || unknown_words == 0
+        || spacing_held == 0 || spacing_first == 0) begin
+      $display("ERROR: a mark, framing, error or spacing case was not reached");
       errors++;
     end
 
@@ -515,6 +530,8 @@ module tb_block_decode;
              outputs.size(), deletions, insertions, marker_codewords, error_codewords);
     $display("groups at the high mark kept %0d, FILL inside frames kept %0d, unknown types %0d",
              mark_phase_groups[1], framed_fill_kept, unknown_words);
+    $display("insertions held by the spacing %0d, made at the first block after it %0d",
+             spacing_held, spacing_first);
     if (errors == 0) $display("PASS tb_block_decode");
     else             $display("FAIL tb_block_decode: %0d errors", errors);
   endtask

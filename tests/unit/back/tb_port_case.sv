@@ -93,10 +93,10 @@ module tb_port_case;
   // meet a client that is not ok. From then on only stored words are asked
   // for, because a request that finds the store empty begins a start-up
   // and drops the block being packed. The fill shows a request at the
-  // latest when it is answered. Frames of 100 cycles let the start-up
-  // reach its first carried block within the case.
+  // latest when it is answered. Frames of 160 cycles, the shortest allowed,
+  // let the start-up reach its first carried block within the case.
   localparam int REQUEST_WINDOW = ODU_LATENCY + 2;
-  localparam int FRAME_CYCLES   = 100;
+  localparam int FRAME_CYCLES   = 160;
 
   int frame_position = 0;
 

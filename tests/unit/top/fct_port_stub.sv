@@ -35,9 +35,12 @@ module fct_port
   output logic [7:0]             scan_out
 );
 
+  // Edges from odu_fs to the spine's sample of odu_count
+  localparam int COUNT_SAMPLED = 144;
+
   logic [ODU_LATENCY-1:0] request_line;
   logic [63:0]            sequence_number;
-  logic [7:0]             count_line;
+  logic [7:0]             count_timer;
   logic [COUNT_WIDTH-1:0] count_pending;
 
   // Answer after ODU_LATENCY edges: client tag (lane_data[127:96]) and a
@@ -58,19 +61,29 @@ module fct_port
     end
   end
 
-  // Count from lane_data[13:0] at odu_fs, shown 8 edges later
+  // Count from lane_data[13:0] at odu_fs, sampled at edge e. The partition
+  // shows Cn from edge e + 131 and holds it. The stand-in shows the count
+  // only in the cycle before edge e + 144, at which the spine samples it,
+  // and its complement otherwise, so a sample at any other edge takes a
+  // wrong count.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      count_line    <= '0;
+      count_timer   <= '0;
       count_pending <= '0;
       odu_count     <= '0;
     end else begin
-      count_line <= {count_line[6:0], odu_fs};
       if (odu_fs) begin
+        count_timer   <= 8'd1;
         count_pending <= lane_data[COUNT_WIDTH-1:0];
+      end else if (count_timer == 8'(COUNT_SAMPLED)) begin
+        count_timer <= '0;
+      end else if (count_timer != '0) begin
+        count_timer <= count_timer + 8'd1;
       end
-      if (count_line[7]) begin
+      if (count_timer == 8'(COUNT_SAMPLED - 1)) begin
         odu_count <= count_pending;
+      end else if (count_timer == 8'(COUNT_SAMPLED)) begin
+        odu_count <= ~count_pending;
       end
     end
   end

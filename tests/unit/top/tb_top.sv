@@ -717,7 +717,7 @@ module tb_top;
     checked_frames = 0;
     checked_data   = 0;
     stage_checks   = 0;
-    frame_length   = 60;
+    frame_length   = 200;
     overhead_words = 4;
     fs_payload     = 1'b0;
     word_in_frame  = 0;
@@ -917,7 +917,7 @@ module tb_top;
 
     // Frame start on a payload word, another calendar, other counts
     checked_before  = checked_frames;
-    frame_length    = 47;
+    frame_length    = 193;
     overhead_words  = 3;
     fs_payload      = 1'b1;
     client_count[0] = 14'd12;
