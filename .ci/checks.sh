@@ -12,16 +12,11 @@ export TMPDIR=/tmp
 
 MAKE_CI="make --no-print-directory"
 
-# Sign-off groups that need no layout. Mutants, the longest of them, run on
-# the insertion spacing ECO's copy of each level alone, because running them
-# on the frozen RTL too would take CI near its 20 minutes. Both copies share
-# the bench and differ only in the block decoder. The top's run has more
-# mutants to simulate, so it gets the larger share of the cores.
+# Sign-off groups that need no layout. The top's run has more mutants to
+# simulate, so it gets the larger share of the cores.
 FUNCTION_CHECKS=lock,design,bench,mutants,coverage
-FROZEN_CHECKS=lock,design,bench,coverage
 TOP_FUNCTION_CORES=6
 PORT_FUNCTION_CORES=4
-FROZEN_FUNCTION_CORES=2
 
 declare -A STATUS PIDS
 ORDER=()
@@ -65,14 +60,8 @@ run() {
 
 start fct_port_place     $MAKE_CI ci-fct_port-place
 
-# The ECO's design files name the patched copy in build/eco/source
-run eco-source           $MAKE_CI eco-source
-start function-fct_top_eco  $MAKE_CI function-fct_top_eco FUNCTION_CHECKS=$FUNCTION_CHECKS \
-                            SIGNOFF_CORES=$TOP_FUNCTION_CORES
-start function-fct_port_eco $MAKE_CI function-fct_port_eco FUNCTION_CHECKS=$FUNCTION_CHECKS \
-                            SIGNOFF_CORES=$PORT_FUNCTION_CORES
-start function-fct_top   $MAKE_CI function-fct_top FUNCTION_CHECKS=$FROZEN_CHECKS SIGNOFF_CORES=$FROZEN_FUNCTION_CORES
-start function-fct_port  $MAKE_CI function-fct_port FUNCTION_CHECKS=$FROZEN_CHECKS SIGNOFF_CORES=$FROZEN_FUNCTION_CORES
+start function-fct_top   $MAKE_CI function-fct_top FUNCTION_CHECKS=$FUNCTION_CHECKS SIGNOFF_CORES=$TOP_FUNCTION_CORES
+start function-fct_port  $MAKE_CI function-fct_port FUNCTION_CHECKS=$FUNCTION_CHECKS SIGNOFF_CORES=$PORT_FUNCTION_CORES
 start unit-test          $MAKE_CI unit-test
 
 run model-test           $MAKE_CI model-test
@@ -110,8 +99,7 @@ start power-sources      $MAKE_CI ci-power-sources
 start targets-selftest   $MAKE_CI ci-targets-selftest
 
 for name in flow-checks early-fct_port scan-sim-fct_port check-floorplan top-flow-checks check-top-floorplan \
-            power-sources targets-selftest unit-test function-fct_port function-fct_top function-fct_port_eco \
-            function-fct_top_eco; do
+            power-sources targets-selftest unit-test function-fct_port function-fct_top; do
   finish "$name"
 done
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : release 1.0 and its ECO, sign-off and project checks
+# signoff_all.sh : both levels to GDS, sign-off and project checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -18,21 +18,16 @@ ORDER=()
 # A step also fails unrun once one of them has failed.
 declare -A BUILT=(
   [fct_top_final]="fct_port_final"
-  [fct_port_eco_final]="fct_port_final fct_port_eco_synth"
   [signoff-fct_port]="fct_port_final"
-  [signoff-fct_port_eco]="fct_port_eco_final"
-  [fct_top_eco_final]="fct_top_final fct_port_final fct_port_eco_layout fct_port_eco_final"
-  [fct_top_eco_views]="fct_top_eco_final"
   [fct_top_views]="fct_top_final"
   [signoff-fct_top]="fct_top_final"
-  [signoff-fct_top_eco]="fct_top_eco_final"
-  [scan-sim-fct_port_eco]="fct_port_eco_final"
-  [scan-sim-fct_top_eco]="fct_top_eco_final"
-  [targets-fct_port_eco]="fct_port_eco_final"
-  [flat-timing-eco]="fct_top_eco_final"
-  [clock-report-eco]="fct_top_eco_final"
-  [targets-fct_top_eco]="fct_top_eco_final"
-  [handoff-eco]="fct_top_eco_views"
+  [scan-sim-fct_port]="fct_port_final"
+  [scan-sim-fct_top]="fct_top_final"
+  [targets-fct_port]="fct_port_final"
+  [flat-timing]="fct_top_final"
+  [clock-report]="fct_top_final"
+  [targets-fct_top]="fct_top_final"
+  [handoff]="fct_top_views"
 )
 
 # step TARGET: one make target, its log under build/signoff-all
@@ -84,48 +79,37 @@ collect() {
 }
 
 # ============================================================================
-# Release 1.0 partition, with the patched RTL beside it
+# Partition, with the reset simulation beside it
 # ============================================================================
 
-beside source fct_port_eco_synth reset-sim-eco
+beside source reset-sim
 step fct_port_final
 collect source
 
 # ============================================================================
-# Top flow, with the ECO partition and both partition sign-offs beside it
+# Top flow, with the partition's sign-off beside it
 # ============================================================================
 
-# The ECO's detailed routing (about 22 GB) overlaps the top's flow and never
-# a top sign-off. Both flows keep their eight threads, about 16 on 15 cores
-# until the ECO is routed, then 14 with a partition sign-off.
-beside partition fct_port_eco_final signoff-fct_port signoff-fct_port_eco
+beside partition signoff-fct_port
 step fct_top_final
 collect partition
 
 # ============================================================================
-# Release 1.0 top sign-off, with the ECO top and both levels' views beside it
+# Top sign-off, with the checks that need only the final databases
 # ============================================================================
 
-beside views fct_top_eco_final fct_top_eco_views fct_top_views
+beside databases fct_top_views scan-sim-fct_port scan-sim-fct_top targets-fct_port
 step signoff-fct_top
-collect views
-
-# ============================================================================
-# ECO top sign-off, with the checks that need only the final databases
-# ============================================================================
-
-beside databases scan-sim-fct_port_eco scan-sim-fct_top_eco targets-fct_port_eco
-step signoff-fct_top_eco
 collect databases
 
 # ============================================================================
-# Checks on the ECO sign-off extraction, then the hand-off folder
+# Checks on sign-off's extraction, then the hand-off folder
 # ============================================================================
 
-beside clocks clock-report-eco targets-fct_top_eco
-step flat-timing-eco
+beside clocks clock-report targets-fct_top
+step flat-timing
 collect clocks
-step handoff-eco
+step handoff
 
 # ============================================================================
 # Summary

@@ -5,7 +5,7 @@
 TARGETS_OPENROAD ?= openroad -exit -no_init -no_splash -threads 2 -python
 TARGETS_WORK     ?= build/targets
 
-.PHONY: targets-fct_port targets-fct_top targets-fct_port_eco targets-fct_top_eco targets-selftest
+.PHONY: targets-fct_port targets-fct_top targets-selftest
 
 # ==============================================================================
 # Final databases
@@ -35,13 +35,13 @@ TARGETS_PLL_LIB  ?= views/pll/fct_pll_tt.lib
 TARGETS_RAIL_DROP = python3 scripts/pll_rail_drop.py --liberty $(TARGETS_PLL_LIB) --ir-dir
 
 # Every check runs, and the target fails at the end if any of them failed
-targets-fct_port targets-fct_port_eco:
+targets-fct_port:
 	@status=0; \
 	$(TARGETS_OPENROAD) scripts/utilization.py --target $(TARGETS_PORT_ODB) || status=1; \
 	$(TARGETS_OPENROAD) scripts/slvt_share.py $(TARGETS_PORT_ODB) || status=1; \
 	exit $$status
 
-targets-fct_top targets-fct_top_eco:
+targets-fct_top:
 	@status=0; \
 	$(TARGETS_OPENROAD) scripts/slvt_share.py $(TARGETS_TOP_ODB) || status=1; \
 	$(TARGETS_OPENROAD) scripts/output_latency.py $(TARGETS_TOP_ODB) || status=1; \
@@ -51,21 +51,6 @@ targets-fct_top targets-fct_top_eco:
 	RCT_NETLIST=$(TARGETS_TOP_NETLIST) RCT_SPEF=$(TARGETS_TOP_SPEF) RCT_PORT_LIB=$(TARGETS_PORT_LIB) \
 	  $(TARGETS_REF_CLK) 2>&1 | grep -v '^Warning' ; [ $${PIPESTATUS[0]} = 0 ] || status=1; \
 	exit $$status
-
-# ==============================================================================
-# ECO layout
-# ==============================================================================
-
-# The ECO top is release 1.0's database copied, around the ECO partition, and
-# has its own sign-off reports and partition views
-targets-fct_port_eco targets-fct_top_eco: TARGETS_PORT_ODB = build/fct_port_eco/results/6_final.odb
-
-targets-fct_top_eco: TARGETS_TOP_ODB     = build/fct_top_eco/results/6_final.odb
-targets-fct_top_eco: TARGETS_IR_DIR      = build/signoff/fct_top_eco/ir
-targets-fct_top_eco: TARGETS_DRC         = build/signoff/fct_top_eco/drc/violations.txt
-targets-fct_top_eco: TARGETS_TOP_NETLIST = build/fct_top_eco/results/6_final.v
-targets-fct_top_eco: TARGETS_TOP_SPEF    = build/signoff/fct_top_eco/parasitics/SS.spef
-targets-fct_top_eco: TARGETS_PORT_LIB    = build/fct_top_eco/partition/fct_port_slow.lib
 
 # ==============================================================================
 # Self-test on bad inputs

@@ -25,21 +25,10 @@ SCAN_TOP_ARGS  = --top-report $(SCAN_TOP_REPORT) \
                  $(if $(SCAN_TOP_NETLIST),--top-netlist $(SCAN_TOP_NETLIST),--top-db "$(SCAN_TOP_DB)")
 SCAN_RUN_ARGS  = $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
 
-.PHONY: scan-sim-fct_port scan-sim-fct_top scan-sim-fct_port_eco scan-sim-fct_top_eco
+.PHONY: scan-sim-fct_port scan-sim-fct_top
 
-scan-sim-fct_port scan-sim-fct_port_eco:
+scan-sim-fct_port:
 	bash tests/scan/run.sh fct_port $(SCAN_PORT_ARGS) --out $(SCAN_SIM_DIR)/fct_port $(SCAN_RUN_ARGS)
 
-scan-sim-fct_top scan-sim-fct_top_eco:
+scan-sim-fct_top:
 	bash tests/scan/run.sh fct_top $(SCAN_PORT_ARGS) $(SCAN_TOP_ARGS) --out $(SCAN_SIM_DIR)/fct_top $(SCAN_RUN_ARGS)
-
-# ============================================================================
-# ECO layout
-# ============================================================================
-
-# Final databases by name, not the latest stage, so that a missing one fails.
-# The ECO top is release 1.0's database copied, and keeps its chain report.
-scan-sim-fct_port_eco scan-sim-fct_top_eco: SCAN_PORT_DB     = $(BUILD)/fct_port_eco/results/6_final.odb
-scan-sim-fct_port_eco scan-sim-fct_top_eco: SCAN_PORT_REPORT = $(BUILD)/fct_port_eco/reports/scan_chains.txt
-scan-sim-fct_port_eco scan-sim-fct_top_eco: SCAN_SIM_DIR     = $(BUILD)/scan-sim-eco
-scan-sim-fct_top_eco: SCAN_TOP_DB = $(BUILD)/fct_top_eco/results/6_final.odb
