@@ -5,8 +5,8 @@
 from collections import deque
 
 from . import bits, words
-from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, COUNT_MAX, COUNT_READY, COUNT_WINDOW, FRAME_LENGTH_MAX,
-                        FRAME_LENGTH_MIN, REPLACEMENT_WORD, RESET_STORE_HIGH, RESET_STORE_LOW, START_LEAD,
+from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, COUNT_MAX, COUNT_READY, COUNT_WINDOW, DELETE_CEILING,
+                        FRAME_LENGTH_MAX, FRAME_LENGTH_MIN, REPLACEMENT_WORD, RESET_STORE_HIGH, RESET_STORE_LOW, START_LEAD,
                         STORE_ENTRIES, STORE_WORD_BITS)
 
 EVENT_LOCK_LOST     = 0
@@ -26,7 +26,8 @@ class BlockDecoder:
     between frames against the store marks, and re-encodes the result.
 
     Each block is decided when the next one arrives, with the store fill
-    registered at that time. Above the high mark the first group of four
+    registered at that time. Above the high mark, or above DELETE_CEILING
+    when the high mark is higher, the first group of four
     FILL words between frames that starts in the block, and may run into the
     next one, is deleted, so at most one group starts in a block. Below the
     low mark, when no word of the block is deleted, four FILL words are
@@ -90,7 +91,7 @@ class BlockDecoder:
 
     def _decide(self, next_between, fill):
         start = None
-        if fill > self.high:
+        if fill > min(self.high, DELETE_CEILING):
             for lane in range(self.carried, 4):
                 if all(self.held_between[lane:]) and all(next_between[:lane]):
                     start = lane
