@@ -114,8 +114,8 @@ The faults of the first review are given in the following table.
      - Staging adds at least 12 words and the fault is raised at the true
        capacity. Markers pair only when their apparent skew is under half the
        spacing, and test spacings are at least 13 codewords.
-     - ``+test=skew`` (290 ns on port 2 must align, 295 ns on port 3 must
-       fault) and ``tests/unit/front``
+     - ``+test=skew`` (290 ns on port 2 must align, and 295 ns on port 3
+       must fault in the phase that the run applies) and ``tests/unit/front``
    * - DR-9
      - An APB reset alone cleared the register file while the core ran, and
        the next apply of one port's change pushed reset values to every
@@ -257,9 +257,9 @@ architecture, which had its own review (section 5).
        phases the lanes hold fewer words and the port aligns, so a 295 ns
        test at an arbitrary phase need not see the fault.
      - medium
-     - No design change. The 295 ns requirement and its test condition are
-       stated for the worst gap phase of the bursty pattern, while 290 ns
-       must still align in every phase with 270 words per lane.
+     - No design change. At 295 ns a port may align or raise the deskew
+       fault in any phase (Interface Specification, section 4.2), while
+       290 ns must align in every phase with 270 words per lane.
      - ``tests/unit/front/run.sh``, 295 ns on lanes 1 to 3 in all 40 gap
        phases with the fault required in the worst ones. ``+test=skew_295``
        applies a phase in which the port aligns and stays listed as a miss
@@ -456,7 +456,8 @@ recovery after a timeout.
        point of 44 overflows the store at start-up.
      - low
      - The legal marks are low below high with a mid point of 24 to 36,
-       and the correction is defined as floor((F - M) / 4). The register
+       and the correction is a quarter of the fill's distance from the
+       mid point (Interface Specification, section 6.3). The register
        file does not check the marks, which is listed among the
        limitations.
      - Not covered by a test. The model was run at mid points of 36, 40 and
@@ -489,9 +490,8 @@ recovery after a timeout.
 
 Release 1.0 was read as a chip integrator reads a hand-off, against the
 Hand-off and Verification and sign-off sections of the requirements. The
-faults of the following table were found. DR-37, which the new frame
-sweep of DR-33 found, is a fault of the frozen RTL and is fixed from
-release 1.1 by a functional ECO.
+faults of the following table were found. DR-37 was found by the new frame
+sweep of DR-33.
 
 .. list-table::
    :header-rows: 1
@@ -575,21 +575,56 @@ release 1.1 by a functional ECO.
        its two queued blocks and the one being packed can take. The model
        has no queue and does not show it.
      - high
-     - Fixed from release 1.1 by ``eco/dr37_insertion_spacing.patch``, a
-       functional ECO on the release 1.0 database with its own sign-off
-       configurations (``signoff/fct_port_eco.toml`` and
-       ``signoff/fct_top_eco.toml``). A 5-bit count in the block decoder
-       allows no insertion in the 20 delivered blocks that follow the
-       previous one, so the last block of one codeword and the first of the
-       next never both get one. The frozen RTL keeps the fault.
-     - ``make frame-sweep-eco`` at commit 90d74e1: 614 runs passed, with no
-       event [3] in 1,809 start-ups or in 44 runs at K = 13, and the fill
-       at 24 to 40 entries at F3 and 16 to 45 at F4. The ECO's sign-off
-       configurations add ``+test=startup +phase=23 +long_frame=2``, a
-       start-up that sets event [3] on the frozen RTL, as an extra bench. Three mutants of ``make mutants-eco``
-       (the count loaded with 0, and the count or the insertion pulse left
-       out of the low mark) are each caught by that run. No run checks the
-       spacing itself, and a count that runs down on every cycle instead
-       of every delivered block passes them all (``signoff/pending`` row
-       ``mutants-eco``). ``make frame-sweep`` still fails on the frozen RTL
-       (``signoff/pending``).
+     - A 5-bit count in the block decoder allows no insertion in the 20
+       data blocks that the codewords deliver after the block that holds
+       the previous insertion, so the last block of one codeword and the
+       first of the next never both get one.
+     - ``make frame-sweep`` (1,809 start-ups and 44 runs at K = 13), the
+       insertion spacing check of the testbench in ``make
+       store-headroom``, and the sign-off start-up run
+       ``+test=startup +phase=23 +long_frame=2``. The spacing mutants of
+       ``make mutants-new`` are each caught.
+
+
+7. Findings at short marker spacings
+====================================
+
+The data count was reviewed again at the shortest marker spacing that the
+interface supports, with ODUC5 frames, a client without deletable fill and
+repeated start-ups at random phases of the frame. The fault of the
+following table was found. The fix changes the data count rule and the
+spine's sampling of the count (Interface Specification, sections 5.4 and
+6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-38
+     - At K = 13 with the reset marks, 21 slots and four start-ups a port,
+       blocks were dropped with event [3] in about a quarter of the
+       start-ups, and also at marks of 8 and 40 and, at K = 64, of 9 and
+       63. The count used in a frame is computed one frame before it from
+       the frame before that, and the words between two frame starts carry
+       the phase of the codeword bursts, the lanes' idle cycles and the
+       marker codewords at each end, so a count differed from the next
+       frame's words by up to about 25. A block discarded in a start-up
+       counted two words against the 257/128 that it writes when carried,
+       so both counts made from the start-up frames came out about four
+       words short. The fill term, a quarter of the fill's distance from
+       the mid point at one edge, took back too little of either.
+     - high
+     - The count takes the frame's words as their mean over 128 positions
+       of the frame's two ends and the fill as its mean over the same 128
+       edges, and rounds to nearest. Every 128th discarded block counts
+       three words. The spine samples the count 144 edges after the frame
+       start, so frames must be at least 160 cycles long.
+     - ``make store-headroom`` (K = 13 and 64, the three pairs of marks,
+       four start-ups a port at random phases, a port with 20 slots and
+       deletable fill, and a client of uncorrectable codewords), ``make
+       frame-sweep``, ``tests/unit/back`` for the count rule

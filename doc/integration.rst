@@ -384,7 +384,8 @@ In shift, ``scan_mode`` selects ``test_clk`` in the spine's three clock muxes
 for the core, reference and APB domains, and ``core_clk_out`` then carries
 ``test_clk``. In scan mode the core reset follows ``core_rst_n`` alone and
 ignores PLL lock. ``scan_mode`` and ``scan_en`` must be held at 0 in
-functional operation.
+functional operation. Shift leaves the state of every domain undefined, so
+``core_rst_n`` and ``presetn`` are asserted before functional operation.
 
 3.4 Clock figures
 -----------------

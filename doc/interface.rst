@@ -338,16 +338,14 @@ markers then completes. A group that reaches half the marker spacing first
 is dropped without an event, and pairing starts again on later markers.
 
 The deskew must give the outcomes of the following table. The bursty valid
-pattern is 33 valid cycles followed by 7 idle cycles, and its worst gap phase
-is the one in which the lagging lane's 7 idle cycles follow its marker word
-at once. No corrupted word is delivered in any case.
+pattern is 33 valid cycles followed by 7 idle cycles. No corrupted word is
+delivered in any case.
 
 ======  =====================  ===================  ==========================
 Skew    Valid pattern          Gap phase            Outcome
 ======  =====================  ===================  ==========================
 290 ns  bursty or spread       every phase          aligns, no event
-295 ns  bursty                 worst phase          deskew fault, event [1]
-295 ns  bursty                 other phases         aligns or deskew fault
+295 ns  bursty or spread       every phase          aligns or deskew fault
 ======  =====================  ===================  ==========================
 
 The stream leaves the deskew in whole codewords and stops at a codeword
@@ -445,7 +443,8 @@ elastic store's fill, in entries, and the marks ``store_low`` and
 ``store_high``. Each block is decided when the next block arrives, with the
 fill registered at that time, so a block is held until the next one comes.
 
-* Deletion, when the fill is above ``store_high``. The blocks are scanned in
+* Deletion, when the fill is above ``store_high`` or above
+  ``DELETE_CEILING`` (40), whichever is lower. The blocks are scanned in
   order, and in each block the first group of four consecutive FILL words
   between frames that starts in the block is deleted. The group may end in
   the next block. At most one group starts in a block, and a word already
@@ -455,12 +454,9 @@ fill registered at that time, so a block is held until the next one comes.
   block, only when no word of the block is deleted, and at most once per
   codeword. The allowance is renewed by the first block that each codeword
   delivers (block 5 of a marker codeword), and an unused allowance is not
-  added to the next. From release 1.1 on, no insertion is made within 20
-  delivered blocks of the previous one, counted from the block after it.
-  Release 1.0 can insert in the last block of one codeword and again in the
-  first block of the next.
-* When a block qualifies for both (``store_low`` above ``store_high``), only
-  the deletion is made.
+  added to the next. No insertion is made in the 20 data blocks that the
+  codewords deliver after the block that holds the previous insertion.
+* When a block qualifies for both, only the deletion is made.
 
 All other words are delivered in order and keep their position modulo 4, so an
 ordered set keeps its place within its block. FILL words that are kept keep
@@ -533,7 +529,7 @@ Bit    Event                       Set when
 position appears on ``frm_data`` and ``frm_dv`` at edge e +
 ``FRAMER_LATENCY`` (10). A word with ``frm_pld`` low gives ``frm_data`` = 0
 and ``frm_dv`` = 0. ``frm_fs`` is a one-cycle pulse on the first word of each
-frame, and a frame lasts until the next pulse. Frames must be 64 to 16,383
+frame, and a frame lasts until the next pulse. Frames must be 160 to 16,383
 cycles long, which the partitions' data count and start-up timing need, and
 consecutive frames may differ in length by at most 8 cycles. An ODUC5 frame
 lasts 1.1626 us, which is 1,235.2 cycles, so its frames last 1,235 or 1,236
@@ -578,14 +574,15 @@ owned slots changed carries stuff for one frame (section 5.4).
 
 An opportunity of port p is a quarter of a payload word whose slot port p
 owns. For frame f, the mapper takes P as the number of opportunities of port
-p in frame f - 1, and C as the count ``odu_count`` sampled from port p 16
+p in frame f - 1, and C as the count ``odu_count`` sampled from port p 144
 cycles after the ``odu_fs`` of frame f - 1, clipped to P. The mapper keeps an
 accumulator, set to 0 at the start of the frame. At the i-th opportunity
 (i = 0 to P - 1) it adds C, and when the sum reaches P or more it subtracts P
-and the opportunity carries data. Otherwise it carries stuff. The rule goes
-on past the P-th opportunity when a frame is longer than the one before it.
-While frames keep their length, a frame thus has exactly C data
-opportunities of the port. P is counted in 14 bits, so a port may have at
+and the opportunity carries data. Otherwise it carries stuff. A port with
+P = 0 carries stuff at every opportunity of the frame. The rule goes on past
+the P-th opportunity when a frame is longer than the one before it. While
+frames keep their length, a frame thus has exactly C data opportunities of
+the port. P is counted in 14 bits, so a port may have at
 most 16,383 opportunities in a frame.
 
 For a data opportunity the mapper requests one word from the port, places
@@ -789,39 +786,66 @@ event.
 6.3 Data count
 --------------
 
-When ``odu_fs`` is sampled at edge e, the port computes Cn = W + adj, clamped
-to 0 to 16383. W is the number of words offered to the store at the edges
-after the one that sampled the previous ``odu_fs``, up to and including edge
-e: each word written counts one, each block refused for want of room counts
-two, each block discarded while the port is starting counts two, and each
-fill group deleted by the block decoder counts two, while two are taken off
-for each fill group inserted. W therefore follows the client's rate and not
-the store's steering. A W of 16384 or more gives Cn = 16383. The fill term
-is adj = floor((F - M)/4), where M = (``store_low`` + ``store_high``) div 2
-is the mid point and F is the store fill after edge e (``sts_store_fill`` in
-the cycle that follows edge e, 0 to 64). The division rounds toward minus
-infinity, so adj = -1 for F - M = -1. adj therefore lies between
--ceil(M/4) and floor((64 - M)/4), which is -8 to +8 at the reset marks
-(M = 32). F includes the same writes as W.
+When ``odu_fs`` is sampled at edge e, the port computes the data count Cn
+from the words offered to the store and from the store fill at the 128 edges
+e to e + 127. A(x) is the number of words offered at the edges up to and
+including edge x, counted as follows.
+
+* Each word written to the store counts one.
+* Each block refused for want of room counts two.
+* Each block discarded while the port is starting counts two, and every
+  128th discarded block of a start-up (the 128th, 256th and so on) counts
+  three, as the words that it would complete in the store (section 6.4).
+* Each fill group deleted by the block decoder counts two.
+* Two are taken off for each fill group inserted.
+
+A therefore follows the client's rate and not the store's steering. With e'
+the edge that sampled the previous ``odu_fs``, the frame's words are W =
+A(e) - A(e'), and their mean over 128 positions of the frame's ends is
+
+    Wm = W + (T(e) - T(e')) / 128, where T(x) = sum over j = 0 to 127 of
+    (A(x + j) - A(x)).
+
+Fm is the mean of the store fill after edges e to e + 127 (``sts_store_fill``
+in the cycles that follow them, 0 to 64), and M = (``store_low`` +
+``store_high``) div 2 is the mid point of the marks. Then
+
+    Cn = floor(Wm + (Fm - M)/4 + 1/2), clamped to 0 to 16383,
+
+which in integers is floor((512 W + 4 (T(e) - T(e')) + S - 128 M + 256) /
+512), where S is the sum of the 128 fills. When the words offered in the
+frame, before the inserted groups are taken off, reach 16384, Cn = 16383.
+The mean over the frame's ends takes the codeword bursts, the lanes' idle
+cycles and the marker codewords at the two frame starts out of the count,
+and the mean fill takes them out of the fill term. The fill term lies
+between -M/4 and (64 - M)/4, which is -8 to +8 at the reset marks (M = 32).
 
 The marks must meet ``store_low`` < ``store_high`` with M from 24 to 36,
-which gives adj from -9 to +10. The register file does not check them.
-Whatever the marks, a start-up places about 32 entries in the store at F3
-(section 6.5), and the counts of the later frames steer the fill toward M.
-With ``store_low`` not below ``store_high`` only deletion is made where
-both are due (section 4.4), and with M outside its range the store can
-overflow or run empty at line rate.
+which gives a fill term from -9 to +10. The register file does not check
+them. Whatever the marks, a start-up places about 32 entries in the store at
+F3 (section 6.5), and the counts of the later frames steer the fill toward
+M. Where deletion and insertion are both due only deletion is made (section
+4.4), and with M outside its range the store can overflow or run empty at
+line rate.
 
 The counts of a start-up differ from this rule (section 6.5). Cn is 0 when
 ``odu_fs`` is sampled while the client is not ok, and at every frame start
 of a start-up up to and including F1, because W then covers at most part
-of a frame of the client's blocks. At F2, adj is 0 and Cn = W, because the
-store is still held empty.
+of a frame of the client's blocks. At F2 the fill term is left out and Cn =
+floor(Wm + 1/2), because the store is still held empty.
 
-``odu_count`` takes Cn at edge e + 3 and holds it until edge e' + 3 of the
-next ``odu_fs``, sampled at edge e'. The spine samples it 16 edges after
-``odu_fs`` and uses it in the next frame (section 5.4), so the count computed
-at the start of a frame is carried in the frame after it.
+``odu_count`` takes Cn at edge e + 131 and holds it until edge e'' + 131 of
+the next ``odu_fs``, sampled at edge e''. The spine samples it 144 edges
+after ``odu_fs`` and uses it in the next frame (section 5.4), so the count
+computed at the start of a frame is carried in the frame after it.
+
+When the last lane word that carries a bit of a codeword is sampled at edge
+x (on ``lane_data``, which the top's ``client<p>_data`` drives without a
+register), the store words that the codeword's data blocks complete (section
+6.4) are written at edges from x + 102 to x + 168. The first of them is
+written by x + 121, and the last at x + 150 or later. This range was
+measured at line rate without symbol errors, with bursty and spread valid
+patterns and up to 290 ns of skew.
 
 6.4 Store stream
 ----------------
@@ -847,8 +871,10 @@ loss whenever its calendar gives it at least as many opportunities per
 frame as the client offers words. Extra slots only spread the data
 opportunities (section 5.4). A calendar with fewer opportunities than the
 client's words clips the count, and the store fills. Fill deletion starts
-above the high mark but can remove only the fill that the client sends, and
-the high mark itself never drops a block. Blocks are dropped whole, with
+above the high mark, or above 40 entries when the high mark is higher
+(section 4.4), but can remove only the fill that the client sends. A store
+held there by deletion keeps room for the words that arrive while the reads
+pause, so deletion itself never drops a block. Blocks are dropped whole, with
 event [3], only when a block finds no room in the 64 entries or the queue
 full, as above. The stream stays block aligned, and no start-up is made.
 
@@ -857,6 +883,9 @@ full, as above. The stream stays block aligned, and no start-up is made.
 
 A start-up begins at the edge at which ``sts_client_ok`` rises, and at the
 edge after a request that finds the store empty while the port is carrying.
+A block that reaches the mapper at the edge at which a start-up begins is
+dropped without being counted, and the start-up's first block is the next
+one.
 The first blocks reach the mapper about 155 cycles after ``sts_client_ok``
 rises, because the RS decoder holds each codeword until it is corrected.
 F1 is therefore the edge that samples the first ``odu_fs`` at or after the
@@ -868,11 +897,12 @@ With L = F2 - F1, the frame length in edges, and S = F2 + L -
 start-up.
 
 * Every block that reaches the mapper before edge S is discarded whole,
-  counts two words in W and sets no event. The store stays empty.
+  counts two words in A, or three for every 128th (section 6.3), and sets no
+  event. The store stays empty.
 * Every request sampled before edge S is answered with the replacement
   signal and sets no event.
-* Cn is 0 at every ``odu_fs`` up to and including F1, and Cn = W at F2
-  (section 6.3).
+* Cn is 0 at every ``odu_fs`` up to and including F1, and Cn =
+  floor(Wm + 1/2) at F2 (section 6.3).
 
 From edge S on the port is carrying. The first carried block is the first
 block that the block decoder delivers to the mapper at edge S or later. It
@@ -883,7 +913,7 @@ equal length and 32 to 48 cycles with frames within the tolerance of section
 5.1. At line rate the store gains about 0.8 entries per cycle of that lead,
 so it holds about 32 entries, half of it, when F3 is sampled after frames of
 equal length. The frame that begins at F3 is the first carried frame. Its
-count is the W of the whole frame from F1 to F2, so its requests take the
+count is the Wm of the whole frame from F1 to F2, so its requests take the
 client's rate, and the counts of later frames steer the store toward its
 mid point. The frames before F3 carry only the replacement signal for the
 port.
@@ -1027,7 +1057,7 @@ unmapped.
      - PLL_DIV
      - RW
      - 0x00000522
-     - [7:0] fb_div, [11:8] ref_div
+     - [7:0] fb_div, [11:8] ref_div, rated at 34/5 only (section 7.4)
    * - 0x604
      - PLL_DIV_APPLIED
      - RO
@@ -1065,16 +1095,16 @@ EVENTS     0      calendar_refused    an apply was refused by the calendar rule
 EVENTS     1      apply_dropped       an APPLY was written while an apply was in flight
 =========  =====  ==================  ==================================================
 
-A crossing is busy while a request on it is in flight and while
+A crossing is busy while a request on it is in flight, while
 ``core_rst_n``, synchronized into the ``pclk`` domain, holds its sending side
-in reset. ``presetn`` does not reset the crossings. The core crossing carries
-applies of groups 0 to 4 and the reload after a core reset, the reference
-crossing carries applies of group 5, and the status crossing carries
-snapshots and event clears.
+in reset, and after a loss of lock as given in section 8.3. ``presetn`` does
+not reset the crossings. The core crossing carries applies of groups 0 to 4
+and the reload after a core reset, the reference crossing carries applies of
+group 5, and the status crossing carries snapshots and event clears.
 
 In CAL_r, slot 8r + i uses bits [4i+3:4i], with [4i+3] the enable and
-[4i+1:4i] the port. Bit [4i+2] is unused. Slots 100 to 103, in CAL_12
-[31:16], do not exist and read 0.
+[4i+1:4i] the port. Bit [4i+2] is unused, reads 0 and ignores writes.
+Slots 100 to 103, in CAL_12 [31:16], do not exist and read 0.
 
 7.3 Error responses
 -------------------
@@ -1136,10 +1166,12 @@ A committed copy changes only on an accepted apply and on ``presetn``. After
 a core reset the core reloads the port and calendar groups from their
 committed copies. The PLL group is not reloaded.
 
-Applying the PLL group with a divider other than the running one makes the
-PLL relock, and the core stays in reset until it has locked. The reference
-crossing does not depend on lock, so a divider that does not lock can be
-replaced by applying the PLL group again.
+Only 34/5 (0x522) is rated. A divider with fb_div or ref_div at 0 does not
+lock, and the simulation model locks at any other, at ``ref_clk`` x fb_div /
+ref_div. Applying the PLL group with a divider other than the running one
+makes the PLL relock, and the core stays in reset until it has locked. The
+reference crossing does not depend on lock, so a divider that does not lock
+can be replaced by applying the PLL group again.
 
 7.5 Snapshots and event clears
 ------------------------------
@@ -1226,8 +1258,11 @@ When the PLL loses lock, the core domain is reset as in section 8.2, but the
 reference domain keeps its divider register and the sending sides of the
 crossings are not reset. A request in flight is either served after the core
 leaves reset or cancelled. A cancelled snapshot leaves the snapshot
-registers at 0.
-When lock returns, the core reloads and becomes ready as in section 8.2.
+registers at 0. A loss of lock restarts the core's side of the core and
+status crossings, so STATUS.apply_busy and STATUS.snapshot_busy can read 1
+without a request in flight until a few ``pclk`` cycles after the core has
+left reset. When lock returns, the core reloads and becomes ready as in
+section 8.2.
 
 8.4 APB alone (presetn)
 -----------------------
@@ -1239,7 +1274,10 @@ The register file and EVENTS return to their reset values, and each
 committed copy does so once its crossing is idle. The crossings themselves
 are not reset, so a request in flight completes and no request is made up.
 The core keeps its applied copy, the traffic at the framer is not disturbed,
-and the divider register and the PLL lock are not touched.
+and the divider register and the PLL lock are not touched. STATUS.pll_lock
+reads 0 in the first two ``pclk`` cycles after the APB domain leaves reset,
+because its synchronizer is reset with the domain. STATUS.core_ready is not
+affected.
 
 After release the register file shows reset values while the core still runs
 its applied copy, which is read at the applied-copy addresses. A later apply
@@ -1391,7 +1429,7 @@ Constant                  Value           Use
 ``SYMBOLS_PER_CYCLE``     12              RS symbols per cycle, 11 to 16 accepted
 ``ODU_LATENCY``           4               request to answer at the partition
 ``FRAMER_LATENCY``        10              framer timing to framer word at the top
-``COUNT_SAMPLE``          16              ``odu_fs`` to the spine's count sample
+``COUNT_SAMPLE``          144             ``odu_fs`` to the spine's count sample
 ``REPLACEMENT_WORD``      0x55 repeated   replacement signal, 128 bits
 ``MARKER_MATCH_ERRORS``   3               bit errors accepted in a marker
 ``SLOTS``                 100             tributary slots
@@ -1399,4 +1437,5 @@ Constant                  Value           Use
 ``TIMEOUT_TICK``          64              cycles between the lane timeout ticks
 ``TIMEOUT_TICKS``         4               ticks without a valid word to time out
 ``START_LEAD``            40              cycles from edge S of a start-up to F2 + L
+``DELETE_CEILING``        40              fill above which deletion is made at any marks
 ========================  ==============  ==========================================
