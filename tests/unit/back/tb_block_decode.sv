@@ -9,8 +9,12 @@ module tb_block_decode;
   // Word: bit 64 marks a control word, bits 63:0 hold its value
   typedef logic [64:0] word_t;
 
-  localparam int LOW  = 16;
-  localparam int HIGH = 48;
+  // Store marks, reset values unless given on the command line
+  int store_low  = 16;
+  int store_high = 48;
+
+  // Fill above which deletion is made whatever the high mark
+  localparam int CEILING = 40;
 
   // Delivered blocks after an insertion that take none
   localparam int INSERT_SPACING = 20;
@@ -44,8 +48,8 @@ module tb_block_decode;
     .in_marker        (in_marker),
     .in_uncorrectable (in_uncorrectable),
     .store_fill       (store_fill),
-    .cfg_store_low    (6'(LOW)),
-    .cfg_store_high   (6'(HIGH)),
+    .cfg_store_low    (6'(store_low)),
+    .cfg_store_high   (6'(store_high)),
     .blk_data         (blk_data),
     .blk_valid        (blk_valid)
   );
@@ -288,15 +292,15 @@ module tb_block_decode;
   int    spacing_held = 0;
   int    spacing_first = 0;
   int    framed_fill_kept = 0;
-  int    mark_phase_groups[5];
+  int    threshold_deleted = 0;
+  int    threshold_kept = 0;
+  int    ceiling_deletions = 0;
+  int    mark_deletions = 0;
   int    errors = 0;
 
-  function automatic int phase_of(int fill);
-    if (fill > HIGH) return 0;
-    if (fill == HIGH) return 1;
-    if (fill < LOW) return 2;
-    if (fill == LOW) return 3;
-    return 4;
+  // Deletion above the high mark or above the ceiling, whichever is lower
+  function automatic bit delete_due(int fill);
+    return fill > ((store_high < CEILING) ? store_high : CEILING);
   endfunction
 
   task automatic run_model();
@@ -313,6 +317,7 @@ module tb_block_decode;
     int    last_inserted;
     int    fill;
     bit    group;
+    bit    candidate;
     word_t fill_word;
     word_t word;
     int    out_index;
@@ -335,22 +340,24 @@ module tb_block_decode;
     while (p < 4 * decided) begin
       n     = p / 4;
       fill  = codeword_fill[delivered_codeword[4 * (n + 1)]];
-      group = (fill > HIGH);
-      for (int k = 0; k < 4; k++) group = group && between[p + k];
-      if (fill == HIGH || fill == HIGH + 1) begin
-        bit candidate;
-        candidate = 1;
-        for (int k = 0; k < 4; k++) candidate = candidate && between[p + k];
-        if (candidate) mark_phase_groups[fill == HIGH ? 1 : 0]++;
-      end
+      candidate = 1;
+      for (int k = 0; k < 4; k++) candidate = candidate && between[p + k];
+      group = candidate && delete_due(fill);
+
+      // Groups on each side of the deletion threshold
+      if (candidate && delete_due(fill) && !delete_due(fill - 1)) threshold_deleted++;
+      if (candidate && !delete_due(fill) && delete_due(fill + 1)) threshold_kept++;
+
       if (group) begin
         for (int k = 0; k < 4; k++) deleted[p + k] = 1;
         deletions++;
         deletion_lane[p % 4]++;
+        if (fill <= store_high) ceiling_deletions++;
+        if (fill <= CEILING) mark_deletions++;
         p = p + 4;
       end else begin
         word = delivered[p];
-        if (word[64] && word[7:0] == TYPE_FILL && !between[p] && fill > HIGH) begin
+        if (word[64] && word[7:0] == TYPE_FILL && !between[p] && delete_due(fill)) begin
           framed_fill_kept++;
         end
         p = p + 1;
@@ -372,7 +379,7 @@ module tb_block_decode;
         any_deleted = any_deleted || deleted[4 * n + k];
         if (between[4 * n + k]) last = k;
       end
-      if (fill < LOW && token[codeword] && !any_deleted && last >= 0) begin
+      if (fill < store_low && token[codeword] && !any_deleted && last >= 0) begin
         if (n - last_inserted <= INSERT_SPACING) begin
           spacing_held++;
         end else begin
@@ -419,22 +426,40 @@ module tb_block_decode;
     void'($urandom(seed));
     if (!$value$plusargs("codewords=%d", codewords)) codewords = 400;
     if ($test$plusargs("corrupt")) corrupt_word = 1;
+    void'($value$plusargs("store_low=%d", store_low));
+    void'($value$plusargs("store_high=%d", store_high));
+    if (DELETE_CEILING != CEILING) begin
+      $display("ERROR: DELETE_CEILING is %0d, not %0d", DELETE_CEILING, CEILING);
+      errors++;
+    end
 
-    // Fill phases per run of codewords, including each side of both marks
+    // Each side of both marks must be a fill from 0 to 64
+    if (store_low < 1 || store_low >= store_high || store_high > 63) begin
+      $display("ERROR: marks %0d and %0d out of range", store_low, store_high);
+      $display("FAIL tb_block_decode: 1 errors");
+      $finish;
+    end
+
+    // Fill phases per run of codewords, including each side of both marks and
+    // of the ceiling, and the range between the high mark and the ceiling
     previous_fill = 32;
     for (int c = 0; c < codewords; c++) begin
       if (c % 6 == 0) begin
-        choice = $urandom_range(9);
+        choice = $urandom_range(12);
         case (choice)
-          0:       previous_fill = HIGH + 1;
-          1:       previous_fill = HIGH;
-          2:       previous_fill = LOW - 1;
-          3:       previous_fill = LOW;
+          0:       previous_fill = store_high + 1;
+          1:       previous_fill = store_high;
+          2:       previous_fill = store_low - 1;
+          3:       previous_fill = store_low;
           4:       previous_fill = 64;
           5:       previous_fill = 0;
-          6:       previous_fill = $urandom_range(HIGH - 1, LOW + 1);
-          7:       previous_fill = $urandom_range(64, HIGH + 1);
-          default: previous_fill = $urandom_range(LOW - 1, 0);
+          6:       previous_fill = $urandom_range(store_high - 1, store_low + 1);
+          7:       previous_fill = $urandom_range(64, store_high + 1);
+          8:       previous_fill = CEILING + 1;
+          9:       previous_fill = CEILING;
+          10:      previous_fill = (store_high > CEILING) ? $urandom_range(store_high, CEILING + 1)
+                                                          : $urandom_range(CEILING, store_high + 1);
+          default: previous_fill = $urandom_range(store_low - 1, 0);
         endcase
       end
       fills.push_back(previous_fill);
@@ -520,16 +545,24 @@ module tb_block_decode;
         errors++;
       end
     end
-    if (mark_phase_groups[1] == 0 || framed_fill_kept == 0 || error_codewords == 0 || unknown_words == 0
-        || spacing_held == 0 || spacing_first == 0) begin
+    if (threshold_deleted == 0 || threshold_kept == 0 || framed_fill_kept == 0 || error_codewords == 0
+        || unknown_words == 0 || spacing_held == 0 || spacing_first == 0) begin
       $display("ERROR: a mark, framing, error or spacing case was not reached");
       errors++;
     end
+    if ((store_high > CEILING && ceiling_deletions == 0)
+        || (store_high < CEILING && mark_deletions == 0)) begin
+      $display("ERROR: no deletion between the high mark and the ceiling");
+      errors++;
+    end
 
+    $display("marks %0d and %0d, ceiling %0d", store_low, store_high, CEILING);
     $display("blocks out %0d, deletions %0d, insertions %0d, marker codewords %0d, uncorrectable %0d",
              outputs.size(), deletions, insertions, marker_codewords, error_codewords);
-    $display("groups at the high mark kept %0d, FILL inside frames kept %0d, unknown types %0d",
-             mark_phase_groups[1], framed_fill_kept, unknown_words);
+    $display("deletions above the ceiling alone %0d, above the high mark alone %0d",
+             ceiling_deletions, mark_deletions);
+    $display("groups just above the threshold %0d, at it %0d, FILL inside frames kept %0d, unknown types %0d",
+             threshold_deleted, threshold_kept, framed_fill_kept, unknown_words);
     $display("insertions held by the spacing %0d, made at the first block after it %0d",
              spacing_held, spacing_first);
     if (errors == 0) $display("PASS tb_block_decode");
