@@ -713,7 +713,8 @@ the test enable on ``scan_en``.
 =========
 
 There are two reset pins, ``core_rst_n`` and ``presetn``, and three domains.
-Each domain has one ``fct_reset_sync`` in the spine. It asserts
+Each domain has one ``fct_reset_sync`` in the spine, and a fourth gives the
+APB side of the crossings a reset from ``core_rst_n`` alone (section 4). It asserts
 asynchronously into two flip-flops with an asynchronous clear and is followed
 by two plain flip-flops on the same clock, so the domain sees both assertion
 and release on a clock edge. Assertion reaches the domain within four edges
