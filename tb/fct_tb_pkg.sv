@@ -1331,6 +1331,12 @@ package fct_tb_pkg;
   localparam int  TIMEOUT_NEVER    = 192;
   localparam int  TIMEOUT_ALWAYS   = 256;
 
+  // Data count: tolerance of the first carried count in words, and cycles
+  // from a frame start to the read of its count, which odu_count holds from
+  // e + 131 until e + 131 of the next frame start
+  localparam int  COUNT_TOLERANCE  = 12;
+  localparam int  COUNT_READ       = 200;
+
   // Measured on the RTL. The client rises 3 cycles after the last lane's
   // second marker word, and its first block makes a frame start F1 when the
   // start comes 152 cycles or more after the rise. A snapshot shows the
@@ -1841,17 +1847,20 @@ package fct_tb_pkg;
       return real'(20 * marker_spacing[port] - 5) / real'(50 * marker_spacing[port]);
     endfunction
 
-    // The first carried count is the W of one whole frame of start-up, two
-    // words for each block discarded, clipped to the opportunities. One
-    // codeword's burst of 40 words is the tolerance.
+    // The first carried count is floor(Wm + 1/2) of the frame from F1 to
+    // F2, whose blocks are all discarded and count two words, or three for
+    // every 128th, so 257 words in 128 blocks, clipped to the opportunities.
+    // Even with each codeword's blocks at a single edge the mean over the
+    // frame's ends stays within 10 words of the client's rate, so the
+    // tolerance is 12 words.
     function void check_carried_count(int port, int count);
       int expected;
 
-      expected = int'(2.0 * client_blocks_per_cycle(port) * real'(frame_length));
+      expected = int'(real'(BLOCK_BITS) / 128.0 * client_blocks_per_cycle(port) * real'(frame_length));
       if (expected > opportunities[port])
         expected = opportunities[port];
       report::note($sformatf("port %0d: first carried frame, C = %0d, %0d expected at the client's rate", port, count, expected));
-      if (count < expected - 48 || count > expected + 48)
+      if (count < expected - COUNT_TOLERANCE || count > expected + COUNT_TOLERANCE)
         fail($sformatf("port %0d: first carried frame has C = %0d, the client offers about %0d words a frame", port, count, expected));
     endfunction
 
@@ -3556,8 +3565,10 @@ package fct_tb_pkg;
     // Port 2 is short of slots, so its store stays near the high mark and
     // fill is deleted, while its gaps hold many ordered sets that split the
     // runs of FILL words. Port 3 owns no slot, and its gaps are too short
-    // for a fill group. Every marker after start-up has three bit errors on
-    // each lane, and two bad markers in a row lose lock.
+    // for a fill group, so its full store deletes nothing although it is
+    // above 40 entries at both of its settings. Every marker after start-up
+    // has three bit errors on each lane, and two bad markers in a row lose
+    // lock.
     task run_steering();
       int share [PORTS];
 
@@ -3577,8 +3588,7 @@ package fct_tb_pkg;
       for (int p = 0; p < PORTS; p++)
         ports[p].marker_bit_errors = 1'b1;
 
-      // Port 3's store fills at the end of its start-up, one frame before
-      // the first frame that is counted
+      // Port 3's store fills at the end of its start-up
       wait_frames(1);
       check_data_count(3, "marks 16 and 48");
       store_setting[3] = 14'h3428;
@@ -3596,41 +3606,54 @@ package fct_tb_pkg;
 
     // A port without slots is never read, so its store stays full and each
     // block is refused and counts two words. At marker spacing 13 and line
-    // rate the blocks repeat every 2,600 cycles, 4 x 255 of them, so four
-    // frames of 650 cycles give an exact sum whatever their phase.
+    // rate the client sends 4 x 255 blocks in 2,600 cycles, so the mean
+    // words Wm of four frames of 650 cycles sum to 2,040, give or take the
+    // one block that the decoder can deliver on either side of the period's
+    // ends. Each count is floor(Wm + (F - M)/4 + 1/2), so over four frames
+    // the fill terms add F - M + 2 words and the floors take off less than
+    // four. A count is read when odu_count holds it, after e + 131 of its
+    // frame start.
     task check_data_count(int port, string what);
+      longint      starts [$];
+      int          lengths [$];
+      longint      taken;
       logic [31:0] value;
-      int          fill;
       int          middle;
+      int          lowest;
+      int          highest;
+      int          count;
       int          total;
-      int          expected;
+      string       counts;
 
-      wait_frames(1);
       apb.snapshot();
       apb.read(status_reg(port, STATE), value);
-      fill = int'(value[14:8]);
-      if (value[5:0] !== 6'h3F || fill < STORE_ENTRIES - 2)
+      if (value[5:0] !== 6'h3F || int'(value[14:8]) != STORE_ENTRIES)
         fail($sformatf("%s: port %0d state %08h, a full store of a running client expected", what, port, value));
 
-      total = 0;
-      for (int f = 0; f < 4; f++) begin
-        if (f > 0)
-          wait_frames(1);
-        apb.snapshot();
+      // The first frame counted begins after the snapshot
+      next_frames(5, starts, lengths);
+      total  = 0;
+      counts = "";
+      for (int f = 1; f <= 4; f++) begin
+        snapshot_after(starts[f] + COUNT_READ, taken);
+        apb.read(status_reg(port, STATE), value);
+        if (value[5:0] !== 6'h3F || int'(value[14:8]) != STORE_ENTRIES)
+          fail($sformatf("%s: port %0d state %08h after the frame start at cycle %0d, a full store expected",
+                         what, port, value, starts[f]));
         apb.read(status_reg(port, COUNT), value);
-        total += int'(value[13:0]);
+        count  = int'(value[13:0]);
+        total += count;
+        counts = {counts, $sformatf(" %0d", count)};
       end
-      apb.read(status_reg(port, STATE), value);
-      if (int'(value[14:8]) != fill)
-        fail($sformatf("%s: port %0d store fill moved from %0d to %0d", what, port, fill, value[14:8]));
 
-      middle   = (int'(store_setting[port][5:0]) + int'(store_setting[port][13:8])) / 2;
-      expected = 4 * 2 * STEERING_BLOCKS + 4 * ((fill - middle) >>> 2);
-      report::note($sformatf("%s: port %0d data counts sum to %0d over four frames at fill %0d",
-                             what, port, total, fill));
-      if (total != expected)
-        fail($sformatf("%s: port %0d data counts sum to %0d over four frames, %0d expected at fill %0d and middle mark %0d",
-                       what, port, total, expected, fill, middle));
+      middle  = (int'(store_setting[port][5:0]) + int'(store_setting[port][13:8])) / 2;
+      highest = 8 * STEERING_BLOCKS + 2 + STORE_ENTRIES - middle + 2;
+      lowest  = highest - 7;
+      report::note($sformatf("%s: port %0d data counts%s sum to %0d over four frames at fill %0d, %0d to %0d expected",
+                             what, port, counts, total, STORE_ENTRIES, lowest, highest));
+      if (total < lowest || total > highest)
+        fail($sformatf("%s: port %0d data counts sum to %0d over four frames, %0d to %0d expected at fill %0d and middle mark %0d",
+                       what, port, total, lowest, highest, STORE_ENTRIES, middle));
     endtask
 
     task run_lock_loss();

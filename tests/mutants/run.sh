@@ -13,11 +13,12 @@ jobs=${MUTANT_JOBS:-3}
 seconds=${MUTANT_SECONDS:-300}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
-# The ECO names its own design file, its patched copy of the RTL and its runs,
-# which are separated by semicolons
+# Runs are separated by semicolons. The start-up at phase 23 with a long
+# second frame and the store headroom at marks 34 and 38, where fill is
+# inserted often, catch the insertion spacing mutants.
 design=${MUTANT_DESIGN:-designs/fct_top.json}
 source=${MUTANT_SOURCE:-rtl}
-runs=${MUTANT_RUNS:-+test=lane_stop;+test=startup}
+runs=${MUTANT_RUNS:-+test=lane_stop;+test=startup;+test=startup +phase=23 +long_frame=2;+test=store_headroom +seed=1 +marker=13 +store_low=34 +store_high=38 +watchdog_us=400}
 cd "$root"
 
 if [ $# -gt 0 ]; then
