@@ -23,9 +23,11 @@ proc eco_faster_master {master} {
   return ${stem}SL
 }
 
+# Output ports are loaded at the end of their wire, where the slew can pass
+# the limit while the driver's own pin stays under it
 proc eco_slew_drivers {limit} {
   set drivers {}
-  foreach pin [get_pins -hierarchical *] {
+  foreach pin [concat [get_pins -hierarchical *] [get_ports -quiet -filter "direction == output"]] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit} {
       continue
