@@ -27,12 +27,17 @@ proc eco_faster_master {master} {
 # the limit while the driver's own pin stays under it
 proc eco_slew_drivers {limit} {
   set drivers {}
-  foreach pin [concat [get_pins -hierarchical *] [get_ports -quiet -filter "direction == output"]] {
+  set ports [get_ports -quiet -filter "direction == output"]
+  foreach pin [concat [get_pins -hierarchical *] $ports] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit} {
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
+    if {[lsearch -exact $ports $pin] >= 0} {
+      set net [get_nets -quiet [get_full_name $pin]]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
     if {$net eq ""} {
       continue
     }

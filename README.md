@@ -8,41 +8,33 @@ framer interface. It is built in ASAP7 at 1.0625 GHz (941 ps) as four
 hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 (a black box with its own supply), the APB register file and the slot mapper.
 
-![Routed top of release 1.0: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom; its global-route congestion map is runs/fct_top_congestion.png](runs/fct_top_layout.png)
+![Routed top of the current layout: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom; its global-route congestion map is runs/fct_top_congestion.png](runs/fct_top_layout.png)
 
-**Release 1.0 is one `make signoff` from a clean checkout of commit 689e14b
-(`runs/release-1.0.rst`, third attempt, 6 h 49 min from 01:26 to 08:16 UTC on 2026-12-23). The partition `fct_port`
-is signed off (SIGNOFF PASS). The top `fct_top` is not: its sign-off ended
-SIGNOFF OPEN with 27 checks passed and one open, drc, whose 3,350 M4.W.3 markers are the `tool:` row of `signoff/pending` (the register files nested in the partitions get no LEF pins in the top's drc).** The RTL is frozen at commit 330abb4, which adds a lane
-timeout and a start-up sequence for the elastic store (design review DR-19,
-DR-20 and DR-28 to DR-32). The partition was routed at 48.16% in
-148.50 x 152.82 um (22,694 um2, inside its goal of 22,700 um2) and the top in
-a die of 439.992 x 314.280 um (138,281 um2, inside its goal of 138,900 um2).
-Flat timing of both levels with extracted parasitics met setup and hold in both modes at SS and FF with no violating endpoint, and the project's own checks all passed: scan flush through every chain, four-state reset simulation, clock report, target scripts and the hand-off folder of 28 views (`runs/release-1.0.rst`).
+The current layout is the run of commit @@COMMIT@@ (`runs/store-headroom.rst`):
+both levels were built from the RTL of commit dee19ba, which carries the
+data count of design review DR-38 and the insertion spacing of DR-37, with
+the flow of commit 2aa86bf, and signed off at commit @@SIGNCOMMIT@@, whose RTL, constraints and
+flow are the same. @@VERDICTS@@ The partition
+was routed at 48.15% in 150.12 x 153.90 um and the top in a die of
+443.232 x 316.440 um. Both exceed the die area goals, which were set for the
+frozen RTL's cells; the partition's utilization target of 48% is kept, and
+both rows stand in `signoff/pending`. @@CHECKS@@
 
-Since release 1.0 the hand-off views carry the SDC's derates, which
-`write_timing_model` leaves out, and `make handoff` compares every arc of
-both levels' views with flat timing; the PLL lock exceptions, which the
-timer ignored, are removed and CI's flow checks fail on such an exception;
-and the testbench drives the framer's real frame timing (sixth pass,
-`runs/sixth-pass.rst`). The new frame sweep found a fault of the frozen RTL:
-at start-up, fill inserted in two blocks in a row can overflow the mapper's
-queue (design review DR-37). Its fix is a functional ECO on the release 1.0
-databases, which `make` still rebuilds unchanged. `eco/dr37_insertion_spacing.patch`
-keeps insertions 20 delivered blocks apart in a copy of the RTL, and
-`flow/fct_port/eco_dr37.tcl` adds its 26 cells (`eco/dr37_cells.v`) to the
-routed partition. The top's database is kept, and its GDS merges the ECO
-partition's. Both have their own sign-off configurations
-(`signoff/fct_port_eco.toml`, `signoff/fct_top_eco.toml`) with the same
-limits and a frozen table. In a validation run on release 1.0 rebuilt from a
-clean clone (`runs/insertion-spacing-eco.rst`, not a release) the ECO
-partition gave SIGNOFF PASS (29 passed, setup +56.7 ps, hold +10.8 ps, 26
-cells added and none moved) and the top SIGNOFF OPEN on the same M4.W.3
-`tool:` row alone (29 passed, frozen against the release's DEF with no cell
-added, moved or rerouted). Flat timing, the scan flush, the reset simulation,
-the clock report and the target scripts passed on the ECO layout. Release
-1.1 is to be one
-`make signoff` at a commit that holds the ECO.
+The data count of each port is the mean of the frame's offered words over
+128 positions of the frame's two ends, with a quarter of the mean fill's
+distance from the mid point, rounded to nearest, and the spine samples it
+144 edges after the frame start (Interface Specification, section 6.3).
+Deletion starts above the high mark or above 40 entries, whichever is lower.
+With these, `make store-headroom` sets no event [2] or [3] in 640 start-ups
+at K = 13 and 64, where the earlier count dropped blocks in 173.
+
+Release 1.0 is one `make signoff` from a clean checkout of commit 689e14b
+(`runs/release-1.0.rst`): `fct_port` SIGNOFF PASS, `fct_top` SIGNOFF OPEN
+on the M4.W.3 `tool:` row alone. Its RTL, frozen at commit 330abb4, keeps the
+faults DR-37 and DR-38. The insertion spacing ECO on its databases (`eco/`,
+`flow/fct_port/eco_dr37*.tcl`, `signoff/fct_*_eco.toml`,
+`designs/fct_*_eco.json`) is no longer built; `make signoff` at commit
+0681ba1 runs it (`runs/insertion-spacing-eco.rst`).
 
 ## Targets and results
 
@@ -85,29 +77,20 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` gives a clean checkout: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench and coverage on both levels and lock, design, bench, mutants and coverage on both levels of the ECO, the partition flow through global placement with its flow checks, floorplan check and scan flush, the top's floorplan on views of that placement with its checks, sign-off early runs on both levels, the bump list check and the self-test of the target scripts. CI's flows build in `build/ci` |
-| `make signoff` | release 1.0 and the insertion spacing ECO from a clean checkout to GDS, `signoff run` on all four configurations, then the project's checks and the hand-off folder on the ECO layout (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
-| `make eco-source` | the patched copy of the RTL in `build/eco/source`, from `eco/dr37_insertion_spacing.patch` |
-| `make fct_port_eco_final` | the insertion spacing ECO on the routed release 1.0 partition (`flow/fct_port/eco_dr37.tcl` and `eco_dr37_finish.tcl`, cells from `eco/dr37_cells.v`) into `build/fct_port_eco`, with the patched RTL's synthesis for equivalence |
-| `make fct_top_eco_final`, `make fct_top_eco_views` | the release 1.0 top with the ECO partition's views and GDS in `build/fct_top_eco`, and its hand-off views |
-| `make signoff-fct_port_eco`, `make signoff-fct_top_eco` | `signoff run` on a level of the insertion spacing ECO (`signoff/fct_port_eco.toml`, `signoff/fct_top_eco.toml`), after its layout is built |
+| `make ci` | the test command, which `.ci/run` gives a clean checkout: model tests, the unit tests, the four-state reset simulation, sign-off lock, design, bench, mutants and coverage on both levels, the partition flow through global placement with its flow checks, floorplan check and scan flush, the top's floorplan on views of that placement with its checks, sign-off early runs on both levels, the bump list check and the self-test of the target scripts. CI's flows build in `build/ci` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's checks and the hand-off folder (`scripts/signoff_all.sh`); with `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv` |
 | `make fct_port_final`, `make fct_top_final` | a level's flow to GDS in `build/LEVEL` |
 | `make fct_port_eco` | slew repair on the routed partition by threshold swap, no routing; the last step of `fct_port_final`, which does nothing while the final database and the swap script are those it last saw |
 | `make fct_top_eco` | hold and setup repair on the routed top by threshold swap, found by timing both levels flat, then slew repair by threshold swap on the extracted top, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
 | `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
 | `make handoff` | the subsystem's hand-off folder `build/handoff`: merged GDS, LEF, Liberty, netlists, SPEF, resolved SDC, PLL views and partition budgets, with a manifest |
-| `make handoff-eco` | the same hand-off folder from the ECO layout: the ECO partition and its views inside the release 1.0 top, with the extraction of the ECO sign-off runs |
-| `make mutants-new` | hand-written mutants of the lane timeout and the start-up, each of which the testbench must catch |
+| `make mutants-new` | hand-written mutants of the lane timeout, the start-up and the insertion spacing, each of which the testbench must catch (about 26 minutes) |
+| `make store-headroom` | the testbench's store headroom run: ODUC5 frames, four start-ups a port at random phases, K = 13 and 64 with marks 16/48, 8/40, 34/38 and 9/63, a port with 20 slots and deletable fill, and a client of uncorrectable codewords; 40 runs, failing on event [2] or [3] or a lost word (about 6 minutes on four cores) |
 | `make frame-sweep` | the testbench's start-up with ODUC5 frames at every rise from 0 to 200 cycles ahead of a frame start, each with the 1,236-cycle frame from F1 to F2, from F2 to F3 or in neither, and the store headroom case at K = 13 at eleven phases; one line per run in `build/frame-sweep/summary.txt`, failing when any run fails (about 15 minutes on four cores) |
-| `make frame-sweep-eco`, `make mutants-eco` | the frame sweep and the hand-written mutants on the ECO's patched copy |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
-| `make scan-sim-fct_port_eco`, `make scan-sim-fct_top_eco` | scan flush through every chain of the ECO's final databases, in `build/scan-sim-eco` |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
-| `make reset-sim-eco` | the same simulation on the ECO's file list, with the patched copy of the RTL |
 | `make flat-timing`, `make clock-report` | flat timing of both levels with per-instance parasitics, and insertion delay and skew at the port registers |
-| `make flat-timing-eco`, `make clock-report-eco` | the same on the ECO partition inside the release 1.0 top, with the extraction of the ECO sign-off runs and no other |
 | `make targets-fct_port`, `make targets-fct_top`, `make targets-selftest` | the target scripts on the final databases, and their failing demonstrations |
-| `make targets-fct_port_eco`, `make targets-fct_top_eco` | the target scripts on the ECO's final databases, its sign-off reports and its partition views |
 | `make model-test`, `make unit-test` | reference model and unit tests |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -118,13 +101,13 @@ committed files.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `fct_pkg.sv` holds `SYMBOLS_PER_CYCLE` |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve sign-off runs, the start-up sweep and the store headroom runs) |
 | `model/` | Python reference model and its tests |
 | `tests/` | unit tests, the reset and scan simulations, generated cases with their generators |
 | `views/` | PLL LEF, Liberty and model; SRAM models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks: scan, clock tree, ECO and floorplan generators by level |
-| `eco/` | the insertion spacing ECO: RTL patch, added cells and its make targets |
+| `eco/` | the insertion spacing ECO on release 1.0, run at commit 0681ba1 and no longer built |
 | `scripts/` | cell counts, floorplan checks, target scripts, flat timing and clock report |
 | `signoff/` | sign-off configurations, locked limits, the bump list and the pending list |
 | `doc/` | specification, interface, integration, design review |
@@ -149,38 +132,37 @@ committed files.
   optimistic against flat timing (sixth pass; release 1.0's hand-off folder
   is not rebuilt). Three arc edges of the top's reset ports, which run under a
   maximum delay of their own, keep the model's figure.
-- The slew swap of both levels' final ECOs found nothing to swap in release
-  1.0, as in the fifth pass, so it has not yet been seen to change a
-  database; sign-off's electrical check passed at both levels.
+- The swaps of both levels' final ECOs found nothing to swap in release 1.0
+  or in the current layout, so they have not yet been seen to change a
+  database.
 - The top's Liberty views carry arcs for the APB and reference clock ports
   only. The client and framer ports are timed against the PLL's clock, which
   starts inside the block, so the views give them pin capacitance alone; their
   budgets against `core_clk_out` are in `doc/integration.rst`.
-- The partition is about two and a half times its cell estimate (61,865
-  routed cells against about 25,000), so the die is 440.0 x 314.3 um instead
+- The partition is about two and a half times its cell estimate (63,358
+  routed cells against about 25,000), so the die is 443.2 x 316.4 um instead
   of the plan's 334 x 239 um.
 - A start-up discards two to three frames of the client, and lock loss on
   bad markers takes `lock_bad` marker periods (614,400 cycles at the reset
   values). The store marks are not checked by the register file, and a mid
   point above 36 can overflow the store at start-up (Specification, section
   13).
-- `make frame-sweep` sets event [3] in 13 of 1,809 start-ups of the frozen
-  RTL with ODUC5 frames, with client words lost in 4 (design review DR-37,
-  `signoff/pending` row `frame-sweep`). The insertion spacing ECO fixes it:
-  `make frame-sweep-eco` passes all 614 runs with no event [3] (commit
-  90d74e1). Release 1.0's database keeps the fault until release 1.1.
-- No test checks the spacing of insertions itself. The hand-written mutant
-  that runs the spacing count down on every cycle instead of every delivered
-  block passes all runs (`make mutants-eco`, 12 of 13 caught,
-  `signoff/pending` row `mutants-eco`).
-- The ECO's sign-off benches keep the release's twelve runs, the most that
-  sign-off allows, and add the start-up that failed on the frozen RTL as an
-  extra bench.
+- Sign-off's mutant run leaves one mutant of the new data count alive: the
+  window's end condition held at 1 where the count is taken, which moves a
+  count by at most an eighth of a word before rounding. The top-level bench
+  judges counts within one block, because the ports do not show the words
+  offered; the mapper's unit test checks every count exactly and catches
+  this mutant on three of its five seeds (seeds 1 and 3 pass).
+- The steering run's expected count sum at a full store allows one block
+  either way, taken from the RTL's block timing, not from the
+  specification. At Verilator seed 11 its port 2, whose client has little
+  deletable fill, drops a block with event [3], which the specification
+  allows; the sign-off bench runs the default seed.
+- The model's sweep of the marks 35/37 at K = 13 and 64 reached 60 and 61
+  of the 64 entries (specification, section 13).
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took 9 min 13 s (20 steps passed, 0 failed) from a clean clone with an
-  empty HOME at 2ee327c, beside the ECO's hand-off run, and 11 min 15 s (17
-  steps) at 3e02819, beside the sixth pass's hand-off.
+- CI took @@CI@@.
 - Before that, CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
   with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
   (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
