@@ -345,6 +345,24 @@ global and detailed routing.
      - 0
      - 3,700 M4.W.3 (tool row)
      - 4,417 placed
+   * - store headroom layout, averaged data count (RTL of dee19ba)
+     - fct_port
+     - GDS, SIGNOFF OPEN (die area goal)
+     - +58.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,469 routed, 48.15%
+   * - store headroom layout, top (RTL of dee19ba)
+     - fct_top
+     - GDS, SIGNOFF OPEN (die area goal, partition's verdict, drc tool row)
+     - 0.0 (lockups borrow)
+     - 0
+     - +8.1
+     - 0
+     - 3,444 M4.W.3 (tool row)
+     - 4,402 placed
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -355,5 +373,5 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``scan-and-reset.rst``, ``partition-second-pass.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
 ``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst``,
-``release-1.0.rst``, ``fifth-pass.rst``, ``sixth-pass.rst`` and
-``insertion-spacing-eco.rst``.
+``release-1.0.rst``, ``fifth-pass.rst``, ``sixth-pass.rst``,
+``insertion-spacing-eco.rst`` and ``store-headroom.rst``.

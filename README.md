@@ -10,15 +10,15 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 
 ![Routed top of the current layout: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom; its global-route congestion map is runs/fct_top_congestion.png](runs/fct_top_layout.png)
 
-The current layout is the run of commit @@COMMIT@@ (`runs/store-headroom.rst`):
+The current layout is the run of commit ded9208 (`runs/store-headroom.rst`):
 both levels were built from the RTL of commit dee19ba, which carries the
 data count of design review DR-38 and the insertion spacing of DR-37, with
-the flow of commit 2aa86bf, and signed off at commit @@SIGNCOMMIT@@, whose RTL, constraints and
-flow are the same. @@VERDICTS@@ The partition
+the flow of commit 2aa86bf, and signed off at commit ded9208, whose RTL, constraints and
+flow are the same. The partition `fct_port` ended SIGNOFF OPEN on its die area goal alone, and the top `fct_top` SIGNOFF OPEN on its die area goal, on the partition's OPEN verdict (levels) and on the M4.W.3 `tool:` row of its drc (3,444 markers over the register files nested in the partitions); neither level is signed off. The partition
 was routed at 48.15% in 150.12 x 153.90 um and the top in a die of
 443.232 x 316.440 um. Both exceed the die area goals, which were set for the
 frozen RTL's cells; the partition's utilization target of 48% is kept, and
-both rows stand in `signoff/pending`. @@CHECKS@@
+both rows stand in `signoff/pending`. Flat timing of both levels with sign-off's extraction met setup and hold in both modes at SS and FF with no violating endpoint, and the scan flush, the four-state reset simulation, the clock report and the target scripts passed.
 
 The data count of each port is the mean of the frame's offered words over
 128 positions of the frame's two ends, with a quarter of the mean fill's
@@ -39,31 +39,31 @@ faults DR-37 and DR-38. The insertion spacing ECO on its databases (`eco/`,
 ## Targets and results
 
 The following table gives each target of the hand-off sheet against the
-figure of release 1.0 (third attempt, commit 689e14b, RTL of 330abb4), with
-the step of its `make signoff` that gave it (record in
-`runs/release-1.0.rst`). Rows that the release does not measure name their
-own run.
+figure of the current layout (record in `runs/store-headroom.rst`), with
+the step of `make signoff` that gave it, run at commit ded9208 on the
+layout of the RTL of dee19ba.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Step |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +57.0 ps (sign-off); fct_top met, 0.0 ps only at the partition-boundary scan lockups, which borrow (sign-off; +27.5 ps at FF, +889 ps in the shift mode); flat across both levels met in both modes at SS and FF with no violating endpoint (functional 0.0 ps at the lockups, +45 ps into `u_port0`; shift +165 ps) (`make flat-timing`) | release 1.0, 689e14b |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +10.9 ps in both modes (sign-off); fct_top +10.2 ps at FF functional, +3.1 ps at FF shift, +22.2 ps at SS (sign-off); flat +10 ps at FF functional and +3 ps at FF shift (`make flat-timing`) | release 1.0, 689e14b |
-| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, 12 runs, both levels) | release 1.0, 689e14b |
-| Partition utilization | 48%, routed (held within 0.3 points) | 48.16% routed in 148.50 x 152.82 um (`make targets-fct_port`) | release 1.0, 689e14b |
-| Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 22,694 um2; fct_top 138,281 um2 (sign-off) | release 1.0, 689e14b |
-| SLVT share | <= 32% each level | fct_port 22.1% routed (`make targets-fct_port`); fct_top 13.5% routed (`make targets-fct_top`) | release 1.0, 689e14b |
-| Partition cells | about 25,000 (estimate) | 54,448 synthesized, 61,865 routed at N = 12 | release 1.0, 689e14b |
-| Top cells | about 13,000 (estimate) | 24,422 synthesized, 31,747 placed (sign-off) | release 1.0, 689e14b |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.28% VDD, 0.28% VSS (sign-off); fct_top 1.35% VDD, 1.40% VSS, fed from the bump sites (sign-off) | release 1.0, 689e14b |
-| Static IR, PLL rails | 2% | 0.39% VDD_PLL (2.74 mV) and 0.42% VSS_PLL (2.93 mV) at the Liberty's 6 mW (`make targets-fct_top`) | release 1.0, 689e14b |
-| Reference clock transition at PLL | 25 ps | 11.2 ps rising, 12.7 ps falling at SS (`make targets-fct_top`) | release 1.0, 689e14b |
-| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition (`make targets-fct_top`) | release 1.0, 689e14b |
-| Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | release 1.0, 689e14b |
-| Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | release 1.0, 689e14b |
-| APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | release 1.0, 689e14b |
-| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 17 of 20 (sign-off); fct_top 27 of 30 and 17 of 20 (sign-off) | release 1.0, 689e14b |
-| Coverage, lines and branches | 90% | fct_port 98.67% and 97.79%; fct_top 98.98% and 98.04% (sign-off) | release 1.0, 689e14b |
-| CI | 20 min | 16 min 14 s from a clean clone with an empty HOME at 689e14b, beside the release's first 16 minutes | CI dry run, 689e14b |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +58.4 ps; fct_top met, 0.0 ps only at the partition-boundary scan lockups, which borrow (+67.9 ps at FF, +209.6 ps in the shift mode at SS); flat across both levels met in both modes at SS and FF with no violating endpoint (functional 0.000 at the lockups, +64 ps at FF; shift +215 ps at SS) | sign-off, `make flat-timing` |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.6 ps at FF; fct_top +8.1 ps at FF in both modes, +15.3 ps at SS; flat +7 ps at FF in both modes | sign-off, `make flat-timing` |
+| Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, both levels) | sign-off |
+| Store headroom at K = 13 and 64 | no event [2] or [3] | none in 640 start-ups (`make store-headroom`) and in 1,809 start-ups and 44 runs at K = 13 (`make frame-sweep`) | own runs |
+| Partition utilization | 48%, routed (held within 0.3 points) | 48.15% routed in 150.12 x 153.90 um | `make targets-fct_port` |
+| Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 23,103 um2; fct_top 140,256 um2 (both pending: the goals were set for the frozen RTL's cells) | sign-off |
+| SLVT share | <= 32% each level | fct_port 20.7% routed; fct_top 13.7% routed | `make targets-fct_port`, `make targets-fct_top` |
+| Partition cells | about 25,000 (estimate) | 55,709 synthesized, 63,358 routed at N = 12 | sign-off |
+| Top cells | about 13,000 (estimate) | 24,296 synthesized, 32,026 placed | sign-off |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.34%; fct_top 1.41% on the worse rail (9.9 mV), fed from the bump sites | sign-off |
+| Static IR, PLL rails | 2% | 0.39% VDD_PLL and 0.42% VSS_PLL at the Liberty's 6 mW | `make targets-fct_top` |
+| Reference clock transition at PLL | 25 ps | 11.1 ps rising, 12.7 ps falling at SS | `make targets-fct_top` |
+| Partition output to framer pin | <= 4 cycles | 3 register stages for every partition | `make targets-fct_top` |
+| Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | sign-off |
+| Framer bus in and out | 380 ps | in the SDC, held by sign-off's sdc check | sign-off |
+| APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | sign-off |
+| Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 27 of 30 and 18 of 20 | sign-off |
+| Coverage, lines and branches | 90% | fct_port 98.71% and 97.86%; fct_top 99.01% and 98.09% | sign-off |
+| CI | 20 min | 12 min 21 s (16 of 17 steps) at 2aa86bf+, the bump list check then failing; dry run at ded9208 in the record | CI dry run |
 
 ## Tools
 
@@ -116,6 +116,12 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
+- The integration notes (`doc/integration.rst`) still give the clock, pin,
+  budget, IR, register and view figures of release 1.0 and earlier passes,
+  not those of the current layout.
+- The current layout was built from a clean clone and signed off step by
+  step from it, not by one `make signoff` at one commit
+  (`runs/store-headroom.rst`).
 - Sign-off's drc of the top (release 1.0, signoff 1.6d) reports 3,350
   M4.W.3 markers, all over the register files nested in the four
   partitions: it takes only the top's own black box (the PLL) as its LEF
@@ -162,7 +168,7 @@ committed files.
   of the 64 entries (specification, section 13).
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took @@CI@@.
+- CI dry runs are recorded in `runs/store-headroom.rst`.
 - Before that, CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
   with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
   (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
