@@ -144,3 +144,8 @@ Not run: ``make signoff`` as one command from a clean checkout at one commit
 (the steps above are its steps, run by hand on the built flows), and the
 model's sweep of the deletion ceiling, which its clients without deletable
 fill do not reach.
+
+CI dry run from a clean clone of ded9208 with an empty HOME, beside the
+partition's third sign-off: 17 passed, 0 failed, 783 s. The one before it, at
+faf69bb, failed the bump list check alone (741 s), because
+the bump list had not been generated again from the larger die.

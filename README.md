@@ -63,7 +63,7 @@ layout of the RTL of dee19ba.
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | sign-off |
 | Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 27 of 30 and 18 of 20 | sign-off |
 | Coverage, lines and branches | 90% | fct_port 98.71% and 97.86%; fct_top 99.01% and 98.09% | sign-off |
-| CI | 20 min | 12 min 21 s (16 of 17 steps) at 2aa86bf+, the bump list check then failing; dry run at ded9208 in the record | CI dry run |
+| CI | 20 min | 13 min 3 s (783 s, 17 steps passed, 0 failed) from a clean clone with an empty HOME at ded9208, beside the partition's sign-off | CI dry run |
 
 ## Tools
 
@@ -168,7 +168,10 @@ committed files.
   of the 64 entries (specification, section 13).
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI dry runs are recorded in `runs/store-headroom.rst`.
+- CI took 13 min 3 s (17 passed, 0 failed) from a clean clone with an empty
+  HOME at ded9208, beside the partition's sign-off. The dry run before it,
+  at faf69bb, failed only the bump list check, until the list was
+  generated again from the new floorplan (5e3009f).
 - Before that, CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
   with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
   (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
