@@ -137,8 +137,11 @@ targets-fct_top        33 s      all passed: SLVT 13.7%, 3 stages to the framer,
 
 ``reset-sim`` (8 s) and ``targets-fct_port`` (SLVT 20.7%, utilization
 48.15%) passed after the partition's flow. The partition's sign-off was run
-a third time with ``--record``, since the clone's record file was lost when
-the clone was moved forward, and the hand-off folder was written after it.
+a third time with ``--record`` (1,516 s, SIGNOFF OPEN on the die area goal
+alone), since the clone's record file was lost when the clone was moved
+forward. ``make handoff`` then wrote 29 views in 583 s, and its view
+comparison passed at every corner (no arc of either level's views
+optimistic against flat timing; 78 arc pins of the top at the fast corner).
 
 Not run: ``make signoff`` as one command from a clean checkout at one commit
 (the steps above are its steps, run by hand on the built flows), and the

@@ -18,7 +18,7 @@ flow are the same. The partition `fct_port` ended SIGNOFF OPEN on its die area g
 was routed at 48.15% in 150.12 x 153.90 um and the top in a die of
 443.232 x 316.440 um. Both exceed the die area goals, which were set for the
 frozen RTL's cells; the partition's utilization target of 48% is kept, and
-both rows stand in `signoff/pending`. Flat timing of both levels with sign-off's extraction met setup and hold in both modes at SS and FF with no violating endpoint, and the scan flush, the four-state reset simulation, the clock report and the target scripts passed.
+both rows stand in `signoff/pending`. Flat timing of both levels with sign-off's extraction met setup and hold in both modes at SS and FF with no violating endpoint, and the scan flush, the four-state reset simulation, the clock report, the target scripts and the hand-off folder of 29 views, whose view comparison found no optimistic arc, passed.
 
 The data count of each port is the mean of the frame's offered words over
 128 positions of the frame's two ends, with a quarter of the mean fill's
