@@ -449,7 +449,8 @@ fill registered at that time, so a block is held until the next one comes.
   between frames that starts in the block is deleted. The group may end in
   the next block. At most one group starts in a block, and a word already
   deleted cannot start a group.
-* Insertion, when the fill is below ``store_low``. Four FILL words with
+* Insertion, when the fill is below ``store_low`` or below ``INSERT_FLOOR``
+  (24), whichever is lower. Four FILL words with
   content 0 are inserted right after the last FILL word between frames of the
   block, only when no word of the block is deleted, and at most once per
   codeword. The allowance is renewed by the first block that each codeword
@@ -827,6 +828,17 @@ F3 (section 6.5), and the counts of the later frames steer the fill toward
 M. Where deletion and insertion are both due only deletion is made (section
 4.4), and with M outside its range the store can overflow or run empty at
 line rate.
+
+Deletion and insertion act only above min(``store_high``,
+``DELETE_CEILING``) and below min(``store_low``, ``INSERT_FLOOR``) (section
+4.4), so between 24 and 40 entries the fill is steered by the count alone.
+Within a frame the fill falls by up to about 10 entries when a marker
+codeword, which offers 10 words fewer, falls in the frame, and rises at
+each of the four row starts, where requests pause while the client's words
+go on. The count repays a marker's missing words two frames later. Fill
+inserted at such a dip would make it up a second time: at a low mark near
+M, the dips were held at the low mark and the store was lifted by their
+depth, up to 64 entries at the marks 35 and 37.
 
 The counts of a start-up differ from this rule (section 6.5). Cn is 0 when
 ``odu_fs`` is sampled while the client is not ok, and at every frame start
@@ -1438,4 +1450,5 @@ Constant                  Value           Use
 ``TIMEOUT_TICKS``         4               ticks without a valid word to time out
 ``START_LEAD``            40              cycles from edge S of a start-up to F2 + L
 ``DELETE_CEILING``        40              fill above which deletion is made at any marks
+``INSERT_FLOOR``          24              fill below which insertion is made at any marks
 ========================  ==============  ==========================================

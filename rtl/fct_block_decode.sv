@@ -319,13 +319,20 @@ module fct_block_decode
     end
   end
 
+  // Deletion starts above the high mark or DELETE_CEILING, and insertion
+  // below the low mark or INSERT_FLOOR, whichever is lower. The fill dips by
+  // a row's overhead and by a marker codeword's missing words within each
+  // frame, and the data count repays such dips two frames later; insertion
+  // at a low mark near the mid point filled them in as well, which held the
+  // dips at the low mark and lifted the whole store by their depth.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_high <= 1'b0;
       below_low  <= 1'b0;
     end else begin
       above_high <= (store_fill > {1'b0, cfg_store_high}) | (store_fill > 7'(DELETE_CEILING));
-      below_low  <= (store_fill < {1'b0, cfg_store_low}) & !fill_inserted & (insert_spacing == 5'd0);
+      below_low  <= (store_fill < {1'b0, cfg_store_low}) & (store_fill < 7'(INSERT_FLOOR))
+                  & !fill_inserted & (insert_spacing == 5'd0);
     end
   end
 

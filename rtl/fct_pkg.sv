@@ -77,6 +77,7 @@ package fct_pkg;
   localparam int STORE_ENTRIES   = 64;
   localparam int START_LEAD      = 40;
   localparam int DELETE_CEILING  = 40;
+  localparam int INSERT_FLOOR    = 24;
 
   // ==========================================================================
   // Register reset values

@@ -6,7 +6,7 @@ from collections import deque
 
 from . import bits, words
 from .constants import (BLOCK_BITS, BLOCKS_PER_CODEWORD, COUNT_MAX, COUNT_READY, COUNT_WINDOW, DELETE_CEILING,
-                        FRAME_LENGTH_MAX, FRAME_LENGTH_MIN, REPLACEMENT_WORD, RESET_STORE_HIGH, RESET_STORE_LOW, START_LEAD,
+                        FRAME_LENGTH_MAX, FRAME_LENGTH_MIN, INSERT_FLOOR, REPLACEMENT_WORD, RESET_STORE_HIGH, RESET_STORE_LOW, START_LEAD,
                         STORE_ENTRIES, STORE_WORD_BITS)
 
 EVENT_LOCK_LOST     = 0
@@ -30,7 +30,8 @@ class BlockDecoder:
     when the high mark is higher, the first group of four
     FILL words between frames that starts in the block, and may run into the
     next one, is deleted, so at most one group starts in a block. Below the
-    low mark, when no word of the block is deleted, four FILL words are
+    low mark, or below INSERT_FLOOR when the low mark is higher, when no
+    word of the block is deleted, four FILL words are
     inserted after the block's last FILL word between frames, at most once
     per codeword: the allowance is renewed by the first block each codeword
     delivers. No insertion is made in the 20 blocks delivered after the
@@ -98,7 +99,7 @@ class BlockDecoder:
                     break
 
         token = self.token or self.held_start
-        insert = (fill < self.low and token and self.spacing == 0 and self.carried == 0 and start is None
+        insert = (fill < min(self.low, INSERT_FLOOR) and token and self.spacing == 0 and self.carried == 0 and start is None
                   and any(self.held_between))
         self.token = token and not insert
         if insert:

@@ -70,12 +70,17 @@ export out seconds
 # Name, seed and plusargs of each run. With 20 slots, deletion holds the
 # store at the high mark, where each start-up stays for 24 frames. The marks
 # 34 and 38 keep the store near the low mark, so that fill is inserted often.
+# The marks 35 and 37 hold the mid point at its legal top, 36, where a start-up
+# below the low mark meets the markers' frame-to-frame change of words at
+# K = 40 and 64.
 {
   for seed in $seeds; do
     echo "k13-marks-16-48-$seed $seed +marker=13 +store_low=16 +store_high=48"
     echo "k13-marks-8-40-$seed $seed +marker=13 +store_low=8 +store_high=40"
     echo "k64-marks-9-63-$seed $seed +marker=64 +store_low=9 +store_high=63"
     echo "k13-slots-20-$seed $seed +marker=13 +slots=20 +gap_min=8 +gap_max=60 +carried_frames=24"
+    echo "k64-marks-35-37-$seed $seed +marker=64 +store_low=35 +store_high=37"
+    echo "k40-marks-35-37-$seed $seed +marker=40 +store_low=35 +store_high=37"
   done
   for seed in $few_seeds; do
     echo "k13-uncorrectable-$seed $seed +marker=13 +uncorrectable=1"

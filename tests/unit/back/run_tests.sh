@@ -70,6 +70,8 @@ if build tb_block_decode $BACK $TESTS/tb_block_decode.sv; then
   run tb_block_decode PASS block_decode_high40 +seed=6 +store_low=16 +store_high=40
   run tb_block_decode PASS block_decode_high36 +seed=7 +store_low=20 +store_high=36
   run tb_block_decode PASS block_decode_high56 +seed=8 +store_low=16 +store_high=56
+  run tb_block_decode PASS block_decode_low35 +seed=9 +store_low=35 +store_high=37 +codewords=1500
+  run tb_block_decode PASS block_decode_low24 +seed=10 +store_low=24 +store_high=30
   run tb_block_decode PASS block_decode_long +seed=11 +codewords=3000
   run tb_block_decode FAIL block_decode_corrupt_beat +seed=1 +corrupt
 fi

@@ -15,6 +15,7 @@ module tb_block_decode;
 
   // Fill above which deletion is made whatever the high mark
   localparam int CEILING = 40;
+  localparam int FLOOR   = 24;
 
   // Delivered blocks after an insertion that take none
   localparam int INSERT_SPACING = 20;
@@ -294,6 +295,9 @@ module tb_block_decode;
   int    framed_fill_kept = 0;
   int    threshold_deleted = 0;
   int    threshold_kept = 0;
+  int    insert_threshold_made = 0;
+  int    insert_threshold_kept = 0;
+  int    floor_kept = 0;
   int    ceiling_deletions = 0;
   int    mark_deletions = 0;
   int    errors = 0;
@@ -301,6 +305,11 @@ module tb_block_decode;
   // Deletion above the high mark or above the ceiling, whichever is lower
   function automatic bit delete_due(int fill);
     return fill > ((store_high < CEILING) ? store_high : CEILING);
+  endfunction
+
+  // Insertion below the low mark or the floor, whichever is lower
+  function automatic bit insert_due(int fill);
+    return fill < ((store_low < FLOOR) ? store_low : FLOOR);
   endfunction
 
   task automatic run_model();
@@ -379,7 +388,14 @@ module tb_block_decode;
         any_deleted = any_deleted || deleted[4 * n + k];
         if (between[4 * n + k]) last = k;
       end
-      if (fill < store_low && token[codeword] && !any_deleted && last >= 0) begin
+      // Insertions on each side of the insertion threshold, and none between
+      // the floor and a low mark above it
+      if (token[codeword] && !any_deleted && last >= 0 && n - last_inserted > INSERT_SPACING) begin
+        if (insert_due(fill) && !insert_due(fill + 1)) insert_threshold_made++;
+        if (!insert_due(fill) && insert_due(fill - 1)) insert_threshold_kept++;
+        if (fill < store_low && !insert_due(fill)) floor_kept++;
+      end
+      if (insert_due(fill) && token[codeword] && !any_deleted && last >= 0) begin
         if (n - last_inserted <= INSERT_SPACING) begin
           spacing_held++;
         end else begin
@@ -432,6 +448,10 @@ module tb_block_decode;
       $display("ERROR: DELETE_CEILING is %0d, not %0d", DELETE_CEILING, CEILING);
       errors++;
     end
+    if (INSERT_FLOOR != FLOOR) begin
+      $display("ERROR: INSERT_FLOOR is %0d, not %0d", INSERT_FLOOR, FLOOR);
+      errors++;
+    end
 
     // Each side of both marks must be a fill from 0 to 64
     if (store_low < 1 || store_low >= store_high || store_high > 63) begin
@@ -445,7 +465,7 @@ module tb_block_decode;
     previous_fill = 32;
     for (int c = 0; c < codewords; c++) begin
       if (c % 6 == 0) begin
-        choice = $urandom_range(12);
+        choice = $urandom_range(15);
         case (choice)
           0:       previous_fill = store_high + 1;
           1:       previous_fill = store_high;
@@ -459,6 +479,10 @@ module tb_block_decode;
           9:       previous_fill = CEILING;
           10:      previous_fill = (store_high > CEILING) ? $urandom_range(store_high, CEILING + 1)
                                                           : $urandom_range(CEILING, store_high + 1);
+          11:      previous_fill = FLOOR - 1;
+          12:      previous_fill = FLOOR;
+          13:      previous_fill = (store_low > FLOOR) ? $urandom_range(store_low - 1, FLOOR)
+                                                       : $urandom_range(store_low - 1, 0);
           default: previous_fill = $urandom_range(store_low - 1, 0);
         endcase
       end
@@ -550,13 +574,17 @@ module tb_block_decode;
       $display("ERROR: a mark, framing, error or spacing case was not reached");
       errors++;
     end
+    if (insert_threshold_made == 0 || insert_threshold_kept == 0 || (store_low > FLOOR && floor_kept == 0)) begin
+      $display("ERROR: an insertion threshold case was not reached");
+      errors++;
+    end
     if ((store_high > CEILING && ceiling_deletions == 0)
         || (store_high < CEILING && mark_deletions == 0)) begin
       $display("ERROR: no deletion between the high mark and the ceiling");
       errors++;
     end
 
-    $display("marks %0d and %0d, ceiling %0d", store_low, store_high, CEILING);
+    $display("marks %0d and %0d, ceiling %0d, floor %0d", store_low, store_high, CEILING, FLOOR);
     $display("blocks out %0d, deletions %0d, insertions %0d, marker codewords %0d, uncorrectable %0d",
              outputs.size(), deletions, insertions, marker_codewords, error_codewords);
     $display("deletions above the ceiling alone %0d, above the high mark alone %0d",
@@ -565,6 +593,8 @@ module tb_block_decode;
              threshold_deleted, threshold_kept, framed_fill_kept, unknown_words);
     $display("insertions held by the spacing %0d, made at the first block after it %0d",
              spacing_held, spacing_first);
+    $display("insertions just below the threshold %0d, none at it %0d, none between the floor and the low mark %0d",
+             insert_threshold_made, insert_threshold_kept, floor_kept);
     if (errors == 0) $display("PASS tb_block_decode");
     else             $display("FAIL tb_block_decode: %0d errors", errors);
   endtask
