@@ -126,6 +126,13 @@ class FillEditing(unittest.TestCase):
             self.assertEqual(decoder.inserted, inserted, codeword_blocks)
             self.assertEqual(len(out) + len(decoder.edited) + len(decoder.held), 200 + 4 * inserted)
 
+    def test_insertion_floor(self):
+        # a low mark above the floor inserts below the floor only
+        stream = [F, F, sof(), d(1)] + [d(2)] * 8
+        for fill, low, inserted in ((23, 35, 1), (24, 35, 0), (30, 35, 0), (19, 20, 1), (20, 20, 0)):
+            decoder, out = run_decoder(stream, fill, low=low, high=low + 2)
+            self.assertEqual(decoder.inserted, inserted, (fill, low))
+
     def test_insertion_after_last_fill_of_block(self):
         stream = [F, F, sof(), d(1)] + [d(2)] * 8
         decoder, out = run_decoder(stream, 0)
@@ -133,10 +140,10 @@ class FillEditing(unittest.TestCase):
 
     def test_deletion_wins_when_both_are_due(self):
         # low above high: a block with a group loses it and gets nothing
-        decoder, out = run_decoder([eof(), F, F, F] + [F] * 4 + [d(1)] * 4, 30, low=50, high=10)
+        decoder, out = run_decoder([eof(), F, F, F] + [F] * 4 + [d(1)] * 4, 20, low=50, high=10)
         self.assertEqual((decoder.deleted, decoder.inserted), (1, 0))
         # a block without a group still gets its insertion
-        decoder, out = run_decoder([eof(), F, F, words.control(TYPE_OS, 3)] + [d(1)] * 8, 30, low=50, high=10)
+        decoder, out = run_decoder([eof(), F, F, words.control(TYPE_OS, 3)] + [d(1)] * 8, 20, low=50, high=10)
         self.assertEqual((decoder.deleted, decoder.inserted), (0, 1))
         self.assertEqual(out[:8], [eof(), F, F, F, F, F, F, words.control(TYPE_OS, 3)])
 
