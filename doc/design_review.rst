@@ -628,3 +628,42 @@ spine's sampling of the count (Interface Specification, sections 5.4 and
        four start-ups a port at random phases, a port with 20 slots and
        deletable fill, and a client of uncorrectable codewords), ``make
        frame-sweep``, ``tests/unit/back`` for the count rule
+
+
+8. Findings at the narrowest marks
+==================================
+
+The store headroom was reviewed again at the legal marks whose mid point is
+the highest, 36, with the low mark next to it, at the marker spacings where a
+marker codeword falls in some frames and not in others. The fault of the
+following table was found. The fix bounds insertion as deletion was bounded
+(Interface Specification, sections 4.4 and 6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-39
+     - At the marks 35 and 37, K = 64 and K = 40, 21 slots and four
+       start-ups a port, blocks were dropped with event [3] in the second
+       or third carried frame, in 7 of 128 and 2 of 128 start-ups. Within a
+       frame the fill dips by a marker codeword's ten missing words and
+       between the row starts, and the data count repays a marker's words
+       two frames later. Insertion below a low mark next to the mid point
+       made up the same dips at once, so the store was lifted by their
+       depth, and a start-up that placed the store below the low mark was
+       made up by insertion and again by the count's fill term. The row
+       starts then took the fill to 64 entries.
+     - high
+     - Insertion is made only below the low mark or ``INSERT_FLOOR`` (24,
+       the lowest legal mid point), whichever is lower, so that between 24
+       and 40 entries the count alone steers the fill.
+     - ``make store-headroom`` (K = 64 and K = 40 at the marks 35 and 37,
+       128 start-ups each), ``tests/unit/back`` (``block_decode_low35``,
+       ``block_decode_low24``), the mutant ``insert_floor_removed`` of
+       ``make mutants-new``

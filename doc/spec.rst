@@ -300,7 +300,10 @@ that every other word keeps its position within its block. Each block is
 decided when the next one arrives, with the fill registered then. At most one
 group starting in each block is deleted. At most one group is inserted per
 codeword, and none in the 20 data blocks after the block that holds the
-previous one, so insertion adds at most one block in 21.
+previous one, so insertion adds at most one block in 21. Deletion is made
+only above 40 entries (``DELETE_CEILING``) and insertion only below 24
+(``INSERT_FLOOR``), as well as beyond their marks, so that between 24 and
+40 entries the count alone steers the fill.
 
 The count used in a frame is computed at the start of the frame before it,
 from the frame before that. The words offered between two frame starts also
@@ -355,12 +358,17 @@ Marks (M)      K = 13              K = 64              K = 4096
 16/48 (32)     12 to 53 (55)       17 to 49 (57)       18 to 43 (52)
 20/52 (36)     16 to 55 (58)       20 to 53 (58)       22 to 46 (52)
 9/63 (36)      15 to 55 (56)       19 to 53 (57)       22 to 46 (50)
-35/37 (36)     27 to 59 (60)       30 to 61 (61)       31 to 53 (55)
+35/37 (36)     18 to 55 (58)       22 to 54 (58)       22 to 46 (52)
 =============  ==================  ==================  ==================
 
 The upper limit of 36 keeps room for a three-word block above the highest
 fill, and the lower limit of 24 keeps a marker codeword's missing words
-clear of an empty store. The count steers the mean fill of its 128 edges to
+clear of an empty store. The fill dips within every frame, by a marker
+codeword's missing words and between the row starts, and the count repays a
+marker's words two frames later. Fill inserted at such a dip would make the
+same words up a second time, so with a low mark next to M the store would
+be lifted by the dips' depth. Insertion is therefore made only below 24
+entries, the lowest legal M, or below a lower low mark. The count steers the mean fill of its 128 edges to
 M, and the fill at the frame start itself sits about 6 entries lower. The
 model delivers a codeword every 50 cycles with each block at the beat that
 completes it, and has no lane idle cycles, no block queue and no pipeline
@@ -370,8 +378,11 @@ Its store headroom run (``make store-headroom``) gives every port ODUC5
 frames with the words without payload at the four row starts, 21 slots,
 lanes in the bursty pattern at their own phases and a client without
 deletable fill, and starts each port four times at random phases of the
-frame, each start carried for six frames. The marks of 34 and 38 keep the
-store near the low mark, so that fill is inserted often. Two more cases run
+frame, each start carried for six frames. The marks of 34 and 38 and of 35
+and 37 put the low mark next to the highest legal M, at K = 13 and, where a
+marker codeword falls in some frames and not in others, at K = 40 and 64.
+The marks of 23 and 25 keep the store near a low mark below the floor, so
+that fill is inserted often. Two more cases run
 at K = 13 with the reset marks: a port with 20 slots, fewer opportunities
 than words, whose client has gaps of 8 to 60 words that deletion can take,
 carried for 24 frames a start, and a client whose codewords are all
@@ -385,8 +396,11 @@ Case                             Starts     Event [3]  Fill at F3   Fill at F4
 ===============================  =========  =========  ===========  ===========
 K = 13, marks 16/48              128        none       16 to 42     18 to 45
 K = 13, marks 8/40               128        none       16 to 42     18 to 45
-K = 13, marks 34/38              64         none       16 to 42     27 to 49
+K = 13, marks 34/38              64         none       16 to 42     22 to 45
+K = 13, marks 23/25              64         none       16 to 42     22 to 45
 K = 64, marks 9/63               128        none       21 to 40     14 to 39
+K = 64, marks 35/37              128        none       21 to 40     19 to 41
+K = 40, marks 35/37              128        none       22 to 40     16 to 43
 K = 13, 20 slots, deletable      128        none       16 to 40     19 to 43
 K = 13, uncorrectable            64         none       18 to 40     20 to 46
 ===============================  =========  =========  ===========  ===========
@@ -1227,12 +1241,14 @@ The design has the open limitations of the following table.
    * - Store marks
      - The register file accepts any marks, and marks outside the legal
        range (low below high, mid point 24 to 36) leave the store without
-       the headroom of section 3.5.
+       the headroom of section 3.5. A low mark above 24 and a high mark
+       above 40 act on the fill as 24 and 40 (section 3.5).
      - Software writes legal marks in PORT_STORE.
-   * - Store headroom at K = 13
-     - At the shortest marker spacing the fill moves by about 45 entries
-       within a frame, so marks near the top of the legal range leave
-       little room. At marks of 35 and 37 the model's highest fill was 60
-       of the 64 entries (section 3.5).
+   * - Store headroom at the highest mid point
+     - Within a frame the fill moves by up to about 45 entries at K = 13,
+       so a mid point at the top of the legal range leaves little room. At
+       a mid point of 36 the model's highest fill was 58 of the 64 entries
+       at K = 13 and K = 64 (section 3.5).
      - None needed. No start-up of the model's sweep or of the testbench's
-       store headroom run set event [2] or [3].
+       store headroom run (960 start-ups, at K = 13, 40 and 64) set event
+       [2] or [3].

@@ -69,10 +69,10 @@ export out seconds
 
 # Name, seed and plusargs of each run. With 20 slots, deletion holds the
 # store at the high mark, where each start-up stays for 24 frames. The marks
-# 34 and 38 keep the store near the low mark, so that fill is inserted often.
-# The marks 35 and 37 hold the mid point at its legal top, 36, where a start-up
-# below the low mark meets the markers' frame-to-frame change of words at
-# K = 40 and 64.
+# 34 and 38, and 35 and 37, put the low mark next to the highest legal mid
+# point, at K = 13 and at K = 40 and 64, where a marker codeword falls in some
+# frames and not in others. The marks 23 and 25 keep the store near the low
+# mark, below the insertion floor, so that fill is inserted often.
 {
   for seed in $seeds; do
     echo "k13-marks-16-48-$seed $seed +marker=13 +store_low=16 +store_high=48"
@@ -85,6 +85,7 @@ export out seconds
   for seed in $few_seeds; do
     echo "k13-uncorrectable-$seed $seed +marker=13 +uncorrectable=1"
     echo "k13-marks-34-38-$seed $seed +marker=13 +store_low=34 +store_high=38"
+    echo "k13-marks-23-25-$seed $seed +marker=13 +store_low=23 +store_high=25"
   done
 } > "$out/runs.txt"
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$out/runs.txt"

@@ -14,12 +14,12 @@ seconds=${MUTANT_SECONDS:-300}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 # Runs are separated by semicolons. The start-up at phase 23 with a long
-# second frame and the store headroom at marks 34 and 38, where fill is
+# second frame and the store headroom at marks 23 and 25, where fill is
 # inserted often, catch the insertion spacing mutants. The store headroom at
 # K = 64 and marks 35 and 37 catches insertion above the floor.
 design=${MUTANT_DESIGN:-designs/fct_top.json}
 source=${MUTANT_SOURCE:-rtl}
-runs=${MUTANT_RUNS:-+test=lane_stop;+test=startup;+test=startup +phase=23 +long_frame=2;+test=store_headroom +seed=1 +marker=13 +store_low=34 +store_high=38 +watchdog_us=400;+test=store_headroom +seed=1 +marker=64 +store_low=35 +store_high=37 +watchdog_us=400}
+runs=${MUTANT_RUNS:-+test=lane_stop;+test=startup;+test=startup +phase=23 +long_frame=2;+test=store_headroom +seed=1 +marker=13 +store_low=34 +store_high=38 +watchdog_us=400;+test=store_headroom +seed=1 +marker=13 +store_low=23 +store_high=25 +watchdog_us=400;+test=store_headroom +seed=1 +marker=64 +store_low=35 +store_high=37 +watchdog_us=400}
 cd "$root"
 
 if [ $# -gt 0 ]; then

@@ -24,9 +24,12 @@ The data count of each port is the mean of the frame's offered words over
 128 positions of the frame's two ends, with a quarter of the mean fill's
 distance from the mid point, rounded to nearest, and the spine samples it
 144 edges after the frame start (Interface Specification, section 6.3).
-Deletion starts above the high mark or above 40 entries, whichever is lower.
-With these, `make store-headroom` sets no event [2] or [3] in 640 start-ups
-at K = 13 and 64, where the earlier count dropped blocks in 173.
+Deletion starts above the high mark or above 40 entries, and insertion below
+the low mark or below 24 entries, whichever is lower in each case, so that
+between 24 and 40 entries the count alone steers the fill (design review
+DR-39). With these, `make store-headroom` sets no event [2] or [3] in 960
+start-ups at K = 13, 40 and 64, including the marks 35/37 at the highest
+legal mid point.
 
 Release 1.0 is one `make signoff` from a clean checkout of commit 689e14b
 (`runs/release-1.0.rst`): `fct_port` SIGNOFF PASS, `fct_top` SIGNOFF OPEN
@@ -84,8 +87,8 @@ Icarus Verilog 13, KLayout and Python 3.11. The model's tests run under
 | `make fct_top_eco` | hold and setup repair on the routed top by threshold swap, found by timing both levels flat, then slew repair by threshold swap on the extracted top, no routing; the last step of `fct_top_final`, which does nothing while both levels' final databases and the swap scripts are those it last saw |
 | `make fct_top_views` | the top's hand-off views: LEF abstract and a Liberty view for each corner, in `build/fct_top/views` |
 | `make handoff` | the subsystem's hand-off folder `build/handoff`: merged GDS, LEF, Liberty, netlists, SPEF, resolved SDC, PLL views and partition budgets, with a manifest |
-| `make mutants-new` | hand-written mutants of the lane timeout, the start-up and the insertion spacing, each of which the testbench must catch (about 26 minutes) |
-| `make store-headroom` | the testbench's store headroom run: ODUC5 frames, four start-ups a port at random phases, K = 13 and 64 with marks 16/48, 8/40, 34/38 and 9/63, a port with 20 slots and deletable fill, and a client of uncorrectable codewords; 40 runs, failing on event [2] or [3] or a lost word (about 6 minutes on four cores) |
+| `make mutants-new` | hand-written mutants of the lane timeout, the start-up, the insertion spacing and the insertion floor, each of which the testbench must catch |
+| `make store-headroom` | the testbench's store headroom run: ODUC5 frames, four start-ups a port at random phases, K = 13 with marks 16/48, 8/40, 34/38 and 23/25, K = 64 with 9/63 and 35/37, K = 40 with 35/37, a port with 20 slots and deletable fill, and a client of uncorrectable codewords; 60 runs, failing on event [2] or [3] or a lost word |
 | `make frame-sweep` | the testbench's start-up with ODUC5 frames at every rise from 0 to 200 cycles ahead of a frame start, each with the 1,236-cycle frame from F1 to F2, from F2 to F3 or in neither, and the store headroom case at K = 13 at eleven phases; one line per run in `build/frame-sweep/summary.txt`, failing when any run fails (about 15 minutes on four cores) |
 | `make scan-sim-fct_port`, `make scan-sim-fct_top` | scan flush through every chain of a level's latest database |
 | `make reset-sim` | four-state reset simulation of the whole top in Icarus |
@@ -164,8 +167,9 @@ committed files.
   specification. At Verilator seed 11 its port 2, whose client has little
   deletable fill, drops a block with event [3], which the specification
   allows; the sign-off bench runs the default seed.
-- The model's sweep of the marks 35/37 at K = 13 and 64 reached 60 and 61
-  of the 64 entries (specification, section 13).
+- At the highest legal mid point (36) the model's highest fill is 58 of the
+  64 entries at K = 13 and 64 (specification, section 13). The testbench
+  does not report the highest fill of its runs, only their events.
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
 - CI took 13 min 3 s (17 passed, 0 failed) from a clean clone with an empty
