@@ -368,11 +368,12 @@ codeword's missing words and between the row starts, and the count repays a
 marker's words two frames later. Fill inserted at such a dip would make the
 same words up a second time, so with a low mark next to M the store would
 be lifted by the dips' depth. Insertion is therefore made only below 24
-entries, the lowest legal M, or below a lower low mark. The count steers the mean fill of its 128 edges to
-M, and the fill at the frame start itself sits about 6 entries lower. The
-model delivers a codeword every 50 cycles with each block at the beat that
-completes it, and has no lane idle cycles, no block queue and no pipeline
-ahead of the store, so the design's own figures come from the testbench.
+entries, the lowest legal M, or below a lower low mark. The count steers
+the mean fill of its 128 edges to M, and the fill at the frame start itself
+sits about 6 entries lower. The model delivers a codeword every 50 cycles
+with each block at the beat that completes it, and has no lane idle cycles,
+no block queue and no pipeline ahead of the store, so the design's own
+figures come from the testbench.
 
 Its store headroom run (``make store-headroom``) gives every port ODUC5
 frames with the words without payload at the four row starts, 21 slots,
