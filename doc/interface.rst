@@ -835,10 +835,9 @@ Deletion and insertion act only above min(``store_high``,
 Within a frame the fill falls by up to about 10 entries when a marker
 codeword, which offers 10 words fewer, falls in the frame, and rises at
 each of the four row starts, where requests pause while the client's words
-go on. The count repays a marker's missing words two frames later. Fill
-inserted at such a dip would make it up a second time: at a low mark near
-M, the dips were held at the low mark and the store was lifted by their
-depth, up to 64 entries at the marks 35 and 37.
+go on. The count repays a marker's missing words two frames later, so
+fill inserted at such a dip would make the same words up a second time and,
+at a low mark near M, lift the store by the dip's depth.
 
 The counts of a start-up differ from this rule (section 6.5). Cn is 0 when
 ``odu_fs`` is sampled while the client is not ok, and at every frame start
