@@ -85,3 +85,37 @@ passed every run, since the marks 34/38 no longer insert often. The model's
 sweep of rises 0 to 200 cycles ahead of a frame start (``--leads``) set no
 event in 4,020 start-ups, with fill 30 to 42 at F3 and 26 to 40 at F4, as
 before the change.
+
+Layout
+------
+
+A clean clone of d2fbe06 with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--record`` from 01:18Z, eight threads for the flows, beside
+the store headroom, frame sweep, mutant and CI runs of this record for its
+first hour. The partition's synthesis came out at 7,736.5 um2 (55,477
+cells), so its outline at 48% is 149.58 x 153.36 um and the die 441.72 x
+315.36 um; the bump list of d2fbe06 was generated for that outline.
+
+=====================  ========  ==============================================================
+Step                   Time      Result
+=====================  ========  ==============================================================
+reset-sim              12 s      passed
+fct_port_final         5,568 s   62,816 cells, 48.19% routed; the slew swap took one BUFx2 from LVT to SLVT
+signoff-fct_port       1,249 s   SIGNOFF PASS, 27 passed; setup +18.4 ps, hold +4.0 ps, IR 0.31%, 88.5 mW, mutants 28 of 30 and 16 of 20, coverage 98.71% and 97.86%
+fct_top_final          5,539 s   die 441.72 x 315.36 um, 31,657 cells; no swap in the flat sessions or the slew swap
+fct_top_views          398 s     passed
+scan-sim-fct_port      85 s      passed
+scan-sim-fct_top       259 s     passed
+targets-fct_port       6 s       passed: utilization 48.19%, SLVT 20.2%
+signoff-fct_top        1,719 s   SIGNOFF OPEN, 27 passed, open on the M4.W.3 tool row of drc alone (3,408 markers); setup 0.0 ps at the lockups, hold +5.8 ps at FF, IR 1.47% (VSS), 0.39% and 0.42% on the PLL rails, 368.3 mW, mutants 27 of 30 and 18 of 20, coverage 99.01% and 98.09%
+clock-report           183 s     passed: the partitions' mean arrival 28.0 to 32.7 ps after the spine's at SS
+targets-fct_top        28 s      passed: SLVT 13.6%, 3 stages to the framer, PLL rails 0.39% and 0.42%, reference clock 11.1 and 12.7 ps, all 3,408 drc markers over the register files
+flat-timing            752 s     no violating endpoint: func 0.000 at the lockups at SS and FF, hold +15 ps at SS and +6 ps at FF in both modes, shift setup +162 ps at SS
+HANDOFFROW
+=====================  ========  ==============================================================
+
+Both die area goals, now 23,200 and 140,300 um2, are met (22,940 and
+139,300 um2), so their pending rows are gone. The partition's setup slack
+fell from +58.4 ps in the layout of 2aa86bf to +18.4 ps, on a path from
+the mapper's packing step to a store write register; the RTL of that path
+is unchanged, so the difference comes from placement.

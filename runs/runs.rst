@@ -363,6 +363,24 @@ global and detailed routing.
      - 0
      - 3,444 M4.W.3 (tool row)
      - 4,402 placed
+   * - insertion floor layout, make signoff at d2fbe06
+     - fct_port
+     - GDS, SIGNOFF PASS
+     - +18.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 9,399 routed, 48.19%
+   * - insertion floor layout, top (d2fbe06)
+     - fct_top
+     - GDS, SIGNOFF OPEN (drc tool row)
+     - 0.0 (lockups borrow)
+     - 0
+     - +5.8
+     - 0
+     - 3,408 M4.W.3 (tool row)
+     - 4,366 routed
 
 Area is the synthesized standard-cell area unless the row says otherwise. The
 records are
@@ -374,4 +392,5 @@ runs), ``top-placement.rst``, ``trial-clock-tree.rst``, ``mutants.rst``,
 ``top-second-pass.rst``, ``flat-timing.rst``, ``third-pass.rst`` and
 ``top-final.rst``, ``outline-48.rst``, ``fourth-pass.rst``,
 ``release-1.0.rst``, ``fifth-pass.rst``, ``sixth-pass.rst``,
-``insertion-spacing-eco.rst`` and ``store-headroom.rst``.
+``insertion-spacing-eco.rst``, ``store-headroom.rst`` and
+``insertion-floor.rst``.

@@ -10,15 +10,18 @@ hardened `fct_port` partitions around an `fct_top` spine that holds the PLL
 
 ![Routed top of the current layout: four partitions around the spine, the PLL at top centre in its keep-out, the notch for the line framer at the bottom; its global-route congestion map is runs/fct_top_congestion.png](runs/fct_top_layout.png)
 
-The current layout is the run of commit ded9208 (`runs/store-headroom.rst`):
-both levels were built from the RTL of commit dee19ba, which carries the
-data count of design review DR-38 and the insertion spacing of DR-37, with
-the flow of commit 2aa86bf, and signed off at commit ded9208, whose RTL, constraints and
-flow are the same. The partition `fct_port` ended SIGNOFF OPEN on its die area goal alone, and the top `fct_top` SIGNOFF OPEN on its die area goal, on the partition's OPEN verdict (levels) and on the M4.W.3 `tool:` row of its drc (3,444 markers over the register files nested in the partitions); neither level is signed off. The partition
-was routed at 48.15% in 150.12 x 153.90 um and the top in a die of
-443.232 x 316.440 um. Both exceed the die area goals, which were set for the
-frozen RTL's cells; the partition's utilization target of 48% is kept, and
-both rows stand in `signoff/pending`. Flat timing of both levels with sign-off's extraction met setup and hold in both modes at SS and FF with no violating endpoint, and the scan flush, the four-state reset simulation, the clock report, the target scripts and the hand-off folder of 29 views, whose view comparison found no optimistic arc, passed.
+The current layout is one `make signoff` from a clean checkout of commit
+d2fbe06 (`runs/insertion-floor.rst`), which carries the data count of
+design review DR-38, the insertion spacing of DR-37 and the insertion floor
+of DR-39. The partition `fct_port` is SIGNOFF PASS (27 passed). The top
+`fct_top` ended SIGNOFF OPEN on the M4.W.3 `tool:` row of its drc alone
+(3,408 markers over the register files nested in the partitions), so the
+top is not signed off. The partition was routed at 48.19% in 149.58 x
+153.36 um and the top in a die of 441.72 x 315.36 um, both within their die
+area goals. Flat timing of both levels with sign-off's extraction met
+setup and hold in both modes at SS and FF with no violating endpoint, and
+the scan flush, the four-state reset simulation, the clock report, the
+target scripts and the hand-off folder HANDOFF passed.
 
 The data count of each port is the mean of the frame's offered words over
 128 positions of the frame's two ends, with a quarter of the mean fill's
@@ -42,23 +45,22 @@ faults DR-37 and DR-38. The insertion spacing ECO on its databases (`eco/`,
 ## Targets and results
 
 The following table gives each target of the hand-off sheet against the
-figure of the current layout (record in `runs/store-headroom.rst`), with
-the step of `make signoff` that gave it, run at commit ded9208 on the
-layout of the RTL of dee19ba.
+figure of the current layout (record in `runs/insertion-floor.rst`), with
+the step of `make signoff` at commit d2fbe06 that gave it.
 
 | Target | Required | Measured | Step |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +58.4 ps; fct_top met, 0.0 ps only at the partition-boundary scan lockups, which borrow (+67.9 ps at FF, +209.6 ps in the shift mode at SS); flat across both levels met in both modes at SS and FF with no violating endpoint (functional 0.000 at the lockups, +64 ps at FF; shift +215 ps at SS) | sign-off, `make flat-timing` |
-| Hold at FF (and SS) in every mode | >= 0 | fct_port +6.6 ps at FF; fct_top +8.1 ps at FF in both modes, +15.3 ps at SS; flat +7 ps at FF in both modes | sign-off, `make flat-timing` |
+| Core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | fct_port +18.4 ps; fct_top met, 0.0 ps only at the partition-boundary scan lockups, which borrow; flat across both levels met in both modes at SS and FF with no violating endpoint (functional 0.000 at the lockups; shift +162 ps at SS) | sign-off, `make flat-timing` |
+| Hold at FF (and SS) in every mode | >= 0 | fct_port +4.0 ps at FF; fct_top +5.8 ps at FF in both modes, +15.3 ps at SS; flat +6 ps at FF and +15 ps at SS in both modes | sign-off, `make flat-timing` |
 | Line rate carried without loss | 112.2 Gb/s per port | 112.2 Gb/s (`FIGURE client_gbps`, sign-off bench, both levels) | sign-off |
-| Store headroom at K = 13 and 64 | no event [2] or [3] | none in 640 start-ups (`make store-headroom`) and in 1,809 start-ups and 44 runs at K = 13 (`make frame-sweep`) | own runs |
-| Partition utilization | 48%, routed (held within 0.3 points) | 48.15% routed in 150.12 x 153.90 um | `make targets-fct_port` |
-| Die area (goals) | fct_port 22,700 um2, fct_top 138,900 um2 | fct_port 23,103 um2; fct_top 140,256 um2 (both pending: the goals were set for the frozen RTL's cells) | sign-off |
-| SLVT share | <= 32% each level | fct_port 20.7% routed; fct_top 13.7% routed | `make targets-fct_port`, `make targets-fct_top` |
-| Partition cells | about 25,000 (estimate) | 55,709 synthesized, 63,358 routed at N = 12 | sign-off |
-| Top cells | about 13,000 (estimate) | 24,296 synthesized, 32,026 placed | sign-off |
-| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.34%; fct_top 1.41% on the worse rail (9.9 mV), fed from the bump sites | sign-off |
-| Static IR, PLL rails | 2% | 0.39% VDD_PLL and 0.42% VSS_PLL at the Liberty's 6 mW | `make targets-fct_top` |
+| Store headroom at K = 13, 40 and 64 | no event [2] or [3] | none in 960 start-ups, including the marks 35/37 at K = 40 and 64 (`make store-headroom`), and none in the 614 runs of `make frame-sweep` (44 at K = 13) | own runs |
+| Partition utilization | 48%, routed (held within 0.3 points) | 48.19% routed in 149.58 x 153.36 um | `make targets-fct_port` |
+| Die area (goals) | fct_port 23,200 um2, fct_top 140,300 um2 | fct_port 22,940 um2; fct_top 139,300 um2 | sign-off |
+| SLVT share | <= 32% each level | fct_port 20.2% routed; fct_top 13.6% routed | `make targets-fct_port`, `make targets-fct_top` |
+| Partition cells | about 25,000 (estimate) | 55,477 synthesized, 62,816 routed at N = 12 | sign-off |
+| Top cells | about 13,000 (estimate) | 24,296 synthesized, 31,657 routed | sign-off |
+| Static IR, VDD/VSS | 3% (0.5% partition + 2.5% top) | fct_port 0.31%; fct_top 1.47% on the worse rail (10.3 mV), fed from the bump sites | sign-off |
+| Static IR, PLL rails | 2% | 0.39% VDD_PLL and 0.42% VSS_PLL at the Liberty's 6 mW | sign-off, `make targets-fct_top` |
 | Reference clock transition at PLL | 25 ps | 11.1 ps rising, 12.7 ps falling at SS | `make targets-fct_top` |
 | Partition output to framer pin | <= 4 cycles | 3 register stages for every partition | `make targets-fct_top` |
 | Client lane input delay | 470 ps | in the SDC, held by sign-off's sdc check | sign-off |
@@ -66,7 +68,7 @@ layout of the RTL of dee19ba.
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | sign-off |
 | Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 27 of 30 and 18 of 20 | sign-off |
 | Coverage, lines and branches | 90% | fct_port 98.71% and 97.86%; fct_top 99.01% and 98.09% | sign-off |
-| CI | 20 min | 13 min 3 s (783 s, 17 steps passed, 0 failed) from a clean clone with an empty HOME at ded9208, beside the partition's sign-off | CI dry run |
+| CI | 20 min | 17 min 37 s (17 steps passed, 0 failed) from a clean clone with an empty HOME at 2e35e0a, beside the partition's detailed routing | CI dry run |
 
 ## Tools
 
@@ -122,12 +124,12 @@ committed files.
 - The integration notes (`doc/integration.rst`) still give the clock, pin,
   budget, IR, register and view figures of release 1.0 and earlier passes,
   not those of the current layout.
-- The current layout was built from a clean clone and signed off step by
-  step from it, not by one `make signoff` at one commit
-  (`runs/store-headroom.rst`).
-- Sign-off's drc of the top (release 1.0, signoff 1.6d) reports 3,350
-  M4.W.3 markers, all over the register files nested in the four
-  partitions: it takes only the top's own black box (the PLL) as its LEF
+- The current layout is `make signoff` at d2fbe06. Later commits change
+  only the model's tests, the store headroom and mutant run lists, the
+  documents and the run records, none of which is an input of the flows or
+  of sign-off.
+- Sign-off's drc of the top reports 3,408 M4.W.3 markers on the current
+  layout, all over the register files nested in the four partitions: it takes only the top's own black box (the PLL) as its LEF
   pins, so the supply vias on the register files' M4 pins stand
   alone. The partition's own drc adds those pins and passes. The row is
   pending as the tool's, and `scripts/nested_macro_markers.py` in
@@ -141,15 +143,14 @@ committed files.
   optimistic against flat timing (sixth pass; release 1.0's hand-off folder
   is not rebuilt). Three arc edges of the top's reset ports, which run under a
   maximum delay of their own, keep the model's figure.
-- The swaps of both levels' final ECOs found nothing to swap in release 1.0
-  or in the current layout, so they have not yet been seen to change a
-  database.
+- In the current layout the partition's slew swap changed one buffer
+  (BUFx2 from LVT to SLVT) and the top's swaps changed nothing.
 - The top's Liberty views carry arcs for the APB and reference clock ports
   only. The client and framer ports are timed against the PLL's clock, which
   starts inside the block, so the views give them pin capacitance alone; their
   budgets against `core_clk_out` are in `doc/integration.rst`.
-- The partition is about two and a half times its cell estimate (63,358
-  routed cells against about 25,000), so the die is 443.2 x 316.4 um instead
+- The partition is about two and a half times its cell estimate (62,816
+  routed cells against about 25,000), so the die is 441.7 x 315.4 um instead
   of the plan's 334 x 239 um.
 - A start-up discards two to three frames of the client, and lock loss on
   bad markers takes `lock_bad` marker periods (614,400 cycles at the reset
@@ -172,19 +173,14 @@ committed files.
   does not report the highest fill of its runs, only their events.
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took 13 min 3 s (17 passed, 0 failed) from a clean clone with an empty
-  HOME at ded9208, beside the partition's sign-off. The dry run before it,
-  at faf69bb, failed only the bump list check, until the list was
-  generated again from the new floorplan (5e3009f).
-- Before that, CI took 15 min 22 s (922 s, 17 steps passed, 0 failed) from a clean clone
-  with an empty HOME at 2070ab0 with nothing else running, and 16 min 14 s
-  (974 s) at 689e14b, beside the first 16 minutes of release 1.0's
-  partition flow (synthesis, floorplan and placement, eight threads). At
-  3ced570 it passed in 913 s on landing. The critical path is the
-  partition's chain to global placement (764 s), then the top's floorplan on
-  its views and the checks on it (206 s). The unit tests and the function
-  checks of both levels (760 to 820 s each) run beside the partition's
-  chain.
+- CI took 17 min 37 s (17 passed, 0 failed) from a clean clone with an
+  empty HOME at 2e35e0a, niced beside the partition's detailed routing. At
+  d2fbe06 it failed only the model's test of deletion winning over
+  insertion, whose fill the floor had made too high (mended in d11e14b).
+  With nothing else running it took 15 min 22 s at 2070ab0. The critical
+  path is the partition's chain to global placement, then the top's
+  floorplan on its views and the checks on it. The unit tests and the
+  function checks of both levels run beside the partition's chain.
 - CI's partition flow runs in `build/ci` with `flow/fct_port/ci_config.mk`
   and stops at global placement (`3_3_place_gp.odb`). It leaves out the
   timing- and routability-driven passes and the flow's timing metrics, which
