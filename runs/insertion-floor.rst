@@ -111,7 +111,7 @@ signoff-fct_top        1,719 s   SIGNOFF OPEN, 27 passed, open on the M4.W.3 too
 clock-report           183 s     passed: the partitions' mean arrival 28.0 to 32.7 ps after the spine's at SS
 targets-fct_top        28 s      passed: SLVT 13.6%, 3 stages to the framer, PLL rails 0.39% and 0.42%, reference clock 11.1 and 12.7 ps, all 3,408 drc markers over the register files
 flat-timing            752 s     no violating endpoint: func 0.000 at the lockups at SS and FF, hold +15 ps at SS and +6 ps at FF in both modes, shift setup +162 ps at SS
-HANDOFFROW
+handoff                632 s     29 views; view comparison passed at every corner (453 arc pins of the partition, 78 of the top)
 =====================  ========  ==============================================================
 
 Both die area goals, now 23,200 and 140,300 um2, are met (22,940 and

@@ -21,7 +21,8 @@ top is not signed off. The partition was routed at 48.19% in 149.58 x
 area goals. Flat timing of both levels with sign-off's extraction met
 setup and hold in both modes at SS and FF with no violating endpoint, and
 the scan flush, the four-state reset simulation, the clock report, the
-target scripts and the hand-off folder HANDOFF passed.
+target scripts and the hand-off folder of 29 views, whose view comparison
+found no optimistic arc, passed.
 
 The data count of each port is the mean of the frame's offered words over
 128 positions of the frame's two ends, with a quarter of the mean fill's
