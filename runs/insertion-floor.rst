@@ -114,6 +114,9 @@ flat-timing            752 s     no violating endpoint: func 0.000 at the lockup
 handoff                632 s     29 views; view comparison passed at every corner (453 arc pins of the partition, 78 of the top)
 =====================  ========  ==============================================================
 
+``make signoff`` ended at 05:15Z with 13 steps passed and 0 failed; the
+top's sign-off step passes as a step with its verdict OPEN.
+
 Both die area goals, now 23,200 and 140,300 um2, are met (22,940 and
 139,300 um2), so their pending rows are gone. The partition's setup slack
 fell from +58.4 ps in the layout of 2aa86bf to +18.4 ps, on a path from
