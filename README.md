@@ -38,7 +38,7 @@ legal mid point.
 Release 1.0 is one `make signoff` from a clean checkout of commit 689e14b
 (`runs/release-1.0.rst`): `fct_port` SIGNOFF PASS, `fct_top` SIGNOFF OPEN
 on the M4.W.3 `tool:` row alone. Its RTL, frozen at commit 330abb4, keeps the
-faults DR-37 and DR-38. The insertion spacing ECO on its databases (`eco/`,
+faults DR-37, DR-38 and DR-39. The insertion spacing ECO on its databases (`eco/`,
 `flow/fct_port/eco_dr37*.tcl`, `signoff/fct_*_eco.toml`,
 `designs/fct_*_eco.json`) is no longer built; `make signoff` at commit
 0681ba1 runs it (`runs/insertion-spacing-eco.rst`).
