@@ -18,21 +18,18 @@ Toucan-FCT Specification.
 Coordinates are given in um in the block's own frame, with the origin at the
 lower-left corner of its bounding box and the block in R0. They come from the
 floorplan that the floorplan script derives from the partition's abstract,
-and they change whenever the partition is resized. The floorplan is that
-of the partition of 148.500 x 152.820 um, and the figures of the routed
-partition, the routed top, their sign-off, IR drop, flat timing, the scan
-simulation and the hand-off views are those of release 1.0
-(``runs/release-1.0.rst``, third attempt, commit 689e14b, RTL frozen at
-330abb4) where this document names that run. Older sections name the run
-that gave their figure: the fifth pass (``runs/fifth-pass.rst``), which
-built the partition of 149.040 x 152.820 um, or the third pass
-(``runs/top-final.rst``), whose top was built from the RTL frozen at
-f51c014.
+and they change whenever the partition is resized. Every measured figure
+in this document comes from the layout of commit d2fbe06
+(``runs/insertion-floor.rst``), built by one ``make signoff`` from a clean
+checkout with a partition of 149.580 x 153.360 um. This covers the
+floorplan, the routed partition and top, their sign-off with IR drop and
+power, flat timing, the clock report, the scan and reset simulations and
+the hand-off views. A figure that comes from any other run names that run.
 
 1.1 Outline
 -----------
 
-The die is a rectangle of 439.992 x 314.280 um (1.400 : 1) with a notch at
+The die is a rectangle of 441.720 x 315.360 um (1.401 : 1) with a notch at
 the bottom centre for the line framer. Its outline has the eight vertices of
 the following table. The core lies 1.08 um inside the outline on every edge
 except the two sides of the notch, where the core's edge is the outline's.
@@ -41,13 +38,13 @@ except the two sides of the notch, where the core's edge is the outline's.
 Vertex  x         y
 ======  ========  ========
 1       0.000     0.000
-2       154.008   0.000
-3       154.008   78.570
-4       285.984   78.570
-5       285.984   0.000
-6       439.992   0.000
-7       439.992   314.280
-8       0.000     314.280
+2       154.602   0.000
+3       154.602   78.840
+4       287.118   78.840
+5       287.118   0.000
+6       441.720   0.000
+7       441.720   315.360
+8       0.000     315.360
 ======  ========  ========
 
 The main sizes of the outline are given in the following table.
@@ -55,12 +52,12 @@ The main sizes of the outline are given in the following table.
 ==================================  ===================================
 Item                                Size (um)
 ==================================  ===================================
-Die bounding box                    439.992 x 314.280
-Notch                               131.976 x 78.570 (0.300 W, 0.250 H)
-Spine, as wide as the notch         x 154.008 to 285.984
-Partition                           148.500 x 152.820
-Channel between stacked partitions  6.432
-Lane buffer strip on each side      5.508
+Die bounding box                    441.720 x 315.360
+Notch                               132.516 x 78.840 (0.300 W, 0.250 H)
+Spine, as wide as the notch         x 154.602 to 287.118
+Partition                           149.580 x 153.360
+Channel between stacked partitions  6.456
+Lane buffer strip on each side      5.022
 ==================================  ===================================
 
 1.2 Partitions
@@ -68,17 +65,17 @@ Lane buffer strip on each side      5.508
 
 Each partition is placed fixed at the origin of the following table. Its
 inner edge meets the spine, and its clock pin lies at the end of that edge
-nearest the die's mid-height. The partition's core is 146.340 x 150.660 um,
-and once routed it holds 61,865 cells at 48.16% utilization, within 0.3
-points of the 48% target (release 1.0).
+nearest the die's mid-height. The partition's core is 147.420 x 151.200 um,
+and once routed it holds 62,816 cells at 48.19% utilization, within 0.3
+points of the 48% target.
 
 ===========  ===========  ==================  ===========  ===========================
 Instance     Position     Origin (x, y)       Orientation  Client pins
 ===========  ===========  ==================  ===========  ===========================
-``u_port0``  lower left   (5.508, 1.104)      R0           ``client0_*``, left edge
-``u_port1``  upper left   (5.508, 160.356)    MX           ``client1_*``, left edge
-``u_port2``  lower right  (285.984, 1.104)    MY           ``client2_*``, right edge
-``u_port3``  upper right  (285.984, 160.356)  R180         ``client3_*``, right edge
+``u_port0``  lower left   (5.022, 1.104)      R0           ``client0_*``, left edge
+``u_port1``  upper left   (5.022, 160.920)    MX           ``client1_*``, left edge
+``u_port2``  lower right  (287.118, 1.104)    MY           ``client2_*``, right edge
+``u_port3``  upper right  (287.118, 160.920)  R180         ``client3_*``, right edge
 ===========  ===========  ==================  ===========  ===========================
 
 1.3 Layers
@@ -115,19 +112,19 @@ height of the partition pin that it drives.
 ========================  ==========================================  =====  ===========================
 Edge                      Ports, in order                             Pins   Span (um)
 ========================  ==========================================  =====  ===========================
-Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 194.076 to 195.996
+Top, left of the PLL      ``ref_clk``, ``test_clk``, ``core_rst_n``,  21     x 194.940 to 196.860
                           ``scan_mode``, ``scan_en``, ``scan_in``,
                           ``scan_out``, from the keep-out outwards
-Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 243.996 to 251.868
+Top, right of the PLL     ``pclk``, ``presetn``, ``psel``,            83     x 244.860 to 252.732
                           ``penable``, ``pwrite``, ``pready``,
                           ``pslverr``, ``paddr``, ``pwdata``,
                           ``prdata``, from the keep-out outwards
-Notch top, y 78.570       ``core_clk_out`` at x 219.996, then the     584    x 192.060 to 248.028
+Notch top, y 78.840       ``core_clk_out`` at x 220.860, then the     584    x 192.924 to 248.892
                           framer bus outwards to both sides
-Left, x 0                 ``client0_*``                               132    y 72.444 to 124.572
-Left, x 0                 ``client1_*``                               132    y 189.708 to 241.836
-Right, x 439.992          ``client2_*``                               132    y 72.444 to 124.572
-Right, x 439.992          ``client3_*``                               132    y 189.708 to 241.836
+Left, x 0                 ``client0_*``                               132    y 72.444 to 126.300
+Left, x 0                 ``client1_*``                               132    y 189.084 to 242.940
+Right, x 441.720          ``client2_*``                               132    y 72.444 to 126.300
+Right, x 441.720          ``client3_*``                               132    y 189.084 to 242.940
 ========================  ==========================================  =====  ===========================
 
 From the centre of the notch edge to the left lie ``frm_fs``,
@@ -154,18 +151,18 @@ of the following table, which the floorplan script writes.
 ==========  ==============================  =====  ===============================
 Rail        Site centres (um)               Sites  Remark
 ==========  ==============================  =====  ===============================
-VDD         (10.016 + 40 i, 23.960 + 40 j)  81     sites over the notch excluded
-VSS         (30.016 + 40 i, 3.960 + 40 j)   81     sites over the notch excluded
-VDD_PLL     (210.016, 303.960)              1      takes one site of the VDD lattice
-VSS_PLL     (230.016, 283.960)              1      takes one site of the VSS lattice
+VDD         (10.880 + 40 i, 25.040 + 40 j)  81     sites over the notch excluded
+VSS         (30.880 + 40 i, 5.040 + 40 j)   81     sites over the notch excluded
+VDD_PLL     (210.880, 305.040)              1      takes one site of the VDD lattice
+VSS_PLL     (230.880, 285.040)              1      takes one site of the VSS lattice
 ==========  ==============================  =====  ===============================
 
 A site is counted when its centre lies inside the notched outline. Fifteen
 pads reach past the outline, and only their part over the core feeds the
-block. They are the two VDD pads at x 290.016 beside the notch, the eight VSS
-pads of the bottom row (y 3.960), which reach 4.04 um below the die, the VSS
-pad at (150.016, 43.960) beside the notch, and the four VSS pads at y 83.960
-from x 150.016 to 270.016, which reach 2.61 um down over the notch.
+block. They are the two VDD pads at x 290.880 beside the notch, the eight VSS
+pads of the bottom row (y 5.040), which reach 2.96 um below the die, the VSS
+pad at (150.880, 45.040) beside the notch, and the four VSS pads at y 85.040
+from x 150.880 to 270.880, which reach 1.80 um down over the notch.
 
 A second block on the same chip must fall on the same lattice. It must
 therefore be placed in R0, at an offset from the first that is a whole number
@@ -185,10 +182,10 @@ neighbour below and to the right, and those two sites carry ``VDD_PLL`` and
 ==========  ====================  ==========================================
 Item        Centre (um)           Extent (um)
 ==========  ====================  ==========================================
-PLL         (220.016, 293.960)    (206.016, 282.960) to (234.016, 304.960)
-VDD_PLL     (210.016, 303.960)    (202.016, 295.960) to (218.016, 311.960)
-VSS_PLL     (230.016, 283.960)    (222.016, 275.960) to (238.016, 291.960)
-Mesh hole   (220.016, 293.960)    (198.016, 274.960) to (242.016, 312.960)
+PLL         (220.880, 295.040)    (206.880, 284.040) to (234.880, 306.040)
+VDD_PLL     (210.880, 305.040)    (202.880, 297.040) to (218.880, 313.040)
+VSS_PLL     (230.880, 285.040)    (222.880, 277.040) to (238.880, 293.040)
+Mesh hole   (220.880, 295.040)    (198.880, 276.040) to (242.880, 314.040)
 ==========  ====================  ==========================================
 
 Each pad centre lies 10 um from the PLL centre in x and in y, so both pads
@@ -246,8 +243,8 @@ VDD         M9 straps at -6, 0 and +6 um    VDD M8 straps at -3.75, +1.25     72
             from the pad centre             and +6.25 um from the pad centre
 VSS         as VDD                          VSS M8 straps at -6.25, -1.25     687
                                             and +3.75 um from the pad centre
-VDD_PLL     x 208.016, 212.016, 216.016     y 297.10, 298.81, 300.52          9
-VSS_PLL     x 224.016, 228.016, 232.016     y 288.04, 289.51, 290.98          9
+VDD_PLL     x 208.880, 212.880, 216.880     y 298.18, 299.89, 301.60          9
+VSS_PLL     x 224.880, 228.880, 232.880     y 289.12, 290.59, 292.06          9
 ==========  ==============================  ================================  ======
 
 Each of the two core rails has 81 sites. Every VDD site gives nine points
@@ -257,24 +254,24 @@ the following table with the straps that carry no point.
 ====  ====================================  ======  =====================  ===================================
 Rail  Site centres (um)                     Points  Left out               Reason
 ====  ====================================  ======  =====================  ===================================
-VDD   (290.016, 23.960), (290.016, 63.960)  6       M9 at -6 um,           lies over the notch, outside the
-                                                    x 284.016              core
-VDD   (250.016, 303.960)                    6       M9 at -6 um,           its edge lies at the wide-wire
-                                                    x 244.016              spacing (1.0 um) from the PLL
+VDD   (290.880, 25.040), (290.880, 65.040)  6       M9 at -6 um,           lies over the notch, outside the
+                                                    x 284.880              core
+VDD   (250.880, 305.040)                    6       M9 at -6 um,           its edge lies at the wide-wire
+                                                    x 244.880              spacing (1.0 um) from the PLL
                                                                            keep-out, where the grid generator
                                                                            cuts core straps
-VSS   (190.016, 283.960)                    6       M9 at +6 um,           as the VDD site beside the PLL
-                                                    x 196.016
-VSS   (150.016, 43.960)                     6       M9 at +6 um,           lies over the notch, outside the
-                                                    x 156.016              core
-VSS   y 3.960, x 30.016 to 110.016 and      6       M8 at -6.25 um,        would lie below the die
-      x 310.016 to 430.016 (seven sites)            y -2.29
-VSS   (150.016, 3.960)                      4       M9 at +6 um and M8     the M9 strap lies over the notch
+VSS   (190.880, 285.040)                    6       M9 at +6 um,           as the VDD site beside the PLL
+                                                    x 196.880
+VSS   (150.880, 45.040)                     6       M9 at +6 um,           lies over the notch, outside the
+                                                    x 156.880              core
+VSS   y 5.040, x 30.880 to 110.880 and      6       M8 at -6.25 um,        would lie below the die
+      x 310.880 to 430.880 (seven sites)            y -1.21
+VSS   (150.880, 5.040)                      4       M9 at +6 um and M8     the M9 strap lies over the notch
                                                     at -6.25 um            and the M8 strap below the die
-VSS   y 83.960, x 190.016, 230.016 and      6       M8 at -6.25 um,        lies over the notch, below the
-      270.016                                       y 77.71                core's edge at y 79.650
-VSS   (150.016, 83.960)                     8       point (156.016,        lies over the notch, outside the
-                                                    77.71)                 core
+VSS   y 85.040, x 190.880, 230.880 and      6       M8 at -6.25 um,        lies over the notch, below the
+      270.880                                       y 78.79                core's edge at y 79.920
+VSS   (150.880, 85.040)                     8       point (156.880,        lies over the notch, outside the
+                                                    78.79)                 core
 ====  ====================================  ======  =====================  ===================================
 
 The PLL rails are fed on their own three M9 straps, at three heights in the
@@ -296,41 +293,31 @@ VDD_PLL, VSS_PLL   none       2%    the project's own script from sign-off's
                                     voltage map (``make targets-fct_top``)
 =================  =========  ====  ==============================================
 
-The drops found so far are given in the following table. The partition's
-figures come from its sign-off, first on the routed partition with M5 straps
-at 5.4 um only (``runs/partition-route.rst``) and then on the routed partition
-of release 1.0, built from the frozen RTL with the register-file straps of
-section 2.3 (``runs/release-1.0.rst``). Those
-straps bring the partition within its share, from about three times the
-share at the elastic store's corner. The top's estimate is the project's own
-analysis of an earlier routed top's database with the current mesh. The top's
-sign-off figures come from release 1.0's sign-off of the final top
-(``runs/release-1.0.rst``), the core rails from sign-off's IR check and the
-PLL rails from ``scripts/pll_rail_drop.py`` on its voltage map
-(``make targets-fct_top``). Every rail is within its share.
+The drops of the layout are given in the following table. The core rails'
+figures come from sign-off's IR check of each level, and the PLL rails' from
+``scripts/pll_rail_drop.py`` on the top's voltage map
+(``make targets-fct_top``). The partition's figures include the
+register-file straps of section 2.3. Without them, with M5 straps at 5.4 um
+only, the partition's drop was about three times its share at the elastic
+store's corner (``runs/partition-route.rst``). Every rail is within its
+share.
 
-========  ==========  ==============  ==========  ================================
-Rail      Partition,  Partition,      Top,        Top, sign-off
-          5.4 um      register-file   project's
-          straps      straps          estimate
-          only
-========  ==========  ==============  ==========  ================================
-VDD       1.53%       0.28%           1.90%       1.35%
-VSS       1.40%       0.28%           1.80%       1.40%
-VDD_PLL   n/a         n/a             1.10%       0.39% (2.74 mV)
-VSS_PLL   n/a         n/a             1.08%       0.42% (2.93 mV)
-========  ==========  ==============  ==========  ================================
+========  =========  ================
+Rail      Partition  Top
+========  =========  ================
+VDD       0.30%      1.43%
+VSS       0.31%      1.47%
+VDD_PLL   n/a        0.39% (2.74 mV)
+VSS_PLL   n/a        0.42% (2.93 mV)
+========  =========  ================
 
 The PLL rails are analysed at the 6 mW that the PLL's typical Liberty view
-gives as leakage, its only power: the limits set no macro power for it. The
-third pass's sign-off had added a macro power of 6 mW to that leakage, so
-its figures (0.78% and 0.84%, ``runs/top-final.rst``) were at 12 mW, twice
-the estimate.
+gives as leakage, its only power: the limits set no macro power for it.
 
-Sign-off of the third pass gives 88.9 mW for one partition under the
-workload at TT. The macro power used for IR is 2.5 mW for each 128x64
-register file and 1.5 mW for each 64x64 register file, and the PLL draws the
-6 mW of its Liberty view, all estimates.
+Sign-off gives 88.5 mW for one partition and 368.3 mW for the block under
+the workload at TT. The macro power used for IR is 2.5 mW for each 128x64
+register file and 1.5 mW for each 64x64 register file, and the PLL draws
+the 6 mW of its Liberty view, all estimates.
 
 3. Clocks
 =========
@@ -343,12 +330,12 @@ The clocks of the block are listed in the following table.
 ================  ========  ===========================  ================================
 Clock             Period    Pin (x, y)                   Use
 ================  ========  ===========================  ================================
-``ref_clk``       6.4 ns    top edge (195.996, 314.280)  PLL reference, divider register
+``ref_clk``       6.4 ns    top edge (196.860, 315.360)  PLL reference, divider register
 ``core_clk``      941 ps    PLL ``clk_out``              data path, mapper, core copies
-                            (220.032, 282.960)
-``pclk``          10 ns     top edge (243.996, 314.280)  APB register file
-``test_clk``      10 ns     top edge (195.996, 314.280)  every domain in shift
-``core_clk_out``  941 ps    notch (219.996, 78.570)      output to the framer and the
+                            (220.896, 284.040)
+``pclk``          10 ns     top edge (244.860, 315.360)  APB register file
+``test_clk``      10 ns     top edge (196.764, 315.360)  every domain in shift
+``core_clk_out``  941 ps    notch (220.860, 78.840)      output to the framer and the
                                                          gearboxes
 ================  ========  ===========================  ================================
 
@@ -360,12 +347,12 @@ crossing between them is inside the block.
 -------------------------------
 
 The core clock root is the clock mux ``u_clock_reset/u_core_mux``, fixed at
-(219.996, 157.140) in the centre of the spine, midway between the four
+(220.860, 157.692) in the centre of the spine, midway between the four
 partition clock pins. Those pins lie on the partitions' inner edges at
-x 154.008 and 285.984 and at y 152.508 (lower pair) and 161.772 (upper pair),
-so each is 66.0 um from the root in x and 4.6 um in y. The PLL's ``clk_out``
-lies 125.8 um straight above the root, and ``core_clk_out`` leaves the root
-for the notch's top edge 78.6 um straight below it.
+x 154.602 and 287.118 and at y 152.988 (lower pair) and 162.396 (upper pair),
+so each is 66.3 um from the root in x and 4.7 um in y. The PLL's ``clk_out``
+lies 126.3 um straight above the root, and ``core_clk_out`` leaves the root
+for the notch's top edge 78.9 um straight below it.
 
 ``core_clk_out`` carries the same clock as the root. The chip distributes it
 to the framer and the PMA gearboxes and must balance their trees to this
@@ -391,31 +378,30 @@ functional operation. Shift leaves the state of every domain undefined, so
 -----------------
 
 The clock figures that chip integration needs are given in the following
-table. Every arrival counts from the PLL's ``clk_out``. The top's figures
-come from the final top (``runs/top-final.rst``), the arrivals from the clock
-report (``make clock-report``) on sign-off's extraction in the functional
-mode. The partition's figures come from sign-off of the partition in the
-second attempt at release 1.0 (``runs/release-1.0.rst``).
+table. Every arrival counts from the PLL's ``clk_out``. The arrivals at the
+top come from the clock report (``make clock-report``) on sign-off's
+extraction in the functional mode, and the other figures from sign-off of
+each level and from ``make targets-fct_top``.
 
 ===============================================  ===================================================
 Figure                                           Value
 ===============================================  ===================================================
-PLL ``clk_out`` to the mean arrival at the       494.9 ps at SS, 297.7 ps at FF
+PLL ``clk_out`` to the mean arrival at the       501.2 ps at SS, 303.0 ps at FF
 spine's port registers
-PLL ``clk_out`` to the mean arrival at a         517.9 to 522.6 ps at SS, 312.6 to 314.7 ps at FF
+PLL ``clk_out`` to the mean arrival at a         528.0 to 533.9 ps at SS, 320.4 to 323.4 ps at FF
 partition's port registers
-PLL ``clk_out`` to the ``core_clk_out`` driver   95.4 to 116.3 ps at SS, 56.0 to 66.7 ps at FF,
+PLL ``clk_out`` to the ``core_clk_out`` driver   102.2 to 123.8 ps at SS, 61.6 to 73.0 ps at FF,
                                                  early to late
-``core_clk_out`` driver to the mean arrival at   389.0 ps at SS, 236.3 ps at FF, from the
+``core_clk_out`` driver to the mean arrival at   388.2 ps at SS, 235.7 ps at FF, from the
 the spine's port registers                       driver's midpoint
 ``core_clk_out`` pin                             the driver's figures and its wire to the pin,
                                                  which the report does not give
-``ref_clk`` transition at the PLL pin            11.2 ps rising, 12.7 ps falling at SS, limit 25 ps
-Clock transition                                 31.9 ps at TT (top, limit 60 ps), 30.9 ps at TT
+``ref_clk`` transition at the PLL pin            11.1 ps rising, 12.7 ps falling at SS, limit 25 ps
+Clock transition                                 41.8 ps at TT (top, limit 60 ps), 37.7 ps at TT
                                                  (partition)
-Partition clock pin to mean register arrival     358 ps at SS, 212 ps at FF
-Register clock skew inside a partition           104.2 ps at SS
-Skew of a partition's port registers             35.6 ps at SS (limit 47.1 ps)
+Partition clock pin to mean register arrival     361 ps at SS, 214 ps at FF
+Register clock skew inside a partition           79.9 ps at SS
+Skew of a partition's port registers             34.0 ps at SS (limit 47.1 ps)
 ===============================================  ===================================================
 
 The clock report gives the arrival at the port registers of each partition
@@ -428,20 +414,20 @@ and the earliest register of the group.
 ===========  =========  ==========================  ==========================  =================
 Group        Registers  SS min, max, mean           FF min, max, mean           Skew SS, FF
 ===========  =========  ==========================  ==========================  =================
-``u_port0``  447        465.0, 530.5, 517.9         275.9, 321.6, 312.6         65.5, 45.7
-``u_port1``  447        466.5, 532.0, 519.4         277.3, 323.0, 314.0         65.5, 45.7
-``u_port2``  447        469.6, 535.1, 522.5         277.8, 323.6, 314.6         65.5, 45.7
-``u_port3``  447        469.7, 535.2, 522.6         277.9, 323.7, 314.7         65.5, 45.7
-spine        1,875      202.2, 566.2, 494.9         121.7, 329.5, 297.7         364.0, 207.9
+``u_port0``  449        478.2, 540.4, 528.0         286.5, 329.3, 320.4         62.2, 42.9
+``u_port1``  449        479.4, 541.6, 529.2         287.6, 330.5, 321.5         62.2, 42.9
+``u_port2``  449        484.1, 546.3, 533.9         289.5, 332.3, 323.4         62.2, 42.9
+``u_port3``  449        484.0, 546.2, 533.8         289.4, 332.2, 323.3         62.2, 42.9
+spine        1,875      206.7, 584.9, 501.2         128.2, 338.4, 303.0         378.2, 210.2
 ===========  =========  ==========================  ==========================  =================
 
-The partitions' mean arrival lies 23.0 to 27.8 ps after the spine's at SS
-and 14.9 to 16.9 ps after it at FF. The spine's wide spread comes from the
+The partitions' mean arrival lies 26.8 to 32.7 ps after the spine's at SS
+and 17.3 to 20.3 ps after it at FF. The spine's wide spread comes from the
 32 scan lockup latches (``g_lockup[p].u_lockup``), which the report counts as
 port registers and which carry data in shift only. The earliest of them is
-clocked at 202.2 ps at SS. Without them the report's register listing gives
-the spine's other 1,843 port registers between 482.2 and 545.0 ps at SS (mean
-498.3 ps) and between 286.9 and 329.5 ps at FF (mean 299.9 ps).
+clocked at 206.7 ps at SS. Without them the report's register listing gives
+the spine's other 1,843 port registers between 486.2 and 533.0 ps at SS (mean
+504.7 ps) and between 290.6 and 321.7 ps at FF (mean 305.2 ps).
 
 4. Port budgets
 ===============
@@ -524,8 +510,8 @@ The partition's budgets of the following table are the same for all four
 instances and are handed off with the views. They are estimates at SS with
 the 5% late derate, from the flow's wire estimate, and are to be closed flat
 with extracted parasitics of both levels. With these budgets the routed
-partition's worst setup slack is +44.3 ps at SS, with hold +6.2 ps at FF
-in both modes (sign-off in the second attempt at release 1.0).
+partition's worst setup slack is +18.4 ps at SS, with hold +4.0 ps at FF
+in both modes, from its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -615,9 +601,9 @@ south edge. Its keep-out is given in the following table.
 ===============================  ===================================================
 Item                             Value
 ===============================  ===================================================
-Macro                            (206.016, 282.960) to (234.016, 304.960)
-Keep-out, free of cells          8 um on every side, (198.016, 274.960) to
-                                 (242.016, 312.960), 44 x 38 um
+Macro                            (206.880, 284.040) to (234.880, 306.040)
+Keep-out, free of cells          8 um on every side, (198.880, 276.040) to
+                                 (242.880, 314.040), 44 x 38 um
 Rows                             removed from the keep-out, so no cell or tap lands
                                  in it
 Routing blockage                 M1 to M7 over the whole macro, the signal pins
@@ -651,13 +637,12 @@ loaded every bit at once on a synchronized apply strobe, so that the PLL
 samples it with its 150 ps setup and 40 ps hold. ``lock`` is synchronized
 into the ``core_clk`` and ``pclk`` domains.
 
-The ``ref_clk`` route runs from the top-edge pin at x 195.996, 2 um outside
+The ``ref_clk`` route runs from the top-edge pin at x 196.860, 2 um outside
 the keep-out, down its west side to the PLL's south edge, and must be
 rebuffered next to the PLL pin to hold the 25 ps limit, which the Liberty view
-holds as well. On the final top the transition at the PLL pin is 11.2 ps
+holds as well. On the final top the transition at the PLL pin is 11.1 ps
 rising and 12.7 ps falling at SS, from ``scripts/ref_clk_transition.tcl``
-(``make targets-fct_top``) on sign-off's SS extraction
-(``runs/top-final.rst``).
+(``make targets-fct_top``) on sign-off's SS extraction.
 
 5.3 Supply
 ----------
@@ -678,10 +663,8 @@ FF      0.77 V   6.6 mW
 At 0.7 V the PLL draws 8.6 mA, so the 2% limit (14 mV) allows 1.6 ohm from
 pad to pin on each rail. The drop on the PLL rails is checked by the
 project's own script from sign-off's voltage map (``make targets-fct_top``).
-On the top of release 1.0, at the Liberty's 6 mW, it was 0.39% (2.74 mV)
-on ``VDD_PLL`` and 0.42% (2.93 mV) on ``VSS_PLL``
-(section 2.4, ``runs/release-1.0.rst``); the third pass's 0.78% and 0.84%
-were at 12 mW.
+At the Liberty's 6 mW it is 0.39% (2.74 mV) on ``VDD_PLL`` and 0.42%
+(2.93 mV) on ``VSS_PLL`` (section 2.4).
 
 6. Hand-off views
 =================
@@ -703,15 +686,14 @@ collects the views into one folder (section 6.2).
    * - GDS
      - ``fct_top`` with the four partitions merged
      - ``make fct_top_final``
-     - built with its hold swap, SIGNOFF OPEN: 28 checks pass, and
-       sign-off's DRC of the top reports rule M4.W.3 over the register files
-       inside the partitions, whose pins it leaves out, while the
-       partition's own DRC passes (``runs/top-final.rst``)
+     - built after its final ECO, which swapped no cell, SIGNOFF OPEN: 27
+       checks pass, and sign-off's DRC of the top reports rule M4.W.3 over
+       the register files inside the partitions, whose pins it leaves out,
+       while the partition's own DRC passes
    * - GDS of ``fct_port``
      - the routed partition, merged into the top's
      - ``make fct_port_final``
-     - built with its ECO, SIGNOFF PASS (third pass,
-       ``runs/third-pass.rst``)
+     - built with its ECO (one slew swap), SIGNOFF PASS
    * - LEF abstract of ``fct_top``
      - outline, signal pins, M1 to M9 blocked, supply pins on M9
      - ``make fct_top_views``
@@ -771,7 +753,7 @@ clock's edge and no uncertainty. Every clock-to-output table takes, at each
 of its loads, the latest derated path divided by the late factor that the
 reading level applies (1.05), since that level derates the view's delay arcs
 as it does a cell's. A view holds one figure for both the latest and the
-earliest path, and the partition's earliest path to an output is up to 16%
+earliest path, and the partition's earliest path to an output is up to 15%
 shorter than its latest at the same load, so the reading level must give the
 view a wider early factor. The top's SDC gives the partition's views 0.85,
 and the chip must give the block's own views the same. Each view records
@@ -819,39 +801,38 @@ The project's own checks have the targets of the following table.
      - State
    * - ``make scan-sim-fct_port``, ``make scan-sim-fct_top``
      - scan shift through every chain of a level's latest database
-     - passed in release 1.0 on the routed partition (8 chains, 1,533 shift
-       cycles) and on the final top (8 chains, 5,939 shift cycles)
+     - passed on the routed partition (8 chains, 1,550 shift cycles) and
+       on the final top (8 chains, 6,006 shift cycles)
    * - ``make reset-sim``
      - four-state simulation of the top, no unknown output after reset
-     - passed in release 1.0: no unknown, no failure, 26 frames checked
+     - passed: no unknown, no failure, 26 frames checked
    * - ``make flat-timing``
      - timing across both levels with the routed netlists and SPEF
-     - release 1.0: no violating endpoint in either mode at SS or FF, with sign-off's
-       extraction: setup 0.0 ps at SS in the functional mode (the borrowing
-       lockups; +45 ps on the paths into ``u_port0``) and +165 ps in the
-       shift mode, hold +10 ps at FF in the functional mode and +3 ps in
-       the shift mode
+     - no violating endpoint in either mode at SS or FF, with sign-off's
+       extraction: setup 0.0 ps at SS and FF in the functional mode (the
+       borrowing lockups; +38 to +42 ps on the paths into the partitions at
+       SS) and +162 ps at SS in the shift mode, hold +6 ps at FF in both
+       modes
    * - ``make clock-report``
      - clock arrival at the port registers of both levels and at the
        ``core_clk_out`` driver
-     - run in release 1.0 on the final top with sign-off's extraction:
-       port register skew 37.6 to 37.9 ps at SS and 23.4 to 23.7 ps at FF
-       within each partition, mean arrival 458.6 to 463.0 ps at SS
+     - run on the final top with sign-off's extraction: port register
+       skew 62.2 ps at SS and 42.9 ps at FF within each partition, mean
+       arrival 528.0 to 533.9 ps at SS
    * - ``make targets-fct_port``, ``make targets-fct_top``
      - utilization, SLVT share, output latency, channel widths, the PLL
        rails' drop, the ``ref_clk`` transition at the PLL and the top's DRC
        markers off the register files
-     - release 1.0: partition utilization 48.16% and SLVT share 22.1%;
-       top SLVT share 13.5%, three output stages for every partition,
-       channels 6.432 um, lane strips 5.508 um, PLL rails 0.39% and 0.42%,
-       ``ref_clk`` 11.2 and 12.7 ps, all 3,350 M4.W.3 markers over the
+     - partition utilization 48.19% and SLVT share 20.2%; top SLVT
+       share 13.6%, three output stages for every partition, channels
+       6.456 um, lane strips 5.022 um, PLL rails 0.39% and 0.42%,
+       ``ref_clk`` 11.1 and 12.7 ps, all 3,408 M4.W.3 markers over the
        register files
    * - ``make fct_top_eco``
      - flat hold and setup repair of the top by threshold swap, then slew
        repair, the last step of ``make fct_top_final``
-     - no swap in release 1.0, where flat timing met setup and hold on the
-       routed top; in the fifth pass one setup swap
-       (``runs/fifth-pass.rst``)
+     - no swap: flat timing met setup and hold on the routed top in all
+       four sessions, and no pin was over the slew limit
 
 6.2 Hand-off folder
 -------------------
@@ -871,7 +852,7 @@ folder holds the files of the following table.
      - Holds
      - Leaves out
    * - ``fct_top.gds``
-     - the routed block with its hold swap, and the routed partition merged in
+     - the routed block after its final ECO, and the routed partition merged in
        as the cell ``fct_port``, placed four times
      - the layout of ``fct_pll``, ``fakeregfile_128x64`` and
        ``fakeregfile_64x64``, which are empty cells of those names, to be
@@ -879,7 +860,7 @@ folder holds the files of the following table.
    * - ``fct_top_empty_cells.txt``
      - every placement of an empty cell, with its origin and orientation in
        the block's frame: 24 of ``fakeregfile_128x64``, 8 of
-       ``fakeregfile_64x64`` and the PLL at (206.016, 282.960) in R0
+       ``fakeregfile_64x64`` and the PLL at (206.880, 284.040) in R0
      - none
    * - ``fct_top.lef``
      - the bounding box, the signal pins of section 1.4 and the supply pins
@@ -898,7 +879,7 @@ folder holds the files of the following table.
        timing. ``paddr[1:0]`` and ``pwdata`` bits 18, 22, 26 and 30, which
        drive no cell, have no arc. The model holds no power.
    * - ``fct_top.v``
-     - the routed top's netlist with scan stitched and its hold swap, the
+     - the routed top's netlist with scan stitched after its final ECO, the
        partitions as instances of ``fct_port`` and the PLL as ``fct_pll``
      - filler, decap and tap cells, and supply connections
    * - ``fct_port.v``
@@ -917,7 +898,7 @@ folder holds the files of the following table.
        file), one file per corner
      - corner-specific RC, because ASAP7 has one rule file, so the three files
        of a level are the same. Drivers that drive no cell have no net in
-       it, 202 in the top and 913 in the partition.
+       it, 216 in the top and 941 in the partition.
    * - ``fct_top.func.sdc``, ``fct_top.shift.sdc``
      - the top's constraints of each mode: clocks propagated, exceptions, and
        every port budget of section 4.1 with its reference register named
@@ -957,7 +938,7 @@ the level. The top's SDC is resolved and read back with the partition's
 Liberty views, as sign-off times the top.
 
 The reference registers of the following table come from ``make handoff``
-on the final top and the third pass's partition (``runs/top-final.rst``).
+on the final top and the routed partition.
 Their clock arrivals count from the clock's source, which is the PLL's
 ``clk_out`` for the top's ``core_clk`` and the level's clock pin for the
 other clocks. Each register lies within 0.5 ps of its clock's mean register
@@ -966,17 +947,16 @@ arrival at every corner.
 ========  =====  ============  ================================================================  =======  =======  =======
 Level     Mode   Clock         Reference register (clock pin)                                    SS (ps)  TT (ps)  FF (ps)
 ========  =====  ============  ================================================================  =======  =======  =======
-fct_top   func   ``core_clk``  ``g_pipe[1].u_pipe/out_data[26]$_SDFF_PN0_``                      495.3    369.5    297.9
-fct_top   func   ``pclk``      ``u_apb_regs/committed_calendar[55]$_SDFFCE_PN0P_``               515.0    381.3    305.0
-fct_top   shift  ``test_clk``  ``u_mapper/stuff_next[2][12]$_SDFFCE_PN0P_``                      641.6    475.9    382.9
-fct_port  both   ``core_clk``  ``u_front/u_deskew/g_lane[2].g_entry[0].entry_data[32]$_DFF_P_``  355.6    263.4    211.8
+fct_top   func   ``core_clk``  ``u_mapper/frame_calendar[198]$_SDFF_PN0_``                       501.5    375.2    302.7
+fct_top   func   ``pclk``      ``u_apb_regs/calendar[157]$_SDFFE_PN0P_``                         520.4    386.1    309.5
+fct_top   shift  ``test_clk``  ``u_apb_regs/g_port_commit[1].value[9]$_SDFFCE_PN0P_``            646.0    477.5    382.6
+fct_port  both   ``core_clk``  ``u_front/u_deskew/g_lane[2].g_entry[3].entry_data[35]$_DFF_P_``  361.4    267.1    214.0
 ========  =====  ============  ================================================================  =======  =======  =======
 
 In the same run every read-back agreed, on 2,418 figures for the top's
 ``func`` SDC, 2,416 for its ``shift`` SDC and 916 for each of the
-partition's. The folder held 585 MB, and the target took 320 s with four
-sessions side by side. An earlier run on the same build gave the same
-checksum for every view.
+partition's. The folder held 592 MB, and the target took 632 s with four
+sessions side by side.
 
 7. Scan
 =======
@@ -985,8 +965,8 @@ Scan is full, with eight chains that shift at 100 MHz on ``test_clk``. Every
 flip-flop except those of the reset synchronizers is an SDFH scan flop. The
 register files are not scanned and the registers at their pins are. The pins
 lie on the top edge left of the PLL, ``scan_in[0]`` to ``scan_in[7]`` at
-x 201.564 down to 200.892 and ``scan_out[0]`` to ``scan_out[7]`` at x 200.796
-down to 200.124, beside ``scan_en`` (201.660) and ``scan_mode`` (201.756). In
+x 196.380 down to 195.708 and ``scan_out[0]`` to ``scan_out[7]`` at x 195.612
+down to 194.940, beside ``scan_en`` (196.476) and ``scan_mode`` (196.572). In
 shift ``scan_mode`` is held at 1 and ``scan_en`` is 1 while the chains shift,
 with the tester's budgets of section 4.1.
 
@@ -1013,22 +993,22 @@ partitions are in the RTL (``fct_scan_lockup``, instances
 between the spine's clock domains are added by the stitch. In shift all of
 these clocks carry ``test_clk``. A chain of odd length returns its data
 inverted, because every SDFH stage inverts and the lockups add no cycle. Each
-partition chain holds 1,271 or 1,272 flops and the spine's segment the rest.
+partition chain holds 1,293 or 1,294 flops and the spine's segment the rest.
 The chains of the final top have the lengths of the following table, from
-its scan shift simulation (``runs/top-final.rst``), which passes on every
-chain with 5,921 shift cycles.
+its scan shift simulation, which passes on every chain with 6,006 shift
+cycles.
 
 =====  ======  ==========
 Chain  Flops   Polarity
 =====  ======  ==========
-0      5,655   inverting
-1      5,658   direct
-2      5,657   inverting
-3      5,657   inverting
-4      5,658   direct
-5      5,656   direct
-6      5,657   inverting
-7      5,665   inverting
+0      5,743   inverting
+1      5,746   direct
+2      5,749   inverting
+3      5,749   inverting
+4      5,744   direct
+5      5,748   direct
+6      5,745   inverting
+7      5,750   direct
 =====  ======  ==========
 
 The partition's chains are stitched by location after global placement

@@ -122,9 +122,6 @@ committed files.
 ## Open items
 
 - `signoff/pending` lists every failing item of both levels with its figure.
-- The integration notes (`doc/integration.rst`) still give the clock, pin,
-  budget, IR, register and view figures of release 1.0 and earlier passes,
-  not those of the current layout.
 - The current layout is `make signoff` at d2fbe06. Later commits change
   only the model's tests, the store headroom and mutant run lists, the
   documents and the run records, none of which is an input of the flows or
