@@ -122,3 +122,11 @@ Both die area goals, now 23,200 and 140,300 um2, are met (22,940 and
 fell from +58.4 ps in the layout of 2aa86bf to +18.4 ps, on a path from
 the mapper's packing step to a store write register; the RTL of that path
 is unchanged, so the difference comes from placement.
+
+CI dry runs from a clean clone with an empty HOME: 17 passed, 0 failed in
+17 min 37 s at 2e35e0a (niced, beside the partition's detailed routing) and
+in 10 min 44 s at 89965de with nothing else running.
+
+Not run: the store headroom run on the gate-level netlist, and a testbench
+report of the highest fill of each run; the figures of the highest fill
+above come from the model.

@@ -69,7 +69,7 @@ the step of `make signoff` at commit d2fbe06 that gave it.
 | APB in and out | 5.0 ns | in the SDC, held by sign-off's sdc check | sign-off |
 | Mutants | 26 of 30, 14 of 20 | fct_port 28 of 30 and 16 of 20; fct_top 27 of 30 and 18 of 20 | sign-off |
 | Coverage, lines and branches | 90% | fct_port 98.71% and 97.86%; fct_top 99.01% and 98.09% | sign-off |
-| CI | 20 min | 17 min 37 s (17 steps passed, 0 failed) from a clean clone with an empty HOME at 2e35e0a, beside the partition's detailed routing | CI dry run |
+| CI | 20 min | 10 min 44 s (17 steps passed, 0 failed) from a clean clone with an empty HOME at 89965de, with nothing else running | CI dry run |
 
 ## Tools
 
@@ -171,11 +171,11 @@ committed files.
   does not report the highest fill of its runs, only their events.
 - The bench's twelve runs took 50 s in the release's partition sign-off,
   against sign-off's 40 s guide for gate-level and mutant runs.
-- CI took 17 min 37 s (17 passed, 0 failed) from a clean clone with an
-  empty HOME at 2e35e0a, niced beside the partition's detailed routing. At
-  d2fbe06 it failed only the model's test of deletion winning over
-  insertion, whose fill the floor had made too high (mended in d11e14b).
-  With nothing else running it took 15 min 22 s at 2070ab0. The critical
+- CI took 10 min 44 s (17 passed, 0 failed) from a clean clone with an
+  empty HOME at 89965de with nothing else running, and 17 min 37 s at
+  2e35e0a, niced beside the partition's detailed routing. At d2fbe06 it
+  failed only the model's test of deletion winning over insertion, whose
+  fill the floor had made too high (mended in d11e14b). The critical
   path is the partition's chain to global placement, then the top's
   floorplan on its views and the checks on it. The unit tests and the
   function checks of both levels run beside the partition's chain.
